@@ -344,9 +344,7 @@ def mirror(k):
 class FdeModel:
     def __init__(self, lanes=1, **config):
         self.lanes = lanes
-        self.config = dict(DEFAULTS)
-        self.config.update(config)
-        self.core_reset()
+        self.core_reset(**config)
 
     def core_reset(self, **config):
         """State after a core reset and the zeroing pass."""
