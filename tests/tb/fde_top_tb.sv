@@ -1,0 +1,935 @@
+// ===========================================================================
+// fde_top_tb.sv  Self-checking testbench of the equalizer top
+// ===========================================================================
+
+`timescale 1ns / 1ps
+
+module fde_top_tb;
+
+  // ---------------------------------------------------------------------------
+  // Bench commands, kept equal to tests/gen_cases.py
+  // ---------------------------------------------------------------------------
+
+  localparam logic [7:0] OP_END           = 8'h00;
+  localparam logic [7:0] OP_HEADER        = 8'h01;
+  localparam logic [7:0] OP_WAIT_CORE     = 8'h02;
+  localparam logic [7:0] OP_WAIT_CHIP     = 8'h03;
+  localparam logic [7:0] OP_WAIT_OUT      = 8'h04;
+  localparam logic [7:0] OP_REG_WR        = 8'h05;
+  localparam logic [7:0] OP_REG_RD        = 8'h06;
+  localparam logic [7:0] OP_REG_RD_EITHER = 8'h07;
+  localparam logic [7:0] OP_RST_CORE      = 8'h08;
+  localparam logic [7:0] OP_RST_RADIO     = 8'h09;
+  localparam logic [7:0] OP_RST_REG       = 8'h0A;
+  localparam logic [7:0] OP_PIL_MODE      = 8'h0C;
+  localparam logic [7:0] OP_PIL_SEEK      = 8'h0D;
+  localparam logic [7:0] OP_READY_MODE    = 8'h0E;
+  localparam logic [7:0] OP_MONITOR       = 8'h0F;
+  localparam logic [7:0] OP_OPT_RESOLVE   = 8'h10;
+  localparam logic [7:0] OP_MISS          = 8'h11;
+  localparam logic [7:0] OP_PIL_LOW       = 8'h12;
+  localparam logic [7:0] OP_NO_OUT        = 8'h13;
+  localparam logic [7:0] OP_SPACING       = 8'h14;
+  localparam logic [7:0] OP_FIGURE        = 8'h15;
+  localparam logic [7:0] OP_R3GAP         = 8'h16;
+  localparam logic [7:0] OP_GAPS          = 8'h17;
+  localparam logic [7:0] OP_REG_SWEEP     = 8'h18;
+  localparam logic [7:0] OP_RANDOM        = 8'h19;
+  localparam logic [7:0] OP_CHIP_BELOW    = 8'h1A;
+  localparam logic [7:0] OP_PHASE         = 8'h1B;
+
+  localparam int PIL_OFF     = 0;
+  localparam int PIL_ON      = 1;
+  localparam int PIL_STOP_AT = 2;
+
+  localparam int READY_HIGH    = 0;
+  localparam int READY_RANDOM  = 1;
+  localparam int READY_STALL   = 2;
+  localparam int READY_TRAFFIC = 3;
+
+  localparam int SWEEP_REG_WRITE = 0;
+  localparam int SWEEP_ALL_WRITE = 1;
+  localparam int SWEEP_REG_READ  = 2;
+
+  // ---------------------------------------------------------------------------
+  // Timing
+  // ---------------------------------------------------------------------------
+
+  localparam real RADIO_PERIOD = 32.552;
+  localparam real REG_PERIOD   = 20.0;
+
+  localparam int CORE_MIN_RESET  = 8;
+  localparam int RADIO_MIN_RESET = 4;
+  localparam int REG_MIN_RESET   = 4;
+
+  localparam int  BUDGET_WINDOW    = 4608;
+  localparam int  OUT_PROGRESS_MAX = 30000;
+  localparam int  REG_ACK_MAX      = 4000;
+  localparam int  LATE_CHIPS       = 4;
+  localparam int  R3_SILENCE       = 16;
+  localparam int  R3_GAP_MAX       = 800;
+
+  real core_period = 7.2338;
+
+  // ---------------------------------------------------------------------------
+  // Ports of the design
+  // ---------------------------------------------------------------------------
+
+  logic        clk_core    = 1'b0;
+  logic        clk_radio   = 1'b0;
+  logic        clk_reg     = 1'b0;
+  logic        rst_core_n  = 1'b1;
+  logic        rst_radio_n = 1'b1;
+  logic        rst_reg_n   = 1'b1;
+
+  logic [3:0]  smp_valid   = 4'b0000;
+  logic [23:0] smp_data [4];
+
+  logic        pil_valid   = 1'b0;
+  logic [31:0] pil_data    = 32'd0;
+  wire         pil_ready;
+
+  wire         out_valid;
+  wire  [35:0] out_data;
+  wire  [7:0]  out_bin;
+  logic        out_ready   = 1'b1;
+
+  logic        reg_req     = 1'b0;
+  logic        reg_write   = 1'b0;
+  logic [7:0]  reg_addr    = 8'd0;
+  logic [31:0] reg_wdata   = 32'd0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+
+  logic        scan_en     = 1'b0;
+  logic        scan_mode   = 1'b0;
+  logic [33:0] scan_in     = 34'd0;
+  wire  [33:0] scan_out;
+
+  fde_top dut (
+    .clk_core    (clk_core),
+    .clk_radio   (clk_radio),
+    .clk_reg     (clk_reg),
+    .rst_core_n  (rst_core_n),
+    .rst_radio_n (rst_radio_n),
+    .rst_reg_n   (rst_reg_n),
+    .smp0_valid  (smp_valid[0]),
+    .smp0_data   (smp_data[0]),
+    .smp1_valid  (smp_valid[1]),
+    .smp1_data   (smp_data[1]),
+    .smp2_valid  (smp_valid[2]),
+    .smp2_data   (smp_data[2]),
+    .smp3_valid  (smp_valid[3]),
+    .smp3_data   (smp_data[3]),
+    .pil_valid   (pil_valid),
+    .pil_data    (pil_data),
+    .pil_ready   (pil_ready),
+    .out_valid   (out_valid),
+    .out_data    (out_data),
+    .out_bin     (out_bin),
+    .out_ready   (out_ready),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Case memories
+  // ---------------------------------------------------------------------------
+
+  logic [127:0] cmd_mem [0:4095];
+  logic [95:0]  smp_mem [0:8191];
+  logic [31:0]  pil_mem [0:16383];
+  logic [79:0]  exp_mem [0:16383];
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+
+  string  test_name       = "workload";
+  int     seed            = 1;
+  int     errors          = 0;
+  int     run_number      = 0;
+  longint core_cycle      = 0;
+  longint watchdog_limit  = 0;
+  bit     finished        = 1'b0;
+
+  real    core_release_at  = -1.0;
+  real    radio_release_at = -1.0;
+  real    reg_release_at   = -1.0;
+
+  int     radio_after     = 0;
+  int     epoch_chips     = 0;
+  int     radio_base_next = 0;
+  int     smp_ptr [4]     = '{0, 0, 0, 0};
+  int     miss_pending [4] = '{0, 0, 0, 0};
+
+  int     pil_mode        = PIL_OFF;
+  int     pil_stop        = 0;
+  int     pil_ptr         = 0;
+  bit     pil_take        = 1'b0;
+  int     gap_left        = 0;
+  int     gap_budget      = 0;
+  int     gap_budget_set  = 0;
+
+  int     ready_mode      = READY_HIGH;
+  int     stall_left      = 0;
+  int     ready_budget    = 0;
+  int     ready_budget_set = 0;
+  bit     out_take        = 1'b0;
+
+  bit     mon_on          = 1'b1;
+  int     exp_ptr         = 0;
+  int     exp_end         = 0;
+  bit     alt_b           = 1'b0;
+  bit     pil_low_check   = 1'b1;
+  bit     no_out_check    = 1'b0;
+  bit     spacing_on      = 1'b0;
+  bit     fig_on          = 1'b0;
+  longint fig_first       = 0;
+  longint fig_last        = 0;
+  int     fig_count       = 0;
+  longint last_out_cycle  = 0;
+  int     last_out_label  = -1;
+  int     blocks_done     = 0;
+
+  bit     prev_out_stall  = 1'b0;
+  logic [43:0] prev_out_word = 44'd0;
+
+  bit     r3_on           = 1'b0;
+  bit     r3_active       = 1'b0;
+  bit     r3_checked      = 1'b0;
+  int     r3_trigger      = -1;
+  int     r3_silent       = 0;
+  int     r3_len          = 0;
+  int     r3_tail         = 0;
+  int     r3_starved      = 0;
+  int     r3_strict       = 0;
+  int     r3_unstarved    = 0;
+
+  bit     prev_reg_ack    = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Random numbers, xorshift32 seeded from +seed
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] rng_state = 32'h2545F491;
+
+  function automatic logic [31:0] rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + int'(rand32() % 32'(high - low + 1));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reports
+  // ---------------------------------------------------------------------------
+
+  function automatic string where_exp(int index);
+    logic [79:0] word;
+    int label;
+    if (index >= exp_end)
+      return $sformatf("output %0d (past the last expected output)", index);
+    word = exp_mem[index];
+    label = int'(word[59:44]);
+    return $sformatf("output %0d (epoch %0d block %0d bin %0d)", index, label / 1000, label % 1000,
+                     int'(word[43:36]));
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("[%0d] %s: %0d errors, %0d of %0d expected outputs, %0d blocks", core_cycle, test_name,
+             errors, exp_ptr, exp_end, blocks_done);
+    if (errors == 0 && exp_ptr == exp_end)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+  task automatic error_msg(input string text);
+    if (finished)
+      return;
+    errors++;
+    if (errors <= 40)
+      $display("ERROR [%0d] %s: %s", core_cycle, test_name, text);
+    if (errors == 40)
+      $display("ERROR further errors not shown");
+    if (errors >= 400)
+      finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.2338;
+    #0.4;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #1.3;
+    forever #(RADIO_PERIOD / 2.0) clk_radio = ~clk_radio;
+  end
+
+  initial begin
+    #2.9;
+    forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset releases, each a quarter period after its own rising edge
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk_core) begin
+    core_cycle = core_cycle + 1;
+    if (watchdog_limit > 0 && core_cycle > watchdog_limit) begin
+      error_msg($sformatf("watchdog: run exceeded %0d core cycles, waiting for %s", watchdog_limit,
+                          where_exp(exp_ptr)));
+      finish_run();
+    end
+    #(core_period / 4.0);
+    if (!rst_core_n && core_release_at > 0.0 && $realtime >= core_release_at - 0.01) begin
+      rst_core_n = 1'b1;
+      core_release_at = -1.0;
+    end
+  end
+
+  always @(posedge clk_radio) begin
+    #(RADIO_PERIOD / 4.0);
+    if (!rst_radio_n && radio_release_at > 0.0 && $realtime >= radio_release_at - 0.01) begin
+      rst_radio_n = 1'b1;
+      radio_release_at = -1.0;
+      radio_after = 0;
+      epoch_chips = 0;
+      for (int a = 0; a < 4; a++) begin
+        smp_ptr[a] = radio_base_next;
+        miss_pending[a] = 0;
+      end
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    #(REG_PERIOD / 4.0);
+    if (!rst_reg_n && reg_release_at > 0.0 && $realtime >= reg_release_at - 0.01) begin
+      rst_reg_n = 1'b1;
+      reg_release_at = -1.0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sample streams
+  // ---------------------------------------------------------------------------
+
+  // A strobe every eight radio cycles, the first on the first rising edge
+  // after a release. cap_en rises on the sixth edge after that one, so the
+  // strobe on edge 1 is not captured and the strobe on edge 9 is the first
+  // sample of the epoch.
+  always @(negedge clk_radio) begin
+    bit strobe;
+    bit capture;
+    radio_after = radio_after + 1;
+    strobe = (radio_after % 8) == 1;
+    capture = rst_radio_n && radio_after >= 9;
+    for (int a = 0; a < 4; a++) begin
+      smp_data[a] = 24'(rand32());
+      smp_valid[a] = 1'b0;
+      if (strobe && capture && miss_pending[a] > 0) begin
+        miss_pending[a] = miss_pending[a] - 1;
+      end else if (strobe && capture) begin
+        smp_valid[a] = 1'b1;
+        smp_data[a] = smp_mem[smp_ptr[a]][24 * a +: 24];
+        smp_ptr[a] = smp_ptr[a] + 1;
+        if (a == 0)
+          epoch_chips = epoch_chips + 1;
+      end else if (strobe) begin
+        smp_valid[a] = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core side: output ready, pilot source, output monitor
+  // ---------------------------------------------------------------------------
+
+  always @(negedge clk_core) begin
+    bit want;
+    logic [79:0] word;
+    int label;
+    int lag;
+
+    if (core_cycle % longint'(BUDGET_WINDOW) == 0) begin
+      gap_budget = gap_budget_set;
+      ready_budget = ready_budget_set;
+    end
+
+    // output ready
+    if (ready_mode == READY_STALL) begin
+      if (stall_left > 0) begin
+        out_ready = 1'b0;
+        stall_left = stall_left - 1;
+      end else begin
+        out_ready = 1'b1;
+        ready_mode = READY_HIGH;
+      end
+    end else if (r3_active) begin
+      out_ready = 1'b1;
+    end else if (ready_mode == READY_RANDOM) begin
+      if (stall_left > 0) begin
+        out_ready = 1'b0;
+        stall_left = stall_left - 1;
+      end else if (ready_budget > 0 && rand_range(0, 63) == 0) begin
+        stall_left = rand_range(1, 16);
+        if (stall_left > ready_budget)
+          stall_left = ready_budget;
+        ready_budget = ready_budget - stall_left;
+        out_ready = 1'b0;
+        stall_left = stall_left - 1;
+      end else begin
+        out_ready = 1'b1;
+      end
+    end else if (ready_mode == READY_TRAFFIC) begin
+      out_ready = 1'(rand_range(0, 1));
+    end else begin
+      out_ready = 1'b1;
+    end
+
+    // pilot source; an offered word stays offered until it is taken
+    if (pil_take)
+      pil_ptr = pil_ptr + 1;
+    want = pil_mode == PIL_ON || (pil_mode == PIL_STOP_AT && pil_ptr != pil_stop);
+    if (pil_valid && !pil_take && want && rst_core_n) begin
+      pil_valid = 1'b1;
+    end else if (r3_active) begin
+      pil_valid = 1'b0;
+    end else if (gap_left > 0) begin
+      pil_valid = 1'b0;
+      gap_left = gap_left - 1;
+    end else if (want && gap_budget > 0 && rand_range(0, 63) == 0) begin
+      gap_left = rand_range(1, 12);
+      if (gap_left > gap_budget)
+        gap_left = gap_budget;
+      gap_budget = gap_budget - gap_left;
+      pil_valid = 1'b0;
+      gap_left = gap_left - 1;
+    end else begin
+      pil_valid = want;
+    end
+    pil_data = pil_valid ? pil_mem[pil_ptr] : rand32();
+    pil_take = pil_valid && pil_ready;
+
+    // port rules
+    if (!rst_core_n && out_valid)
+      error_msg("out_valid high during core reset");
+    if (!rst_core_n && pil_ready)
+      error_msg("pil_ready high during core reset");
+    if (pil_low_check && pil_ready)
+      error_msg("pil_ready high while the pilot must be disarmed");
+    if (no_out_check && out_valid)
+      error_msg($sformatf("out_valid high while no output is due, bin %0d", out_bin));
+    if (prev_out_stall && rst_core_n && (!out_valid || {out_bin, out_data} != prev_out_word))
+      error_msg("output withdrawn or changed before it was taken");
+    prev_out_stall = out_valid && !out_ready && rst_core_n;
+    prev_out_word = {out_bin, out_data};
+
+    // output monitor
+    out_take = out_valid && out_ready && rst_core_n;
+    if (out_take && mon_on) begin
+      if (exp_ptr >= exp_end) begin
+        error_msg($sformatf("unexpected output bin %0d (%0d, %0d) after the last expected output",
+                            out_bin, $signed(out_data[35:18]), $signed(out_data[17:0])));
+      end else begin
+        word = exp_mem[exp_ptr];
+        label = int'(word[59:44]);
+        if (out_bin != word[43:36] || out_data != word[35:0])
+          error_msg($sformatf("%s: expected bin %0d (%0d, %0d), got bin %0d (%0d, %0d)", where_exp(exp_ptr),
+                              word[43:36], $signed(word[35:18]), $signed(word[17:0]), out_bin,
+                              $signed(out_data[35:18]), $signed(out_data[17:0])));
+        if (spacing_on && label == last_out_label && word[43:36] != 8'd0
+            && (core_cycle - last_out_cycle < 5 || core_cycle - last_out_cycle > 11))
+          error_msg($sformatf("%s left %0d cycles after the previous bin, allowed 5 to 11",
+                              where_exp(exp_ptr), core_cycle - last_out_cycle));
+        if (word[43:36] == 8'd0) begin
+          if (fig_on) begin
+            if (fig_count == 0)
+              fig_first = core_cycle;
+            fig_last = core_cycle;
+            fig_count++;
+          end
+          r3_trigger = rand_range(20, 200);
+          r3_checked = 1'b0;
+        end
+        if (word[43:36] == 8'd255 && !finished) begin
+          blocks_done++;
+          $display("[%0d] %s: epoch %0d block %0d out", core_cycle, test_name, label / 1000, label % 1000);
+        end
+        if (r3_on && !r3_active && !r3_checked && int'(word[43:36]) == r3_trigger) begin
+          r3_active = 1'b1;
+          r3_silent = 0;
+          r3_len = 0;
+        end
+        last_out_label = label;
+        last_out_cycle = core_cycle;
+        exp_ptr++;
+      end
+    end
+
+    // A long pilot gap that starves the MAC pass: every bin whose pilot
+    // word was taken must leave while the gap lasts, except possibly the
+    // last one, whose first hold cycle the specification leaves open.
+    if (r3_active) begin
+      r3_len++;
+      r3_silent = out_take ? 0 : r3_silent + 1;
+      if (!r3_checked && r3_silent == R3_SILENCE) begin
+        r3_checked = 1'b1;
+        r3_tail = 8;
+        word = exp_mem[exp_ptr];
+        if (exp_ptr < exp_end && word[43:36] != 8'd0) begin
+          lag = pil_ptr - int'(word[79:60]);
+          r3_starved++;
+          if (lag == 0)
+            r3_strict++;
+          else if (lag != 1)
+            error_msg($sformatf("pilot gap: %s not out %0d cycles into the hold, pilot words taken to %0d",
+                                where_exp(exp_ptr), R3_SILENCE, pil_ptr - 1));
+        end else begin
+          r3_unstarved++;
+        end
+      end
+      if (r3_checked) begin
+        if (r3_tail == 0)
+          r3_active = 1'b0;
+        r3_tail--;
+      end else if (r3_len > R3_GAP_MAX) begin
+        r3_active = 1'b0;
+        r3_checked = 1'b1;
+        r3_unstarved++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register side rules
+  // ---------------------------------------------------------------------------
+
+  always @(negedge clk_reg) begin
+    if (!rst_reg_n && reg_ack)
+      error_msg("reg_ack high during a register reset");
+    if (!rst_core_n && reg_ack && !prev_reg_ack)
+      error_msg("reg_ack rose during a core reset");
+    prev_reg_ack = reg_ack;
+    if (!reg_req) begin
+      reg_addr = 8'(rand32());
+      reg_wdata = rand32();
+      reg_write = 1'(rand32());
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register master, four-phase; a register reset makes it drop the request
+  // ---------------------------------------------------------------------------
+
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit aborted);
+    int waited;
+    aborted = 1'b0;
+    rdata = 32'd0;
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    waited = 0;
+    forever begin
+      @(negedge clk_reg);
+      if (!rst_reg_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (reg_ack) begin
+        rdata = reg_rdata;
+        break;
+      end
+      waited++;
+      if (waited > REG_ACK_MAX) begin
+        error_msg($sformatf("register 0x%02h: no acknowledge in %0d register cycles", addr, REG_ACK_MAX));
+        finish_run();
+      end
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    while (!aborted && reg_ack && rst_reg_n) begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > REG_ACK_MAX) begin
+        error_msg($sformatf("register 0x%02h: acknowledge stays high", addr));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic reg_check(input logic [7:0] addr, input logic [31:0] expect_value, input logic [31:0] mask);
+    logic [31:0] rdata;
+    bit aborted;
+    reg_access(1'b0, addr, 32'd0, rdata, aborted);
+    if (aborted)
+      error_msg($sformatf("read of register 0x%02h aborted", addr));
+    else if ((rdata & mask) != (expect_value & mask))
+      error_msg($sformatf("register 0x%02h read 0x%08h, expected 0x%08h under mask 0x%08h", addr,
+                          rdata & mask, expect_value & mask, mask));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets asserted by the bench
+  // ---------------------------------------------------------------------------
+
+  task automatic assert_all_resets(input int base);
+    rst_core_n = 1'b0;
+    rst_radio_n = 1'b0;
+    rst_reg_n = 1'b0;
+    pil_low_check = 1'b1;
+    core_release_at = $realtime + CORE_MIN_RESET * core_period;
+    radio_release_at = $realtime + RADIO_MIN_RESET * RADIO_PERIOD;
+    reg_release_at = $realtime + REG_MIN_RESET * REG_PERIOD;
+    radio_base_next = base;
+  endtask
+
+  // Random register and port traffic before a reset; nothing is checked.
+  task automatic random_traffic(input int cycles);
+    longint stop;
+    logic [31:0] rdata;
+    logic [7:0] addr;
+    bit aborted;
+    int pick;
+    stop = core_cycle + longint'(cycles);
+    ready_mode = READY_TRAFFIC;
+    gap_budget_set = 1000;
+    while (core_cycle < stop) begin
+      pick = rand_range(0, 9);
+      case (pick)
+        0: addr = 8'h01;
+        1: addr = 8'h02;
+        2: addr = 8'h03;
+        3: addr = 8'h04;
+        4: addr = 8'h05;
+        5: addr = 8'h06;
+        6: addr = 8'h08;
+        7: addr = 8'h0A;
+        default: addr = 8'(rand32());
+      endcase
+      reg_access(1'(rand_range(0, 1)), addr, (addr == 8'h01) ? 32'(rand_range(0, 1)) : rand32(), rdata, aborted);
+      if (rand_range(0, 7) == 0)
+        miss_pending[rand_range(0, 3)] = 1;
+      repeat (rand_range(0, 40)) @(posedge clk_core);
+    end
+    ready_mode = READY_HIGH;
+    gap_budget_set = 0;
+    gap_budget = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Command interpreter
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_outputs(input int count);
+    int last_ptr;
+    int idle;
+    last_ptr = exp_ptr;
+    idle = 0;
+    while (exp_ptr < count) begin
+      @(negedge clk_core);
+      if (exp_ptr != last_ptr) begin
+        last_ptr = exp_ptr;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+      if (idle > OUT_PROGRESS_MAX) begin
+        error_msg($sformatf("no output for %0d cycles, waiting for %s", OUT_PROGRESS_MAX, where_exp(exp_ptr)));
+        finish_run();
+      end
+    end
+  endtask
+
+  initial begin : interpreter
+    logic [127:0] command;
+    logic [7:0]   op;
+    logic [23:0]  arg_a;
+    logic [31:0]  arg_b;
+    logic [31:0]  arg_c;
+    logic [31:0]  arg_d;
+    logic [31:0]  rdata;
+    logic [31:0]  inflight_data;
+    bit           aborted;
+    bit           inflight_aborted;
+    bit           inflight_done;
+    bit           sweep_done;
+    int           pc;
+    int           kind;
+    string        prefix;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      rng_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    prefix = {"tests/cases/", test_name};
+    $readmemh({prefix, ".cmd.hex"}, cmd_mem);
+    $readmemh({prefix, ".smp.hex"}, smp_mem);
+    $readmemh({prefix, ".pil.hex"}, pil_mem);
+    $readmemh({prefix, ".exp.hex"}, exp_mem);
+    if (cmd_mem[0][127:120] !== OP_HEADER) begin
+      $display("ERROR %s: no command file %s.cmd.hex", test_name, prefix);
+      errors++;
+      finish_run();
+    end
+
+    // The power-on reset is given twice. A simulator starts each reset
+    // synchronizer at zero, so only the second assertion gives its output
+    // the falling edge that asynchronous resets behind a closed clock gate
+    // need.
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      @(posedge clk_core);
+      #(core_period / 4.0);
+      rst_core_n = 1'b0;
+      rst_radio_n = 1'b0;
+      rst_reg_n = 1'b0;
+      core_release_at = $realtime + 16.0 * core_period;
+      radio_release_at = $realtime + 6.0 * RADIO_PERIOD;
+      reg_release_at = $realtime + 6.0 * REG_PERIOD;
+      wait (rst_core_n && rst_radio_n && rst_reg_n);
+      repeat (4) @(posedge clk_radio);
+    end
+
+    pc = 0;
+    while (!finished) begin
+      command = cmd_mem[pc];
+      pc++;
+      op = command[127:120];
+      arg_a = command[119:96];
+      arg_b = command[95:64];
+      arg_c = command[63:32];
+      arg_d = command[31:0];
+      case (op)
+        OP_HEADER: begin
+          exp_end = int'(arg_a);
+          watchdog_limit = longint'(arg_b);
+          run_number = int'(arg_d);
+          $display("[%0d] %s: run %0d, %0d expected outputs, seed %0d", core_cycle, test_name, run_number,
+                   exp_end, seed);
+        end
+
+        OP_WAIT_CORE: begin
+          repeat (arg_b) @(posedge clk_core);
+        end
+
+        OP_WAIT_CHIP: begin
+          if (epoch_chips > int'(arg_b) + LATE_CHIPS)
+            error_msg($sformatf("timeline: epoch chip %0d reached before the step planned at chip %0d",
+                                epoch_chips, arg_b));
+          wait (epoch_chips >= int'(arg_b));
+        end
+
+        OP_WAIT_OUT: begin
+          wait_outputs(alt_b ? int'(arg_c) : int'(arg_b));
+        end
+
+        OP_REG_WR: begin
+          reg_access(1'b1, arg_a[7:0], arg_b, rdata, aborted);
+          if (aborted)
+            error_msg($sformatf("write of register 0x%02h aborted", arg_a[7:0]));
+        end
+
+        OP_REG_RD: begin
+          if (arg_d == 0 || (arg_d == 1 && !alt_b) || (arg_d == 2 && alt_b))
+            reg_check(arg_a[7:0], arg_b, arg_c);
+        end
+
+        OP_REG_RD_EITHER: begin
+          reg_access(1'b0, arg_a[7:0], 32'd0, rdata, aborted);
+          if (aborted || ((rdata & arg_d) != (arg_b & arg_d) && (rdata & arg_d) != (arg_c & arg_d)))
+            error_msg($sformatf("register 0x%02h read 0x%08h, expected 0x%08h or 0x%08h (written whole or not at all)",
+                                arg_a[7:0], rdata & arg_d, arg_b & arg_d, arg_c & arg_d));
+        end
+
+        OP_RST_CORE: begin
+          inflight_done = 1'b0;
+          if (arg_c[0]) begin
+            fork
+              begin
+                reg_access(1'b0, 8'h00, 32'd0, inflight_data, inflight_aborted);
+                inflight_done = 1'b1;
+              end
+            join_none
+            wait (reg_req);
+            repeat (int'(arg_c[15:8])) @(posedge clk_core);
+          end
+          @(posedge clk_core);
+          #(core_period / 4.0);
+          rst_core_n = 1'b0;
+          pil_low_check = 1'b1;
+          core_release_at = $realtime + arg_b * core_period;
+          wait (rst_core_n);
+          if (arg_c[0]) begin
+            wait (inflight_done);
+            if (inflight_aborted || inflight_data != 32'h0FDE0100)
+              error_msg($sformatf("read of ID in flight across a core reset returned 0x%08h", inflight_data));
+          end
+        end
+
+        OP_RST_RADIO: begin
+          repeat (int'(arg_a)) @(posedge clk_radio);
+          @(posedge clk_radio);
+          #(RADIO_PERIOD / 4.0);
+          rst_radio_n = 1'b0;
+          radio_base_next = int'(arg_c);
+          radio_release_at = $realtime + arg_b * RADIO_PERIOD;
+          wait (rst_radio_n);
+        end
+
+        OP_RST_REG: begin
+          @(posedge clk_reg);
+          #(REG_PERIOD / 4.0);
+          rst_reg_n = 1'b0;
+          reg_release_at = $realtime + arg_b * REG_PERIOD;
+          wait (rst_reg_n);
+        end
+
+        OP_PIL_MODE: begin
+          pil_mode = int'(arg_a);
+          pil_stop = int'(arg_b);
+        end
+
+        OP_PIL_SEEK: begin
+          pil_ptr = int'(arg_b);
+          pil_take = 1'b0;
+        end
+
+        OP_READY_MODE: begin
+          ready_mode = int'(arg_a);
+          ready_budget_set = int'(arg_b);
+          stall_left = (ready_mode == READY_STALL) ? int'(arg_b) : 0;
+        end
+
+        OP_MONITOR: begin
+          mon_on = arg_a[0];
+          if (mon_on)
+            exp_ptr = int'(arg_b);
+        end
+
+        OP_OPT_RESOLVE: begin
+          if (exp_ptr == int'(arg_b)) begin
+            alt_b = 1'b1;
+            exp_ptr = int'(arg_c);
+            exp_end = int'(arg_d);
+            $display("[%0d] %s: block at %s did not start", core_cycle, test_name, where_exp(int'(arg_b)));
+          end else if (exp_ptr == int'(arg_b) + 256) begin
+            alt_b = 1'b0;
+            exp_end = int'(arg_c);
+            $display("[%0d] %s: optional block started and ran whole", core_cycle, test_name);
+          end else begin
+            error_msg($sformatf("optional block neither whole nor absent: %0d of 256 bins", exp_ptr - int'(arg_b)));
+          end
+        end
+
+        OP_MISS: begin
+          miss_pending[arg_a[1:0]] = miss_pending[arg_a[1:0]] + int'(arg_b);
+        end
+
+        OP_PIL_LOW: pil_low_check = arg_a[0];
+
+        OP_NO_OUT: no_out_check = arg_a[0];
+
+        OP_SPACING: spacing_on = arg_a[0];
+
+        OP_FIGURE: fig_on = arg_a[0];
+
+        OP_R3GAP: r3_on = arg_a[0];
+
+        OP_GAPS: gap_budget_set = int'(arg_b);
+
+        OP_REG_SWEEP: begin
+          kind = int'(arg_a[23:16]);
+          sweep_done = 1'b0;
+          fork
+            begin
+              reg_access(kind == SWEEP_REG_WRITE || kind == SWEEP_ALL_WRITE, arg_a[7:0], arg_b, inflight_data,
+                         inflight_aborted);
+              sweep_done = 1'b1;
+            end
+          join_none
+          wait (reg_req);
+          if (kind == SWEEP_ALL_WRITE) begin
+            @(posedge clk_core);
+            repeat (arg_c) @(posedge clk_core);
+            #(core_period / 4.0);
+            assert_all_resets(int'(arg_d));
+          end else begin
+            @(posedge clk_reg);
+            repeat (arg_c) @(posedge clk_reg);
+            #(REG_PERIOD / 4.0);
+            rst_reg_n = 1'b0;
+            reg_release_at = $realtime + REG_MIN_RESET * REG_PERIOD;
+          end
+          wait (sweep_done);
+          wait (rst_reg_n);
+        end
+
+        OP_RANDOM: begin
+          random_traffic(int'(arg_b));
+        end
+
+        OP_CHIP_BELOW: begin
+          if (epoch_chips >= int'(arg_b))
+            error_msg($sformatf("timeline: epoch chip %0d reached, the step had to end before chip %0d",
+                                epoch_chips, arg_b));
+        end
+
+        OP_PHASE: begin
+          $display("[%0d] %s: phase %0d", core_cycle, test_name, arg_a);
+        end
+
+        OP_END: begin
+          wait_outputs(exp_end);
+          repeat (400) @(negedge clk_core);
+          if (fig_on) begin
+            if (fig_count < 9)
+              error_msg($sformatf("block_cycles needs at least nine blocks, saw %0d", fig_count));
+            else
+              $display("FIGURE block_cycles %0d",
+                       longint'(real'(fig_last - fig_first) / real'(fig_count - 1) + 0.5));
+          end
+          if (r3_on) begin
+            $display("[%0d] %s: %0d pilot gaps starved the MAC pass, %0d with every taken bin out, %0d did not starve",
+                     core_cycle, test_name, r3_starved, r3_strict, r3_unstarved);
+            if (r3_starved == 0)
+              error_msg("no pilot gap starved the MAC pass, the latency check did not run");
+          end
+          finish_run();
+        end
+
+        default: begin
+          error_msg($sformatf("unknown command 0x%02h at %0d", op, pc - 1));
+          finish_run();
+        end
+      endcase
+    end
+  end
+
+endmodule
