@@ -44,8 +44,8 @@ module fde_top #(
   // test
   input         scan_en,
   input         scan_mode,
-  input  [33:0] scan_in,
-  output [33:0] scan_out
+  input  [37:0] scan_in,
+  output [37:0] scan_out
 );
 
   // ===========================================================================
@@ -323,11 +323,11 @@ module fde_top #(
     .sat_pulse    (sat_pulse[3])
   );
 
-  // The top's own chains 24 to 33 are stitched after placement
+  // The top's own chains 24 to 37 are stitched after placement
   wire unused_scan;
 
-  assign unused_scan = &{1'b0, scan_in[33:24]};
-  assign scan_out    = {10'd0, branch_scan_out};
+  assign unused_scan = &{1'b0, scan_in[37:24]};
+  assign scan_out    = {14'd0, branch_scan_out};
 
   // ===========================================================================
   // Sequencer

@@ -103,8 +103,8 @@ module fde_top_tb;
 
   logic        scan_en     = 1'b0;
   logic        scan_mode   = 1'b0;
-  logic [33:0] scan_in     = 34'd0;
-  wire  [33:0] scan_out;
+  logic [37:0] scan_in     = 38'd0;
+  wire  [37:0] scan_out;
 
   fde_top dut (
     .clk_core    (clk_core),
