@@ -24,13 +24,8 @@ module reset_sync (
   end
 
   // The reset port drives the output directly in scan mode, so that the
-  // tester controls every asynchronous reset. A library multiplexer keeps
-  // the select from being built of gates that could pulse the reset.
-  sky130_fd_sc_hd__mux2_1 u_bypass (
-    .A0 (release_out),
-    .A1 (rst_n),
-    .S  (scan_mode),
-    .X  (rst_sync_n)
-  );
+  // tester controls every asynchronous reset. scan_mode is static, so the
+  // select never turns together with an arm.
+  assign rst_sync_n = scan_mode ? rst_n : release_out;
 
 endmodule

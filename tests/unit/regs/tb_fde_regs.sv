@@ -120,6 +120,7 @@ module tb_fde_regs;
 
   integer errors;
   integer transfer;
+  reg     powered;
 
   task model_reset;
     begin
@@ -193,6 +194,7 @@ module tb_fde_regs;
   reg [15:0] arm_start_seen;
   reg     sat_race;
   integer index;
+  integer branch;
 
   // Saturated-bin pulses, counted here as the bank counts them; the clear
   // instant is taken from the bank itself
@@ -200,11 +202,11 @@ module tb_fde_regs;
     if (!rst_core_n) begin
       model_sat <= 32'd0;
     end else begin
-      for (index = 0; index < 4; index = index + 1) begin
+      for (branch = 0; branch < 4; branch = branch + 1) begin
         if (dut.sat_clear) begin
-          model_sat[8 * index +: 8] <= {7'd0, sat_pulse[index]};
-        end else if (sat_pulse[index] && model_sat[8 * index +: 8] != 8'hFF) begin
-          model_sat[8 * index +: 8] <= model_sat[8 * index +: 8] + 8'd1;
+          model_sat[8 * branch +: 8] <= {7'd0, sat_pulse[branch]};
+        end else if (sat_pulse[branch] && model_sat[8 * branch +: 8] != 8'hFF) begin
+          model_sat[8 * branch +: 8] <= model_sat[8 * branch +: 8] + 8'd1;
         end
       end
     end
@@ -245,9 +247,11 @@ module tb_fde_regs;
   // Acknowledge during resets
   // ===========================================================================
 
+  // The synchronized resets assert with the raw ones and cover their release
+
   always @(posedge clk_reg or posedge clk_core or negedge raw_rst_core_n or negedge raw_rst_reg_n) begin
     #0.01;
-    if (!raw_rst_core_n || !raw_rst_reg_n) begin
+    if ((!rst_core_n || !rst_reg_n) && powered) begin
       check(reg_ack === 1'b0, "reg_ack not low during a reset");
     end
     if (raw_rst_reg_n && rst_reg_n && transfer > 0) begin
@@ -321,11 +325,11 @@ module tb_fde_regs;
         wait (raw_rst_reg_n);
       end else begin
         wait_cycles = 0;
-        while (reg_ack) begin
+        while (reg_ack && wait_cycles <= TIMEOUT) begin
           @(posedge clk_reg);
           wait_cycles = wait_cycles + 1;
-          check(wait_cycles <= TIMEOUT, "acknowledge stuck high");
         end
+        check(wait_cycles <= TIMEOUT, "acknowledge stuck high");
         if (timed) begin
           release_min = (wait_cycles < release_min) ? wait_cycles : release_min;
           release_max = (wait_cycles > release_max) ? wait_cycles : release_max;
@@ -343,7 +347,6 @@ module tb_fde_regs;
   real       reset_length;
   real       core_length;
   real       reg_length;
-  reg        req_at_core_release;
 
   task inject_reset;
     begin
@@ -355,7 +358,6 @@ module tb_fde_regs;
           raw_rst_core_n  = 1'b0;
           core_reset_seen = 1'b1;
           #(core_length);
-          req_at_core_release = reg_req;
           raw_rst_core_n  = 1'b1;
         end
         3'd2: begin
@@ -368,7 +370,6 @@ module tb_fde_regs;
           raw_rst_reg_n   = 1'b0;
           core_reset_seen = 1'b1;
           #(CORE_RESET);
-          req_at_core_release = reg_req;
           raw_rst_core_n  = 1'b1;
           #(REG_RESET - CORE_RESET);
           raw_rst_reg_n   = 1'b1;
@@ -388,12 +389,21 @@ module tb_fde_regs;
   reg [31:0] after_value;
   reg [31:0] expected_value;
   reg [31:0] model_value;
+  reg        first_aborted;
+  reg        first_ack_early;
   integer    resets_core;
   integer    resets_reg;
   integer    reads_checked;
   integer    writes_checked;
   integer    sat_races;
   integer    addr_choice;
+
+  // Watchdog
+  initial begin
+    #50000000;
+    $display("FAIL");
+    $fatal(1, "regs bench timed out");
+  end
 
   initial begin
     errors          = 0;
@@ -430,12 +440,15 @@ module tb_fde_regs;
     sat_pulse       = 4'd0;
     raw_rst_core_n  = 1'b1;
     raw_rst_reg_n   = 1'b1;
+    powered         = 1'b0;
     model_reset;
 
-    // Power-on resets, released at unrelated times
-    #0.5;
+    // Power-on resets, released at unrelated times. The synchronizers run
+    // first, so that a random start state gives the resets an edge.
+    #100;
     raw_rst_core_n = 1'b0;
     raw_rst_reg_n  = 1'b0;
+    powered        = 1'b1;
     #(100 + ($urandom % 50));
     raw_rst_core_n = 1'b1;
     #($urandom % 50);
@@ -447,6 +460,9 @@ module tb_fde_regs;
       transfer = transfer + 1;
       do_transfer(1'b0, index[7:0], 32'd0, 1'b1);
       check(read_data == expected_read(index[7:0]), "reset value differs");
+      if (read_data != expected_read(index[7:0])) begin
+        $display("  addr %h read %h expected %h", index[7:0], read_data, expected_read(index[7:0]));
+      end
     end
 
     for (transfer = 1; transfer <= TRANSFERS; transfer = transfer + 1) begin
@@ -482,15 +498,17 @@ module tb_fde_regs;
       reset_delay     = ($urandom % 400000) / 1000.0;
       hold_over_reset = (reset_kind >= 3'd2) && (($urandom % 2) == 0);
       core_reset_seen = 1'b0;
-      req_at_core_release = 1'b0;
       before_value    = expected_read(op_addr);
 
       arm_pulses    = 0;
       status_pulses = 0;
       skip_pulses   = 0;
 
+      // An interrupted transfer is half the time read back in the first
+      // register clock cycle after the reset ends
       if (reset_kind == 3'd0) begin
         do_transfer(op_write, op_addr, op_data, 1'b1);
+        repeat (12) @(posedge clk_reg);
       end else begin
         resets_core = resets_core + ((reset_kind != 3'd2) ? 1 : 0);
         resets_reg  = resets_reg + ((reset_kind != 3'd1) ? 1 : 0);
@@ -498,8 +516,10 @@ module tb_fde_regs;
           do_transfer(op_write, op_addr, op_data, 1'b0);
           inject_reset;
         join
+        if (($urandom % 2) == 0) begin
+          repeat (12) @(posedge clk_reg);
+        end
       end
-      repeat (12) @(posedge clk_reg);
       sat_race = 1'b0;
       sat_pulse = 4'd0;
 
@@ -523,26 +543,29 @@ module tb_fde_regs;
       end else begin
 
         // Interrupted transfer: the register holds the old or the new value
-        // in whole; a request still held when the core leaves reset is served
+        // in whole; a request not acknowledged before a core reset, or held
+        // over a register reset, is served after it
         if (reset_kind != 3'd2) begin
           model_reset;
         end
-        if (!aborted && !op_write && !ack_before_core_reset) begin
+        if (reset_kind != 3'd2 && !aborted && !op_write && !ack_before_core_reset) begin
           check(read_data == expected_read(op_addr), "read after a core reset differs");
+        end
+        if (reset_kind == 3'd2 && !aborted && !op_write) begin
+          check(read_data == before_value, "read across a register reset differs");
         end
         model_value = expected_read(op_addr);
         if (op_write) begin
           model_write(op_addr, op_data);
         end
         expected_value = expected_read(op_addr);
+        first_aborted   = aborted;
+        first_ack_early = ack_before_core_reset;
         do_transfer(1'b0, op_addr, 32'd0, 1'b0);
         after_value = read_data;
-        if (reset_kind == 3'd2 && !aborted && !op_write) begin
-          check(read_data == before_value, "read across a register reset differs");
-        end
         if (op_write && reset_kind == 3'd2 && hold_over_reset) begin
           check(after_value == expected_value, "write held across a register reset not served");
-        end else if (op_write && req_at_core_release) begin
+        end else if (op_write && reset_kind != 3'd2 && !first_aborted && !first_ack_early) begin
           check(after_value == expected_value, "write held across a core reset not served");
         end else if (reset_kind == 3'd2) begin
           check(after_value == expected_value || after_value == before_value, "write torn by a register reset");

@@ -1,0 +1,133 @@
+# ===========================================================================
+# fde_top.toml  Sign-off configuration of the equalizer top
+# ===========================================================================
+
+include = "signoff/fde_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/fde_top/synth/fde_top.v"
+def   = "build/fde_top/layout/final.def"
+gds   = "build/fde_top/layout/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fde_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fde_top.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Memories and the hardened branch
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The branch stands as a black box with its RTL's ports until the layout
+# writes its abstract, GDS and a timing view for each corner
+[[macro]]
+name = "fde_branch"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_radio_n", "rst_reg_n"]
+reason = "scan mode routes each raw reset past its synchronizer to every flop of its domains; the tester holds the resets while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_radio_n", "rst_reg_n"]
+reason = "raw resets, asserted at once and released through a two-stage reset synchronizer in each domain that they clear"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en", "scan_mode"]
+reason = "test controls, constant in each mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cap_en_q"]
+reason = "capture enable from clk_radio, seen by the sequencer as the radio side running"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_q"]
+reason = "four-phase register request from clk_reg"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_ack_q"]
+reason = "four-phase register acknowledge from clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.write_hold_q", "u_regs.addr_hold_q", "u_regs.wdata_hold_q"]
+reason = "request fields held on clk_reg from the request until the acknowledge; the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata_q"]
+reason = "read data held on clk_core from the acknowledge until the next request; clk_reg loads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core_reset.release_out"]
+reason = "the synchronized core reset also clears the acknowledge registers on clk_reg; their inputs stay low for three core cycles after its release, so the release meets a constant"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops after the floorplan, and the chains are stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------------
+
+# Scan data keeps 30% of its chain's period outside, in both modes. While
+# scan shifts the functional ports are held, and each keeps 30% of the
+# shift period.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name      = "smp*"
+modes     = ["shift"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name       = "pil_*"
+modes      = ["shift"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name       = "out_*"
+modes      = ["shift"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name       = "reg_*"
+modes      = ["shift"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
