@@ -1,0 +1,19 @@
+# ===========================================================================
+# global_place.tcl  Timing-driven global placement
+# ===========================================================================
+
+source $::env(FLOW_DIR)/kit.tcl
+read_db $layout_dir/scan_swap.odb
+source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/layers.tcl
+
+global_placement -timing_driven -routability_driven -density 0.6 -random_seed 1
+
+source $::env(FLOW_DIR)/supply_check.tcl
+save_stage gpl
+
+# Timing at the slow corner with ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $layout_dir/gpl_setup.rpt
+source $::env(FLOW_DIR)/stage_metrics.tcl
+stage_metrics gpl

@@ -1,0 +1,57 @@
+# ===========================================================================
+# kit.tcl  IHP SG13G2 views and settings of every layout stage
+# ===========================================================================
+
+# Kit folders
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir     $::env(SRAM_DIR)
+set level        $::env(LEVEL)
+set layout_dir   $::env(LAYOUT_DIR)
+
+# Memories of both levels
+set memory_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+# Slow corner views
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach master $memory_masters {
+  read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+if {$level eq "fde_top"} {
+  read_liberty $::env(BRANCH_LIB)
+}
+
+# Scan equivalents of the flops that synthesis uses
+set scan_masters {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# Site and placement grid
+set site_width  0.48
+set row_height  3.78
+
+# Database, DEF and netlist of a finished stage
+proc save_stage {stage} {
+  write_db      $::layout_dir/$stage.odb
+  write_def     $::layout_dir/$stage.def
+  write_verilog $::layout_dir/$stage.v
+}
+
+# Microns from database units and back
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc database_units {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Cells kept out of repairs: the clock gates stay as instantiated
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Highest signal layer of each level
+set signal_top_layer [dict get {fde_branch Metal5 fde_top TopMetal1} $level]

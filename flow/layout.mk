@@ -1,0 +1,139 @@
+# ===========================================================================
+# layout.mk  Floorplan to placement stages of both levels
+# ===========================================================================
+
+include tools/layout_tools.mk
+
+# ---------------------------------------------------------------------------
+# Settings
+# ---------------------------------------------------------------------------
+
+LAYOUT_BUILD       ?= build
+LAYOUT_LEVELS      := fde_branch fde_top
+PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR           ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+fde_branch_NETLIST ?= build/fde_branch/synth/fde_branch.v
+fde_top_NETLIST    ?= build/fde_top/synth/fde_top.v
+fde_branch_SDC     ?= constraints/fde_branch.func.sdc
+fde_top_SDC        ?= constraints/fde_top.func.sdc
+BRANCH_VIEWS       := $(LAYOUT_BUILD)/fde_branch/views
+BRANCH_LEF         := $(BRANCH_VIEWS)/fde_branch.lef
+BRANCH_LIB         := $(BRANCH_VIEWS)/fde_branch_slow.lib
+
+# Scripts of each stage, the one run first; LEVEL becomes the level's name
+layout_common            := flow/kit.tcl flow/constraints.tcl
+layout_scripts.floorplan := flow/floorplan.tcl flow/floorplan_LEVEL.tcl flow/tracks.tcl
+layout_scripts.pdn       := flow/pdn.tcl flow/pdn_LEVEL.tcl flow/supply_check.tcl
+layout_scripts.scan_swap := flow/scan_swap.tcl flow/supply_check.tcl
+layout_scripts.gpl       := flow/global_place.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
+layout_scripts.stitched  := flow/scan_stitch.tcl flow/scan_chains.tcl flow/supply_check.tcl
+layout_scripts.dpl       := flow/detail_place.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
+
+# The top places the branch from its abstract and timing view
+layout_needs.fde_top := $(BRANCH_LEF) $(BRANCH_LIB)
+
+layout_env = LEVEL=$(1) LAYOUT_DIR=$(LAYOUT_BUILD)/$(1)/layout FLOW_DIR=flow \
+  NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+  BRANCH_LEF=$(BRANCH_LEF) BRANCH_LIB=$(BRANCH_LIB)
+
+# A stage runs again only when the content of its inputs changes: its hash
+# file is rewritten only then, and the previous stage is an order-only
+# prerequisite whose DEF is part of the hash
+layout_hash = { sha256sum $(2); echo "$(3)"; } | sha256sum > $(1).new; \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+# $(1) level, $(2) stage, $(3) previous stage
+define layout_stage
+$(LAYOUT_BUILD)/$(1)/layout/$(2).hash: FORCE | $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).odb,$(layout_needs.$(1)))
+	@mkdir -p $(LAYOUT_BUILD)/$(1)/layout
+	@$$(call layout_hash,$$@,$(layout_common) $(subst LEVEL,$(1),$(layout_scripts.$(2))) $(layout_needs.$(1)) \
+	  $($(1)_NETLIST) $($(1)_SDC) $(wildcard constraints/$(1).crossings.sdc) $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).def),$(1) $(2))
+
+$(LAYOUT_BUILD)/$(1)/layout/$(2).odb: $(LAYOUT_BUILD)/$(1)/layout/$(2).hash | $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).odb)
+	@echo "layout: $(1) $(2)"
+	$$(call layout_env,$(1)) $$(call layout_run,$(LAYOUT_BUILD)/$(1)/layout/$(2).log,$(firstword $(layout_scripts.$(2))))
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),\
+  $(eval $(call layout_stage,$(level),floorplan,))\
+  $(eval $(call layout_stage,$(level),pdn,floorplan))\
+  $(eval $(call layout_stage,$(level),scan_swap,pdn))\
+  $(eval $(call layout_stage,$(level),gpl,scan_swap))\
+  $(eval $(call layout_stage,$(level),stitched,gpl))\
+  $(eval $(call layout_stage,$(level),dpl,stitched)))
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+.PHONY: layout-fde_branch layout-fde_top ci-branch-gpl check-floorplan-fde_branch check-floorplan-fde_top \
+  views-fde_branch pictures test-floorplan-check FORCE
+
+layout-fde_branch: $(LAYOUT_BUILD)/fde_branch/layout/dpl.odb check-floorplan-fde_branch
+layout-fde_top: $(LAYOUT_BUILD)/fde_top/layout/dpl.odb check-floorplan-fde_top
+
+# Floorplan and scan targets on the placed design
+define layout_check
+check-floorplan-$(1): $(LAYOUT_BUILD)/$(1)/layout/dpl.odb
+	$$(call layout_env,$(1)) CHECK_DEF=$(LAYOUT_BUILD)/$(1)/layout/dpl.def CHECK_STAGE=dpl \
+	  $$(call layout_run,$(LAYOUT_BUILD)/$(1)/layout/check_floorplan.log,scripts/check_floorplan.tcl)
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_check,$(level))))
+
+# CI: the branch through global placement and stitching, held to its floorplan
+ci-branch-gpl: $(LAYOUT_BUILD)/fde_branch/layout/stitched.odb
+	$(call layout_env,fde_branch) CHECK_DEF=$(LAYOUT_BUILD)/fde_branch/layout/stitched.def CHECK_STAGE=stitched \
+	  $(call layout_run,$(LAYOUT_BUILD)/fde_branch/layout/check_floorplan_gpl.log,scripts/check_floorplan.tcl)
+
+# Abstract and slow-corner timing view of the placed branch for the top
+views-fde_branch: $(BRANCH_LEF) $(BRANCH_LIB)
+$(BRANCH_LEF) $(BRANCH_LIB) &: $(LAYOUT_BUILD)/fde_branch/layout/dpl.odb flow/abstract.tcl
+	@mkdir -p $(BRANCH_VIEWS)
+	$(call layout_env,fde_branch) VIEW_DIR=$(BRANCH_VIEWS) \
+	  $(call layout_run,$(BRANCH_VIEWS)/abstract.log,flow/abstract.tcl)
+
+# Pictures of the placed levels, drawn by the open router's viewer
+define layout_picture
+runs/$(1)_$(2).png: $(LAYOUT_BUILD)/$(1)/layout/$(2).odb flow/picture.tcl
+	$$(call layout_env,$(1)) PICTURE_DEF=$(LAYOUT_BUILD)/$(1)/layout/$(2).def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_BUILD)/$(1)/layout/picture_$(2).log 2>&1
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach stage,gpl dpl,$(eval $(call layout_picture,$(level),$(stage)))))
+pictures: runs/fde_branch_dpl.png runs/fde_top_dpl.png
+
+# Each layout check must fail on its fault: a turned memory and an open
+# memory supply in the placed branch, and a constraint that matches nothing
+# and unconstrained outputs at the branch's floorplan
+layout_test_dir := $(LAYOUT_BUILD)/fde_branch/layout_tests
+
+# $(1) fault, $(2) message that the failing run must print
+define layout_fault_check
+	python3 tests/floorplan/bad_inputs.py $(1) $(LAYOUT_BUILD)/fde_branch/layout/dpl.def $(layout_test_dir)/$(1).def
+	@if $(call layout_env,fde_branch) CHECK_DEF=$(layout_test_dir)/$(1).def CHECK_STAGE=dpl \
+	  $(call layout_run,$(layout_test_dir)/$(1).log,scripts/check_floorplan.tcl) > /dev/null 2>&1; then \
+	  echo "test-floorplan-check: $(1) passed the floorplan check"; exit 1; fi
+	grep -q '$(2)' $(layout_test_dir)/$(1).log
+	@echo "test-floorplan-check: $(1) fails the floorplan check"
+endef
+define layout_fault_stage
+	python3 tests/floorplan/bad_inputs.py $(1) $(fde_branch_SDC) $(layout_test_dir)/$(1).sdc
+	@if $(call layout_env,fde_branch) LAYOUT_DIR=$(layout_test_dir) SDC=$(layout_test_dir)/$(1).sdc \
+	  $(call layout_run,$(layout_test_dir)/$(1).log,flow/floorplan.tcl) > /dev/null 2>&1; then \
+	  echo "test-floorplan-check: $(1) passed the floorplan stage"; exit 1; fi
+	grep -q '$(2)' $(layout_test_dir)/$(1).log
+	@echo "test-floorplan-check: $(1) stops the floorplan stage"
+endef
+
+test-floorplan-check: $(LAYOUT_BUILD)/fde_branch/layout/dpl.odb
+	@mkdir -p $(layout_test_dir)
+	$(call layout_fault_check,rotated_memory,^FAIL .* is R90, R0 or MX)
+	$(call layout_fault_check,open_supply,^FAIL  every supply pin on its net)
+	$(call layout_fault_stage,unmatched_constraint,patterns match nothing)
+	$(call layout_fault_stage,unconstrained_output,unconstrained endpoints)
+
+.DELETE_ON_ERROR:

@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# bad_inputs.py  Faulty layouts and constraints for the layout checks
+# ===========================================================================
+
+import re
+import sys
+
+MEMORY = re.compile(r"^(\s*-\s+\S+\s+RM_IHPSG13_\S+.*\(\s*-?\d+\s+-?\d+\s*\)\s+)(N|S|FN|FS)(\b.*)$")
+SUPPLY = re.compile(r"\(\s+\*\s+VDD!\s+\)\s*")
+
+
+def rotated_memory(lines):
+    """One placed memory turned to R90."""
+    for index, line in enumerate(lines):
+        match = MEMORY.match(line)
+        if match:
+            lines[index] = match.group(1) + "W" + match.group(3) + "\n"
+            return lines
+    sys.exit("bad_inputs: no placed memory found")
+
+
+def open_supply(lines):
+    """The memories' VDD! pins taken off the VDD net."""
+    inside = False
+    for index, line in enumerate(lines):
+        if line.startswith("SPECIALNETS"):
+            inside = True
+        elif inside and SUPPLY.search(line):
+            lines[index] = SUPPLY.sub("", line, count=1)
+            return lines
+    sys.exit("bad_inputs: no connection of VDD! found")
+
+
+def unmatched_constraint(lines):
+    """A false path to a pin that the design does not have."""
+    lines.append("set_false_path -to [get_pins u_missing_unit/missing_register/D]\n")
+    return lines
+
+
+def unconstrained_output(lines):
+    """Output delays left out, so the outputs are unconstrained endpoints."""
+    return [line for line in lines if not line.lstrip().startswith("set_output_delay")]
+
+
+FAULTS = {
+    "rotated_memory": rotated_memory,
+    "open_supply": open_supply,
+    "unmatched_constraint": unmatched_constraint,
+    "unconstrained_output": unconstrained_output,
+}
+
+fault, source, target = sys.argv[1], sys.argv[2], sys.argv[3]
+with open(source) as stream:
+    lines = stream.readlines()
+with open(target, "w") as stream:
+    stream.writelines(FAULTS[fault](lines))
+print(f"bad_inputs: {fault} written to {target}")
