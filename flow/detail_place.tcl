@@ -13,6 +13,12 @@ repair_design
 
 # Legal placement
 detailed_placement
+
+# Setup with ideal clocks. Timing-driven placement leaves a few weak gates
+# on long wires, which miss by up to 0.8 ns from one seed to the next.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 source $::env(FLOW_DIR)/supply_check.tcl
 foreach net {VDD VSS} {

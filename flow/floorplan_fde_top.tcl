@@ -239,3 +239,39 @@ foreach port [ordered_ports {rst_core_n scan_en scan_mode scan_in* scan_out*}] {
 if {$x < $strip_left + $macro_halo || $east_end > $strip_right - $macro_halo} {
   error [format "floorplan: south pins from %.1f to %.1f um leave the strip" $x $east_end]
 }
+
+# ---------------------------------------------------------------------------
+# Channels and output queue
+# ---------------------------------------------------------------------------
+
+# The channels between the branches carry the edge pins' wires. Global
+# placement leaves them empty, because cells spilled from the strip took
+# the horizontal tracks that the sample buses need. Repair buffers may
+# still use them.
+set channel_bottom [expr {$margin_y + $branch_height}]
+foreach {left right} [list $margin_x $strip_left $strip_right [expr {$margin_x + $core_width}]] {
+  set blockage [odb::dbBlockage_create $block [database_units $left] [database_units $channel_bottom] \
+                                              [database_units $right] [database_units $north_y]]
+  $blockage setSoft
+}
+
+# The output queue stays at the mouth of the east channel, so that its
+# registers drive the spectrum pins over the channel alone
+set queue_width  160.0
+set queue_height 200.0
+set queue_right  [expr {$strip_right - $macro_halo}]
+set queue_middle [expr {$channel_bottom + $channel / 2.0}]
+set queue_region [odb::dbRegion_create $block output_queue]
+$queue_region setRegionType INCLUSIVE
+odb::dbBox_create $queue_region \
+  [database_units [expr {$queue_right - $queue_width}]] [database_units [expr {$queue_middle - $queue_height / 2.0}]] \
+  [database_units $queue_right] [database_units [expr {$queue_middle + $queue_height / 2.0}]]
+set queue_group [odb::dbGroup_create $queue_region output_queue]
+foreach inst [$block getInsts] {
+  if {[string match u_outq.* [$inst getName]]} {
+    $queue_group addInst $inst
+  }
+}
+if {[llength [$queue_group getInsts]] == 0} {
+  error "floorplan: no cells of the output queue u_outq"
+}

@@ -31,6 +31,12 @@ set scan_masters {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 
+# Test enable of each integrated clock gate, the pin that the Liberty marks
+# as clock_gate_test_pin. The scan stage stops on a gate missing here.
+set clock_gate_test_pins {
+  sg13g2_slgcp_1   SCE
+}
+
 # Site and placement grid
 set site_width  0.48
 set row_height  3.78

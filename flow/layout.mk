@@ -8,12 +8,12 @@ include tools/layout_tools.mk
 # Settings
 # ---------------------------------------------------------------------------
 
-LAYOUT_BUILD       ?= build
+LAYOUT_BUILD       ?= $(BUILD)
 LAYOUT_LEVELS      := fde_branch fde_top
 PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR           ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-fde_branch_NETLIST ?= build/fde_branch/synth/fde_branch.v
-fde_top_NETLIST    ?= build/fde_top/synth/fde_top.v
+fde_branch_NETLIST ?= $(LAYOUT_BUILD)/fde_branch/synth/fde_branch.v
+fde_top_NETLIST    ?= $(LAYOUT_BUILD)/fde_top/synth/fde_top.v
 fde_branch_SDC     ?= constraints/fde_branch.func.sdc
 fde_top_SDC        ?= constraints/fde_top.func.sdc
 BRANCH_VIEWS       := $(LAYOUT_BUILD)/fde_branch/views
@@ -24,13 +24,15 @@ BRANCH_LIB         := $(BRANCH_VIEWS)/fde_branch_slow.lib
 layout_common            := flow/kit.tcl flow/constraints.tcl
 layout_scripts.floorplan := flow/floorplan.tcl flow/floorplan_LEVEL.tcl flow/tracks.tcl
 layout_scripts.pdn       := flow/pdn.tcl flow/pdn_LEVEL.tcl flow/supply_check.tcl
-layout_scripts.scan_swap := flow/scan_swap.tcl flow/supply_check.tcl
+layout_scripts.scan_swap := flow/scan_swap.tcl flow/scan_chains.tcl flow/supply_check.tcl
 layout_scripts.gpl       := flow/global_place.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.stitched  := flow/scan_stitch.tcl flow/scan_chains.tcl flow/supply_check.tcl
 layout_scripts.dpl       := flow/detail_place.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 
-# The top places the branch from its abstract and timing view
-layout_needs.fde_top := $(BRANCH_LEF) $(BRANCH_LIB)
+# The floorplan starts from the level's netlist; the top also places the
+# branch from its abstract and timing view
+layout_needs.fde_branch := $(fde_branch_NETLIST)
+layout_needs.fde_top    := $(fde_top_NETLIST) $(BRANCH_LEF) $(BRANCH_LIB)
 
 layout_env = LEVEL=$(1) LAYOUT_DIR=$(LAYOUT_BUILD)/$(1)/layout FLOW_DIR=flow \
   NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) \
@@ -71,7 +73,7 @@ $(foreach level,$(LAYOUT_LEVELS),\
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: layout-fde_branch layout-fde_top ci-branch-gpl check-floorplan-fde_branch check-floorplan-fde_top \
+.PHONY: layout-fde_branch layout-fde_top ci-layout check-floorplan-fde_branch check-floorplan-fde_top \
   views-fde_branch pictures test-floorplan-check FORCE
 
 layout-fde_branch: $(LAYOUT_BUILD)/fde_branch/layout/dpl.odb check-floorplan-fde_branch
@@ -85,10 +87,16 @@ check-floorplan-$(1): $(LAYOUT_BUILD)/$(1)/layout/dpl.odb
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_check,$(level))))
 
-# CI: the branch through global placement and stitching, held to its floorplan
-ci-branch-gpl: $(LAYOUT_BUILD)/fde_branch/layout/stitched.odb
-	$(call layout_env,fde_branch) CHECK_DEF=$(LAYOUT_BUILD)/fde_branch/layout/stitched.def CHECK_STAGE=stitched \
+# CI: the branch through global placement and stitching, held to its
+# floorplan. Sign-off's early run reads the stitched DEF, and the
+# equivalence check the stitched netlist.
+CI_EARLY_DEF     := $(LAYOUT_BUILD)/fde_branch/layout/stitched.def
+CI_EQUIV_NETLIST := $(LAYOUT_BUILD)/fde_branch/layout/stitched.v
+
+ci-layout: $(LAYOUT_BUILD)/fde_branch/layout/stitched.odb
+	$(call layout_env,fde_branch) CHECK_DEF=$(CI_EARLY_DEF) CHECK_STAGE=stitched \
 	  $(call layout_run,$(LAYOUT_BUILD)/fde_branch/layout/check_floorplan_gpl.log,scripts/check_floorplan.tcl)
+	test -s $(CI_EARLY_DEF) && test -s $(CI_EQUIV_NETLIST)
 
 # Abstract and slow-corner timing view of the placed branch for the top
 views-fde_branch: $(BRANCH_LEF) $(BRANCH_LIB)
@@ -97,24 +105,33 @@ $(BRANCH_LEF) $(BRANCH_LIB) &: $(LAYOUT_BUILD)/fde_branch/layout/dpl.odb flow/ab
 	$(call layout_env,fde_branch) VIEW_DIR=$(BRANCH_VIEWS) \
 	  $(call layout_run,$(BRANCH_VIEWS)/abstract.log,flow/abstract.tcl)
 
-# Pictures of the placed levels, drawn by the open router's viewer
+# Pictures of the placed levels, drawn by the open router's viewer and
+# reduced to a palette of 16 colours; the small one of the top is for the
+# README
 define layout_picture
 runs/$(1)_$(2).png: $(LAYOUT_BUILD)/$(1)/layout/$(2).odb flow/picture.tcl
-	$$(call layout_env,$(1)) PICTURE_DEF=$(LAYOUT_BUILD)/$(1)/layout/$(2).def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	$$(call layout_env,$(1)) PICTURE_DEF=$(LAYOUT_BUILD)/$(1)/layout/$(2).def \
+	  PICTURE=$(LAYOUT_BUILD)/$(1)/layout/picture_$(2).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_BUILD)/$(1)/layout/picture_$(2).log 2>&1
+	convert $(LAYOUT_BUILD)/$(1)/layout/picture_$(2).png -colors 16 PNG8:$$@
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,gpl dpl,$(eval $(call layout_picture,$(level),$(stage)))))
-pictures: runs/fde_branch_dpl.png runs/fde_top_dpl.png
 
-# Each layout check must fail on its fault: a turned memory and an open
-# memory supply in the placed branch, and a constraint that matches nothing
-# and unconstrained outputs at the branch's floorplan
+runs/fde_top_small.png: runs/fde_top_dpl.png
+	convert $(LAYOUT_BUILD)/fde_top/layout/picture_dpl.png -resize 600x -colors 32 PNG8:$@
+
+pictures: runs/fde_branch_dpl.png runs/fde_top_dpl.png runs/fde_top_small.png
+
+# Each layout check must fail on its fault: a turned memory, an open
+# memory supply and a clock gate's test enable tied low in the stitched
+# branch that CI checks, and a constraint that matches nothing and
+# unconstrained outputs at the branch's floorplan
 layout_test_dir := $(LAYOUT_BUILD)/fde_branch/layout_tests
 
 # $(1) fault, $(2) message that the failing run must print
 define layout_fault_check
-	python3 tests/floorplan/bad_inputs.py $(1) $(LAYOUT_BUILD)/fde_branch/layout/dpl.def $(layout_test_dir)/$(1).def
-	@if $(call layout_env,fde_branch) CHECK_DEF=$(layout_test_dir)/$(1).def CHECK_STAGE=dpl \
+	python3 tests/floorplan/bad_inputs.py $(1) $(CI_EARLY_DEF) $(layout_test_dir)/$(1).def
+	@if $(call layout_env,fde_branch) CHECK_DEF=$(layout_test_dir)/$(1).def CHECK_STAGE=stitched \
 	  $(call layout_run,$(layout_test_dir)/$(1).log,scripts/check_floorplan.tcl) > /dev/null 2>&1; then \
 	  echo "test-floorplan-check: $(1) passed the floorplan check"; exit 1; fi
 	grep -q '$(2)' $(layout_test_dir)/$(1).log
@@ -129,10 +146,11 @@ define layout_fault_stage
 	@echo "test-floorplan-check: $(1) stops the floorplan stage"
 endef
 
-test-floorplan-check: $(LAYOUT_BUILD)/fde_branch/layout/dpl.odb
+test-floorplan-check: $(LAYOUT_BUILD)/fde_branch/layout/stitched.odb
 	@mkdir -p $(layout_test_dir)
 	$(call layout_fault_check,rotated_memory,^FAIL .* is R90, R0 or MX)
 	$(call layout_fault_check,open_supply,^FAIL  every supply pin on its net)
+	$(call layout_fault_check,tied_test_enable,^FAIL  all .* clock gates have their test enable on scan_en)
 	$(call layout_fault_stage,unmatched_constraint,patterns match nothing)
 	$(call layout_fault_stage,unconstrained_output,unconstrained endpoints)
 

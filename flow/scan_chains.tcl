@@ -1,5 +1,5 @@
 # ===========================================================================
-# scan_chains.tcl  Chain plan and synchronizer test of each level
+# scan_chains.tcl  Chain plan and netlist helpers of the scan stages
 # ===========================================================================
 
 # Chains by port index and clock domain, at most 600 flops each
@@ -80,4 +80,41 @@ proc synchronizer_first_stage {inst flop_domain} {
     }
   }
   return [expr {[lsort -unique $leaves] eq "constant"}]
+}
+
+# Drivers left without loads, such as the ties that held scan_out low or
+# a clock gate's test enable
+proc remove_dead_driver {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    odb::dbNet_destroy $net
+    return
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_driver $input
+  }
 }

@@ -107,42 +107,6 @@ proc output_net {inst} {
   return [$iterm getNet]
 }
 
-# Drivers left without loads, such as the ties that held scan_out low
-proc remove_dead_driver {net} {
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq ""} {
-    odb::dbNet_destroy $net
-    return
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-      return
-    }
-  }
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  foreach input $inputs {
-    remove_dead_driver $input
-  }
-}
-
 foreach {chain members} $chains {
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 read_db $layout_dir/pdn.odb
 source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/scan_chains.tcl
 
 # Scan enable from its port
 set block [ord::get_db_block]
@@ -19,7 +20,8 @@ if {$scan_enable eq "NULL"} {
 }
 
 # A scan flop has two pins more than its flop, so the instance is made anew
-# under the same name and joined to the same nets; SCD waits for the chains
+# under the same name, joined to the same nets and placement group; SCD
+# waits for the chains
 set swapped 0
 foreach {flop scan_flop} $scan_masters {
   set scan_master [[ord::get_db] findMaster $scan_flop]
@@ -31,6 +33,7 @@ foreach {flop scan_flop} $scan_masters {
   }
   foreach inst $flops {
     set name [$inst getName]
+    set group [$inst getGroup]
     set connections {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
@@ -43,10 +46,43 @@ foreach {flop scan_flop} $scan_masters {
       [$scan_inst findITerm $pin] connect $net
     }
     [$scan_inst findITerm SCE] connect $scan_enable
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     incr swapped
   }
 }
 puts "scan: $swapped flops replaced by scan flops"
+
+# Clock gates opened by scan_en. Synthesis ties the test enable of the
+# gates that it infers low, so shift would stop at every closed gate.
+set gate_masters {}
+foreach lib_cell [get_lib_cells */*] {
+  if {[get_property $lib_cell is_clock_gate]} {
+    lappend gate_masters [get_name $lib_cell]
+  }
+}
+set gates  0
+set joined 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $gate_masters} {
+    continue
+  }
+  if {![dict exists $clock_gate_test_pins $master]} {
+    error "scan: clock gate [$inst getName] ($master) has no test enable"
+  }
+  set test_enable [$inst findITerm [dict get $clock_gate_test_pins $master]]
+  set old_net [$test_enable getNet]
+  if {$old_net ne $scan_enable} {
+    $test_enable disconnect
+    remove_dead_driver $old_net
+    $test_enable connect $scan_enable
+    incr joined
+  }
+  incr gates
+}
+puts "scan: $gates clock gates, $joined test enables joined to scan_en"
 
 # Plain flops left over
 set plain {}

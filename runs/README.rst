@@ -14,9 +14,14 @@ slow corner (1.08 V, 125 C) with the functional SDC, 5% derates, ideal clocks
 and wire parasitics estimated from placement. The memories are timed by the
 kit's slow-corner views. Hold is reported before the clock tree and before any
 hold repair, so its misses into the memories are expected at this stage.
-Overflow is the global placer's density overflow; no run has been routed, so
-no routing overflow or DRC count exists yet. The static drop is an estimate at
-the placer's default activity, fed over the level's top straps.
+Overflow is the global placer's density overflow. No run has been routed, so
+no DRC count exists yet. Where a record gives routing congestion, it comes
+from a global route of the placed database in a separate session, outside
+the flow's stages. The static drop is an estimate at the placer's default
+activity, fed over the level's top straps.
+
+From branch_05_repair and top_05_repair on, the detailed placement stage
+also repairs setup with ideal clocks after legalization.
 
 2. Run table
 ============
@@ -32,14 +37,22 @@ branch_02_blockage    fde_branch dpl       0.000     0.000     -0.528    0.100  
 branch_03_grid        fde_branch dpl       0.000     0.000     -0.528    0.100     not run  1222.56 x 816.48, 52.2%   0.98%
 top_01_chains         fde_top    gpl       -1.660    -3.489    -0.342    0.100     not run  3992.16 x 1685.88, 51.9%  \-
 top_02_chains         fde_top    gpl       -0.381    -0.550    -0.335    0.100     not run  3992.16 x 1685.88, 51.9%  \-
+branch_04_gates       fde_branch dpl       0.000     0.000     -0.560    0.100     not run  1225.92 x 816.48, 52.4%   0.32%
+top_03_chains         fde_top    dpl       0.000     0.000     -0.518    0.099     not run  4000.32 x 1685.88, 52.4%  0.32%
+top_04_queue          fde_top    dpl       -0.175    \-        -0.535    0.099     not run  4000.32 x 1685.88, 52.5%  \-
+top_05_repair         fde_top    dpl       0.000     0.000     -0.485    0.099     not run  4000.32 x 1685.88, 52.4%  0.41%
+branch_05_repair      fde_branch dpl       0.000     0.000     -0.508    0.100     not run  1225.92 x 816.48, 52.2%   0.34%
+top_06_netlist        fde_top    dpl       0.000     0.000     -0.424    0.100     not run  3947.52 x 1685.88, 52.4%  0.31%
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
-The worst setup slack of branch_03_grid is +0.335 ns, on the FFT's multiplier
-(``u_fft.cos_q[6]`` to ``u_fft.product0_q[28]``). The drop column gives the
-worse of VDD and VSS. Both top runs stop at scan stitching. top_02_chains ran
-after the top's crossing constraints changed, on the same netlist; its worst
-path is the output ``out_valid``. Diagnostic detailed placements of the
-unstitched databases are described in the top's record.
+The worst setup slack of branch_05_repair is +0.661 ns and that of
+top_06_netlist +0.559 ns. The drop column gives the worse of VDD and VSS.
+top_01_chains and top_02_chains stop at scan stitching. From branch_04_gates
+on, every clock gate has its test enable on ``scan_en``. top_03_chains is the
+first top with twelve core chains. top_04_queue ran without the setup repair
+of the detailed placement stage, and its TNS and drop were not kept.
+top_06_netlist is the flow of top_05_repair on a new synthesis of the top
+(46,400 cells, 13 clock gates), and is the current database.
 
 3. Records
 ==========
@@ -51,11 +64,20 @@ The runs that decided something have a record each:
 * ``branch_03_grid.rst``: the TopMetal1 strap pitch set by the static drop.
 * ``top_01_chains.rst``: the top's core flops exceed its eight core chains.
 * ``check_01_faults.rst``: the layout checks fail on four faulty inputs.
+* ``check_02_gates.rst``: clock gate test enables joined to ``scan_en``, and
+  the check that fails on a gate left closed.
+* ``top_04_queue.rst``: the output path and the west channel's congestion,
+  and the channel blockages and output queue region that followed.
+* ``top_05_repair.rst``: the spread of placed setup over seeds, and the
+  setup repair in the detailed placement stage.
+* ``ci_01_layout.rst``: the CI part of the layout, its run time, the early
+  sign-off runs and the equivalence of the stitched branch.
 
 4. Pictures
 ===========
 
 ``fde_branch_dpl.png`` shows the placed branch with its memories, Metal5
-memory straps and TopMetal1 straps. ``fde_top_gpl.png`` shows the top after
-global placement, with the four branch abstracts, the strip memories and the
-channel pins.
+memory straps and TopMetal1 straps. ``fde_top_dpl.png`` shows the placed top
+with the four branch abstracts, the strip memories, the channel pins and the
+output queue region at the mouth of the east channel. ``fde_top_small.png``
+is a reduced copy of it for the README.

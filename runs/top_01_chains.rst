@@ -32,7 +32,8 @@ logic is about three times the planned 16,000 cells, and its strip had to be
 Either the top's flop count falls below 4,800, or the specification gives the
 top at least ten core chains (two more scan ports). The stitcher and the
 floorplan check both stop on a chain over 600 flops, so neither passes until
-then.
+then. The top now has twelve core chains (24 to 35), and top_03_chains
+stitched them with at most 456 flops each.
 
 4. Figures
 ==========

@@ -528,6 +528,76 @@ if {$stage in {floorplan pdn scan_swap gpl}} {
 }
 
 # ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+
+# Input pins that scan_en reaches through buffers and delay cells, with the
+# number of inverters on the way
+set enable_loads [dict create]
+set enable_port [$block findBTerm scan_en]
+set pending {}
+if {$enable_port ne "NULL" && [$enable_port getNet] ne "NULL"} {
+  lappend pending [list [$enable_port getNet] 0]
+}
+set seen [dict create]
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] net inversions
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen $net]} {
+    continue
+  }
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set next [expr {$inversions + [string match sg13g2_inv* $master]}]
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $next]
+        }
+      }
+    } else {
+      dict set enable_loads $iterm $inversions
+    }
+  }
+}
+
+# Every integrated gate has a test enable, and scan_en drives it true
+set gate_masters {}
+foreach lib_cell [get_lib_cells */*] {
+  if {[get_property $lib_cell is_clock_gate]} {
+    lappend gate_masters [get_name $lib_cell]
+  }
+}
+set gates 0
+set closed {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $gate_masters} {
+    continue
+  }
+  incr gates
+  if {![dict exists $clock_gate_test_pins $master]} {
+    lappend closed "[$inst getName] ($master has no test enable)"
+    continue
+  }
+  set test_enable [$inst findITerm [dict get $clock_gate_test_pins $master]]
+  if {![dict exists $enable_loads $test_enable] || [dict get $enable_loads $test_enable] % 2 != 0} {
+    set net [$test_enable getNet]
+    lappend closed "[$inst getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+  }
+}
+if {$stage in {floorplan pdn}} {
+  puts "note  test enables are joined to scan_en with the scan flops and are not judged at stage $stage"
+} else {
+  verdict [expr {$gates > 0 && [llength $closed] == 0}] \
+    "all $gates clock gates have their test enable on scan_en [lrange $closed 0 2]"
+}
+
+# ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
 

@@ -32,6 +32,28 @@ def open_supply(lines):
     sys.exit("bad_inputs: no connection of VDD! found")
 
 
+def tied_test_enable(lines):
+    """One clock gate's test enable moved from scan_en to a tie-low cell."""
+    components = "".join(lines)
+    gate = re.search(r"^\s*-\s+(\S+)\s+sg13g2_slgcp_1\b", components, re.M)
+    tie = re.search(r"^\s*-\s+(\S+)\s+sg13g2_tielo\b", components, re.M)
+    if not gate or not tie:
+        sys.exit("bad_inputs: no clock gate or tie-low cell found")
+    test_enable = f"( {gate.group(1)} SCE )"
+    tie_output = f"( {tie.group(1)} L_LO )"
+    removed = added = False
+    for index, line in enumerate(lines):
+        if test_enable in line and not removed:
+            lines[index] = line.replace(test_enable, "", 1)
+            removed = True
+        elif tie_output in line and not added:
+            lines[index] = line.replace(tie_output, f"{tie_output} {test_enable}", 1)
+            added = True
+    if not (removed and added):
+        sys.exit("bad_inputs: test enable or tie output not found among the nets")
+    return lines
+
+
 def unmatched_constraint(lines):
     """A false path to a pin that the design does not have."""
     lines.append("set_false_path -to [get_pins u_missing_unit/missing_register/D]\n")
@@ -46,6 +68,7 @@ def unconstrained_output(lines):
 FAULTS = {
     "rotated_memory": rotated_memory,
     "open_supply": open_supply,
+    "tied_test_enable": tied_test_enable,
     "unmatched_constraint": unmatched_constraint,
     "unconstrained_output": unconstrained_output,
 }
