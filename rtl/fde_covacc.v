@@ -74,29 +74,32 @@ module fde_covacc (
   // Event decode
   // ===========================================================================
 
-  // Every event recurs once per bin, 8 cycles apart, at a fixed phase
-  wire in_operand;
+  // Every event recurs once per bin, 8 cycles apart, at a fixed phase. The
+  // counter stops at PASS_END before any event of a bin 256, so the window
+  // needs no upper bound.
   wire in_read;
   wire in_capture;
   wire in_update_first;
   wire in_update_second;
-  wire do_operand;
   wire do_read;
   wire do_capture;
   wire do_update_first;
   wire do_update_second;
 
-  assign in_operand       = (advance_q >= OPERAND_FIRST) && (advance_q <= OPERAND_FIRST + LAST_SLOT + 13'd7);
-  assign in_read          = (advance_q >= READ_SET) && (advance_q <= READ_SET + LAST_SLOT);
-  assign in_capture       = (advance_q >= CAPTURE) && (advance_q <= CAPTURE + LAST_SLOT);
-  assign in_update_first  = (advance_q >= UPDATE_FIRST) && (advance_q <= UPDATE_FIRST + LAST_SLOT);
-  assign in_update_second = (advance_q >= UPDATE_SECOND) && (advance_q <= UPDATE_SECOND + LAST_SLOT);
+  assign in_read          = (advance_q >= READ_SET);
+  assign in_capture       = (advance_q >= CAPTURE);
+  assign in_update_first  = (advance_q >= UPDATE_FIRST);
+  assign in_update_second = (advance_q >= UPDATE_SECOND);
 
-  assign do_operand       = adv && in_operand;
   assign do_read          = adv && in_read && (advance_q[2:0] == READ_SET[2:0]);
   assign do_capture       = adv && in_capture && (advance_q[2:0] == CAPTURE[2:0]);
   assign do_update_first  = adv && in_update_first && (advance_q[2:0] == UPDATE_FIRST[2:0]);
   assign do_update_second = adv && in_update_second && (advance_q[2:0] == UPDATE_SECOND[2:0]);
+
+  // Terms 8 to 15 in the second update cycle
+  wire second_half;
+
+  assign second_half = (advance_q[2:0] == UPDATE_SECOND[2:0]);
 
   // Term pair of this operand cycle, 0 to 7
   wire [2:0] operand_index;
@@ -154,6 +157,11 @@ module fde_covacc (
   assign second_re   = second_word[31:16];
   assign second_im   = second_word[15:0];
 
+  // The imaginary part of R(i, j) subtracts its second product
+  wire [16:0] second_im_wide;
+
+  assign second_im_wide = {second_im[15], second_im};
+
   // Multiplier operands
   reg  [15:0] operand_a0_q;
   reg  [15:0] operand_b0_q;
@@ -162,83 +170,50 @@ module fde_covacc (
   reg  [15:0] operand_a2_q;
   reg  [15:0] operand_b2_q;
   reg  [15:0] operand_a3_q;
-  reg  [15:0] operand_b3_q;
-  reg         operand_diagonal_q;
+  reg  [16:0] operand_b3_q;
 
   always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_a0_q       <= 16'd0;
-      operand_b0_q       <= 16'd0;
-      operand_a1_q       <= 16'd0;
-      operand_b1_q       <= 16'd0;
-      operand_a2_q       <= 16'd0;
-      operand_b2_q       <= 16'd0;
-      operand_a3_q       <= 16'd0;
-      operand_b3_q       <= 16'd0;
-      operand_diagonal_q <= 1'b0;
-    end else if (do_operand) begin
-      operand_a0_q       <= first_re;
-      operand_b0_q       <= diagonal ? first_re : second_re;
-      operand_a1_q       <= first_im;
-      operand_b1_q       <= diagonal ? first_im : second_im;
-      operand_a2_q       <= diagonal ? second_re : first_im;
-      operand_b2_q       <= second_re;
-      operand_a3_q       <= diagonal ? second_im : first_re;
-      operand_b3_q       <= second_im;
-      operand_diagonal_q <= diagonal;
-    end
-  end
-
-  // ===========================================================================
-  // Multipliers
-  // ===========================================================================
-
-  reg  signed [31:0] product0_q;
-  reg  signed [31:0] product1_q;
-  reg  signed [31:0] product2_q;
-  reg  signed [31:0] product3_q;
-  reg                product_diagonal_q;
-
-  always @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      product0_q         <= 32'sd0;
-      product1_q         <= 32'sd0;
-      product2_q         <= 32'sd0;
-      product3_q         <= 32'sd0;
-      product_diagonal_q <= 1'b0;
+      operand_a0_q <= 16'd0;
+      operand_b0_q <= 16'd0;
+      operand_a1_q <= 16'd0;
+      operand_b1_q <= 16'd0;
+      operand_a2_q <= 16'd0;
+      operand_b2_q <= 16'd0;
+      operand_a3_q <= 16'd0;
+      operand_b3_q <= 17'd0;
     end else if (adv) begin
-      product0_q         <= $signed(operand_a0_q) * $signed(operand_b0_q);
-      product1_q         <= $signed(operand_a1_q) * $signed(operand_b1_q);
-      product2_q         <= $signed(operand_a2_q) * $signed(operand_b2_q);
-      product3_q         <= $signed(operand_a3_q) * $signed(operand_b3_q);
-      product_diagonal_q <= operand_diagonal_q;
+      operand_a0_q <= first_re;
+      operand_b0_q <= diagonal ? first_re : second_re;
+      operand_a1_q <= first_im;
+      operand_b1_q <= diagonal ? first_im : second_im;
+      operand_a2_q <= diagonal ? second_re : first_im;
+      operand_b2_q <= second_re;
+      operand_a3_q <= diagonal ? second_im : first_re;
+      operand_b3_q <= diagonal ? second_im_wide : -second_im_wide;
     end
   end
 
   // ===========================================================================
-  // Term pair: sum, round at bit 15, saturate
+  // Term pair: two products each, round at bit 15, saturate
   // ===========================================================================
 
-  // A diagonal term is never negative, so its limit of 32767 is the
-  // positive bound of the common 16-bit saturation. Bits 14:0 of the sums
-  // are rounded off.
+  // Each term is one sum of two products, built as a single adder tree. A
+  // diagonal term is never negative, so its limit of 32767 is the positive
+  // bound of the common 16-bit saturation. Bits 14:0 are rounded off.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire signed [32:0] even_sum;
-  wire signed [32:0] odd_sum;
+  wire signed [33:0] even_sum;
+  wire signed [33:0] odd_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire signed [32:0] odd_addend;
-  wire        [17:0] even_rounded;
-  wire        [17:0] odd_rounded;
   wire        [15:0] even_term;
   wire        [15:0] odd_term;
 
-  assign odd_addend   = product_diagonal_q ? {product3_q[31], product3_q} : -{product3_q[31], product3_q};
-  assign even_sum     = {product0_q[31], product0_q} + {product1_q[31], product1_q} + 33'sh4000;
-  assign odd_sum      = {product2_q[31], product2_q} + odd_addend + 33'sh4000;
-  assign even_rounded = even_sum[32:15];
-  assign odd_rounded  = odd_sum[32:15];
-  assign even_term    = saturate16(even_rounded);
-  assign odd_term     = saturate16(odd_rounded);
+  assign even_sum  = $signed(operand_a0_q) * $signed(operand_b0_q)
+                   + $signed(operand_a1_q) * $signed(operand_b1_q) + 34'sh4000;
+  assign odd_sum   = $signed(operand_a2_q) * $signed(operand_b2_q)
+                   + $signed(operand_a3_q) * $signed(operand_b3_q) + 34'sh4000;
+  assign even_term = saturate16(even_sum[32:15]);
+  assign odd_term  = saturate16(odd_sum[32:15]);
 
   function [15:0] saturate16;
     input [17:0] value;
@@ -253,21 +228,21 @@ module fde_covacc (
     end
   endfunction
 
-  // Term line, 12 pairs with the newest in 31:0. The update of bin k takes
-  // its pairs from positions 4 to 11, while pairs 0 to 3 of bin k + 1
-  // already fill positions 0 to 3.
-  reg [383:0] term_line_q;
+  // Term line, 13 pairs with the newest in 31:0. The update of bin k takes
+  // its pairs from positions 5 to 12, while pairs 0 to 4 of bin k + 1
+  // already fill positions 0 to 4.
+  reg [415:0] term_line_q;
 
   always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      term_line_q <= 384'd0;
+      term_line_q <= 416'd0;
     end else if (adv) begin
-      term_line_q <= {term_line_q[351:0], odd_term, even_term};
+      term_line_q <= {term_line_q[383:0], odd_term, even_term};
     end
   end
 
   // ===========================================================================
-  // Dither LFSR, 16 steps per bin
+  // Dither LFSR, 8 steps per update cycle
   // ===========================================================================
 
   function [15:0] lfsr_next;
@@ -282,13 +257,13 @@ module fde_covacc (
   endfunction
 
   reg  [15:0]  lfsr_q;
-  reg  [271:0] lfsr_states;
+  reg  [143:0] lfsr_states;
   wire [6:0]   dither_mask;
 
   always @(*) begin : lfsr_unroll
     integer step;
     lfsr_states[15:0] = lfsr_q;
-    for (step = 1; step <= 16; step = step + 1) begin
+    for (step = 1; step <= 8; step = step + 1) begin
       lfsr_states[16 * step +: 16] = lfsr_next(lfsr_states[16 * (step - 1) +: 16]);
     end
   end
@@ -298,29 +273,30 @@ module fde_covacc (
   always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       lfsr_q <= LFSR_SEED;
-    end else if (do_update_first) begin
-      lfsr_q <= lfsr_states[271:256];
+    end else if (do_update_first || do_update_second) begin
+      lfsr_q <= lfsr_states[143:128];
     end
   end
 
   // ===========================================================================
-  // Update R + ((P - R + u) >> nu), two stages
+  // Update R + ((P - R + u) >> nu), terms 0-7 then 8-15
   // ===========================================================================
 
-  // The read data register carries R from the read until the second stage,
-  // then the new terms until the write.
-  reg [255:0] cov_q;
-  reg [287:0] difference_q;
+  // The read data register rotates by half a word in each update cycle:
+  // the lanes take terms from 127:0 and return the new terms to 255:128,
+  // so after both cycles it holds the new bin in order for the write.
+  reg  [255:0] cov_q;
+  wire [127:0] updated;
 
-  wire [287:0] difference;
-  wire [255:0] updated;
-
-  genvar term;
+  genvar lane;
   generate
-    for (term = 0; term < 16; term = term + 1) begin : g_term
+    for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+      wire        [15:0] target_low;
+      wire        [15:0] target_high;
       wire        [15:0] target;
       wire        [15:0] current;
       wire        [6:0]  dither;
+      wire signed [17:0] difference;
 
       // The new term lies between R and P, so bits 17:16 of the step
       // cancel in the 16-bit sum.
@@ -328,33 +304,28 @@ module fde_covacc (
       wire signed [17:0] increment;
       /* verilator lint_on UNUSEDSIGNAL */
 
-      assign target  = term_line_q[32 * (11 - term / 2) + 16 * (term % 2) +: 16];
-      assign current = cov_q[16 * term +: 16];
-      assign dither  = lfsr_states[16 * term +: 7] & dither_mask;
+      // Pair i of the bin sits at line position 12 - i in the first update
+      // cycle and 13 - i in the second
+      assign target_low  = term_line_q[32 * (12 - lane / 2) + 16 * (lane % 2) +: 16];
+      assign target_high = term_line_q[32 * (9 - lane / 2) + 16 * (lane % 2) +: 16];
+      assign target      = second_half ? target_high : target_low;
+      assign current     = cov_q[16 * lane +: 16];
+      assign dither      = lfsr_states[16 * lane +: 7] & dither_mask;
 
-      assign difference[18 * term +: 18] = {{2{target[15]}}, target} - {{2{current[15]}}, current} + {11'd0, dither};
+      assign difference = {{2{target[15]}}, target} - {{2{current[15]}}, current} + {11'd0, dither};
+      assign increment  = difference >>> nu;
 
-      assign increment = $signed(difference_q[18 * term +: 18]) >>> nu;
-
-      assign updated[16 * term +: 16] = current + increment[15:0];
+      assign updated[16 * lane +: 16] = current + increment[15:0];
     end
   endgenerate
-
-  always @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      difference_q <= 288'd0;
-    end else if (do_update_first) begin
-      difference_q <= difference;
-    end
-  end
 
   always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       cov_q <= 256'd0;
     end else if (do_capture) begin
       cov_q <= cov_rd_data;
-    end else if (do_update_second) begin
-      cov_q <= updated;
+    end else if (do_update_first || do_update_second) begin
+      cov_q <= {updated, cov_q[255:128]};
     end
   end
 

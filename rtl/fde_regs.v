@@ -62,7 +62,6 @@ module fde_regs (
   // Register clock side
   // ===========================================================================
 
-  reg         ready_q;
   reg         req_q;
   reg         ack_q;
   reg  [31:0] rdata_q;
@@ -88,22 +87,22 @@ module fde_regs (
     .q     (ack_sync)
   );
 
-  // No new request while the previous handshake is still closing
-  assign accept = ready_q & reg_req & ~req_q & ~ack_sync & ~ack_q;
+  // Request capture
+  assign accept = reg_req & ~req_q;
 
   always @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      ready_q <= 1'b0;
-      req_q   <= 1'b0;
+      req_q <= 1'b0;
     end else begin
-      ready_q <= 1'b1;
-      req_q   <= accept | (req_q & reg_req);
+      req_q <= reg_req;
     end
   end
 
   // Held request registers take no reset. A register-port reset must not
-  // change them while the core may still sample the request in flight, so
-  // that a write is performed whole or not at all.
+  // change them while the core may still take the request in flight, for
+  // up to two core cycles, so that a write is performed whole or not at
+  // all. A requester holds them while reg_req is high, and a new request
+  // follows at least one register cycle with reg_req low.
   always @(posedge clk_reg) begin
     if (accept) begin
       write_hold_q <= reg_write;
@@ -117,14 +116,14 @@ module fde_regs (
     if (!ack_rst_n) begin
       ack_q <= 1'b0;
     end else begin
-      ack_q <= ack_sync & (req_q | ack_q);
+      ack_q <= ack_sync;
     end
   end
 
   always @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       rdata_q <= 32'd0;
-    end else if (ack_sync & req_q & ~ack_q) begin
+    end else if (ack_sync & ~ack_q) begin
       rdata_q <= core_rdata_q;
     end
   end
@@ -278,7 +277,7 @@ module fde_regs (
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_rdata_q <= 32'd0;
-    end else if (access && !write_hold_q) begin
+    end else if (access) begin
       core_rdata_q <= read_value;
     end
   end

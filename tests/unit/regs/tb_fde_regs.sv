@@ -344,7 +344,6 @@ module tb_fde_regs;
 
   reg  [2:0] reset_kind;
   real       reset_delay;
-  real       reset_length;
   real       core_length;
   real       reg_length;
 
