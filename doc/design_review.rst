@@ -74,21 +74,21 @@ or run that covers it, and its state. Run names are the testbench's
      - serious
      - The sequencer skips a late block, counts it and discards its pilot
        words (specification 7.2).
-     - run ``stalls`` (1,000 and 10,000-cycle stalls)
+     - run ``long_stalls`` (1,000 and 10,000-cycle stalls)
      - open
    * - R7
      - A radio reset dropped the Gray count with two bits changing at once.
      - serious
      - A synchronized radio-in-reset level holds the sequencer, which
        reloads its block index after release (specification 7.1).
-     - run ``reset_radio``
+     - run ``radio_reset``
      - open
    * - R8
      - A core reset at bin 100 shifted the pilot stream for good.
      - serious
      - ``pil_ready`` stays low after a core reset until the pilot is armed
        again (specification 7.3).
-     - run ``reset_core`` (bins 0, 100, 255), run ``startup`` (pilot stop,
+     - run ``core_reset`` (bins 0, 100, 255), run ``startup`` (pilot stop,
        idle entry and exit)
      - open
    * - R9
@@ -133,7 +133,7 @@ or run that covers it, and its state. Run names are the testbench's
      - After a radio reset the running block takes its pilot words, then
        the pilot is disarmed, its queue flushed and a flag set
        (specification 7.3).
-     - run ``reset_radio``
+     - run ``radio_reset``
      - open
    * - R15
      - The block after a skipped block took zeros for an older half that was
@@ -141,7 +141,7 @@ or run that covers it, and its state. Run names are the testbench's
      - serious
      - Zeros only for the first block after a core reset and block 0 after a
        radio reset (specification 7.1).
-     - run ``stalls``
+     - run ``long_stalls``
      - open
    * - R16
      - 16-bit covariance averaging with rounding never learned terms below
@@ -157,5 +157,5 @@ or run that covers it, and its state. Run names are the testbench's
      - serious
      - One capture enable from a top register on ``clk_radio``, raised after
        every branch has left reset (specification 5.1).
-     - run ``reset_radio``
+     - run ``radio_reset``
      - open

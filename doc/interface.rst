@@ -2,65 +2,387 @@
 .. interface.rst  FDE equalizer ports, registers and resets
 .. ===========================================================================
 
-====================================
+========================
 FDE equalizer: interface
-====================================
+========================
 
-1. Register port
-================
+``fde_top`` has four sample streams on ``clk_radio``, a pilot spectrum stream
+in and a combined spectrum stream out on ``clk_core``, and a register port on
+``clk_reg``. This document gives what is seen at these ports and in the
+registers. Port widths, edges and budgets are listed in FDE equalizer on IHP
+SG13G2: specification, section 3, and the block schedule that the rules below
+refer to is in section 5 of that document.
 
-The register port is a four-phase request and acknowledge on ``clk_reg``. The
-requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
-stable, waits for ``reg_ack``, then drops ``reg_req`` and waits for
-``reg_ack`` to fall. ``reg_rdata`` is valid while ``reg_ack`` is high after a
-read. The register bank lives in the core domain. The request level crosses to
-``clk_core`` through a two-stage synchronizer, the core performs the access
-once, and its acknowledge level crosses back the same way. Addresses are word
-addresses. Reads of unused addresses return 0 and writes to them are ignored.
+1. Sample streams
+=================
 
-2. Register map
+Each antenna a has one stream, ``smp<a>_valid`` and ``smp<a>_data``, with I in
+23:12 and Q in 11:0 as 12-bit two's complement values. A chip is captured at
+every rising edge of ``clk_radio`` at which ``smp<a>_valid`` is high and the
+capture enable ``cap_en`` is high. The source sends one chip every eight
+``clk_radio`` cycles (3.84 Mchip/s), with the valid high for one cycle. The
+streams have no ready, and a chip offered while capture is disabled is lost.
+
+``cap_en`` is low during a radio reset and rises as given in the
+specification, section 5.1. The first chip that can be captured is therefore
+the one sampled at the seventh rising edge of ``clk_radio`` after the edge
+that first samples ``rst_radio_n`` high. The first 128 chips captured on a
+stream form its block 0, the next 128 its block 1, and so on. The four streams
+should present their valids on the same edges. One stream may trail the others
+by up to three chips with exact results, and a stream that trails by four
+chips or more makes every block skip and sets the skew flag (specification,
+section 7.2). A missed valid delays its stream by one chip until the next
+radio reset. A core or register reset does not stop the capture.
+
+2. Pilot stream
 ===============
 
-The table gives every register. RW fields read back what was written.
+``pil_data`` holds one pilot word P(k), with I in 31:16 and Q in 15:0 as Q15
+values. A word is transferred at each rising edge of ``clk_core`` at which
+``pil_valid`` and ``pil_ready`` are both high. ``pil_ready`` is registered and
+does not depend on ``pil_valid``. Once the source raises ``pil_valid``, it
+keeps ``pil_valid`` high and ``pil_data`` unchanged until the word is
+transferred.
 
-====== ============= ====== ============ ===============================================================
-Addr   Name          Access Reset        Fields
-====== ============= ====== ============ ===============================================================
-0x00   ID            RO     0x0FDE0100   identification
-0x01   CTRL          RW     0            [0] enable
-0x02   ARM           RW     0            write: [15:0] start block S, arms the pilot; read: [16] armed, [15:0] S
-0x03   CONFIG        RW     0x0000C434   [3:0] out_exp (4), [6:4] mu (3), [10:8] nu (4), [15:12] w_exp (12)
-0x04   DLOAD         RW     64           [15:0] diagonal loading d
-0x05   PFLOOR        RW     16           [15:0] pivot floor, 0 acts as 1
-0x06   STATUS        RO/W1C 0            [0] skew, [1] arm late, [2] radio reset disarmed the pilot (sticky, write 1 clears);
-                                         [8] armed, [9] block running, [10] zeroing done (live)
-0x07   BLOCK_COUNT   RO     0            [15:0] index n of the next block the sequencer considers
-0x08   SKIP_COUNT    RO/WC  0            [15:0] skipped eligible blocks, saturating; any write clears
-0x09   BLOCK_EXP     RO     0            [4a+3:4a] block exponent of branch a's last FFT
-0x0A   SAT_COUNT     RO/WC  0            [8a+7:8a] saturated bins of branch a, saturating at 255; any write clears
-====== ============= ====== ============ ===============================================================
+After the pilot is armed with start block S (section 6), the source sends the
+256 words of block S in bin order, 0 to 255, then those of block S + 1, and so
+on without a break in the sequence. It need not know which blocks start and
+which are skipped, since the words of a skipped block are discarded inside.
+``pil_ready`` is high only while the pilot is armed, the zeroing pass after a
+core reset has ended and the pilot queue has room (specification, section
+5.7). The queue fills ahead of each MAC pass and then takes one word every
+eight advance cycles, so ``pil_ready`` is low for most of the time between MAC
+passes. A word that has not arrived when the MAC pass takes it holds the
+schedule (specification, sections 5.2 and 5.3).
 
-3. Resets
+When the pilot is disarmed by a stop or a radio reset, the words in the queue
+and in its input register are discarded. ``pil_ready`` can still be high in
+the cycle of the flush, and a word transferred in that cycle is discarded as
+well. From the next cycle ``pil_ready`` stays low until the pilot is armed
+again. The first word transferred after the next arm is taken as bin 0 of the
+new start block, so the source must be set to that word before the arm write.
+
+3. Combined spectrum stream
+===========================
+
+``out_data`` holds the sum of the four branch products of one bin, with I in
+35:18 and Q in 17:0 as 18-bit two's complement values, and ``out_bin`` holds
+its bin index k. A bin is transferred at each rising edge of ``clk_core`` at
+which ``out_valid`` and ``out_ready`` are both high. The three outputs are
+registered. While ``out_valid`` is high and ``out_ready`` is low,
+``out_valid``, ``out_data`` and ``out_bin`` stay unchanged. ``out_ready`` may
+change in any cycle and need not wait for ``out_valid``.
+
+Every started block delivers its 256 bins in the order of k, one every eight
+advance cycles of its MAC pass, and blocks follow in the order in which they
+start. A skipped block delivers nothing. A started block is always delivered
+whole, unless a core reset discards it. The latency from the product register
+and the effect of a stall are given in the specification, sections 5.8 and
+5.9.
+
+4. Register port
+================
+
+The register port is a four-phase request and acknowledge on ``clk_reg``. Its
+inputs are sampled at the rising edge of ``clk_reg`` and its outputs change
+there. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata``, and keeps all four unchanged until ``reg_ack`` is high, also
+during a register reset. It then drops ``reg_req`` and waits for ``reg_ack``
+to fall before it raises the next request. A request must not be withdrawn
+before ``reg_ack`` rises, except at a register reset.
+
+The port takes a request at the first rising edge at which ``reg_req`` is high
+after being low, and holds the write flag, address and write data from that
+edge. The request level crosses to ``clk_core`` through a two-stage
+synchronizer, the core performs the access once, in the first core cycle in
+which it sees the request, and its acknowledge level crosses back the same
+way. ``reg_ack`` rises three to five ``clk_reg`` cycles after the edge that
+took the request, and it falls three to five cycles after the edge that
+samples ``reg_req`` low. A write has taken effect in the core before
+``reg_ack`` rises.
+
+``reg_rdata`` changes only at the edge at which ``reg_ack`` rises, and at a
+register reset, which sets it to 0. It holds the value of the addressed
+register in the core cycle of the access, before a write in that access takes
+effect. Addresses are word addresses. Reads of unused addresses return 0.
+Writes to unused addresses and to read-only registers are ignored, and bits
+of ``reg_wdata`` above bit 15 are ignored.
+
+5. Register map
+===============
+
+The table gives every register. RW fields read back what was written, and
+bits without a field read 0. A sticky flag is cleared by writing 1 to its
+bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 14 10 12 57
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x0FDE0100
+     - identification
+   * - 0x01
+     - CTRL
+     - RW
+     - 0
+     - [0] enable
+   * - 0x02
+     - ARM
+     - RW
+     - 0
+     - A write of [15:0] arms the pilot with start block S (section 6). A read
+       gives [16] armed and, in [15:0], the value last written.
+   * - 0x03
+     - CONFIG
+     - RW
+     - 0x0000C434
+     - [3:0] out_exp (4), [6:4] mu (3), [10:8] nu (4), [15:12] w_exp (12)
+   * - 0x04
+     - DLOAD
+     - RW
+     - 64
+     - [15:0] diagonal loading d
+   * - 0x05
+     - PFLOOR
+     - RW
+     - 16
+     - [15:0] pivot floor, 0 acts as 1
+   * - 0x06
+     - STATUS
+     - RO, W1C
+     - 0
+     - Sticky flags [0] skew, [1] arm late, [2] radio reset disarmed the
+       pilot. Live bits [8] armed, [9] block running, [10] zeroing done.
+   * - 0x07
+     - BLOCK_COUNT
+     - RO
+     - 0
+     - [15:0] index n of the next block the sequencer considers
+       (specification, section 7.6)
+   * - 0x08
+     - SKIP_COUNT
+     - RO, WC
+     - 0
+     - [15:0] skipped blocks, saturating, any write clears
+   * - 0x09
+     - BLOCK_EXP
+     - RO
+     - 0
+     - [4a+3:4a] block exponent of branch a's last FFT
+   * - 0x0A
+     - SAT_COUNT
+     - RO, WC
+     - 0
+     - [8a+7:8a] saturated bins of branch a, saturating at 255, any write
+       clears
+
+6. Arming, stopping and requests that meet
+==========================================
+
+Software arms the pilot by writing the start block S to ``ARM``, and starts
+the equalizer by setting the enable bit in ``CTRL``. The first block that can
+start is block S, and the pilot source must then deliver the words of block S
+from bin 0 on. Clearing the enable bit stops the equalizer at the end of the
+running block and disarms the pilot. A radio reset disarms the pilot in the
+same way. The rules are given in the specification, sections 7.1 and 7.3, and
+the sequence of register accesses in FDE equalizer: integration notes,
+section 7.
+
+A read returns the value of the register in the core cycle of the access. The
+table gives the outcome wherever a register access, a port transfer or a
+reset meets another request on the same register or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write of 1 to a STATUS flag in the cycle in which that flag sets
+     - The flag stays set. The write clears the flag only in the core cycle
+       after the core performs it, and a flag set in that cycle wins.
+   * - Write to SKIP_COUNT in the cycle of a skip
+     - The count is cleared, and that skip is not counted.
+   * - Write to SAT_COUNT in the cycle in which a branch reports a saturated
+       bin
+     - That branch's count restarts at 1, so the bin is counted after the
+       clear.
+   * - ARM written while armed, with S not behind n
+     - S replaces the previous start block, and the pilot queue keeps its
+       words. Blocks from n to S - 1 are then passed over without pilot
+       words, so software stops the equalizer before it changes S.
+   * - ARM written with S behind n (specification, section 7.3)
+     - The arm-late flag is set. The armed state and the start block in use
+       stay as they were, while ``ARM`` reads back the value written.
+   * - ARM written while a stop or radio disarm is pending, or in the cycle
+       of a disarm
+     - The disarm wins, and the pilot ends disarmed. This covers an arm
+       written while the sequencer sees the radio in reset and in the first
+       core cycles after a core reset (specification, section 7.3).
+   * - Enable bit cleared and ARM written close together
+     - The stop disarms the pilot at the end of the running block, or two core
+       cycles after the write when no block runs. An ARM write that the core
+       performs before that disarm is cancelled by it, and one performed after
+       it stands.
+   * - Enable bit cleared and set again while a block runs
+     - The stop stays pending and disarms the pilot at the end of the running
+       block.
+   * - Enable bit set while armed, after block S has completed
+     - Blocks at or after S that completed while the enable was clear have
+       been passed over without pilot words, so the pilot stream no longer
+       matches. The enable must be set before block S completes.
+   * - Enable bit cleared in the cycle of a start decision
+     - The block runs whole, and the pilot is disarmed after it.
+   * - CONFIG, DLOAD or PFLOOR written near a block start
+     - The block uses the values held at its start decision (specification,
+       section 7.5).
+   * - Pilot word transferred in the cycle of a flush
+     - The word is discarded with the queue (section 2).
+   * - ``out_ready`` low in the cycle in which a new bin reaches the output
+       queue
+     - The output register keeps its bin and the new bin waits in the queue.
+   * - Radio reset in the cycle in which a block count changes
+     - The block starts whole or not at all. A block that starts runs to its
+       end with its pilot words and delivers its 256 bins.
+   * - Radio reset while a block runs
+     - The block runs to its end and delivers its 256 bins. Its stage 1 has
+       read each buffer word before the radio side can write it again.
+   * - Core reset during a register access
+     - See section 7.1.
+   * - Register reset during a register write
+     - The write is performed whole or not at all, and once more after the
+       release if ``reg_req`` still holds it (section 7.3).
+
+7. Resets
 =========
 
-Each reset is asserted asynchronously and released through a synchronizer in
-each level that uses it. The table gives what each reset alone does and its
-minimum length.
+Every reset is asserted asynchronously and clears its registers at once in
+every level. It is released through a two-stage reset synchronizer in each
+level and clock that uses it, so a domain leaves reset on the second rising
+edge of its clock that samples the port high. The synchronizers of one reset
+in different levels can release one cycle apart. The capture enable rises on
+the fifth edge after the top's own radio release, and the zeroing pass ends
+only when both levels are done, so neither depends on which synchronizer
+releases first. Each reset must be held for its minimum length below, with
+its clocks running. The power-on reset asserts all three together.
 
-============== ================ =====================================================================================
-Reset          Minimum length   Effect alone
-============== ================ =====================================================================================
-``rst_core_n`` 8 ``clk_core``   clears every core register, the pilot queue and the output queue; ``pil_ready`` and
-                                ``out_valid`` low; zeroing pass of 256 cycles after release; register bank to reset
-                                values; a register request in flight is acknowledged after release
-``rst_radio_n`` 4 ``clk_radio`` clears the write pointers and block counts, drops ``cap_en``; the core holds the
-                                sequencer while the radio is in reset, lets the running block finish, disarms the pilot
-                                and sets the radio-reset flag; block indices restart at 0
-``rst_reg_n``  4 ``clk_reg``    clears the register port's ``clk_reg`` side; ``reg_ack`` low; a write in flight is
-                                performed whole or not at all; register contents are kept
-============== ================ =====================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
 
-No port accepts a transfer while the logic behind it is in reset:
-``pil_ready`` and ``out_valid`` are low during a core reset, samples are not
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles (57.9 ns)
+     - the core logic of both levels, and the acknowledge path of the register
+       port on ``clk_reg``
+   * - ``rst_radio_n``
+     - 4 ``clk_radio`` cycles (130.2 ns)
+     - the radio side of both levels, and the block tracking of every branch on
+       ``clk_core``
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles (80.0 ns)
+     - the ``clk_reg`` side of the register port
+
+No port accepts a transfer while the logic behind it is in reset.
+``pil_ready`` and ``out_valid`` are low during a core reset, no chip is
 captured while ``cap_en`` is low, and ``reg_ack`` stays low during a register
 or core reset.
+
+7.1 Core reset alone
+--------------------
+
+A core reset abandons the running block. It clears the sequencer, the register
+bank to its reset values, the pilot queue and its words, the product path and
+the output queue with their bins, the count behind ``out_bin``, the refresh
+count r and the covariance LFSR. ``pil_ready`` and ``out_valid`` go low at the
+assertion. After the release both levels zero their memories for 256 cycles,
+and STATUS[10] rises when both are done. ``pil_ready`` stays low until the
+pilot is armed again. The first block started takes zeros for its older half.
+The radio side keeps capturing, and ``BLOCK_COUNT`` returns to the radio
+side's count as given in the specification, section 7.6.
+
+``reg_ack`` is low from the assertion until after the release, because the
+acknowledge synchronizer and the acknowledge register on ``clk_reg`` are
+cleared with the core. An acknowledge that was high, or on its way through
+the synchronizer, is dropped. The ``clk_reg`` side keeps a request that
+``reg_req`` still holds, and the core performs it after the release, on the
+reset register bank, after which ``reg_ack`` rises as usual. A read in flight
+therefore returns the value after the reset, and a write in flight is
+performed after the reset, also when the core had performed it before.
+
+The minimum length covers the clocks and the handshake that the reset clears.
+The raw reset reaches the synchronizers of the top and of the four branches
+across the die, and its assertion is constrained to reach each within one core
+period. 57.9 ns also spans at least two rising edges of ``clk_reg``, so the
+acknowledge path on that clock is held cleared over two of its edges. A
+requester that drops ``reg_req`` within two ``clk_reg`` cycles of seeing
+``reg_ack`` high has withdrawn its request before the core, which needs four
+core cycles after the release to see a request, can see it again, so a closed
+access is not performed twice.
+
+7.2 Radio reset alone
+---------------------
+
+A radio reset clears the write pointers, the radio block counts and
+``cap_en`` in every branch and in the top, so no chip is captured until
+``cap_en`` rises again (section 1). On ``clk_core`` it restarts the block
+tracking of every branch, whose ``blk_count`` goes to 0 at the assertion. The
+Gray count and its core-side synchronizer are cleared together, so the core
+never samples a partly changed count. The sequencer sees the radio in reset
+from two core cycles after the assertion until ``cap_en`` has crossed to the
+core after the release. In that time no block is started, skipped or passed
+over, and ``BLOCK_COUNT`` reads 0.
+
+A block that is running finishes, takes its pilot words and delivers its 256
+bins. Then the pilot is disarmed, the pilot queue flushed, and STATUS[2] set
+if the pilot was armed. Block 0 after the release takes zeros for its older
+half if it starts. The register bank, the memories, the refresh count and all
+counters are kept. No block starts until software arms the pilot again.
+
+The minimum length of 130.2 ns spans at least four rising edges of
+``clk_radio`` and 17 of ``clk_core``. Every synchronizer that the reset
+reaches, in the top and in each branch on either clock, is therefore held in
+reset over at least two of its own edges. The sequencer needs no more than
+that, since its view of the radio reset lasts until the capture enable has
+crossed back.
+
+7.3 Register reset alone
+------------------------
+
+A register reset clears the ``clk_reg`` side of the register port. ``reg_ack``
+goes low and ``reg_rdata`` reads 0. The register contents and the core are not
+affected. The core may still perform a request in flight within two core
+cycles of the assertion. It then performs it once and whole, from the held
+write flag, address and data, which the register reset does not clear.
+Otherwise the request is not performed, and the requester cannot tell which.
+A request that ``reg_req`` still holds after the release is taken at the
+second rising edge of ``clk_reg`` after the edge that first samples
+``rst_reg_n`` high, and performed then, so a write held across the reset is
+performed again.
+
+The request register is cleared at the assertion and cannot rise before that
+second edge. The core therefore sees the request low for at least the reset
+length plus 40 ns, which is more than the three core cycles (21.7 ns) that it
+needs to drop its acknowledge. The next request thus never meets the old
+acknowledge, and the held request registers change only after the core has
+finished with them. The minimum length of 80.0 ns holds the port's
+synchronizer in reset over at least three edges of ``clk_reg``.
+
+7.4 Resets together
+-------------------
+
+When all three resets are asserted together, every domain starts clean. The
+memories are zeroed, the register bank takes its reset values, ``BLOCK_COUNT``
+starts at 0, and ``cap_en`` rises as in section 1. A core and a radio reset
+together act as both alone, and the block index follows the radio side's new
+count from 0.

@@ -47,7 +47,11 @@ register   ``clk_reg``   50 MHz       20.0          request capture and acknowle
 Each clock has its own active-low reset port, asserted asynchronously and
 released through a two-stage reset synchronizer (``reset_sync``) in every
 level that uses it. The branch receives the raw ``rst_core_n`` and
-``rst_radio_n`` and synchronizes them itself.
+``rst_radio_n`` and synchronizes them itself. Each branch also joins the two
+raw resets ahead of a synchronizer of their own on ``clk_core``, which
+restarts its block tracking after either reset. Every register that a reset
+clears has an asynchronous clear. What each reset alone does, and its minimum
+length, are given in FDE equalizer: interface, section 7.
 
 2.3 Modes
 ---------
@@ -65,8 +69,8 @@ test enable. Every scan chain stays in one clock domain.
 -----------
 
 Every name that starts with an interface prefix belongs to that interface and
-takes its port budget. The sample, pilot and output interfaces are described
-in the interface document.
+takes its port budget. The sample, pilot and output streams are described in
+FDE equalizer: interface, sections 1 to 3.
 
 =================== ========= ====== ============ ==========================================
 Port                Direction Width  Clock        Edge
@@ -94,14 +98,14 @@ Port                Direction Width  Clock        Edge
 ``reg_rdata``       out       32     clk_reg      south
 ``scan_en``         in        1      static       south
 ``scan_mode``       in        1      static       south
-``scan_in``         in        34     chain's own  south
-``scan_out``        out       34     chain's own  south
+``scan_in``         in        38     chain's own  south
+``scan_out``        out       38     chain's own  south
 =================== ========= ====== ============ ==========================================
 
 Scan chain c of branch a is ``scan_in[6a+c]`` and ``scan_out[6a+c]`` (c = 0 to
-4 on ``clk_core``, c = 5 on ``clk_radio``). Chains 24 to 31 are the top's own
-``clk_core`` chains, chain 32 its ``clk_radio`` chain and chain 33 its
-``clk_reg`` chain. The RTL ties every ``scan_out`` to 0; the chains are
+4 on ``clk_core``, c = 5 on ``clk_radio``). Chains 24 to 35 are the top's own
+``clk_core`` chains, chain 36 its ``clk_radio`` chain and chain 37 its
+``clk_reg`` chain. The RTL ties every ``scan_out`` to 0, and the chains are
 stitched after placement.
 
 3.2 fde_branch
@@ -151,18 +155,45 @@ Port                Direction Width  Clock        Function
 ========================
 
 Every memory sits behind a wrapper with the same ports on both kits and a
-one-cycle registered read: an access presented in cycle t returns its read
+one-cycle registered read. An access presented in cycle t returns its read
 data in cycle t+1, and the data holds until the next read of that port. The
-two-port wrapper has one write port (A) and one read port (B).
+two-port wrapper has one write port (A) and one read port (B). The table gives
+the memories of both levels.
 
-================= ====== ===== ================================== ========================================= =====================================
-Wrapper           Level  Count IHP macro                          sky130 macro                              Contents
-================= ====== ===== ================================== ========================================= =====================================
-``mem_2p256x32``  branch 2     ``RM_IHPSG13_2P_256x32_c2_bm_bist`` ``sky130_sram_1kbyte_1rw1r_32x256_8``     overlap-save buffer, FFT work memory
-``mem_1p256x64``  branch 1     ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 2 x ``sky130_sram_1kbyte_1rw1r_32x256_8`` bin memory: X(k) in 31:0, H(k) in 63:32
-``mem_1p256x64``  top    4                                                                                  covariance terms, four per memory
-``mem_1p256x64``  top    2                                                                                  weights, two antennas per memory
-================= ====== ===== ================================== ========================================= =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 6 24 26 23
+
+   * - Wrapper
+     - Level
+     - Count
+     - IHP macro
+     - sky130 macro
+     - Contents
+   * - ``mem_2p256x32``
+     - branch
+     - 2
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - overlap-save buffer, FFT work memory
+   * - ``mem_1p256x64``
+     - branch
+     - 1
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - bin memory, X(k) in 31:0 and H(k) in 63:32
+   * - ``mem_1p256x64``
+     - top
+     - 4
+     - as above
+     - as above
+     - covariance terms, four per memory
+   * - ``mem_1p256x64``
+     - top
+     - 2
+     - as above
+     - as above
+     - weights, two antennas per memory
 
 The wrapper ports are given below.
 
@@ -212,8 +243,10 @@ When the 128th sample of a block is written, the radio side advances an
 8-bit block count, which crosses to ``clk_core`` in Gray code through a
 two-stage synchronizer. On each increment the core side of the branch reads
 words 0 to 3 of the half that the next block will overwrite into the early
-word registers, and only then advances its ``blk_count`` output. The top
-therefore sees a block as complete only once its early words are safe.
+word registers, and only then advances its ``blk_count`` output. The copy
+takes six core cycles, and ``blk_count`` changes at most 12 core cycles after
+the radio side's count. The top therefore sees a block as complete only once
+its early words are safe.
 
 5.2 Advance enable
 ------------------
@@ -224,47 +257,112 @@ advance cycles from the block start. Advance cycle c of a block is the c-th
 clock cycle with the advance enable high after the block start cycle, which
 is cycle 0 and always has the enable high. The enable is decided two cycles
 ahead in ``fde_seq``, registered once in the top (``adv_in`` of every branch)
-and once more on each side, so both levels see it in the same cycle. It is
-low only while the MAC pass waits for a pilot word, or for room in the output
-queue. Every register, memory access and counter of the schedule moves only
-in advance cycles. The product path from the branch's product register to the
-output port runs on its own valid bits instead, so a held cycle never delays a
-bin already in it.
+and once more on each side, so both levels see it in the same cycle. Every
+register, memory access and counter of the schedule moves only in advance
+cycles. The product path from the branch's product register to the output
+port runs on its own valid bits instead (section 5.8), so a held cycle never
+delays a bin already in it.
+
+A clock cycle with the enable low is a held cycle. Held cycles occur only in
+the MAC pass, and only ahead of the two kinds of advance cycle below. The
+sequencer inserts held cycles before such an advance cycle until its condition
+holds.
+
+* Advance cycle 2,149 + 8k (k = 0 to 255), at whose end P(k) is taken from
+  the pilot queue, waits until the queue holds P(k) and no words of a skipped
+  block remain to be discarded. A word in the queue's input register counts,
+  and words already promised to earlier pops do not.
+* Advance cycle 2,157 + 8k, at whose end the branches load Z(k) into their
+  product registers, waits until the output register, the four queue entries
+  and the bins committed but not yet in the queue hold fewer than five bins.
+
+Both kinds fall on phase 5 of the cycle count modulo 8, and advance cycle
+2,157 + 8k is also the pop of P(k + 1) for k below 255. Outside the MAC pass,
+and between blocks, the enable is high in every cycle.
 
 5.3 Block schedule
 ------------------
 
 The table gives the schedule of one block in advance cycles from its start.
-The reference model takes every constant from this table.
+The reference model takes every constant it uses from this table. In the FFT
+rows x runs from 0 to 255 and s from 1 to 8.
 
-==================== ==================================================== ===============================================
-Step                 Advance cycle                                        Access
-==================== ==================================================== ===============================================
-block start          0                                                    ``blk_start`` registered in the branch
-FFT stage 1          1 to 270                                             overlap-save buffer, early words, work memory
-FFT stage 1 read     older-half word i (4 to 127) read by 2i + 8          overlap-save buffer port B
-FFT stage 8 writes   1,876 to 2,149                                       bin memory, X(k) in 31:0
-MAC bin k            2,150 + 8k                                           bin memory read of X(k), H(k); weight memory read of W(k)
-estimate write       2,150 + 8k + 12                                      bin memory write of H(k) in 63:32
-residual at top      2,150 + 8k + 9 to 2,150 + 8k + 16                    ``res_word`` in the top's input register
-covariance read      2,150 + 8k + 21                                      covariance memories, bin k
-covariance write     2,150 + 8k + 25                                      covariance memories, bin k
-product register     loaded in the clock cycle after advance cycle 2,150 + 8k + 7, ``prod_valid`` high for one clock
-solver slot j, lane L start s = 8 + 32L + 68j                            
-solver R reads       s, s + 1, s + 2                                      covariance memories, bins k - 1, k, k + 1
-solver h read        s + 4, or the burst slot (5.4)                       bin memories of all branches, H(k)
-solver W write       s + 140                                              both weight memories, bin k
-block done           4,472                                                next block may start in the following cycle
-==================== ==================================================== ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Step
+     - Advance cycle
+     - Access
+   * - block start
+     - 0
+     - ``blk_start`` registered in the branch
+   * - FFT stage s reads
+     - 2 + 267(s - 1) + x
+     - work memory (stages 2 to 8), one word a cycle
+   * - FFT stage s writes
+     - 8 + 267(s - 1) + x
+     - work memory (stages 1 to 7)
+   * - FFT stage 1 reads
+     - 3 to 257, older-half word i (4 to 127) at 2i + 2, newer-half word i
+       at 2i + 3
+     - overlap-save buffer port B, older-half words 0 to 3 from the early
+       word registers
+   * - FFT stage 8 writes
+     - 1,879 + x, so 1,879 to 2,134
+     - bin memory, X(bitrev(x)) in 31:0
+   * - block exponent
+     - end of 2,136
+     - ``blk_exp`` of every branch
+   * - pilot pop
+     - end of 2,149 + 8k
+     - P(k) from the pilot queue into the top's pilot register
+   * - MAC bin k
+     - 2,150 + 8k
+     - bin memory read of X(k), H(k), weight memory read of W(k)
+   * - weight register
+     - end of 2,151 + 8k
+     - W(k) into the top's weight register
+   * - product register
+     - end of 2,157 + 8k
+     - Z(k) into every branch's product register, ``prod_valid`` high in the
+       next clock cycle
+   * - residual at top
+     - 2,159 + 8k to 2,166 + 8k
+     - ``res_word`` in the top's input register
+   * - estimate write
+     - 2,162 + 8k
+     - bin memory write of H(k) in 63:32
+   * - covariance read
+     - 2,171 + 8k
+     - covariance memories, bin k
+   * - covariance write
+     - 2,175 + 8k
+     - covariance memories, bin k
+   * - solver slot j of lane L
+     - starts at s = 8 + 32L + 68j
+     -
+   * - solver R reads
+     - s, s + 1, s + 2
+     - covariance memories, bins k - 1, k, k + 1
+   * - solver h read
+     - s + 4, or the burst (section 5.4)
+     - bin memories of all branches, H(k)
+   * - solver W write
+     - s + 140
+     - both weight memories, bin k
+   * - block done
+     - 4,472
+     - next block may start in the following cycle
 
 Every bus between the levels is registered on both sides. A request that the
 top registers in advance cycle c is in the branch's input register in cycle
 c + 1. For the estimate read, the top registers ``est_req`` in cycle t - 1,
 the branch reads its bin memory in cycle t, registers ``est_word`` in t + 2,
-and the top's input register holds it in t + 3. For the MAC pass, the top
-registers P(k) for the branches in cycles 2,150 + 8k to 2,150 + 8k + 7 and
-W(k) in 2,150 + 8k + 2 to 2,150 + 8k + 9. The branch registers E(k) in
-``res_word`` in cycles 2,150 + 8k + 8 to 2,150 + 8k + 15.
+and the top's input register holds it in t + 3. For the MAC pass the top's
+pilot register holds P(k) in cycles 2,150 + 8k to 2,157 + 8k and its weight
+register holds W(k) in 2,152 + 8k to 2,159 + 8k. The branch registers E(k) in
+``res_word`` in cycles 2,158 + 8k to 2,165 + 8k.
 
 5.4 Memory ports by phase
 -------------------------
@@ -273,28 +371,36 @@ Each single-port memory is shared by fixed phases of the cycle count modulo 8,
 so no two accesses meet. The MAC pass starts at 2,150, which is 6 modulo 8.
 The table gives each memory's accesses and their phases.
 
-============== ======================================= ==============
+============== ======================================= ==========================
 Memory         Access                                  Phase (mod 8)
-============== ======================================= ==============
+============== ======================================= ==========================
 bin            MAC read                                6
 bin            MAC estimate write                      2
-bin            solver estimate read, lane 0 and 1      0 or 4
-bin            FFT stage 8 write                       every cycle of 1,876 to 2,149
+bin            solver estimate read                    0 or 4
+bin            solver estimate burst                   0, 2, 4, 6 in 1,856 to 1,870
+bin            FFT stage 8 write                       every cycle of 1,879 to
+                                                       2,134
 covariance     MAC read                                3
 covariance     MAC write                               7
 covariance     solver reads                            0 to 2 or 4 to 6
 weight         MAC read                                6
 weight         solver write                            0 or 4
-============== ======================================= ==============
+============== ======================================= ==========================
 
-Stage 8 writes the bin memory in every cycle of its window, so a solver
-estimate read whose cycle s + 4 falls in 1,856 to 2,149 is moved to a burst
-at 1,856, 1,858 and so on, in the order of the reads' own cycles. With one
-lane these are slots 28 to 31 (reads at 1,856 to 1,862); with two lanes,
-eight reads at 1,856 to 1,870. The solver holds the estimates read in the
-burst until their slots, up to four bins for each lane. This differs from the
-architecture's two-bin buffer because the 274-cycle window spans four solver
-slots.
+Stage 8 writes the bin memory in every cycle from 1,879 to 2,134, so a solver
+estimate read whose cycle s + 4 falls in that window is moved to a burst at
+1,856, 1,858 and so on, in the order of the reads' own cycles. With one lane
+these are slots 28 to 31 (reads at 1,856 to 1,862). With two lanes they are
+slots 28 to 31 of lane 0 and slots 27 to 30 of lane 1, eight reads at 1,856
+to 1,870 that alternate between the lanes, lane 1 first. No other access to
+the bin memory falls in those cycles.
+
+The size of the burst buffer follows from the window. The window is 256
+cycles long and one lane reads an estimate every 68 cycles, so up to four
+reads of a lane fall in it. The solver therefore holds the estimates read in
+the burst until their slots, up to four bins for each lane. This differs from
+the two-bin buffer of FDE equalizer on IHP SG13G2: architecture, section 3,
+because the window spans four solver slots.
 
 5.5 Solver slots and refresh
 ----------------------------
@@ -314,6 +420,59 @@ t' < t, and the MAC's weight read in cycle t sees a solver write only if that
 write was in an earlier cycle. The reference model applies the events in this
 order. The table in appendix A lists, for every bin, whether each solver read
 and write falls before or after that bin's MAC visit in the same block.
+
+5.7 Pilot queue
+---------------
+
+``fde_pilq`` holds eight words behind an input register. ``pil_ready`` is
+registered. It is high only while the pilot is armed, the zeroing pass has
+ended, no flush is under way, and the queue has room for the word in its input
+register and for one more transfer. The sequencer pops the queue at the end of
+advance cycle 2,149 + 8k (section 5.2) and also to discard the words of
+skipped blocks (section 7.2). A flush empties the queue and its input register
+and drops a word transferred in the flush cycle. Because the source can run
+up to eight words ahead, a full queue lets the source pause for up to 64
+cycles in the MAC pass (eight bins at one per eight cycles) without a held
+cycle.
+
+5.8 Product path and output queue
+---------------------------------
+
+Each branch loads Z(k) into its product register at the end of advance cycle
+2,157 + 8k and raises ``prod_valid`` for one clock cycle. The combiner
+captures the four products in the next clock cycle and registers their sum
+in the cycle after. The output queue (``fde_outq``) consists of the output
+register and four entries. A sum goes straight into the output register when
+no entry is stored and the register is empty or taken in that cycle, and into
+the next free entry otherwise. With ``out_ready`` high, a bin therefore reaches
+``out_valid`` 3 clock cycles after its product register loads, within the
+4-cycle limit of FDE equalizer on IHP SG13G2: architecture, section 5. Without
+held cycles bin k is offered from clock cycle 2,161 + 8k of its block.
+
+These registers move on their own valid bits and clock gate, not on the
+advance enable. The sequencer's room condition in section 5.2 counts the bins
+between the product registers and the queue, so the five places never
+overflow. Bins leave in the order of their product registers. With
+``out_ready`` low, the output register and the four entries fill in about 32
+cycles before a held cycle follows. ``out_bin`` is a count of the output bins
+modulo 256 that a core reset restarts at 0. Every started block delivers its
+256 bins in order, so ``out_bin`` equals k.
+
+5.9 Block length and margins
+----------------------------
+
+The last solver slot of a lane starts at 8 + 68 x 63 = 4,292 (lane 0) or
+4,324 (lane 1), so the last weight write falls at 4,432 with one lane and at
+4,464 with two. The last covariance write falls at 2,175 + 8 x 255 = 4,215.
+The block is done at advance cycle 4,472, eight cycles inside the budget of
+4,480, and every solver write and covariance access falls in cycles 8 to
+4,479, clear of the first cycles of the next block.
+
+Blocks complete every 4,608 core cycles, so a block that starts on time can
+take 4,608 - 4,472 = 136 held cycles without delaying the next start. Held
+cycles beyond that delay the next block, and once its start would come more
+than 128 cycles after its completion it is skipped (section 7.2). About 260
+held cycles in one block therefore cost the next block.
 
 6. Number formats and arithmetic
 ================================
@@ -347,7 +506,7 @@ residual E(k)                16 + 16 sat(X - (H P >> 15))
 weight W(k)                  16 + 16 ``w_exp`` fraction bits
 product Z(k)                 16 + 16 sat(conj(W) X >> w_exp)
 combined output              18 + 18 sum of the four Z(k), ``out_data``
-covariance term              16      diagonal: min(|E|^2 >> 15, 32767); off-diagonal: sat(E_i conj(E_j) >> 15)
+covariance term              16      diagonal min((E_re^2 + E_im^2) >> 15, 32767), off-diagonal sat(E_i conj(E_j) >> 15)
 smoothed term                18      sum of three terms
 pivot D                      20      real part of V(j, j), clamped below at the pivot floor
 reciprocal mantissa          16      min(floor(2^31 / m), 65535), m in [2^15, 2^16)
@@ -405,6 +564,29 @@ Then y = L^-1 h with 14 fraction bits, z(i) = sat24(y(i) mant >> (15 + e)),
 w = L^-H z, and W = sat16(w >> (16 - g - w_exp)). Every accumulation keeps
 full precision and rounds once. The reference model gives each step.
 
+6.7 Solver datapath
+-------------------
+
+Each lane (``fde_solver_lane``) has one complex multiply-accumulate unit made
+of four 24 x 24 products, each formed from two registered 24 x 12 halves. A
+result can be used 4 cycles after the last product that feeds it. A fixed
+phase table issues the 56 products of a bin, and a lane starts one bin every
+68 cycles. Each column of the factorization needs the reciprocal of its pivot
+before the columns after it can finish, and a bin takes 140 cycles from its
+slot start to its weight write. Its last weight is ready at cycle 138 of the
+bin. Each lane therefore has two
+bins in flight, bin j in the first 68 cycles of its time and bin j - 1 in the
+second, and the 56 products of each slot are shared between them.
+
+The pivot reciprocal (``fde_recip``) computes floor(2^31 / m) exactly by
+restoring division, two quotient bits per cycle, and its mantissa is ready 9
+cycles after the pivot. The smoother (``fde_smooth``) sums the three
+covariance reads with the diagonal loading and finds the normalization shift
+g. The running sum is kept in the lane's matrix registers. Estimates read in
+the burst of section 5.4 wait in a buffer of four bins per lane (512 flops).
+The solver's clock gate opens at the block start and closes after the last
+weight write.
+
 7. Sequencer
 ============
 
@@ -415,46 +597,69 @@ full precision and rounds once. The reference model gives each step.
 block n when all of the following hold: every branch shows n complete
 (``blk_count`` - n mod 256 is 1 to 127), the previous block is done, the
 enable bit is set, the pilot is armed with a start block S such that
-n - S mod 65,536 is below 32,768, the zeroing pass has ended in both levels,
-and the radio is not in reset. A block that is complete but not eligible
-because the equalizer is disabled, not armed or before S is passed over at
-once. Each started block increments the refresh count r. The first block
-started after a core reset, and block 0 after a radio reset, take zeros for
-their older half (``blk_zero_old``). Every other block, including one after
-a skip, reads its stored older half.
+n - S mod 65,536 is below 32,768, no stop or radio disarm is pending, the
+zeroing pass has ended in both levels, and the radio is not in reset. A block
+that is complete but not eligible because the equalizer is disabled, not
+armed, stopping or before S is passed over at once, without pilot words. The
+sequencer takes at most one action (start, skip or pass) every two cycles.
+Each started block increments the refresh count r. The first block started
+after a core reset, and block 0 after a radio reset, take zeros for their
+older half (``blk_zero_old``). Every other block, including one after a skip,
+reads its stored older half.
 
 7.2 Skipped blocks and skew
 ---------------------------
 
 A block must start within 128 core cycles of the first branch showing it
 complete, since the radio side overwrites its older half from then on. The
-sequencer keeps the age of the newest complete block. Block n is skipped when
-a later block is already complete, or when its age reaches 128 before it can
-start. A skipped eligible block increments the skip count and discards its
-256 pilot words after the running block's MAC pass has taken its own. If a
-branch has not shown n complete when n is skipped for age, the sticky skew
-flag is set. The tolerance of 128 cycles lets one stream trail the others by
-up to three chips (108 cycles) with exact results. A stream that trails by
-four chips or more makes every block skip and sets the skew flag.
+sequencer tracks the newest block that any branch shows complete and counts
+the cycles since the first branch showed it. The count is compared with 125
+three register stages after the branches' ``blk_count``, which is 128 cycles
+after the count changed. An eligible block n is skipped when a later block is
+already complete, or when the count reaches the limit before n can start.
+Skip has priority over start. A skipped block increments the skip count. Its
+256 pilot words are discarded after the running block's last pop, and the
+pops of the next block wait until the discards are done. The sticky skew flag
+is set on any skip at which some branch has not shown n complete.
+
+The tolerance of 128 cycles lets one stream trail the others by up to three
+chips (108 cycles) with exact results. A stream that trails by four chips
+(144 cycles) or more makes every block skip and sets the skew flag.
 
 The tolerance is derived as follows. The earliest branch's early-word copy and
-count crossing take at most 12 cycles, the start reaches the branches 2 cycles
-after the decision, and stage 1 reads older-half word 4 by cycle 16, so word 4
-is read at most 158 cycles after the earliest block end. The radio side writes
-that word 180 cycles after the block end, one sample every 36 core cycles.
+count crossing take at most 12 cycles (section 5.1), the start decision falls
+at most 128 cycles after that branch's count changes, the block start cycle
+follows the decision by 2 cycles, and stage 1 reads older-half word 4 in
+advance cycle 10. Word 4 is therefore read at most 152 cycles after the
+earliest block end. The radio side writes that word 180 cycles after the block
+end, one sample every 36 core cycles, which leaves 28 cycles of margin. Later
+words are read two cycles apart and written 36 cycles apart, so their margin
+only grows.
 
-7.3 Pilot stream
-----------------
+7.3 Pilot stream and arming
+---------------------------
 
 After a core reset ``pil_ready`` stays low until software arms the pilot by
 writing the start block S to ``ARM``. The pilot source must then send the 256
 words of block S, bin 0 first, followed by those of every later block that is
-started or skipped. An arm write that takes effect when S is behind n sets the
-arm-late flag and leaves the pilot disarmed. Clearing the enable bit lets the
-running block finish, then disarms the pilot and flushes the pilot queue. A
-radio reset does the same: the running block takes its remaining pilot words,
-then the pilot is disarmed, the queue flushed and the radio-reset flag set.
-No block starts until software arms the pilot again.
+started or skipped. The write takes effect when the core performs it. If S is
+behind n (n - S mod 65,536 is 1 to 32,767), it sets the arm-late flag and
+leaves the armed state and the sequencer's start block as they were.
+Otherwise it arms the pilot with start block S, also when the pilot is armed
+already or the enable bit is clear. Software may therefore arm before it sets
+the enable. A block at or after S that completes while the enable is clear is
+passed over, so the enable must be set before block S completes.
+
+A change of the enable bit from 1 to 0 sets a pending stop. The running block
+finishes and takes its remaining pilot words, and then the pilot is disarmed
+and the pilot queue flushed. A radio reset sets a pending radio disarm, which
+ends the same way and also sets the radio-reset flag if the pilot was armed.
+The radio disarm stays pending as long as the sequencer sees the radio in
+reset, including the first cycles after a core reset until the capture enable
+has crossed to the core. A pending disarm cancels any arm written before it
+takes effect, and in a cycle where a disarm and an arm meet, the disarm wins.
+Setting the enable again does not cancel a pending stop. No block starts until
+software arms the pilot again.
 
 7.4 Zeroing after a core reset
 ------------------------------
@@ -469,18 +674,104 @@ block.
 -----------------
 
 The sequencer copies ``CONFIG``, ``DLOAD`` and ``PFLOOR`` into shadow registers
-at each block start, and the whole block uses those copies. A register write
-in the middle of a block therefore takes effect at the next block.
+at each start decision, two cycles before the block start cycle, and the whole
+block uses those copies. A register write in the middle of a block therefore
+takes effect at the next block.
 
-8. Clock gating, test and size
-==============================
+7.6 Block index after resets
+----------------------------
 
-Coarse clock gates sit near the root of each unit's tree (FFT, MAC, solver,
-covariance accumulator and smoother) and close while the unit is idle; their
-enables are registered beside the gate. Fine gates are inferred from register
-enables. With the enable bit cleared only the sequencer, the register port,
-the synchronizers and the radio-side capture toggle. At least 90% of the core
-flops sit behind a clock gate.
+``BLOCK_COUNT`` reads n. The index advances by one for every block the
+sequencer starts, skips or passes over, and wraps at 65,536. While the zeroing
+pass runs, and while the radio is in reset, n is loaded in every cycle from
+branch 0's ``blk_count`` with the upper byte zero. After a radio reset n
+therefore restarts at 0. A core reset alone also restarts the branches' block
+tracking. Each ``blk_count`` then climbs back to the radio side's count, one
+block every six core cycles as the early-word copies repeat, and n follows
+it, passing over every block on the way. n reaches the radio side's count
+modulo 256 within 1,536 core cycles of the release.
+
+8. Clock gating and test
+========================
+
+Coarse clock gates sit near the root of each unit's tree and close while the
+unit is idle. The branch has them in its control, FFT and MAC. The top has
+them in the solver, which includes the smoother, the covariance accumulator,
+the sequencer's MAC-pass registers, the residual and estimate input registers,
+the combiner and both queues. Their enables are registered beside the gate.
+Fine gates are inferred from register enables. With the enable bit cleared only the
+sequencer, the register port, the synchronizers and the radio-side capture
+toggle. At least 90% of the core flops sit behind a clock gate.
+
+Every flop is a scan flop, and every clock gate has its test enable on
+``scan_en``. Chains are balanced to at most 600 flops, stay in one clock
+domain and never end on a synchronizer's first stage.
+
+9. Size
+=======
+
+9.1 First synthesis
+-------------------
+
+The first synthesis of each full level at the slow corner gave the counts
+below, before scan flops and hold buffers. Logic cells leave out buffers and
+ties. The top counts its own logic only, with the four branches as black
+boxes. The count with two solver lanes comes from the same RTL with
+``SOLVER_LANES`` set to 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 12 26
+
+   * - Level
+     - Cells
+     - Logic cells
+     - Flops
+     - Cell area (um2)
+   * - ``fde_branch``
+     - 15,258
+     - 14,672
+     - 1,288
+     - 192,475
+   * - ``fde_top``, one lane, first synthesis
+     - 49,238
+     - 47,330
+     - 5,539
+     - 676,933
+   * - ``fde_top``, one lane, accumulator in eight update lanes
+     - 46,400
+     - 44,469
+     - 5,153
+     - 637,023
+   * - ``fde_top``, two lanes
+     - 71,563
+     - 69,159
+     - 7,559
+     - 965,828
+
+Within the levels, the units weigh as follows. The FFT takes 5,818 cells
+with its work memory and two 17 x 16 multipliers, the MAC 7,948 with four
+16 x 16 multipliers, the solver about 27,000 with one lane, and the
+covariance accumulator 9,136 with four 16 x 16 multipliers.
+
+9.2 Solver lanes and the size of the top
+----------------------------------------
+
+``SOLVER_LANES`` is 1, because one lane brings the top nearest to the
+planned 16,000 cells: 46,400 cells against 71,563 with two lanes.
+
+The top was planned at 16,000 cells in FDE equalizer on IHP SG13G2:
+architecture, section 8. The solver alone exceeds that with one lane. Its
+lane holds four 24 x 24 products, and its flops hold the matrices of two
+bins in flight and the burst buffer of four bins. The covariance
+accumulator forms sixteen terms per bin with four multipliers and updates
+them in eight lanes. The planned size of the top is therefore corrected to
+46,000 cells before scan flops and hold buffers. The branch stays at its
+planned 16,000 cells. Hold buffers of about two delay cells on every memory
+input come on top of both counts. The floorplan derives the branch outline
+and the width of the top strip from the synthesized areas at 52%
+utilization, which makes the top strip about 1.5 mm wide instead of the
+860 um first estimated.
 
 Appendix A. Solver and MAC order per bin
 ========================================

@@ -18,9 +18,8 @@ SOLVER_SLOT  = 68       # cycles per bin and lane
 LANE_OFFSET  = 32       # lane 1 runs this much behind lane 0
 SOLVER_H_READ = 4       # estimate read, from the slot start
 SOLVER_W_WRITE = 140    # weight write, from the slot start
-STAGE8_FIRST = 1876     # first FFT stage 8 write to the bin memory
-STAGE8_END   = 2150     # stage 8 writes end before this cycle
-BURST_FIRST  = 1856     # estimate reads moved out of stage 8 start here
+BURST_FIRST  = 1856     # estimate reads from here up to BURST_END move
+BURST_END    = 2150     #   to a burst ahead of FFT stage 8's writes
 BURST_STEP   = 2
 BLOCK_CYCLES = 4472     # block done
 
@@ -316,7 +315,7 @@ def solver_slots(lanes):
             slots.append(dict(lane=lane, slot=j, start=start,
                               h_read=start + SOLVER_H_READ,
                               w_write=start + SOLVER_W_WRITE))
-    moved = sorted((s for s in slots if BURST_FIRST <= s['h_read'] < STAGE8_END),
+    moved = sorted((s for s in slots if BURST_FIRST <= s['h_read'] < BURST_END),
                    key=lambda s: s['h_read'])
     for n, s in enumerate(moved):
         s['h_read'] = BURST_FIRST + BURST_STEP * n
