@@ -1,0 +1,17 @@
+# ===========================================================================
+# gatelevel_tools.mk  Simulator command of the gate-level workload runs
+# ===========================================================================
+
+POPPY         := poppy
+POPPY_THREADS := 4
+
+# The netlists run in four states from an unknown start, with the kits'
+# functional models and no specify blocks. UNIT_DELAY is defined empty so
+# that the sky130 cells switch without delay.
+GATELEVEL_OPTIONS := -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= \
+  --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS)
+
+# $(call gatelevel_run,KIT,LOG): one bench run on the netlists of KIT
+gatelevel_run = $(POPPY) sim $(GATELEVEL_OPTIONS) --top fde_gatelevel_top \
+  $(GATELEVEL_MODELS.$(1)) $(GATELEVEL_NETLISTS.$(1)) $(GATELEVEL_BENCH) \
+  $(GATELEVEL_PLUSARGS) > $(2) 2>&1
