@@ -6,7 +6,7 @@ BUILD := build
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth synth-sky130 equivalence FORCE
+.PHONY: synth synth-sky130 equivalence ci FORCE
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -26,6 +26,7 @@ RTL.sky130 := $(call file_list,rtl/sky130.f) $(RTL_CORE)
 
 include tools/tools.mk
 -include flow/layout.mk
+include tests/gatelevel/gatelevel.mk
 
 # Synthesis of both levels, IHP and the sky130 reference
 synth: $(SYNTH_IHP)
@@ -33,5 +34,9 @@ synth-sky130: $(SYNTH_SKY130)
 
 # Branch netlist against its RTL
 equivalence: $(EQUIVALENCE_DONE)
+
+# Continuous integration, the test command of the README
+ci:
+	bash scripts/ci.sh
 
 FORCE:
