@@ -49,6 +49,9 @@ STATUS_ZEROED  = 1 << 10
 
 ARM_ARMED = 1 << 16
 
+# registers whose value before a write the runs always know
+KNOWN_RESET = {ID: ID_VALUE, CTRL: 0, CONFIG: CONFIG_RESET, DLOAD: DLOAD_RESET, PFLOOR: PFLOOR_RESET}
+
 # bits that the register map defines; the others are not checked
 FIELDS = {ID: 0xFFFFFFFF, CTRL: 0x1, ARM: 0x1FFFF, CONFIG: 0xF77F, DLOAD: 0xFFFF, PFLOOR: 0xFFFF,
           STATUS: 0x707, BLOCK_COUNT: 0xFFFF, SKIP_COUNT: 0xFFFF, BLOCK_EXP: 0xFFFF,
@@ -65,6 +68,7 @@ OPS = dict(
     READY_MODE=0x0E, MONITOR=0x0F, OPT_RESOLVE=0x10, MISS=0x11,
     PIL_LOW=0x12, NO_OUT=0x13, SPACING=0x14, FIGURE=0x15, R3GAP=0x16,
     GAPS=0x17, REG_SWEEP=0x18, RANDOM=0x19, CHIP_BELOW=0x1A, PHASE=0x1B,
+    REG_RD_EDGE=0x1C,
 )
 
 PIL_OFF, PIL_ON, PIL_STOP_AT = 0, 1, 2
@@ -180,6 +184,7 @@ class Run:
         self.cmds = []
         self.notes = []
         self.regs = dict(config=CONFIG_RESET, dload=DLOAD_RESET, pfloor=PFLOOR_RESET)
+        self.known = dict(KNOWN_RESET)
         self.fresh_core = True
         self.epoch = None
         self.epochs = 0
@@ -221,7 +226,19 @@ class Run:
                  note=str(count))
 
     def reg_wr(self, addr, value):
-        self.cmd('REG_WR', a=addr, b=value, note='0x{:02X} 0x{:X}'.format(addr, value))
+        # A write returns the register's value before it, checked where known
+        if addr in FIELDS:
+            before = self.known.get(addr)
+            mask = FIELDS[addr]
+        else:
+            before = 0
+            mask = 0xFFFFFFFF
+        if before is None:
+            before = mask = 0
+        self.cmd('REG_WR', a=addr, b=value, c=before & mask, d=mask,
+                 note='0x{:02X} 0x{:X}'.format(addr, value))
+        if addr in (CTRL, CONFIG, DLOAD, PFLOOR):
+            self.known[addr] = value & FIELDS[addr]
         if addr == CONFIG:
             self.regs['config'] = value & 0xFFFF
         elif addr == DLOAD:
@@ -236,6 +253,11 @@ class Run:
             mask = FIELDS.get(addr, 0xFFFFFFFF)
         self.cmd('REG_RD', a=addr, b=expect & mask, c=mask, d=alt,
                  note='0x{:02X} 0x{:X}'.format(addr, expect & mask))
+
+    def reg_rd_edge(self, addr, old, new, mask, lead=4):
+        """Read taken lead core cycles before the next block changes the register."""
+        self.cmd('REG_RD_EDGE', a=(lead << 16) | addr, b=old, c=new, d=mask,
+                 note='0x{:02X} 0x{:X} to 0x{:X}'.format(addr, old, new))
 
     def check_block_regs(self, alt=0):
         self.reg_rd(BLOCK_EXP, pack_nibbles(self.model.block_exp), 0xFFFF, alt)
@@ -304,6 +326,7 @@ class Run:
     def core_reset(self):
         self.model.core_reset()
         self.regs = dict(config=CONFIG_RESET, dload=DLOAD_RESET, pfloor=PFLOOR_RESET)
+        self.known = dict(KNOWN_RESET)
         self.fresh_core = True
         self.episode = None
 
@@ -386,7 +409,11 @@ def run_workload(r):
     r.cmd('FIGURE', a=1)
     r.phase('14 blocks with register checks in every MAC pass')
     for n in range(14):
+        old_exp = pack_nibbles(r.model.block_exp)
         first = r.process(n)
+        new_exp = pack_nibbles(r.model.block_exp)
+        if n > 0 and new_exp != old_exp:
+            r.reg_rd_edge(BLOCK_EXP, old_exp, new_exp, 0xFFFF)
         r.wait_out(first + 129)
         r.check_block_regs()
         if n == 3:
@@ -493,6 +520,27 @@ def run_core_reset(r):
     first = r.process(8)
     r.wait_out(first + 129)
     r.check_block_regs()
+
+    # Bin 200 of block 9 leaves near chip 1387. out_ready then stays low for
+    # 300 cycles, so the output register and the four entries fill and the
+    # MAC pass holds; the reset comes 150 cycles into the stall. No bin may
+    # be offered after the release until block 11, armed at chip 1424.
+    r.phase('core reset while the output queue holds bins of block 9')
+    first = r.process(9, keep=201)
+    r.wait_out(first + 201)
+    r.cmd('READY_MODE', a=READY_STALL, b=300)
+    r.wait_core(150)
+    r.cmd('RST_CORE', b=8)
+    r.core_reset()
+    r.cmd('NO_OUT', a=1)
+    r.wait_chip(1424)
+    r.reg_rd(BLOCK_COUNT, 11, 0xFFFF)
+    r.reg_wr(CTRL, 1)
+    r.arm(11, 0)
+    r.cmd('NO_OUT', a=0)
+    first = r.process(11)
+    r.wait_out(first + 129)
+    r.check_block_regs()
     r.wait_out(len(r.expected))
 
 
@@ -587,6 +635,7 @@ def run_reg_reset(r):
     for offset in range(12):
         value = 0x1000 + 0x111 * offset
         r.cmd('REG_SWEEP', a=(SWEEP_REG_WRITE << 16) | DLOAD, b=value, c=offset)
+        r.known[DLOAD] = None
         r.cmd('REG_RD_EITHER', a=DLOAD, b=DLOAD_RESET, c=value, d=FIELDS[DLOAD])
         r.reg_wr(DLOAD, DLOAD_RESET)
         r.reg_rd(DLOAD, DLOAD_RESET)
@@ -749,6 +798,20 @@ def run_skew(r):
     r.reg_rd(SKIP_COUNT, 3, 0xFFFF)
     r.reg_wr(STATUS, STATUS_SKEW)
     r.reg_rd(STATUS, 0, STATUS_SKEW)
+
+    # Antennas 0 and 1 now fall back to antenna 3, so antenna 2 alone leads
+    # by four chips. Its count is the first to show each block, and blocks
+    # 10 and 11 age out before the other three complete them.
+    r.phase('antenna 2 ahead by 4 chips, every block skipped')
+    r.wait_chip(128 * 10 + 80)
+    r.cmd('NO_OUT', a=1)
+    for antenna in (0, 1):
+        r.cmd('MISS', a=antenna, b=4)
+    for n in (10, 11):
+        r.skip(n)
+    r.wait_chip(128 * 12 + 32)
+    r.reg_rd(STATUS, STATUS_SKEW | STATUS_ARMED, STATUS_SKEW | STATUS_ARMED)
+    r.reg_rd(SKIP_COUNT, 5, 0xFFFF)
     r.wait_out(len(r.expected))
 
 
@@ -775,6 +838,8 @@ def run_startup(r):
     r.reg_rd(ID, ID_VALUE)
     r.reg_wr(CONFIG, config_word(w_exp=10))
     r.reg_rd(CONFIG, config_word(w_exp=10))
+    r.reg_wr(DLOAD, 0)
+    r.reg_rd(DLOAD, 0)
 
     r.phase('blocks 0 and 1 from unwritten memories')
     r.startup(0, 10, arm_chip=48)
@@ -820,7 +885,8 @@ def run_startup(r):
 
 
 def run_arming(r):
-    r.new_epoch(9)
+    # The 12 dB step on antenna 2 from chip 1,152 only reaches blocks 9 and 10
+    r.new_epoch(9, step=(2, 4.0, 1152))
     dummy = len(r.pilot)
     r.pilot.extend(r.epoch.pilot(0) * 2)
 
@@ -894,6 +960,23 @@ def run_arming(r):
     r.cmd('NO_OUT', a=0)
     r.arm(8, 1)
     first = r.process(8)
+
+    # Output exponent 0 drives the spectra into saturation and nu = 0 takes
+    # each covariance term whole, so with no loading the largest smoothed
+    # diagonal of a bin spans 10 to 17 bits. A loading of 0xFFFF in block 10
+    # puts it at 17 and 18 bits. Run 10 covers the short lengths.
+    r.phase('out_exp 0, nu 0, DLOAD 0 in block 9 and 0xFFFF in block 10')
+    r.wait_chip(1152 + 30)
+    r.reg_wr(CONFIG, config_word(out_exp=0, mu=3, nu=0, w_exp=12))
+    r.reg_wr(DLOAD, 0)
+    r.wait_out(first + 129)
+    r.check_block_regs()
+    first = r.process(9)
+    r.wait_chip(1280 + 30)
+    r.reg_wr(DLOAD, 0xFFFF)
+    r.wait_out(first + 129)
+    r.check_block_regs()
+    first = r.process(10)
     r.wait_out(first + 129)
     r.check_block_regs()
     r.wait_out(len(r.expected))

@@ -37,6 +37,7 @@ module fde_top_tb;
   localparam logic [7:0] OP_RANDOM        = 8'h19;
   localparam logic [7:0] OP_CHIP_BELOW    = 8'h1A;
   localparam logic [7:0] OP_PHASE         = 8'h1B;
+  localparam logic [7:0] OP_REG_RD_EDGE   = 8'h1C;
 
   localparam int PIL_OFF     = 0;
   localparam int PIL_ON      = 1;
@@ -68,6 +69,11 @@ module fde_top_tb;
   localparam int  LATE_CHIPS       = 4;
   localparam int  R3_SILENCE       = 16;
   localparam int  R3_GAP_MAX       = 800;
+
+  // BLOCK_EXP takes the new exponents in block cycle 2,138 (branch register
+  // at the end of 2,136, then the top's input register) and bin 0 is offered
+  // from cycle 2,161, so the change is 23 cycles before bin 0 is offered.
+  localparam int  EXP_TO_BIN0      = 23;
 
   real core_period = 7.2338;
 
@@ -215,6 +221,9 @@ module fde_top_tb;
   int     r3_unstarved    = 0;
 
   bit     prev_reg_ack    = 1'b0;
+
+  real    bin0_time       = -1.0;
+  int     bin0_count      = 0;
 
   // ---------------------------------------------------------------------------
   // Random numbers, xorshift32 seeded from +seed
@@ -446,6 +455,10 @@ module fde_top_tb;
       error_msg($sformatf("out_valid high while no output is due, bin %0d", out_bin));
     if (prev_out_stall && rst_core_n && (!out_valid || {out_bin, out_data} != prev_out_word))
       error_msg("output withdrawn or changed before it was taken");
+    if (out_valid && rst_core_n && !prev_out_stall && out_bin == 8'd0) begin
+      bin0_time = $realtime - core_period / 2.0;
+      bin0_count++;
+    end
     prev_out_stall = out_valid && !out_ready && rst_core_n;
     prev_out_word = {out_bin, out_data};
 
@@ -600,10 +613,19 @@ module fde_top_tb;
   // Resets asserted by the bench
   // ---------------------------------------------------------------------------
 
+  // The simulator misses the edge of a reset port when the process that
+  // drives it waits on that port in the same time step, and the design then
+  // sees the assertion only at its next clock edge. A zero delay after each
+  // assertion lets every process see the edge when it happens.
+  task automatic reset_edge();
+    #0;
+  endtask
+
   task automatic assert_all_resets(input int base);
     rst_core_n = 1'b0;
     rst_radio_n = 1'b0;
     rst_reg_n = 1'b0;
+    reset_edge();
     pil_low_check = 1'b1;
     core_release_at = $realtime + CORE_MIN_RESET * core_period;
     radio_release_at = $realtime + RADIO_MIN_RESET * RADIO_PERIOD;
@@ -642,6 +664,71 @@ module fde_top_tb;
     ready_mode = READY_HIGH;
     gap_budget_set = 0;
     gap_budget = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Read taken just before the next block's BLOCK_EXP change
+  // ---------------------------------------------------------------------------
+
+  // The request is taken a few core cycles before the change, predicted from
+  // the last bin 0 and the 4,608-cycle block period. The core reads in the
+  // first cycle in which its two-stage synchronizer shows the request, so a
+  // read taken at least four cycles before the change must return the old
+  // value, although reg_ack rises only after the change. The change itself
+  // is placed afterwards from the next block's bin 0.
+  task automatic reg_read_edge(input logic [7:0] addr, input int lead, input logic [31:0] old_value,
+                               input logic [31:0] new_value, input logic [31:0] mask);
+    real    target;
+    real    take_time;
+    real    ack_time;
+    real    change_time;
+    real    distance;
+    int     count;
+    int     waited;
+    logic [31:0] rdata;
+
+    count = bin0_count;
+    target = bin0_time + real'(BUDGET_WINDOW - EXP_TO_BIN0 - lead) * core_period;
+    if (bin0_time < 0.0 || $realtime > target - 1.5 * REG_PERIOD) begin
+      error_msg($sformatf("timed read of register 0x%02h planned too late", addr));
+      return;
+    end
+    #(target - 1.5 * REG_PERIOD - $realtime);
+
+    // take at the rising edge after the request is raised
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = addr;
+    @(posedge clk_reg);
+    take_time = $realtime;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > REG_ACK_MAX) begin
+        error_msg($sformatf("register 0x%02h: no acknowledge in %0d register cycles", addr, REG_ACK_MAX));
+        finish_run();
+      end
+    end while (!reg_ack);
+    ack_time = $realtime - REG_PERIOD / 2.0;
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    while (reg_ack)
+      @(negedge clk_reg);
+
+    // judge once the next block's bin 0 is offered
+    wait (bin0_count != count);
+    change_time = bin0_time - real'(EXP_TO_BIN0) * core_period;
+    distance = (change_time - take_time) / core_period;
+    $display("[%0d] %s: register 0x%02h taken %.1f cycles before the change, acknowledged %.1f cycles after it, read 0x%08h",
+             core_cycle, test_name, addr, distance, (ack_time - change_time) / core_period, rdata);
+    if (distance >= 4.0 && (rdata & mask) != (old_value & mask))
+      error_msg($sformatf("register 0x%02h taken %.1f cycles before its change read 0x%08h, expected the value before it 0x%08h",
+                          addr, distance, rdata & mask, old_value & mask));
+    else if (distance <= 0.0 && (rdata & mask) != (new_value & mask))
+      error_msg($sformatf("register 0x%02h taken %.1f cycles after its change read 0x%08h, expected the value after it 0x%08h",
+                          addr, -distance, rdata & mask, new_value & mask));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -710,6 +797,7 @@ module fde_top_tb;
       rst_core_n = 1'b0;
       rst_radio_n = 1'b0;
       rst_reg_n = 1'b0;
+      reset_edge();
       core_release_at = $realtime + 16.0 * core_period;
       radio_release_at = $realtime + 6.0 * RADIO_PERIOD;
       reg_release_at = $realtime + 6.0 * REG_PERIOD;
@@ -754,6 +842,9 @@ module fde_top_tb;
           reg_access(1'b1, arg_a[7:0], arg_b, rdata, aborted);
           if (aborted)
             error_msg($sformatf("write of register 0x%02h aborted", arg_a[7:0]));
+          else if ((rdata & arg_d) != (arg_c & arg_d))
+            error_msg($sformatf("write of register 0x%02h returned 0x%08h, expected its value before the write 0x%08h",
+                                arg_a[7:0], rdata & arg_d, arg_c & arg_d));
         end
 
         OP_REG_RD: begin
@@ -783,6 +874,7 @@ module fde_top_tb;
           @(posedge clk_core);
           #(core_period / 4.0);
           rst_core_n = 1'b0;
+          reset_edge();
           pil_low_check = 1'b1;
           core_release_at = $realtime + arg_b * core_period;
           wait (rst_core_n);
@@ -798,6 +890,7 @@ module fde_top_tb;
           @(posedge clk_radio);
           #(RADIO_PERIOD / 4.0);
           rst_radio_n = 1'b0;
+          reset_edge();
           radio_base_next = int'(arg_c);
           radio_release_at = $realtime + arg_b * RADIO_PERIOD;
           wait (rst_radio_n);
@@ -807,6 +900,7 @@ module fde_top_tb;
           @(posedge clk_reg);
           #(REG_PERIOD / 4.0);
           rst_reg_n = 1'b0;
+          reset_edge();
           reg_release_at = $realtime + arg_b * REG_PERIOD;
           wait (rst_reg_n);
         end
@@ -885,6 +979,7 @@ module fde_top_tb;
             repeat (arg_c) @(posedge clk_reg);
             #(REG_PERIOD / 4.0);
             rst_reg_n = 1'b0;
+            reset_edge();
             reg_release_at = $realtime + REG_MIN_RESET * REG_PERIOD;
           end
           wait (sweep_done);
@@ -899,6 +994,10 @@ module fde_top_tb;
           if (epoch_chips >= int'(arg_b))
             error_msg($sformatf("timeline: epoch chip %0d reached, the step had to end before chip %0d",
                                 epoch_chips, arg_b));
+        end
+
+        OP_REG_RD_EDGE: begin
+          reg_read_edge(arg_a[7:0], int'(arg_a[23:16]), arg_b, arg_c, arg_d);
         end
 
         OP_PHASE: begin
