@@ -36,7 +36,7 @@ or run that covers it, and its state. Run names are the testbench's
        (specification 6.3).
      - run ``workload`` (12 dB step on antenna 0, interferer switching on,
        SAT_COUNT and BLOCK_EXP checked against the model)
-     - open
+     - closed
    * - R2
      - Stage 8 writes the bin memory every cycle of its window, and solver
        bins 27 to 30 need estimates inside it.
@@ -45,14 +45,14 @@ or run that covers it, and its state. Run names are the testbench's
        held in a prefetch buffer (specification 5.4).
      - assertion in ``fde_bctl`` (no estimate read in a stage 8 cycle),
        active in every run; run ``workload``
-     - open
+     - closed
    * - R3
      - A held cycle stretched the product-to-output latency to 13 cycles.
      - serious
      - The product path runs on its own valid bits; the output queue's room
        check counts bins in flight (specification 5.2).
      - run ``gaps``
-     - open
+     - open until an RTL assertion checks the latency
    * - R4
      - Block 0 and the first MAC pass read memories that nothing wrote.
      - serious
@@ -60,7 +60,7 @@ or run that covers it, and its state. Run names are the testbench's
        block, non-zero reset values of loading and pivot floor
        (specification 7.1, 7.4).
      - run ``startup``; gate-level runs from random and all-ones starts
-     - open
+     - open until the gate-level runs from random and all-ones starts pass
    * - R5
      - Antenna 3 trailing by one chip made the block start after the others
        overwrote older-half word 0.
@@ -68,21 +68,21 @@ or run that covers it, and its state. Run names are the testbench's
      - Early-word registers and a 128-cycle start tolerance; skew beyond it
        is flagged and the block skipped (specification 7.2).
      - run ``skew`` (0 to 3 chips exact, 4 chips skipped and flagged)
-     - open
+     - closed
    * - R6
      - A 1,000-cycle output stall made seven blocks overrun.
      - serious
      - The sequencer skips a late block, counts it and discards its pilot
        words (specification 7.2).
      - run ``long_stalls`` (1,000 and 10,000-cycle stalls)
-     - open
+     - closed
    * - R7
      - A radio reset dropped the Gray count with two bits changing at once.
      - serious
      - A synchronized radio-in-reset level holds the sequencer, which
        reloads its block index after release (specification 7.1).
      - run ``radio_reset``
-     - open
+     - closed
    * - R8
      - A core reset at bin 100 shifted the pilot stream for good.
      - serious
@@ -90,26 +90,26 @@ or run that covers it, and its state. Run names are the testbench's
        again (specification 7.3).
      - run ``core_reset`` (bins 0, 100, 255), run ``startup`` (pilot stop,
        idle entry and exit)
-     - open
+     - closed
    * - R9
      - The solver's fill and drain ended the block past 4,480 cycles.
      - serious
      - One bin every 68 cycles a lane, weights written by cycle 4,464, block
        done at 4,472 (specification 5.3).
      - assertion in ``fde_seq``, active in every run; FIGURE block_cycles
-     - open
+     - closed
    * - R10
      - Hold into the memories needs about 1 ns at the slow corner.
      - minor
      - Hold buffers counted in the cell and area estimates.
      - placed and routed hold at both corners
-     - open
+     - open until routed hold is met at both corners
    * - R11
      - Rotated memories could not be strapped by horizontal Metal5.
      - serious
      - Every memory R0 or MX, top strip in the middle of the die.
      - floorplan check of macro orientation; sign-off macro and grid checks
-     - open
+     - open until the sign-off macro and grid checks pass
    * - R12
      - Port budgets counted from the clock port would leave 3.3 ns of
        insertion.
@@ -117,7 +117,7 @@ or run that covers it, and its state. Run names are the testbench's
      - Budgets count from the mean clock arrival at the registers; port
        registers stay within 300 ps (500 ps with memories) of that mean.
      - sign-off clock and slack checks on the routed top
-     - open
+     - open until the routed top passes
    * - R13
      - An arm write that crosses from ``clk_reg`` near a block boundary made
        the first pilot block ambiguous.
@@ -126,7 +126,7 @@ or run that covers it, and its state. Run names are the testbench's
        and an arm behind the next block sets the arm-late flag
        (specification 7.1, 7.3).
      - run ``arming``
-     - open
+     - closed
    * - R14
      - A radio reset alone left the pilot armed but 50 chips off.
      - serious
@@ -134,7 +134,7 @@ or run that covers it, and its state. Run names are the testbench's
        the pilot is disarmed, its queue flushed and a flag set
        (specification 7.3).
      - run ``radio_reset``
-     - open
+     - closed
    * - R15
      - The block after a skipped block took zeros for an older half that was
        still stored.
@@ -142,7 +142,7 @@ or run that covers it, and its state. Run names are the testbench's
      - Zeros only for the first block after a core reset and block 0 after a
        radio reset (specification 7.1).
      - run ``long_stalls``
-     - open
+     - closed
    * - R16
      - 16-bit covariance averaging with rounding never learned terms below
        2^nu LSB.
@@ -150,7 +150,7 @@ or run that covers it, and its state. Run names are the testbench's
      - A seeded LFSR adds a uniform value below one LSB of the shift before
        truncation, so the mean update is exact (specification 6.5).
      - run ``workload`` (bit-exact against the model's LFSR)
-     - open
+     - closed
    * - R17
      - Separate radio reset synchronizers could start the antennas on
        different chips.
@@ -158,4 +158,4 @@ or run that covers it, and its state. Run names are the testbench's
      - One capture enable from a top register on ``clk_radio``, raised after
        every branch has left reset (specification 5.1).
      - run ``radio_reset``
-     - open
+     - closed

@@ -773,6 +773,138 @@ and the width of the top strip from the synthesized areas at 52%
 utilization, which makes the top strip about 1.5 mm wide instead of the
 860 um first estimated.
 
+10. Floorplan
+=============
+
+10.1 Branch
+-----------
+
+The branch outline follows from its synthesized area. The table gives the
+area that the floorplan places, with scan flops and hold cells added before
+the outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Area (um2)
+     - Basis
+   * - standard cells as synthesized
+     - 192,548
+     - first synthesis
+   * - scan flops in place of flops
+     - 18,696
+     - area difference of each swapped flop
+   * - hold cells into the memories
+     - 7,936
+     - two delay cells on each of 243 memory inputs
+   * - memories (three)
+     - 285,714
+     - LEF size
+   * - total
+     - 504,894
+     -
+
+At 52% the core needs 970,950 um2, which at 1.5:1 is 1,210.56 um by
+801.36 um on the cell grid. With the ring margin of 7.68 um and 7.56 um the
+die is 1,225.92 um by 816.48 um. The overlap-save buffer sits in the
+north-west corner (R0) and the FFT work memory in the south-west corner (MX),
+so that their pin edges face the FFT logic between them. The bin
+memory sits on the inner (east) edge, MX, its pins facing the MAC logic
+above it. A soft blockage keeps cells out of the pocket under the bin memory.
+Every signal pin lies on the inner edge, with ``clk_core`` at its middle.
+
+10.2 Top
+--------
+
+The four branches stand at the corners of the die, ``u_branch0`` and
+``u_branch1`` on the west as drawn and ``u_branch2`` and ``u_branch3`` on
+the east mirrored about the vertical axis (MY), so that every inner edge
+faces the strip. The channels between the north and south branches are
+37.8 um. The strip between them holds the top's own logic and its six
+memories. The table gives the area that the strip places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Area (um2)
+     - Basis
+   * - standard cells as synthesized
+     - 637,310
+     - first synthesis with one solver lane
+   * - scan flops in place of flops
+     - 74,797
+     - area difference of each swapped flop
+   * - hold cells into the memories
+     - 14,697
+     - two delay cells on each of 450 memory inputs
+   * - memories (six)
+     - 559,083
+     - LEF size
+   * - total
+     - 1,285,887
+     -
+
+At 52% the strip needs 2,472,860 um2. The core height is set by the two
+branches and the channel, 1,670.76 um, so the strip is 1,480.32 um wide.
+The die is 3,947.52 um by 1,685.88 um (6.65 mm2), against the first
+estimate of 3,800 um by 1,960 um, since the top is nearly three times its
+planned size. The three upper memories are R0 and the three lower ones MX,
+stacked at the middle of the strip with 40 um channels, so that every pin
+edge faces the accumulator, smoother and solver between them. The weight
+memories take the outer places. The output queue is held in a region at the
+mouth of the east channel, and soft blockages keep the strip's cells out of
+both channels.
+
+10.3 Pins
+---------
+
+The samples and the radio clock and reset enter on the west edge at the
+mouth of the west channel, antenna 0 to the north. The pilot and output
+ports leave on the east edge at the mouth of the east channel. Each channel
+carries its pins in pairs on Metal3 and Metal5. ``clk_core`` enters at the
+middle of the strip's south edge, with the register port and ``clk_reg`` to
+its east and the core reset and scan ports to its west.
+
+11. Clock, power and test structure
+===================================
+
+11.1 Clock
+----------
+
+The core clock enters at the south edge of the strip and runs up its middle.
+Each branch's ``clk_core`` pin sits at the middle of its inner edge. The
+top's tree to each pin is balanced against the branch's own insertion delay,
+so that every core register and memory clock pin of the die arrives within
+0.6 ns of the others, with at most 5.1 ns of insertion. The coarse gates of
+section 8 sit near the root of each unit's tree. The register port's clock
+stays in the strip, and the radio clock reaches the branches through the
+west channel.
+
+11.2 Power
+----------
+
+A branch carries its grid on Metal1 rails and vertical TopMetal1 straps
+2.2 um wide at a 37.8 um pitch, with its supply pins on TopMetal1. Horizontal
+Metal5 straps, 2.0 um wide at a 10 um pitch, cross every memory's Metal4
+supply pins and join the TopMetal1 straps. The first grid, at a 75.6 um
+TopMetal1 pitch, gave an estimated drop of 2.55% against the branch's share
+of 1.5%, and the 37.8 um pitch gives about 0.34%. The top repeats the
+TopMetal1 straps in the strip and adds TopMetal2 pairs at a 75.6 um pitch,
+which cross the branches' TopMetal1 pins. The 3% static drop is shared as
+1.5% for the branch and 1.5% for the top.
+
+11.3 Scan
+---------
+
+Flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after global placement, one clock domain a chain and at
+most 600 flops a chain. Every clock gate's test enable is joined to
+``scan_en``. No chain ends on a synchronizer's first stage.
+
 Appendix A. Solver and MAC order per bin
 ========================================
 

@@ -1,0 +1,95 @@
+<!-- ======================================================================= -->
+<!-- README.md  FDE equalizer on IHP SG13G2                                  -->
+<!-- ======================================================================= -->
+
+# FDE equalizer on IHP SG13G2
+
+The FDE equalizer is the four-antenna frequency-domain interference-rejection
+chip equalizer of an HSPA uplink baseband, ported from sky130 to IHP SG13G2 at
+138.24 MHz. Each antenna's 128-chip blocks pass through a 256-point
+overlap-save FFT, a per-bin correlation with the pilot spectrum and a per-bin
+weight. An LDL solver renews the IRC weights W(k) = R(k)^-1 h(k) of 64 bins
+in every block, and the four weighted spectra leave summed on the east edge. The
+design has two levels: the partition `fde_branch`, hardened once and placed
+four times, and the top `fde_top` with the covariance accumulator, smoother,
+solver, combiner, queues, register port and six of the 18 SRAMs.
+
+![fde_top after detailed placement](runs/fde_top_small.png)
+
+## Targets and results
+
+The table compares the requirements' targets with what has been measured so
+far. Figures are from commit d1de6e0 unless the run names another.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner with 5% OCV | WNS >= 0 at 7.2338 ns (placement: >= -0.36 ns) | branch +0.661 ns, top +0.559 ns worst slack at detailed placement, ideal clocks | runs/README.rst: branch_05_repair, top_06_netlist |
+| Throughput | one block per 4,608 core cycles | 4,608 (`FIGURE block_cycles`) | sign-off bench, run `workload` |
+| Block schedule | done within 4,480 advance cycles | 4,472 by construction, assertion in every run | all bench runs |
+| Bit-exact output | every bin equal to the reference model | all 11 runs pass | sign-off bench |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants` |
+| Coverage | 90% lines and branches | 99.8% lines, 98.5% branches | `signoff --only coverage` |
+| sky130 and IHP netlists | cycle-identical output streams | 3,584 transfers identical on the workload | `make gatelevel` |
+| Branch size | 16,000 cells | 15,258 (14,672 logic) at synthesis | `make synth` |
+| Top size | 16,000 cells, corrected to 46,000 | 46,400 (44,469 logic), one solver lane | `make synth` |
+| Partition outline | 1.5:1 at 52% | 1,225.92 x 816.48 um, 52.2% placed | branch_05_repair |
+| Channels between branches | at most 40 um | 37.8 um | top_06_netlist |
+| Static IR drop | 1.5% per level | 0.34% branch, 0.31% top (estimate at placement) | branch_05_repair, top_06_netlist |
+| Core flops behind clock gates | at least 90% | branch 86.4%, top 91.2% (synthesis) | `make synth` |
+| Clock skew and insertion | 0.6 ns and 5.1 ns across levels | not measured, no clock tree yet | |
+| Idle power | at most 15% of full load | not measured | |
+| Sign-off | SIGNOFF PASS at both levels | not run whole (lock, design, bench, mutants and early checks pass) | CI |
+
+## State
+
+These parts are closed:
+
+- the specification, interface and integration notes, and the review table
+- the bit-exact reference model
+- the full RTL of both levels, with wrappers for both kits
+- the self-checking testbench, whose eleven runs cover review findings R1 to
+  R9 and R13 to R17
+- synthesis of both levels for IHP and sky130
+- floorplan, power grid, scan and placement of both levels, with setup met
+- the comparison of the sky130 and IHP output streams, and the replacement map
+
+These parts are open, and the design is not signed off:
+
+- clock trees, routing, GDS and the whole sign-off run of both levels
+- the share of gated core flops in the branch, 86.4% against 90%
+- an RTL assertion of the 4-cycle output latency (R3)
+- gate-level sign-off runs from random starts (R4)
+- idle power, and clock skew and insertion across the levels
+
+`doc/design_review.rst` gives the state of every review finding.
+
+## Building and testing
+
+The test command is `make ci` (called by `.ci/run`). It runs the model test,
+the sign-off command's lock, design, bench and mutant checks at both levels,
+synthesis, the branch through global placement with its floorplan check and
+that check's faulty inputs, the equivalence of the placed branch netlist
+with its RTL, and the early sign-off of both levels.
+
+Other targets: `make synth`, `make synth-sky130`, `make layout-fde_branch`,
+`make views-fde_branch`, `make layout-fde_top`, `make gatelevel`,
+`make macro-map`, `make pictures`. Results go to `build/`.
+
+The project needs the installed `signoff` command (its sign-off), the IHP
+SG13G2 and sky130 kits under `$PDK_ROOT`, OpenROAD, Verilator and Python 3.
+The synthesis, place-and-route, simulation and equivalence tools and their
+versions are listed in `tools/README.rst`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, integration notes, review table, replacement map |
+| `rtl/` | RTL of both levels, with the kit wrappers in `rtl/ihp` and `rtl/sky130` |
+| `model/` | bit-exact reference model |
+| `tests/` | testbench, generated cases, unit benches, gate-level comparison |
+| `constraints/` | SDC of both levels in `func` and `shift` |
+| `flow/` | floorplan, power grid, scan and placement scripts |
+| `signoff/` | sign-off configurations and the specification's limits |
+| `runs/` | run table, run records and layout pictures |
+| `tools/` | tool settings, synthesis script and tool versions |
