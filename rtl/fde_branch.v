@@ -117,6 +117,7 @@ module fde_branch (
     .rst_radio_core_n (radio_core_rst_n),
     .rst_track_n      (track_rst_n),
     .adv              (adv),
+    .scan_en          (scan_en),
     .buf_wr_en        (buf_wr_en),
     .buf_wr_addr      (buf_wr_addr),
     .buf_wr_data      (buf_wr_data),

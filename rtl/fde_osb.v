@@ -16,6 +16,7 @@ module fde_osb (
   input          rst_radio_core_n,
   input          rst_track_n,
   input          adv,
+  input          scan_en,
 
   // buffer write port A
   output         buf_wr_en,
@@ -150,7 +151,6 @@ module fde_osb (
       copy_half     <= 1'b0;
       capture_word  <= 1'b0;
       capture_index <= 2'd0;
-      early_words_q <= 128'd0;
     end else begin
       synced_count <= count_decoded;
 
@@ -165,17 +165,47 @@ module fde_osb (
         end
       end
 
-      // read data straight into the early word registers
       capture_word  <= copy_read;
       capture_index <= copy_index;
-      if (capture_word) begin
-        early_words_q[{capture_index, 5'd0} +: 32] <= buf_rd_data;
-        if (capture_index == 2'd3) begin
-          blk_count_q <= blk_count_q + 8'd1;
-        end
+      if (capture_word && capture_index == 2'd3) begin
+        blk_count_q <= blk_count_q + 8'd1;
       end
     end
   end
+
+  // Early word clock gate, open from the copy's first read to its last capture
+  reg  copy_gate_en_q;
+  wire copy_clk;
+
+  always @(posedge clk_core or negedge rst_track_n) begin
+    if (!rst_track_n) begin
+      copy_gate_en_q <= 1'b0;
+    end else begin
+      copy_gate_en_q <= copy_active | capture_word;
+    end
+  end
+
+  clock_gate u_copy_gate (
+    .clk     (clk_core),
+    .en      (copy_gate_en_q),
+    .test_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  // Read data straight into the early word registers
+  genvar word;
+
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : g_early
+      always @(posedge copy_clk or negedge rst_track_n) begin
+        if (!rst_track_n) begin
+          early_words_q[32 * word +: 32] <= 32'd0;
+        end else if (capture_word && capture_index == word) begin
+          early_words_q[32 * word +: 32] <= buf_rd_data;
+        end
+      end
+    end
+  endgenerate
 
   assign early_words = early_words_q;
   assign blk_count   = blk_count_q;
