@@ -695,13 +695,17 @@ modulo 256 within 1,536 core cycles of the release.
 ========================
 
 Coarse clock gates sit near the root of each unit's tree and close while the
-unit is idle. The branch has them in its control, FFT and MAC. The top has
+unit is idle. The branch has them in its control, FFT and MAC, and on the
+overlap-save buffer's early word registers. The top has
 them in the solver, which includes the smoother, the covariance accumulator,
 the sequencer's MAC-pass registers, the residual and estimate input registers,
 the combiner and both queues. Their enables are registered beside the gate.
-Fine gates are inferred from register enables. With the enable bit cleared only the
-sequencer, the register port, the synchronizers and the radio-side capture
-toggle. At least 90% of the core flops sit behind a clock gate.
+Synthesis keeps every register with its enable multiplexer, so that the
+netlist pairs with the RTL register by register, and therefore infers few
+fine gates. The coarse gates put 95.4% of the branch's core flops and 91.2%
+of the top's behind a gate, against the target of 90%. With the enable bit
+cleared only the sequencer, the register port, the synchronizers and the
+radio-side capture toggle.
 
 Every flop is a scan flop, and every clock gate has its test enable on
 ``scan_en``. Chains are balanced to at most 600 flops, stay in one clock

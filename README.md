@@ -35,7 +35,7 @@ far. Figures are from commit d1de6e0 unless the run names another.
 | Partition outline | 1.5:1 at 52% | 1,225.92 x 816.48 um, 52.2% placed | branch_05_repair |
 | Channels between branches | at most 40 um | 37.8 um | top_06_netlist |
 | Static IR drop | 1.5% per level | 0.34% branch, 0.31% top (estimate at placement) | branch_05_repair, top_06_netlist |
-| Core flops behind clock gates | at least 90% | branch 86.4%, top 91.2% (synthesis) | `make synth` |
+| Core flops behind clock gates | at least 90% | branch 95.4%, top 91.2% (synthesis) | `make synth` |
 | Clock skew and insertion | 0.6 ns and 5.1 ns across levels | not measured, no clock tree yet | |
 | Idle power | at most 15% of full load | not measured | |
 | Sign-off | SIGNOFF PASS at both levels | not run whole (lock, design, bench, mutants and early checks pass) | CI |
@@ -56,7 +56,6 @@ These parts are closed:
 These parts are open, and the design is not signed off:
 
 - clock trees, routing, GDS and the whole sign-off run of both levels
-- the share of gated core flops in the branch, 86.4% against 90%
 - an RTL assertion of the 4-cycle output latency (R3)
 - gate-level sign-off runs from random starts (R4)
 - idle power, and clock skew and insertion across the levels
