@@ -787,23 +787,24 @@ module fde_top_tb;
       finish_run();
     end
 
-    // The power-on reset is given twice. A simulator starts each reset
-    // synchronizer at zero, so only the second assertion gives its output
-    // the falling edge that asynchronous resets behind a closed clock gate
-    // need.
-    for (int pulse = 0; pulse < 2; pulse++) begin
-      @(posedge clk_core);
-      #(core_period / 4.0);
-      rst_core_n = 1'b0;
-      rst_radio_n = 1'b0;
-      rst_reg_n = 1'b0;
-      reset_edge();
-      core_release_at = $realtime + 16.0 * core_period;
-      radio_release_at = $realtime + 6.0 * RADIO_PERIOD;
-      reg_release_at = $realtime + 6.0 * REG_PERIOD;
-      wait (rst_core_n && rst_radio_n && rst_reg_n);
-      repeat (4) @(posedge clk_radio);
-    end
+    // The power-on reset starts before the first clock edge, so that no
+    // check sees the random start state. scan_en holds every clock gate open
+    // meanwhile: a reset synchronizer that starts at zero gives its
+    // registers no falling edge, and those behind a closed gate would then
+    // never see a clock edge in reset.
+    #0.001;
+    scan_en = 1'b1;
+    rst_core_n = 1'b0;
+    rst_radio_n = 1'b0;
+    rst_reg_n = 1'b0;
+    reset_edge();
+    #(6.0 * RADIO_PERIOD);
+    scan_en = 1'b0;
+    core_release_at = $realtime + 4.0 * core_period;
+    radio_release_at = $realtime + RADIO_PERIOD;
+    reg_release_at = $realtime + REG_PERIOD;
+    wait (rst_core_n && rst_radio_n && rst_reg_n);
+    repeat (4) @(posedge clk_radio);
 
     pc = 0;
     while (!finished) begin
