@@ -60,7 +60,7 @@ or run that covers it, and its state. Run names are the testbench's
        block, non-zero reset values of loading and pivot floor
        (specification 7.1, 7.4).
      - run ``startup``; gate-level runs from random and all-ones starts
-     - open until the gate-level runs from random and all-ones starts pass
+     - open until the routed top passes its gate-level runs (the branch and the top's synthesized netlist pass from random and all-ones starts)
    * - R5
      - Antenna 3 trailing by one chip made the block start after the others
        overwrote older-half word 0.
