@@ -14,10 +14,33 @@ set memory_masters {
   RM_IHPSG13_1P_256x64_c2_bm_bist
 }
 
-# Slow corner views
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $memory_masters {
-  read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+# Timing corners: the slow one, unless the stage names others before
+# sourcing this file. A single corner is read without a corner name.
+if {![info exists layout_corners]} {
+  set layout_corners slow
+}
+set stdcell_corner_files {
+  slow  sg13g2_stdcell_slow_1p08V_125C.lib
+  typ   sg13g2_stdcell_typ_1p20V_25C.lib
+  fast  sg13g2_stdcell_fast_1p32V_m40C.lib
+}
+set memory_corner_suffixes {
+  slow  slow_1p08V_125C
+  typ   typ_1p20V_25C
+  fast  fast_1p32V_m55C
+}
+set corner_option {}
+if {[llength $layout_corners] > 1} {
+  define_corners {*}$layout_corners
+}
+foreach corner $layout_corners {
+  if {[llength $layout_corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  read_liberty {*}$corner_option $platform_dir/lib/[dict get $stdcell_corner_files $corner]
+  foreach master $memory_masters {
+    read_liberty {*}$corner_option $sram_dir/lib/${master}_[dict get $memory_corner_suffixes $corner].lib
+  }
 }
 if {$level eq "fde_top"} {
   read_liberty $::env(BRANCH_LIB)

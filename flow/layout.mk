@@ -28,6 +28,10 @@ layout_scripts.scan_swap := flow/scan_swap.tcl flow/scan_chains.tcl flow/supply_
 layout_scripts.gpl       := flow/global_place.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.stitched  := flow/scan_stitch.tcl flow/scan_chains.tcl flow/supply_check.tcl
 layout_scripts.dpl       := flow/detail_place.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
+layout_scripts.cts       := flow/clock_tree.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
+layout_scripts.grt       := flow/global_route.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
+layout_scripts.route     := flow/detail_route.tcl flow/layers.tcl flow/supply_check.tcl
+layout_scripts.final     := flow/final.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 
 # The floorplan starts from the level's netlist; the top also places the
 # branch from its abstract and timing view
@@ -69,6 +73,12 @@ $(foreach level,$(LAYOUT_LEVELS),\
   $(eval $(call layout_stage,$(level),stitched,gpl))\
   $(eval $(call layout_stage,$(level),dpl,stitched)))
 
+# The branch goes on to routing and its final database
+$(eval $(call layout_stage,fde_branch,cts,dpl))
+$(eval $(call layout_stage,fde_branch,grt,cts))
+$(eval $(call layout_stage,fde_branch,route,grt))
+$(eval $(call layout_stage,fde_branch,final,route))
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
@@ -104,6 +114,45 @@ $(BRANCH_LEF) $(BRANCH_LIB) &: $(LAYOUT_BUILD)/fde_branch/layout/dpl.odb flow/ab
 	@mkdir -p $(BRANCH_VIEWS)
 	$(call layout_env,fde_branch) VIEW_DIR=$(BRANCH_VIEWS) \
 	  $(call layout_run,$(BRANCH_VIEWS)/abstract.log,flow/abstract.tcl)
+
+# ---------------------------------------------------------------------------
+# Routed branch
+# ---------------------------------------------------------------------------
+
+.PHONY: route-fde_branch views-fde_branch-routed
+
+BRANCH_FINAL        := $(LAYOUT_BUILD)/fde_branch/layout/final
+BRANCH_ROUTED_VIEWS := $(BRANCH_VIEWS)/routed
+PYTHON_EXE          ?= python3
+
+route-fde_branch: $(BRANCH_FINAL).gds
+
+# Cell and memory layouts merged into the routed DEF
+$(BRANCH_FINAL).gds: $(BRANCH_FINAL).odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(BRANCH_FINAL).def --top fde_branch \
+	  --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	    $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+	  --out $@ > $(BRANCH_FINAL)_gds.log 2>&1
+
+# Abstract and timing views of the routed branch, one session a corner
+views-fde_branch-routed: $(BRANCH_ROUTED_VIEWS)/fde_branch.lef
+$(BRANCH_ROUTED_VIEWS)/fde_branch.lef $(foreach corner,slow typ fast,$(BRANCH_ROUTED_VIEWS)/fde_branch_$(corner).lib) &: \
+  $(BRANCH_FINAL).odb flow/views.tcl
+	@mkdir -p $(BRANCH_ROUTED_VIEWS)
+	for corner in slow typ fast; do \
+	  $(call layout_env,fde_branch) VIEW_DIR=$(BRANCH_ROUTED_VIEWS) VIEW_CORNER=$$corner \
+	    $(call layout_run,$(BRANCH_ROUTED_VIEWS)/views_$$corner.log,flow/views.tcl) || exit 1; \
+	done
+
+# Picture of the routed branch
+runs/fde_branch_route.png: $(BRANCH_FINAL).odb flow/picture.tcl
+	$(call layout_env,fde_branch) PICTURE_DEF=$(BRANCH_FINAL).def PICTURE_ROUTED=1 \
+	  PICTURE=$(BRANCH_FINAL)_picture.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BRANCH_FINAL)_picture.log 2>&1
+	convert $(BRANCH_FINAL)_picture.png -colors 16 PNG8:$@
 
 # Pictures of the placed levels, drawn by the open router's viewer and
 # reduced to a palette of 16 colours; the small one of the top is for the

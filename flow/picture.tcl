@@ -1,5 +1,5 @@
 # ===========================================================================
-# picture.tcl  Layout picture of a placed level
+# picture.tcl  Layout picture of a placed or routed level
 # ===========================================================================
 
 # Views, then the placed design as DEF
@@ -19,6 +19,11 @@ read_def $::env(PICTURE_DEF)
 # and memories, since its straps cover the whole die, and wider so that
 # its cells are drawn
 set hidden {Metal1 Metal2 Metal3 Metal4}
+
+# A routed level shows its signal wires under the TopMetal1 straps
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  set hidden {Metal1 TopMetal1}
+}
 set width  640
 if {$::env(LEVEL) eq "fde_top"} {
   lappend hidden TopMetal1 TopMetal2

@@ -7,13 +7,17 @@ proc stage_metrics {stage} {
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
-  # Hardened branches count as room taken from the core, not as macros
+  # Hardened branches count as room taken from the core, not as macros;
+  # filler cells count as free room
   set cells 0
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     if {[$master getName] eq "fde_branch"} {
       set core_area [expr {$core_area - $area}]
     } elseif {[$master isBlock]} {

@@ -1,27 +1,35 @@
 .. ===========================================================================
-.. README.rst  Placement runs of the branch and the top
+.. README.rst  Layout runs of the branch and the top
 .. ===========================================================================
 
-=================
-Placement runs
-=================
+=============
+Layout runs
+=============
 
 1. Conditions
 =============
 
-Every figure below comes from the placed database of its run, timed at the
-slow corner (1.08 V, 125 C) with the functional SDC, 5% derates, ideal clocks
-and wire parasitics estimated from placement. The memories are timed by the
-kit's slow-corner views. Hold is reported before the clock tree and before any
-hold repair, so its misses into the memories are expected at this stage.
-Overflow is the global placer's density overflow. No run has been routed, so
-no DRC count exists yet. Where a record gives routing congestion, it comes
-from a global route of the placed database in a separate session, outside
-the flow's stages. The static drop is an estimate at the placer's default
-activity, fed over the level's top straps.
+Up to branch_05_repair and top_06_netlist, every figure below comes from the
+placed database of its run, timed at the slow corner (1.08 V, 125 C) with the
+functional SDC, 5% derates, ideal clocks and wire parasitics estimated from
+placement. The memories are timed by the kit's slow-corner views. Hold is
+reported before the clock tree and before any hold repair, so its misses into
+the memories are expected at this stage. Overflow is the global placer's
+density overflow. Those runs were not routed, so they have no DRC count. Where
+a record gives routing congestion, it comes from a global route of the placed
+database in a separate session, outside the flow's stages. The static drop is
+an estimate at the placer's default activity, fed over the level's top straps.
 
 From branch_05_repair and top_05_repair on, the detailed placement stage
 also repairs setup with ideal clocks after legalization.
+
+From branch_06_route on, the branch runs go on through the clock tree,
+global and detailed routing to the final database. Their figures come from
+the final stage, with propagated clocks and parasitics extracted from the
+routes. WNS and TNS are setup at the slow corner, and the hold column gives
+the fast corner, which binds hold. Overflow there is the global route's
+overflow in tracks before detailed routing, and DRC is the count of router
+violations left after the filler cells.
 
 2. Run table
 ============
@@ -43,6 +51,10 @@ top_04_queue          fde_top    dpl       -0.175    \-        -0.535    0.099  
 top_05_repair         fde_top    dpl       0.000     0.000     -0.485    0.099     not run  4000.32 x 1685.88, 52.4%  0.41%
 branch_05_repair      fde_branch dpl       0.000     0.000     -0.508    0.100     not run  1225.92 x 816.48, 52.2%   0.34%
 top_06_netlist        fde_top    dpl       0.000     0.000     -0.424    0.100     not run  3947.52 x 1685.88, 52.4%  0.31%
+branch_06_route       fde_branch final     0.000     0.000     0.000     0         0        1225.92 x 816.48, 53.3%   \-
+branch_07_ports       fde_branch final     0.000     0.000     0.000     0         0        1225.92 x 816.48, 53.6%   \-
+branch_08_hold        fde_branch final     0.000     0.000     0.000     0         0        1225.92 x 816.48, 53.7%   0.03%
+branch_09_gates       fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.4%   0.02%
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -53,6 +65,17 @@ first top with twelve core chains. top_04_queue ran without the setup repair
 of the detailed placement stage, and its TNS and drop were not kept.
 top_06_netlist is the flow of top_05_repair on a new synthesis of the top
 (46,400 cells, 13 clock gates), and is the current database.
+branch_06_route is the first routed branch, with a worst setup slack of
++0.682 ns at the slow corner and a worst hold slack of +0.056 ns at the fast
+one. branch_07_ports adds the port buffers that sign-off asked for, with
++0.649 ns and +0.064 ns. branch_08_hold raises the hold margin to 0.15 ns,
+with +0.672 ns and +0.118 ns. branch_09_gates is the same flow on a new
+synthesis of the branch, whose early word registers have their own clock
+gate (15,173 cells, 8 clock gates), with +0.585 ns and +0.114 ns. It is the
+current database of the branch and the first to give SIGNOFF PASS, with
++0.521 ns of setup and +0.102 ns of hold at sign-off. The drop of the last
+two runs is sign-off's static drop at the workload's activity. The kit's
+DRC deck at sign-off also found no marker in branch_07_ports and later runs.
 
 3. Records
 ==========
@@ -72,6 +95,11 @@ The runs that decided something have a record each:
   setup repair in the detailed placement stage.
 * ``ci_01_layout.rst``: the CI part of the layout, its run time, the early
   sign-off runs and the equivalence of the stitched branch.
+* ``branch_06_route.rst``: the routing stages of the branch, its first
+  routed run and the port buffers that sign-off's electrical check asked
+  for.
+* ``branch_08_hold.rst``: the hold margin into the memories at the fast
+  corner with minimum RC, and the sign-off run of branch_09_gates.
 
 4. Pictures
 ===========
@@ -80,4 +108,6 @@ The runs that decided something have a record each:
 memory straps and TopMetal1 straps. ``fde_top_dpl.png`` shows the placed top
 with the four branch abstracts, the strip memories, the channel pins and the
 output queue region at the mouth of the east channel. ``fde_top_small.png``
-is a reduced copy of it for the README.
+is a reduced copy of it for the README. ``fde_branch_route.png`` shows the
+routed branch of branch_09_gates with its signal wires on Metal2 to Metal5
+and without the TopMetal1 straps.

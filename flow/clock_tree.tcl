@@ -1,0 +1,71 @@
+# ===========================================================================
+# clock_tree.tcl  Clock trees and timing repair at both corners
+# ===========================================================================
+
+set layout_corners {slow fast}
+source $::env(FLOW_DIR)/kit.tcl
+read_db $layout_dir/dpl.odb
+source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/layers.tcl
+
+# A buffer between each port and the logic. buffer_ports leaves out the
+# test controls, since case analysis holds them, but they change with the
+# mode and get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port {scan_en scan_mode} {
+  set net [get_nets -of_objects [get_ports $port]]
+  set logic 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_4 -buffer_name ${port}_port
+  }
+}
+detailed_placement
+
+# Clock trees of clk_core and clk_radio
+# The kit's fanout limit of 8 binds the tree too, so no leaf cluster holds
+# more than 8 sinks. The skew bound keeps the tree builder from spending
+# skew on data paths, since the top balances its tree against this one.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -sink_clustering_size      8 \
+  -distance_between_buffers  100 \
+  -max_skew                  0.15 \
+  -apply_ndr                 none
+source $::env(FLOW_DIR)/supply_check.tcl
+
+# Port budgets now count from the mean register arrival of the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Setup and hold at the slow and fast corners
+# Hold is repaired to 0.15 ns on estimated wires. A margin of 0.1 ns left
+# the memories' data inputs 0.05 ns at sign-off's fast corner with minimum
+# RC.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.15
+detailed_placement
+check_placement -verbose
+source $::env(FLOW_DIR)/supply_check.tcl
+save_stage cts
+
+# Timing with the built tree
+estimate_parasitics -placement
+foreach corner $layout_corners {
+  report_checks -corner $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+    > $layout_dir/cts_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 20 -digits 3 > $layout_dir/cts_hold_$corner.rpt
+}
+report_clock_skew -digits 3 > $layout_dir/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/cts_electrical.rpt
+report_design_area
+
+source $::env(FLOW_DIR)/stage_metrics.tcl
+stage_metrics cts

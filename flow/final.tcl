@@ -1,0 +1,47 @@
+# ===========================================================================
+# final.tcl  Final database, extracted timing at both corners
+# ===========================================================================
+
+set layout_corners {slow fast}
+source $::env(FLOW_DIR)/kit.tcl
+read_db $layout_dir/route.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constraints.tcl
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/layers.tcl
+
+# Database, DEF and netlist ahead of extraction, which drops the router's
+# patches
+source $::env(FLOW_DIR)/supply_check.tcl
+check_placement -verbose
+save_stage final
+
+# Extracted parasitics
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $layout_dir/final.spef
+read_spef $layout_dir/final.spef
+
+# Timing, limits, tree and antennas of the routed branch
+foreach corner $layout_corners {
+  report_checks -corner $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+    > $layout_dir/final_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 20 -digits 3 > $layout_dir/final_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/final_electrical.rpt
+report_clock_skew -digits 3 > $layout_dir/final_skew.rpt
+check_antennas -report_file $layout_dir/final_antenna.rpt
+report_design_area
+
+source $::env(FLOW_DIR)/stage_metrics.tcl
+stage_metrics final
+
+# Worst slack of each corner, over its path groups
+set metrics [open $layout_dir/final.metrics a]
+foreach corner $layout_corners {
+  foreach {check limit} {setup max hold min} {
+    with_output_to_variable text {report_checks -corner $corner -path_delay $limit -format slack_only -digits 3}
+    set slacks [regexp -all -inline -line {\-?\d+\.\d+\s*$} $text]
+    puts $metrics [format "%-15s %.3f" ${check}_${corner}_ns [tcl::mathfunc::min {*}$slacks]]
+  }
+}
+close $metrics

@@ -1,0 +1,26 @@
+# ===========================================================================
+# views.tcl  Routed branch abstract and one corner's timing view
+# ===========================================================================
+
+# One corner in the session: with several loaded, every view would get the
+# slow corner's clock-to-output
+set view_corner    $::env(VIEW_CORNER)
+set layout_corners [list $view_corner]
+source $::env(FLOW_DIR)/kit.tcl
+read_db $layout_dir/final.odb
+
+# No driving cells on the ports: a view written with them counts the port
+# driver into every arc
+set ::clock_tree_built 1
+set view_constraints 1
+source $::env(FLOW_DIR)/constraints.tcl
+set_propagated_clock [all_clocks]
+read_spef $layout_dir/final.spef
+
+# Abstract, once, with the slow view
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/fde_branch.lef
+}
+
+write_timing_model -library_name fde_branch_$view_corner -cell_name fde_branch \
+  $::env(VIEW_DIR)/fde_branch_$view_corner.lib
