@@ -67,11 +67,7 @@ Sign-off's early run on the stitched branch passed every item it runs:
    SIGNOFF PARTIAL fde_branch (not signed off): 4 passed; not applicable: placement; ...
 
 The equivalence check proved the stitched netlist equal to the RTL, with
-``scan_en`` held at 0 and the scan outputs taken off:
-
-.. code-block:: text
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+``scan_en`` held at 0 and the scan outputs taken off, and exited with 0.
 
 The early run of the top, on its placed DEF and on its synthesized netlist,
 also ends in SIGNOFF PARTIAL with lock, constrained, exceptions and sdc
