@@ -19,26 +19,31 @@ solver, combiner, queues, register port and six of the 18 SRAMs.
 ## Targets and results
 
 The table compares the requirements' targets with what has been measured so
-far. Figures are from commit d1de6e0 unless the run names another.
+far. Figures are from commit 05d008b, whose CI run, synthesis and branch
+layout were reproduced from a clean checkout, unless the run column names
+another commit. The branch's sign-off figures come from the whole sign-off
+run of the same branch netlist and flow (runs/README.rst, branch_09_gates).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | WNS >= 0 at 7.2338 ns (placement: >= -0.36 ns) | branch +0.661 ns, top +0.559 ns worst slack at detailed placement, ideal clocks | runs/README.rst: branch_05_repair, top_06_netlist |
+| Sign-off | SIGNOFF PASS at both levels | `fde_branch`: SIGNOFF PASS. `fde_top`: not yet routed | branch_09_gates |
+| Core clock, slow corner with 5% OCV | setup slack >= 0 at 7.2338 ns | branch routed +0.521 ns; top placed +0.559 ns (ideal clocks, commit d1de6e0) | branch_09_gates, top_06_netlist |
+| Hold, fast corner | hold slack >= 0 | branch routed +0.102 ns; top not routed | branch_09_gates |
 | Throughput | one block per 4,608 core cycles | 4,608 (`FIGURE block_cycles`) | sign-off bench, run `workload` |
 | Block schedule | done within 4,480 advance cycles | 4,472 by construction, assertion in every run | all bench runs |
-| Bit-exact output | every bin equal to the reference model | all 11 runs pass | sign-off bench |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants` |
+| Bit-exact output | every bin equal to the reference model | all 11 runs pass, and the gate-level runs of the branch from random and all-ones starts | sign-off bench and gatesim |
+| Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, branch 27 of 30 and 15 of 20 | CI |
 | Coverage | 90% lines and branches | 99.8% lines, 98.5% branches | `signoff --only coverage` |
-| sky130 and IHP netlists | cycle-identical output streams | 3,584 transfers identical on the workload | `make gatelevel` |
-| Branch size | 16,000 cells | 15,258 (14,672 logic) at synthesis | `make synth` |
+| sky130 and IHP netlists | cycle-identical output streams | 3,584 transfers identical on the workload | `make gatelevel` (commit ef62ce9) |
+| Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis, 17,636 placed with scan, tree and repair | `make synth`, branch_09_gates |
 | Top size | 16,000 cells, corrected to 46,000 | 46,400 (44,469 logic), one solver lane | `make synth` |
-| Partition outline | 1.5:1 at 52% | 1,225.92 x 816.48 um, 52.2% placed | branch_05_repair |
+| Partition outline | 1.5:1 at 52% | 1,224.48 x 816.48 um, 53.4% routed | branch_09_gates |
 | Channels between branches | at most 40 um | 37.8 um | top_06_netlist |
-| Static IR drop | 1.5% per level | 0.34% branch, 0.31% top (estimate at placement) | branch_05_repair, top_06_netlist |
+| Static IR drop | 1.5% per level | branch 0.02% at sign-off; top 0.31% (estimate at placement) | branch_09_gates, top_06_netlist |
 | Core flops behind clock gates | at least 90% | branch 95.4%, top 91.2% (synthesis) | `make synth` |
-| Clock skew and insertion | 0.6 ns and 5.1 ns across levels | not measured, no clock tree yet | |
-| Idle power | at most 15% of full load | not measured | |
-| Sign-off | SIGNOFF PASS at both levels | not run whole (lock, design, bench, mutants and early checks pass) | CI |
+| Core clock tree | skew 0.6 ns, insertion 5.1 ns across levels | branch alone: skew 0.13 ns, insertion 1.18 ns; across levels not measured | branch_09_gates |
+| Idle power | at most 15% of full load | not measured; branch full load 8.30 mW | branch_09_gates |
+| DRC and LVS | clean | branch clean | branch_09_gates |
 
 ## State
 
@@ -51,13 +56,17 @@ These parts are closed:
   R9 and R13 to R17
 - synthesis of both levels for IHP and sky130
 - floorplan, power grid, scan and placement of both levels, with setup met
+- the branch from placement to GDS, with its views, and its whole sign-off
+  run (SIGNOFF PASS)
 - the comparison of the sky130 and IHP output streams, and the replacement map
 
 These parts are open, and the design is not signed off:
 
-- clock trees, routing, GDS and the whole sign-off run of both levels
+- clock tree, routing, GDS and the whole sign-off run of the top
+- the project's own sign-off scripts (flat timing, clock skew and insertion
+  across the levels, scan shift, idle power) and `make signoff`
 - an RTL assertion of the 4-cycle output latency (R3)
-- gate-level sign-off runs from random starts (R4)
+- gate-level runs of the routed top from random starts (R4)
 - idle power, and clock skew and insertion across the levels
 
 `doc/design_review.rst` gives the state of every review finding.
@@ -71,8 +80,8 @@ that check's faulty inputs, the equivalence of the placed branch netlist
 with its RTL, and the early sign-off of both levels.
 
 Other targets: `make synth`, `make synth-sky130`, `make layout-fde_branch`,
-`make views-fde_branch`, `make layout-fde_top`, `make gatelevel`,
-`make macro-map`, `make pictures`. Results go to `build/`.
+`make route-fde_branch`, `make views-fde_branch-routed`, `make layout-fde_top`,
+`make gatelevel`, `make macro-map`, `make pictures`. Results go to `build/`.
 
 The project needs the installed `signoff` command (its sign-off), the IHP
 SG13G2 and sky130 kits under `$PDK_ROOT`, OpenROAD, Verilator and Python 3.
