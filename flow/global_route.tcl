@@ -10,6 +10,12 @@ source $::env(FLOW_DIR)/constraints.tcl
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/layers.tcl
 
+# The top's route capacity, and diodes on the nets that cross a branch's
+# edge, whose wires inside the branch the top's antenna check cannot see
+if {$level eq "fde_top"} {
+  source $::env(FLOW_DIR)/global_route_fde_top.tcl
+}
+
 # Global routes; an overflow that remains stops the stage
 global_route -congestion_report_file $layout_dir/grt_congestion.rpt -verbose
 
@@ -20,6 +26,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.15
+
+# Delay cells of the hold repair left slow edges on long memory inputs
+repair_design
+if {$level eq "fde_top"} {
+  source $::env(FLOW_DIR)/global_repair_fde_top.tcl
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/grt_congestion.rpt
 

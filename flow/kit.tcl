@@ -42,8 +42,15 @@ foreach corner $layout_corners {
     read_liberty {*}$corner_option $sram_dir/lib/${master}_[dict get $memory_corner_suffixes $corner].lib
   }
 }
+
+# The routed branch's view of each corner, written one corner a session
 if {$level eq "fde_top"} {
-  read_liberty $::env(BRANCH_LIB)
+  foreach corner $layout_corners {
+    if {[llength $layout_corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    read_liberty {*}$corner_option $::env(BRANCH_VIEW_DIR)/fde_branch_$corner.lib
+  }
 }
 
 # Scan equivalents of the flops that synthesis uses

@@ -16,9 +16,13 @@ fde_branch_NETLIST ?= $(LAYOUT_BUILD)/fde_branch/synth/fde_branch.v
 fde_top_NETLIST    ?= $(LAYOUT_BUILD)/fde_top/synth/fde_top.v
 fde_branch_SDC     ?= constraints/fde_branch.func.sdc
 fde_top_SDC        ?= constraints/fde_top.func.sdc
-BRANCH_VIEWS       := $(LAYOUT_BUILD)/fde_branch/views
-BRANCH_LEF         := $(BRANCH_VIEWS)/fde_branch.lef
-BRANCH_LIB         := $(BRANCH_VIEWS)/fde_branch_slow.lib
+BRANCH_VIEWS        := $(LAYOUT_BUILD)/fde_branch/views
+BRANCH_PLACED_LEF   := $(BRANCH_VIEWS)/fde_branch.lef
+BRANCH_PLACED_LIB   := $(BRANCH_VIEWS)/fde_branch_slow.lib
+BRANCH_ROUTED_VIEWS := $(BRANCH_VIEWS)/routed
+BRANCH_CORNERS      := slow typ fast
+BRANCH_LEF          := $(BRANCH_ROUTED_VIEWS)/fde_branch.lef
+BRANCH_LIBS         := $(foreach corner,$(BRANCH_CORNERS),$(BRANCH_ROUTED_VIEWS)/fde_branch_$(corner).lib)
 
 # Scripts of each stage, the one run first; LEVEL becomes the level's name
 layout_common            := flow/kit.tcl flow/constraints.tcl
@@ -33,15 +37,18 @@ layout_scripts.grt       := flow/global_route.tcl flow/layers.tcl flow/supply_ch
 layout_scripts.route     := flow/detail_route.tcl flow/layers.tcl flow/supply_check.tcl
 layout_scripts.final     := flow/final.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 
+# Scripts of one level's stage alone
+layout_extra.fde_top.grt := flow/global_route_fde_top.tcl flow/global_repair_fde_top.tcl
+
 # The floorplan starts from the level's netlist; the top also places the
-# branch from its abstract and timing view
+# routed branch from its abstract and its timing view of each corner
 layout_needs.fde_branch := $(fde_branch_NETLIST)
-layout_needs.fde_top    := $(fde_top_NETLIST) $(BRANCH_LEF) $(BRANCH_LIB)
+layout_needs.fde_top    := $(fde_top_NETLIST) $(BRANCH_LEF) $(BRANCH_LIBS)
 
 layout_env = LEVEL=$(1) LAYOUT_DIR=$(LAYOUT_BUILD)/$(1)/layout FLOW_DIR=flow \
   NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) \
   PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-  BRANCH_LEF=$(BRANCH_LEF) BRANCH_LIB=$(BRANCH_LIB)
+  BRANCH_LEF=$(BRANCH_LEF) BRANCH_VIEW_DIR=$(BRANCH_ROUTED_VIEWS)
 
 # A stage runs again only when the content of its inputs changes: its hash
 # file is rewritten only then, and the previous stage is an order-only
@@ -58,7 +65,8 @@ define layout_stage
 $(LAYOUT_BUILD)/$(1)/layout/$(2).hash: FORCE | $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).odb,$(layout_needs.$(1)))
 	@mkdir -p $(LAYOUT_BUILD)/$(1)/layout
 	@$$(call layout_hash,$$@,$(layout_common) $(subst LEVEL,$(1),$(layout_scripts.$(2))) $(layout_needs.$(1)) \
-	  $($(1)_NETLIST) $($(1)_SDC) $(wildcard constraints/$(1).crossings.sdc) $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).def),$(1) $(2))
+	  $(layout_extra.$(1).$(2)) $($(1)_NETLIST) $($(1)_SDC) $(wildcard constraints/$(1).crossings.sdc) \
+	  $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).def),$(1) $(2))
 
 $(LAYOUT_BUILD)/$(1)/layout/$(2).odb: $(LAYOUT_BUILD)/$(1)/layout/$(2).hash | $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).odb)
 	@echo "layout: $(1) $(2)"
@@ -73,11 +81,12 @@ $(foreach level,$(LAYOUT_LEVELS),\
   $(eval $(call layout_stage,$(level),stitched,gpl))\
   $(eval $(call layout_stage,$(level),dpl,stitched)))
 
-# The branch goes on to routing and its final database
-$(eval $(call layout_stage,fde_branch,cts,dpl))
-$(eval $(call layout_stage,fde_branch,grt,cts))
-$(eval $(call layout_stage,fde_branch,route,grt))
-$(eval $(call layout_stage,fde_branch,final,route))
+# Both levels go on to routing and their final databases
+$(foreach level,$(LAYOUT_LEVELS),\
+  $(eval $(call layout_stage,$(level),cts,dpl))\
+  $(eval $(call layout_stage,$(level),grt,cts))\
+  $(eval $(call layout_stage,$(level),route,grt))\
+  $(eval $(call layout_stage,$(level),final,route)))
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -109,8 +118,8 @@ ci-layout: $(LAYOUT_BUILD)/fde_branch/layout/stitched.odb
 	test -s $(CI_EARLY_DEF) && test -s $(CI_EQUIV_NETLIST)
 
 # Abstract and slow-corner timing view of the placed branch for the top
-views-fde_branch: $(BRANCH_LEF) $(BRANCH_LIB)
-$(BRANCH_LEF) $(BRANCH_LIB) &: $(LAYOUT_BUILD)/fde_branch/layout/dpl.odb flow/abstract.tcl
+views-fde_branch: $(BRANCH_PLACED_LEF) $(BRANCH_PLACED_LIB)
+$(BRANCH_PLACED_LEF) $(BRANCH_PLACED_LIB) &: $(LAYOUT_BUILD)/fde_branch/layout/dpl.odb flow/abstract.tcl
 	@mkdir -p $(BRANCH_VIEWS)
 	$(call layout_env,fde_branch) VIEW_DIR=$(BRANCH_VIEWS) \
 	  $(call layout_run,$(BRANCH_VIEWS)/abstract.log,flow/abstract.tcl)
@@ -122,7 +131,6 @@ $(BRANCH_LEF) $(BRANCH_LIB) &: $(LAYOUT_BUILD)/fde_branch/layout/dpl.odb flow/ab
 .PHONY: route-fde_branch views-fde_branch-routed
 
 BRANCH_FINAL        := $(LAYOUT_BUILD)/fde_branch/layout/final
-BRANCH_ROUTED_VIEWS := $(BRANCH_VIEWS)/routed
 PYTHON_EXE          ?= python3
 
 route-fde_branch: $(BRANCH_FINAL).gds
@@ -139,10 +147,10 @@ $(BRANCH_FINAL).gds: $(BRANCH_FINAL).odb scripts/gds_merge.py
 
 # Abstract and timing views of the routed branch, one session a corner
 views-fde_branch-routed: $(BRANCH_ROUTED_VIEWS)/fde_branch.lef
-$(BRANCH_ROUTED_VIEWS)/fde_branch.lef $(foreach corner,slow typ fast,$(BRANCH_ROUTED_VIEWS)/fde_branch_$(corner).lib) &: \
+$(BRANCH_LEF) $(BRANCH_LIBS) &: \
   $(BRANCH_FINAL).odb flow/views.tcl
 	@mkdir -p $(BRANCH_ROUTED_VIEWS)
-	for corner in slow typ fast; do \
+	for corner in $(BRANCH_CORNERS); do \
 	  $(call layout_env,fde_branch) VIEW_DIR=$(BRANCH_ROUTED_VIEWS) VIEW_CORNER=$$corner \
 	    $(call layout_run,$(BRANCH_ROUTED_VIEWS)/views_$$corner.log,flow/views.tcl) || exit 1; \
 	done
@@ -204,3 +212,34 @@ test-floorplan-check: $(LAYOUT_BUILD)/fde_branch/layout/stitched.odb
 	$(call layout_fault_stage,unconstrained_output,unconstrained endpoints)
 
 .DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------------------
+# Routed top
+# ---------------------------------------------------------------------------
+
+.PHONY: route-fde_top
+
+TOP_FINAL := $(LAYOUT_BUILD)/fde_top/layout/final
+
+route-fde_top: $(TOP_FINAL).gds
+
+# Cell, memory and branch layouts merged into the routed DEF. The reader
+# takes a relative LEF path from the DEF's folder, and without the
+# branch's size it misplaces the mirrored branches.
+$(TOP_FINAL).gds: $(TOP_FINAL).odb $(BRANCH_FINAL).gds scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(TOP_FINAL).def --top fde_top \
+	  --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	    $(abspath $(BRANCH_LEF)) \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	    $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+	    $(BRANCH_FINAL).gds \
+	  --out $@ > $(TOP_FINAL)_gds.log 2>&1
+
+# Picture of the routed top
+runs/fde_top_route.png: $(TOP_FINAL).odb flow/picture.tcl
+	$(call layout_env,fde_top) PICTURE_DEF=$(TOP_FINAL).def PICTURE_ROUTED=1 \
+	  PICTURE=$(TOP_FINAL)_picture.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(TOP_FINAL)_picture.log 2>&1
+	convert $(TOP_FINAL)_picture.png -resize 1200x -colors 16 PNG8:$@

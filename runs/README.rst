@@ -24,7 +24,8 @@ From branch_05_repair and top_05_repair on, the detailed placement stage
 also repairs setup with ideal clocks after legalization.
 
 From branch_06_route on, the branch runs go on through the clock tree,
-global and detailed routing to the final database. Their figures come from
+global and detailed routing to the final database, and so do the top runs
+from top_07_route on. Their figures come from
 the final stage, with propagated clocks and parasitics extracted from the
 routes. WNS and TNS are setup at the slow corner, and the hold column gives
 the fast corner, which binds hold. Overflow there is the global route's
@@ -55,6 +56,9 @@ branch_06_route       fde_branch final     0.000     0.000     0.000     0      
 branch_07_ports       fde_branch final     0.000     0.000     0.000     0         0        1225.92 x 816.48, 53.6%   \-
 branch_08_hold        fde_branch final     0.000     0.000     0.000     0         0        1225.92 x 816.48, 53.7%   0.03%
 branch_09_gates       fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.4%   0.02%
+branch_10_repair      fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.4%   0.02%
+top_07_route          fde_top    final     0.000     0.000     0.000     6         0        3944.64 x 1685.88, 53.3%  \-
+top_08_ports          fde_top    final     0.000     0.000     0.000     6         0        3944.64 x 1685.88, 53.3%  0.07%
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -64,7 +68,7 @@ on, every clock gate has its test enable on ``scan_en``. top_03_chains is the
 first top with twelve core chains. top_04_queue ran without the setup repair
 of the detailed placement stage, and its TNS and drop were not kept.
 top_06_netlist is the flow of top_05_repair on a new synthesis of the top
-(46,400 cells, 13 clock gates), and is the current database.
+(46,400 cells, 13 clock gates).
 branch_06_route is the first routed branch, with a worst setup slack of
 +0.682 ns at the slow corner and a worst hold slack of +0.056 ns at the fast
 one. branch_07_ports adds the port buffers that sign-off asked for, with
@@ -72,10 +76,20 @@ one. branch_07_ports adds the port buffers that sign-off asked for, with
 with +0.672 ns and +0.118 ns. branch_09_gates is the same flow on a new
 synthesis of the branch, whose early word registers have their own clock
 gate (15,173 cells, 8 clock gates), with +0.585 ns and +0.114 ns. It is the
-current database of the branch and the first to give SIGNOFF PASS, with
-+0.521 ns of setup and +0.102 ns of hold at sign-off. The drop of the last
-two runs is sign-off's static drop at the workload's activity. The kit's
-DRC deck at sign-off also found no marker in branch_07_ports and later runs.
+first to give SIGNOFF PASS, with +0.521 ns of setup and +0.102 ns of hold
+at sign-off. branch_10_repair repairs slew and load once more after the hold
+repair on the global routes, with +0.602 ns and +0.113 ns, and passes
+sign-off with +0.544 ns and +0.101 ns. It is the current database of the
+branch. The drop of the branch runs from branch_08_hold on is sign-off's
+static drop at the workload's activity. The kit's DRC deck at sign-off also
+found no marker in branch_07_ports and later runs.
+top_07_route is the first routed top, on the netlist of top_06_netlist and
+the views of branch_10_repair, with +0.276 ns of setup at the slow corner
+and +0.028 ns of hold at the fast one. top_08_ports adds a slew margin, the
+port buffers that sign-off asked for and a second hold repair, with
++0.271 ns and +0.022 ns, and is the current database of the top. The
+overflow of the top runs is 6 tracks over the adjusted capacity on 6 gcell
+edges, where free tracks remained.
 
 3. Records
 ==========
@@ -100,6 +114,10 @@ The runs that decided something have a record each:
   for.
 * ``branch_08_hold.rst``: the hold margin into the memories at the fast
   corner with minimum RC, and the sign-off run of branch_09_gates.
+* ``top_07_route.rst``: the routing stages of the top, the diodes at the
+  branches' edges, its global route capacity, its clock trees against the
+  branch's views, and the slew, port buffer and GDS faults that sign-off
+  found in the first routed top.
 
 4. Pictures
 ===========
@@ -110,4 +128,6 @@ with the four branch abstracts, the strip memories, the channel pins and the
 output queue region at the mouth of the east channel. ``fde_top_small.png``
 is a reduced copy of it for the README. ``fde_branch_route.png`` shows the
 routed branch of branch_09_gates with its signal wires on Metal2 to Metal5
-and without the TopMetal1 straps.
+and without the TopMetal1 straps. ``fde_top_route.png`` shows the routed top
+of top_08_ports with its signal wires on Metal2 to Metal5, without the
+TopMetal1 and TopMetal2 straps.

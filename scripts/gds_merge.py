@@ -53,5 +53,8 @@ if missing:
 result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(arguments.top).copy_tree(top)
-result.write(arguments.out)
+# Without timestamps, so that the same DEF gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(arguments.out, save)
 print(f"gds_merge: {arguments.out}, {len(list(result.each_cell()))} cells")

@@ -5,6 +5,9 @@
 include = "signoff/fde_top.limits.toml"
 design  = "design.json"
 
+[vars]
+branch_views = "build/fde_branch/views/routed"
+
 [files]
 synth = "build/fde_top/synth/fde_top.v"
 def   = "build/fde_top/layout/final.def"
@@ -32,10 +35,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The branch stands as a black box with its RTL's ports until the layout
-# writes its abstract, GDS and a timing view for each corner
+# The routed branch: its abstract, GDS and a timing view of each corner,
+# and its own sign-off run on the same GDS
 [[macro]]
-name = "fde_branch"
+name   = "fde_branch"
+lef    = "$branch_views/fde_branch.lef"
+gds    = "build/fde_branch/layout/final.gds"
+lib    = { slow = "$branch_views/fde_branch_slow.lib", typical = "$branch_views/fde_branch_typ.lib", fast = "$branch_views/fde_branch_fast.lib" }
+report = "build/signoff/fde_branch/report.json"
 
 # ---------------------------------------------------------------------------
 # Crossings
