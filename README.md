@@ -19,16 +19,16 @@ solver, combiner, queues, register port and six of the 18 SRAMs.
 ## Targets and results
 
 The table compares the requirements' targets with what has been measured so
-far. Figures are from commit 05d008b, whose CI run, synthesis and branch
-layout were reproduced from a clean checkout, unless the run column names
-another commit. The branch's sign-off figures come from the whole sign-off
-run of the same branch netlist and flow (runs/README.rst, branch_09_gates).
+far. Bench, mutant and synthesis figures are from commit 05d008b, whose CI
+run was reproduced from a clean checkout. Layout and sign-off figures come
+from the whole sign-off runs of both levels on the flow of the commit that
+adds the routed top, listed by run name in runs/README.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `fde_branch`: SIGNOFF PASS. `fde_top`: not yet routed | branch_09_gates |
-| Core clock, slow corner with 5% OCV | setup slack >= 0 at 7.2338 ns | branch routed +0.521 ns; top placed +0.559 ns (ideal clocks, commit d1de6e0) | branch_09_gates, top_06_netlist |
-| Hold, fast corner | hold slack >= 0 | branch routed +0.102 ns; top not routed | branch_09_gates |
+| Sign-off | SIGNOFF PASS at both levels | `fde_branch`: SIGNOFF PASS. `fde_top`: SIGNOFF FAIL on two items (an unread half of `reg_wdata`, and the reset crossing into the branches' reset pins), both in `signoff/pending`; every other check passes, DRC and LVS included | branch_10_repair, top_08_ports |
+| Core clock, slow corner with 5% OCV | setup slack >= 0 at 7.2338 ns | branch routed +0.544 ns, top routed +0.289 ns | branch_10_repair, top_08_ports |
+| Hold, fast corner | hold slack >= 0 | branch +0.101 ns, top +0.074 ns | branch_10_repair, top_08_ports |
 | Throughput | one block per 4,608 core cycles | 4,608 (`FIGURE block_cycles`) | sign-off bench, run `workload` |
 | Block schedule | done within 4,480 advance cycles | 4,472 by construction, assertion in every run | all bench runs |
 | Bit-exact output | every bin equal to the reference model | all 11 runs pass, and the gate-level runs of the branch from random and all-ones starts | sign-off bench and gatesim |
@@ -39,11 +39,11 @@ run of the same branch netlist and flow (runs/README.rst, branch_09_gates).
 | Top size | 16,000 cells, corrected to 46,000 | 46,400 (44,469 logic), one solver lane | `make synth` |
 | Partition outline | 1.5:1 at 52% | 1,224.48 x 816.48 um, 53.4% routed | branch_09_gates |
 | Channels between branches | at most 40 um | 37.8 um | top_06_netlist |
-| Static IR drop | 1.5% per level | branch 0.02% at sign-off; top 0.31% (estimate at placement) | branch_09_gates, top_06_netlist |
+| Static IR drop | 1.5% per level | branch 0.02%, top 0.07% at sign-off | branch_09_gates, top_08_ports |
 | Core flops behind clock gates | at least 90% | branch 95.4%, top 91.2% (synthesis) | `make synth` |
-| Core clock tree | skew 0.6 ns, insertion 5.1 ns across levels | branch alone: skew 0.13 ns, insertion 1.18 ns; across levels not measured | branch_09_gates |
+| Core clock tree | skew 0.6 ns, insertion 5.1 ns across levels | branch alone skew 0.13 ns, insertion 1.18 ns; top's own registers skew 0.25 ns, insertion 2.70 ns; across levels not measured by an own script yet | branch_09_gates, top_08_ports |
 | Idle power | at most 15% of full load | not measured; branch full load 8.30 mW | branch_09_gates |
-| DRC and LVS | clean | branch clean | branch_09_gates |
+| DRC and LVS | clean | both levels clean | branch_10_repair, top_08_ports |
 
 ## State
 
@@ -58,11 +58,14 @@ These parts are closed:
 - floorplan, power grid, scan and placement of both levels, with setup met
 - the branch from placement to GDS, with its views, and its whole sign-off
   run (SIGNOFF PASS)
+- the top from placement to GDS, and its whole sign-off run, which fails
+  only the two items in `signoff/pending`
 - the comparison of the sky130 and IHP output streams, and the replacement map
 
 These parts are open, and the design is not signed off:
 
-- clock tree, routing, GDS and the whole sign-off run of the top
+- the two pending sign-off items of the top, and six tracks of global-route
+  overflow left at the top
 - the project's own sign-off scripts (flat timing, clock skew and insertion
   across the levels, scan shift, idle power) and `make signoff`
 - an RTL assertion of the 4-cycle output latency (R3)
