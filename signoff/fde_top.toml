@@ -45,6 +45,18 @@ lib    = { slow = "$branch_views/fde_branch_slow.lib", typical = "$branch_views/
 report = "build/signoff/fde_branch/report.json"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+          "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every register field lies in bits 15:0; the interface ignores the write data above bit 15"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 
@@ -53,6 +65,14 @@ scheme = "other"
 modes  = ["shift"]
 from   = ["rst_core_n", "rst_radio_n", "rst_reg_n"]
 reason = "scan mode routes each raw reset past its synchronizer to every flop of its domains; the tester holds the resets while the chains shift"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_radio_n"]
+to     = ["u_branch0.rst_core_n", "u_branch1.rst_core_n", "u_branch2.rst_core_n", "u_branch3.rst_core_n",
+          "u_branch0.rst_radio_n", "u_branch1.rst_radio_n", "u_branch2.rst_radio_n", "u_branch3.rst_radio_n"]
+reason = "each hardened branch releases the raw resets through its own two-stage reset synchronizers, which the branch's sign-off run checks as reset crossings"
 
 [[crossing]]
 scheme = "reset"
