@@ -1,0 +1,480 @@
+# ===========================================================================
+# report.tcl  Reports and verdicts of the static checks
+# ===========================================================================
+
+# Each check gathers the result files of its sessions into one report that
+# ends in a PASS or FAIL line. A missing or unreadable result fails.
+
+proc usage {} {
+  puts stderr "usage: tclsh report.tcl CHECK REPORT ARGUMENTS"
+  exit 2
+}
+
+# Lines of a result file as lists; a missing file stops the check
+proc read_result {file} {
+  if {![file readable $file]} {
+    error "no result $file"
+  }
+  set stream [open $file]
+  set lines {}
+  foreach line [split [read $stream] \n] {
+    if {[string trim $line] ne ""} {
+      lappend lines $line
+    }
+  }
+  close $stream
+  if {[llength $lines] == 0} {
+    error "empty result $file"
+  }
+  return $lines
+}
+
+# The one line of a result that starts with a key, as a list
+proc result_line {lines key} {
+  set found [lsearch -all -inline -index 0 $lines $key]
+  if {[llength $found] != 1} {
+    error "result has [llength $found] lines '$key'"
+  }
+  return [lindex $found 0]
+}
+
+# Words of a result line, each required to be a number
+proc numbers {line args} {
+  set values {}
+  foreach index $args {
+    set value [lindex $line $index]
+    if {![string is double -strict $value]} {
+      error "'$line' holds no number at word $index"
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+proc percent {part whole} {
+  return [expr {100.0 * $part / $whole}]
+}
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+
+# Arguments: result files of the sessions, one a corner and mode
+proc flat_timing {report results} {
+  set rows {}
+  set paths {}
+  set failures {}
+  set worst [dict create setup {} hold {}]
+  foreach file $results {
+    set lines [read_result $file]
+    lassign [result_line $lines session] - corner mode
+    set figures [dict create]
+    foreach key {setup_wns setup_tns setup_violations hold_wns hold_tns hold_violations
+                 edge_setup_wns edge_hold_wns crossing_slack} {
+      dict set figures $key [numbers [result_line $lines $key] 1]
+    }
+    lappend rows [list $corner $mode $figures]
+    foreach kind {path edge_path} {
+      foreach line [lsearch -all -inline -index 0 $lines $kind] {
+        if {[llength $line] != 6 || ![string is double -strict [lindex $line 2]]} {
+          error "unreadable path line '$line' in $file"
+        }
+        lappend paths [list $kind $corner $mode {*}[lrange $line 1 end]]
+      }
+    }
+    foreach check {setup hold} {
+      set slack [dict get $figures ${check}_wns]
+      set count [dict get $figures ${check}_violations]
+      if {$slack < 0.0 || $count > 0} {
+        lappend failures [format "%s %.3f ns at %d endpoints (%s %s)" $check $slack $count $corner $mode]
+      }
+      if {[dict get $worst $check] eq "" || $slack < [lindex [dict get $worst $check] 0]} {
+        dict set worst $check [list $slack "$corner $mode"]
+      }
+    }
+  }
+  if {[llength $rows] == 0} {
+    error "no session results"
+  }
+
+  set out [open $report w]
+  puts $out "Flat timing of fde_top with the routed fde_branch netlist in each branch instance"
+  puts $out "Slack in ns with 5% OCV derates, propagated clocks and extracted parasitics of both levels."
+  puts $out "Edge: paths through a branch instance's pins. Crossing: the branch's Gray count into its"
+  puts $out "synchronizer under the branch's own bound, worst of the four instances."
+  puts $out ""
+  puts $out [format "%-6s %-6s %10s %10s %6s %10s %10s %6s %10s %10s %10s" \
+    Corner Mode "Setup WNS" "Setup TNS" Viol "Hold WNS" "Hold TNS" Viol "Edge setup" "Edge hold" Crossing]
+  foreach row $rows {
+    lassign $row corner mode figures
+    puts $out [format "%-6s %-6s %10.3f %10.3f %6d %10.3f %10.3f %6d %10.3f %10.3f %10.3f" $corner $mode \
+      {*}[lmap key {setup_wns setup_tns setup_violations hold_wns hold_tns hold_violations
+                    edge_setup_wns edge_hold_wns crossing_slack} { dict get $figures $key }]]
+  }
+  puts $out ""
+  foreach {kind title} {path "Worst paths of each corner, mode and check"
+                        edge_path "Worst path across a branch edge of each corner, mode and check"} {
+    puts $out $title
+    foreach path [lsearch -all -inline -index 0 $paths $kind] {
+      lassign $path - corner mode check slack start arrow end
+      puts $out [format "  %-5s %-5s %-5s %8.3f  %s -> %s" $corner $mode $check $slack $start $end]
+    }
+    puts $out ""
+  }
+  set summary [format "worst setup %.3f ns (%s), worst hold %.3f ns (%s)" \
+    {*}[dict get $worst setup] {*}[dict get $worst hold]]
+  if {[llength $failures] > 0} {
+    set verdict "FAIL flat-timing: negative slack, [join $failures {; }]"
+  } else {
+    set verdict "PASS flat-timing: no negative slack in [llength $rows] corners and modes, $summary"
+  }
+  puts $out $verdict
+  close $out
+  puts $verdict
+  return [expr {[llength $failures] == 0}]
+}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# A limit on clock-path slew in any SDC of either level, as {value file}
+proc clock_slew_limits {sdc_files} {
+  set limits {}
+  foreach file $sdc_files {
+    set stream [open $file]
+    set text [string map [list "\\\n" " "] [read $stream]]
+    close $stream
+    foreach line [split $text \n] {
+      if {![regexp {^\s*set_max_transition\M(.*)$} $line -> words]} {
+        continue
+      }
+      if {[string first -clock_path $words] < 0} {
+        continue
+      }
+      set value ""
+      foreach word [regexp -all -inline {\S+} $words] {
+        if {[string is double -strict $word]} {
+          set value $word
+          break
+        }
+      }
+      if {$value eq ""} {
+        error "$file: the clock-path slew limit in '[string trim $line]' could not be read"
+      }
+      lappend limits [list $value $file]
+    }
+  }
+  return $limits
+}
+
+# Arguments: insertion and skew limits, the SDC files, then for each
+# session its result and slew files
+proc clock_tree {report insertion_limit skew_limit sdc_files sessions} {
+  set failures {}
+  set out [open $report w]
+  puts $out "Clock arrival at every register and memory clock pin of the die"
+  puts $out "Arrivals in ns from each clock's port, late with the SDC's 5% derate; nominal without it."
+  puts $out "Clock gates pass the clock on and are no sinks."
+  puts $out ""
+
+  set judged 0
+  set limits [clock_slew_limits $sdc_files]
+  set slew_rows {}
+  foreach {result slews} $sessions {
+    set lines [read_result $result]
+    lassign [result_line $lines session] - corner mode
+    puts $out "== $corner corner, $mode mode"
+
+    # Sink counts, once a session
+    puts $out [format "  %-10s %-10s %8s %9s %22s" Clock Level Flops Memories "Late arrival range"]
+    foreach line [lsearch -all -inline -index 0 $lines level] {
+      lassign $line - clock level flops memories
+      set spread [lsearch -all -inline -index 2 [lsearch -all -inline -index 1 \
+        [lsearch -all -inline -index 0 $lines level_spread] $clock] $level]
+      set range ""
+      if {[llength $spread] == 1} {
+        set range [format "%.3f to %.3f" {*}[numbers [lindex $spread 0] 3 4]]
+      }
+      puts $out [format "  %-10s %-10s %8d %9d %22s" $clock $level $flops $memories $range]
+    }
+    foreach clock {clk_core clk_radio clk_reg} {
+      lassign [numbers [result_line [lsearch -all -inline -index 1 $lines $clock] earliest] 2] earliest
+      lassign [numbers [result_line [lsearch -all -inline -index 1 $lines $clock] latest] 2] latest
+      lassign [numbers [result_line [lsearch -all -inline -index 1 $lines $clock] nominal] 2 3] nominal_first nominal_last
+      set earliest_pin [lindex [result_line [lsearch -all -inline -index 1 $lines $clock] earliest] 3]
+      set latest_pin   [lindex [result_line [lsearch -all -inline -index 1 $lines $clock] latest] 3]
+      set skew [expr {$latest - $earliest}]
+      puts $out [format "  %-9s insertion %.3f ns, skew %.3f ns; nominal insertion %.3f ns, skew %.3f ns" \
+        $clock $latest $skew $nominal_last [expr {$nominal_last - $nominal_first}]]
+      puts $out "            latest   $latest_pin"
+      puts $out "            earliest $earliest_pin"
+      if {$clock eq "clk_core" && $corner eq "slow" && $mode eq "func"} {
+        set judged 1
+        set core_figures [format "clk_core insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) at the slow corner" \
+          $latest $insertion_limit $skew $skew_limit]
+        if {$latest > $insertion_limit} {
+          lappend failures [format "clk_core insertion %.3f ns over %.1f at %s" $latest $insertion_limit $latest_pin]
+        }
+        if {$skew > $skew_limit} {
+          lappend failures [format "clk_core skew %.3f ns over %.1f, from %s to %s" \
+            $skew $skew_limit $earliest_pin $latest_pin]
+        }
+      }
+    }
+    foreach line [lsearch -all -inline -index 0 $lines slew] {
+      lassign $line - clock slew pin
+      lappend slew_rows [format "  %-5s %-5s %-9s %.3f ns at %s" $corner $mode $clock $slew $pin]
+    }
+
+    # Every clock pin against the tightest limit of the SDCs
+    if {[llength $limits] > 0} {
+      set limit [lindex [lsort -real -index 0 $limits] 0 0]
+      if {![file readable $slews]} {
+        error "no slew file $slews"
+      }
+      set stream [open $slews]
+      set over {}
+      foreach line [split [string trim [read $stream]] \n] {
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 0]]} {
+          error "unreadable slew line '$line' in $slews"
+        }
+        if {[lindex $line 0] > $limit} {
+          lappend over $line
+        }
+      }
+      close $stream
+      if {[llength $over] > 0} {
+        lappend failures [format "%d clock pins over the %s ns slew limit at %s %s, worst %.3f ns at %s" \
+          [llength $over] $limit $corner $mode {*}[lindex $over 0]]
+      }
+    }
+    puts $out ""
+  }
+  if {!$judged} {
+    error "no result of clk_core at the slow corner in the functional mode"
+  }
+
+  puts $out "Worst slew on each clock's network"
+  puts $out [join $slew_rows \n]
+  if {[llength $limits] == 0} {
+    puts $out "No SDC of either level sets set_max_transition -clock_path, so clock-path slew has no limit to judge."
+  } else {
+    foreach limit $limits {
+      puts $out "Clock-path slew limit [lindex $limit 0] ns in [lindex $limit 1], judged at every clock pin."
+    }
+  }
+  puts $out ""
+  if {[llength $failures] > 0} {
+    set verdict "FAIL clock-tree: [join $failures {; }]"
+  } else {
+    set verdict "PASS clock-tree: $core_figures"
+  }
+  puts $out $verdict
+  close $out
+  puts $verdict
+  return [expr {[llength $failures] == 0}]
+}
+
+# ---------------------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------------------
+
+# Figures of one result: the room judged (core, or the strip at the top),
+# the starting utilization with the floorplan's scan and hold allowances,
+# and cells and memories over the core beside the partitions
+proc utilization_figures {file} {
+  set lines [read_result $file]
+  lassign [result_line $lines level] - level stage
+  lassign [numbers [result_line $lines die] 1 2] die_width die_height
+  lassign [numbers [result_line $lines core] 1 2 3] core_width core_height core_area
+  lassign [numbers [result_line $lines partitions] 1 2] partitions partition_area
+  lassign [numbers [result_line $lines beside] 1] beside
+  lassign [numbers [result_line $lines strip] 1 2] strip_width strip_area
+  lassign [numbers [result_line $lines cells] 1] cells
+  lassign [numbers [result_line $lines memories] 1] memories
+  lassign [numbers [result_line $lines scan] 1] scan
+  lassign [numbers [result_line $lines hold] 1 2] memory_inputs hold
+  return [dict create level $level stage $stage die_width $die_width die_height $die_height \
+    core_area $core_area partitions $partitions beside $beside strip_area $strip_area \
+    cells $cells memories $memories scan $scan hold $hold memory_inputs $memory_inputs]
+}
+
+# Arguments: target, tolerance in points, aspect and its relative
+# tolerance, then the branch's start and final results and the top's
+proc utilization {report target tolerance aspect aspect_tolerance branch_start branch_final top_start top_final} {
+  set failures {}
+  set out [open $report w]
+  puts $out "Utilization of both levels at the floorplan and on the final database"
+  puts $out "Areas in um2. Start counts the netlist's cells, the scan flops' extra area, two delay cells"
+  puts $out "on each memory input and the memories, over the core of the branch and over the strip of the"
+  puts $out "top between the branches. Final counts cells and memories, fillers left out, over the core"
+  puts $out "of the branch and over the core beside the four branches at the top."
+  puts $out ""
+  puts $out [format "%-10s %-9s %10s %10s %10s %10s %10s %11s %11s %8s %8s" \
+    Level Stage Cells Scan Hold Memories Room "Beside" Strip "Netlist" "Util"]
+
+  set summary {}
+  set outlines {}
+  foreach {file role} [list $branch_start "branch start" $branch_final "branch final" \
+                            $top_start "top start" $top_final "top final"] {
+    set figures [utilization_figures $file]
+    dict with figures {}
+    set is_top [expr {$partitions > 0}]
+    if {[string match *start $role]} {
+      set room [expr {$is_top ? $strip_area : $core_area}]
+      set netlist [percent [expr {$cells + $memories}] $room]
+      set util [percent [expr {$cells + $scan + $hold + $memories}] $room]
+      if {abs($util - $target) > $tolerance} {
+        lappend failures [format "%s starting utilization %.1f%% is not %.0f%% within %.1f" \
+          $level $util $target $tolerance]
+      }
+      lappend summary [format "%s starts at %.1f%%" $level $util]
+    } else {
+      set room $beside
+      set netlist [percent [expr {$cells + $memories}] $room]
+      set util $netlist
+      lappend summary [format "%s ends at %.1f%%" $level $util]
+    }
+    if {[string match *final $role]} {
+      set scan -
+      set hold -
+    } else {
+      set scan [format %.0f $scan]
+      set hold [format %.0f $hold]
+    }
+    puts $out [format "%-10s %-9s %10.0f %10s %10s %10.0f %10.0f %11.0f %11.0f %7.1f%% %7.1f%%" \
+      $level $stage $cells $scan $hold $memories $room $beside $strip_area $netlist $util]
+    if {[string match branch* $role]} {
+      set ratio [expr {$die_width / $die_height}]
+      set outline [format "%s %s outline %.2f x %.2f um, %.4f:1" $level $stage $die_width $die_height $ratio]
+      lappend outlines $outline
+      if {abs($ratio / $aspect - 1.0) > $aspect_tolerance} {
+        lappend failures [format "%s %s outline %.4f:1 is not %.1f:1 within %.0f%%" \
+          $level $stage $ratio $aspect [expr {100.0 * $aspect_tolerance}]]
+      }
+    } else {
+      lappend outlines [format "%s %s die %.2f x %.2f um with %d partitions" \
+        $level $stage $die_width $die_height $partitions]
+    }
+  }
+  puts $out ""
+  puts $out "Netlist: cells and memories alone over the same room. Util: the figure of the stage."
+  puts $out [join $outlines \n]
+  puts $out ""
+  if {[llength $failures] > 0} {
+    set verdict "FAIL utilization: [join $failures {; }]"
+  } else {
+    set verdict [format "PASS utilization: %s (start %.0f%% within %.1f, branch %.1f:1 within %.0f%%)" \
+      [join $summary {, }] $target $tolerance $aspect [expr {100.0 * $aspect_tolerance}]]
+  }
+  puts $out $verdict
+  close $out
+  puts $verdict
+  return [expr {[llength $failures] == 0}]
+}
+
+# ---------------------------------------------------------------------------
+# Gated share
+# ---------------------------------------------------------------------------
+
+# Arguments: the limit in percent, the branch's result and the top's. The
+# top's result lists its partitions and whether a top gate feeds each one.
+proc gated_share {report limit branch_file top_file} {
+  set out [open $report w]
+  puts $out "Core flops whose clock pin is reached through a clock gate"
+  puts $out ""
+  set levels {}
+  foreach file [list $branch_file $top_file] {
+    set lines [read_result $file]
+    lassign [numbers [result_line $lines level] 3 4 5] flops gated memories
+    set name [lindex [result_line $lines level] 1]
+    dict set levels $name [dict create flops $flops gated $gated memories $memories \
+      gates [lsearch -all -inline -index 0 $lines gate] \
+      partitions [lsearch -all -inline -index 0 $lines partition]]
+  }
+  if {![dict exists $levels fde_branch] || ![dict exists $levels fde_top]} {
+    error "results of fde_branch and fde_top expected, found [dict keys $levels]"
+  }
+  set branch [dict get $levels fde_branch]
+  set top    [dict get $levels fde_top]
+  set instances [dict get $top partitions]
+  if {[llength $instances] == 0} {
+    error "the top's clock reaches no branch instance"
+  }
+
+  # The whole die: the top once and the branch once a partition. A branch
+  # behind a gate of the top has every flop gated.
+  set die_flops [dict get $top flops]
+  set die_gated [dict get $top gated]
+  foreach instance $instances {
+    lassign $instance - name behind_gate
+    set die_flops [expr {$die_flops + [dict get $branch flops]}]
+    set die_gated [expr {$die_gated + ($behind_gate ? [dict get $branch flops] : [dict get $branch gated])}]
+  }
+
+  puts $out [format "%-12s %9s %10s %10s %8s %6s" Level Instances "Core flops" Gated Share Gates]
+  foreach {name count} [list fde_top 1 fde_branch [llength $instances]] {
+    set level [dict get $levels $name]
+    puts $out [format "%-12s %9d %10d %10d %7.1f%% %6d" $name $count [dict get $level flops] \
+      [dict get $level gated] [percent [dict get $level gated] [dict get $level flops]] \
+      [llength [dict get $level gates]]]
+  }
+  set share [percent $die_gated $die_flops]
+  puts $out [format "%-12s %9s %10d %10d %7.1f%%" die "" $die_flops $die_gated $share]
+  puts $out ""
+  puts $out "Flops behind each clock gate"
+  foreach name {fde_top fde_branch} {
+    foreach gate [lsort -integer -decreasing -index 3 [dict get $levels $name gates]] {
+      lassign $gate - instance master count
+      puts $out [format "  %-10s %-32s %-16s %6d" $name $instance $master $count]
+    }
+  }
+  puts $out "Branch instances on the top's clock tree (1 behind a top gate):"
+  foreach instance [lsort -index 1 $instances] {
+    puts $out "  [lindex $instance 1] [lindex $instance 2]"
+  }
+  puts $out ""
+  if {$share < $limit} {
+    set verdict [format "FAIL gated-share: %.1f%% of %d core flops behind a clock gate, under %.0f%%" \
+      $share $die_flops $limit]
+  } else {
+    set verdict [format "PASS gated-share: %.1f%% of %d core flops behind a clock gate, at least %.0f%%" \
+      $share $die_flops $limit]
+  }
+  puts $out $verdict
+  close $out
+  puts $verdict
+  return [expr {$share >= $limit}]
+}
+
+# ---------------------------------------------------------------------------
+# Command line
+# ---------------------------------------------------------------------------
+
+if {$argc < 2} {
+  usage
+}
+lassign $argv check report
+set arguments [lrange $argv 2 end]
+set status [catch {
+  switch -- $check {
+    flat-timing   { flat_timing $report $arguments }
+    clock-tree    { clock_tree $report {*}[lrange $arguments 0 2] [lrange $arguments 3 end] }
+    utilization   { utilization $report {*}$arguments }
+    gated-share   { gated_share $report {*}$arguments }
+    default       { usage }
+  }
+} passed]
+if {$status} {
+  foreach channel [file channels file*] {
+    close $channel
+  }
+  set verdict "FAIL $check: the check could not be judged: $passed"
+  set out [open $report a]
+  puts $out $verdict
+  close $out
+  puts $verdict
+  exit 2
+}
+exit [expr {$passed ? 0 : 1}]
