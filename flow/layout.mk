@@ -243,3 +243,49 @@ runs/fde_top_route.png: $(TOP_FINAL).odb flow/picture.tcl
 	  PICTURE=$(TOP_FINAL)_picture.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(TOP_FINAL)_picture.log 2>&1
 	convert $(TOP_FINAL)_picture.png -resize 1200x -colors 16 PNG8:$@
+
+# Abstract and timing views of the routed top, one session a corner
+.PHONY: views-fde_top
+
+TOP_VIEWS := $(LAYOUT_BUILD)/fde_top/views
+TOP_LEF   := $(TOP_VIEWS)/fde_top.lef
+TOP_LIBS  := $(foreach corner,$(BRANCH_CORNERS),$(TOP_VIEWS)/fde_top_$(corner).lib)
+
+views-fde_top: $(TOP_LEF) $(TOP_LIBS)
+$(TOP_LEF) $(TOP_LIBS) &: $(TOP_FINAL).odb $(BRANCH_LEF) $(BRANCH_LIBS) flow/views.tcl
+	@mkdir -p $(TOP_VIEWS)
+	for corner in $(BRANCH_CORNERS); do \
+	  $(call layout_env,fde_top) VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner \
+	    $(call layout_run,$(TOP_VIEWS)/views_$$corner.log,flow/views.tcl) || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Each level's GDS, abstract, timing view of each corner, netlist, extracted
+# parasitics and the SDC of each mode, in one folder a level. The SDCs keep
+# their folder, since each sources its crossings file by that path.
+.PHONY: handoff
+
+HANDOFF := $(LAYOUT_BUILD)/handoff
+
+handoff_views.fde_branch := $(BRANCH_FINAL).gds $(BRANCH_LEF) $(BRANCH_LIBS)
+handoff_views.fde_top    := $(TOP_FINAL).gds $(TOP_LEF) $(TOP_LIBS)
+
+define handoff_level
+$(HANDOFF)/$(1)/done: $(handoff_views.$(1)) $(LAYOUT_BUILD)/$(1)/layout/final.odb \
+    $(wildcard constraints/$(1).*.sdc)
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)/constraints
+	cp $(handoff_views.$(1)) $(HANDOFF)/$(1)/
+	cp $(LAYOUT_BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(LAYOUT_BUILD)/$(1)/layout/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(wildcard constraints/$(1).*.sdc) $(HANDOFF)/$(1)/constraints/
+	mv $(HANDOFF)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cd $(HANDOFF)/$(1) && sha256sum $(1).* $(1)_*.lib constraints/* > SHA256SUMS
+	@touch $$@
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(level))))
+
+handoff: $(HANDOFF)/fde_branch/done $(HANDOFF)/fde_top/done

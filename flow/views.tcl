@@ -1,5 +1,5 @@
 # ===========================================================================
-# views.tcl  Routed branch abstract and one corner's timing view
+# views.tcl  Routed level's abstract and one corner's timing view
 # ===========================================================================
 
 # One corner in the session: with several loaded, every view would get the
@@ -19,8 +19,8 @@ read_spef $layout_dir/final.spef
 
 # Abstract, once, with the slow view
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/fde_branch.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$level.lef
 }
 
-write_timing_model -library_name fde_branch_$view_corner -cell_name fde_branch \
-  $::env(VIEW_DIR)/fde_branch_$view_corner.lib
+write_timing_model -library_name ${level}_$view_corner -cell_name $level \
+  $::env(VIEW_DIR)/${level}_$view_corner.lib
