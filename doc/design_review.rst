@@ -51,8 +51,9 @@ or run that covers it, and its state. Run names are the testbench's
      - serious
      - The product path runs on its own valid bits; the output queue's room
        check counts bins in flight (specification 5.2).
-     - run ``gaps``
-     - open until an RTL assertion checks the latency
+     - run ``gaps``; latency assertion in the unit bench of the combiner and
+       output queue (3 cycles with ``out_ready`` held, 33,202 bins)
+     - closed
    * - R4
      - Block 0 and the first MAC pass read memories that nothing wrote.
      - serious

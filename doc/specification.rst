@@ -25,6 +25,10 @@ antenna a in ``u_branch<a>``. The top ``fde_top`` holds the four instances,
 the shared units and the six shared memories. The branch has no parameter and
 no antenna number inside it.
 
+The RTL of both levels is frozen at commit 308eeb2. Any later change to it
+must answer a sign-off report, a review finding or a failing test, and is
+recorded with that reason among the layout runs.
+
 2. Clocks, resets and modes
 ===========================
 
@@ -783,9 +787,10 @@ utilization, which makes the top strip about 1.5 mm wide instead of the
 10.1 Branch
 -----------
 
-The branch outline follows from its synthesized area. The table gives the
-area that the floorplan places, with scan flops and hold cells added before
-the outline is fixed.
+The branch outline follows from its synthesized area. The floorplan stage
+derives it from the netlist that it reads, with scan flops and hold cells
+added before the outline is fixed. The table gives the figures of the
+netlist that the routed branch was built from.
 
 .. list-table::
    :header-rows: 1
@@ -795,10 +800,10 @@ the outline is fixed.
      - Area (um2)
      - Basis
    * - standard cells as synthesized
-     - 192,548
-     - first synthesis
+     - 191,437
+     - synthesized netlist
    * - scan flops in place of flops
-     - 18,696
+     - 18,710
      - area difference of each swapped flop
    * - hold cells into the memories
      - 7,936
@@ -807,12 +812,13 @@ the outline is fixed.
      - 285,714
      - LEF size
    * - total
-     - 504,894
+     - 503,797
      -
 
-At 52% the core needs 970,950 um2, which at 1.5:1 is 1,210.56 um by
-801.36 um on the cell grid. With the ring margin of 7.68 um and 7.56 um the
-die is 1,225.92 um by 816.48 um. The overlap-save buffer sits in the
+At 52% the core needs 968,840 um2. At 1.5:1 this is 212 rows of 3.78 um and
+2,519 sites of 0.48 um, a core of 1,209.12 um by 801.36 um (968,940 um2,
+52.0%). With the ring margins of 7.68 um and 7.56 um the die is 1,224.48 um by
+816.48 um, 1.4997:1. The overlap-save buffer sits in the
 north-west corner (R0) and the FFT work memory in the south-west corner (MX),
 so that their pin edges face the FFT logic between them. The bin
 memory sits on the inner (east) edge, MX, its pins facing the MAC logic
@@ -853,17 +859,38 @@ memories. The table gives the area that the strip places.
      -
 
 At 52% the strip needs 2,472,860 um2. The core height is set by the two
-branches and the channel, 1,670.76 um, so the strip is 1,480.32 um wide.
-The die is 3,947.52 um by 1,685.88 um (6.65 mm2), against the first
-estimate of 3,800 um by 1,960 um, since the top is nearly three times its
-planned size. The three upper memories are R0 and the three lower ones MX,
+branches and the channel, 2 x 816.48 um + 37.8 um = 1,670.76 um, so the strip
+is 1,480.32 um wide on the site grid. The core is two branches and the strip
+wide, 3,929.28 um, and with the margins the die is 3,944.64 um by 1,685.88 um
+(6.65 mm2), against the first estimate of 3,800 um by 1,960 um, since the top
+is nearly three times its planned size. The three upper memories are R0 and the three lower ones MX,
 stacked at the middle of the strip with 40 um channels, so that every pin
 edge faces the accumulator, smoother and solver between them. The weight
 memories take the outer places. The output queue is held in a region at the
 mouth of the east channel, and soft blockages keep the strip's cells out of
 both channels.
 
-10.3 Pins
+10.3 Die area
+-------------
+
+The routed layouts keep the outlines of their floorplans. The table gives
+the die of each level as routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Die (um)
+     - Area (mm2)
+   * - ``fde_branch``
+     - 1,224.48 x 816.48
+     - 0.9998
+   * - ``fde_top``, branches included
+     - 3,944.64 x 1,685.88
+     - 6.6502
+
+10.4 Pins
 ---------
 
 The samples and the radio clock and reset enter on the west edge at the
