@@ -89,8 +89,8 @@ set_output_delay {*}$reg_outside -max 9.0 $register_outputs
 set_output_delay {*}$reg_outside -min 0.0 $register_outputs
 
 # ---------------------------------------------------------------------------
-# Scan chains: 6a+c of branch a (c = 0 to 4 core, 5 radio), 24 to 31 core,
-# 32 radio, 33 register
+# Scan chains: 6a+c of branch a (c = 0 to 4 core, 5 radio), 24 to 35 core,
+# 36 radio, 37 register
 # ---------------------------------------------------------------------------
 
 set core_chains  {}

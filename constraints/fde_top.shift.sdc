@@ -47,8 +47,8 @@ set reg_outside   [at_mean_arrival clk_reg]
 # Ports by domain
 # ---------------------------------------------------------------------------
 
-# Scan chains: 6a+c of branch a (c = 0 to 4 core, 5 radio), 24 to 31
-# core, 32 radio, 33 register
+# Scan chains: 6a+c of branch a (c = 0 to 4 core, 5 radio), 24 to 35
+# core, 36 radio, 37 register
 set core_chains  {}
 set radio_chains {}
 foreach branch {0 1 2 3} {
