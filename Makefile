@@ -6,7 +6,7 @@ BUILD := build
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth synth-sky130 equivalence ci FORCE
+.PHONY: synth synth-sky130 equivalence ci signoff own-checks FORCE
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -27,6 +27,11 @@ RTL.sky130 := $(call file_list,rtl/sky130.f) $(RTL_CORE)
 include tools/tools.mk
 -include flow/layout.mk
 include tests/gatelevel/gatelevel.mk
+-include tests/unit/unit.mk
+-include checks/timing/timing.mk
+-include checks/sim/sim.mk
+-include checks/power/power.mk
+-include checks/antenna/antenna.mk
 
 # Synthesis of both levels, IHP and the sky130 reference
 synth: $(SYNTH_IHP)
@@ -34,6 +39,30 @@ synth-sky130: $(SYNTH_SKY130)
 
 # Branch netlist against its RTL
 equivalence: $(EQUIVALENCE_DONE)
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Targets of the specification that the sign-off command does not measure,
+# each judged by a script of the project on the routed levels
+OWN_CHECKS := check-flat-timing check-clock-tree check-utilization check-gated-share \
+  check-scan-shift check-four-state check-idle-power check-antenna-strict
+
+SIGNOFF_CORES ?= 8
+
+# Both levels to GDS with their hand-off views, then the sign-off command on
+# each level, the branch first since the top reads its report, then the
+# project's checks. Every step runs, and the target fails if any failed.
+signoff: handoff
+	@status=0; \
+	for level in fde_branch fde_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 # Continuous integration, the test command of the README
 ci:
