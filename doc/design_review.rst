@@ -60,8 +60,10 @@ or run that covers it, and its state. Run names are the testbench's
      - Zeroing pass after core reset, zeros for the older half of the first
        block, non-zero reset values of loading and pivot floor
        (specification 7.1, 7.4).
-     - run ``startup``; gate-level runs from random and all-ones starts
-     - open until the routed top passes its gate-level runs (the branch and the top's synthesized netlist pass from random and all-ones starts)
+     - run ``startup``; gate-level runs of the synthesized and routed
+       netlists of both levels from three random starts and an all-ones
+       start, every run passing
+     - closed
    * - R5
      - Antenna 3 trailing by one chip made the block start after the others
        overwrote older-half word 0.
@@ -103,22 +105,25 @@ or run that covers it, and its state. Run names are the testbench's
      - Hold into the memories needs about 1 ns at the slow corner.
      - minor
      - Hold buffers counted in the cell and area estimates.
-     - placed and routed hold at both corners
-     - open until routed hold is met at both corners
+     - routed hold at both corners: +0.101 ns (branch) and +0.074 ns (top)
+       at the fast corner at sign-off
+     - closed
    * - R11
      - Rotated memories could not be strapped by horizontal Metal5.
      - serious
      - Every memory R0 or MX, top strip in the middle of the die.
-     - floorplan check of macro orientation; sign-off macro and grid checks
-     - open until the sign-off macro and grid checks pass
+     - floorplan check of macro orientation; sign-off macro and grid checks,
+       passed at both routed levels
+     - closed
    * - R12
      - Port budgets counted from the clock port would leave 3.3 ns of
        insertion.
      - none
      - Budgets count from the mean clock arrival at the registers; port
        registers stay within 300 ps (500 ps with memories) of that mean.
-     - sign-off clock and slack checks on the routed top
-     - open until the routed top passes
+     - sign-off clock and slack checks on the routed top, passed (port
+       registers within 0.13 ns of the mean arrival)
+     - closed
    * - R13
      - An arm write that crosses from ``clk_reg`` near a block boundary made
        the first pilot block ambiguous.

@@ -15,9 +15,8 @@ each antenna, around a strip that holds the top's shared logic and six
 memories. Both levels use the IHP SG13G2 standard cells and the kit's
 ``RM_IHPSG13`` SRAM macros. The hand-off of each level holds its GDS, LEF,
 Liberty model, netlist and SPEF, and an SDC for each of the modes ``func`` and
-``shift``. The layout is in progress, so these notes state what the floorplan
-intends and give no measured figures. Ports and registers are specified in FDE
-equalizer: interface.
+``shift``. Section 9 lists these views and the figures measured on the routed
+levels. Ports and registers are specified in FDE equalizer: interface.
 
 2. Floorplan
 ============
@@ -227,3 +226,52 @@ The block relies on the chip for the items below.
   interface, sections 4 and 7.1).
 * A tester that drives ``scan_en``, ``scan_mode`` and the resets as in
   section 5.
+
+9. Hand-off views and measured figures
+======================================
+
+``make handoff`` gathers the views of each level in ``build/handoff/<level>/``
+with a list of their SHA-256 sums. The table gives the files of each level.
+
+=============================== ===============================================
+File                            Content
+=============================== ===============================================
+``<level>.gds``                 layout with the cells, memories and, at the
+                                top, the branch merged in
+``<level>.lef``                 abstract, every used layer closed to the
+                                chip's wires but for the pins
+``<level>_slow.lib``            timing view, 1.08 V and 125 C
+``<level>_typ.lib``             timing view, 1.2 V and 25 C
+``<level>_fast.lib``            timing view, 1.32 V and -40 C
+``<level>.v``                   routed netlist, with filler and tap cells
+``<level>.spef``                parasitics extracted from the routes
+``constraints/<level>.*.sdc``   SDC of ``func`` and ``shift`` and the crossing
+                                file that both read
+=============================== ===============================================
+
+Each timing view is written in a session of its own corner, from the SDC
+without its driving cells, so that no arc counts a port driver. The views
+leave out path exceptions with ``-through`` or ``-to``, which makes them
+pessimistic on the crossings that such exceptions relax.
+
+The table gives figures of the routed top, with each branch's routed netlist
+and parasitics in place, timed flat at the slow corner in ``func``.
+
+=============================== =============================================
+Figure                          Value
+=============================== =============================================
+die                             3,944.64 um by 1,685.88 um (6.650 mm2)
+``clk_core`` insertion          2.28 ns to 2.75 ns at the 10,035 core flops
+                                and 22 memory clock pins, 0.47 ns of skew
+``clk_radio`` insertion         2.44 ns to 2.70 ns
+``clk_reg`` insertion           0.31 ns to 0.32 ns
+setup slack, slow corner        +0.271 ns in ``func``, +1.281 ns in ``shift``
+hold slack, fast corner         +0.022 ns in ``func``, +0.117 ns in ``shift``
+=============================== =============================================
+
+At the typical corner sign-off reads 78.8 mW on the sustained workload,
+memories included, with each branch at the 8.3 mW of its own run. Timed flat
+over two steady block periods, the standard cells of the whole die draw
+64.2 mW at full load and 7.5 mW in the idle state of section 7, which is
+11.7%. The README of the repository names the runs behind these figures.
+

@@ -174,10 +174,11 @@ runs/$(1)_$(2).png: $(LAYOUT_BUILD)/$(1)/layout/$(2).odb flow/picture.tcl
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,gpl dpl,$(eval $(call layout_picture,$(level),$(stage)))))
 
-runs/fde_top_small.png: runs/fde_top_dpl.png
-	convert $(LAYOUT_BUILD)/fde_top/layout/picture_dpl.png -resize 600x -colors 32 PNG8:$@
+runs/fde_top_small.png: runs/fde_top_route.png
+	convert $(TOP_FINAL)_picture.png -resize 600x -colors 32 PNG8:$@
 
-pictures: runs/fde_branch_dpl.png runs/fde_top_dpl.png runs/fde_top_small.png
+pictures: runs/fde_branch_dpl.png runs/fde_top_dpl.png runs/fde_branch_route.png runs/fde_top_route.png \
+  runs/fde_top_small.png
 
 # Each layout check must fail on its fault: a turned memory, an open
 # memory supply and a clock gate's test enable tied low in the stitched

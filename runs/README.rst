@@ -89,7 +89,16 @@ and +0.028 ns of hold at the fast one. top_08_ports adds a slew margin, the
 port buffers that sign-off asked for and a second hold repair, with
 +0.271 ns and +0.022 ns, and is the current database of the top. The
 overflow of the top runs is 6 tracks over the adjusted capacity on 6 gcell
-edges, where free tracks remained.
+edges, where free tracks remained. Three global routes of the clock tree
+database of top_08_ports in a scratch folder, with the Metal2 adjustment at
+0.4 or 0.45, Metal3 at 0.35 or 0.4 and the upper layers at 0.05 or 0, each
+left 3 or 4 tracks on as many edges. The remainder sits at the densest spot
+of the solver lane, (1,252.8, 1,065.6) to (1,281.6, 1,094.4) um, at 109% of
+what detailed routing can fill, so the capacity setting was left as it was.
+Detailed routing ends with no violation.
+top_08_ports passes the whole sign-off run with the configuration of
+top_08_signoff, which lists the ignored upper half of ``reg_wdata`` and the
+branches' reset pins.
 
 3. Records
 ==========
@@ -118,6 +127,12 @@ The runs that decided something have a record each:
   branches' edges, its global route capacity, its clock trees against the
   branch's views, and the slew, port buffer and GDS faults that sign-off
   found in the first routed top.
+* ``top_08_signoff.rst``: the two configuration items of the first whole
+  sign-off run of the top, and the run that passes.
+* ``check_03_die.rst``: the project's own checks of the routed die (flat
+  timing, clock tree across the levels, utilization, gated share, scan
+  shift, four-state run, idle power, strict antenna rules) and their faulty
+  inputs.
 
 4. Pictures
 ===========
@@ -125,9 +140,9 @@ The runs that decided something have a record each:
 ``fde_branch_dpl.png`` shows the placed branch with its memories, Metal5
 memory straps and TopMetal1 straps. ``fde_top_dpl.png`` shows the placed top
 with the four branch abstracts, the strip memories, the channel pins and the
-output queue region at the mouth of the east channel. ``fde_top_small.png``
-is a reduced copy of it for the README. ``fde_branch_route.png`` shows the
+output queue region at the mouth of the east channel. ``fde_branch_route.png`` shows the
 routed branch of branch_09_gates with its signal wires on Metal2 to Metal5
 and without the TopMetal1 straps. ``fde_top_route.png`` shows the routed top
 of top_08_ports with its signal wires on Metal2 to Metal5, without the
-TopMetal1 and TopMetal2 straps.
+TopMetal1 and TopMetal2 straps. ``fde_top_small.png`` is a reduced copy of it for the
+README.
