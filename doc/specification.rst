@@ -910,8 +910,13 @@ The core clock enters at the south edge of the strip and runs up its middle.
 Each branch's ``clk_core`` pin sits at the middle of its inner edge. The
 top's tree to each pin is balanced against the branch's own insertion delay,
 so that every core register and memory clock pin of the die arrives within
-0.6 ns of the others, with at most 5.1 ns of insertion. The coarse gates of
-section 8 sit near the root of each unit's tree. The register port's clock
+0.6 ns of the others, with at most 5.1 ns of insertion. The coarse gate of
+each unit of section 8 drives that unit's whole subtree. The tree builder
+places the gates partway down the trunk: on the routed top the clock reaches
+the solver's and sequencer's gates 1.16 ns after the port and the
+combiner's 1.87 ns after it, at the slow corner, against 2.43 ns to 2.75 ns
+at the top's registers. The trunk ahead of the gates runs in the idle state
+too, and draws most of the idle power of the standard cells. The register port's clock
 stays in the strip, and the radio clock reaches the branches through the
 west channel.
 

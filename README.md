@@ -14,82 +14,103 @@ design has two levels: the partition `fde_branch`, hardened once and placed
 four times, and the top `fde_top` with the covariance accumulator, smoother,
 solver, combiner, queues, register port and six of the 18 SRAMs.
 
-![fde_top after detailed placement](runs/fde_top_small.png)
+![fde_top after routing](runs/fde_top_small.png)
 
 ## Targets and results
 
-The table compares the requirements' targets with what has been measured so
-far. Bench, mutant and synthesis figures are from commit 05d008b, whose CI
-run was reproduced from a clean checkout. Layout and sign-off figures come
-from the whole sign-off runs of both levels on the flow of the commit that
-adds the routed top, listed by run name in runs/README.rst.
+The table compares the requirements' targets with the measured results. The
+sign-off figures come from the whole sign-off runs of both levels, the top's
+at commit b0109fd (top_08_signoff) and the branch's on branch_10_repair. The
+die figures come from the project's own checks of the routed die at commits
+f7a6cb4 to 23d1784, recorded in `runs/check_03_die.rst`. The layout of both
+levels is that of branch_10_repair and top_08_ports, rebuilt unchanged from
+the committed scripts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `fde_branch`: SIGNOFF PASS. `fde_top`: SIGNOFF FAIL on two items (an unread half of `reg_wdata`, and the reset crossing into the branches' reset pins), both in `signoff/pending`; every other check passes, DRC and LVS included | branch_10_repair, top_08_ports |
-| Core clock, slow corner with 5% OCV | setup slack >= 0 at 7.2338 ns | branch routed +0.544 ns, top routed +0.289 ns | branch_10_repair, top_08_ports |
-| Hold, fast corner | hold slack >= 0 | branch +0.101 ns, top +0.074 ns | branch_10_repair, top_08_ports |
+| Sign-off | SIGNOFF PASS at both levels | `fde_branch`: SIGNOFF PASS. `fde_top`: SIGNOFF PASS, 30 checks, DRC and LVS included | branch_10_repair, top_08_signoff |
+| Core clock, slow corner with 5% OCV | setup slack >= 0 at 7.2338 ns | branch +0.544 ns, top +0.289 ns; flat across the levels +0.271 ns | sign-off; `check-flat-timing` |
+| Hold, fast corner | hold slack >= 0 | branch +0.101 ns, top +0.074 ns; flat +0.022 ns | sign-off; `check-flat-timing` |
+| Scan shift mode, 25 MHz | setup and hold met | top +0.856 ns and +0.087 ns; flat +1.281 ns and +0.117 ns | sign-off; `check-flat-timing` |
 | Throughput | one block per 4,608 core cycles | 4,608 (`FIGURE block_cycles`) | sign-off bench, run `workload` |
-| Block schedule | done within 4,480 advance cycles | 4,472 by construction, assertion in every run | all bench runs |
-| Bit-exact output | every bin equal to the reference model | all 11 runs pass, and the gate-level runs of the branch from random and all-ones starts | sign-off bench and gatesim |
-| Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, branch 27 of 30 and 15 of 20 | CI |
-| Coverage | 90% lines and branches | 99.8% lines, 98.5% branches | `signoff --only coverage` |
+| Product to output port | at most 4 cycles with ready held | 3 cycles, 33,202 bins checked by assertion | `make unit`, bench `outq` |
+| Bit-exact output | every bin equal to the reference model | all 11 runs pass on RTL, and on the synthesized and routed netlists from random and all-ones starts | sign-off bench and gatesim |
+| Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, branch 27 of 30 and 15 of 20 | sign-off |
+| Coverage | 90% lines and branches | top 99.8% of lines and 98.5% of branches, branch 99.5% and 96.6%, nothing excluded | sign-off |
 | sky130 and IHP netlists | cycle-identical output streams | 3,584 transfers identical on the workload | `make gatelevel` (commit ef62ce9) |
 | Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis, 17,636 placed with scan, tree and repair | `make synth`, branch_09_gates |
 | Top size | 16,000 cells, corrected to 46,000 | 46,400 (44,469 logic), one solver lane | `make synth` |
-| Partition outline | 1.5:1 at 52% | 1,224.48 x 816.48 um, 53.4% routed | branch_09_gates |
+| Partition outline | 1.5:1 at 52% | 1,224.48 x 816.48 um (1.4997:1), 52.0% at the start, 53.4% routed | `check-utilization` |
+| Top die | derived in the specification, section 10 | 3,944.64 x 1,685.88 um, 6.650 mm2, 52.0% at the start | `check-utilization` |
 | Channels between branches | at most 40 um | 37.8 um | top_06_netlist |
-| Static IR drop | 1.5% per level | branch 0.02%, top 0.07% at sign-off | branch_09_gates, top_08_ports |
-| Core flops behind clock gates | at least 90% | branch 95.4%, top 91.2% (synthesis) | `make synth` |
-| Core clock tree | skew 0.6 ns, insertion 5.1 ns across levels | branch alone skew 0.13 ns, insertion 1.18 ns; top's own registers skew 0.25 ns, insertion 2.70 ns; across levels not measured by an own script yet | branch_09_gates, top_08_ports |
-| Idle power | at most 15% of full load | not measured; branch full load 8.30 mW | branch_09_gates |
-| DRC and LVS | clean | both levels clean | branch_10_repair, top_08_ports |
+| Static IR drop | 1.5% per level | branch 0.02%, top 0.07% | sign-off |
+| Core flops behind clock gates | at least 90% | 93.3% of the die's 10,035 core flops (top 91.2%, branch 95.4%) | `check-gated-share` |
+| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns | skew 0.470 ns, insertion 2.747 ns over every core flop and memory clock pin | `check-clock-tree` |
+| Idle power | standard cells at most 15% of full load | 7.53 mW against 64.14 mW at the typical corner, 11.7% | `check-idle-power` |
+| Scan | full scan, every chain shifts | 38 chains, 10,309 flops, each on exactly one chain | `check-scan-shift` |
+| Four-state start | no unknown control output after reset | none in 19,038 core cycles through one block | `check-four-state` |
+| DRC, LVS and antennas | clean | both levels clean at sign-off; the strict antenna rules find no violation in the top's GDS | sign-off; `check-antenna-strict` |
 
 ## State
 
+The RTL of both levels is frozen at commit 308eeb2. A later change needs a
+reason from a report, a review finding or a failing test, recorded in
+`runs/`.
+
 These parts are closed:
 
-- the specification, interface and integration notes, and the review table
-- the bit-exact reference model
-- the full RTL of both levels, with wrappers for both kits
-- the self-checking testbench, whose eleven runs cover review findings R1 to
-  R9 and R13 to R17
-- synthesis of both levels for IHP and sky130
-- floorplan, power grid, scan and placement of both levels, with setup met
-- the branch from placement to GDS, with its views, and its whole sign-off
-  run (SIGNOFF PASS)
-- the top from placement to GDS, and its whole sign-off run, which fails
-  only the two items in `signoff/pending`
-- the comparison of the sky130 and IHP output streams, and the replacement map
+- the specification, interface and integration notes, and the review table,
+  whose 17 findings are all closed
+- the bit-exact reference model, the RTL of both levels with wrappers for
+  both kits, and the self-checking testbench with unit benches
+- synthesis of both levels for IHP and sky130, the comparison of their
+  output streams and the replacement map
+- both levels from floorplan to GDS, with their hand-off views
+  (`make handoff`)
+- the whole sign-off runs of both levels, each SIGNOFF PASS
+- the project's checks of the routed die, run by `make signoff` after the
+  sign-off command, each seen to fail on a faulty input
 
-These parts are open, and the design is not signed off:
+These items remain, and are written down where they stand:
 
-- the two pending sign-off items of the top, and six tracks of global-route
-  overflow left at the top
-- the project's own sign-off scripts (flat timing, clock skew and insertion
-  across the levels, scan shift, idle power) and `make signoff`
-- an RTL assertion of the 4-cycle output latency (R3)
-- gate-level runs of the routed top from random starts (R4)
-- idle power, and clock skew and insertion across the levels
-
-`doc/design_review.rst` gives the state of every review finding.
+- Global routing of the top leaves 6 tracks of overflow on 6 gcell edges at
+  the solver's densest spot; detailed routing ends with no violation
+  (`runs/README.rst`).
+- The top's coarse clock gates sit 1.16 ns to 1.87 ns down the trunk, where
+  the tree builder placed them, not at the root (specification, section
+  11.1). The trunk ahead of them draws most of the idle power, which still
+  meets its target, and skew across the die is 0.470 ns.
+- Eight mutants survive at the branch and five at the top; their outcome is
+  in `tests/README.rst`.
+- No SDC limits the slew on clock paths, so no clock slew limit is judged;
+  the worst clock pin slew is 0.134 ns at the slow corner.
 
 ## Building and testing
 
 The test command is `make ci` (called by `.ci/run`). It runs the model test,
-the sign-off command's lock, design, bench and mutant checks at both levels,
-synthesis, the branch through global placement with its floorplan check and
-that check's faulty inputs, the equivalence of the placed branch netlist
-with its RTL, and the early sign-off of both levels.
+the unit benches and their faulty copy, the sign-off command's lock, design,
+bench and mutant checks at both levels, synthesis, the branch through global
+placement with its floorplan check and that check's faulty inputs, the
+equivalence of the placed branch netlist with its RTL, and the early
+sign-off of both levels.
 
-Other targets: `make synth`, `make synth-sky130`, `make layout-fde_branch`,
-`make route-fde_branch`, `make views-fde_branch-routed`, `make layout-fde_top`,
-`make gatelevel`, `make macro-map`, `make pictures`. Results go to `build/`.
+`make signoff` builds both levels to GDS with their hand-off views, runs the
+sign-off command on the branch and then the top, and then the project's
+checks (`make own-checks`): `check-flat-timing`, `check-clock-tree`,
+`check-utilization`, `check-gated-share`, `check-scan-shift`,
+`check-four-state`, `check-idle-power` and `check-antenna-strict`. The
+faulty inputs of these checks run with `make test-checks-timing`,
+`test-checks-sim`, `test-checks-power` and `test-check-antenna`.
+
+Other targets: `make synth`, `make synth-sky130`, `make unit`,
+`make layout-fde_branch`, `make route-fde_branch`, `make route-fde_top`,
+`make handoff`, `make gatelevel`, `make macro-map`, `make pictures`. Results
+go to `build/`.
 
 The project needs the installed `signoff` command (its sign-off), the IHP
-SG13G2 and sky130 kits under `$PDK_ROOT`, OpenROAD, Verilator and Python 3.
-The synthesis, place-and-route, simulation and equivalence tools and their
-versions are listed in `tools/README.rst`.
+SG13G2 and sky130 kits under `$PDK_ROOT`, OpenROAD, KLayout, Verilator and
+Python 3. The synthesis, place-and-route, simulation and equivalence tools
+and their versions are listed in `tools/README.rst`.
 
 ## Contents
 
@@ -100,7 +121,8 @@ versions are listed in `tools/README.rst`.
 | `model/` | bit-exact reference model |
 | `tests/` | testbench, generated cases, unit benches, gate-level comparison |
 | `constraints/` | SDC of both levels in `func` and `shift` |
-| `flow/` | floorplan, power grid, scan and placement scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
+| `checks/` | the project's checks of the routed die |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | tool settings, synthesis script and tool versions |
