@@ -879,6 +879,15 @@ def run_startup(r):
     r.reg_wr(CTRL, 1)
     r.arm(7, 2)
     first = r.process(7)
+
+    # w_exp = 4 from block 8, written 30 chips into block 7
+    r.phase('w_exp 4 in blocks 8 and 9')
+    r.wait_chip(1024 + 30)
+    r.reg_wr(CONFIG, config_word(w_exp=4))
+    r.wait_out(first + 129)
+    r.check_block_regs()
+    r.process(8)
+    first = r.process(9)
     r.wait_out(first + 129)
     r.check_block_regs()
     r.wait_out(len(r.expected))
