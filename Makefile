@@ -6,7 +6,7 @@ BUILD := build
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth synth-sky130 equivalence ci signoff own-checks FORCE
+.PHONY: synth synth-sky130 equivalence ci signoff signoff-levels own-checks FORCE
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -52,15 +52,20 @@ OWN_CHECKS := check-flat-timing check-clock-tree check-utilization check-gated-s
 SIGNOFF_CORES ?= 8
 
 # Both levels to GDS with their hand-off views, then the sign-off command on
-# each level, the branch first since the top reads its report, then the
-# project's checks. Every step runs, and the target fails if any failed.
-signoff: handoff
+# each level, the branch first since the top reads its report. Both levels
+# run, and the target fails if either failed.
+signoff-levels: handoff
 	@status=0; \
 	for level in fde_branch fde_top; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
+
+# Then the project's checks of the routed die, every one of them also where
+# another failed. The sign-off runs stay in their own recipe above, so that
+# make -n prints them and runs nothing.
+signoff: signoff-levels
+	@$(MAKE) --no-print-directory -k own-checks
 
 own-checks: $(OWN_CHECKS)
 
