@@ -1,18 +1,18 @@
 name,figure,value
 fde_branch,bench_block_cycles,4608
-fde_branch,cell_area_um2,232035
+fde_branch,cell_area_um2,232051
 fde_branch,core_area_um2,968940
 fde_branch,die_area_um2,999763
 fde_branch,excepted_endpoints,2636
 fde_branch,exceptions,10
-fde_branch,hold_slack_ns,0.101532
+fde_branch,hold_slack_ns,0.100697
 fde_branch,max_delays_ns,30.8169
 fde_branch,period_ns,7.2338
-fde_branch,power_mw,8.30139
-fde_branch,setup_slack_ns,0.521436
+fde_branch,power_mw,8.30316
+fde_branch,setup_slack_ns,0.543666
 fde_branch,synth_cells,15173
 fde_branch,timed_endpoints,8225
-fde_branch,wire_length_um,741551
+fde_branch,wire_length_um,741639
 fde_top,bench_block_cycles,4608
 fde_top,cell_area_um2,807943
 fde_top,core_area_um2,6.56488e+06

@@ -71,3 +71,21 @@ bench from three random starts and from all ones, which closes review
 finding R4. Three of 30 mutants and two of 20 in control logic survived,
 as in the first run. The sign-off's figures were recorded in
 ``runs/signoff.csv`` and equal those of the first run.
+
+4. Runs after the bench change
+==============================
+
+Run ``startup`` gained two blocks with the weight exponent at 4 (commit
+0c0c108), so both levels were signed off again on the same layouts, with
+``-j 8``, the branch first. The branch's run took 17 minutes and the top's
+57 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS fde_branch: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS fde_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The branch now catches 28 of its 30 mutants, one more than before, and
+gives +0.544 ns of setup and +0.101 ns of hold, the figures of
+branch_10_repair, which ``runs/signoff.csv`` now holds in place of those of
+branch_09_gates. The top's figures are unchanged.

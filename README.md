@@ -19,23 +19,22 @@ solver, combiner, queues, register port and six of the 18 SRAMs.
 ## Targets and results
 
 The table compares the requirements' targets with the measured results. The
-sign-off figures come from the whole sign-off runs of both levels, the top's
-at commit b0109fd (top_08_signoff) and the branch's on branch_10_repair. The
+sign-off figures come from the whole sign-off runs of both levels at commit
+0c0c108, on the layouts of branch_10_repair and top_08_ports (top_08_signoff). The
 die figures come from the project's own checks of the routed die at commits
-f7a6cb4 to 23d1784, recorded in `runs/check_03_die.rst`. The layout of both
-levels is that of branch_10_repair and top_08_ports, rebuilt unchanged from
-the committed scripts.
+f7a6cb4 to 23d1784, recorded in `runs/check_03_die.rst`. Both layouts were
+rebuilt unchanged from the committed scripts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `fde_branch`: SIGNOFF PASS. `fde_top`: SIGNOFF PASS, 30 checks, DRC and LVS included | branch_10_repair, top_08_signoff |
+| Sign-off | SIGNOFF PASS at both levels | `fde_branch`: SIGNOFF PASS, 28 checks. `fde_top`: SIGNOFF PASS, 30 checks. DRC and LVS included | branch_10_repair, top_08_signoff |
 | Core clock, slow corner with 5% OCV | setup slack >= 0 at 7.2338 ns | branch +0.544 ns, top +0.289 ns; flat across the levels +0.271 ns | sign-off; `check-flat-timing` |
 | Hold, fast corner | hold slack >= 0 | branch +0.101 ns, top +0.074 ns; flat +0.022 ns | sign-off; `check-flat-timing` |
 | Scan shift mode, 25 MHz | setup and hold met | top +0.856 ns and +0.087 ns; flat +1.281 ns and +0.117 ns | sign-off; `check-flat-timing` |
 | Throughput | one block per 4,608 core cycles | 4,608 (`FIGURE block_cycles`) | sign-off bench, run `workload` |
 | Product to output port | at most 4 cycles with ready held | 3 cycles, 33,202 bins checked by assertion | `make unit`, bench `outq` |
 | Bit-exact output | every bin equal to the reference model | all 11 runs pass on RTL, and on the synthesized and routed netlists from random and all-ones starts | sign-off bench and gatesim |
-| Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, branch 27 of 30 and 15 of 20 | sign-off |
+| Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, branch 28 of 30 and 15 of 20 | sign-off |
 | Coverage | 90% lines and branches | top 99.8% of lines and 98.5% of branches, branch 99.5% and 96.6%, nothing excluded | sign-off |
 | sky130 and IHP netlists | cycle-identical output streams | 3,584 transfers identical on the workload | `make gatelevel` (commit ef62ce9) |
 | Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis, 17,636 placed with scan, tree and repair | `make synth`, branch_09_gates |
@@ -80,8 +79,10 @@ These items remain, and are written down where they stand:
   the tree builder placed them, not at the root (specification, section
   11.1). The trunk ahead of them draws most of the idle power, which still
   meets its target, and skew across the die is 0.470 ns.
-- Eight mutants survive at the branch and five at the top; their outcome is
-  in `tests/README.rst`.
+- Seven mutants survive at the branch and five at the top. None changes an
+  output that the interface lets a run observe, but one moves the rise of
+  STATUS[10] after a core reset by a cycle that the specification leaves
+  open (`tests/README.rst`, section 5).
 - No SDC limits the slew on clock paths, so no clock slew limit is judged;
   the worst clock pin slew is 0.134 ns at the slow corner.
 
