@@ -21,9 +21,11 @@ solver, combiner, queues, register port and six of the 18 SRAMs.
 The table compares the requirements' targets with the measured results. The
 sign-off figures come from the whole sign-off runs of both levels at commit
 0c0c108, on the layouts of branch_10_repair and top_08_ports (top_08_signoff). The
-die figures come from the project's own checks of the routed die at commits
-f7a6cb4 to 23d1784, recorded in `runs/check_03_die.rst`. Both layouts were
-rebuilt unchanged from the committed scripts.
+die figures come from the project's own checks of the routed die, recorded
+in `runs/check_03_die.rst` and run again by make at commit e0dfb7e with the
+same figures; the strict antenna check ran at commit 4f7d8f7 on the same
+GDS. Both layouts were rebuilt unchanged from the committed scripts, and CI
+passed on a clean clone of e0dfb7e in 12 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
