@@ -38,3 +38,9 @@ uncertainty_ns = [0.05, 1.2]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Outline at RTL freeze: 1.5:1 at 52% starting utilization,
+# 1,224.48 x 816.48 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1000000

@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000                  # ceiling: twice the planned 16,000 cells of the top's own logic
+cells = 46000                  # planned size of the top's own logic, as corrected at its first synthesis
 
 [limits]
 ir_drop_pct = 1.5              # half of the 3% per rail; each branch takes the other half
@@ -83,3 +83,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_block_cycles"
 max = 4608
+
+# Outline at RTL freeze: four branches, channels within 40 um and the
+# strip at 52% starting utilization, 3,944.64 x 1,685.88 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6651000
