@@ -46,8 +46,8 @@ equivalence: $(EQUIVALENCE_DONE)
 
 # Targets of the specification that the sign-off command does not measure,
 # each judged by a script of the project on the routed levels
-OWN_CHECKS := check-flat-timing check-clock-tree check-utilization check-gated-share \
-  check-scan-shift check-four-state check-idle-power check-antenna-strict
+OWN_CHECKS := check-flat-timing check-clock-tree check-clock-slew check-utilization check-gated-share \
+  check-scan-shift check-four-state check-idle-power check-streams check-antenna-strict
 
 SIGNOFF_CORES ?= 8
 

@@ -33,10 +33,11 @@ if {$fault eq "tight_period"} {
   write_text $output $text
 }
 
-if {$fault eq "clock_slew_limit"} {
+if {$fault eq "no_slew_limit"} {
   set text [read_text $::env(SDC)]
-  append text "\n# Clock-path slew limit far under the tree's slews\n"
-  append text "set_max_transition -clock_path 0.05 \[all_clocks\]\n"
+  if {[regsub -all -line {^\s*set_max_transition\M.*-clock_path.*$} $text {} text] == 0} {
+    error "bad inputs: no clock-path transition limit in $::env(SDC)"
+  }
   write_text $output $text
 }
 
@@ -93,6 +94,56 @@ if {$fault eq "delayed_flop"} {
   write_text $output.v $text
   write_text $output.spef "[string trimright $parasitics]\n$nets"
   puts "bad inputs: $flop_name clocked through $stages delay cells from $clock_net"
+}
+
+# ---------------------------------------------------------------------------
+# Weakest driver on the branch's heaviest clock net
+# ---------------------------------------------------------------------------
+
+# The tree cell whose output net has the most wire capacitance becomes the
+# smallest cell of its kind. Only the cell changes, so the parasitics keep
+# their nets and need the new cell name alone.
+if {$fault eq "weak_clock_driver"} {
+  set text [read_text $::env(BRANCH_NETLIST)]
+  set parasitics [read_text $::env(BRANCH_SPEF)]
+  set indices [dict create]
+  foreach {- index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $parasitics] {
+    dict set indices $name $index
+  }
+  set wire_caps [dict create]
+  foreach {- index cap} [regexp -all -inline -line {^\*D_NET \*(\d+) (\S+)} $parasitics] {
+    dict set wire_caps $index $cap
+  }
+
+  set heaviest 0.0
+  foreach {- master kind cell pins} [regexp -all -inline {(sg13g2_(inv|buf)_\d+) (clkbuf_\S+) \(([^;]*)\);} $text] {
+    if {![regexp {\.[XY]\(\s*([^)\s]+)\s*\)} $pins -> net] || ![dict exists $indices $net]} {
+      continue
+    }
+    set index [dict get $indices $net]
+    if {[dict exists $wire_caps $index] && [dict get $wire_caps $index] > $heaviest} {
+      set heaviest [dict get $wire_caps $index]
+      set chosen [list $cell $master sg13g2_${kind}_1]
+    }
+  }
+  if {$heaviest == 0.0} {
+    error "bad inputs: no clock tree net in the parasitics of $::env(BRANCH_NETLIST)"
+  }
+  lassign $chosen cell master small
+  if {[regsub -line "^(\\s*)$master $cell " $text "\\1$small $cell " text] != 1} {
+    error "bad inputs: $cell not found once in $::env(BRANCH_NETLIST)"
+  }
+  if {![dict exists $indices $cell]} {
+    error "bad inputs: $cell not in the parasitics' name map"
+  }
+  set index [dict get $indices $cell]
+  set changed [regsub -all -line "^(\\*I \\*$index:\\S+ \\S+ \\*D )$master\$" $parasitics "\\1$small" parasitics]
+  if {$changed != 2} {
+    error "bad inputs: $changed pins of $cell in the parasitics, 2 expected"
+  }
+  write_text $output.v $text
+  write_text $output.spef $parasitics
+  puts "bad inputs: $cell, on the heaviest clock net, is now $small in place of $master"
 }
 
 # ---------------------------------------------------------------------------
@@ -196,6 +247,6 @@ if {$fault eq "smaller_core"} {
   write_db $output
 }
 
-if {$fault ni {tight_period clock_slew_limit delayed_flop bypassed_gate smaller_core}} {
+if {$fault ni {tight_period no_slew_limit delayed_flop weak_clock_driver bypassed_gate smaller_core}} {
   error "bad inputs: no fault $fault"
 }

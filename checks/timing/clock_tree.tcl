@@ -96,40 +96,4 @@ foreach clock {clk_core clk_radio clk_reg} {
   }
 }
 close $sinks_file
-
-# ---------------------------------------------------------------------------
-# Slew on the clock network
-# ---------------------------------------------------------------------------
-
-# Every pin that carries a clock: tree buffers and inverters, gates and
-# sinks. The worst slew of each clock is reported whether or not an SDC
-# limits it; the limit is judged from the SDCs outside this session.
-set worst [dict create]
-set clock_pins {}
-foreach pin [get_pins -hierarchical *] {
-  if {![get_property $pin is_clock] || [get_property $pin is_hierarchical]} {
-    continue
-  }
-  set clocks [pin_clocks $pin]
-  if {[llength $clocks] == 0} {
-    continue
-  }
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  foreach clock $clocks {
-    if {![dict exists $worst $clock] || $slew > [lindex [dict get $worst $clock] 0]} {
-      dict set worst $clock [list $slew [get_full_name $pin]]
-    }
-  }
-  lappend clock_pins [list $slew [get_full_name $pin]]
-}
-dict for {clock entry} $worst {
-  puts $result [list slew $clock {*}$entry]
-}
-
-# Every clock pin's slew, for a limit that an SDC may set
-set slews [open $::env(TIMING_SLEWS) w]
-foreach entry [lsort -real -decreasing -index 0 $clock_pins] {
-  puts $slews [format "%.4f %s" {*}$entry]
-}
-close $slews
 close $result

@@ -45,7 +45,7 @@ if {$branch_instances ne {u_branch0 u_branch1 u_branch2 u_branch3}} {
   error "flat design: expected the branches u_branch0 to u_branch3, found {$branch_instances}"
 }
 
-# One extraction serves every corner, as in the final stage of each level
+# Each level's extraction at the session's corner
 read_spef $::env(TOP_SPEF)
 foreach instance $branch_instances {
   read_spef -path $instance $::env(BRANCH_SPEF)

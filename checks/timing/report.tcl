@@ -138,39 +138,8 @@ proc flat_timing {report results} {
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# A limit on clock-path slew in any SDC of either level, as {value file}
-proc clock_slew_limits {sdc_files} {
-  set limits {}
-  foreach file $sdc_files {
-    set stream [open $file]
-    set text [string map [list "\\\n" " "] [read $stream]]
-    close $stream
-    foreach line [split $text \n] {
-      if {![regexp {^\s*set_max_transition\M(.*)$} $line -> words]} {
-        continue
-      }
-      if {[string first -clock_path $words] < 0} {
-        continue
-      }
-      set value ""
-      foreach word [regexp -all -inline {\S+} $words] {
-        if {[string is double -strict $word]} {
-          set value $word
-          break
-        }
-      }
-      if {$value eq ""} {
-        error "$file: the clock-path slew limit in '[string trim $line]' could not be read"
-      }
-      lappend limits [list $value $file]
-    }
-  }
-  return $limits
-}
-
-# Arguments: insertion and skew limits, the SDC files, then for each
-# session its result and slew files
-proc clock_tree {report insertion_limit skew_limit sdc_files sessions} {
+# Arguments: insertion and skew limits, then the result of each session
+proc clock_tree {report insertion_limit skew_limit results} {
   set failures {}
   set out [open $report w]
   puts $out "Clock arrival at every register and memory clock pin of the die"
@@ -179,9 +148,7 @@ proc clock_tree {report insertion_limit skew_limit sdc_files sessions} {
   puts $out ""
 
   set judged 0
-  set limits [clock_slew_limits $sdc_files]
-  set slew_rows {}
-  foreach {result slews} $sessions {
+  foreach result $results {
     set lines [read_result $result]
     lassign [result_line $lines session] - corner mode
     puts $out "== $corner corner, $mode mode"
@@ -222,53 +189,173 @@ proc clock_tree {report insertion_limit skew_limit sdc_files sessions} {
         }
       }
     }
-    foreach line [lsearch -all -inline -index 0 $lines slew] {
-      lassign $line - clock slew pin
-      lappend slew_rows [format "  %-5s %-5s %-9s %.3f ns at %s" $corner $mode $clock $slew $pin]
-    }
-
-    # Every clock pin against the tightest limit of the SDCs
-    if {[llength $limits] > 0} {
-      set limit [lindex [lsort -real -index 0 $limits] 0 0]
-      if {![file readable $slews]} {
-        error "no slew file $slews"
-      }
-      set stream [open $slews]
-      set over {}
-      foreach line [split [string trim [read $stream]] \n] {
-        if {[llength $line] != 2 || ![string is double -strict [lindex $line 0]]} {
-          error "unreadable slew line '$line' in $slews"
-        }
-        if {[lindex $line 0] > $limit} {
-          lappend over $line
-        }
-      }
-      close $stream
-      if {[llength $over] > 0} {
-        lappend failures [format "%d clock pins over the %s ns slew limit at %s %s, worst %.3f ns at %s" \
-          [llength $over] $limit $corner $mode {*}[lindex $over 0]]
-      }
-    }
     puts $out ""
   }
   if {!$judged} {
     error "no result of clk_core at the slow corner in the functional mode"
   }
 
-  puts $out "Worst slew on each clock's network"
-  puts $out [join $slew_rows \n]
-  if {[llength $limits] == 0} {
-    puts $out "No SDC of either level sets set_max_transition -clock_path, so clock-path slew has no limit to judge."
-  } else {
-    foreach limit $limits {
-      puts $out "Clock-path slew limit [lindex $limit 0] ns in [lindex $limit 1], judged at every clock pin."
-    }
-  }
-  puts $out ""
   if {[llength $failures] > 0} {
     set verdict "FAIL clock-tree: [join $failures {; }]"
   } else {
     set verdict "PASS clock-tree: $core_figures"
+  }
+  puts $out $verdict
+  close $out
+  puts $verdict
+  return [expr {[llength $failures] == 0}]
+}
+
+# ---------------------------------------------------------------------------
+# Clock slew
+# ---------------------------------------------------------------------------
+
+# Arguments: the result of each session
+proc clock_slew {report results} {
+  set kinds {buffer inverter gate logic register memory}
+  set rows {}
+  set failures {}
+  set worst {}
+  foreach file $results {
+    set lines [read_result $file]
+    lassign [result_line $lines session] - corner mode
+
+    # Limits as the SDC set them, by clock and edge
+    set limits [lsearch -all -inline -index 0 $lines limit]
+    if {[llength $limits] == 0} {
+      error "no clock in $file"
+    }
+    set unlimited {}
+    set values {}
+    foreach line $limits {
+      lassign $line - clock rise fall
+      foreach value [list $rise $fall] {
+        if {$value eq "none"} {
+          lappend unlimited $clock
+        } elseif {[string is double -strict $value]} {
+          lappend values $value
+        } else {
+          error "unreadable limit line '$line' in $file"
+        }
+      }
+    }
+    if {[llength $unlimited] > 0} {
+      lappend failures "the $mode SDC sets no clock-path transition limit on [join [lsort -unique $unlimited] {, }]\
+        ($corner $mode)"
+    }
+    set limit [expr {[llength $values] > 0 ? [tcl::mathfunc::min {*}$values] : ""}]
+
+    # Pin counts by kind and level
+    set counts [dict create]
+    set total 0
+    foreach line [lsearch -all -inline -index 0 $lines count] {
+      lassign $line - kind level count
+      if {$kind ni $kinds || $level ni {top branch} || ![string is integer -strict $count]} {
+        error "unreadable count line '$line' in $file"
+      }
+      dict set counts "$kind $level" $count
+      incr total $count
+    }
+    foreach level {top branch} {
+      if {![dict exists $counts "register $level"]} {
+        error "no register clock pin at the $level level in $file"
+      }
+    }
+
+    # Worst pin of each level, as {slew limit margin pin level kind}
+    set level_worst {}
+    foreach line [lsearch -all -inline -index 0 $lines worst] {
+      if {[llength $line] != 7 || ![string is double -strict [lindex $line 1]]} {
+        error "unreadable worst line '$line' in $file"
+      }
+      lappend level_worst [lrange $line 1 end]
+    }
+    if {[llength $level_worst] != 2} {
+      error "[llength $level_worst] worst lines in $file, one a level expected"
+    }
+    set session_worst [lindex [lsort -real -decreasing -index 0 $level_worst] 0]
+    if {$worst eq "" || [lindex $session_worst 0] > [lindex $worst 0]} {
+      set worst [list {*}$session_worst $corner $mode]
+    }
+
+    lassign [numbers [result_line $lines over] 1] over
+    set over_pins [lmap line [lsearch -all -inline -index 0 $lines over_pin] { lrange $line 1 end }]
+    if {$over > 0} {
+      if {[llength $over_pins] == 0} {
+        error "$over pins over the limit but none listed in $file"
+      }
+      lassign [lindex $over_pins 0] slew pin_limit - pin
+      lappend failures [format "%d pins over the %s ns limit at %s %s, worst %.3f ns at %s" \
+        $over $pin_limit $corner $mode $slew $pin]
+    }
+    lappend rows [list $corner $mode $total $over $limit $counts $level_worst $over_pins $limits]
+  }
+  if {[llength $rows] == 0} {
+    error "no session results"
+  }
+
+  set out [open $report w]
+  puts $out "Slew at every clock-network input of the die, top and branch instances"
+  puts $out "Slews in ns, the worse of rise and fall, each session with its corner's extraction. The limit is"
+  puts $out "the clock-path transition limit that the mode's SDC sets."
+  puts $out ""
+  puts $out [format "%-6s %-6s %7s %6s %7s %7s  %s" Corner Mode Pins Over Limit Worst "Worst pin"]
+  foreach row $rows {
+    lassign $row corner mode total over limit counts level_worst
+    set session_worst [lindex [lsort -real -decreasing -index 0 $level_worst] 0]
+    set limit_text none
+    if {$limit ne ""} {
+      set limit_text [format %.3f $limit]
+    }
+    puts $out [format "%-6s %-6s %7d %6d %7s %7.3f  %s" $corner $mode $total $over $limit_text \
+      [lindex $session_worst 0] [lindex $session_worst 3]]
+  }
+  puts $out ""
+  puts $out "Pins of each kind, top and branches. Logic is any other cell on a clock, such as a mux."
+  puts $out [format "%-6s %-6s %-7s %8s %9s %6s %6s %9s %7s" Corner Mode Level {*}[lmap kind $kinds { string totitle $kind }]]
+  foreach row $rows {
+    lassign $row corner mode - - - counts
+    foreach level {top branch} {
+      puts $out [format "%-6s %-6s %-7s %8d %9d %6d %6d %9d %7d" $corner $mode $level \
+        {*}[lmap kind $kinds { expr {[dict exists $counts "$kind $level"] ? [dict get $counts "$kind $level"] : 0} }]]
+    }
+  }
+  puts $out ""
+  puts $out "Worst pin of each level"
+  foreach row $rows {
+    lassign $row corner mode - - - - level_worst
+    foreach entry $level_worst {
+      lassign $entry slew - - pin level kind
+      puts $out [format "  %-5s %-5s %-6s %.3f  %-8s %s" $corner $mode $level $slew $kind $pin]
+    }
+  }
+  puts $out ""
+  puts $out "Limits of each clock, rise and fall"
+  foreach row $rows {
+    lassign $row corner mode - - - - - - limits
+    puts $out "  $corner $mode: [join [lmap line $limits { lrange $line 1 end }] {; }]"
+  }
+  set listed [concat {*}[lmap row $rows { lindex $row 7 }]]
+  if {[llength $listed] > 0} {
+    puts $out ""
+    puts $out "Pins over their limit, up to ten a session"
+    foreach row $rows {
+      lassign $row corner mode - - - - - over_pins
+      foreach entry $over_pins {
+        lassign $entry slew limit - pin level kind
+        puts $out [format "  %-5s %-5s %.3f over %s  %-8s %s" $corner $mode $slew $limit $kind $pin]
+      }
+    }
+  }
+  puts $out ""
+
+  if {[llength $failures] > 0} {
+    set verdict "FAIL clock-slew: [join $failures {; }]"
+  } else {
+    lassign $worst slew limit - pin - - corner mode
+    set pins [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 2 }]]
+    set verdict [format "PASS clock-slew: %d clock-network inputs within the %s ns limit in %d corners and modes,\
+      worst %.3f ns at %s (%s %s)" $pins $limit [llength $rows] $slew $pin $corner $mode]
   }
   puts $out $verdict
   close $out
@@ -460,7 +547,8 @@ set arguments [lrange $argv 2 end]
 set status [catch {
   switch -- $check {
     flat-timing   { flat_timing $report $arguments }
-    clock-tree    { clock_tree $report {*}[lrange $arguments 0 2] [lrange $arguments 3 end] }
+    clock-tree    { clock_tree $report {*}[lrange $arguments 0 1] [lrange $arguments 2 end] }
+    clock-slew    { clock_slew $report $arguments }
     utilization   { utilization $report {*}$arguments }
     gated-share   { gated_share $report {*}$arguments }
     default       { usage }
