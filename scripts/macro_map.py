@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# macro_map.py  Generator of the sky130 to IHP macro map
+# macro_map.py  Generator of the sky130 to IHP replacement map
 # ===========================================================================
 
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -34,9 +35,15 @@ REPLACES = {
     'sg13g2_slgcp_1':                  {'sky130_fd_sc_hd__sdlclkp_1': 1},
 }
 
+# Register names of the kit wrappers sync_2ff and reset_sync
+SYNCHRONIZER = re.compile(r'^(.+)\.(sync_meta|sync_out)(\[\d+\])?(\$.*)?$')
+RESET_SYNC = re.compile(r'^(.+)\.(release_meta|release_out)(\$.*)?$')
+
 LEVELS = ['fde_branch', 'fde_top']
+KIT_NAMES = {'sky130': 'sky130', 'ihp': 'IHP'}
 BRANCH_COPIES = 4
 BRANCH_COPIES_TEXT = 'four'
+COMMAND = 'make macro-map'
 RULE = '.. ' + '=' * 75
 
 
@@ -60,8 +67,8 @@ def read_liberty(path):
             text = line.strip()
             match = re.match(r'cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text)
             if match:
-                cell = {'area': None, 'gate': False, 'flop': False, 'clock': None,
-                        'gate_in': None, 'gate_out': None}
+                cell = {'area': None, 'gate': False, 'flop': False, 'latch': False, 'clock': None,
+                        'gate_in': None, 'gate_out': None, 'inputs': [], 'outputs': []}
                 cells[match.group(1)] = cell
                 cell_depth = depth + 1
             elif cell is not None:
@@ -75,6 +82,8 @@ def read_liberty(path):
                     cell['gate'] = True
                 elif depth == cell_depth and re.match(r'ff\s*\(', text):
                     cell['flop'] = True
+                elif depth == cell_depth and re.match(r'latch\s*\(', text):
+                    cell['latch'] = True
                 elif pin is not None and depth == pin_depth:
                     if re.match(r'clock\s*:\s*"?true', text):
                         cell['clock'] = pin
@@ -82,11 +91,30 @@ def read_liberty(path):
                         cell['gate_in'] = pin
                     elif re.match(r'clock_gate_out_pin\s*:\s*"?true', text):
                         cell['gate_out'] = pin
+                    elif re.match(r'direction\s*:\s*"?input', text):
+                        cell['inputs'].append(pin)
+                    elif re.match(r'direction\s*:\s*"?output', text):
+                        cell['outputs'].append(pin)
             depth += line.count('{') - line.count('}')
             if pin is not None and depth < pin_depth:
                 pin = None
             if cell is not None and depth < cell_depth:
                 cell = None
+
+    # Buffers and inverters carry a clock tree or a reset tree. Cells
+    # without an output, such as fill, decap and antenna diodes, are
+    # layout cells and stay out of the standard cell area.
+    for cell in cells.values():
+        if cell['gate']:
+            cell['kind'] = 'gate'
+        elif cell['flop'] or cell['latch']:
+            cell['kind'] = 'register'
+        elif not cell['outputs']:
+            cell['kind'] = 'layout'
+        elif len(cell['inputs']) == 1 and len(cell['outputs']) == 1:
+            cell['kind'] = 'buffer'
+        else:
+            cell['kind'] = 'logic'
     return cells
 
 
@@ -150,59 +178,122 @@ def wrapper_of(instance):
     return instance.rsplit('.', 1)[0]
 
 
+class Netlist:
+    def __init__(self, path, level, cells, macros):
+        self.path = path
+        self.cells = cells
+        self.instances = read_netlist(path, level)
+        self.loads = defaultdict(list)
+        unknown = set()
+        for cell, name, pins in self.instances:
+            if cell in cells:
+                for pin in cells[cell]['inputs']:
+                    if pin in pins:
+                        self.loads[pins[pin]].append((cell, name, pin, pins))
+            elif cell not in macros and cell not in LEVELS:
+                unknown.add(cell)
+        if unknown:
+            raise MapError('%s: cells in no Liberty or LEF: %s' % (path, ' '.join(sorted(unknown))))
+
+    # Loads behind a net, through buffers and inverters: (cell, name, pin)
+    def fanout(self, net):
+        found = []
+        seen = {net}
+        nets = [net]
+        while nets:
+            for cell, name, pin, pins in self.loads.get(nets.pop(), []):
+                if self.cells[cell]['kind'] == 'buffer':
+                    out_net = pins.get(self.cells[cell]['outputs'][0])
+                    if out_net is not None and out_net not in seen:
+                        seen.add(out_net)
+                        nets.append(out_net)
+                else:
+                    found.append((cell, name, pin))
+        return found
+
+
 # ---------------------------------------------------------------------------
 # Inventory of one netlist
 # ---------------------------------------------------------------------------
 
 def inventory(path, level, cells, macros):
-    instances = read_netlist(path, level)
+    netlist = Netlist(path, level, cells, macros)
     wrappers = defaultdict(list)
     gates = {}
-    clock_nets = defaultdict(list)
     macro_list = []
     cell_area = 0.0
-    unknown = set()
+    flops = {}
+    synchronizers = defaultdict(list)
+    reset_syncs = defaultdict(list)
+    release_nets = {}
 
-    for cell, name, pins in instances:
+    for cell, name, pins in netlist.instances:
         if cell in macros:
             wrappers[wrapper_of(name)].append((cell, name, macros[cell]))
             macro_list.append((cell, name, macros[cell]))
         elif cell in cells:
+            kind = cells[cell]['kind']
+            if kind == 'layout':
+                continue
             cell_area += cells[cell]['area']
-            if cells[cell]['gate']:
-                gates[name] = (cell, pins.get(cells[cell]['gate_out']), pins.get(cells[cell]['gate_in']))
+            if kind == 'gate':
+                gates[name] = (cell, pins.get(cells[cell]['gate_out']))
             elif cells[cell]['flop']:
-                clock_nets[pins.get(cells[cell]['clock'])].append(name)
-        elif cell not in LEVELS:
-            unknown.add(cell)
-    if unknown:
-        raise MapError('%s: cells in no Liberty or LEF: %s' % (path, ' '.join(sorted(unknown))))
+                flops[name] = (cell, cells[cell]['area'])
+                match = SYNCHRONIZER.match(name)
+                if match:
+                    synchronizers[match.group(1)].append((cell, name, cells[cell]['area']))
+                match = RESET_SYNC.match(name)
+                if match:
+                    reset_syncs[match.group(1)].append((cell, name, cells[cell]['area']))
+                    if match.group(2) == 'release_out':
+                        release_nets[match.group(1)] = pins.get(cells[cell]['outputs'][0])
 
-    # Register bits behind each gate
+    # Register bits that each gate clocks, through the clock tree
     gated = {}
-    for name, (cell, out_net, in_net) in gates.items():
-        gated[name] = {register_bit(flop) for flop in clock_nets.get(out_net, [])}
+    for name, (cell, out_net) in gates.items():
+        bits = set()
+        for load_cell, load_name, pin in netlist.fanout(out_net):
+            if cells[load_cell]['flop'] and pin == cells[load_cell]['clock']:
+                bits.add(register_bit(load_name))
+        if not bits:
+            raise MapError('%s: clock gate %s clocks no register' % (path, name))
+        gated[name] = bits
 
     # Gates placed by a wrapper, and gates that synthesis inferred
     inferred = {}
-    for name, (cell, out_net, in_net) in gates.items():
+    for name, (cell, out_net) in gates.items():
         wrapper = wrapper_of(name)
         if wrapper is not None:
             wrappers[wrapper].append((cell, name, cells[cell]['area']))
         else:
             inferred[name] = (cell, cells[cell]['area'], gated[name])
 
+    # The scan bypass of a reset synchronizer is the logic that its output
+    # reaches first, past buffers. Scan data pins of the chain do not count.
+    for path_name, net in release_nets.items():
+        bypass = [(cell, name, cells[cell]['area']) for cell, name, pin in netlist.fanout(net)
+                  if cells[cell]['kind'] == 'logic']
+        if not bypass:
+            raise MapError('%s: reset synchronizer %s has no bypass logic' % (path, path_name))
+        reset_syncs[path_name] += bypass
+    for path_name in reset_syncs:
+        if path_name not in release_nets:
+            raise MapError('%s: reset synchronizer %s has no release_out register' % (path, path_name))
+
     # Registers of the memory wrappers, such as the sky130 read hold
     memory_wrappers = {wrapper_of(name) for cell, name, area in macro_list}
-    wrapper_flops = []
-    for cell, name, pins in instances:
-        if cell in cells and cells[cell]['flop']:
-            if any(name.startswith(wrapper + '.') for wrapper in memory_wrappers):
-                wrapper_flops.append((cell, name, cells[cell]['area']))
+    wrapper_flops = [(cell, name, area) for name, (cell, area) in flops.items()
+                     if any(name.startswith(wrapper + '.') for wrapper in memory_wrappers)]
 
-    gate_list = [(cell, name, cells[cell]['area']) for name, (cell, out_net, in_net) in gates.items()]
-    return {'wrappers': dict(wrappers), 'inferred': inferred, 'macros': macro_list, 'gates': gate_list,
-            'wrapper_flops': wrapper_flops, 'cell_area': cell_area, 'path': path}
+    gate_list = [(cell, name, cells[cell]['area']) for name, (cell, out_net) in gates.items()]
+    sync_list = [entry for entries in synchronizers.values() for entry in entries]
+    reset_list = [entry for entries in reset_syncs.values() for entry in entries]
+    return {'wrappers': dict(wrappers), 'inferred': inferred, 'gated': gated, 'macros': macro_list,
+            'gates': gate_list,
+            'synchronizers': dict(synchronizers), 'reset_syncs': dict(reset_syncs),
+            'sync_cells': sync_list, 'reset_cells': reset_list, 'wrapper_flops': wrapper_flops,
+            'cell_area': cell_area, 'path': path}
 
 
 # ---------------------------------------------------------------------------
@@ -268,14 +359,12 @@ def cluster_order(cluster):
     return (not cluster['sky'], gate_order(first))
 
 
-def pair_level(level, sky, ihp):
-    missing_ihp = sorted(set(sky['wrappers']) - set(ihp['wrappers']))
-    missing_sky = sorted(set(ihp['wrappers']) - set(sky['wrappers']))
+def check_wrappers(level, sky, ihp):
     problems = []
-    for wrapper in missing_ihp:
+    for wrapper in sorted(set(sky['wrappers']) - set(ihp['wrappers'])):
         problems.append('%s: wrapper instance %s is in the sky130 netlist %s but not in the IHP netlist %s'
                         % (level, wrapper, sky['path'], ihp['path']))
-    for wrapper in missing_sky:
+    for wrapper in sorted(set(ihp['wrappers']) - set(sky['wrappers'])):
         problems.append('%s: wrapper instance %s is in the IHP netlist %s but not in the sky130 netlist %s'
                         % (level, wrapper, ihp['path'], sky['path']))
 
@@ -295,15 +384,34 @@ def pair_level(level, sky, ihp):
         if dict(expected) != dict(found):
             problems.append('%s: wrapper instance %s holds %s in the sky130 netlist %s, its IHP cells need %s'
                             % (level, wrapper, dict(found), sky['path'], dict(expected)))
+
+    # Synchronizers keep their width and reset synchronizers their two stages
+    for key, label in (('synchronizers', 'synchronizer'), ('reset_syncs', 'reset synchronizer')):
+        for name in sorted(set(sky[key]) | set(ihp[key])):
+            if name not in sky[key] or name not in ihp[key]:
+                kit, other = ('sky130', ihp) if name in sky[key] else ('IHP', sky)
+                problems.append('%s: %s %s is only in the %s netlist, not in %s'
+                                % (level, label, name, kit, other['path']))
+                continue
+            counts = [sum(1 for cell, entry, area in side[key][name] if entry.startswith(name + '.'))
+                      for side in (sky, ihp)]
+            if counts[0] != counts[1]:
+                problems.append('%s: %s %s has %d registers in sky130 and %d in IHP'
+                                % (level, label, name, counts[0], counts[1]))
     if problems:
         raise MapError('\n'.join(problems))
 
+
+def pair_level(level, sky, ihp):
+    check_wrappers(level, sky, ihp)
+    memories = {wrapper_of(name) for cell, name, area in sky['macros']}
     rows = []
-    for wrapper in sorted(sky['wrappers']):
-        rows.append({'instance': '``%s``' % wrapper,
-                     'sky': sorted(sky['wrappers'][wrapper]),
-                     'ihp': sorted(ihp['wrappers'][wrapper]),
-                     'note': wrapper_note(wrapper, sky, ihp)})
+    for kind, selected in (('memory', True), ('clock gate', False)):
+        for wrapper in sorted(name for name in sky['wrappers'] if (name in memories) == selected):
+            rows.append({'kind': kind, 'instance': '``%s``' % wrapper,
+                         'sky': sorted(sky['wrappers'][wrapper]),
+                         'ihp': sorted(ihp['wrappers'][wrapper]),
+                         'note': wrapper_note(wrapper, sky, ihp)})
 
     # Inferred gates are paired by the register bits that they clock. The
     # read hold gates of one sky130 wrapper share a row.
@@ -326,7 +434,8 @@ def pair_level(level, sky, ihp):
             note = registers
         if cluster['sky'] and cluster['ihp']:
             note = '%s, IHP %s' % (note, gate_names([entry[1] for entry in cluster['ihp']]))
-        row = {'names': names, 'sky': cluster['sky'], 'ihp': cluster['ihp'], 'note': note}
+        row = {'kind': 'clock gate', 'names': names, 'sky': cluster['sky'], 'ihp': cluster['ihp'],
+               'note': note}
         if not cluster['ihp'] and owner is not None:
             hold_rows[owner] = row
         rows.append(row)
@@ -335,12 +444,24 @@ def pair_level(level, sky, ihp):
             row['instance'] = gate_names(row.pop('names'))
             row['sky'] = sorted(row['sky'], key=lambda entry: gate_order(entry[1]))
             row['ihp'] = sorted(row['ihp'], key=lambda entry: gate_order(entry[1]))
+
+    for name in sorted(sky['synchronizers']):
+        stages = len(sky['synchronizers'][name])
+        rows.append({'kind': 'synchronizer', 'instance': '``%s``' % name,
+                     'sky': sky['synchronizers'][name], 'ihp': ihp['synchronizers'][name],
+                     'note': 'two stages of %d bit%s' % (stages // 2, '' if stages == 2 else 's')})
+    for name in sorted(sky['reset_syncs']):
+        rows.append({'kind': 'reset synchronizer', 'instance': '``%s``' % name,
+                     'sky': sky['reset_syncs'][name], 'ihp': ihp['reset_syncs'][name],
+                     'note': 'two flops and the scan bypass'})
     return rows
 
 
 def wrapper_note(wrapper, sky, ihp):
     if not any(name.startswith(wrapper + '.') for cell, name, area in sky['macros']):
-        return '-'
+        bits = [sum(len(side['gated'][name]) for cell, name, area in side['wrappers'][wrapper])
+                for side in (sky, ihp)]
+        return '{:,} register bits in sky130, {:,} in IHP'.format(*bits)
     sky_flops = sum(1 for cell, name, area in sky['wrapper_flops'] if name.startswith(wrapper + '.'))
     ihp_flops = sum(1 for cell, name, area in ihp['wrapper_flops'] if name.startswith(wrapper + '.'))
     return '%d wrapper flops in sky130, %d in IHP' % (sky_flops, ihp_flops)
@@ -382,44 +503,74 @@ def table(header, body, widths):
     return lines
 
 
+TOTALS = [('Memory macros', 'macros'), ('Clock gates', 'gates'), ('Synchronizer flops', 'sync_cells'),
+          ('Reset synchronizer cells', 'reset_cells'), ('Memory wrapper registers', 'wrapper_flops')]
+TOTALS_HEADER = ['Item', 'sky130 count', 'sky130 area (um2)', 'IHP count', 'IHP area (um2)']
+TOTALS_WIDTHS = [28, 12, 16, 12, 16]
+MAP_HEADER = ['No', 'Kind', 'Instance', 'sky130', 'Area (um2)', 'IHP', 'Area (um2)', 'Remark']
+MAP_WIDTHS = [4, 10, 18, 20, 9, 20, 9, 22]
+
+
 def totals_rows(figures):
     rows = []
-    for label, key in (('Memory macros', 'macros'), ('Clock gates', 'gates'),
-                       ('Memory wrapper registers', 'wrapper_flops')):
+    for label, key in TOTALS:
         sky_count, sky_area, ihp_count, ihp_area = figures[key]
-        rows.append([label, str(sky_count), '%.1f' % sky_area, str(ihp_count), '%.1f' % ihp_area])
+        rows.append([label, '{:,}'.format(sky_count), '%.1f' % sky_area,
+                     '{:,}'.format(ihp_count), '%.1f' % ihp_area])
     sky_area, ihp_area = figures['cell_area']
     rows.append(['All standard cells', '-', '%.1f' % sky_area, '-', '%.1f' % ihp_area])
     return rows
 
 
-TOTALS_HEADER = ['Item', 'sky130 count', 'sky130 area (um2)', 'IHP count', 'IHP area (um2)']
-TOTALS_WIDTHS = [28, 12, 16, 12, 16]
-
-
 def level_figures(sky, ihp):
     figures = {}
-    for key in ('macros', 'gates', 'wrapper_flops'):
+    for label, key in TOTALS:
         figures[key] = (len(sky[key]), area_sum(sky[key]), len(ihp[key]), area_sum(ihp[key]))
     figures['cell_area'] = (sky['cell_area'], ihp['cell_area'])
     return figures
 
 
-def write_document(path, paired, inventories):
-    lines = [RULE, '.. macro_map.rst  Kit replacement table, generated by scripts/macro_map.py', RULE, '',
-             '=' * 44, 'FDE equalizer: sky130 to IHP replacement map', '=' * 44, '',
-             'This document is generated from the synthesized netlists of both kits and',
-             'is not edited by hand. Memory areas are the SIZE of each macro\'s LEF, and',
-             'cell areas are those of the Liberty that synthesis reads.', '']
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, 'rb') as handle:
+        for block in iter(lambda: handle.read(1 << 20), b''):
+            digest.update(block)
+    return digest.hexdigest()[:12]
+
+
+def write_document(path, paired, inventories, netlists):
+    title = 'FDE equalizer: sky130 to IHP replacement map'
+    lines = [RULE, '.. macro_map.rst  Kit replacement map, generated by scripts/macro_map.py', RULE, '',
+             '=' * len(title), title, '=' * len(title), '',
+             'The equalizer was first built with the sky130 kit. This map lists every',
+             'memory macro, clock gate, synchronizer and reset synchronizer of the',
+             'sky130 reference netlists with its replacement in the IHP netlists after',
+             'routing, with instance counts and areas on each side. It is generated by',
+             '``%s``, which runs ``scripts/macro_map.py``, and is not edited' % COMMAND,
+             'by hand.', '',
+             'The map was made from the netlists in the table below, given with the',
+             'first twelve digits of their SHA-256.', '']
+    body = []
+    for kit in ('sky130', 'ihp'):
+        for level in LEVELS:
+            stage = 'synthesis' if kit == 'sky130' else 'routed'
+            body.append([KIT_NAMES[kit], '``%s``' % level, stage, '``%s``' % netlists[kit][level],
+                         '``%s``' % file_hash(netlists[kit][level])])
+    lines += table(['Kit', 'Level', 'Stage', 'Netlist', 'SHA-256'], body, [8, 12, 10, 50, 14])
+    lines += ['Memory areas are the SIZE of each macro\'s LEF, and cell areas are those',
+              'of the slow-corner Liberty of each kit. The sky130 netlists come straight',
+              'from synthesis, while the IHP netlists also hold the scan flops, clock',
+              'tree, repair buffers, hold delay cells and tie cells of the layout.',
+              'Cells without an output (fill, decap and antenna diodes) are left out of',
+              'the standard cell area.', '']
 
     titles = {'fde_branch': 'Branch partition', 'fde_top': 'Top level'}
     figures = {}
     section = 0
     for level in LEVELS:
         section += 1
-        rows = paired[level]
-        title = '%d. %s' % (section, titles[level])
-        lines += [title, '=' * len(title), '']
+        heading = '%d. %s' % (section, titles[level])
+        lines += [heading, '=' * len(heading), '']
         if level == 'fde_branch':
             lines += ['The branch is hardened once and placed %s times, so every row stands once'
                       % BRANCH_COPIES_TEXT,
@@ -427,16 +578,19 @@ def write_document(path, paired, inventories):
         else:
             lines += ['The top level holds the shared memories and units. The branch instances',
                       'are given in the section above.', '']
-        lines += ['The table lists every memory wrapper and clock gate of ``%s`` in the' % level,
-                  'sky130 reference netlist with its replacement in the IHP netlist. Wrapper',
-                  'instances are named by their path. Gates that synthesis inferred from',
-                  'register enables are paired by the register bits that they clock.', '']
+        lines += ['The table below pairs every item of ``%s`` in the sky130 reference' % level,
+                  'with its replacement in IHP. Wrappers, synchronizers and reset',
+                  'synchronizers are named by their instance path. Gates that synthesis',
+                  'inferred from register enables are paired by the register bits that they',
+                  'clock, traced through the clock tree on the IHP side. A reset',
+                  'synchronizer row holds its two flops and the scan bypass logic that its',
+                  'output reaches.', '']
         body = []
-        for number, row in enumerate(rows, 1):
-            body.append([str(number), row['instance'], cells_text(row['sky']), '%.1f' % area_sum(row['sky']),
-                         cells_text(row['ihp']), '%.1f' % area_sum(row['ihp']), row['note']])
-        lines += table(['No', 'Instance', 'sky130', 'Area (um2)', 'IHP', 'Area (um2)', 'Registers or remark'],
-                       body, [4, 18, 22, 9, 22, 9, 26])
+        for number, row in enumerate(paired[level], 1):
+            body.append([str(number), row['kind'], row['instance'], cells_text(row['sky']),
+                         '%.1f' % area_sum(row['sky']), cells_text(row['ihp']), '%.1f' % area_sum(row['ihp']),
+                         row['note']])
+        lines += table(MAP_HEADER, body, MAP_WIDTHS)
 
         figures[level] = level_figures(inventories[level]['sky130'], inventories[level]['ihp'])
         lines += ['The totals of ``%s`` follow. Memory wrapper registers are the flops' % level,
@@ -446,8 +600,8 @@ def write_document(path, paired, inventories):
         lines += table(TOTALS_HEADER, totals_rows(figures[level]), TOTALS_WIDTHS)
 
     section += 1
-    title = '%d. Whole equalizer' % section
-    lines += [title, '=' * len(title), '',
+    heading = '%d. Whole equalizer' % section
+    lines += [heading, '=' * len(heading), '',
               'The whole equalizer holds the top level and %s copies of the branch. Its' % BRANCH_COPIES_TEXT,
               'totals on both kits are given below.', '']
     chip = {}
@@ -466,7 +620,7 @@ def write_document(path, paired, inventories):
 # ---------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description='sky130 to IHP macro and clock gate map')
+    parser = argparse.ArgumentParser(description='sky130 to IHP replacement map')
     parser.add_argument('--pdk-root', default=os.environ.get('PDK_ROOT', '/opt/pdk'))
     parser.add_argument('--output', required=True)
     parser.add_argument('sky130_branch')
@@ -495,20 +649,24 @@ def main():
         paired = {level: pair_level(level, inventories[level]['sky130'], inventories[level]['ihp'])
                   for level in LEVELS}
         for level in LEVELS:
-            if not any(row['sky'] for row in paired[level]):
-                raise MapError('%s: no memory or clock gate found' % level)
-        figures = write_document(args.output, paired, inventories)
+            kinds = {row['kind'] for row in paired[level] if row['sky']}
+            for kind in ('memory', 'clock gate', 'synchronizer', 'reset synchronizer'):
+                if kind not in kinds:
+                    raise MapError('%s: no %s found' % (level, kind))
+        figures = write_document(args.output, paired, inventories, netlists)
     except (MapError, OSError) as error:
         print('macro map: FAILED', file=sys.stderr)
         print(str(error), file=sys.stderr)
         return 1
 
     for level in LEVELS + ['chip']:
-        macros = figures[level]['macros']
-        gates = figures[level]['gates']
-        print('macro map: %-10s sky130 %2d macros %9.0f um2, %3d clock gates %6.0f um2; '
-              'IHP %2d macros %9.0f um2, %3d clock gates %6.0f um2'
-              % ((level,) + macros[:2] + gates[:2] + macros[2:] + gates[2:]))
+        for label, key in TOTALS:
+            sky_count, sky_area, ihp_count, ihp_area = figures[level][key]
+            print('macro map: %-10s %-25s sky130 %4d %10.1f um2   IHP %4d %10.1f um2'
+                  % (level, label, sky_count, sky_area, ihp_count, ihp_area))
+        sky_area, ihp_area = figures[level]['cell_area']
+        print('macro map: %-10s %-25s sky130      %10.1f um2   IHP      %10.1f um2'
+              % (level, 'All standard cells', sky_area, ihp_area))
     print('macro map: wrote %s' % args.output)
     return 0
 

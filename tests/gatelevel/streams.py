@@ -106,6 +106,42 @@ def compare(reference_path, other_path):
 
 
 # ---------------------------------------------------------------------------
+# Faulty copies of a transfer log
+# ---------------------------------------------------------------------------
+
+# One change to the middle transfer, or to the log as a whole
+FAULTS = ('cycle', 'bit', 'order', 'drop', 'empty')
+
+
+def alter(fault, source_path, target_path):
+    original = read_log(source_path)
+    transfers = list(original)
+    middle = len(transfers) // 2
+    if len(transfers) < 2:
+        raise StreamError('%s: too few transfers to alter' % source_path)
+    cycle, out_bin, out_data = transfers[middle]
+    if fault == 'cycle':
+        transfers[middle] = (cycle + 1, out_bin, out_data)
+    elif fault == 'bit':
+        flipped = int(out_data, 16) ^ 1
+        transfers[middle] = (cycle, out_bin, '%0*x' % (len(out_data), flipped))
+    elif fault == 'order':
+        following = transfers[middle + 1]
+        transfers[middle] = (cycle, following[1], following[2])
+        transfers[middle + 1] = (following[0], out_bin, out_data)
+    elif fault == 'drop':
+        transfers.pop()
+    elif fault == 'empty':
+        transfers = []
+    if transfers == original:
+        raise StreamError('%s: fault %s leaves the log as it was' % (source_path, fault))
+    with open(target_path, 'w') as handle:
+        handle.write(HEADER + '\n')
+        for entry in transfers:
+            handle.write('%d %s %s\n' % entry)
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -118,11 +154,18 @@ def main():
     command = commands.add_parser('compare')
     command.add_argument('reference_log')
     command.add_argument('other_log')
+    command = commands.add_parser('alter')
+    command.add_argument('fault', choices=FAULTS)
+    command.add_argument('source_log')
+    command.add_argument('target_log')
     args = parser.parse_args()
 
     try:
         if args.command == 'extract':
             extract(args.run_log, args.transfer_log)
+            return 0
+        if args.command == 'alter':
+            alter(args.fault, args.source_log, args.target_log)
             return 0
         return compare(args.reference_log, args.other_log)
     except (StreamError, OSError) as error:
