@@ -13,151 +13,431 @@ The FDE equalizer is handed to the chip as the hardened block ``fde_top``. It
 contains four placements of the hardened partition ``fde_branch``, one for
 each antenna, around a strip that holds the top's shared logic and six
 memories. Both levels use the IHP SG13G2 standard cells and the kit's
-``RM_IHPSG13`` SRAM macros. The hand-off of each level holds its GDS, LEF,
-Liberty model, netlist and SPEF, and an SDC for each of the modes ``func`` and
-``shift``. Section 9 lists these views and the figures measured on the routed
-levels. Ports and registers are specified in FDE equalizer: interface.
+``RM_IHPSG13`` SRAM macros, and both run on one supply pair. Ports and
+registers are specified in FDE equalizer: interface. Section 10 lists the
+hand-off views of each level and the runs that made them.
 
-2. Floorplan
-============
+Unless a figure names another run, the layout figures below are those of the
+routed layouts branch_10_repair and top_08_ports, which both sign off at
+commit 0c0c108.
 
-``fde_branch`` is hardened once. The top places it four times, two on each
-side of a strip that runs down the middle of the die: ``u_branch0``
+2. Floorplan, pins and keep-outs
+================================
+
+2.1 Outline
+-----------
+
+``fde_top`` is 3,944.64 um wide and 1,685.88 um tall (6.650 mm2), and is
+placed in orientation R0, so that its pins face the edges that FDE equalizer
+on IHP SG13G2: specification, section 3.1, gives them. ``fde_branch`` is 1,224.48 um by 816.48 um. The top
+places it four times, two on each side of the strip: ``u_branch0``
 north-west, ``u_branch1`` south-west, ``u_branch2`` north-east and
 ``u_branch3`` south-east. The east copies are mirrored about the vertical
-axis, so every branch faces the strip with its inner edge. All signal pins of
-the branch lie on that edge, with ``clk_core`` at its middle. The two branches
-on each side stand 37.8 um apart, within the 40 um channel limit.
+axis, so every branch faces the strip with its inner edge, and the two
+branches on each side stand 37.8 um apart.
 
-A branch is 1.5 times as wide as tall at 52% starting utilization. The strip
-width follows from the top's synthesized area at the same utilization. Every
-memory keeps the orientation R0 or MX, with a channel of at least 40 um in
-front of its pin edge. The strip's six memories stand three above and three
-below the accumulator, smoother and solver.
+Each level keeps 7.68 um at its west and east edges and 7.56 um at its south
+and north edges between its outline and its rows. The routing tracks of
+Metal1 to Metal5 start at the block's origin, 0.48 um apart in x and 0.42 um
+apart in y, and every signal pin sits on them.
 
-The top's pins are grouped by interface. The samples, ``clk_radio`` and
-``rst_radio_n`` enter on the west edge in the channel between the two west
-branches, antenna 0 at the north. The pilot and output streams use the east
-edge in the channel between the two east branches. The pins in both channels
-stand in pairs on Metal3 and Metal5. The south edge of the strip holds
-``clk_core`` at its middle, the register port with ``clk_reg`` and
-``rst_reg_n`` to the east of it, and ``rst_core_n`` and the scan ports to the
-west, all on Metal2.
+2.2 Pins
+--------
 
-A branch routes signals on Metal1 to Metal5. The top routes signals on Metal1
-to TopMetal1 and keeps TopMetal2 for power.
+The signal pins of ``fde_top`` lie on three edges, and the north edge has
+none. Each pin is a rectangle 0.2 um wide that reaches 0.72 um into the block
+from its edge. The table gives the pins of each edge, with positions from the
+block's lower-left corner.
 
-3. Clocks and resets
-====================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 16 52
+
+   * - Edge
+     - Layer
+     - Pins
+     - Place
+     - Order
+   * - west
+     - pairs on Metal3 and Metal5, a pair every 0.42 um
+     - 102
+     - y 832.44 to 853.44 um, in the channel between the west branches
+     - North to south: ``clk_radio``, ``rst_radio_n``, then for antenna 0
+       to 3 ``smp<a>_valid`` and ``smp<a>_data[23:0]``. The first port of
+       each pair is on Metal3.
+   * - east
+     - pairs on Metal3 and Metal5, a pair every 0.42 um
+     - 80
+     - y 834.54 to 850.92 um, in the channel between the east branches
+     - North to south: ``pil_valid``, ``pil_data[31:0]``, ``pil_ready``,
+       ``out_ready``, ``out_valid``, ``out_bin[7:0]``, ``out_data[35:0]``.
+       The first port of each pair is on Metal3.
+   * - south
+     - Metal2, every 1.92 um
+     - 157
+     - x 1,814.88 to 2,125.92 um, below the strip
+     - ``clk_core`` at x 1,972.32 um. Eastward from 7.68 um beyond it:
+       ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
+       ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``. Westward
+       from 7.68 um beyond it: ``rst_core_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in[37:0]``, ``scan_out[37:0]``.
+
+Buses run from the top bit down in the direction of the order. Inside the
+top, the 244 signal pins of each branch lie on its inner edge on Metal3,
+0.84 um apart, with ``clk_core`` at the middle of the edge.
+
+2.3 Keep-outs
+-------------
+
+The abstract of ``fde_top`` closes every layer from Metal1 to TopMetal2 over
+the whole outline, so the chip places no cell and routes no wire over the
+block. The table gives what the chip must leave around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rule
+   * - Block outline
+     - No chip cell or wire on any layer, Metal1 to TopMetal2, except the
+       TopMetal2 straps that join the supply pins (section 6.1).
+   * - Pin groups
+     - The tracks in front of each group stay open on the pins' layers, so
+       that every wire leaves the pin straight on its own track: Metal3 and
+       Metal5 at the west and east groups, Metal2 at the south group.
+   * - Placement grid
+     - The block's origin lies on the chip's track grid, on a multiple of
+       0.48 um in x and of 0.42 um in y, so that the pins meet the chip's
+       tracks.
+   * - Supply joins
+     - West and east of the block, TopMetal2 at the heights of the block's
+       44 supply straps stays free for the chip's straps that join them.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
 
 The three clocks are asynchronous to each other, and the block generates no
-clock of its own. The table gives their ports.
+clock of its own. The table gives each clock in both modes with the
+uncertainty that the constraints hold, setup first and hold second.
 
-============= ============ ================== ===================================
-Port          Frequency    Shift mode         Edge
-============= ============ ================== ===================================
-``clk_core``  138.24 MHz   25 MHz             south, middle of the strip
-``clk_radio`` 30.72 MHz    25 MHz             west, channel between the branches
-``clk_reg``   50 MHz       25 MHz             south
-============= ============ ================== ===================================
+============= ============ ========== ================= ===================
+Port          ``func``     Period     ``shift``         Uncertainty
+============= ============ ========== ================= ===================
+``clk_core``  138.24 MHz   7.2338 ns  25 MHz (40 ns)    0.2171 ns, 0.05 ns
+``clk_radio`` 30.72 MHz    32.552 ns  25 MHz (40 ns)    0.9766 ns, 0.05 ns
+``clk_reg``   50 MHz       20.0 ns    25 MHz (40 ns)    0.6 ns, 0.05 ns
+============= ============ ========== ================= ===================
 
-The core clock tree runs up the middle of the strip from the south edge. The
-top's tree to each branch's ``clk_core`` pin is balanced against the branch's
-own insertion delay. The targets are 0.6 ns of skew across every core register
+In ``shift`` the setup uncertainty of every clock is 1.2 ns. The core clock
+tree runs up the middle of the strip from the south edge, and the top's tree
+to each branch's ``clk_core`` pin is balanced against the branch's own
+insertion delay. The targets are 0.6 ns of skew across every core register
 and memory clock pin of both levels, and at most 5.1 ns of insertion from the
-``clk_core`` port.
+``clk_core`` port. The figures measured on the routed die are given in
+section 10.2.
+
+3.2 Resets
+----------
 
 ``rst_core_n``, ``rst_radio_n`` and ``rst_reg_n`` are active low and
 asynchronous. The chip may assert and release them at any time, and each
-level synchronizes the release itself. Each reset must be held for its minimum
-length with its clock running (FDE equalizer: interface, section 7). The
-constraints require the assertion of each raw reset to reach every reset
-synchronizer, in the top and across the die in the four branches, within one
-core period.
+level synchronizes the release itself. Each reset must be held for its
+minimum length with its clocks running. The constraints require the
+assertion of each raw reset to reach every reset synchronizer, in the top and
+across the die in the four branches, within one core period in ``func`` and
+within half the shift period in ``shift``. The table gives the minimum
+lengths, which FDE equalizer: interface, section 7, derives.
+
+=============== ================================ ==========================================
+Port            Minimum length                   Clears
+=============== ================================ ==========================================
+``rst_core_n``  8 ``clk_core`` cycles, 57.9 ns   core logic of both levels and the
+                                                 acknowledge path of the register port
+``rst_radio_n`` 4 ``clk_radio`` cycles, 130.2 ns radio side of both levels and the block
+                                                 tracking of every branch
+``rst_reg_n``   4 ``clk_reg`` cycles, 80.0 ns    ``clk_reg`` side of the register port
+=============== ================================ ==========================================
+
+At power-on the chip asserts all three together. In ``shift`` the resets
+reach the flops directly, and the tester holds them high while the chains
+shift (section 5).
+
+3.3 Modes
+---------
+
+The block has two modes. In ``func`` the clocks run as in section 3.1 and
+the test inputs are static. In ``shift`` the scan chains shift at 25 MHz on
+all three clocks. No mode of the block covers scan capture, so capture with
+``scan_en`` low and ``scan_mode`` high has no constraints of its own. The
+table gives what the chip must hold at each port in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - ``func``
+     - ``shift``
+   * - ``scan_en``
+     - 0, static
+     - 1
+   * - ``scan_mode``
+     - 0, static
+     - 1, static
+   * - ``scan_in[37:0]``
+     - any value, not used
+     - chain data
+   * - ``rst_core_n``, ``rst_radio_n``, ``rst_reg_n``
+     - as section 3.2
+     - held high
+   * - sample, pilot, ``out_ready`` and register port inputs
+     - the streams and the register port
+     - held at any constant value
+   * - ``pil_ready``, ``out_valid``, ``out_data``, ``out_bin``, ``reg_ack``,
+       ``reg_rdata``
+     - valid
+     - follow the chain contents and must be ignored
+   * - ``scan_out[37:0]``
+     - not used
+     - chain data
+
+After a shift, the flops hold scan data and the memories their last
+contents, so the chip asserts the three resets as at power-on before the
+block is used in ``func``.
 
 4. Port budgets
 ===============
 
-Each interface's budget applies to every port of it in its own direction. The
-table gives the budgets in ``func``.
+4.1 Budgets
+-----------
+
+Each interface's budget applies to every port of it in its own direction.
+The minimum input and output delays are 0 ns. The table gives the maximum
+delays that the chip's logic may take outside the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 36 14 16 16
+   :widths: 16 32 12 20 20
 
    * - Interface
      - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - ``func``
+     - ``shift``
    * - samples
      - ``smp<a>_valid``, ``smp<a>_data``
      - ``clk_radio``
-     - 13 ns
-     -
+     - 13 ns in
+     - 12 ns in
    * - pilot spectrum
      - ``pil_valid``, ``pil_data``, ``pil_ready``
      - ``clk_core``
-     - 3.3 ns
-     - 3.3 ns
+     - 3.3 ns in and out
+     - 12 ns in and out
    * - combined spectrum
      - ``out_valid``, ``out_data``, ``out_bin``, ``out_ready``
      - ``clk_core``
-     - 3.6 ns
-     - 3.6 ns
+     - 3.6 ns in and out
+     - 12 ns in and out
    * - register port
      - ``reg_*``
      - ``clk_reg``
-     - 9 ns
-     - 9 ns
+     - 9 ns in and out
+     - 12 ns in and out
    * - scan
-     - ``scan_in``, ``scan_out``
-     - chain's own
-     - 30% of the period
-     - 30% of the period
+     - ``scan_in[c]``, ``scan_out[c]``
+     - chain c's own
+     - 30% of the clock's period
+     - 12 ns in and out
 
 Budgets count from the mean arrival of the interface's clock at the block's
-registers, as sign-off does for a block without pads, so the block's clock
-insertion does not come out of them. The registers on port paths stay within
-300 ps of that mean, or 500 ps where memories share the tree. The minimum
-input and output delays are 0 ns. The constraints assume an
-``sg13g2_buf_4`` driving every input and 10 fF on every output.
+own registers, as sign-off measures a block without pads, so the block's
+clock insertion does not come out of them. The timing views carry that
+insertion in their arcs (section 10.2 gives its size), so a chip timing run
+with them accounts for it. Sign-off holds the registers on port paths within
+300 ps of that mean, or 500 ps where memories share the tree, and at commit
+0c0c108 it found them within 0.133 ns at the top and 0.064 ns at the branch.
+
+4.2 Driver and load
+-------------------
+
+The constraints and the specification's limits assume the same driver and
+load at every port of both levels, in both modes. The table gives them.
+
+=================== ===================================== ==========================================
+Level               Inputs                                Outputs
+=================== ===================================== ==========================================
+``fde_top``         driven by ``sg13g2_buf_4``, clocks,   10 fF, scan outputs included
+                    resets and scan included
+``fde_branch``      driven by ``sg13g2_buf_4``, standing  10 fF, standing for the top's input
+                    for the top's registers and buffers   registers and buffers
+=================== ===================================== ==========================================
+
+A chip driver weaker than ``sg13g2_buf_4``, or a load above 10 fF, takes
+time out of the budgets of section 4.1.
+
+4.3 Hand-off constraints
+------------------------
+
+The hand-off carries stand-alone SDCs of both modes for each level, which
+read without the sign-off command's procedures. Their clock references and
+the figures they hold are given here when they are merged.
 
 5. Scan
 =======
 
 Every flop is a scan flop, and every clock gate opens on ``scan_en``. The
-block has 38 chains on ``scan_in[37:0]`` and ``scan_out[37:0]``. Each chain
-stays in one clock domain and holds at most 600 flops, so no lockup latch is
-needed, and no chain ends on a synchronizer's first stage. Chain c of branch a
-is ``scan_in[6a+c]`` to ``scan_out[6a+c]``, where c = 0 to 4 are the branch's
-``clk_core`` chains and c = 5 its ``clk_radio`` chain. Chains 24 to 35 are the
-top's ``clk_core`` chains, chain 36 its ``clk_radio`` chain and chain 37 its
-``clk_reg`` chain.
+block has 38 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``. Each
+chain stays in one clock domain, so no lockup latch is needed, and no chain
+ends on a synchronizer's first stage. Chain c of branch a is chain 6a + c,
+where c = 0 to 4 are the branch's ``clk_core`` chains and c = 5 its
+``clk_radio`` chain. Chains 24 to 35 are the top's ``clk_core`` chains, chain
+36 its ``clk_radio`` chain and chain 37 its ``clk_reg`` chain. The table
+gives the chains as traced and shifted on the routed netlists by
+``check-scan-shift`` at commit e0dfb7e.
 
-In ``shift`` the tester sets ``scan_en`` and ``scan_mode`` to 1 and runs all
-three clocks at 25 MHz. ``scan_mode`` routes each reset port straight past its
-synchronizers, so the tester controls every asynchronous reset. The tester
-holds the resets inactive while the chains shift. ``scan_en`` also blocks
-every memory access. In ``shift`` every port keeps 12 ns, 30% of the shift
-period, outside the block. In ``func`` both ``scan_en`` and ``scan_mode`` are
-0.
+=============== =============== ========== ==============
+Chains          Clock           Count      Flops each
+=============== =============== ========== ==============
+6a to 6a + 3    ``clk_core``    16         248
+6a + 4          ``clk_core``    4          246
+6a + 5          ``clk_radio``   4          51
+24 to 34        ``clk_core``    11         424
+35              ``clk_core``    1          419
+36              ``clk_radio``   1          7
+37              ``clk_reg``     1          63
+=============== =============== ========== ==============
+
+The chains hold 10,309 flops, 10,035 on ``clk_core``, 211 on ``clk_radio``
+and 63 on ``clk_reg``. A load of the longest chain takes 424 shift cycles,
+17.0 us at 25 MHz. In ``shift`` the tester sets ``scan_en`` and
+``scan_mode`` as in section 3.3. ``scan_mode`` routes each reset port past
+its synchronizers, so the tester controls every asynchronous reset, and
+``scan_en`` blocks every memory access. The port budgets of ``shift`` are
+given in section 4.1.
 
 6. Power
 ========
 
-The block has one supply pair, VDD and VSS, for its cells and memories. The
-memories' ``VDD!`` and ``VDDARRAY!`` pins join VDD and their ``VSS!`` pins join
-VSS inside the block. A branch carries Metal1 rails, vertical TopMetal1 straps,
-which are its supply pins, and horizontal Metal5 straps over its memories that
-cross their vertical Metal4 supply pins. The top repeats the rails and the
-TopMetal1 straps in the strip and the channels. Its horizontal TopMetal2
-straps cross the branches' TopMetal1 pins and are the top's own supply pins,
-to which the chip connects its grid.
+6.1 Supply pins
+---------------
 
-The static IR drop limit of 3% per rail is shared between the levels, because
-their drops add. A branch may drop 1.5% from its supply pins, and the top
-1.5% from its supply pins, the drop to the branches' pins included.
+The block has one supply pair, VDD and VSS, for its cells and memories. The
+memories' ``VDD!`` and ``VDDARRAY!`` pins join VDD, and their ``VSS!`` pins
+join VSS, inside the block. The supply pins of ``fde_top`` are horizontal
+TopMetal2 straps, to which the chip joins its grid. The table gives the
+supply pins of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 12 10 10 46
+
+   * - Level
+     - Net
+     - Layer
+     - Straps
+     - Width
+     - Place
+   * - ``fde_top``
+     - VDD
+     - TopMetal2
+     - 22
+     - 2.2 um
+     - centres at y = 81.98 um + 75.6 um k, k = 0 to 21, from x 7.68 um to
+       3,936.96 um
+   * - ``fde_top``
+     - VSS
+     - TopMetal2
+     - 22
+     - 2.2 um
+     - 5.2 um below each VDD strap, at y = 76.78 um + 75.6 um k, same
+       length
+   * - ``fde_branch``
+     - VDD
+     - TopMetal1
+     - 32
+     - 2.2 um
+     - upright, centres at x = 40.18 um + 37.8 um k, from y 7.34 um to
+       809.14 um
+   * - ``fde_branch``
+     - VSS
+     - TopMetal1
+     - 32
+     - 2.2 um
+     - upright, centres at x = 21.28 um + 37.8 um k, same length
+
+TopMetal2 is the kit's top layer, and nothing of the block crosses over it,
+so the chip joins each of the 44 straps of ``fde_top`` at the west or east
+edge of the block, or both, on TopMetal2 at the strap's own height. Each
+strap ends 7.68 um inside the outline, so the joining strap enters the
+outline by that much. Nothing else of the block lies on TopMetal2 there.
+
+6.2 Grid of each level
+----------------------
+
+The branch grid ends in the TopMetal1 pins of the branch, and the top's grid
+joins them. The table gives the straps of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 14 46
+
+   * - Level
+     - Layer
+     - Width
+     - Pitch
+     - Use
+   * - both
+     - Metal1
+     - 0.44 um
+     - rows
+     - rails of the standard cells
+   * - both
+     - Metal5
+     - 2.0 um
+     - 10 um
+     - level straps over each memory, crossing its upright Metal4 supply
+       pins, joined to TopMetal1
+   * - both
+     - TopMetal1
+     - 2.2 um
+     - 37.8 um
+     - upright straps, joined to the rails. In the branch they are its
+       supply pins, and in the top they cover the strip and the channels.
+   * - ``fde_top``
+     - TopMetal2
+     - 2.2 um
+     - 75.6 um, pairs 3.0 um apart
+     - level straps crossing the top's TopMetal1 straps and the branches'
+       TopMetal1 pins. They are the block's supply pins.
+
+At the typical corner sign-off of top_08_signoff reads 78.8 mW on the
+sustained workload, memories included, with each branch at the 8.3 mW of its
+own run. That is about 66 mA at 1.2 V.
+
+6.3 Static drop
+---------------
+
+The static IR drop limit of 3% per rail is shared between the levels,
+because their drops add. The block's drop counts from its TopMetal2 supply
+pins, so the chip's own drop up to those pins comes on top of it. The table
+gives each level's share and its drop at sign-off, the worse of VDD and VSS
+at the workload's activity.
+
+=============== ========== ===================== =================================
+Level           Share      Measured              Run
+=============== ========== ===================== =================================
+``fde_top``     1.5%       0.07% (0.78 mV)       sign-off of top_08_ports, 0c0c108
+``fde_branch``  1.5%       0.02% (0.27 mV)       sign-off of branch_10_repair,
+                                                 0c0c108
+=============== ========== ===================== =================================
+
+The top's figure includes the drop from its pins to the branches' pins, and
+the two levels together use 0.09% of the 3%.
 
 7. Software bring-up
 ====================
@@ -197,19 +477,22 @@ clear it, sets the pilot source back, and repeats steps 4 to 7. BLOCK_COUNT
 restarts at 0 with the radio. An ARM written before the disarm is cancelled.
 
 After a core reset alone, the registers hold their reset values and the pilot
-is disarmed. Software waits for STATUS[10] and for at least 12 µs after the
-release, by which time BLOCK_COUNT has returned to the radio side's count
-(FDE equalizer on IHP SG13G2: specification, section 7.6). It then sets the
-pilot source back and repeats steps 3 to 7.
+is disarmed, also when an ARM write was held through the reset. Software
+waits for STATUS[10] and for at least 12 µs after the release, by which time
+BLOCK_COUNT has returned to the radio side's count (FDE equalizer on IHP
+SG13G2: specification, section 7.6). It then sets the pilot source back and
+repeats steps 3 to 7.
 
 8. What the chip provides
 =========================
 
 The block relies on the chip for the items below.
 
-* The three clocks of section 3, asynchronous to each other, with 25 MHz on
+* The three clocks of section 3.1, asynchronous to each other, with 25 MHz on
   all three in ``shift``.
-* The three resets, each held for at least its minimum length.
+* The three resets, each held for at least its minimum length, and all three
+  after any scan operation.
+* ``scan_en`` and ``scan_mode`` held as in section 3.3.
 * Four sample streams on ``clk_radio``, one chip every eight cycles, aligned
   to within three chips (FDE equalizer: interface, section 1).
 * A pilot source that follows the valid/ready rule and sends the words of
@@ -224,43 +507,127 @@ The block relies on the chip for the items below.
 * A four-phase register requester on ``clk_reg`` that drops ``reg_req``
   within two ``clk_reg`` cycles of seeing ``reg_ack`` high (FDE equalizer:
   interface, sections 4 and 7.1).
-* A tester that drives ``scan_en``, ``scan_mode`` and the resets as in
-  section 5.
+* Port timing within the budgets of section 4, with drivers and loads no
+  worse than those of section 4.2.
+* A supply grid joined to every TopMetal2 strap of the block (section 6.1).
+* A test for the memories, if one is wanted (section 9).
 
-9. Hand-off views and measured figures
-======================================
+9. Memory test
+==============
+
+The block contains 18 SRAM macros and no memory test. The BIST ports of
+every macro are tied inactive inside the block, the block has no memory BIST
+controller, and no memory test port reaches the block's pins. The table
+gives the memories.
+
+=============== ======= =================================== ========================================
+Level           Count   Macro                               Contents
+=============== ======= =================================== ========================================
+``fde_branch``  2 x 4   ``RM_IHPSG13_2P_256x32_c2_bm_bist``  overlap-save buffer, FFT work memory
+``fde_branch``  1 x 4   ``RM_IHPSG13_1P_256x64_c2_bm_bist``  bin memory
+``fde_top``     6       ``RM_IHPSG13_1P_256x64_c2_bm_bist``  covariance terms (4), weights (2)
+=============== ======= =================================== ========================================
+
+Every ``A_BIST_*`` and ``B_BIST_*`` input is tied to 0, and ``A_DLY`` and
+``B_DLY`` are tied to 1. Scan does not test the memories either. In
+``shift`` ``scan_en`` blocks every access, and in a capture cycle their read
+data are not controlled, so ATPG must treat every memory output as unknown.
+
+To test the memories, the chip would need one of the following:
+
+* A BIST controller with a march test that drives each macro's BIST port.
+  This needs a change to the RTL and to the layouts of both levels, which
+  brings the BIST ports to the block's pins or places the controller inside
+  the block.
+* A functional test through the data path. The zeroing pass after a core
+  reset writes every word of the bin, covariance and weight memories, and
+  every block writes and reads the overlap-save buffer and the FFT work
+  memory, so a run compared with the reference model reaches every memory,
+  without diagnosis of a failing bit.
+
+10. Hand-off views and measured figures
+=======================================
+
+10.1 Views
+----------
 
 ``make handoff`` gathers the views of each level in ``build/handoff/<level>/``
-with a list of their SHA-256 sums. The table gives the files of each level.
+with a list of their SHA-256 sums. The views of both levels come from the
+routed layouts branch_10_repair and top_08_ports at commit 0c0c108. The
+table gives each view with the corner and mode that it belongs to.
 
-=============================== ===============================================
-File                            Content
-=============================== ===============================================
-``<level>.gds``                 layout with the cells, memories and, at the
-                                top, the branch merged in
-``<level>.lef``                 abstract, every used layer closed to the
-                                chip's wires but for the pins
-``<level>_slow.lib``            timing view, 1.08 V and 125 C
-``<level>_typ.lib``             timing view, 1.2 V and 25 C
-``<level>_fast.lib``            timing view, 1.32 V and -40 C
-``<level>.v``                   routed netlist, with filler and tap cells
-``<level>.spef``                parasitics extracted from the routes
-``constraints/<level>.*.sdc``   SDC of ``func`` and ``shift`` and the crossing
-                                file that both read
-=============================== ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 27 33 22 18
 
-Each timing view is written in a session of its own corner, from the SDC
-without its driving cells, so that no arc counts a port driver. The views
-leave out path exceptions with ``-through`` or ``-to``, which makes them
-pessimistic on the crossings that such exceptions relax.
+   * - File
+     - Content
+     - Corner
+     - Mode
+   * - ``<level>.gds``
+     - layout with the cells and memories, at the top with the branch
+       merged in
+     - none
+     - none
+   * - ``<level>.lef``
+     - abstract, every used layer closed but for the pins
+     - none, written in the slow session
+     - none
+   * - ``<level>_slow.lib``
+     - timing view
+     - 1.08 V, 125 C, cells and memories
+     - ``func``
+   * - ``<level>_typ.lib``
+     - timing view
+     - 1.2 V, 25 C, cells and memories
+     - ``func``
+   * - ``<level>_fast.lib``
+     - timing view
+     - 1.32 V, -40 C cells, -55 C memories
+     - ``func``
+   * - ``<level>.v``
+     - routed netlist, with filler and tap cells
+     - none
+     - both
+   * - ``<level>.spef``
+     - parasitics that the flow extracted once from the routes
+     - used at every corner
+     - both
+   * - ``constraints/<level>.func.sdc``
+     - constraints of ``func``, reading the crossing file
+     - every corner
+     - ``func``
+   * - ``constraints/<level>.shift.sdc``
+     - constraints of ``shift``, reading the crossing file
+     - every corner
+     - ``shift``
+   * - ``constraints/<level>.crossings.sdc``
+     - bounds of the clock-domain crossings
+     - every corner
+     - both
+
+Each timing view is written in a session of its own corner with the
+functional SDC, without its driving cells, so that no arc counts a port
+driver. The top's views are written with the branch's views of the same
+corner in place. The views leave out path exceptions with ``-through`` or
+``-to``, which makes them pessimistic on the crossings that such exceptions
+relax. No timing view covers ``shift``, so the chip times ``shift`` with the
+netlist, the parasitics and the shift SDC. The kit has no memory view at
+-40 C, so the fast views take the memories' -55 C view. Sign-off extracts
+each corner itself, so its figures can differ from a timing run on the
+hand-off parasitics by a few picoseconds.
+
+10.2 Measured figures
+---------------------
 
 The table gives figures of the routed top, with each branch's routed netlist
-and parasitics in place, timed flat at the slow corner in ``func``.
+and parasitics in place, timed flat by ``check-flat-timing`` and
+``check-clock-tree`` at commit e0dfb7e (run check_03_die) at the slow
+corner in ``func``.
 
 =============================== =============================================
 Figure                          Value
 =============================== =============================================
-die                             3,944.64 um by 1,685.88 um (6.650 mm2)
 ``clk_core`` insertion          2.28 ns to 2.75 ns at the 10,035 core flops
                                 and 22 memory clock pins, 0.47 ns of skew
 ``clk_radio`` insertion         2.44 ns to 2.70 ns
@@ -269,9 +636,49 @@ setup slack, slow corner        +0.271 ns in ``func``, +1.281 ns in ``shift``
 hold slack, fast corner         +0.022 ns in ``func``, +0.117 ns in ``shift``
 =============================== =============================================
 
-At the typical corner sign-off reads 78.8 mW on the sustained workload,
-memories included, with each branch at the 8.3 mW of its own run. Timed flat
-over two steady block periods, the standard cells of the whole die draw
-64.2 mW at full load and 7.5 mW in the idle state of section 7, which is
-11.7%. The README of the repository names the runs behind these figures.
+Timed flat over two steady block periods by ``check-idle-power`` (run
+check_03_die), the standard cells of the whole die draw 64.2 mW at full load
+and 7.5 mW in the idle state of section 7 at the typical corner, which is
+11.7%.
 
+11. Open items
+==============
+
+The items below remain open. Each stands with its figure and reason, and the
+block is handed over with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Item
+     - Figure
+     - Reason
+   * - Global routing overflow of the top
+     - 6 tracks on 6 gcell edges (top_08_ports)
+     - The edges lie at the densest spot of the solver lane, (1,252.8,
+       1,065.6) um to (1,281.6, 1,094.4) um, at 109% of what detailed
+       routing can fill. Three other capacity settings left 3 or 4 tracks.
+       Detailed routing ends with no violation, and DRC is clean.
+   * - Coarse clock gates of the top below the root
+     - 1.16 ns to 1.87 ns down the trunk at the slow corner (top_08_ports)
+     - The tree builder placed the gates there, not at the root. The trunk
+       ahead of them draws most of the idle power, which still meets its
+       target at 11.7% against 15%, and skew across the die is 0.47 ns.
+   * - Surviving mutants
+     - 7 at the branch, 5 at the top (sign-off at 0c0c108)
+     - None changes an output that the interface lets a run observe. One
+       moves the rise of STATUS[10] after a core reset by one cycle (FDE
+       equalizer: top-level testbench, section 5).
+   * - Clock-path slew
+     - worst clock-tree input pin slew top 0.195 ns, branch 0.156 ns at the
+       slow corner with the flow's extraction (top_08_ports,
+       branch_10_repair)
+     - The specification's limit of 0.25 ns is being added to every SDC.
+       The sign-off runs at 0c0c108 judged no clock slew limit.
+   * - TopMetal2 at the ends of the supply straps
+     - 7.68 um between each strap end and the west and east edges
+     - The abstract closes TopMetal2 over the whole outline, that margin
+       included, so a chip flow that keeps strictly out of the obstruction
+       cannot join the straps. The GDS holds nothing else on TopMetal2
+       there.

@@ -160,7 +160,9 @@ bit.
      - RO, W1C
      - 0
      - Sticky flags [0] skew, [1] arm late, [2] radio reset disarmed the
-       pilot. Live bits [8] armed, [9] block running, [10] zeroing done.
+       pilot. Live bits [8] armed, [9] block running, [10] zeroing done,
+       which reads 1 from core cycle 260 after a core reset (specification,
+       section 7.4).
    * - 0x07
      - BLOCK_COUNT
      - RO
@@ -196,70 +198,181 @@ same way. The rules are given in the specification, sections 7.1 and 7.3, and
 the sequence of register accesses in FDE equalizer: integration notes,
 section 7.
 
-A read returns the value of the register in the core cycle of the access. The
-table gives the outcome wherever a register access, a port transfer or a
-reset meets another request on the same register or resource.
+6.1 Timing of an access
+-----------------------
+
+The core performs every register access in one core cycle, called A below. A
+read returns the value that the register holds in cycle A. ``CTRL``, ``ARM``,
+``CONFIG``, ``DLOAD`` and ``PFLOOR`` take a written value at the end of A, so
+the sequencer acts on it from cycle A + 1. A write to ``ARM``, ``STATUS`` or
+``SKIP_COUNT`` reaches the sequencer as a request in cycle A + 1 alone, and a
+write to ``SAT_COUNT`` clears the counts at the end of A (unit testbench
+``regs``, case bank_outputs_after_access). The core reads ``CTRL``,
+``CONFIG``, ``DLOAD`` and ``PFLOOR`` for a block in the cycle of its start
+decision, called D below, which comes two core cycles before the block start
+cycle. Core cycles after a core reset are counted as in the specification,
+section 7.4, so the core logic leaves reset in cycle 2.
+
+6.2 Requests that meet
+----------------------
+
+The table gives the outcome wherever a register access, a port transfer or a
+reset meets another request on the same register or resource. The test
+column names the unit testbench and its case that checks the outcome (FDE
+equalizer: unit testbenches, section 4). Each of these cases fails on a copy
+of the RTL that breaks its outcome.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 50 22
 
    * - Case
      - Outcome
-   * - Write of 1 to a STATUS flag in the cycle in which that flag sets
-     - The flag stays set. The write clears the flag only in the core cycle
-       after the core performs it, and a flag set in that cycle wins.
-   * - Write to SKIP_COUNT in the cycle of a skip
-     - The count is cleared, and that skip is not counted.
-   * - Write to SAT_COUNT in the cycle in which a branch reports a saturated
-       bin
-     - That branch's count restarts at 1, so the bin is counted after the
-       clear.
-   * - ARM written while armed, with S not behind n
+     - Test
+   * - Write to a read-only register (``ID``, ``BLOCK_COUNT``,
+       ``BLOCK_EXP``), to an unused address (0x0B to 0xFF), or to ``STATUS``
+       with bits 2:0 zero
+     - Ignored. The access is acknowledged as usual, and ``reg_rdata``
+       returns the register's value, 0 for an unused address. No register,
+       flag or count changes, and the live bits of ``STATUS`` cannot be
+       written.
+     - ``regs``, write_to_unused_or_read_only
+   * - Write data above bit 15
+     - Ignored in every register.
+     - ``regs``, write_data_above_bit_15
+   * - Read data of a write
+     - ``reg_rdata`` returns the value of cycle A, before the write takes
+       effect. A write to ``SAT_COUNT`` returns the counts that it clears.
+     - ``regs``, write_returns_old_value
+   * - Read of a count or status bit that changes in cycle A
+       (``BLOCK_COUNT``, ``SKIP_COUNT``, ``STATUS``, ``SAT_COUNT``)
+     - The read returns the whole value of cycle A. A change at the end of A
+       is seen by the next read. The value is held on ``clk_core`` until
+       ``reg_ack`` has risen, so it never mixes two values.
+     - ``regs``, read_while_count_changes
+   * - Write to ``SAT_COUNT`` while a branch reports a saturated bin
+     - A bin that reaches the register bank in cycle A - 1 or earlier is
+       counted and then cleared. A bin in cycle A or later is counted after
+       the clear, so that branch's count restarts at 1. The top registers
+       each branch's report once, so a bin reaches the bank one cycle after
+       the branch reports it.
+     - ``regs``, sat_clear_meets_bin
+   * - Write of 1 to a ``STATUS`` flag in the cycle in which that flag sets
+     - The clear acts in cycle A + 1. A flag that sets in A + 1 stays set,
+       and one that set in A or earlier is cleared. The arm-late flag sets
+       only on an ``ARM`` write, and writes are performed one at a time, so
+       its clear never meets its set.
+     - ``seq``, status_clear_meets_set
+   * - Write to ``SKIP_COUNT`` at a skip
+     - The clear acts in cycle A + 1. A skip in A + 1 is not counted, a skip
+       in A or earlier is cleared with the count, and a skip from A + 2 on is
+       counted.
+     - ``seq``, skip_clear_meets_skip
+   * - ``ARM`` written while armed, with S not behind n, also while a block
+       runs
      - S replaces the previous start block, and the pilot queue keeps its
-       words. Blocks from n to S - 1 are then passed over without pilot
-       words, so software stops the equalizer before it changes S.
-   * - ARM written with S behind n (specification, section 7.3)
+       words. A running block finishes with its own words. Blocks up to
+       S - 1 are then passed over without pilot words, and block S takes the
+       words that follow, so software stops the equalizer before it changes
+       S.
+     - ``seq``, arm_while_armed
+   * - ``ARM`` written with S behind n (n - S modulo 65,536 is 1 to 32,767)
      - The arm-late flag is set. The armed state and the start block in use
-       stay as they were, while ``ARM`` reads back the value written.
-   * - ARM written while a stop or radio disarm is pending, or in the cycle
-       of a disarm
-     - The disarm wins, and the pilot ends disarmed. This covers an arm
-       written while the sequencer sees the radio in reset and in the first
-       core cycles after a core reset (specification, section 7.3).
-   * - Enable bit cleared and ARM written close together
-     - The stop disarms the pilot at the end of the running block, or two core
-       cycles after the write when no block runs. An ARM write that the core
-       performs before that disarm is cancelled by it, and one performed after
-       it stands.
+       stay as they were, while ``ARM`` reads back the value written. S = n
+       arms, and so does n - S = 32,768, which counts as ahead, so that every
+       block up to S is passed over.
+     - ``seq``, arm_behind_n
+   * - ``ARM`` written while a stop is pending, or close to the disarm of a
+       stop
+     - The stop disarms the pilot as the running block ends, after its last
+       pilot pop and product, or in cycle A + 2 of the ``CTRL`` write when no
+       block runs. An ``ARM``
+       write whose request reaches the sequencer in the disarm cycle or
+       before is cancelled. One in the next cycle stands, and ``pil_ready``
+       rises again two cycles after it.
+     - ``seq``, arm_meets_stop
+   * - ``ARM`` written while the sequencer sees the radio in reset
+       (specification, section 7.3)
+     - Cancelled. The radio disarm repeats in every cycle in which the
+       sequencer sees the radio in reset and in the first cycle after, and
+       an ``ARM`` request in any of these cycles loses. One after them stands.
+     - ``seq``, arm_meets_radio_disarm
+   * - ``ARM`` held through a core reset
+     - The core performs the held request in cycle 4 after the release, and
+       its request reaches the sequencer in cycle 5, the last cycle of the
+       radio disarm that follows every core reset. The pilot therefore stays
+       disarmed, and software writes ``ARM`` again after ``STATUS[10]`` has
+       risen.
+     - ``regs`` and ``seq``, arm_after_core_reset
    * - Enable bit cleared and set again while a block runs
-     - The stop stays pending and disarms the pilot at the end of the running
-       block.
+     - The stop stays pending and disarms the pilot at the end of the
+       running block, and later blocks are passed over.
+     - ``seq``, enable_cleared_and_set
+   * - Enable bit cleared near a start decision
+     - The decision in cycle D uses the enable bit of cycle D - 1. A ``CTRL``
+       write performed in D - 2 or earlier passes the block over and disarms
+       the pilot. One performed in D - 1 or later lets the block start and
+       run whole, and the pilot is disarmed after it.
+     - ``seq``, enable_cleared_at_start
+   * - ``CONFIG``, ``DLOAD`` or ``PFLOOR`` written near a start decision
+     - A write performed in cycle D - 1 or earlier is used by the block
+       decided in D, and a later one from the next block on (specification,
+       section 7.5).
+     - ``seq``, config_at_start
    * - Enable bit set while armed, after block S has completed
      - Blocks at or after S that completed while the enable was clear have
-       been passed over without pilot words, so the pilot stream no longer
-       matches. The enable must be set before block S completes.
-   * - Enable bit cleared in the cycle of a start decision
-     - The block runs whole, and the pilot is disarmed after it.
-   * - CONFIG, DLOAD or PFLOOR written near a block start
-     - The block uses the values held at its start decision (specification,
-       section 7.5).
+       been passed over without pilot words, and the next block to start
+       takes the words of block S, so the pilot stream no longer matches.
+       The enable must be set before block S completes.
+     - ``seq``, enable_after_block_s
    * - Pilot word transferred in the cycle of a flush
-     - The word is discarded with the queue (section 2).
+     - The word is discarded with the queue and the word in its input
+       register. ``pil_ready`` can be high in the flush cycle and is low from
+       the next cycle until the pilot is armed again. The first word
+       transferred after that arm is the first word that a block takes.
+     - ``seq``, pilot_word_at_flush
    * - ``out_ready`` low in the cycle in which a new bin reaches the output
        queue
      - The output register keeps its bin and the new bin waits in the queue.
+     - ``seq``, out_ready_low_at_bin, and the ``outq`` runs
+   * - ``out_ready`` low across the end of a block
+     - The next block starts on time, since a start does not wait for the
+       queue, and its bins follow the earlier block's in order. While the
+       output register and the four entries are full, its MAC pass holds
+       before its first product register load (advance cycle 2,157). Held
+       cycles beyond the margin of the specification, section 5.9, delay or
+       skip later blocks.
+     - ``seq``, out_ready_low_at_block
    * - Radio reset in the cycle in which a block count changes
-     - The block starts whole or not at all. A block that starts runs to its
-       end with its pilot words and delivers its 256 bins.
+     - The block starts whole or not at all. It starts only if its start
+       decision came before the sequencer saw the radio in reset, and then
+       runs to its end with its pilot words and delivers its 256 bins.
+     - ``seq``, radio_reset_at_count
    * - Radio reset while a block runs
      - The block runs to its end and delivers its 256 bins. Its stage 1 has
-       read each buffer word before the radio side can write it again.
-   * - Core reset during a register access
-     - See section 7.1.
+       read each buffer word before the radio side can write it again. The
+       pilot is disarmed after it, and ``STATUS[2]`` is set.
+     - ``seq``, radio_reset_in_block
+   * - Request raised or held while the register port is in reset
+     - Not taken during the reset. A request that ``reg_req`` holds at the
+       release is taken at the second rising edge of ``clk_reg`` after the
+       edge that first samples ``rst_reg_n`` high, and performed once.
+     - ``regs``, request_in_register_reset
    * - Register reset during a register write
      - The write is performed whole or not at all, and once more after the
        release if ``reg_req`` still holds it (section 7.3).
+     - ``regs``, register_reset_in_write
+   * - Request raised or held while the core is in reset
+     - ``reg_ack`` stays low. The core performs the request after its
+       release on the reset values of the register bank, so a read returns
+       the reset value and a write is performed once.
+     - ``regs``, request_in_core_reset
+   * - Core reset after the core has performed an access, with ``reg_ack``
+       on its way or high
+     - The acknowledge is dropped at the assertion, and a request that
+       ``reg_req`` still holds is performed again after the release (section
+       7.1).
+     - ``regs``, core_reset_after_access
 
 7. Resets
 =========

@@ -27,7 +27,7 @@ include tools/unit_tools.mk
 # writes its vectors, its plusargs and kit models. The solver bench prints
 # no verdict of its own, so the model check of its event log follows, and
 # that check's closing line is the pass line.
-UNIT_RUNS := branch branch_resets covacc fft regs solver outq_seed1 outq_seed2 outq_seed3 outq_seed4
+UNIT_RUNS := branch branch_resets covacc fft regs seq solver outq_seed1 outq_seed2 outq_seed3 outq_seed4
 
 unit.branch.bench    := branch
 unit.branch.top      := tb_branch
@@ -65,6 +65,13 @@ unit.regs.seed     := 1
 unit.regs.vectors  :=
 unit.regs.plusargs :=
 unit.regs.models   :=
+
+unit.seq.bench    := seq
+unit.seq.top      := tb_fde_seq
+unit.seq.seed     := 1
+unit.seq.vectors  :=
+unit.seq.plusargs :=
+unit.seq.models   := $(UNIT_CELLS)
 
 # Eight blocks take every refresh quarter twice; the bench alone runs four
 unit.solver.bench    := solver
@@ -186,3 +193,56 @@ test-unit-outq-fault:
 	done
 	@echo "PASS test-unit-outq-fault: the latency assertion failed on every faulty copy" \
 	  | tee -a $(UNIT_FAULT_DIR)/report.txt
+
+# ---------------------------------------------------------------------------
+# Requests that meet, on faulty copies
+# ---------------------------------------------------------------------------
+
+# gen_fault.py of the regs and seq benches writes copies of the RTL, each
+# breaking the outcome of one or two cases of the interface's table. The
+# target passes only when the bench fails on every copy with an error of
+# each case that the copy names. The regs bench runs its directed cases
+# alone.
+UNIT_CASE_BENCHES   := regs seq
+UNIT_CASE_FAULT_DIR := $(UNIT_DIR)/cases_fault
+unit_case_top.regs  := tb_fde_regs
+unit_case_top.seq   := tb_fde_seq
+unit_case_args.regs := +transfers=0
+unit_case_args.seq  :=
+
+# Run in the recipe's loop, where files holds the bench's sources with the
+# copy in place of its original
+UNIT_CASE_RUN = timeout $(UNIT_TIMEOUT) $(call unit_sim,$(unit_case_top.$(1)),1,$$files $(UNIT_CELLS),$(unit_case_args.$(1)))
+
+.PHONY: test-unit-cases-fault
+
+test-unit-cases-fault:
+	@rm -rf $(UNIT_CASE_FAULT_DIR)
+	@mkdir -p $(UNIT_CASE_FAULT_DIR)
+	@$(foreach bench,$(UNIT_CASE_BENCHES),\
+	  python3 tests/unit/$(bench)/gen_fault.py --list > $(UNIT_CASE_FAULT_DIR)/$(bench).list || exit 1; \
+	  while read fault source cases; do \
+	    dir=$(UNIT_CASE_FAULT_DIR)/$(bench)/$$fault; \
+	    copy=$$dir/$$(basename $$source); \
+	    python3 tests/unit/$(bench)/gen_fault.py $$fault $$copy || exit 1; \
+	    files="$$(sed -e '/^\/\//d' -e '/^[[:space:]]*$$/d' tests/unit/$(bench)/files.f | grep -vx $$source) $$copy"; \
+	    $(call UNIT_CASE_RUN,$(bench)) > $$dir/sim.log 2>&1 < /dev/null; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then \
+	      echo "FAIL test-unit-cases-fault: the $(bench) bench passed the $$fault copy" \
+	        | tee -a $(UNIT_CASE_FAULT_DIR)/report.txt; \
+	      exit 1; \
+	    fi; \
+	    for case in $$cases; do \
+	      line=$$(grep -m 1 -E "ERROR.*CASE $$case[: ]" $$dir/sim.log); \
+	      if [ -z "$$line" ]; then \
+	        echo "FAIL test-unit-cases-fault: the $$fault copy failed without an error of case $$case, see $$dir/sim.log" \
+	          | tee -a $(UNIT_CASE_FAULT_DIR)/report.txt; \
+	        exit 1; \
+	      fi; \
+	      echo "$(bench) $$fault copy, exit $$status: $$(echo "$$line" | sed -e 's/^.*CASE /CASE /')" \
+	        | tee -a $(UNIT_CASE_FAULT_DIR)/report.txt; \
+	    done; \
+	  done < $(UNIT_CASE_FAULT_DIR)/$(bench).list; )
+	@echo "PASS test-unit-cases-fault: every faulty copy failed the case that it breaks" \
+	  | tee -a $(UNIT_CASE_FAULT_DIR)/report.txt

@@ -6,7 +6,6 @@
 
 module tb_fde_regs;
 
-  localparam integer TRANSFERS   = 4000;
   localparam real    CORE_HALF   = 3.6169;
   localparam real    REG_HALF    = 10.0;
   localparam real    CORE_RESET  = 8.0 * 2.0 * CORE_HALF;
@@ -378,6 +377,388 @@ module tb_fde_regs;
   endtask
 
   // ===========================================================================
+  // Directed cases: requests that meet on one register
+  // ===========================================================================
+
+  integer    case_checks;
+  integer    case_failures;
+  integer    offset;
+  integer    step_index;
+  integer    edge_index;
+  integer    core_accesses;
+  integer    core_cycle;
+  integer    first_access;
+  integer    access_cycle;
+  integer    pulse_cycle;
+  reg [80:0] outputs_in_access;
+  reg [80:0] outputs_after_access;
+  reg        live_counting;
+  reg [15:0] live_value;
+  reg [15:0] access_value;
+  reg [7:0]  case_addr;
+  reg [31:0] old_value;
+  reg [31:0] new_value;
+  reg        reset_hold;
+  real       reset_at;
+
+  task case_check;
+    input          condition;
+    input [255:0]  name;
+    input [1023:0] what;
+    begin
+      case_checks = case_checks + 1;
+      if (!condition) begin
+        case_failures = case_failures + 1;
+        errors        = errors + 1;
+        $display("ERROR CASE %0s at %0t: %0s", name, $time, what);
+      end
+    end
+  endtask
+
+  // Core cycle k after a core reset begins at the k-th rising edge that
+  // samples the raw reset high, as the specification counts them
+  always @(posedge clk_core) begin
+    core_cycle = raw_rst_core_n ? core_cycle + 1 : 0;
+  end
+
+  // Counts change in every core cycle while live_counting is set. The value
+  // of the access cycle is the one that the access's closing edge samples.
+  always @(negedge clk_core) begin
+    if (live_counting) begin
+      live_value  = live_value + 16'd1;
+      block_count = live_value;
+      skip_count  = ~live_value;
+    end
+    if (rst_core_n && dut.access) begin
+      core_accesses = core_accesses + 1;
+      access_value  = live_value;
+      if (first_access < 0) begin
+        first_access = core_cycle;
+      end
+      access_cycle      = core_cycle;
+      outputs_in_access = {ctrl_enable, arm_start, config_word, dload, pfloor};
+    end
+    if (rst_core_n && core_cycle == access_cycle + 1) begin
+      outputs_after_access = {ctrl_enable, arm_start, config_word, dload, pfloor};
+    end
+    if (rst_core_n && (arm_pulse || status_clear != 3'd0 || skip_clear)) begin
+      pulse_cycle = core_cycle;
+    end
+  end
+
+  // Both resets for their minimum lengths, released together
+  task fresh_start;
+    begin
+      raw_rst_core_n = 1'b0;
+      raw_rst_reg_n  = 1'b0;
+      #(REG_RESET + 3.0);
+      raw_rst_core_n = 1'b1;
+      raw_rst_reg_n  = 1'b1;
+      repeat (4) @(posedge clk_reg);
+      model_reset;
+    end
+  endtask
+
+  // A request raised 1 ns after a clk_reg edge and held, the acknowledge
+  // awaited and the request dropped; read_data holds the value returned
+  task raise_request;
+    input        write;
+    input [7:0]  addr;
+    input [31:0] data;
+    begin
+      @(posedge clk_reg);
+      #1;
+      reg_req   = 1'b1;
+      reg_write = write;
+      reg_addr  = addr;
+      reg_wdata = data;
+    end
+  endtask
+
+  task finish_request;
+    begin
+      wait_cycles = 0;
+      while (!reg_ack && wait_cycles <= TIMEOUT) begin
+        @(posedge clk_reg);
+        wait_cycles = wait_cycles + 1;
+      end
+      read_data = reg_rdata;
+      #1;
+      reg_req = 1'b0;
+      while (reg_ack) begin
+        @(posedge clk_reg);
+      end
+      repeat (2) @(posedge clk_reg);
+    end
+  endtask
+
+  task directed_cases;
+    begin
+      case_checks   = 0;
+      case_failures = 0;
+      core_accesses = 0;
+      live_counting = 1'b0;
+      live_value    = 16'd0;
+      hold_over_reset = 1'b0;
+      sat_race      = 1'b0;
+      sat_pulse     = 4'd0;
+      status_flags  = 3'b101;
+      armed         = 1'b1;
+      running       = 1'b0;
+      init_done     = 1'b1;
+      block_count   = 16'h1234;
+      skip_count    = 16'h0042;
+      block_exp     = 16'hA5C3;
+      fresh_start;
+
+      // Writes to read-only and unused addresses, and to STATUS without a
+      // sticky bit, change nothing and return the old value
+      for (step_index = 0; step_index < 256; step_index = step_index + 1) begin
+        case_addr = step_index;
+        if (case_addr == 8'h00 || case_addr == 8'h06 || case_addr == 8'h07 || case_addr == 8'h09 ||
+            case_addr > 8'h0A) begin
+          old_value     = expected_read(case_addr);
+          arm_pulses    = 0;
+          status_pulses = 0;
+          skip_pulses   = 0;
+          do_transfer(1'b1, case_addr, (case_addr == 8'h06) ? 32'hFFFFFFF8 : 32'hFFFFFFFF, 1'b0);
+          case_check(read_data == old_value, "write_to_unused_or_read_only", "write did not return the old value");
+          case_check(arm_pulses == 0 && status_pulses == 0 && skip_pulses == 0, "write_to_unused_or_read_only",
+                     "write to a read-only or unused address gave a write pulse");
+          do_transfer(1'b0, case_addr, 32'd0, 1'b0);
+          case_check(read_data == old_value, "write_to_unused_or_read_only",
+                     "read-only or unused address changed by a write");
+        end
+      end
+      for (step_index = 1; step_index < 11; step_index = step_index + 1) begin
+        do_transfer(1'b0, step_index[7:0], 32'd0, 1'b0);
+        case_check(read_data == expected_read(step_index[7:0]), "write_to_unused_or_read_only",
+                   "register changed by a write to another address");
+      end
+      case_check(ctrl_enable == model_ctrl && config_word == model_config && dload == model_dload &&
+                 pfloor == model_pfloor && arm_start == model_arm, "write_to_unused_or_read_only",
+                 "control output changed by a write to another address");
+
+      // Write data above bit 15 is ignored
+      do_transfer(1'b1, 8'h01, 32'hFFFF0001, 1'b0);
+      do_transfer(1'b1, 8'h02, 32'hABCD1234, 1'b0);
+      do_transfer(1'b1, 8'h03, 32'hFFFFFFFF, 1'b0);
+      do_transfer(1'b1, 8'h04, 32'h12345678, 1'b0);
+      do_transfer(1'b1, 8'h05, 32'h8765FFFF, 1'b0);
+      model_write(8'h01, 32'h00000001);
+      model_write(8'h02, 32'h00001234);
+      model_write(8'h03, 32'h0000FFFF);
+      model_write(8'h04, 32'h00005678);
+      model_write(8'h05, 32'h0000FFFF);
+      for (step_index = 1; step_index < 6; step_index = step_index + 1) begin
+        do_transfer(1'b0, step_index[7:0], 32'd0, 1'b0);
+        case_check(read_data == expected_read(step_index[7:0]), "write_data_above_bit_15",
+                   "write data above bit 15 not ignored");
+      end
+
+      // A write returns the value before it
+      for (step_index = 1; step_index < 6; step_index = step_index + 1) begin
+        old_value = expected_read(step_index[7:0]);
+        new_value = {16'd0, 16'h2461 * step_index[15:0]};
+        do_transfer(1'b1, step_index[7:0], new_value, 1'b0);
+        case_check(read_data == old_value, "write_returns_old_value", "write did not return the value before it");
+        model_write(step_index[7:0], new_value);
+        do_transfer(1'b0, step_index[7:0], 32'd0, 1'b0);
+        case_check(read_data == expected_read(step_index[7:0]), "write_returns_old_value", "write not performed");
+      end
+
+      // Register outputs change at the end of the access cycle, and the
+      // write pulses come in the cycle after it
+      for (step_index = 1; step_index < 9; step_index = step_index + 1) begin
+        case_addr   = step_index;
+        new_value   = {16'd0, 16'h1357 * step_index[15:0]};
+        pulse_cycle = -10;
+        do_transfer(1'b1, case_addr, new_value, 1'b0);
+        if (case_addr <= 8'h05) begin
+          case_check(outputs_in_access == {model_ctrl, model_arm, model_config, model_dload, model_pfloor},
+                     "bank_outputs_after_access", "register output changed before the end of the access cycle");
+          model_write(case_addr, new_value);
+          case_check(outputs_after_access == {model_ctrl, model_arm, model_config, model_dload, model_pfloor},
+                     "bank_outputs_after_access", "register output not changed in the cycle after the access");
+        end
+        if (case_addr == 8'h02 || case_addr == 8'h06 || case_addr == 8'h08) begin
+          case_check(pulse_cycle == access_cycle + 1, "bank_outputs_after_access",
+                     "write pulse not in the cycle after the access");
+        end
+      end
+
+      // A count read while it changes in every core cycle returns the
+      // value of the access cycle, whole
+      live_counting = 1'b1;
+      for (step_index = 0; step_index < 32; step_index = step_index + 1) begin
+        core_accesses = 0;
+        case_addr     = step_index[0] ? 8'h08 : 8'h07;
+        repeat (step_index % 5) @(posedge clk_core);
+        do_transfer(1'b0, case_addr, 32'd0, 1'b0);
+        case_check(core_accesses == 1, "read_while_count_changes", "not exactly one core access");
+        case_check(read_data == {16'd0, step_index[0] ? ~access_value : access_value}, "read_while_count_changes",
+                   "read did not return the count of the access cycle");
+      end
+      live_counting = 1'b0;
+
+      // SAT_COUNT cleared by a write whose access meets a saturated bin in
+      // the cycle before, the same cycle and the cycle after
+      for (offset = -1; offset <= 1; offset = offset + 1) begin
+        do_transfer(1'b1, 8'h0A, 32'd0, 1'b0);
+        repeat (5) begin
+          @(negedge clk_core);
+          sat_pulse = 4'hF;
+          @(negedge clk_core);
+          sat_pulse = 4'd0;
+        end
+        fork
+          do_transfer(1'b1, 8'h0A, 32'd0, 1'b0);
+          begin
+            @(negedge clk_core);
+            while (!(dut.u_req_sync.sync_meta[0] && !dut.req_sync && !dut.core_ack_q)) begin
+              @(negedge clk_core);
+            end
+            repeat (offset + 1) @(negedge clk_core);
+            sat_pulse = 4'hF;
+            @(negedge clk_core);
+            sat_pulse = 4'd0;
+          end
+        join
+        case_check(read_data == ((offset < 0) ? 32'h06060606 : 32'h05050505), "sat_clear_meets_bin",
+                   "clearing write did not return the count of its access cycle");
+        do_transfer(1'b0, 8'h0A, 32'd0, 1'b0);
+        case_check(read_data == ((offset < 0) ? 32'h00000000 : 32'h01010101), "sat_clear_meets_bin",
+                   "saturated bin next to the clearing write counted wrongly");
+      end
+
+      // A request held through a register reset is taken at the second
+      // edge after the edge that first samples the reset high
+      @(posedge clk_reg);
+      #3;
+      raw_rst_reg_n = 1'b0;
+      #2;
+      arm_pulses = 0;
+      raise_request(1'b1, 8'h02, 32'h00000055);
+      #(REG_RESET);
+      @(posedge clk_reg);
+      #5;
+      raw_rst_reg_n = 1'b1;
+      for (edge_index = 1; edge_index <= 3; edge_index = edge_index + 1) begin
+        @(posedge clk_reg);
+        #1;
+        case_check(dut.req_q == (edge_index == 3), "request_in_register_reset",
+                   "request not taken at the second edge after the release was first sampled");
+      end
+      case_check(dut.addr_hold_q == 8'h02 && dut.wdata_hold_q == 16'h0055, "request_in_register_reset",
+                 "held request registers not loaded");
+      finish_request;
+      case_check(arm_pulses == 1 && arm_start == 16'h0055, "request_in_register_reset",
+                 "write held through a register reset not performed once");
+      model_write(8'h02, 32'h00000055);
+
+      // A read held through a core reset returns the reset value, and a
+      // write is performed once after the release
+      do_transfer(1'b1, 8'h03, 32'h00001234, 1'b0);
+      @(posedge clk_reg);
+      #3;
+      raw_rst_core_n = 1'b0;
+      #2;
+      raise_request(1'b0, 8'h03, 32'd0);
+      for (edge_index = 0; edge_index < 8; edge_index = edge_index + 1) begin
+        @(posedge clk_reg);
+        #1;
+        case_check(!reg_ack, "request_in_core_reset", "reg_ack high during a core reset");
+      end
+      raw_rst_core_n = 1'b1;
+      finish_request;
+      model_reset;
+      case_check(read_data == 32'h0000C434, "request_in_core_reset", "read held through a core reset not served after it");
+
+      arm_pulses = 0;
+      raw_rst_core_n = 1'b0;
+      #2;
+      raise_request(1'b1, 8'h02, 32'h00000077);
+      #(CORE_RESET);
+      first_access   = -1;
+      raw_rst_core_n = 1'b1;
+      finish_request;
+      case_check(arm_pulses == 1 && arm_start == 16'h0077, "request_in_core_reset",
+                 "write held through a core reset not performed once");
+      case_check(first_access == 4, "arm_after_core_reset",
+                 "request held through a core reset not performed in cycle 4 after the release");
+      model_write(8'h02, 32'h00000077);
+
+      // A core reset while the acknowledge is on its way through its
+      // synchronizer, and while it is high: the acknowledge is dropped and
+      // the write still held is performed again after the release
+      for (step_index = 0; step_index < 2; step_index = step_index + 1) begin
+        arm_pulses = 0;
+        new_value  = step_index[0] ? 32'h00000044 : 32'h00000033;
+        raise_request(1'b1, 8'h02, new_value);
+        @(posedge clk_reg);
+        #1;
+        while (step_index[0] ? !reg_ack : !dut.u_ack_sync.sync_meta[0]) begin
+          @(posedge clk_reg);
+          #1;
+        end
+        case_check(arm_start == new_value[15:0], "core_reset_after_access", "write not performed before the reset");
+        raw_rst_core_n = 1'b0;
+        reset_at       = $realtime;
+        #0.5;
+        case_check(!reg_ack, "core_reset_after_access", "reg_ack high at the core reset");
+        for (edge_index = 0; edge_index < 2; edge_index = edge_index + 1) begin
+          @(posedge clk_reg);
+          #1;
+          case_check(!reg_ack, "core_reset_after_access", "reg_ack high during the core reset");
+        end
+        #(CORE_RESET - ($realtime - reset_at));
+        raw_rst_core_n = 1'b1;
+        arm_pulses     = 0;
+        finish_request;
+        case_check(arm_pulses == 1 && arm_start == new_value[15:0], "core_reset_after_access",
+                   "write not performed again after the core reset");
+      end
+      model_reset;
+      model_write(8'h02, 32'h00000044);
+
+      // Register reset at every point of a CONFIG write: the write is
+      // performed whole or not at all, and whole when the request is held
+      for (step_index = 0; step_index < 64; step_index = step_index + 1) begin
+        old_value  = {16'd0, 16'h1111 * (step_index[15:0] % 7) & 16'hF77F};
+        new_value  = {16'd0, (16'h0200 + 16'h0101 * step_index[15:0]) & 16'hF77F};
+        reset_hold = step_index[0];
+        reset_at   = 1.0 + 2.5 * (step_index / 2);
+        do_transfer(1'b1, 8'h03, old_value, 1'b0);
+        raise_request(1'b1, 8'h03, new_value);
+        #(reset_at);
+        raw_rst_reg_n = 1'b0;
+        if (!reset_hold) begin
+          reg_req   = 1'b0;
+          reg_write = $urandom;
+          reg_addr  = $urandom;
+          reg_wdata = $urandom;
+        end
+        #(REG_RESET);
+        raw_rst_reg_n = 1'b1;
+        if (reset_hold) begin
+          finish_request;
+        end else begin
+          repeat (12) @(posedge clk_reg);
+        end
+        do_transfer(1'b0, 8'h03, 32'd0, 1'b0);
+        if (reset_hold) begin
+          case_check(read_data == new_value, "register_reset_in_write", "held write not performed after the reset");
+        end else begin
+          case_check(read_data == new_value || read_data == old_value, "register_reset_in_write",
+                     "write torn by a register reset");
+        end
+      end
+
+      $display("regs bench: %0d directed checks, %0d failed", case_checks, case_failures);
+    end
+  endtask
+
+  // ===========================================================================
   // Sequence
   // ===========================================================================
 
@@ -396,6 +777,7 @@ module tb_fde_regs;
   integer    writes_checked;
   integer    sat_races;
   integer    addr_choice;
+  integer    transfers;
 
   // Watchdog
   initial begin
@@ -454,6 +836,11 @@ module tb_fde_regs;
     raw_rst_reg_n = 1'b1;
     repeat (3) @(posedge clk_reg);
 
+    // +transfers=N sets the random transfers, 4,000 unless given
+    if (!$value$plusargs("transfers=%d", transfers)) begin
+      transfers = 4000;
+    end
+
     // Reset values
     for (index = 0; index < 12; index = index + 1) begin
       transfer = transfer + 1;
@@ -464,7 +851,7 @@ module tb_fde_regs;
       end
     end
 
-    for (transfer = 1; transfer <= TRANSFERS; transfer = transfer + 1) begin
+    for (transfer = 1; transfer <= transfers; transfer = transfer + 1) begin
 
       // Live inputs and saturated bins change between transfers
       status_flags = $urandom;
@@ -597,8 +984,10 @@ module tb_fde_regs;
       check(arm_start == model_arm, "arm_start differs");
     end
 
+    directed_cases;
+
     $display("regs bench: %0d transfers, %0d reads and %0d writes checked exactly, %0d core resets, %0d register resets, %0d clear races, %0d errors",
-             TRANSFERS, reads_checked, writes_checked, resets_core, resets_reg, sat_races, errors);
+             transfers, reads_checked, writes_checked, resets_core, resets_reg, sat_races, errors);
     $display("regs bench: clk_reg cycles from request to acknowledge %0d to %0d, from release to acknowledge low %0d to %0d",
              ack_min, ack_max, release_min, release_max);
     if (errors != 0) begin
