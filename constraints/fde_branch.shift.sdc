@@ -16,6 +16,9 @@ create_clock -name clk_radio -period $shift_period [get_ports clk_radio]
 set_clock_uncertainty -setup 1.2  [get_clocks {clk_core clk_radio}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_radio}]
 
+# Clock-path transition limit, far below Liberty's data-pin limit
+set_max_transition 0.25 -clock_path [all_clocks]
+
 # Scan enable on: flops take scan data, every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 # Scan mode on: the reset ports drive every domain's reset directly

@@ -20,6 +20,9 @@ set_clock_uncertainty -setup 0.9766 [get_clocks clk_radio]
 set_clock_uncertainty -setup 0.6    [get_clocks clk_reg]
 set_clock_uncertainty -hold  0.05   [get_clocks {clk_core clk_radio clk_reg}]
 
+# Clock-path transition limit, far below Liberty's data-pin limit
+set_max_transition 0.25 -clock_path [all_clocks]
+
 # Scan enable off: flops take functional data, clock gates follow enables
 set_case_analysis 0 [get_ports scan_en]
 # Scan mode off: each reset synchronizer drives its domain's reset

@@ -920,6 +920,33 @@ too, and draws most of the idle power of the standard cells. The register port's
 stays in the strip, and the radio clock reaches the branches through the
 west channel.
 
+Every clock path of both levels is limited to a transition of 0.25 ns at
+the slow corner, in each mode's SDC (``set_max_transition -clock_path``).
+The limit follows from the sinks' characterization and the skew target.
+The table gives the figures that set it, from the kit's slow-corner
+Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Memory clock pin, characterized up to
+     - 0.595 ns
+   * - Flop clock-to-output, load 23 fF, clock slew 0.097 ns and 0.25 ns
+     - 0.388 ns and 0.449 ns
+   * - Liberty's limit on data pins
+     - 2.507 ns
+
+A sink at the limit crosses mid-swing about half its slew later than a
+sink at the tree's sharpest edge (about 0.08 ns), and its flops launch
+0.06 ns later. Together that is about 0.14 ns, under a quarter of the
+0.6 ns skew target, and the limit stays inside the memories' tables. Left
+to the SDC's limit, the tree builder aims the leaves at two thirds of it,
+so the leaves aim at a third of it (0.084 ns). The trunk's long wires and
+sign-off's maximum RC then stay under the limit.
+
 11.2 Power
 ----------
 

@@ -30,10 +30,14 @@ detailed_placement
 # The kit's fanout limit of 8 binds the tree too, so no leaf cluster holds
 # more than 8 sinks. The skew bound keeps the tree builder from spending
 # skew on data paths, since the top balances its tree against this one.
+# The leaves aim at a third of the SDC's clock-path limit, since the
+# builder's estimate leaves out the trunk's long wires and sign-off's
+# maximum RC; left to the SDC, it aims at two thirds of the limit.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -sink_clustering_size      8 \
   -distance_between_buffers  100 \
+  -max_slew                  0.0836 \
   -max_skew                  0.15 \
   -apply_ndr                 none
 source $::env(FLOW_DIR)/supply_check.tcl
