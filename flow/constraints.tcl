@@ -90,3 +90,12 @@ set_timing_derate -late  1.05
 
 # Layer and via parasitics
 source $platform_dir/setRC.tcl
+
+# The platform's vias have a tenth of the resistance that the technology
+# LEF gives, and sign-off extracts with the LEF's, so estimates and the
+# final extraction take the LEF's values (ohms)
+set via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+dict for {via ohms} $via_ohms {
+  set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+  [[ord::get_db_tech] findLayer $via] setResistance $ohms
+}

@@ -255,11 +255,24 @@ foreach {left right} [list $margin_x $strip_left $strip_right [expr {$margin_x +
   $blockage setSoft
 }
 
-# The output queue stays at the mouth of the east channel, so that its
-# registers drive the spectrum pins over the channel alone
+# Each channel's buses fan out where it meets the strip, and the branches'
+# pins along the strip's edges turn there too. Global routing overflowed at
+# both mouths with cells up to the edge, so each mouth keeps a funnel of
+# free rows, 40 um deep and 20 um wider than the channel on each side.
+set mouth_depth 40.0
+set mouth_flare 20.0
+foreach {left right} [list $strip_left [expr {$strip_left + $mouth_depth}] [expr {$strip_right - $mouth_depth}] $strip_right] {
+  set blockage [odb::dbBlockage_create $block \
+    [database_units $left]  [database_units [expr {$channel_bottom - $mouth_flare}]] \
+    [database_units $right] [database_units [expr {$north_y + $mouth_flare}]]]
+  $blockage setSoft
+}
+
+# The output queue stays behind the mouth of the east channel, so that its
+# registers drive the spectrum pins over the funnel and the channel alone
 set queue_width  160.0
 set queue_height 200.0
-set queue_right  [expr {$strip_right - $macro_halo}]
+set queue_right  [expr {$strip_right - $mouth_depth}]
 set queue_middle [expr {$channel_bottom + $channel / 2.0}]
 set queue_region [odb::dbRegion_create $block output_queue]
 $queue_region setRegionType INCLUSIVE

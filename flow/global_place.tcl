@@ -7,7 +7,12 @@ read_db $layout_dir/scan_swap.odb
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/layers.tcl
 
-global_placement -timing_driven -routability_driven -density 0.6 -random_seed 1
+# The top's cells swell until the routes fill 80% of the capacity, not
+# all of it, since timing repair, hold buffers and the port buffers add
+# wires after placement, and the top's global routes were left short
+set route_target [dict get {fde_branch 1.0 fde_top 0.8} $level]
+global_placement -timing_driven -routability_driven -density 0.6 -random_seed 1 \
+  -routability_target_rc_metric $route_target
 
 source $::env(FLOW_DIR)/supply_check.tcl
 save_stage gpl

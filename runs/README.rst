@@ -59,6 +59,19 @@ branch_09_gates       fde_branch final     0.000     0.000     0.000     0      
 branch_10_repair      fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.4%   0.02%
 top_07_route          fde_top    final     0.000     0.000     0.000     6         0        3944.64 x 1685.88, 53.3%  \-
 top_08_ports          fde_top    final     0.000     0.000     0.000     6         0        3944.64 x 1685.88, 53.3%  0.07%
+top_09_slew           fde_top    grt       0.000     0.000     0.000     170       not run  3944.64 x 1685.88, 53.3%  \-
+top_10_leaves         fde_top    grt       0.000     0.000     0.000     19        not run  3944.64 x 1685.88, \-     \-
+top_11_mouths         fde_top    grt       0.000     0.000     0.000     9         not run  3944.64 x 1685.88, 53.3%  \-
+top_12_flares         fde_top    grt       0.000     0.000     0.000     10        not run  3944.64 x 1685.88, 53.2%  \-
+top_13_padding        fde_top    grt       0.000     0.000     0.000     13        not run  3944.64 x 1685.88, 53.2%  \-
+top_14_target         fde_top    final     0.000     0.000     0.000     5         0        3944.64 x 1685.88, 53.4%  \-
+top_15_grid           fde_top    grt       0.000     0.000     0.000     17        not run  3944.64 x 1685.88, \-     \-
+top_16_sides          fde_top    grt       0.000     0.000     0.000     10        not run  3944.64 x 1685.88, \-     \-
+top_17_target         fde_top    grt       0.000     0.000     0.000     10        not run  3944.64 x 1685.88, \-     \-
+top_18_reroute        fde_top    grt       0.000     0.000     0.000     19        not run  3944.64 x 1685.88, \-     \-
+branch_11_vias        fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.5%   \-
+top_19_vias           fde_top    final     0.000     0.000     0.000     13        0        3944.64 x 1685.88, 53.8%  \-
+top_20_columns        fde_top    grt       \-        \-        \-        70397     not run  3944.64 x 1685.88, \-     \-
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -100,6 +113,22 @@ top_08_ports passes the whole sign-off run with the configuration of
 top_08_signoff, which lists the ignored upper half of ``reg_wdata`` and the
 branches' reset pins.
 
+From top_09_slew on, every SDC limits clock paths to 0.25 ns. That limit
+loosened the tree builder's leaf aim and overflowed the top's east channel
+mouth, so from top_10_leaves on the leaves aim at a third of it. The runs
+from top_11_mouths to top_20_columns are the attempts at the top's
+global-route overflow, each on the placement of the run that its record
+names. Funnels at both channel mouths and a routability aim of 80%
+(top_14_target) cleared the channel mouths and gave the least overflow, 5
+tracks. The rest stays at the junctions of the memory stacks' pin channels
+with the logic beside the stacks, and moves by a few tracks with any change
+of placement. branch_11_vias and top_19_vias add the technology LEF's via
+resistance to the flow's estimates and extraction, so that the flow's
+final setup slack agrees with sign-off's, and are the current databases of
+both levels. Their overflow is 13 tracks on 13 edges at the top and none at
+the branch, all with free tracks, and detailed routing ends with no
+violation.
+
 3. Records
 ==========
 
@@ -133,6 +162,12 @@ The runs that decided something have a record each:
   timing, clock tree across the levels, utilization, gated share, scan
   shift, four-state run, idle power, strict antenna rules) and their faulty
   inputs.
+* ``top_09_slew.rst`` and ``top_10_leaves.rst``: the clock-path limit in
+  the SDCs and the tree's leaf aim.
+* ``top_11_mouths.rst`` to ``top_20_columns.rst``: the attempts at the top's
+  global-route overflow, one record a run, failed ones included.
+* ``branch_11_vias.rst`` and ``top_19_vias.rst``: the via resistance of the
+  technology LEF in the flow, and the current databases.
 
 4. Pictures
 ===========
