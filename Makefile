@@ -47,17 +47,19 @@ equivalence: $(EQUIVALENCE_DONE)
 # Targets of the specification that the sign-off command does not measure,
 # each judged by a script of the project on the routed levels
 OWN_CHECKS := check-flat-timing check-clock-tree check-clock-slew check-utilization check-gated-share \
-  check-scan-shift check-four-state check-idle-power check-streams check-antenna-strict
+  check-scan-shift check-four-state check-idle-power check-streams check-handoff-sdc check-antenna-strict
 
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --record
 
 # Both levels to GDS with their hand-off views, then the sign-off command on
 # each level, the branch first since the top reads its report. Both levels
-# run, and the target fails if either failed.
+# run, and the target fails if either failed. Each run records its figures
+# in runs/signoff.csv.
 signoff-levels: handoff
 	@status=0; \
 	for level in fde_branch fde_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
 

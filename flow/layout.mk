@@ -264,29 +264,169 @@ $(TOP_LEF) $(TOP_LIBS) &: $(TOP_FINAL).odb $(BRANCH_LEF) $(BRANCH_LIBS) flow/vie
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Each level's GDS, abstract, timing view of each corner, netlist, extracted
-# parasitics and the SDC of each mode, in one folder a level. The SDCs keep
-# their folder, since each sources its crossings file by that path.
-.PHONY: handoff
+# Each level's GDS, abstract, netlist, timing view and extraction of each
+# corner, and the SDC of each mode, in one folder a level with a manifest.
+# Each SDC is written to stand alone: the budgets' reference pins are
+# written out and the crossings file is inlined.
+.PHONY: handoff check-handoff-sdc test-handoff-sdc
 
-HANDOFF := $(LAYOUT_BUILD)/handoff
+HANDOFF         := $(LAYOUT_BUILD)/handoff
+HANDOFF_WORK    := $(LAYOUT_BUILD)/handoff-work
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_THREADS ?= 1
+SIGNOFF_HOME    ?= /opt/signoff
+SIGNOFF_HELPER  := $(SIGNOFF_HOME)/sdc.tcl
 
 handoff_views.fde_branch := $(BRANCH_FINAL).gds $(BRANCH_LEF) $(BRANCH_LIBS)
 handoff_views.fde_top    := $(TOP_FINAL).gds $(TOP_LEF) $(TOP_LIBS)
 
+# Views that a timing session of the level reads besides the kit's
+handoff_timing_views.fde_top := $(BRANCH_LEF) $(BRANCH_LIBS)
+
+# The project's extraction of each RC corner, made as sign-off makes its
+# own: max at slow, nominal at typ and min at fast (checks/timing).
+# HANDOFF_SPEFS.LEVEL lists the hand-off's, one file a corner in the order
+# of HANDOFF_CORNERS.
+handoff_spef = $(BUILD)/checks/timing/parasitics/$(1)_$(2).spef
+
+HANDOFF_SPEFS.fde_branch ?= $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,fde_branch,$(corner)))
+HANDOFF_SPEFS.fde_top    ?= $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,fde_top,$(corner)))
+
+# $(call handoff_env,LEVEL,CORNERS,SPEFS): a timing session of the routed
+# level with the parasitics of each corner
+handoff_env = $(call layout_env,$(1)) HANDOFF_CORNERS="$(strip $(2))" HANDOFF_SPEFS="$(strip $(3))" \
+  HANDOFF_NETLIST=$(LAYOUT_BUILD)/$(1)/layout/final.v
+
+# $(call handoff_run,LOG,SCRIPT): the sessions run in the sign-off
+# command's timer, so that the helper picks its pins as in sign-off
+handoff_run = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit $(2) > $(1) 2>&1 || \
+  { echo "session $(2) stopped, see $(1):"; grep -h -A1 '^Error' $(1); exit 1; }
+
+# ---------------------------------------------------------------------------
+# Stand-alone SDCs
+# ---------------------------------------------------------------------------
+
+# The helper chooses each reference pin on the routed netlist with the
+# extraction of every corner loaded
+define handoff_sdc
+$(HANDOFF_WORK)/sdc/$(1).$(2).sdc: constraints/$(1).$(2).sdc $(wildcard constraints/$(1).crossings.sdc) \
+    $(LAYOUT_BUILD)/$(1)/layout/final.odb $(HANDOFF_SPEFS.$(1)) $(handoff_timing_views.$(1)) \
+    scripts/handoff_sdc.tcl scripts/handoff_design.tcl
+	@mkdir -p $(HANDOFF_WORK)/sdc
+	@test $(words $(HANDOFF_SPEFS.$(1))) -eq $(words $(HANDOFF_CORNERS)) || \
+	  { echo "handoff: HANDOFF_SPEFS.$(1) needs one SPEF for each of $(HANDOFF_CORNERS)"; exit 1; }
+	@echo "handoff: $(1) $(2) SDC"
+	@$$(call handoff_env,$(1),$(HANDOFF_CORNERS),$(HANDOFF_SPEFS.$(1))) SDC=constraints/$(1).$(2).sdc \
+	  SIGNOFF_HELPER=$(SIGNOFF_HELPER) HANDOFF_SDC=$$@ \
+	  $$(call handoff_run,$(HANDOFF_WORK)/sdc/$(1).$(2).log,scripts/handoff_sdc.tcl)
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# ---------------------------------------------------------------------------
+# Hand-off folders
+# ---------------------------------------------------------------------------
+
+# The manifest gives the SHA-256 of every file and the commit of the
+# checkout, with its uncommitted changes
+handoff_spef_pairs = $(join $(addsuffix :,$(HANDOFF_CORNERS)),$(HANDOFF_SPEFS.$(1)))
+
 define handoff_level
-$(HANDOFF)/$(1)/done: $(handoff_views.$(1)) $(LAYOUT_BUILD)/$(1)/layout/final.odb \
-    $(wildcard constraints/$(1).*.sdc)
+$(HANDOFF)/$(1)/done: $(handoff_views.$(1)) $(LAYOUT_BUILD)/$(1)/layout/final.odb $(HANDOFF_SPEFS.$(1)) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc/$(1).$(mode).sdc) scripts/handoff_manifest.py
 	@rm -rf $(HANDOFF)/$(1)
 	@mkdir -p $(HANDOFF)/$(1)/constraints
 	cp $(handoff_views.$(1)) $(HANDOFF)/$(1)/
-	cp $(LAYOUT_BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(LAYOUT_BUILD)/$(1)/layout/final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(wildcard constraints/$(1).*.sdc) $(HANDOFF)/$(1)/constraints/
 	mv $(HANDOFF)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cd $(HANDOFF)/$(1) && sha256sum $(1).* $(1)_*.lib constraints/* > SHA256SUMS
+	cp $(LAYOUT_BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	$(foreach pair,$(call handoff_spef_pairs,$(1)),cp $(lastword $(subst :, ,$(pair))) $(HANDOFF)/$(1)/$(1)_$(firstword $(subst :, ,$(pair))).spef;)
+	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc/$(1).$(mode).sdc) $(HANDOFF)/$(1)/constraints/
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF)/$(1) --level $(1)
 	@touch $$@
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(level))))
 
 handoff: $(HANDOFF)/fde_branch/done $(HANDOFF)/fde_top/done
+
+# ---------------------------------------------------------------------------
+# Hand-off SDC check
+# ---------------------------------------------------------------------------
+
+# Every port budget of a hand-off SDC must give the slack that the SDC
+# with the helper gives, within the limit in ps, at each corner in a
+# session of its own, as in sign-off. The hand-off SDC is read with the
+# sign-off installation hidden: a private mount namespace puts an empty
+# file system over it. The routed results are order-only prerequisites,
+# so their dates start no layout stage.
+HANDOFF_CHECK       := $(HANDOFF_WORK)/check
+HANDOFF_FAULT       := $(HANDOFF_WORK)/fault
+HANDOFF_SLACK_LIMIT := 5
+
+# Sign-off's own extraction of each corner
+signoff_corner.slow := slow_1p08V_125C
+signoff_corner.typ  := typ_1p20V_25C
+signoff_corner.fast := fast_1p32V_m40C
+signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(signoff_corner.$(2)).spef
+
+handoff_hidden = unshare --mount --propagation private \
+  sh -c 'mount -t tmpfs -o size=4k,mode=0555 hidden $(SIGNOFF_HOME) && exec "$$@"' hidden
+
+# $(call handoff_slacks,LEVEL,MODE,CORNER,SDC,RESULT,HIDDEN): one session's
+# port slacks; HIDDEN names the helper that must be out of reach
+handoff_slacks = $(call handoff_env,$(1),$(3),$(call signoff_spef,$(1),$(3))) SDC=$(4) SLACK_MODE=$(2) \
+  SLACK_RESULT=$(5) SLACK_HIDDEN=$(6) $(if $(6),$(handoff_hidden)) \
+  $(call handoff_run,$(basename $(5)).log,scripts/handoff_port_slacks.tcl)
+
+define handoff_check_session
+$(HANDOFF_CHECK)/$(1).$(2).$(3).signoff.slacks: constraints/$(1).$(2).sdc $(wildcard constraints/$(1).crossings.sdc) \
+    $(call signoff_spef,$(1),$(3)) scripts/handoff_port_slacks.tcl scripts/handoff_design.tcl \
+    | $(LAYOUT_BUILD)/$(1)/layout/final.odb $(handoff_timing_views.$(1))
+	@mkdir -p $(HANDOFF_CHECK)
+	@echo "check-handoff-sdc: $(1) $(2) $(3) with the helper"
+	@$$(call handoff_slacks,$(1),$(2),$(3),constraints/$(1).$(2).sdc,$$@,)
+
+$(HANDOFF_CHECK)/$(1).$(2).$(3).handoff.slacks: $(HANDOFF)/$(1)/done \
+    $(call signoff_spef,$(1),$(3)) scripts/handoff_port_slacks.tcl scripts/handoff_design.tcl \
+    | $(LAYOUT_BUILD)/$(1)/layout/final.odb $(handoff_timing_views.$(1))
+	@mkdir -p $(HANDOFF_CHECK)
+	@echo "check-handoff-sdc: $(1) $(2) $(3) stand-alone"
+	@$$(call handoff_slacks,$(1),$(2),$(3),$(HANDOFF)/$(1)/constraints/$(1).$(2).sdc,$$@,$(SIGNOFF_HELPER))
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_check_session,$(level),$(mode),$(corner))))))
+
+handoff_check_results = $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach kind,signoff handoff,$(HANDOFF_CHECK)/$(level).$(mode).$(corner).$(kind).slacks))))
+
+check-handoff-sdc: $(handoff_check_results)
+	@$(PYTHON_EXE) scripts/handoff_port_check.py --limit-ps $(HANDOFF_SLACK_LIMIT) \
+	  --report $(HANDOFF_CHECK)/port_slacks.rpt $(handoff_check_results)
+
+# The check must fail on a copy of the branch's functional hand-off SDC
+# with 50 ps more on its first output budget, and on one whose first
+# output hold budget is dropped, each timed at the slow corner
+handoff_fault_sdc := $(HANDOFF)/fde_branch/constraints/fde_branch.func.sdc
+handoff_fault_reference := $(HANDOFF_CHECK)/fde_branch.func.slow.signoff.slacks
+
+# $(call handoff_expect_failure,FAULT,MESSAGE)
+handoff_expect_failure = \
+  $(call handoff_slacks,fde_branch,func,slow,$(HANDOFF_FAULT)/$(1).sdc,$(HANDOFF_FAULT)/$(1).slacks,$(SIGNOFF_HELPER)); \
+  if $(PYTHON_EXE) scripts/handoff_port_check.py --limit-ps $(HANDOFF_SLACK_LIMIT) --report $(HANDOFF_FAULT)/$(1).rpt \
+    $(handoff_fault_reference) $(HANDOFF_FAULT)/$(1).slacks > /dev/null; then \
+    echo "test-handoff-sdc: $(1) passed the check"; exit 1; fi; \
+  tail -1 $(HANDOFF_FAULT)/$(1).rpt | grep -q '$(2)' || \
+    { echo "test-handoff-sdc: $(1) failed without '$(2)':"; tail -1 $(HANDOFF_FAULT)/$(1).rpt; exit 1; }; \
+  echo "test-handoff-sdc: $(1) fails: $$(tail -1 $(HANDOFF_FAULT)/$(1).rpt)"
+
+test-handoff-sdc: $(handoff_fault_reference) $(HANDOFF)/fde_branch/done
+	@mkdir -p $(HANDOFF_FAULT)
+	@sed -E '0,/^set_output_delay .* -max /{/^set_output_delay .* -max /s/(-max +)([^ ]+)/\1[expr {\2 + 0.05}]/}' \
+	  $(handoff_fault_sdc) \
+	  > $(HANDOFF_FAULT)/changed_budget.sdc
+	@sed -E '0,/^set_output_delay .* -min /{/^set_output_delay .* -min /d}' $(handoff_fault_sdc) \
+	  > $(HANDOFF_FAULT)/dropped_budget.sdc
+	@! cmp -s $(handoff_fault_sdc) $(HANDOFF_FAULT)/changed_budget.sdc && \
+	  ! cmp -s $(handoff_fault_sdc) $(HANDOFF_FAULT)/dropped_budget.sdc || \
+	  { echo "test-handoff-sdc: $(handoff_fault_sdc) has no output budget to change"; exit 1; }
+	@$(call handoff_expect_failure,changed_budget,^FAIL check-handoff-sdc: [1-9][0-9]* port slacks differ)
+	@$(call handoff_expect_failure,dropped_budget,^FAIL check-handoff-sdc: .* [1-9][0-9]* port checks missing)
