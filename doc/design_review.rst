@@ -165,3 +165,83 @@ or run that covers it, and its state. Run names are the testbench's
        every branch has left reset (specification 5.1).
      - run ``radio_reset``
      - closed
+
+2. Findings on the signed-off layouts
+=====================================
+
+The layouts, constraints and records that gave SIGNOFF PASS at commit
+0c0c108 were read again, which gave the findings R18 to R23. The table
+gives them in the form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 25 22 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R18
+     - The top's global route left 6 tracks over the adjusted capacity on 6
+       gcell edges, which only detailed routing happened to clear.
+     - minor
+     - Funnels free of cells at both channel mouths and a routability aim of
+       80% in the top's global placement cleared the channel mouths. Seven
+       further attempts at the memory stacks' corners are recorded.
+     - runs top_11_mouths to top_20_columns; top_19_vias ends with 13 tracks
+       on 13 edges, all with free tracks, and no router violation
+     - open
+   * - R19
+     - The flat timing of the die read one extraction at both corners, so
+       its hold margins (+0.005 ns slow, +0.022 ns fast) did not show what
+       sign-off's RC corners give.
+     - moderate
+     - Each level is extracted at each corner with its own RC, maximum at
+       slow and minimum at fast, and every flat session reads its corner's
+       parasitics.
+     - ``check-flat-timing``, ``check-clock-tree``
+     - closed
+   * - R20
+     - No SDC limited the slew on clock paths, so a weak tree would pass
+       every check.
+     - moderate
+     - A limit of 0.25 ns on every clock path of both levels, derived in
+       the specification (section 11.1); the tree's leaves aim at a third of
+       it.
+     - sign-off's electrical check reads the limit; ``check-clock-slew`` reads
+       every clock pin of the die at three corners in both modes, and fails
+       on a weak tree driver or an SDC without the limit
+     - closed
+   * - R21
+     - Every SDC sources the sign-off command's helper by its absolute path,
+       so the hand-off SDCs do not load outside this machine.
+     - serious
+     - ``make handoff`` writes each mode's SDC with the budgets resolved to
+       the routed reference pins and the crossing exceptions inlined.
+     - ``check-handoff-sdc`` (port slacks within 5 ps of the SDC with the
+       helper, with the installation hidden); ``test-handoff-sdc``
+     - closed
+   * - R22
+     - Twelve mutants survived, each argued unobservable, and one of them
+       (``STATUS[10]`` rising a cycle early after a core reset) changed a
+       cycle that the specification left open.
+     - moderate
+     - The specification and the model fix the cycle of the rise (section
+       7.4), and every run reads ``STATUS`` at that cycle. The other eleven
+       change nothing at the ports, which is all that the bench sees, and
+       keep their written arguments.
+     - sign-off's mutants: branch control 16 of 20 (15 before), the rest as
+       before; ``tests/README.rst``, section 5
+     - closed
+   * - R23
+     - The flow timed and extracted vias at a tenth of the technology LEF's
+       resistance, so the startpoint net of the top's worst setup path had
+       67 ohm in the flow's extraction against 479 ohm in sign-off's.
+     - moderate
+     - The flow takes the LEF's via resistance for estimates and extraction
+       at both levels.
+     - runs branch_11_vias and top_19_vias (flow and sign-off setup within
+       1 ps)
+     - closed

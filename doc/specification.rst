@@ -674,6 +674,18 @@ starts. The diagonal loading and the pivot floor reset to 64 and 16. A pivot
 floor written as 0 acts as 1. Covariance updates begin with the first started
 block.
 
+Core cycle k after the release is the cycle that begins at the k-th rising
+edge of ``clk_core`` that samples ``rst_core_n`` high. When the release
+reaches every reset synchronizer of both levels ahead of the same edge, they
+release in cycle 2, and both passes write in cycles 2 to 257. The branches
+raise ``init_done`` in cycle 258, the top registers it in cycle 259 and sets
+its own flag in cycle 260. ``STATUS[10]`` then reads 0 in a read whose access
+(FDE equalizer: interface, section 4) falls in cycles 1 to 259, and 1 from
+cycle 260 on. A branch synchronizer that takes the release one edge before or
+after the top's moves the rise to cycle 259 or 261. The pilot queue and the
+start decisions wait for the same flag. The reference model holds cycle 260
+as ``ZEROED_CYCLE``.
+
 7.5 Configuration
 -----------------
 

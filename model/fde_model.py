@@ -26,6 +26,13 @@ BLOCK_CYCLES = 4472     # block done
 LFSR_SEED    = 0xACE1
 LFSR_TAPS    = 0xB400
 
+# STATUS[10] reads 1 from this core cycle after a core reset, cycle 1 being
+# the one that begins at the first clk_core edge that samples rst_core_n high
+# at every synchronizer: two cycles of reset synchronizer, the zeroing pass,
+# then the top's register of the branches' flags and its own
+ZERO_PASS    = 256
+ZEROED_CYCLE = 2 + ZERO_PASS + 2
+
 # register reset values
 DEFAULTS = dict(out_exp=4, mu=3, nu=4, w_exp=12, dload=64, pfloor=16)
 

@@ -348,7 +348,7 @@ class Run:
 
     def write(self):
         end = len(self.expected) if self.alt_end is None else self.alt_end
-        header = [(OPS['HEADER'], end, self.watchdog(), 0, self.number, 'header')]
+        header = [(OPS['HEADER'], end, self.watchdog(), fde_model.ZEROED_CYCLE, self.number, 'header')]
         commands = header + self.cmds + [(OPS['END'], 0, 0, 0, 0, 'end')]
         assert len(commands) <= 4096 and len(self.samples) <= 8192
         assert len(self.pilot) <= 16384 and len(self.expected) <= 16384

@@ -69,6 +69,7 @@ module fde_top_tb;
   localparam int  LATE_CHIPS       = 4;
   localparam int  R3_SILENCE       = 16;
   localparam int  R3_GAP_MAX       = 800;
+  localparam real ZEROED_MARGIN    = 0.5;
 
   // BLOCK_EXP takes the new exponents in block cycle 2,138 (branch register
   // at the end of 2,136, then the top's input register) and bin 0 is offered
@@ -170,6 +171,15 @@ module fde_top_tb;
   real    core_release_at  = -1.0;
   real    radio_release_at = -1.0;
   real    reg_release_at   = -1.0;
+
+  real    core_edge_time   = 0.0;
+  real    core_edge_step   = 0.0;
+  real    reg_edge_time    = 0.0;
+  longint core_release_cycle = 0;
+
+  int     zeroed_cycle    = 0;
+  int     zeroed_access   = 0;
+  real    zeroed_take     = -1.0;
 
   int     radio_after     = 0;
   int     epoch_chips     = 0;
@@ -309,6 +319,8 @@ module fde_top_tb;
 
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
+    core_edge_step = $realtime - core_edge_time;
+    core_edge_time = $realtime;
     if (watchdog_limit > 0 && core_cycle > watchdog_limit) begin
       error_msg($sformatf("watchdog: run exceeded %0d core cycles, waiting for %s", watchdog_limit,
                           where_exp(exp_ptr)));
@@ -318,6 +330,7 @@ module fde_top_tb;
     if (!rst_core_n && core_release_at > 0.0 && $realtime >= core_release_at - 0.01) begin
       rst_core_n = 1'b1;
       core_release_at = -1.0;
+      core_release_cycle = core_cycle;
     end
   end
 
@@ -336,6 +349,7 @@ module fde_top_tb;
   end
 
   always @(posedge clk_reg) begin
+    reg_edge_time = $realtime;
     #(REG_PERIOD / 4.0);
     if (!rst_reg_n && reg_release_at > 0.0 && $realtime >= reg_release_at - 0.01) begin
       rst_reg_n = 1'b1;
@@ -732,6 +746,78 @@ module fde_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // STATUS read at the rise of zeroing done after the power-on reset
+  // ---------------------------------------------------------------------------
+
+  // Core cycle k after a release begins at the k-th rising edge that samples
+  // rst_core_n high, and the core performs a read in the second core cycle
+  // after the clk_reg edge that takes it. The power-on release is therefore
+  // placed so that a clk_reg edge falls inside cycle zeroed_access - 1, clear
+  // of both core edges, and the request is taken at that edge.
+  function automatic real plan_core_release(input int access);
+    real release_edge;
+    real low;
+    real high;
+    real take;
+    for (int extra = 4; extra < 8; extra++) begin
+      release_edge = core_edge_time + real'(extra) * core_edge_step;
+      low = release_edge + real'(access - 2) * core_edge_step + ZEROED_MARGIN;
+      high = release_edge + real'(access - 1) * core_edge_step - ZEROED_MARGIN;
+      take = reg_edge_time + REG_PERIOD * $ceil((low - reg_edge_time) / REG_PERIOD);
+      if (take <= high) begin
+        zeroed_take = take;
+        return release_edge + core_edge_step / 4.0;
+      end
+    end
+    zeroed_take = -1.0;
+    return core_edge_time + 4.0 * core_edge_step + core_edge_step / 4.0;
+  endfunction
+
+  task automatic zeroed_read();
+    real    take_time;
+    longint access;
+    int     waited;
+    bit     done;
+    logic [31:0] rdata;
+
+    if (zeroed_take < 0.0) begin
+      error_msg($sformatf("no clk_reg edge found for a STATUS read in core cycle %0d", zeroed_access));
+      return;
+    end
+    #(zeroed_take - 1.25 * REG_PERIOD - $realtime);
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = 8'h06;
+    @(posedge clk_reg);
+    take_time = $realtime;
+    access = core_cycle + 2 - core_release_cycle;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > REG_ACK_MAX) begin
+        error_msg($sformatf("register 0x06: no acknowledge in %0d register cycles", REG_ACK_MAX));
+        finish_run();
+      end
+    end while (!reg_ack);
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    while (reg_ack)
+      @(negedge clk_reg);
+
+    done = access >= longint'(zeroed_cycle);
+    $display("[%0d] %s: STATUS read in core cycle %0d after the release, zeroing done %0d", core_cycle,
+             test_name, access, rdata[10]);
+    if (take_time - zeroed_take > 0.01 || zeroed_take - take_time > 0.01 || access != longint'(zeroed_access))
+      error_msg($sformatf("STATUS read planned for core cycle %0d after the release was performed in cycle %0d",
+                          zeroed_access, access));
+    else if (rdata[10] != done)
+      error_msg($sformatf("STATUS[10] read %0d in core cycle %0d after the release, expected %0d (1 from cycle %0d)",
+                          rdata[10], access, done, zeroed_cycle));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Command interpreter
   // ---------------------------------------------------------------------------
 
@@ -787,6 +873,13 @@ module fde_top_tb;
       finish_run();
     end
 
+    // Odd-numbered runs read STATUS in the last core cycle before zeroing
+    // done rises, even-numbered runs in the cycle of the rise
+    zeroed_cycle = int'(cmd_mem[0][63:32]);
+    zeroed_access = cmd_mem[0][0] ? zeroed_cycle - 1 : zeroed_cycle;
+    if (zeroed_cycle < 8)
+      error_msg("the command file gives no core cycle for zeroing done");
+
     // The power-on reset starts before the first clock edge, so that no
     // check sees the random start state. scan_en holds every clock gate open
     // meanwhile: a reset synchronizer that starts at zero gives its
@@ -800,11 +893,12 @@ module fde_top_tb;
     reset_edge();
     #(6.0 * RADIO_PERIOD);
     scan_en = 1'b0;
-    core_release_at = $realtime + 4.0 * core_period;
+    core_release_at = plan_core_release(zeroed_access);
     radio_release_at = $realtime + RADIO_PERIOD;
     reg_release_at = $realtime + REG_PERIOD;
     wait (rst_core_n && rst_radio_n && rst_reg_n);
     repeat (4) @(posedge clk_radio);
+    zeroed_read();
 
     pc = 0;
     while (!finished) begin
