@@ -283,9 +283,39 @@ time out of the budgets of section 4.1.
 4.3 Hand-off constraints
 ------------------------
 
-The hand-off carries stand-alone SDCs of both modes for each level, which
-read without the sign-off command's procedures. Their clock references and
-the figures they hold are given here when they are merged.
+Every port budget of both levels counts from the clock's mean arrival at the
+level's own registers, not from the clock port. Each hand-off SDC expresses
+this through a reference pin: every ``set_input_delay`` and
+``set_output_delay`` names the clock and the clock pin of one register, the
+one whose arrival stays nearest the clock's mean at all three corners. The
+SDC sets the clocks propagated, because the budget holds from that pin's
+propagated arrival. A comment in each SDC gives the mean and the pin's
+arrival at each corner. The SDCs read without the project's sign-off
+installation, and the crossing exceptions are part of them.
+
+A reference pin names a register of the routed netlist, so an SDC holds
+only with the netlist and views of the same hand-off, whose manifest gives
+their SHA-256. The SDC should be read once, since OpenSTA fails after an
+input delay that has a reference pin is replaced or removed. The table
+gives the reference pins of the hand-off of branch_11_vias and
+top_19_vias, which are the same in ``func`` and ``shift``.
+
+=========== ============= =========== =======================================================
+Level       Clock         Registers   Reference pin
+=========== ============= =========== =======================================================
+fde_branch  ``clk_core``  1,238       ``u_fft.work_data_q[7]$_DFFE_PP0P_/CLK``
+fde_branch  ``clk_radio`` 51          ``u_osb.capture_data[12]$_DFFE_PP0P_/CLK``
+fde_top     ``clk_core``  5,083       ``u_solver.g_lane[0].u_lane.l_re_q[3][17]$_DFFE_PP0P_/CLK``
+fde_top     ``clk_radio`` 7           ``cap_delay_q[2]$_DFF_PP0_/CLK``
+fde_top     ``clk_reg``   63          ``u_regs.rdata_q[4]$_DFFE_PP0P_/CLK``
+=========== ============= =========== =======================================================
+
+Each level's folder holds one SPEF for each RC corner: ``_slow`` (maximum
+RC), ``_typ`` (nominal) and ``_fast`` (minimum). Each is read with the
+Liberty of the same corner. ``check-handoff-sdc`` times every budgeted port
+of each hand-off SDC with the sign-off installation hidden, at each corner
+in a session of its own, and compares its slack with the project SDC's. The
+limit is 5 ps.
 
 5. Scan
 =======

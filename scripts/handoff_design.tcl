@@ -1,5 +1,5 @@
 # ===========================================================================
-# handoff_design.tcl  Routed level with sign-off parasitics per corner
+# handoff_design.tcl  Routed level with the parasitics of each corner
 # ===========================================================================
 
 # The routed netlist as sign-off times it: memories and the routed branch
