@@ -136,9 +136,12 @@ set_output_delay {*}$reg_outside   -min 0.0                          $reg_scan_o
 # those inside the four branches
 set reset_ports [get_ports {rst_core_n rst_radio_n rst_reg_n}]
 
-set_input_delay {*}$core_outside  0.0 [get_ports rst_core_n]
-set_input_delay {*}$radio_outside 0.0 [get_ports rst_radio_n]
-set_input_delay {*}$reg_outside   0.0 [get_ports rst_reg_n]
+# A reset edge counts from the clock's source, not from the registers' mean
+# arrival: a reference pin's latency would enter the reset's delay, which
+# the bound below measures from the port without clock latency
+set_input_delay -clock clk_core  0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_radio 0.0 [get_ports rst_radio_n]
+set_input_delay -clock clk_reg   0.0 [get_ports rst_reg_n]
 
 # Reset assertion reaches every synchronizer within one core period
 set_max_delay -ignore_clock_latency $core_period -from $reset_ports

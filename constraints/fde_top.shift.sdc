@@ -101,9 +101,12 @@ set_output_delay {*}$reg_outside   -min 0.0         $reg_outputs
 # the synchronizers' bypass. The tester holds it while the chains shift.
 set reset_ports [get_ports {rst_core_n rst_radio_n rst_reg_n}]
 
-set_input_delay {*}$core_outside  0.0 [get_ports rst_core_n]
-set_input_delay {*}$radio_outside 0.0 [get_ports rst_radio_n]
-set_input_delay {*}$reg_outside   0.0 [get_ports rst_reg_n]
+# A reset edge counts from the clock's source, not from the registers' mean
+# arrival: a reference pin's latency would enter the reset's delay, which
+# the bound below measures from the port without clock latency
+set_input_delay -clock clk_core  0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_radio 0.0 [get_ports rst_radio_n]
+set_input_delay -clock clk_reg   0.0 [get_ports rst_reg_n]
 
 # Reset assertion reaches every flop within half the shift period
 set_max_delay -ignore_clock_latency [expr {0.5 * $shift_period}] -from $reset_ports

@@ -54,7 +54,10 @@ level that uses it. The branch receives the raw ``rst_core_n`` and
 ``rst_radio_n`` and synchronizes them itself. Each branch also joins the two
 raw resets ahead of a synchronizer of their own on ``clk_core``, which
 restarts its block tracking after either reset. Every register that a reset
-clears has an asynchronous clear. What each reset alone does, and its minimum
+clears has an asynchronous clear. Reset assertion reaches every synchronizer
+of the die within one core period of the reset port, and those of a branch
+within half a period of the branch's pin, counted from the edge at the pin
+without clock latency. What each reset alone does, and its minimum
 length, are given in FDE equalizer: interface, section 7.
 
 2.3 Modes

@@ -88,14 +88,35 @@ read_constraints $::env(SDC) $view_constraints
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# Layer and via parasitics
-source $platform_dir/setRC.tcl
+# Layer and via parasitics of each corner. The platform's values are
+# nominal, and sign-off takes 12% more capacitance at the slow corner and
+# 12% less at the fast one, so the estimates of each corner do the same.
+set rc_scales {slow 1.12 typ 1.00 fast 0.88}
+set stream [open $platform_dir/setRC.tcl]
+set rc_lines [split [read $stream] \n]
+close $stream
+foreach corner $layout_corners {
+  set corner_option {}
+  if {[llength $layout_corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach line $rc_lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*\S)\s*$} $line -> command words]} {
+      continue
+    }
+    set at [lsearch -exact $words -capacitance]
+    if {$at >= 0} {
+      lset words [expr {$at + 1}] [expr {[lindex $words [expr {$at + 1}]] * [dict get $rc_scales $corner]}]
+    }
+    $command {*}$words {*}$corner_option
+  }
 
-# The platform's vias have a tenth of the resistance that the technology
-# LEF gives, and sign-off extracts with the LEF's, so estimates and the
-# final extraction take the LEF's values (ohms)
-set via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-dict for {via ohms} $via_ohms {
-  set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
-  [[ord::get_db_tech] findLayer $via] setResistance $ohms
+  # The platform's vias have a tenth of the resistance that the technology
+  # LEF gives, and sign-off extracts with the LEF's, so estimates and the
+  # final extraction take the LEF's values (ohms)
+  set via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+  dict for {via ohms} $via_ohms {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}] {*}$corner_option
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+  }
 }

@@ -4,7 +4,7 @@
 
 set layout_corners {slow fast}
 source $::env(FLOW_DIR)/kit.tcl
-read_db $layout_dir/route.odb
+read_db $layout_dir/eco.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 set_propagated_clock [all_clocks]
@@ -16,10 +16,14 @@ source $::env(FLOW_DIR)/supply_check.tcl
 check_placement -verbose
 save_stage final
 
-# Extracted parasitics
+# Extracted parasitics, nominal, and each corner's with its capacitance
+# scaled as in the estimates, as sign-off reads its corners
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $layout_dir/final.spef
-read_spef $layout_dir/final.spef
+source $::env(FLOW_DIR)/corner_spef.tcl
+foreach corner $layout_corners {
+  read_corner_spef $layout_dir/final.spef $corner $layout_dir/final_$corner.spef
+}
 
 # Timing, limits, tree and antennas of the routed branch
 foreach corner $layout_corners {

@@ -35,7 +35,8 @@ layout_scripts.dpl       := flow/detail_place.tcl flow/layers.tcl flow/supply_ch
 layout_scripts.cts       := flow/clock_tree.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.grt       := flow/global_route.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.route     := flow/detail_route.tcl flow/layers.tcl flow/supply_check.tcl
-layout_scripts.final     := flow/final.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
+layout_scripts.eco       := flow/eco.tcl flow/layers.tcl flow/supply_check.tcl
+layout_scripts.final     := flow/final.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl flow/corner_spef.tcl
 
 # Scripts of one level's stage alone
 layout_extra.fde_top.grt := flow/global_route_fde_top.tcl flow/global_repair_fde_top.tcl
@@ -86,7 +87,8 @@ $(foreach level,$(LAYOUT_LEVELS),\
   $(eval $(call layout_stage,$(level),cts,dpl))\
   $(eval $(call layout_stage,$(level),grt,cts))\
   $(eval $(call layout_stage,$(level),route,grt))\
-  $(eval $(call layout_stage,$(level),final,route)))
+  $(eval $(call layout_stage,$(level),eco,route))\
+  $(eval $(call layout_stage,$(level),final,eco)))
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -148,7 +150,7 @@ $(BRANCH_FINAL).gds: $(BRANCH_FINAL).odb scripts/gds_merge.py
 # Abstract and timing views of the routed branch, one session a corner
 views-fde_branch-routed: $(BRANCH_ROUTED_VIEWS)/fde_branch.lef
 $(BRANCH_LEF) $(BRANCH_LIBS) &: \
-  $(BRANCH_FINAL).odb flow/views.tcl
+  $(BRANCH_FINAL).odb flow/views.tcl flow/corner_spef.tcl
 	@mkdir -p $(BRANCH_ROUTED_VIEWS)
 	for corner in $(BRANCH_CORNERS); do \
 	  $(call layout_env,fde_branch) VIEW_DIR=$(BRANCH_ROUTED_VIEWS) VIEW_CORNER=$$corner \
@@ -253,7 +255,7 @@ TOP_LEF   := $(TOP_VIEWS)/fde_top.lef
 TOP_LIBS  := $(foreach corner,$(BRANCH_CORNERS),$(TOP_VIEWS)/fde_top_$(corner).lib)
 
 views-fde_top: $(TOP_LEF) $(TOP_LIBS)
-$(TOP_LEF) $(TOP_LIBS) &: $(TOP_FINAL).odb $(BRANCH_LEF) $(BRANCH_LIBS) flow/views.tcl
+$(TOP_LEF) $(TOP_LIBS) &: $(TOP_FINAL).odb $(BRANCH_LEF) $(BRANCH_LIBS) flow/views.tcl flow/corner_spef.tcl
 	@mkdir -p $(TOP_VIEWS)
 	for corner in $(BRANCH_CORNERS); do \
 	  $(call layout_env,fde_top) VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner \

@@ -15,7 +15,8 @@ set ::clock_tree_built 1
 set view_constraints 1
 source $::env(FLOW_DIR)/constraints.tcl
 set_propagated_clock [all_clocks]
-read_spef $layout_dir/final.spef
+source $::env(FLOW_DIR)/corner_spef.tcl
+read_corner_spef $layout_dir/final.spef $view_corner $::env(VIEW_DIR)/${level}_$view_corner.spef
 
 # Abstract, once, with the slow view
 if {$view_corner eq "slow"} {

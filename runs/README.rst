@@ -72,6 +72,10 @@ top_18_reroute        fde_top    grt       0.000     0.000     0.000     19     
 branch_11_vias        fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.5%   \-
 top_19_vias           fde_top    final     0.000     0.000     0.000     13        0        3944.64 x 1685.88, 53.8%  \-
 top_20_columns        fde_top    grt       \-        \-        \-        70397     not run  3944.64 x 1685.88, \-     \-
+top_21_resets         fde_top    final     -0.139    \-        0.000     18        0        3944.64 x 1685.88, \-     \-
+branch_12_corners     fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.9%   \-
+top_22_corners        fde_top    final     -0.168    \-        0.000     9         0        3944.64 x 1685.88, \-     \-
+top_23_eco            fde_top    final     0.000     0.000     0.000     9         0        3944.64 x 1685.88, 54.4%  \-
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -92,16 +96,15 @@ gate (15,173 cells, 8 clock gates), with +0.585 ns and +0.114 ns. It is the
 first to give SIGNOFF PASS, with +0.521 ns of setup and +0.102 ns of hold
 at sign-off. branch_10_repair repairs slew and load once more after the hold
 repair on the global routes, with +0.602 ns and +0.113 ns, and passes
-sign-off with +0.544 ns and +0.101 ns. It is the current database of the
-branch. The drop of the branch runs from branch_08_hold on is sign-off's
+sign-off with +0.544 ns and +0.101 ns. The drop of the branch runs from branch_08_hold on is sign-off's
 static drop at the workload's activity. The kit's DRC deck at sign-off also
 found no marker in branch_07_ports and later runs.
 top_07_route is the first routed top, on the netlist of top_06_netlist and
 the views of branch_10_repair, with +0.276 ns of setup at the slow corner
 and +0.028 ns of hold at the fast one. top_08_ports adds a slew margin, the
 port buffers that sign-off asked for and a second hold repair, with
-+0.271 ns and +0.022 ns, and is the current database of the top. The
-overflow of the top runs is 6 tracks over the adjusted capacity on 6 gcell
++0.271 ns and +0.022 ns. The
+overflow of these two runs is 6 tracks over the adjusted capacity on 6 gcell
 edges, where free tracks remained. Three global routes of the clock tree
 database of top_08_ports in a scratch folder, with the Metal2 adjustment at
 0.4 or 0.45, Metal3 at 0.35 or 0.4 and the upper layers at 0.05 or 0, each
@@ -124,10 +127,17 @@ tracks. The rest stays at the junctions of the memory stacks' pin channels
 with the logic beside the stacks, and moves by a few tracks with any change
 of placement. branch_11_vias and top_19_vias add the technology LEF's via
 resistance to the flow's estimates and extraction, so that the flow's
-final setup slack agrees with sign-off's, and are the current databases of
-both levels. Their overflow is 13 tracks on 13 edges at the top and none at
+final setup slack agrees with sign-off's. Their overflow is 13 tracks on 13 edges at the top and none at
 the branch, all with free tracks, and detailed routing ends with no
 violation.
+
+From top_21_resets on, the reset ports' input delays count from the clocks'
+sources, so that the reset bound measures the reset's own delay. WNS of
+top_21_resets and top_22_corners is the flat check's setup at the slow
+corner with maximum RC, which the flow missed there. From branch_12_corners
+and top_22_corners on, the flow's estimates take each corner's RC, and from
+top_23_eco on a repair stage on the routed design closes the last paths.
+branch_12_corners and top_23_eco are the current databases of both levels.
 
 3. Records
 ==========
@@ -167,7 +177,13 @@ The runs that decided something have a record each:
 * ``top_11_mouths.rst`` to ``top_20_columns.rst``: the attempts at the top's
   global-route overflow, one record a run, failed ones included.
 * ``branch_11_vias.rst`` and ``top_19_vias.rst``: the via resistance of the
-  technology LEF in the flow, and the current databases.
+  technology LEF in the flow.
+* ``top_21_resets.rst``: the reset ports' input delays, which the flat check
+  found counting clock latency into the reset bound.
+* ``top_22_corners.rst`` and ``branch_12_corners.rst``: each corner's RC in
+  the flow's estimates.
+* ``top_23_eco.rst``: the repair stage on the routed design, and the current
+  databases.
 
 4. Pictures
 ===========

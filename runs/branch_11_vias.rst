@@ -28,5 +28,4 @@ branch_10_repair   0          +0.602        +0.544        +0.101
 branch_11_vias     0          +0.567        +0.549        +0.113
 ================== ========== ============= ============= ==============
 
-The global route of the branch has no overflow. This run is the current
-database of the branch.
+The global route of the branch has no overflow.

@@ -44,5 +44,4 @@ before: west of the lower stack's inner memory, (1,468.8, 482.4) to
 (1,540.8, 496.8) um, at the upper stack's west end, and in two pin
 channels. The placement changes of top_14_target moved the figure by a few
 tracks either way from one run to the next (5 to 19 over top_11_mouths to
-top_18_reroute), so the figure of a single run shows no cause. This run is
-the current database of the top.
+top_18_reroute), so the figure of a single run shows no cause.
