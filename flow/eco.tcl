@@ -15,10 +15,9 @@ source $::env(FLOW_DIR)/layers.tcl
 # capacitance at the slow corner and 12% less at the fast one, so setup and
 # hold aim at margins that cover that difference. On the top's worst paths
 # the slow corner's capacitance costs about 0.13 ns.
-repair_routed_timing \
-  -setup_margin 0.25 \
-  -hold_margin  0.05 \
-  -extract_args [list -ext_model_file $platform_dir/IHP_rcx_patterns.rules]
+set eco_setup_margin 0.25
+set eco_hold_margin  0.05
+source tools/eco_repair.tcl
 
 check_placement -verbose
 source $::env(FLOW_DIR)/supply_check.tcl
