@@ -170,8 +170,9 @@ or run that covers it, and its state. Run names are the testbench's
 =====================================
 
 The layouts, constraints and records that gave SIGNOFF PASS at commit
-0c0c108 were read again, which gave the findings R18 to R23. The table
-gives them in the form of section 1.
+0c0c108 were read again, which gave the findings R18 to R23. The checks
+that they brought found R24 and R25. The table gives them in the form of
+section 1.
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +191,8 @@ gives them in the form of section 1.
      - Funnels free of cells at both channel mouths and a routability aim of
        80% in the top's global placement cleared the channel mouths. Seven
        further attempts at the memory stacks' corners are recorded.
-     - runs top_11_mouths to top_20_columns; top_19_vias ends with 13 tracks
-       on 13 edges, all with free tracks, and no router violation
+     - runs top_11_mouths to top_20_columns; top_23_eco ends with 9 tracks
+       on 9 edges, all with free tracks, and no router violation
      - open
    * - R19
      - The flat timing of the die read one extraction at both corners, so
@@ -244,4 +245,25 @@ gives them in the form of section 1.
        at both levels.
      - runs branch_11_vias and top_19_vias (flow and sign-off setup within
        1 ps)
+     - closed
+   * - R24
+     - The reset ports' input delays referred to the registers' mean clock
+       arrival, so the reset bound counted 2.8 ns of clock latency, and
+       the path from ``rst_radio_n`` to the east branches' synchronizers
+       missed it by 0.685 ns in flat timing, which sign-off of the top does
+       not see.
+     - moderate
+     - The reset ports' input delays count from the clocks' sources, so the
+       bound measures the reset's own delay (specification 2.2).
+     - ``check-flat-timing``; run top_21_resets
+     - closed
+   * - R25
+     - The flow timed and repaired the slow corner with nominal RC, while
+       sign-off takes 12% more capacitance there, so a new placement missed
+       setup by up to 0.168 ns that the flow had not seen.
+     - serious
+     - The flow's estimates, final reports and timing views take each
+       corner's RC, and a repair stage on the routed design aims at margins
+       that cover the slow corner's capacitance.
+     - runs top_22_corners and top_23_eco; ``check-flat-timing``
      - closed

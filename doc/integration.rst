@@ -582,8 +582,10 @@ To test the memories, the chip would need one of the following:
 ----------
 
 ``make handoff`` gathers the views of each level in ``build/handoff/<level>/``
-with a list of their SHA-256 sums. The views of both levels come from the
-routed layouts branch_10_repair and top_08_ports at commit 0c0c108. The
+with a manifest (``manifest.json``) that gives each view's SHA-256 and size,
+the commit that built them and whether the checkout held uncommitted
+changes, and a list of SHA-256 sums for ``sha256sum -c``. The views of both
+levels come from the routed layouts branch_12_corners and top_23_eco. The
 table gives each view with the corner and mode that it belongs to.
 
 .. list-table::
@@ -605,36 +607,35 @@ table gives each view with the corner and mode that it belongs to.
      - none
    * - ``<level>_slow.lib``
      - timing view
-     - 1.08 V, 125 C, cells and memories
+     - 1.08 V, 125 C, cells and memories, maximum RC
      - ``func``
    * - ``<level>_typ.lib``
      - timing view
-     - 1.2 V, 25 C, cells and memories
+     - 1.2 V, 25 C, cells and memories, nominal RC
      - ``func``
    * - ``<level>_fast.lib``
      - timing view
-     - 1.32 V, -40 C cells, -55 C memories
+     - 1.32 V, -40 C cells, -55 C memories, minimum RC
      - ``func``
    * - ``<level>.v``
      - routed netlist, with filler and tap cells
      - none
      - both
-   * - ``<level>.spef``
-     - parasitics that the flow extracted once from the routes
-     - used at every corner
+   * - ``<level>_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of each RC corner: the nominal extraction with its
+       capacitance 12% over at slow and 12% under at fast, as sign-off
+       extracts its corners
+     - the corner in the name
      - both
    * - ``constraints/<level>.func.sdc``
-     - constraints of ``func``, reading the crossing file
+     - stand-alone constraints of ``func``, crossing bounds included
+       (section 4.3)
      - every corner
      - ``func``
    * - ``constraints/<level>.shift.sdc``
-     - constraints of ``shift``, reading the crossing file
+     - stand-alone constraints of ``shift``, crossing bounds included
      - every corner
      - ``shift``
-   * - ``constraints/<level>.crossings.sdc``
-     - bounds of the clock-domain crossings
-     - every corner
-     - both
 
 Each timing view is written in a session of its own corner with the
 functional SDC, without its driving cells, so that no arc counts a port
@@ -644,8 +645,8 @@ corner in place. The views leave out path exceptions with ``-through`` or
 relax. No timing view covers ``shift``, so the chip times ``shift`` with the
 netlist, the parasitics and the shift SDC. The kit has no memory view at
 -40 C, so the fast views take the memories' -55 C view. Sign-off extracts
-each corner itself, so its figures can differ from a timing run on the
-hand-off parasitics by a few picoseconds.
+each corner itself in the same way, so its figures agree with a timing run
+on the hand-off parasitics to within a few picoseconds.
 
 10.2 Measured figures
 ---------------------
