@@ -64,10 +64,13 @@ signoff-levels: handoff
 	exit $$status
 
 # Then the project's checks of the routed die, every one of them also where
-# another failed. The sign-off runs stay in their own recipe above, so that
-# make -n prints them and runs nothing.
+# another failed, three at a time, since the strict antenna deck runs on one
+# core for most of an hour. The sign-off runs stay in their own recipe
+# above, so that make -n prints them and runs nothing.
+OWN_CHECK_JOBS ?= 3
+
 signoff: signoff-levels
-	@$(MAKE) --no-print-directory -k own-checks
+	@$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) own-checks
 
 own-checks: $(OWN_CHECKS)
 
