@@ -52,25 +52,26 @@ OWN_CHECKS := check-flat-timing check-clock-tree check-clock-slew check-utilizat
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
 
-# Both levels to GDS with their hand-off views, then the sign-off command on
+# Both levels to GDS with the branch's views, then the sign-off command on
 # each level, the branch first since the top reads its report. Both levels
 # run, and the target fails if either failed. Each run records its figures
 # in runs/signoff.csv.
-signoff-levels: handoff
+signoff-levels: route-fde_top
 	@status=0; \
 	for level in fde_branch fde_top; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
 
-# Then the project's checks of the routed die, every one of them also where
-# another failed, three at a time, since the strict antenna deck runs on one
-# core for most of an hour. The sign-off runs stay in their own recipe
-# above, so that make -n prints them and runs nothing.
+# Then the hand-off views, which carry sign-off's extraction, and the
+# project's checks of the routed die, every one of them also where another
+# failed, three at a time, since the strict antenna deck runs on one core
+# for most of an hour. The sign-off runs stay in their own recipe above, so
+# that make -n prints them and runs nothing.
 OWN_CHECK_JOBS ?= 3
 
 signoff: signoff-levels
-	@$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) own-checks
+	@$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) handoff own-checks
 
 own-checks: $(OWN_CHECKS)
 

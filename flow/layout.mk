@@ -286,14 +286,18 @@ handoff_views.fde_top    := $(TOP_FINAL).gds $(TOP_LEF) $(TOP_LIBS)
 # Views that a timing session of the level reads besides the kit's
 handoff_timing_views.fde_top := $(BRANCH_LEF) $(BRANCH_LIBS)
 
-# The project's extraction of each RC corner, made as sign-off makes its
-# own: max at slow, nominal at typ and min at fast (checks/timing).
-# HANDOFF_SPEFS.LEVEL lists the hand-off's, one file a corner in the order
-# of HANDOFF_CORNERS.
-handoff_spef = $(BUILD)/checks/timing/parasitics/$(1)_$(2).spef
+# Sign-off's extraction of each RC corner: max at slow, nominal at typ and
+# min at fast. The hand-off carries these and writes its SDCs' reference
+# pins from them, so that they are the pins that sign-off chooses; make
+# handoff therefore follows the sign-off runs. HANDOFF_SPEFS.LEVEL lists the
+# hand-off's, one file a corner in the order of HANDOFF_CORNERS.
+signoff_corner.slow := slow_1p08V_125C
+signoff_corner.typ  := typ_1p20V_25C
+signoff_corner.fast := fast_1p32V_m40C
+signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(signoff_corner.$(2)).spef
 
-HANDOFF_SPEFS.fde_branch ?= $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,fde_branch,$(corner)))
-HANDOFF_SPEFS.fde_top    ?= $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,fde_top,$(corner)))
+HANDOFF_SPEFS.fde_branch ?= $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,fde_branch,$(corner)))
+HANDOFF_SPEFS.fde_top    ?= $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,fde_top,$(corner)))
 
 # $(call handoff_env,LEVEL,CORNERS,SPEFS): a timing session of the routed
 # level with the parasitics of each corner
@@ -363,12 +367,6 @@ handoff: $(HANDOFF)/fde_branch/done $(HANDOFF)/fde_top/done
 HANDOFF_CHECK       := $(HANDOFF_WORK)/check
 HANDOFF_FAULT       := $(HANDOFF_WORK)/fault
 HANDOFF_SLACK_LIMIT := 5
-
-# Sign-off's own extraction of each corner
-signoff_corner.slow := slow_1p08V_125C
-signoff_corner.typ  := typ_1p20V_25C
-signoff_corner.fast := fast_1p32V_m40C
-signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(signoff_corner.$(2)).spef
 
 handoff_hidden = unshare --mount --propagation private \
   sh -c 'mount -t tmpfs -o size=4k,mode=0555 hidden $(SIGNOFF_HOME) && exec "$$@"' hidden

@@ -68,7 +68,7 @@ set clock_width [expr {max(5, [tcl::mathfunc::max {*}[lmap clock [dict keys $clo
 set table [list \
   "# Port budgets count from a reference pin of each clock, the register clock" \
   "# pin that stays nearest the clock's mean arrival over all corners. It was" \
-  "# found on the routed netlist with the extraction of each RC corner." \
+  "# found on the routed netlist with sign-off's extraction of each corner." \
   "# Arrivals in ns, each midway between early and late:" \
   "#" \
   [format "#   %-*s  %9s  %-16s  %7s  %9s" $clock_width Clock Registers Corner Mean Reference]]
