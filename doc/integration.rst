@@ -18,8 +18,8 @@ registers are specified in FDE equalizer: interface. Section 10 lists the
 hand-off views of each level and the runs that made them.
 
 Unless a figure names another run, the layout figures below are those of the
-routed layouts branch_10_repair and top_08_ports, which both sign off at
-commit 0c0c108.
+routed layouts branch_12_corners and top_23_eco, as built from a clean
+checkout of commit 62ac681 in the run signoff_01_clean.
 
 2. Floorplan, pins and keep-outs
 ================================
@@ -259,8 +259,9 @@ own registers, as sign-off measures a block without pads, so the block's
 clock insertion does not come out of them. The timing views carry that
 insertion in their arcs (section 10.2 gives its size), so a chip timing run
 with them accounts for it. Sign-off holds the registers on port paths within
-300 ps of that mean, or 500 ps where memories share the tree, and at commit
-0c0c108 it found them within 0.133 ns at the top and 0.064 ns at the branch.
+300 ps of that mean, or 500 ps where memories share the tree, and in
+signoff_01_clean it found them within 0.145 ns at the top and 0.049 ns at
+the branch.
 
 4.2 Driver and load
 -------------------
@@ -328,7 +329,7 @@ where c = 0 to 4 are the branch's ``clk_core`` chains and c = 5 its
 ``clk_radio`` chain. Chains 24 to 35 are the top's ``clk_core`` chains, chain
 36 its ``clk_radio`` chain and chain 37 its ``clk_reg`` chain. The table
 gives the chains as traced and shifted on the routed netlists by
-``check-scan-shift`` at commit e0dfb7e.
+``check-scan-shift`` in signoff_01_clean.
 
 =============== =============== ========== ==============
 Chains          Clock           Count      Flops each
@@ -445,9 +446,9 @@ joins them. The table gives the straps of both levels.
      - level straps crossing the top's TopMetal1 straps and the branches'
        TopMetal1 pins. They are the block's supply pins.
 
-At the typical corner sign-off of top_08_signoff reads 78.8 mW on the
-sustained workload, memories included, with each branch at the 8.3 mW of its
-own run. That is about 66 mA at 1.2 V.
+At the typical corner sign-off of top_23_eco in signoff_01_clean reads
+80.4 mW on the sustained workload, memories included, with each branch at
+the 8.5 mW of its own run. That is about 67 mA at 1.2 V.
 
 6.3 Static drop
 ---------------
@@ -461,13 +462,14 @@ at the workload's activity.
 =============== ========== ===================== =================================
 Level           Share      Measured              Run
 =============== ========== ===================== =================================
-``fde_top``     1.5%       0.07% (0.78 mV)       sign-off of top_08_ports, 0c0c108
-``fde_branch``  1.5%       0.02% (0.27 mV)       sign-off of branch_10_repair,
-                                                 0c0c108
+``fde_top``     1.5%       0.06% (0.70 mV)       sign-off of top_23_eco,
+                                                 signoff_01_clean
+``fde_branch``  1.5%       0.02% (0.29 mV)       sign-off of branch_12_corners,
+                                                 signoff_01_clean
 =============== ========== ===================== =================================
 
 The top's figure includes the drop from its pins to the branches' pins, and
-the two levels together use 0.09% of the 3%.
+the two levels together use 0.08% of the 3%.
 
 7. Software bring-up
 ====================
@@ -622,9 +624,8 @@ table gives each view with the corner and mode that it belongs to.
      - none
      - both
    * - ``<level>_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - parasitics of each RC corner: the nominal extraction with its
-       capacitance 12% over at slow and 12% under at fast, as sign-off
-       extracts its corners
+     - sign-off's parasitics of each RC corner: the nominal extraction
+       with its capacitance 12% over at slow and 12% under at fast
      - the corner in the name
      - both
    * - ``constraints/<level>.func.sdc``
@@ -644,33 +645,33 @@ corner in place. The views leave out path exceptions with ``-through`` or
 ``-to``, which makes them pessimistic on the crossings that such exceptions
 relax. No timing view covers ``shift``, so the chip times ``shift`` with the
 netlist, the parasitics and the shift SDC. The kit has no memory view at
--40 C, so the fast views take the memories' -55 C view. Sign-off extracts
-each corner itself in the same way, so its figures agree with a timing run
-on the hand-off parasitics to within a few picoseconds.
+-40 C, so the fast views take the memories' -55 C view.
 
 10.2 Measured figures
 ---------------------
 
 The table gives figures of the routed top, with each branch's routed netlist
 and parasitics in place, timed flat by ``check-flat-timing`` and
-``check-clock-tree`` at commit e0dfb7e (run check_03_die) at the slow
-corner in ``func``.
+``check-clock-tree`` on the layouts of branch_12_corners and top_23_eco, as
+built from a clean checkout of commit 62ac681 in the run signoff_01_clean.
+Each corner is timed with its own extraction, and the clock figures are late
+arrivals at the slow corner in ``func``.
 
 =============================== =============================================
 Figure                          Value
 =============================== =============================================
-``clk_core`` insertion          2.28 ns to 2.75 ns at the 10,035 core flops
-                                and 22 memory clock pins, 0.47 ns of skew
-``clk_radio`` insertion         2.44 ns to 2.70 ns
-``clk_reg`` insertion           0.31 ns to 0.32 ns
-setup slack, slow corner        +0.271 ns in ``func``, +1.281 ns in ``shift``
-hold slack, fast corner         +0.022 ns in ``func``, +0.117 ns in ``shift``
+``clk_core`` insertion          2.77 ns to 3.14 ns at the 10,035 core flops
+                                and 22 memory clock pins, 0.36 ns of skew
+``clk_radio`` insertion         2.93 ns to 3.19 ns
+``clk_reg`` insertion           0.37 ns to 0.38 ns
+setup slack, slow corner        +0.143 ns in ``func``, +1.272 ns in ``shift``
+hold slack, fast corner         +0.081 ns in ``func``, +0.136 ns in ``shift``
 =============================== =============================================
 
-Timed flat over two steady block periods by ``check-idle-power`` (run
-check_03_die), the standard cells of the whole die draw 64.2 mW at full load
-and 7.5 mW in the idle state of section 7 at the typical corner, which is
-11.7%.
+Timed flat over two steady block periods by ``check-idle-power`` in the same
+run, the standard cells of the whole die draw 65.9 mW at full load and
+8.0 mW in the idle state of section 7 at the typical corner, which is
+12.1%.
 
 11. Open items
 ==============
@@ -686,27 +687,32 @@ block is handed over with them.
      - Figure
      - Reason
    * - Global routing overflow of the top
-     - 6 tracks on 6 gcell edges (top_08_ports)
-     - The edges lie at the densest spot of the solver lane, (1,252.8,
-       1,065.6) um to (1,281.6, 1,094.4) um, at 109% of what detailed
-       routing can fill. Three other capacity settings left 3 or 4 tracks.
+     - 9 tracks on 9 gcell edges (top_23_eco)
+     - The edges lie where the memory stacks' pin channels meet the logic
+       beside the stacks, and free tracks remain on them. The attempts of
+       runs top_11_mouths to top_20_columns cleared the channel mouths, but
+       the rest moves by a few tracks with any change of placement.
        Detailed routing ends with no violation, and DRC is clean.
    * - Coarse clock gates of the top below the root
-     - 1.16 ns to 1.87 ns down the trunk at the slow corner (top_08_ports)
+     - 1.45 ns (solver) to 2.32 ns (output queue) after the port at the slow
+       corner, against 2.85 ns to 3.14 ns at the top's registers
+       (top_23_eco)
      - The tree builder placed the gates there, not at the root. The trunk
        ahead of them draws most of the idle power, which still meets its
-       target at 11.7% against 15%, and skew across the die is 0.47 ns.
+       target at 12.1% against 15%, and skew across the die is 0.36 ns.
    * - Surviving mutants
-     - 7 at the branch, 5 at the top (sign-off at 0c0c108)
-     - None changes an output that the interface lets a run observe. One
-       moves the rise of STATUS[10] after a core reset by one cycle (FDE
-       equalizer: top-level testbench, section 5).
+     - 11, 6 at the branch and 5 at the top (signoff_01_clean)
+     - None changes an output that the interface lets a run observe. The
+       reason for each is given in FDE equalizer: top-level testbench,
+       section 5.
    * - Clock-path slew
-     - worst clock-tree input pin slew top 0.195 ns, branch 0.156 ns at the
-       slow corner with the flow's extraction (top_08_ports,
-       branch_10_repair)
-     - The specification's limit of 0.25 ns is being added to every SDC.
-       The sign-off runs at 0c0c108 judged no clock slew limit.
+     - worst 0.238 ns against the limit of 0.25 ns at the slow corner,
+       12 ps of margin, over the 13,331 clock-network pins of the die
+       (``check-clock-slew``, signoff_01_clean)
+     - Every SDC sets the specification's limit, and the whole die meets it
+       at every corner and mode. The worst pin is the input of the top's
+       trunk buffer ``clkbuf_28_4__f_clk_core``, so a change of the top's
+       clock tree can use up the margin.
    * - TopMetal2 at the ends of the supply straps
      - 7.68 um between each strap end and the west and east edges
      - The abstract closes TopMetal2 over the whole outline, that margin

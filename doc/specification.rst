@@ -927,13 +927,13 @@ top's tree to each pin is balanced against the branch's own insertion delay,
 so that every core register and memory clock pin of the die arrives within
 0.6 ns of the others, with at most 5.1 ns of insertion. The coarse gate of
 each unit of section 8 drives that unit's whole subtree. The tree builder
-places the gates partway down the trunk: on the routed top the clock reaches
-the solver's and sequencer's gates 1.16 ns after the port and the
-combiner's 1.87 ns after it, at the slow corner, against 2.43 ns to 2.75 ns
-at the top's registers. The trunk ahead of the gates runs in the idle state
-too, and draws most of the idle power of the standard cells. The register port's clock
-stays in the strip, and the radio clock reaches the branches through the
-west channel.
+places the gates partway down the trunk. On the routed top of top_23_eco the
+clock reaches the solver's gate 1.45 ns after the port, the sequencer's
+1.50 ns and the combiner's 2.24 ns after it, at the slow corner with maximum
+RC, against 2.85 ns to 3.14 ns at the top's registers. The trunk ahead of
+the gates runs in the idle state too, and draws most of the idle power of
+the standard cells. The register port's clock stays in the strip, and the
+radio clock reaches the branches through the west channel.
 
 Every clock path of both levels is limited to a transition of 0.25 ns at
 the slow corner, in each mode's SDC (``set_max_transition -clock_path``).
