@@ -288,7 +288,7 @@ handoff_timing_views.fde_top := $(BRANCH_LEF) $(BRANCH_LIBS)
 
 # Sign-off's extraction of each RC corner: max at slow, nominal at typ and
 # min at fast. The hand-off carries these and writes its SDCs' reference
-# pins from them, so that they are the pins that sign-off chooses; make
+# pins from them, so that they stay near the pins that sign-off chooses; make
 # handoff therefore follows the sign-off runs. HANDOFF_SPEFS.LEVEL lists the
 # hand-off's, one file a corner in the order of HANDOFF_CORNERS.
 signoff_corner.slow := slow_1p08V_125C
@@ -298,6 +298,10 @@ signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(signoff_corner.$(2)).spef
 
 HANDOFF_SPEFS.fde_branch ?= $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,fde_branch,$(corner)))
 HANDOFF_SPEFS.fde_top    ?= $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,fde_top,$(corner)))
+
+# $(call handoff_spef,LEVEL,CORNER): the hand-off's extraction of a corner
+handoff_spef_pairs = $(join $(addsuffix :,$(HANDOFF_CORNERS)),$(HANDOFF_SPEFS.$(1)))
+handoff_spef = $(lastword $(subst :, ,$(filter $(2):%,$(call handoff_spef_pairs,$(1)))))
 
 # $(call handoff_env,LEVEL,CORNERS,SPEFS): a timing session of the routed
 # level with the parasitics of each corner
@@ -313,18 +317,35 @@ handoff_run = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit $(2
 # Stand-alone SDCs
 # ---------------------------------------------------------------------------
 
-# The helper chooses each reference pin on the routed netlist with the
-# extraction of every corner loaded
-define handoff_sdc
-$(HANDOFF_WORK)/sdc/$(1).$(2).sdc: constraints/$(1).$(2).sdc $(wildcard constraints/$(1).crossings.sdc) \
-    $(LAYOUT_BUILD)/$(1)/layout/final.odb $(HANDOFF_SPEFS.$(1)) $(handoff_timing_views.$(1)) \
-    scripts/handoff_sdc.tcl scripts/handoff_design.tcl
-	@mkdir -p $(HANDOFF_WORK)/sdc
+# The helper picks its pin at each corner in a session of that corner,
+# as in sign-off, and may pick another register at each. Every session
+# lists the helper's pin and the arrival of each register that it ranks,
+# and the SDC gets, for each clock, the register that stays nearest the
+# helper's pins over all corners.
+define handoff_arrivals
+$(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).arrivals: constraints/$(1).$(2).sdc $(wildcard constraints/$(1).crossings.sdc) \
+    $(LAYOUT_BUILD)/$(1)/layout/final.odb $(call handoff_spef,$(1),$(3)) $(handoff_timing_views.$(1)) \
+    scripts/handoff_arrivals.tcl scripts/handoff_design.tcl
+	@mkdir -p $(HANDOFF_WORK)/arrivals
 	@test $(words $(HANDOFF_SPEFS.$(1))) -eq $(words $(HANDOFF_CORNERS)) || \
 	  { echo "handoff: HANDOFF_SPEFS.$(1) needs one SPEF for each of $(HANDOFF_CORNERS)"; exit 1; }
+	@echo "handoff: $(1) $(2) $(3) arrivals"
+	@$$(call handoff_env,$(1),$(3),$(call handoff_spef,$(1),$(3))) SDC=constraints/$(1).$(2).sdc \
+	  ARRIVAL_MODE=$(2) ARRIVAL_RESULT=$$@ \
+	  $$(call handoff_run,$$(basename $$@).log,scripts/handoff_arrivals.tcl)
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_arrivals,$(level),$(mode),$(corner))))))
+
+handoff_arrival_files = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals/$(1).$(2).$(corner).arrivals)
+
+define handoff_sdc
+$(HANDOFF_WORK)/sdc/$(1).$(2).sdc: constraints/$(1).$(2).sdc $(wildcard constraints/$(1).crossings.sdc) \
+    $(call handoff_arrival_files,$(1),$(2)) scripts/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)/sdc
 	@echo "handoff: $(1) $(2) SDC"
-	@$$(call handoff_env,$(1),$(HANDOFF_CORNERS),$(HANDOFF_SPEFS.$(1))) SDC=constraints/$(1).$(2).sdc \
-	  SIGNOFF_HELPER=$(SIGNOFF_HELPER) HANDOFF_SDC=$$@ \
+	@SDC=constraints/$(1).$(2).sdc SIGNOFF_HELPER=$(SIGNOFF_HELPER) HANDOFF_SDC=$$@ \
+	  HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_ARRIVALS="$(call handoff_arrival_files,$(1),$(2))" \
 	  $$(call handoff_run,$(HANDOFF_WORK)/sdc/$(1).$(2).log,scripts/handoff_sdc.tcl)
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
@@ -335,7 +356,6 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call h
 
 # The manifest gives the SHA-256 of every file and the commit of the
 # checkout, with its uncommitted changes
-handoff_spef_pairs = $(join $(addsuffix :,$(HANDOFF_CORNERS)),$(HANDOFF_SPEFS.$(1)))
 
 define handoff_level
 $(HANDOFF)/$(1)/done: $(handoff_views.$(1)) $(LAYOUT_BUILD)/$(1)/layout/final.odb $(HANDOFF_SPEFS.$(1)) \

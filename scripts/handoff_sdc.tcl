@@ -2,53 +2,98 @@
 # handoff_sdc.tcl  Stand-alone SDC of one level and mode
 # ===========================================================================
 
-source scripts/handoff_design.tcl
+set sdc_file      $::env(SDC)
+set helper_file   $::env(SIGNOFF_HELPER)
+set output_file   $::env(HANDOFF_SDC)
+set corners       $::env(HANDOFF_CORNERS)
+set arrival_files $::env(HANDOFF_ARRIVALS)
 
-set sdc_file    $::env(SDC)
-set helper_file $::env(SIGNOFF_HELPER)
-set output_file $::env(HANDOFF_SDC)
+if {[llength $corners] == 0 || [llength $corners] != [llength $arrival_files]} {
+  error "handoff sdc: corners {$corners} and arrivals {$arrival_files} do not pair"
+}
+
+proc read_text {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+# ---------------------------------------------------------------------------
+# Arrivals of each corner
+# ---------------------------------------------------------------------------
+
+# One file a corner from a session of its own, as sign-off times it
+set clock_kinds {}
+set helpers     {}
+set arrivals    {}
+foreach corner $corners arrival_file $arrival_files {
+  set lines [split [string trimright [read_text $arrival_file] \n] \n]
+  set session [split [lindex $lines 0] \t]
+  if {[lindex $lines end] ne "end" || [lindex $session 0] ne "session" || [llength $session] != 6} {
+    error "handoff sdc: $arrival_file is cut short or has no session line"
+  }
+  if {[lindex $session 3] ne $corner || [lindex $session 5] ne $sdc_file} {
+    error "handoff sdc: $arrival_file is not of $sdc_file at $corner"
+  }
+  dict set corner_names $corner [lindex $session 4]
+  set kinds {}
+  foreach line [lrange $lines 1 end-1] {
+    set fields [split $line \t]
+    switch -- [lindex $fields 0]:[llength $fields] {
+      clock:3 {
+        dict set kinds [lindex $fields 1] [lindex $fields 2]
+      }
+      helper:5 {
+        lassign $fields kind clock registers mean pin
+        dict set helpers $clock $corner [dict create registers $registers mean $mean pin $pin]
+      }
+      arrival:4 {
+        lassign $fields kind clock pin time
+        dict set arrivals $clock $pin $corner $time
+      }
+      default {
+        error "handoff sdc: $arrival_file: unreadable line '$line'"
+      }
+    }
+  }
+  if {$clock_kinds eq ""} {
+    set clock_kinds $kinds
+  } elseif {$kinds ne $clock_kinds} {
+    error "handoff sdc: $arrival_file has other clocks than [lindex $arrival_files 0]"
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Reference pins
 # ---------------------------------------------------------------------------
 
-# The mode's SDC with the sign-off helper, read behind the built tree
-set ::clock_tree_built 1
-source $sdc_file
-
-# The helper records the pin of each call while the SDC is read
-set references {}
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  regexp {^([^,]+),} $key -> clock
-  set pin $::clock_arrival::chosen($key)
-  if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
-    error "handoff sdc: $clock got two reference pins in $sdc_file"
-  }
-  dict set references $clock $pin
-}
-
-# Each pin again after the whole SDC, with the arrivals that chose it.
-# A register's arrival is midway between its early and late latency.
+# The helper picks, at each corner, the register nearest that corner's
+# mean. One pin must serve every corner, so each clock gets the register
+# whose arrival stays nearest the helper's pin's at its worst corner.
+# Ties go to the first name.
 set clocks {}
-foreach clock [all_clocks] {
-  set clock [get_name $clock]
-  if {![dict exists $references $clock]} {
-    continue
+dict for {clock by_corner} $helpers {
+  if {[dict size $by_corner] != [llength $corners]} {
+    error "handoff sdc: $clock has a helper's pin at [dict keys $by_corner] only"
   }
-  set pin [dict get $references $clock]
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {[lindex [at_mean_arrival $clock] end] ne $pin} {
-    error "handoff sdc: the reference pin of $clock moved after it was chosen"
+  set ranked {}
+  dict for {pin times} [dict get $arrivals $clock] {
+    if {[dict size $times] != [llength $corners]} {
+      continue
+    }
+    set gap 0
+    dict for {corner time} $times {
+      set helper_pin [dict get $by_corner $corner pin]
+      set gap [expr {max($gap, abs($time - [dict get $arrivals $clock $helper_pin $corner]))}]
+    }
+    lappend ranked [list $gap $pin]
   }
-  set pin_name [get_full_name $pin]
-  if {[regexp {[{}\\]} $pin_name] || [get_pins -quiet $pin_name] ne [list $pin]} {
-    error "handoff sdc: $pin_name does not name exactly its own pin"
+  if {![llength $ranked]} {
+    error "handoff sdc: no register of $clock has an arrival at every corner"
   }
-  dict set clocks $clock [dict create pin $pin_name registers [dict size $pins] \
-    means $means arrivals [dict get $pins $pin]]
-}
-if {[dict size $clocks] != [dict size $references]} {
-  error "handoff sdc: reference pins of unknown clocks [dict keys $references]"
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap pin
+  dict set clocks $clock [dict create pin $pin gap $gap]
 }
 
 # ---------------------------------------------------------------------------
@@ -60,30 +105,26 @@ dict for {clock facts} $clocks {
   set words($clock) "-clock $clock -reference_pin \[get_pins {[dict get $facts pin]}\]"
 }
 
-proc nanoseconds {seconds} {
-  return [format %.4f [expr {$seconds * 1e9}]]
-}
-
 set clock_width [expr {max(5, [tcl::mathfunc::max {*}[lmap clock [dict keys $clocks] { string length $clock }]])}]
+set row "#   %-*s  %9s  %-16s  %9s  %9s  %9s"
 set table [list \
-  "# Port budgets count from a reference pin of each clock, the register clock" \
-  "# pin that stays nearest the clock's mean arrival over all corners. It was" \
-  "# found on the routed netlist with sign-off's extraction of each corner." \
+  "# Port budgets count from one reference pin of each clock. Sign-off's" \
+  "# helper picks, in a session of each corner, the register clock pin" \
+  "# nearest that corner's mean arrival. The pin written here is the one" \
+  "# whose arrival stays nearest the helper's pin's at every corner, both" \
+  "# taken on the routed netlist with sign-off's extraction of the corner." \
   "# Arrivals in ns, each midway between early and late:" \
   "#" \
-  [format "#   %-*s  %9s  %-16s  %7s  %9s" $clock_width Clock Registers Corner Mean Reference]]
+  [format $row $clock_width Clock Registers Corner Mean Helper Reference]]
 dict for {clock facts} $clocks {
   set label $clock
-  set count [dict get $facts registers]
-  set means [dict get $facts means]
-  set arrivals [dict get $facts arrivals]
+  set count [dict get $helpers $clock [lindex $corners 0] registers]
   foreach corner $corners {
-    if {![dict exists $means $corner] || ![dict exists $arrivals $corner]} {
-      error "handoff sdc: no arrival of $clock at corner $corner"
-    }
-    lappend table [format "#   %-*s  %9s  %-16s  %7s  %9s" $clock_width $label $count \
-      [dict get $corner_names $corner] [nanoseconds [dict get $means $corner]] \
-      [nanoseconds [dict get $arrivals $corner]]]
+    set helper [dict get $helpers $clock $corner]
+    lappend table [format $row $clock_width $label $count \
+      [dict get $corner_names $corner] [format %.4f [dict get $helper mean]] \
+      [format %.4f [dict get $arrivals $clock [dict get $helper pin] $corner]] \
+      [format %.4f [dict get $arrivals $clock [dict get $facts pin] $corner]]]
     set label ""
     set count ""
   }
@@ -94,8 +135,8 @@ dict for {clock facts} $clocks {
 }
 
 # The helper propagates every real clock once the tree is built
-set real_clocks [lmap clock [all_clocks] { if {[$clock is_virtual]} continue; get_name $clock }]
-if {[llength $real_clocks] == [llength [all_clocks]]} {
+set real_clocks [dict keys [dict filter $clock_kinds value real]]
+if {[llength $real_clocks] == [dict size $clock_kinds]} {
   set propagated {[all_clocks]}
 } else {
   set propagated "\[get_clocks {$real_clocks}\]"
@@ -105,13 +146,6 @@ lappend table "" "# Budgets follow the routed clock tree" "set_propagated_clock 
 # ---------------------------------------------------------------------------
 # Stand-alone text
 # ---------------------------------------------------------------------------
-
-proc read_text {file} {
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  return $text
-}
 
 # Helper variables by name, whether the reference table is placed, and
 # the padding of the written words in the current group of lines
@@ -250,6 +284,7 @@ puts $stream [join [concat [lrange $lines 0 2] [list ""] $note [lrange $lines 3 
 close $stream
 
 dict for {clock facts} $clocks {
-  puts "handoff sdc: $clock from [dict get $facts pin]"
+  puts [format "handoff sdc: %s from %s, %.1f ps from the helper's pins" $clock [dict get $facts pin] \
+    [expr {[dict get $facts gap] * 1e3}]]
 }
 puts "handoff sdc: wrote $output_file"
