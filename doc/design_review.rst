@@ -222,8 +222,10 @@ section 1.
      - ``make handoff`` writes each mode's SDC with the budgets resolved to
        the routed reference pins and the crossing exceptions inlined.
      - ``check-handoff-sdc`` (port slacks within 5 ps of the SDC with the
-       helper, with the installation hidden); ``test-handoff-sdc``
-     - closed
+       helper, with the installation hidden); ``test-handoff-sdc``. The
+       branch's ``clk_radio`` ports differ by 8.7 ps at the typical corner,
+       since the helper chooses a register a corner (signoff_01_clean)
+     - open
    * - R22
      - Twelve mutants survived, each argued unobservable, and one of them
        (``STATUS[10]`` rising a cycle early after a core reset) changed a

@@ -18,39 +18,41 @@ solver, combiner, queues, register port and six of the 18 SRAMs.
 
 ## Targets and results
 
-The table compares the requirements' targets with the measured results. The
-sign-off figures come from the whole sign-off runs of both levels at commit
-0c0c108, on the layouts of branch_10_repair and top_08_ports (top_08_signoff). The
-die figures come from the project's own checks of the routed die, recorded
-in `runs/check_03_die.rst` and run again by make at commit e0dfb7e with the
-same figures; the strict antenna check ran at commit 4f7d8f7 on the same
-GDS. Both layouts were rebuilt unchanged from the committed scripts, and CI
-passed on a clean clone of e0dfb7e in 12 minutes.
+The table compares the requirements' targets with the measured results. All
+figures come from one `make signoff` on a fresh clone of commit 62ac681 with
+an empty build folder, recorded in `runs/signoff_01_clean.rst`: both levels
+built to GDS (branch_12_corners and top_23_eco), the whole sign-off run of
+each level with `--record`, and the project's checks of the routed die. In
+that run every check passed but `check-handoff-sdc` (see State). CI
+(`make ci`) passed on a clean clone of commit 8e65f4b in 13 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `fde_branch`: SIGNOFF PASS, 28 checks. `fde_top`: SIGNOFF PASS, 30 checks. DRC and LVS included | branch_10_repair, top_08_signoff |
-| Core clock, slow corner with 5% OCV | setup slack >= 0 at 7.2338 ns | branch +0.544 ns, top +0.289 ns; flat across the levels +0.271 ns | sign-off; `check-flat-timing` |
-| Hold, fast corner | hold slack >= 0 | branch +0.101 ns, top +0.074 ns; flat +0.022 ns | sign-off; `check-flat-timing` |
-| Scan shift mode, 25 MHz | setup and hold met | top +0.856 ns and +0.087 ns; flat +1.281 ns and +0.117 ns | sign-off; `check-flat-timing` |
+| Sign-off | SIGNOFF PASS at both levels | `fde_branch`: SIGNOFF PASS, 28 checks. `fde_top`: SIGNOFF PASS, 29 checks. DRC and LVS included | signoff_01_clean |
+| Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns | branch +0.492 ns, top +0.231 ns; flat across the levels +0.143 ns | sign-off; `check-flat-timing` |
+| Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.077 ns, top +0.136 ns; flat +0.081 ns | sign-off; `check-flat-timing` |
+| Scan shift mode, 25 MHz | setup and hold met | top +1.293 ns and +0.136 ns; flat +1.272 ns and +0.136 ns | sign-off; `check-flat-timing` |
+| Clock-path transition | at most 0.25 ns (specification, section 11.1) | 0.238 ns worst of 13,331 clock-network pins of the die, slow corner | `check-clock-slew` |
 | Throughput | one block per 4,608 core cycles | 4,608 (`FIGURE block_cycles`) | sign-off bench, run `workload` |
 | Product to output port | at most 4 cycles with ready held | 3 cycles, 33,202 bins checked by assertion | `make unit`, bench `outq` |
-| Bit-exact output | every bin equal to the reference model | all 11 runs pass on RTL, and on the synthesized and routed netlists from random and all-ones starts | sign-off bench and gatesim |
-| Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, branch 28 of 30 and 15 of 20 | sign-off |
+| Bit-exact output | every bin equal to the reference model | all 11 runs pass on RTL, and on the synthesized and routed netlists | sign-off bench and gatesim |
+| sky130 and IHP netlists | cycle-identical output streams | 3,584 transfers identical on the workload, routed IHP netlists against sky130 synthesis | `check-streams` |
+| Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, branch 28 of 30 and 16 of 20 | sign-off |
 | Coverage | 90% lines and branches | top 99.8% of lines and 98.5% of branches, branch 99.5% and 96.6%, nothing excluded | sign-off |
-| sky130 and IHP netlists | cycle-identical output streams | 3,584 transfers identical on the workload | `make gatelevel` (commit ef62ce9) |
-| Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis, 17,636 placed with scan, tree and repair | `make synth`, branch_09_gates |
-| Top size | 16,000 cells, corrected to 46,000 | 46,400 (44,469 logic), one solver lane | `make synth` |
-| Partition outline | 1.5:1 at 52% | 1,224.48 x 816.48 um (1.4997:1), 52.0% at the start, 53.4% routed | `check-utilization` |
-| Top die | derived in the specification, section 10 | 3,944.64 x 1,685.88 um, 6.650 mm2, 52.0% at the start | `check-utilization` |
-| Channels between branches | at most 40 um | 37.8 um | top_06_netlist |
-| Static IR drop | 1.5% per level | branch 0.02%, top 0.07% | sign-off |
-| Core flops behind clock gates | at least 90% | 93.3% of the die's 10,035 core flops (top 91.2%, branch 95.4%) | `check-gated-share` |
-| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns | skew 0.470 ns, insertion 2.747 ns over every core flop and memory clock pin | `check-clock-tree` |
-| Idle power | standard cells at most 15% of full load | 7.53 mW against 64.14 mW at the typical corner, 11.7% | `check-idle-power` |
+| Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis | `make synth` |
+| Top size | 46,000 cells, as corrected in the specification, section 9 | 46,400 (44,469 logic), one solver lane | `make synth`, sign-off `size` |
+| Branch die | at most 1,000,000 um2 | 1,224.48 x 816.48 um, 999,763 um2 (1.4997:1), 52.0% at the start, 53.9% routed | sign-off `goals`; `check-utilization` |
+| Top die | at most 6,651,000 um2 | 3,944.64 x 1,685.88 um, 6,650,190 um2, 52.0% at the start, 54.4% routed | sign-off `goals`; `check-utilization` |
+| Channels between branches | at most 40 um | 37.8 um | floorplan |
+| Static IR drop | 1.5% per level | branch 0.02%, top 0.06% | sign-off |
+| Core flops behind clock gates | at least 90% | 93.3% of the die's 10,035 core flops | `check-gated-share` |
+| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns | skew 0.362 ns, insertion 3.136 ns over every core flop and memory clock pin | `check-clock-tree` |
+| Idle power | standard cells at most 15% of full load | 7.99 mW against 65.87 mW at the typical corner, 12.1% | `check-idle-power` |
 | Scan | full scan, every chain shifts | 38 chains, 10,309 flops, each on exactly one chain | `check-scan-shift` |
 | Four-state start | no unknown control output after reset | none in 19,038 core cycles through one block | `check-four-state` |
+| Hand-off SDCs | read without the sign-off installation, port slacks within 5 ps of sign-off's | read with the installation hidden; top within 2.1 ps, branch `clk_core` ports within 0.6 ps, branch `clk_radio` ports 8.7 ps off at the typical corner: missed | `check-handoff-sdc`, commit ed88866 on the build of signoff_01_clean |
 | DRC, LVS and antennas | clean | both levels clean at sign-off; the strict antenna rules find no violation in the top's GDS | sign-off; `check-antenna-strict` |
+| Global route of the top | no overflow | 9 tracks over the adjusted capacity on 9 gcell edges, all with free tracks; detailed routing clean | top_23_eco |
 
 ## State
 
@@ -61,54 +63,70 @@ reason from a report, a review finding or a failing test, recorded in
 These parts are closed:
 
 - the specification, interface and integration notes, and the review table,
-  whose 17 findings are all closed
+  whose findings R1 to R25 are closed but R18 and R21
 - the bit-exact reference model, the RTL of both levels with wrappers for
-  both kits, and the self-checking testbench with unit benches
+  both kits, the self-checking testbench and the unit benches, with a
+  directed test for every case of the interface where requests meet
 - synthesis of both levels for IHP and sky130, the comparison of their
-  output streams and the replacement map
-- both levels from floorplan to GDS, with their hand-off views
-  (`make handoff`)
-- the whole sign-off runs of both levels, each SIGNOFF PASS
-- the project's checks of the routed die, run by `make signoff` after the
-  sign-off command, each seen to fail on a faulty input
+  output streams on the routed netlists and the replacement map
+- both levels from floorplan to GDS, with the repair on the routed design
+  and their hand-off views (`make handoff`), whose SDCs stand alone
+- the whole sign-off runs of both levels, each SIGNOFF PASS, and the
+  project's checks of the routed die, each seen to fail on a faulty input
 
 These items remain, and are written down where they stand:
 
-- Global routing of the top leaves 6 tracks of overflow on 6 gcell edges at
-  the solver's densest spot; detailed routing ends with no violation
-  (`runs/README.rst`).
-- The top's coarse clock gates sit 1.16 ns to 1.87 ns down the trunk, where
-  the tree builder placed them, not at the root (specification, section
-  11.1). The trunk ahead of them draws most of the idle power, which still
-  meets its target, and skew across the die is 0.470 ns.
-- Seven mutants survive at the branch and five at the top. None changes an
-  output that the interface lets a run observe, but one moves the rise of
-  STATUS[10] after a core reset by a cycle that the specification leaves
-  open (`tests/README.rst`, section 5).
-- No SDC limits the slew on clock paths, so no clock slew limit is judged;
-  the worst clock pin slew is 0.134 ns at the slow corner.
+- Global routing of the top leaves 9 tracks over the adjusted capacity on 9
+  gcell edges, at the junctions of the memory stacks' pin channels with the
+  logic beside them. Ten attempts are recorded (`runs/top_11_mouths.rst` to
+  `runs/top_20_columns.rst`); the least was 5 tracks, and the figure moves
+  by a few tracks with any change of placement. Detailed routing ends with
+  no violation.
+- The top's coarse clock gates sit down the trunk, where the tree builder
+  placed them, not at the root (specification, section 11.1). The trunk
+  ahead of them draws most of the idle power, which still meets its target.
+- Eleven mutants survive, six at the branch and five at the top. None
+  changes what the ports show, which is all that the bench may observe;
+  each has its reason in `tests/README.rst`, section 5.
+- The worst clock-network slew, 0.238 ns, lies 12 ps under the 0.25 ns
+  limit, at an input of the top's trunk.
+- The clean-checkout `make signoff` (signoff_01_clean) passed sign-off at
+  both levels and every check of the die but `check-handoff-sdc`. Each
+  hand-off SDC names one reference register a clock for all corners, and
+  sign-off's helper chooses one a corner. For the branch's `clk_radio` no
+  register lies within 5 ps of the helper's choice at all three corners, so
+  those ports differ by 8.7 ps at the typical corner
+  (`runs/signoff_01_clean.rst`).
+- The faulty input of `check-idle-power` with `scan_en` held high no longer
+  reaches a valid window on these netlists (`checks/power/README.rst`).
+- The abstract of the top closes TopMetal2 over the whole outline, over the
+  7.68 um between the supply straps' ends and the west and east edges
+  (integration notes, section 11).
 
 ## Building and testing
 
 The test command is `make ci` (called by `.ci/run`). It runs the model test,
-the unit benches and their faulty copy, the sign-off command's lock, design,
-bench and mutant checks at both levels, synthesis, the branch through global
-placement with its floorplan check and that check's faulty inputs, the
-equivalence of the placed branch netlist with its RTL, and the early
-sign-off of both levels.
+the unit benches and their faulty copies, the sign-off command's lock,
+design, bench, coverage and mutant checks at both levels, synthesis, the
+branch through global placement with its floorplan check and that check's
+faulty inputs, the equivalence of the placed branch netlist with its RTL,
+and the early sign-off of both levels.
 
 `make signoff` builds both levels to GDS with their hand-off views, runs the
-sign-off command on the branch and then the top, and then the project's
-checks (`make own-checks`): `check-flat-timing`, `check-clock-tree`,
+sign-off command on the branch and then the top, recording their figures in
+`runs/signoff.csv`, and then the project's checks (`make own-checks`):
+`check-flat-timing`, `check-clock-tree`, `check-clock-slew`,
 `check-utilization`, `check-gated-share`, `check-scan-shift`,
-`check-four-state`, `check-idle-power` and `check-antenna-strict`. The
-faulty inputs of these checks run with `make test-checks-timing`,
-`test-checks-sim`, `test-checks-power` and `test-check-antenna`.
+`check-four-state`, `check-idle-power`, `check-streams`,
+`check-handoff-sdc` and `check-antenna-strict`. The faulty inputs of these
+checks run with `make test-checks-timing`, `test-checks-sim`,
+`test-checks-power`, `test-check-streams`, `test-handoff-sdc` and
+`test-check-antenna`. `make handoff` follows the sign-off runs, whose
+extraction of each corner it carries.
 
 Other targets: `make synth`, `make synth-sky130`, `make unit`,
 `make layout-fde_branch`, `make route-fde_branch`, `make route-fde_top`,
-`make handoff`, `make gatelevel`, `make macro-map`, `make pictures`. Results
-go to `build/`.
+`make handoff`, `make macro-map`, `make pictures`. Results go to `build/`.
 
 The project needs the installed `signoff` command (its sign-off), the IHP
 SG13G2 and sky130 kits under `$PDK_ROOT`, OpenROAD, KLayout, Verilator and
