@@ -440,7 +440,7 @@ handoff_expect_failure = \
 
 test-handoff-sdc: $(handoff_fault_reference) $(HANDOFF)/fde_branch/done
 	@mkdir -p $(HANDOFF_FAULT)
-	@sed -E '0,/^set_output_delay .* -max /{/^set_output_delay .* -max /s/(-max +)([^ ]+)/\1[expr {\2 + 0.05}]/}' \
+	@sed -E '0,/^set_output_delay .* -max /{/^set_output_delay .* -max /s/(-max +)(\[expr \{[^}]*\}\]|[^ ]+)/\1[expr {\2 + 0.05}]/}' \
 	  $(handoff_fault_sdc) \
 	  > $(HANDOFF_FAULT)/changed_budget.sdc
 	@sed -E '0,/^set_output_delay .* -min /{/^set_output_delay .* -min /d}' $(handoff_fault_sdc) \

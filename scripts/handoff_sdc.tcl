@@ -69,9 +69,12 @@ foreach corner $corners arrival_file $arrival_files {
 # ---------------------------------------------------------------------------
 
 # The helper picks, at each corner, the register nearest that corner's
-# mean. One pin must serve every corner, so each clock gets the register
-# whose arrival stays nearest the helper's pin's at its worst corner.
-# Ties go to the first name.
+# mean. One pin must serve every corner, so each clock gets a register and
+# a fixed offset added to its arrival: at each corner d is the helper's
+# pin's arrival less the register's, the offset is midway between the
+# smallest and largest d, to 0.1 ps, and the residual is the largest
+# |d - offset|. The register with the smallest residual to 0.5 ps wins,
+# then the one with the smaller offset, then the first name.
 set clocks {}
 dict for {clock by_corner} $helpers {
   if {[dict size $by_corner] != [llength $corners]} {
@@ -82,18 +85,23 @@ dict for {clock by_corner} $helpers {
     if {[dict size $times] != [llength $corners]} {
       continue
     }
-    set gap 0
+    set gaps {}
     dict for {corner time} $times {
       set helper_pin [dict get $by_corner $corner pin]
-      set gap [expr {max($gap, abs($time - [dict get $arrivals $clock $helper_pin $corner]))}]
+      lappend gaps [expr {[dict get $arrivals $clock $helper_pin $corner] - $time}]
     }
-    lappend ranked [list $gap $pin]
+    set low    [tcl::mathfunc::min {*}$gaps]
+    set high   [tcl::mathfunc::max {*}$gaps]
+    set offset [expr {round(($low + $high) / 2 * 1e4) / 1e4}]
+    set gap    [expr {max($high - $offset, $offset - $low)}]
+    lappend ranked [list [expr {round($gap * 2e3)}] [expr {abs($offset)}] $pin $gap $offset]
   }
   if {![llength $ranked]} {
     error "handoff sdc: no register of $clock has an arrival at every corner"
   }
-  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap pin
-  dict set clocks $clock [dict create pin $pin gap $gap]
+  set ranked [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $ranked]]]
+  lassign [lindex $ranked 0] rounded size pin gap offset
+  dict set clocks $clock [dict create pin $pin gap $gap offset $offset]
 }
 
 # ---------------------------------------------------------------------------
@@ -108,12 +116,13 @@ dict for {clock facts} $clocks {
 set clock_width [expr {max(5, [tcl::mathfunc::max {*}[lmap clock [dict keys $clocks] { string length $clock }]])}]
 set row "#   %-*s  %9s  %-16s  %9s  %9s  %9s"
 set table [list \
-  "# Port budgets count from one reference pin of each clock. Sign-off's" \
-  "# helper picks, in a session of each corner, the register clock pin" \
-  "# nearest that corner's mean arrival. The pin written here is the one" \
-  "# whose arrival stays nearest the helper's pin's at every corner, both" \
-  "# taken on the routed netlist with sign-off's extraction of the corner." \
-  "# Arrivals in ns, each midway between early and late:" \
+  "# Port budgets count from one reference pin of each clock, plus a fixed" \
+  "# offset. Sign-off's helper picks, in a session of each corner, the" \
+  "# register clock pin nearest that corner's mean arrival. The pin and" \
+  "# offset written here keep nearest the helper's pin's arrival at every" \
+  "# corner, both taken on the routed netlist with sign-off's extraction" \
+  "# of the corner. Arrivals in ns, each midway between early and late;" \
+  "# Reference is the pin's arrival plus the offset:" \
   "#" \
   [format $row $clock_width Clock Registers Corner Mean Helper Reference]]
 dict for {clock facts} $clocks {
@@ -124,14 +133,22 @@ dict for {clock facts} $clocks {
     lappend table [format $row $clock_width $label $count \
       [dict get $corner_names $corner] [format %.4f [dict get $helper mean]] \
       [format %.4f [dict get $arrivals $clock [dict get $helper pin] $corner]] \
-      [format %.4f [dict get $arrivals $clock [dict get $facts pin] $corner]]]
+      [format %.4f [expr {[dict get $arrivals $clock [dict get $facts pin] $corner] + [dict get $facts offset]}]]]
     set label ""
     set count ""
   }
 }
-lappend table "#" [format "#   %-*s  %s" $clock_width Clock "Reference pin"]
+lappend table "#" [format "#   %-*s  %9s  %s" $clock_width Clock "Offset ns" "Reference pin"]
 dict for {clock facts} $clocks {
-  lappend table [format "#   %-*s  %s" $clock_width $clock [dict get $facts pin]]
+  lappend table [format "#   %-*s  %9s  %s" $clock_width $clock [format %+.4f [dict get $facts offset]] [dict get $facts pin]]
+}
+
+# Each offset as a variable: an input delay adds it, an output delay
+# subtracts it
+set offset_width [expr {[string length _reference_offset] + $clock_width}]
+lappend table "" "# Offsets of the reference pins, in ns"
+dict for {clock facts} $clocks {
+  lappend table [format "set %-*s %+.4f" $offset_width ${clock}_reference_offset [dict get $facts offset]]
 }
 
 # The helper propagates every real clock once the tree is built
@@ -173,10 +190,27 @@ proc group_width {lines} {
   return $width
 }
 
+# A budget line with its delay moved by its clock's reference offset:
+# an input delay adds the offset, an output delay subtracts it
+proc offset_value {line clocks} {
+  set pattern {^(\s*)(set_input_delay|set_output_delay)(\s+-clock (\w+) -reference_pin \[get_pins \{[^{}]*\}\]\s+(?:-max\s+|-min\s+)?)(\[expr \{[^{}]*\}\]|[^\s\[\]{}]+)(\s.*)$}
+  if {[llength $clocks] != 1 || ![regexp $pattern $line -> indent command head clock value tail]} {
+    error "handoff sdc: cannot move the delay of '[string trim $line]' by a reference offset"
+  }
+  set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
+  if {[regexp {^\[expr \{(.*)\}\]$} $value -> inner]} {
+    set value $inner
+  }
+  # The longer delay leaves the source's column padding out of line
+  regsub {^\s+} $tail " " tail
+  return "$indent$command$head\[expr {$value $sign \$${clock}_reference_offset}\]$tail"
+}
+
 # One line with each '{*}$variable' of a helper call, or '{*}[at_mean_arrival
 # CLOCK]', written out
 proc resolve_line {line} {
-  set done ""
+  set done   ""
+  set clocks {}
   while {[regexp -indices "$::call_pattern\( *\)" $line whole variable call spaces]} {
     if {[lindex $variable 0] >= 0} {
       set name [string range $line {*}$variable]
@@ -192,6 +226,7 @@ proc resolve_line {line} {
     if {![info exists ::words($clock)]} {
       error "handoff sdc: $clock has no reference pin"
     }
+    lappend clocks $clock
     set words $::words($clock)
     if {[lindex $spaces 1] >= [lindex $spaces 0]} {
       set words "[format %-*s $::width $words] "
@@ -200,6 +235,9 @@ proc resolve_line {line} {
     set line [string range $line [lindex $whole 1]+1 end]
   }
   append done $line
+  if {[llength $clocks]} {
+    set done [offset_value $done $clocks]
+  }
 
   set names [join [concat at_mean_arrival mean_clock_arrival clock_arrival clock_tree_built \
     [lmap name [dict keys $::outside] { string cat {\$\{?} $name {\M} }]] |]
