@@ -222,10 +222,12 @@ section 1.
      - ``make handoff`` writes each mode's SDC with the budgets resolved to
        the routed reference pins and the crossing exceptions inlined.
      - ``check-handoff-sdc`` (port slacks within 5 ps of the SDC with the
-       helper, with the installation hidden); ``test-handoff-sdc``. The
-       branch's ``clk_radio`` ports differ by 8.7 ps at the typical corner,
-       since the helper chooses a register a corner (signoff_01_clean)
-     - open
+       helper, with the installation hidden); ``test-handoff-sdc``. With
+       one register a clock the branch's ``clk_radio`` ports differed by
+       8.7 ps at the typical corner, since the helper chooses a register a
+       corner (signoff_01_clean); with a fixed offset on each reference
+       pin every port agrees within 3.33 ps (commit c5cb4f2)
+     - closed
    * - R22
      - Twelve mutants survived, each argued unobservable, and one of them
        (``STATUS[10]`` rising a cycle early after a core reset) changed a

@@ -286,39 +286,43 @@ time out of the budgets of section 4.1.
 
 Every port budget of both levels counts from the clock's mean arrival at the
 level's own registers, not from the clock port. Each hand-off SDC expresses
-this through a reference pin: every ``set_input_delay`` and
-``set_output_delay`` names the clock and the clock pin of one register, the
-one whose arrival stays nearest the clock's mean at all three corners. The
-SDC sets the clocks propagated, because the budget holds from that pin's
-propagated arrival. A comment in each SDC gives the mean and the pin's
-arrival at each corner. The SDCs read without the project's sign-off
-installation, and the crossing exceptions are part of them.
+this through a reference pin and a fixed offset: every ``set_input_delay``
+and ``set_output_delay`` names the clock and the clock pin of one register,
+and its delay adds the clock's offset (``CLOCK_reference_offset``, in ns)
+for an input and subtracts it for an output. The budget thus counts from
+that pin's propagated arrival plus the offset. The SDC sets the clocks
+propagated, and a comment in it gives, at each corner, the mean, sign-off's
+choice and the reference time.
 
 Sign-off's procedure chooses, at each corner, the register nearest that
-corner's mean, and an SDC names one register for all corners. The hand-off
-therefore takes the register whose arrival lies nearest sign-off's choice
-at every corner, each corner timed on sign-off's extraction in a session of
-its own. A reference pin names a register of the routed netlist, so an SDC
-holds only with the netlist and views of the same hand-off, whose manifest
-gives their SHA-256. The SDC should be read once, since OpenSTA fails after
-an input delay that has a reference pin is replaced or removed. The table
-gives the reference pins of the hand-off of branch_12_corners and
-top_23_eco at commit ed88866, the same in ``func`` and ``shift``, with the
-largest gap to sign-off's choice over the three corners.
+corner's mean, and an SDC names one register for all corners. At each
+corner the hand-off takes the gap from a register's arrival to that of
+sign-off's choice, each corner timed on sign-off's extraction in a session
+of its own; the offset lies midway between the smallest and the largest
+gap, to 0.1 ps, and the register with the smallest remaining gap (to
+0.5 ps) is taken, then the one with the smaller offset. A reference pin
+names a register of the routed netlist, so an SDC holds only with the
+netlist and views of the same hand-off, whose manifest gives their SHA-256.
+The SDC should be read once, since OpenSTA fails after an input delay that
+has a reference pin is replaced or removed. The table gives the reference
+pins and offsets of the hand-off of branch_12_corners and top_23_eco at
+commit c5cb4f2, the same in ``func`` and ``shift``, with the largest
+remaining gap to sign-off's choice over the three corners.
 
-=========== ============= =========== ========================================================= ========
-Level       Clock         Registers   Reference pin                                             Gap (ps)
-=========== ============= =========== ========================================================= ========
-fde_branch  ``clk_core``  1,238       ``u_fft.product0_q[20]$_DFFE_PP0P_/CLK``                   0.6
-fde_branch  ``clk_radio`` 51          ``u_osb.capture_data[18]$_DFFE_PP0P_/CLK``                 8.3
-fde_top     ``clk_core``  5,083       ``u_solver.g_lane[0].u_lane.s2_ir_q[57]$_DFFE_PP0P_/CLK``  2.0
-fde_top     ``clk_radio`` 7           ``cap_delay_q[2]$_DFF_PP0_/CLK``                           0.4
-fde_top     ``clk_reg``   63          ``u_regs.rdata_q[26]$_DFFE_PP0P_/CLK``                     1.0
-=========== ============= =========== ========================================================= ========
+=========== ============= =========== ========================================== =========== ========
+Level       Clock         Registers   Reference pin                              Offset (ps) Gap (ps)
+=========== ============= =========== ========================================== =========== ========
+fde_branch  ``clk_core``  1,238       ``u_fft.product0_q[20]$_DFFE_PP0P_/CLK``   +0.1        0.5
+fde_branch  ``clk_radio`` 51          ``u_osb.capture_data[17]$_DFFE_PP0P_/CLK`` -9.0        2.7
+fde_top     ``clk_core``  5,083       ``u_outq.out_word_q[29]$_DFFE_PP0P_/CLK``  -13.0       1.7
+fde_top     ``clk_radio`` 7           ``cap_delay_q[1]$_DFF_PP0_/CLK``           -0.2        0.3
+fde_top     ``clk_reg``   63          ``u_regs.wdata_hold_q[3]$_DFFE_PP_/CLK``   -0.4        0.7
+=========== ============= =========== ========================================== =========== ========
 
-No register of the branch's ``clk_radio`` lies within 5 ps of sign-off's
-choice at all three corners, so the budgets of the branch's ``clk_radio``
-ports read up to 8.7 ps different from sign-off's at the typical corner.
+With these, every budgeted port of both levels gives sign-off's slack
+within 3.33 ps at every corner and mode (``check-handoff-sdc`` on the build
+of signoff_01_clean at commit c5cb4f2); the largest difference is at the
+branch's ``clk_radio`` ports, whose 51 registers spread most.
 
 Each level's folder holds one SPEF for each RC corner: ``_slow`` (maximum
 RC), ``_typ`` (nominal) and ``_fast`` (minimum). Each is read with the
@@ -722,13 +726,6 @@ block is handed over with them.
        at every corner and mode. The worst pin is the input of the top's
        trunk buffer ``clkbuf_28_4__f_clk_core``, so a change of the top's
        clock tree can use up the margin.
-   * - Reference pin of the branch's ``clk_radio`` budgets
-     - 8.7 ps between the hand-off SDC's and sign-off's port slacks at the
-       typical corner (signoff_01_clean, commit ed88866)
-     - Sign-off chooses the reference register a corner, and no register
-       of the 51 lies within 5 ps of its choice at all three corners.
-       ``check-handoff-sdc`` fails on it; every other port agrees within
-       2.1 ps.
    * - TopMetal2 at the ends of the supply straps
      - 7.68 um between each strap end and the west and east edges
      - The abstract closes TopMetal2 over the whole outline, that margin

@@ -50,7 +50,7 @@ that run every check passed but `check-handoff-sdc` (see State). CI
 | Idle power | standard cells at most 15% of full load | 7.99 mW against 65.87 mW at the typical corner, 12.1% | `check-idle-power` |
 | Scan | full scan, every chain shifts | 38 chains, 10,309 flops, each on exactly one chain | `check-scan-shift` |
 | Four-state start | no unknown control output after reset | none in 19,038 core cycles through one block | `check-four-state` |
-| Hand-off SDCs | read without the sign-off installation, port slacks within 5 ps of sign-off's | read with the installation hidden; top within 2.1 ps, branch `clk_core` ports within 0.6 ps, branch `clk_radio` ports 8.7 ps off at the typical corner: missed | `check-handoff-sdc`, commit ed88866 on the build of signoff_01_clean |
+| Hand-off SDCs | read without the sign-off installation, port slacks within 5 ps of sign-off's | read with the installation hidden; every budgeted port of both levels within 3.33 ps at every corner and mode | `check-handoff-sdc`, commit c5cb4f2 on the build of signoff_01_clean |
 | DRC, LVS and antennas | clean | both levels clean at sign-off; the strict antenna rules find no violation in the top's GDS | sign-off; `check-antenna-strict` |
 | Global route of the top | no overflow | 9 tracks over the adjusted capacity on 9 gcell edges, all with free tracks; detailed routing clean | top_23_eco |
 
@@ -63,7 +63,7 @@ reason from a report, a review finding or a failing test, recorded in
 These parts are closed:
 
 - the specification, interface and integration notes, and the review table,
-  whose findings R1 to R25 are closed but R18 and R21
+  whose findings R1 to R25 are closed but R18
 - the bit-exact reference model, the RTL of both levels with wrappers for
   both kits, the self-checking testbench and the unit benches, with a
   directed test for every case of the interface where requests meet
@@ -90,13 +90,6 @@ These items remain, and are written down where they stand:
   each has its reason in `tests/README.rst`, section 5.
 - The worst clock-network slew, 0.238 ns, lies 12 ps under the 0.25 ns
   limit, at an input of the top's trunk.
-- The clean-checkout `make signoff` (signoff_01_clean) passed sign-off at
-  both levels and every check of the die but `check-handoff-sdc`. Each
-  hand-off SDC names one reference register a clock for all corners, and
-  sign-off's helper chooses one a corner. For the branch's `clk_radio` no
-  register lies within 5 ps of the helper's choice at all three corners, so
-  those ports differ by 8.7 ps at the typical corner
-  (`runs/signoff_01_clean.rst`).
 - The faulty input of `check-idle-power` with `scan_en` held high no longer
   reaches a valid window on these netlists (`checks/power/README.rst`).
 - The abstract of the top closes TopMetal2 over the whole outline, over the
