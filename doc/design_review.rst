@@ -9,9 +9,9 @@ FDE equalizer: design review findings
 1. Findings
 ===========
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it and worked concrete cases through it. A second
-reading of the plan added the cases R13 to R17. The table gives each finding
+The architecture was reviewed against the requirements before design work
+began, with concrete cases worked through it, and a second reading added the
+cases R13 to R17. The table gives each finding
 with its failing case, its severity, the fix or the reason for none, the test
 or run that covers it, and its state. Run names are the testbench's
 ``+test=`` values.

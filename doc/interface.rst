@@ -8,10 +8,9 @@ FDE equalizer: interface
 
 ``fde_top`` has four sample streams on ``clk_radio``, a pilot spectrum stream
 in and a combined spectrum stream out on ``clk_core``, and a register port on
-``clk_reg``. This document gives what is seen at these ports and in the
-registers. Port widths, edges and budgets are listed in FDE equalizer on IHP
-SG13G2: specification, section 3, and the block schedule that the rules below
-refer to is in section 5 of that document.
+``clk_reg``. Port widths, edges and budgets are listed in FDE equalizer on
+IHP SG13G2: specification, section 3, and the block schedule that the rules
+below refer to is in section 5 of that document.
 
 1. Sample streams
 =================
@@ -384,8 +383,9 @@ edge of its clock that samples the port high. The synchronizers of one reset
 in different levels can release one cycle apart. The capture enable rises on
 the fifth edge after the top's own radio release, and the zeroing pass ends
 only when both levels are done, so neither depends on which synchronizer
-releases first. Each reset must be held for its minimum length below, with
-its clocks running. The power-on reset asserts all three together.
+releases first. The power-on reset asserts all three together. The table
+gives the minimum length for which each reset must be held, with its clocks
+running, and what it clears.
 
 .. list-table::
    :header-rows: 1

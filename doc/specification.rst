@@ -35,7 +35,7 @@ recorded with that reason among the layout runs.
 2.1 Clocks
 ----------
 
-The three clocks are asynchronous to each other.
+The table gives the three clocks, which are asynchronous to each other.
 
 ========== ============= ============ ============= ===========================================
 Clock      Port          Frequency    Period (ns)   Logic
@@ -77,7 +77,8 @@ test enable. Every scan chain stays in one clock domain.
 
 Every name that starts with an interface prefix belongs to that interface and
 takes its port budget. The sample, pilot and output streams are described in
-FDE equalizer: interface, sections 1 to 3.
+FDE equalizer: interface, sections 1 to 3. The table gives the ports of the
+top and the edge of each.
 
 =================== ========= ====== ============ ==========================================
 Port                Direction Width  Clock        Edge
@@ -121,6 +122,7 @@ stitched after placement.
 Every bus between a branch and the top is registered on both sides of the
 boundary, except the sample inputs, which go straight to the capture
 registers, and ``cap_en``, which comes from a top register on ``clk_radio``.
+The table gives the ports of the branch.
 
 =================== ========= ====== ============ ===========================================
 Port                Direction Width  Clock        Function
@@ -721,10 +723,11 @@ the sequencer's MAC-pass registers, the residual and estimate input registers,
 the combiner and both queues. Their enables are registered beside the gate.
 Synthesis keeps every register with its enable multiplexer, so that the
 netlist pairs with the RTL register by register, and therefore infers few
-fine gates. The coarse gates put 95.4% of the branch's core flops and 91.2%
-of the top's behind a gate, against the target of 90%. With the enable bit
-cleared only the sequencer, the register port, the synchronizers and the
-radio-side capture toggle.
+fine gates. In the netlists that signoff_01_clean synthesized, the coarse
+gates put 95.4% of the branch's core flops and 91.2% of the top's behind a
+gate, against the target of 90%. With the enable bit cleared only the
+sequencer, the register port, the synchronizers and the radio-side capture
+toggle.
 
 Every flop is a scan flop, and every clock gate has its test enable on
 ``scan_en``. Chains are balanced to at most 600 flops, stay in one clock
@@ -772,16 +775,19 @@ boxes. The count with two solver lanes comes from the same RTL with
      - 7,559
      - 965,828
 
-Within the levels, the units weigh as follows. The FFT takes 5,818 cells
-with its work memory and two 17 x 16 multipliers, the MAC 7,948 with four
-16 x 16 multipliers, the solver about 27,000 with one lane, and the
-covariance accumulator 9,136 with four 16 x 16 multipliers.
+The netlists that signoff_01_clean synthesized from the frozen RTL hold
+15,173 cells for the branch and 46,400 for the top, the count of the third
+row. Within the levels of the first synthesis, the units weigh as follows.
+The FFT takes 5,818 cells with its work memory and two 17 x 16
+multipliers, the MAC 7,948 with four 16 x 16 multipliers, the solver about
+27,000 with one lane, and the covariance accumulator 9,136 with four 16 x 16
+multipliers.
 
 9.2 Solver lanes and the size of the top
 ----------------------------------------
 
 ``SOLVER_LANES`` is 1, because one lane brings the top nearest to the
-planned 16,000 cells: 46,400 cells against 71,563 with two lanes.
+planned 16,000 cells, with 46,400 cells against 71,563 with two lanes.
 
 The top was planned at 16,000 cells in FDE equalizer on IHP SG13G2:
 architecture, section 8. The solver alone exceeds that with one lane. Its
@@ -805,7 +811,7 @@ utilization, which makes the top strip about 1.5 mm wide instead of the
 The branch outline follows from its synthesized area. The floorplan stage
 derives it from the netlist that it reads, with scan flops and hold cells
 added before the outline is fixed. The table gives the figures of the
-netlist that the routed branch was built from.
+netlist that branch_12_corners was built from.
 
 .. list-table::
    :header-rows: 1
@@ -848,7 +854,7 @@ The four branches stand at the corners of the die, ``u_branch0`` and
 the east mirrored about the vertical axis (MY), so that every inner edge
 faces the strip. The channels between the north and south branches are
 37.8 um. The strip between them holds the top's own logic and its six
-memories. The table gives the area that the strip places.
+memories. The table gives the area that the strip of top_23_eco places.
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +865,7 @@ memories. The table gives the area that the strip places.
      - Basis
    * - standard cells as synthesized
      - 637,310
-     - first synthesis with one solver lane
+     - synthesized netlist, one solver lane
    * - scan flops in place of flops
      - 74,797
      - area difference of each swapped flop
@@ -889,7 +895,7 @@ both channels.
 -------------
 
 The routed layouts keep the outlines of their floorplans. The table gives
-the die of each level as routed.
+the die of each level as routed in branch_12_corners and top_23_eco.
 
 .. list-table::
    :header-rows: 1
@@ -970,9 +976,11 @@ A branch carries its grid on Metal1 rails and vertical TopMetal1 straps
 Metal5 straps, 2.0 um wide at a 10 um pitch, cross every memory's Metal4
 supply pins and join the TopMetal1 straps. The first grid, at a 75.6 um
 TopMetal1 pitch, gave an estimated drop of 2.55% against the branch's share
-of 1.5%, and the 37.8 um pitch gives about 0.34%. The top repeats the
-TopMetal1 straps in the strip and adds TopMetal2 pairs at a 75.6 um pitch,
-which cross the branches' TopMetal1 pins. The 3% static drop is shared as
+of 1.5% in branch_02_blockage, and the 37.8 um pitch gave about 0.34% in
+branch_05_repair. Sign-off's static drop of the branch at the workload's
+activity is 0.02% in signoff_01_clean. The top repeats the TopMetal1 straps
+in the strip and adds TopMetal2 pairs at a 75.6 um pitch, which cross the
+branches' TopMetal1 pins. The 3% static drop is shared as
 1.5% for the branch and 1.5% for the top.
 
 11.3 Scan

@@ -142,58 +142,63 @@ branch_12_corners and top_23_eco are the current databases of both levels.
 3. Records
 ==========
 
-The runs that decided something have a record each:
+The runs that decided something have a record each, titled with the run's
+name:
 
-* ``branch_01_pocket.rst``: cells under the bin memory and the soft blockage
+* branch_01_pocket: cells under the bin memory and the soft blockage
   that cleared setup.
-* ``branch_03_grid.rst``: the TopMetal1 strap pitch set by the static drop.
-* ``top_01_chains.rst``: the top's core flops exceed its eight core chains.
-* ``check_01_faults.rst``: the layout checks fail on four faulty inputs.
-* ``check_02_gates.rst``: clock gate test enables joined to ``scan_en``, and
+* branch_03_grid: the TopMetal1 strap pitch set by the static drop.
+* top_01_chains: the top's core flops exceed its eight core chains.
+* check_01_faults: the layout checks fail on four faulty inputs.
+* check_02_gates: clock gate test enables joined to ``scan_en``, and
   the check that fails on a gate left closed.
-* ``top_04_queue.rst``: the output path and the west channel's congestion,
+* top_04_queue: the output path and the west channel's congestion,
   and the channel blockages and output queue region that followed.
-* ``top_05_repair.rst``: the spread of placed setup over seeds, and the
+* top_05_repair: the spread of placed setup over seeds, and the
   setup repair in the detailed placement stage.
-* ``ci_01_layout.rst``: the CI part of the layout, its run time, the early
+* ci_01_layout: the CI part of the layout, its run time, the early
   sign-off runs and the equivalence of the stitched branch.
-* ``branch_06_route.rst``: the routing stages of the branch, its first
+* branch_06_route: the routing stages of the branch, its first
   routed run and the port buffers that sign-off's electrical check asked
   for.
-* ``branch_08_hold.rst``: the hold margin into the memories at the fast
+* branch_08_hold: the hold margin into the memories at the fast
   corner with minimum RC, and the sign-off run of branch_09_gates.
-* ``top_07_route.rst``: the routing stages of the top, the diodes at the
+* top_07_route: the routing stages of the top, the diodes at the
   branches' edges, its global route capacity, its clock trees against the
   branch's views, and the slew, port buffer and GDS faults that sign-off
   found in the first routed top.
-* ``top_08_signoff.rst``: the two configuration items of the first whole
+* top_08_signoff: the two configuration items of the first whole
   sign-off run of the top, and the run that passes.
-* ``check_03_die.rst``: the project's own checks of the routed die (flat
+* check_03_die: the project's own checks of the routed die (flat
   timing, clock tree across the levels, utilization, gated share, scan
   shift, four-state run, idle power, strict antenna rules) and their faulty
   inputs.
-* ``top_09_slew.rst`` and ``top_10_leaves.rst``: the clock-path limit in
+* top_09_slew and top_10_leaves: the clock-path limit in
   the SDCs and the tree's leaf aim.
-* ``top_11_mouths.rst`` to ``top_20_columns.rst``: the attempts at the top's
+* top_11_mouths to top_20_columns: the attempts at the top's
   global-route overflow, one record a run, failed ones included.
-* ``branch_11_vias.rst`` and ``top_19_vias.rst``: the via resistance of the
+* branch_11_vias and top_19_vias: the via resistance of the
   technology LEF in the flow.
-* ``top_21_resets.rst``: the reset ports' input delays, which the flat check
+* top_21_resets: the reset ports' input delays, which the flat check
   found counting clock latency into the reset bound.
-* ``top_22_corners.rst`` and ``branch_12_corners.rst``: each corner's RC in
+* top_22_corners and branch_12_corners: each corner's RC in
   the flow's estimates.
-* ``top_23_eco.rst``: the repair stage on the routed design, and the current
+* top_23_eco: the repair stage on the routed design, and the current
   databases.
+* signoff_01_clean: ``make signoff`` from a clean checkout of commit
+  62ac681, with the sign-off figures of both levels, the project's checks of
+  the die and the hand-off check that failed in it.
 
 4. Pictures
 ===========
 
+The pictures show the current databases, branch_12_corners and top_23_eco.
 ``fde_branch_dpl.png`` shows the placed branch with its memories, Metal5
 memory straps and TopMetal1 straps. ``fde_top_dpl.png`` shows the placed top
 with the four branch abstracts, the strip memories, the channel pins and the
-output queue region at the mouth of the east channel. ``fde_branch_route.png`` shows the
-routed branch of branch_09_gates with its signal wires on Metal2 to Metal5
-and without the TopMetal1 straps. ``fde_top_route.png`` shows the routed top
-of top_08_ports with its signal wires on Metal2 to Metal5, without the
-TopMetal1 and TopMetal2 straps. ``fde_top_small.png`` is a reduced copy of it for the
-README.
+output queue region at the mouth of the east channel.
+``fde_branch_route.png`` shows the routed branch with its signal wires on
+Metal2 to Metal5 and without the TopMetal1 straps. ``fde_top_route.png``
+shows the routed top with its signal wires on Metal2 to Metal5, without the
+TopMetal1 and TopMetal2 straps. ``fde_top_small.png`` is a reduced copy of it
+for the README.
