@@ -19,7 +19,7 @@ hand-off views of each level and the runs that made them.
 
 Unless a figure names another run, the layout figures below are those of the
 routed layouts branch_12_corners and top_23_eco, as built from a clean
-checkout of commit 62ac681 in the run signoff_01_clean.
+checkout of commit 3d2f07b in the run release_1_0.
 
 2. Floorplan, pins and keep-outs
 ================================
@@ -260,7 +260,7 @@ clock insertion does not come out of them. The timing views carry that
 insertion in their arcs (section 10.2 gives its size), so a chip timing run
 with them accounts for it. Sign-off holds the registers on port paths within
 300 ps of that mean, or 500 ps where memories share the tree, and in
-signoff_01_clean it found them within 0.145 ns at the top and 0.049 ns at
+release_1_0 it found them within 0.145 ns at the top and 0.049 ns at
 the branch.
 
 4.2 Driver and load
@@ -305,8 +305,8 @@ names a register of the routed netlist, so an SDC holds only with the
 netlist and views of the same hand-off, whose manifest gives their SHA-256.
 The SDC should be read once, since OpenSTA fails after an input delay that
 has a reference pin is replaced or removed. The table gives the reference
-pins and offsets of the hand-off of branch_12_corners and top_23_eco at
-commit c5cb4f2, the same in ``func`` and ``shift``, with the largest
+pins and offsets of the hand-off of branch_12_corners and top_23_eco in
+release_1_0, the same in ``func`` and ``shift``, with the largest
 remaining gap to sign-off's choice over the three corners.
 
 =========== ============= =========== ========================================== =========== ========
@@ -320,8 +320,7 @@ fde_top     ``clk_reg``   63          ``u_regs.wdata_hold_q[3]$_DFFE_PP_/CLK``  
 =========== ============= =========== ========================================== =========== ========
 
 With these, every budgeted port of both levels gives sign-off's slack
-within 3.33 ps at every corner and mode (``check-handoff-sdc`` on the build
-of signoff_01_clean at commit c5cb4f2); the largest difference is at the
+within 3.33 ps at every corner and mode (``check-handoff-sdc`` in release_1_0); the largest difference is at the
 branch's ``clk_radio`` ports, whose 51 registers spread most.
 
 Each level's folder holds one SPEF for each RC corner: ``_slow`` (maximum
@@ -342,7 +341,7 @@ where c = 0 to 4 are the branch's ``clk_core`` chains and c = 5 its
 ``clk_radio`` chain. Chains 24 to 35 are the top's ``clk_core`` chains, chain
 36 its ``clk_radio`` chain and chain 37 its ``clk_reg`` chain. The table
 gives the chains as traced and shifted on the routed netlists by
-``check-scan-shift`` in signoff_01_clean.
+``check-scan-shift`` in release_1_0.
 
 =============== =============== ========== ==============
 Chains          Clock           Count      Flops each
@@ -459,7 +458,7 @@ joins them. The table gives the straps of both levels.
      - level straps crossing the top's TopMetal1 straps and the branches'
        TopMetal1 pins. They are the block's supply pins.
 
-At the typical corner sign-off of top_23_eco in signoff_01_clean reads
+At the typical corner sign-off of top_23_eco in release_1_0 reads
 80.4 mW on the sustained workload, memories included, with each branch at
 the 8.5 mW of its own run. That is about 67 mA at 1.2 V.
 
@@ -476,9 +475,9 @@ at the workload's activity.
 Level           Share      Measured              Run
 =============== ========== ===================== =================================
 ``fde_top``     1.5%       0.06% (0.70 mV)       sign-off of top_23_eco,
-                                                 signoff_01_clean
+                                                 release_1_0
 ``fde_branch``  1.5%       0.02% (0.29 mV)       sign-off of branch_12_corners,
-                                                 signoff_01_clean
+                                                 release_1_0
 =============== ========== ===================== =================================
 
 The top's figure includes the drop from its pins to the branches' pins, and
@@ -600,7 +599,9 @@ To test the memories, the chip would need one of the following:
 with a manifest (``manifest.json``) that gives each view's SHA-256 and size,
 the commit that built them and whether the checkout held uncommitted
 changes, and a list of SHA-256 sums for ``sha256sum -c``. The views of both
-levels come from the routed layouts branch_12_corners and top_23_eco. The
+levels come from the routed layouts branch_12_corners and top_23_eco. For
+release 1.0 the run release_1_0 built them from a clean checkout of commit
+3d2f07b, and the record of that run lists the manifests' checksums. The
 table gives each view with the corner and mode that it belongs to.
 
 .. list-table::
@@ -666,7 +667,7 @@ netlist, the parasitics and the shift SDC. The kit has no memory view at
 The table gives figures of the routed top, with each branch's routed netlist
 and parasitics in place, timed flat by ``check-flat-timing`` and
 ``check-clock-tree`` on the layouts of branch_12_corners and top_23_eco, as
-built from a clean checkout of commit 62ac681 in the run signoff_01_clean.
+built from a clean checkout of commit 3d2f07b in the run release_1_0.
 Each corner is timed with its own extraction, and the clock figures are late
 arrivals at the slow corner in ``func``.
 
@@ -714,14 +715,14 @@ block is handed over with them.
        ahead of them draws most of the idle power, which still meets its
        target at 12.1% against 15%, and skew across the die is 0.36 ns.
    * - Surviving mutants
-     - 11, 6 at the branch and 5 at the top (signoff_01_clean)
+     - 11, 6 at the branch and 5 at the top (release_1_0)
      - None changes an output that the interface lets a run observe. The
        reason for each is given in FDE equalizer: top-level testbench,
        section 5.
    * - Clock-path slew
      - worst 0.238 ns against the limit of 0.25 ns at the slow corner,
        12 ps of margin, over the 13,331 clock-network pins of the die
-       (``check-clock-slew``, signoff_01_clean)
+       (``check-clock-slew``, release_1_0)
      - Every SDC sets the specification's limit, and the whole die meets it
        at every corner and mode. The worst pin is the input of the top's
        trunk buffer ``clkbuf_28_4__f_clk_core``, so a change of the top's

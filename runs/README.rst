@@ -188,6 +188,9 @@ name:
 * signoff_01_clean: ``make signoff`` from a clean checkout of commit
   62ac681, with the sign-off figures of both levels, the project's checks of
   the die and the hand-off check that failed in it.
+* release_1_0: release 1.0, ``make signoff`` from a clean checkout of
+  commit 3d2f07b and ``signoff run --release`` at both levels, with the
+  project's checks, their faulty inputs and the hand-off views.
 
 4. Pictures
 ===========
