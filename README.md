@@ -4,12 +4,6 @@
 
 # FDE equalizer on IHP SG13G2
 
-Release 1.0 of the FDE equalizer is commit 3d2f07b. One `make signoff` on a
-fresh clone of it, with an empty build folder, built both levels to GDS and
-their hand-off views, gave SIGNOFF PASS at both levels and passed every
-check of the project, and `signoff run --release` then gave SIGNOFF PASS at
-both levels on the same build (run release_1_0, `runs/release_1_0.rst`).
-
 The FDE equalizer is the four-antenna frequency-domain interference-rejection
 chip equalizer of an HSPA uplink baseband, ported from sky130 to IHP SG13G2 at
 138.24 MHz. Each antenna's 128-chip blocks pass through a 256-point
@@ -20,6 +14,12 @@ design has two levels: the partition `fde_branch`, hardened once and placed
 four times, and the top `fde_top` with the covariance accumulator, smoother,
 solver, combiner, queues, register port and six of the 18 SRAMs.
 
+Release 1.0 is commit 3d2f07b. One `make signoff` on a fresh clone of it,
+with an empty build folder, built both levels to GDS and their hand-off
+views, gave SIGNOFF PASS at both levels and passed every check of the
+project, and `signoff run --release` then gave SIGNOFF PASS at both levels
+on the same build (run release_1_0, `runs/release_1_0.rst`).
+
 ![fde_top after routing](runs/fde_top_small.png)
 
 ## Targets and results
@@ -28,7 +28,8 @@ The table compares the requirements' targets with the measured results of
 release 1.0. Every figure comes from the run release_1_0 at commit 3d2f07b:
 the layouts branch_12_corners and top_23_eco, the whole sign-off run of
 each level with `--record`, the project's checks of the routed die, and the
-release runs. The last column names the check that gave each figure. CI
+release runs. Only the output latency comes from `make unit` at the same
+commit. The last column names the check that gave each figure. CI
 (`make ci`) passed on a clean clone of commit 69b1399 in 12.6 minutes.
 
 | Target | Specification | Measured in release_1_0 | Check |
