@@ -35,7 +35,7 @@ layout_scripts.dpl       := flow/detail_place.tcl flow/layers.tcl flow/supply_ch
 layout_scripts.cts       := flow/clock_tree.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.grt       := flow/global_route.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.route     := flow/detail_route.tcl flow/layers.tcl flow/supply_check.tcl
-layout_scripts.eco       := flow/eco.tcl flow/layers.tcl flow/supply_check.tcl tools/eco_repair.tcl
+layout_scripts.eco       := flow/eco.tcl flow/layers.tcl flow/supply_check.tcl flow/corner_spef.tcl tools/eco_repair.tcl
 layout_scripts.final     := flow/final.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl flow/corner_spef.tcl
 
 # Scripts of one level's stage alone
