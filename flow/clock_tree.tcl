@@ -33,13 +33,90 @@ detailed_placement
 # The leaves aim at a third of the SDC's clock-path limit, since the
 # builder's estimate leaves out the trunk's long wires and sign-off's
 # maximum RC; left to the SDC, it aims at two thirds of the limit.
-estimate_parasitics -placement
-clock_tree_synthesis \
-  -sink_clustering_size      8 \
-  -distance_between_buffers  100 \
-  -max_slew                  0.0836 \
-  -max_skew                  0.15 \
+set tree_options {
+  -sink_clustering_size      8
+  -distance_between_buffers  100
+  -max_slew                  0.125
+  -max_skew                  0.15
   -apply_ndr                 none
+}
+
+# clk_core is built in parts, each from the port: the ungated registers
+# and memories, the branches' pins, and each coarse gate's subtree. The
+# builder would balance the parts against each other with delay near the
+# registers and ahead of the gates, where it runs in the idle state.
+# The parts are balanced at the root instead, by clock_balance.tcl.
+set block          [ord::get_db_block]
+set clock_port_net [[$block findBTerm clk_core] getNet]
+set coarse_gates   {}
+set block_pins     {}
+foreach iterm [$clock_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[dict exists $clock_gate_enable_pins [[$inst getMaster] getName]]} {
+    lappend coarse_gates $inst
+  } elseif {[[$inst getMaster] isBlock] && ![string match RM_* [[$inst getMaster] getName]]} {
+    lappend block_pins $iterm
+  }
+}
+if {[llength $coarse_gates] == 0} {
+  error "clock tree: no clock gate on the clk_core port's net"
+}
+foreach gate $coarse_gates {
+  [$gate findITerm CLK] disconnect
+}
+foreach pin $block_pins {
+  $pin disconnect
+}
+
+# Ungated registers and memories, and the other clocks
+estimate_parasitics -placement
+clock_tree_synthesis {*}$tree_options
+set register_roots {}
+foreach iterm [$clock_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_roots [$iterm getInst]
+  }
+}
+
+# Branches' pins behind a buffer of their own beside the port
+set part_nets {}
+set block_root ""
+if {[llength $block_pins] > 0} {
+  set blocks_net [odb::dbNet_create $block clk_core_blocks]
+  foreach pin $block_pins {
+    $pin connect $blocks_net
+  }
+  set block_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_core_blocks_root]
+  lassign [[lindex $coarse_gates 0] getLocation] x y
+  $block_root setLocation $x $y
+  $block_root setPlacementStatus PLACED
+  [$block_root findITerm A] connect $clock_port_net
+  [$block_root findITerm X] connect $blocks_net
+  lappend part_nets clk_core_blocks
+}
+
+# Coarse gates on the port's net, with the nets behind them and behind the
+# gates that synthesis put inside their subtrees
+set pending {}
+foreach gate $coarse_gates {
+  [$gate findITerm CLK] connect $clock_port_net
+  lappend pending [[$gate findITerm GCLK] getNet]
+}
+while {[llength $pending] > 0} {
+  set net     [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend part_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $clock_gate_enable_pins [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis {*}$tree_options -clk_nets $part_nets
+source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/supply_check.tcl
 
 # Port budgets now count from the mean register arrival of the built tree

@@ -26,4 +26,7 @@ source $::env(FLOW_DIR)/floorplan_$level.tcl
 # Rows cleared around the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
 
+# Coarse clock gates beside the core clock's pin
+source $::env(FLOW_DIR)/clock_gates.tcl
+
 save_stage floorplan

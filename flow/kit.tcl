@@ -67,6 +67,11 @@ set clock_gate_test_pins {
   sg13g2_slgcp_1   SCE
 }
 
+# Enable of each integrated clock gate, the Liberty's clock_gate_enable_pin
+set clock_gate_enable_pins {
+  sg13g2_slgcp_1   GATE
+}
+
 # Site and placement grid
 set site_width  0.48
 set row_height  3.78

@@ -26,13 +26,13 @@ BRANCH_LIBS         := $(foreach corner,$(BRANCH_CORNERS),$(BRANCH_ROUTED_VIEWS)
 
 # Scripts of each stage, the one run first; LEVEL becomes the level's name
 layout_common            := flow/kit.tcl flow/constraints.tcl
-layout_scripts.floorplan := flow/floorplan.tcl flow/floorplan_LEVEL.tcl flow/tracks.tcl
+layout_scripts.floorplan := flow/floorplan.tcl flow/floorplan_LEVEL.tcl flow/tracks.tcl flow/clock_gates.tcl
 layout_scripts.pdn       := flow/pdn.tcl flow/pdn_LEVEL.tcl flow/supply_check.tcl
 layout_scripts.scan_swap := flow/scan_swap.tcl flow/scan_chains.tcl flow/supply_check.tcl
 layout_scripts.gpl       := flow/global_place.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.stitched  := flow/scan_stitch.tcl flow/scan_chains.tcl flow/supply_check.tcl
 layout_scripts.dpl       := flow/detail_place.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
-layout_scripts.cts       := flow/clock_tree.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
+layout_scripts.cts       := flow/clock_tree.tcl flow/clock_balance.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.grt       := flow/global_route.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.route     := flow/detail_route.tcl flow/layers.tcl flow/supply_check.tcl
 layout_scripts.eco       := flow/eco.tcl flow/layers.tcl flow/supply_check.tcl flow/corner_spef.tcl tools/eco_repair.tcl
@@ -183,8 +183,8 @@ pictures: runs/fde_branch_dpl.png runs/fde_top_dpl.png runs/fde_branch_route.png
   runs/fde_top_small.png
 
 # Each layout check must fail on its fault: a turned memory, an open
-# memory supply and a clock gate's test enable tied low in the stitched
-# branch that CI checks, and a constraint that matches nothing and
+# memory supply, a clock gate's test enable tied low and a coarse gate
+# moved from the clock pin in the stitched branch that CI checks, and a constraint that matches nothing and
 # unconstrained outputs at the branch's floorplan
 layout_test_dir := $(LAYOUT_BUILD)/fde_branch/layout_tests
 
@@ -211,6 +211,7 @@ test-floorplan-check: $(LAYOUT_BUILD)/fde_branch/layout/stitched.odb
 	$(call layout_fault_check,rotated_memory,^FAIL .* is R90, R0 or MX)
 	$(call layout_fault_check,open_supply,^FAIL  every supply pin on its net)
 	$(call layout_fault_check,tied_test_enable,^FAIL  all .* clock gates have their test enable on scan_en)
+	$(call layout_fault_check,moved_clock_gate,^FAIL  .* coarse clock gates and their enable registers within)
 	$(call layout_fault_stage,unmatched_constraint,patterns match nothing)
 	$(call layout_fault_stage,unconstrained_output,unconstrained endpoints)
 

@@ -34,6 +34,9 @@ foreach {flop scan_flop} $scan_masters {
   foreach inst $flops {
     set name [$inst getName]
     set group [$inst getGroup]
+    set status [$inst getPlacementStatus]
+    set orient [$inst getOrient]
+    set location [$inst getLocation]
     set connections {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
@@ -48,6 +51,11 @@ foreach {flop scan_flop} $scan_masters {
     [$scan_inst findITerm SCE] connect $scan_enable
     if {$group ne "NULL"} {
       $group addInst $scan_inst
+    }
+    if {$status ni {NONE UNPLACED}} {
+      $scan_inst setOrient $orient
+      $scan_inst setLocation {*}$location
+      $scan_inst setPlacementStatus $status
     }
     incr swapped
   }

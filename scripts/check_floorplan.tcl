@@ -597,6 +597,55 @@ if {$stage in {floorplan pdn}} {
     "all $gates clock gates have their test enable on scan_en [lrange $closed 0 2]"
 }
 
+# Coarse gates, the clock gates on the clk_core port's net, and their enable
+# registers beside the port's pin, so that the tree ahead of them is short
+set gate_reach   100.0
+set clock_port   [$block findBTerm clk_core]
+set clock_box    [box_microns [$clock_port getBBox]]
+set clock_x      [expr {([lindex $clock_box 0] + [lindex $clock_box 2]) / 2.0}]
+set clock_y      [expr {([lindex $clock_box 1] + [lindex $clock_box 3]) / 2.0}]
+set coarse_gates 0
+set far_gates    {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  set gate [$iterm getInst]
+  if {[[$gate getMaster] getName] ni $gate_masters} {
+    continue
+  }
+  incr coarse_gates
+  set cells [list $gate]
+  set net [[$gate findITerm [dict get $clock_gate_enable_pins [[$gate getMaster] getName]]] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend cells $driver
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[lindex [$driver getITerms] 0] getNet]
+    foreach driver_iterm [$driver getITerms] {
+      if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL" && ![$driver_iterm isSpecial]} {
+        set net [$driver_iterm getNet]
+      }
+    }
+  }
+  foreach cell [list [lindex $cells 0] [lindex $cells end]] {
+    lassign [$cell getLocation] x y
+    set distance [expr {abs([microns $x] - $clock_x) + abs([microns $y] - $clock_y)}]
+    if {$distance > $gate_reach} {
+      lappend far_gates [format "%s %.0f um" [$cell getName] $distance]
+    }
+  }
+}
+verdict [expr {$coarse_gates > 0 && [llength $far_gates] == 0}] \
+  "$coarse_gates coarse clock gates and their enable registers within $gate_reach um of clk_core [lrange $far_gates 0 3]"
+
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------

@@ -130,7 +130,7 @@ def cell_class(name, reference):
         return 'memory'
     if re.search(r'gcp', reference):
         return 'clock gates'
-    if leaf.startswith('clkbuf_') or leaf.startswith('clkload'):
+    if leaf.startswith('clkbuf_') or leaf.startswith('clkload') or leaf.startswith('clkdly_'):
         return 'clock tree'
     if re.search(r'_(s?dfr|dfs|dlh|dll|sdf)', reference):
         return 'flops'
@@ -140,8 +140,12 @@ def cell_class(name, reference):
 
 
 # The clock tree builder names each buffer after the net it drives from:
-# a clock port, or a gated clock net of the netlist (a name starting with _)
+# a clock port, or a gated clock net of the netlist (a name starting with _).
+# The layout's balancing chains are named after their side of the gates.
 def tree_root(name):
+    chain = re.match(r'^clkdly_(gated|clk_core)_', name.split('/')[-1])
+    if chain:
+        return 'gated clocks' if chain.group(1) == 'gated' else 'clk_core'
     match = re.match(r'^clkbuf_(?:leaf_)?\d+(?:_\d+)*(?:__f)?_(.+)$', name.split('/')[-1])
     if not match:
         return 'other'

@@ -54,6 +54,17 @@ def tied_test_enable(lines):
     return lines
 
 
+def moved_clock_gate(lines):
+    """The FFT's coarse clock gate moved 400 um away from the clk_core pin."""
+    for index, line in enumerate(lines):
+        match = re.match(r"^(\s*-\s+u_fft\.u_gate\.u_gate\s+sg13g2_slgcp_1\b.*?\(\s*)(-?\d+)(\s+-?\d+\s*\).*)$",
+                         line, re.S)
+        if match:
+            lines[index] = f"{match.group(1)}{int(match.group(2)) - 400000}{match.group(3)}"
+            return lines
+    sys.exit("bad_inputs: the FFT's clock gate was not found placed on one line")
+
+
 def unmatched_constraint(lines):
     """A false path to a pin that the design does not have."""
     lines.append("set_false_path -to [get_pins u_missing_unit/missing_register/D]\n")
@@ -69,6 +80,7 @@ FAULTS = {
     "rotated_memory": rotated_memory,
     "open_supply": open_supply,
     "tied_test_enable": tied_test_enable,
+    "moved_clock_gate": moved_clock_gate,
     "unmatched_constraint": unmatched_constraint,
     "unconstrained_output": unconstrained_output,
 }
