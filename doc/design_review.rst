@@ -271,3 +271,97 @@ section 1.
        that cover the slow corner's capacitance.
      - runs top_22_corners and top_23_eco; ``check-flat-timing``
      - closed
+
+3. Findings on the clock plan of release 1.1
+============================================
+
+The clock plan of specification sections 8 and 11.1, which puts the coarse
+gates at the root of the core tree and balances the tree's parts there, was
+reviewed against the requirements in the same way before the release was
+built. The reviewer had no part in the plan and worked its cases through
+with the plan's own figures. The table gives the findings R26 to R32 in the
+form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 25 22 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R26
+     - With 2.8 ns of insertion, an output budget referred to the port's
+       ideal edge leaves 0.08 ns for the combined spectrum's path from the
+       output queue to the east edge (7.234 - 0.217 - 3.6 ns against a
+       launch at 2.94 ns plus 0.40 ns).
+     - serious
+     - None to the design, since the case does not arise: every port budget
+       counts from the clock's mean arrival at the level's registers
+       (integration notes, section 4), so the insertion delay does not enter
+       it. Section 11.1 now says so.
+     - sign-off's port budgets and ``check-flat-timing`` in run release_1_1
+     - closed
+   * - R27
+     - The table of parts gave the tree builder's own latency of each part,
+       not the arrival that the balance compares, so chain lengths and aims
+       did not follow from it, and the text added 1.2 ns and 1.2 ns to
+       2.8 ns.
+     - moderate
+     - The balance step logs each part's latency and aim in every round,
+       and the table gives the first and last round of the release's layout
+       with the branch's view insertion written out.
+     - run release_1_1, clock tree stage log; ``check-clock-tree``
+     - closed
+   * - R28
+     - The balance is computed at the slow corner only, and the parts share
+       no clock path, so the fast corner's skew and the hold paths between
+       parts, also in scan shift, are not shown.
+     - moderate
+     - None to the method. The fast corner's skew is measured as well
+       (0.21 ns against 0.47 ns at the slow corner in top_28_middle), and
+       hold between parts is repaired at both corners by the flow and
+       checked in both modes.
+     - ``check-clock-tree`` at every corner, ``check-flat-timing`` in four
+       corners and modes, sign-off's hold
+     - closed
+   * - R29
+     - The idle power table did not add up (0.110 mW missing) and did not
+       list the balancing chains, and the text credited the gate move with a
+       saving that mostly came from the leaner leaves.
+     - moderate
+     - The chains carry names that the idle-power check counts under their
+       roots, the table comes from the release's check, and the text splits
+       the saving between the gates and the leaves.
+     - ``check-idle-power`` in run release_1_1
+     - closed
+   * - R30
+     - ``scan_en`` reaches the gates' test enables about 2.7 ns earlier in
+       the cycle than the flops' scan enables, and no mode times its change
+       between shift and capture.
+     - minor
+     - None. Shift and capture both run at the 25 MHz test clock, so the
+       change has a 40 ns cycle to settle in, and each mode holds
+       ``scan_en`` by case analysis as in release 1.0.
+     - not timed, argued here
+     - accepted
+   * - R31
+     - The slow corner's clock slew of the top was the only evidence, and
+       the gated trunks from the root are longer.
+     - minor
+     - None to the design. ``check-clock-slew`` reads every clock pin of the
+       top and of the four branch instances at three corners in both modes,
+       chains and gates included, and section 11.1 says so.
+     - ``check-clock-slew`` in run release_1_1
+     - closed
+   * - R32
+     - The gating check's setup slack of about 4 ns left out clock-to-output,
+       the gate's setup time, the uncertainty and the derate, which give
+       about 3.6 ns.
+     - minor
+     - Section 11.1 gives the slack that the timer reports on the release's
+       layout.
+     - run release_1_1
+     - closed

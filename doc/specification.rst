@@ -715,12 +715,14 @@ modulo 256 within 1,536 core cycles of the release.
 8. Clock gating and test
 ========================
 
-Coarse clock gates sit near the root of each unit's tree and close while the
-unit is idle. The branch has them in its control, FFT and MAC, and on the
-overlap-save buffer's early word registers. The top has
-them in the solver, which includes the smoother, the covariance accumulator,
-the sequencer's MAC-pass registers, the residual and estimate input registers,
-the combiner and both queues. Their enables are registered beside the gate.
+Coarse clock gates sit at the root of the core clock tree, beside their
+level's ``clk_core`` pin, and close while their unit is idle. The branch has
+them in its control, FFT and MAC, and on the overlap-save buffer's early word
+registers. The top has them in the solver, which includes the smoother, the
+covariance accumulator, the sequencer's MAC-pass registers, the residual and
+estimate input registers, the combiner and both queues. Each enable is
+registered, and the register stands beside its gate. Section 11.1 gives the
+tree around them.
 Synthesis keeps every register with its enable multiplexer, so that the
 netlist pairs with the RTL register by register, and therefore infers few
 fine gates. In the netlists that signoff_01_clean synthesized, the coarse
@@ -927,19 +929,201 @@ its east and the core reset and scan ports to its west.
 11.1 Clock
 ----------
 
-The core clock enters at the south edge of the strip and runs up its middle.
-Each branch's ``clk_core`` pin sits at the middle of its inner edge. The
-top's tree to each pin is balanced against the branch's own insertion delay,
-so that every core register and memory clock pin of the die arrives within
-0.6 ns of the others, with at most 5.1 ns of insertion. The coarse gate of
-each unit of section 8 drives that unit's whole subtree. The tree builder
-places the gates partway down the trunk. On the routed top of top_23_eco the
-clock reaches the solver's gate 1.45 ns after the port, the sequencer's
-1.50 ns and the combiner's 2.24 ns after it, at the slow corner with maximum
-RC, against 2.85 ns to 3.14 ns at the top's registers. The trunk ahead of
-the gates runs in the idle state too, and draws most of the idle power of
-the standard cells. The register port's clock stays in the strip, and the
-radio clock reaches the branches through the west channel.
+The core clock enters at the middle of the strip's south edge, and each
+branch's ``clk_core`` pin sits at the middle of its inner edge. Every core
+register and memory clock pin of the die must arrive within 0.6 ns of the
+others, with at most 5.1 ns of insertion. The register port's clock stays in
+the strip, and the radio clock reaches the branches through the west
+channel.
+
+The coarse gates of section 8 stand at the root. The floorplan finds them as
+the clock gates that the ``clk_core`` port drives without a gate between,
+traces each gate's enable back to its register, and places gate and register
+side by side in the rows nearest the pin, two pairs a row, held there for the
+rest of the flow. The top's seven pairs take four rows of the 30 um of rows
+between the pin and the lowest memory's halo. The branch's four pairs take two
+rows at the inner edge beside its pin.
+
+The core tree is built in parts, each from the port's net, because the tree
+builder balances a gated subtree with delay ahead of its gate, and that delay
+runs in the idle state. On the first layout with the gates at the root it
+reached the top's gates 1.29 ns to 2.09 ns after the port (run top_24_gates).
+The parts are:
+
+- the ungated registers and memories, one tree from the port,
+- at the top, the four branch pins, behind a buffer of their own beside the
+  pin,
+- each coarse gate's subtree, which carries its unit's trunk from the root.
+  The gates that synthesis put inside a unit's subtree belong to that
+  subtree.
+
+Each part's latency is the middle of the range of its arrivals at the slow
+corner, and for the branches the arrival at their pins plus the minimum and
+maximum insertion delays of their timing view. The latest part sets the aim.
+Every other part gets a chain of ``sg13g2_buf_2`` cells, about 0.1 ns each,
+at the root: behind the gate for a gated subtree, so that the delay stops
+with the gate, and ahead of the part's first cell for the ungated registers
+and the branches. The chains are kept out of later repairs. The table gives
+each part's latency as built, before its chain, and the length of the chain,
+as estimated after placement in runs branch_17_middle and top_28_middle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 16 20
+
+   * - Part
+     - Sinks
+     - Latency built (ns)
+     - Chain cells
+     - Latency aimed (ns)
+   * - branch, ungated registers and memories
+     - 59
+     - 0.62
+     - 4
+     - 1.20
+   * - branch, control
+     - 154
+     - 0.59
+     - 5
+     - 1.23
+   * - branch, FFT
+     - 468
+     - 0.88
+     - 1
+     - 1.24
+   * - branch, MAC
+     - 449
+     - 0.64
+     - 4
+     - 1.23
+   * - branch, overlap-save early words
+     - 112
+     - 0.72
+     - 3
+     - 1.20
+   * - top, ungated registers and memories
+     - 455
+     - 2.11
+     - 4
+     - 2.76
+   * - top, branch pins and their insertion
+     - 4
+     - 1.20 and 1.2
+     - 2
+     - 2.82
+   * - top, solver and smoother
+     - 2,673
+     - 1.99
+     - 5
+     - 2.78
+   * - top, sequencer's MAC-pass registers
+     - 168
+     - 1.82
+     - 6
+     - 2.74
+   * - top, covariance accumulator
+     - 827
+     - 1.44
+     - 11
+     - 2.81
+   * - top, residual and estimate inputs
+     - 256
+     - 1.49
+     - 10
+     - 2.79
+   * - top, combiner
+     - 182
+     - 1.28
+     - 12
+     - 2.77
+   * - top, output queue
+     - 228
+     - 1.09
+     - 14
+     - 2.80
+   * - top, pilot queue and its six fine gates
+     - 302
+     - 0.82
+     - 15
+     - 2.74
+
+The branch's own insertion is therefore about 1.2 ns, and the top's tree to
+its pins about 1.2 ns, so the top's other parts aim at about 2.8 ns. Routed
+and extracted, every core register and memory clock pin of the die arrives
+from 2.57 ns to 3.04 ns after the port at the slow corner with the 5%
+derate, a skew of 0.47 ns (run top_28_middle, ``check-clock-tree``).
+
+Every port budget counts from the clock's mean arrival at the level's
+registers (integration notes, section 4), so the insertion delay does not
+enter the budgets.
+
+A gate's clock now arrives about 2.7 ns before that of its enable register,
+which is a sink of the ungated part. The enable is launched 2.8 ns after the
+gate's rising edge and must be stable before the next one, 7.23 ns later at
+the gate. With the register's clock-to-output, the gate's setup time, the
+uncertainty and the derate, the gating check's setup has about 3.6 ns of
+slack. Its hold
+check refers to the same rising edge and is met by the 2.8 ns. The latch
+in the gate holds the enable while the clock is high, so an enable that
+changes in cycle n opens or closes the edge of cycle n + 1, as in the RTL.
+In scan shift the test enable holds every gate open, and the tree is the
+same as in the functional mode.
+
+The table gives the idle power of the standard cells by source at the
+typical corner, in mW. Release 1.0's figures are from its run release_1_0,
+and the expected ones from the trial layouts of top_28_middle, with the same
+windows and method. The 8.0% of full load that release 1.1 aims at would
+leave 5.3 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Source
+     - Release 1.0
+     - Expected
+     - Change
+   * - core tree ahead of the gates, top
+     - 2.817
+     - 2.581
+     - -0.236
+   * - core tree ahead of the gates, four branches
+     - 1.834
+     - 1.145
+     - -0.689
+   * - radio clock trees, top and branches
+     - 0.362
+     - 0.363
+     - 0.001
+   * - register clock tree
+     - 0.062
+     - 0.090
+     - 0.028
+   * - core trees behind the gates and the gates
+     - 0.065
+     - 0.064
+     - -0.001
+   * - flops whose clock no gate stops
+     - 2.216
+     - 2.212
+     - -0.004
+   * - logic
+     - 0.632
+     - 0.619
+     - -0.013
+   * - total
+     - 7.989
+     - 7.184
+     - -0.805
+
+Most of the tree ahead of the gates is the tree of the registers that no gate
+stops: 455 at the top, of which 258 belong to the sequencer and 135 to the
+register port, spread over the whole strip, and the six memories in its
+middle. Moving the gates does not shorten that tree. The idle share is
+therefore expected at about 10.9%, above the release's aim of 8.0% and
+within the specification's limit of 15%. The longer gated subtrees cost
+full-load power, which the leaner leaves below make up (65.99 mW in
+top_28_middle against 65.87 mW in release 1.0).
 
 Every clock path of both levels is limited to a transition of 0.25 ns at
 the slow corner, in each mode's SDC (``set_max_transition -clock_path``).
@@ -963,10 +1147,17 @@ Liberty.
 A sink at the limit crosses mid-swing about half its slew later than a
 sink at the tree's sharpest edge (about 0.08 ns), and its flops launch
 0.06 ns later. Together that is about 0.14 ns, under a quarter of the
-0.6 ns skew target, and the limit stays inside the memories' tables. Left
-to the SDC's limit, the tree builder aims the leaves at two thirds of it,
-so the leaves aim at a third of it (0.084 ns). The trunk's long wires and
-sign-off's maximum RC then stay under the limit.
+0.6 ns skew target, and the limit stays inside the memories' tables. The
+leaves aim at half the limit (0.125 ns). In release 1.0 they aimed at a
+third of it, and the worst clock slew of the die, 0.238 ns, stood at a
+trunk buffer's input, not at a leaf. At half the limit the leaf buffers are
+smaller, and the ungated trees of the branches drew 0.29 mW each in idle
+against 0.41 mW (runs branch_16_leaves and branch_15_parts). The tree is
+built to leave at least 25 ps below the limit at the slow corner.
+``check-clock-slew`` reads every clock pin of the top and of the four
+branch instances, gates and balancing chains included, at the three
+corners in both modes. The worst is 0.209 ns at the slow corner
+(top_28_middle).
 
 11.2 Power
 ----------

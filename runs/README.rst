@@ -32,6 +32,20 @@ the fast corner, which binds hold. Overflow there is the global route's
 overflow in tracks before detailed routing, and DRC is the count of router
 violations left after the filler cells.
 
+The runs up to branch_11_vias and top_22_corners clip their WNS and
+hold columns at zero, so they show 0.000 wherever timing was met. From
+branch_12_corners and top_23_eco on, both columns give the signed worst
+slack, which is positive where timing is met, and TNS stays 0.000 then
+because it sums only negative slacks. The figures of branch_12_corners and
+top_23_eco come from the final-stage reports of release_1_0, a clean-checkout
+build of the same databases, with setup from the slow-corner report and hold
+from the fast-corner one. Sign-off extracts and times these databases again,
+so the slacks in the release_1_0 record differ slightly and are not used
+here. Later runs, from branch_13_gates and top_24_gates on, are signed as
+well. Those runs were built with the layout tool at 8 threads, except
+branch_17_middle and top_28_middle, which were built at 4 threads, as the
+release builds are.
+
 2. Run table
 ============
 
@@ -73,9 +87,19 @@ branch_11_vias        fde_branch final     0.000     0.000     0.000     0      
 top_19_vias           fde_top    final     0.000     0.000     0.000     13        0        3944.64 x 1685.88, 53.8%  \-
 top_20_columns        fde_top    grt       \-        \-        \-        70397     not run  3944.64 x 1685.88, \-     \-
 top_21_resets         fde_top    final     -0.139    \-        0.000     18        0        3944.64 x 1685.88, \-     \-
-branch_12_corners     fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.9%   \-
+branch_12_corners     fde_branch final     +0.475    0.000     +0.081    0         0        1224.48 x 816.48, 53.9%   \-
 top_22_corners        fde_top    final     -0.168    \-        0.000     9         0        3944.64 x 1685.88, \-     \-
-top_23_eco            fde_top    final     0.000     0.000     0.000     9         0        3944.64 x 1685.88, 54.4%  \-
+top_23_eco            fde_top    final     +0.143    0.000     +0.136    9         0        3944.64 x 1685.88, 54.4%  \-
+branch_13_gates       fde_branch cts       \-        \-        \-        \-        not run  1224.48 x 816.48, \-      \-
+top_24_gates          fde_top    cts       \-        \-        \-        \-        not run  3944.64 x 1685.88, \-     \-
+branch_14_behind      fde_branch final     +0.329    0.000     +0.115    0         0        1224.48 x 816.48, 54.0%   \-
+top_25_behind         fde_top    final     +0.040    0.000     +0.090    3         0        3944.64 x 1685.88, 54.7%  \-
+branch_15_parts       fde_branch final     +0.335    0.000     +0.083    0         0        1224.48 x 816.48, 54.0%   \-
+top_26_parts          fde_top    final     -0.023    -0.032    +0.109    4         0        3944.64 x 1685.88, 54.9%  \-
+branch_16_leaves      fde_branch final     +0.403    0.000     +0.108    0         0        1224.48 x 816.48, 53.7%   \-
+top_27_leaves         fde_top    final     +0.065    0.000     +0.115    4         0        3944.64 x 1685.88, 54.7%  \-
+branch_17_middle      fde_branch final     +0.130    0.000     +0.090    0         0        1224.48 x 816.48, 53.7%   \-
+top_28_middle         fde_top    final     +0.004    0.000     +0.113    5         0        3944.64 x 1685.88, 54.2%  \-
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -137,7 +161,17 @@ top_21_resets and top_22_corners is the flat check's setup at the slow
 corner with maximum RC, which the flow missed there. From branch_12_corners
 and top_22_corners on, the flow's estimates take each corner's RC, and from
 top_23_eco on a repair stage on the routed design closes the last paths.
-branch_12_corners and top_23_eco are the current databases of both levels.
+branch_12_corners and top_23_eco are the databases of release 1.0.
+
+From branch_13_gates and top_24_gates on, the coarse clock gates stand
+beside each level's ``clk_core`` pin. branch_13_gates and top_24_gates stop
+after the clock tree stage, so they have no timing, overflow or utilization.
+The runs from branch_14_behind and top_25_behind to branch_17_middle and
+top_28_middle build the core clock tree around those gates. top_25_behind,
+top_26_parts and top_27_leaves are the three attempts at an idle share of
+8.0%, and top_28_middle closes the third.
+Their branch runs end global routing without overflow. branch_17_middle and
+top_28_middle are the layouts that release 1.1 takes.
 
 3. Records
 ==========
@@ -191,11 +225,18 @@ name:
 * release_1_0: release 1.0, ``make signoff`` from a clean checkout of
   commit 3d2f07b and ``signoff run --release`` at both levels, with the
   project's checks, their faulty inputs and the hand-off views.
+* top_24_gates: the coarse gates beside the clock pin, and the tree
+  ahead of them that the tree builder made (with branch_13_gates).
+* top_25_behind, top_26_parts and top_27_leaves: the three attempts
+  at an idle share of 8.0%, each with its branch run.
+* top_28_middle: the parts of the core tree centred on one aim, the
+  layouts of release 1.1, and why the idle share stays above 8.0%.
 
 4. Pictures
 ===========
 
-The pictures show the current databases, branch_12_corners and top_23_eco.
+The pictures show branch_12_corners and top_23_eco, the databases of
+release 1.0.
 ``fde_branch_dpl.png`` shows the placed branch with its memories, Metal5
 memory straps and TopMetal1 straps. ``fde_top_dpl.png`` shows the placed top
 with the four branch abstracts, the strip memories, the channel pins and the
