@@ -102,6 +102,24 @@ foreach gate $coarse_gates {
   [$gate findITerm CLK] connect $clock_port_net
   lappend pending [[$gate findITerm GCLK] getNet]
 }
+
+# The port's driver keeps to the kit's fanout limit of 8: where the gates
+# would pass it, as the top's seven do beside the other two parts, they
+# share a buffer of their own beside the pin
+set port_loads 0
+foreach iterm [$clock_port_net getITerms] {
+  incr port_loads [$iterm isInputSignal]
+}
+if {$port_loads > 8} {
+  set gate_pins {}
+  foreach gate $coarse_gates {
+    lappend gate_pins [get_full_name [get_pins [$gate getName]/CLK]]
+  }
+  lassign [[lindex $coarse_gates 0] getLocation] x y
+  insert_buffer -load_pins $gate_pins -buffer_cell sg13g2_buf_8 \
+    -location [list [microns $x] [microns $y]] \
+    -buffer_name clkdly_clk_core_gates -net_name clkdly_clk_core_gates
+}
 while {[llength $pending] > 0} {
   set net     [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -117,6 +135,11 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options -clk_nets $part_nets
 source $::env(FLOW_DIR)/clock_balance.tcl
+
+# Drivers of long trunk wires, on placement estimates
+set clock_driver_estimate -placement
+source $::env(FLOW_DIR)/clock_drivers.tcl
+detailed_placement
 source $::env(FLOW_DIR)/supply_check.tcl
 
 # Port budgets now count from the mean register arrival of the built tree

@@ -32,6 +32,10 @@ repair_design
 if {$level eq "fde_top"} {
   source $::env(FLOW_DIR)/global_repair_fde_top.tcl
 }
+
+# Drivers of long trunk wires, on the global routes
+set clock_driver_estimate -global_routing
+source $::env(FLOW_DIR)/clock_drivers.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/grt_congestion.rpt
 
