@@ -18,8 +18,9 @@ registers are specified in FDE equalizer: interface. Section 10 lists the
 hand-off views of each level and the runs that made them.
 
 Unless a figure names another run, the layout figures below are those of the
-routed layouts branch_12_corners and top_23_eco, as built from a clean
-checkout of commit 3d2f07b in the run release_1_0.
+routed layouts branch_19_routes and top_32_routes, as built from a clean
+checkout of commit 996c8a9 in the run release_1_1. Section 10.3 gives what
+changed since release 1.0.
 
 2. Floorplan, pins and keep-outs
 ================================
@@ -132,13 +133,18 @@ Port          ``func``     Period     ``shift``         Uncertainty
 ``clk_reg``   50 MHz       20.0 ns    25 MHz (40 ns)    0.6 ns, 0.05 ns
 ============= ============ ========== ================= ===================
 
-In ``shift`` the setup uncertainty of every clock is 1.2 ns. The core clock
-tree runs up the middle of the strip from the south edge, and the top's tree
-to each branch's ``clk_core`` pin is balanced against the branch's own
-insertion delay. The targets are 0.6 ns of skew across every core register
-and memory clock pin of both levels, and at most 5.1 ns of insertion from the
-``clk_core`` port. The figures measured on the routed die are given in
-section 10.2.
+In ``shift`` the setup uncertainty of every clock is 1.2 ns. The core
+clock's coarse gates stand beside the ``clk_core`` pin of each level, and
+the tree is built in parts from the pin: the ungated registers and
+memories, at the top the branches' pins, and each gate's subtree. Chains of
+buffers at the root balance the parts, behind the gates for the gated
+ones (FDE equalizer on IHP SG13G2: specification, section 11.1). The top's
+part to the branches' pins is balanced against the branch's insertion
+delay as its timing views give it. The targets are 0.6 ns of skew across
+every core register and memory clock pin of both levels, and at most 5.1 ns
+of insertion from the ``clk_core`` port. The figures measured on the routed
+die are given in section 10.2, and a chip that balances its own tree
+against the block takes the insertion delays given there.
 
 3.2 Resets
 ----------
@@ -260,7 +266,7 @@ clock insertion does not come out of them. The timing views carry that
 insertion in their arcs (section 10.2 gives its size), so a chip timing run
 with them accounts for it. Sign-off holds the registers on port paths within
 300 ps of that mean, or 500 ps where memories share the tree, and in
-release_1_0 it found them within 0.145 ns at the top and 0.049 ns at
+release_1_1 it found them within 0.194 ns at the top and 0.046 ns at
 the branch.
 
 4.2 Driver and load
@@ -305,23 +311,22 @@ names a register of the routed netlist, so an SDC holds only with the
 netlist and views of the same hand-off, whose manifest gives their SHA-256.
 The SDC should be read once, since OpenSTA fails after an input delay that
 has a reference pin is replaced or removed. The table gives the reference
-pins and offsets of the hand-off of branch_12_corners and top_23_eco in
-release_1_0, the same in ``func`` and ``shift``, with the largest
-remaining gap to sign-off's choice over the three corners.
+pins and offsets of the hand-off of branch_19_routes and top_32_routes in
+release_1_1, the same in ``func`` and ``shift``.
 
-=========== ============= =========== ========================================== =========== ========
-Level       Clock         Registers   Reference pin                              Offset (ps) Gap (ps)
-=========== ============= =========== ========================================== =========== ========
-fde_branch  ``clk_core``  1,238       ``u_fft.product0_q[20]$_DFFE_PP0P_/CLK``   +0.1        0.5
-fde_branch  ``clk_radio`` 51          ``u_osb.capture_data[17]$_DFFE_PP0P_/CLK`` -9.0        2.7
-fde_top     ``clk_core``  5,083       ``u_outq.out_word_q[29]$_DFFE_PP0P_/CLK``  -13.0       1.7
-fde_top     ``clk_radio`` 7           ``cap_delay_q[1]$_DFF_PP0_/CLK``           -0.2        0.3
-fde_top     ``clk_reg``   63          ``u_regs.wdata_hold_q[3]$_DFFE_PP_/CLK``   -0.4        0.7
-=========== ============= =========== ========================================== =========== ========
+=========== ============= =========== ============================================= ===========
+Level       Clock         Registers   Reference pin                                 Offset (ps)
+=========== ============= =========== ============================================= ===========
+fde_branch  ``clk_core``  1,238       ``u_binmac.res_word_q[25]$_DFFE_PP0P_/CLK``   +1.8
+fde_branch  ``clk_radio`` 51          ``u_osb.radio_count_gray[5]$_DFFE_PP0P_/CLK`` +0.4
+fde_top     ``clk_core``  5,083       ``u_regs.sat_count_q[6]$_DFFE_PP0P_/CLK``     -46.0
+fde_top     ``clk_radio`` 7           ``cap_delay_q[3]$_DFF_PP0_/CLK``              0.0
+fde_top     ``clk_reg``   63          ``u_regs.addr_hold_q[1]$_DFFE_PP_/CLK``       -0.7
+=========== ============= =========== ============================================= ===========
 
 With these, every budgeted port of both levels gives sign-off's slack
-within 3.33 ps at every corner and mode (``check-handoff-sdc`` in release_1_0); the largest difference is at the
-branch's ``clk_radio`` ports, whose 51 registers spread most.
+within 2.72 ps at every corner and mode (``check-handoff-sdc`` in
+release_1_1).
 
 Each level's folder holds one SPEF for each RC corner: ``_slow`` (maximum
 RC), ``_typ`` (nominal) and ``_fast`` (minimum). Each is read with the
@@ -341,7 +346,7 @@ where c = 0 to 4 are the branch's ``clk_core`` chains and c = 5 its
 ``clk_radio`` chain. Chains 24 to 35 are the top's ``clk_core`` chains, chain
 36 its ``clk_radio`` chain and chain 37 its ``clk_reg`` chain. The table
 gives the chains as traced and shifted on the routed netlists by
-``check-scan-shift`` in release_1_0.
+``check-scan-shift`` in release_1_1.
 
 =============== =============== ========== ==============
 Chains          Clock           Count      Flops each
@@ -458,9 +463,9 @@ joins them. The table gives the straps of both levels.
      - level straps crossing the top's TopMetal1 straps and the branches'
        TopMetal1 pins. They are the block's supply pins.
 
-At the typical corner sign-off of top_23_eco in release_1_0 reads
-80.4 mW on the sustained workload, memories included, with each branch at
-the 8.5 mW of its own run. That is about 67 mA at 1.2 V.
+At the typical corner sign-off of top_32_routes in release_1_1 reads
+80.5 mW on the sustained workload, memories included, with each branch at
+the 8.3 mW of its own run. That is about 67 mA at 1.2 V.
 
 6.3 Static drop
 ---------------
@@ -474,14 +479,14 @@ at the workload's activity.
 =============== ========== ===================== =================================
 Level           Share      Measured              Run
 =============== ========== ===================== =================================
-``fde_top``     1.5%       0.06% (0.70 mV)       sign-off of top_23_eco,
-                                                 release_1_0
-``fde_branch``  1.5%       0.02% (0.29 mV)       sign-off of branch_12_corners,
-                                                 release_1_0
+``fde_top``     1.5%       0.06% (0.68 mV)       sign-off of top_32_routes,
+                                                 release_1_1
+``fde_branch``  1.5%       0.04% (0.43 mV)       sign-off of branch_19_routes,
+                                                 release_1_1
 =============== ========== ===================== =================================
 
 The top's figure includes the drop from its pins to the branches' pins, and
-the two levels together use 0.08% of the 3%.
+the two levels together use 0.10% of the 3%.
 
 7. Software bring-up
 ====================
@@ -599,10 +604,11 @@ To test the memories, the chip would need one of the following:
 with a manifest (``manifest.json``) that gives each view's SHA-256 and size,
 the commit that built them and whether the checkout held uncommitted
 changes, and a list of SHA-256 sums for ``sha256sum -c``. The views of both
-levels come from the routed layouts branch_12_corners and top_23_eco. For
-release 1.0 the run release_1_0 built them from a clean checkout of commit
-3d2f07b, and the record of that run lists the manifests' checksums. The
-table gives each view with the corner and mode that it belongs to.
+levels come from the routed layouts branch_19_routes and top_32_routes. For
+release 1.1 the run release_1_1 built them from a clean checkout of commit
+996c8a9, and the record of that run lists the manifests' checksums, as
+release_1_0's does for release 1.0. The table gives each view with the
+corner and mode that it belongs to.
 
 .. list-table::
    :header-rows: 1
@@ -666,26 +672,52 @@ netlist, the parasitics and the shift SDC. The kit has no memory view at
 
 The table gives figures of the routed top, with each branch's routed netlist
 and parasitics in place, timed flat by ``check-flat-timing`` and
-``check-clock-tree`` on the layouts of branch_12_corners and top_23_eco, as
-built from a clean checkout of commit 3d2f07b in the run release_1_0.
-Each corner is timed with its own extraction, and the clock figures are late
-arrivals at the slow corner in ``func``.
+``check-clock-tree`` on the layouts of branch_19_routes and top_32_routes,
+as built from a clean checkout of the release 1.1 commit in the run
+release_1_1. Each corner is timed with its own extraction.
 
 =============================== =============================================
 Figure                          Value
 =============================== =============================================
-``clk_core`` insertion          2.77 ns to 3.14 ns at the 10,035 core flops
-                                and 22 memory clock pins, 0.36 ns of skew
-``clk_radio`` insertion         2.93 ns to 3.19 ns
-``clk_reg`` insertion           0.37 ns to 0.38 ns
-setup slack, slow corner        +0.143 ns in ``func``, +1.272 ns in ``shift``
-hold slack, fast corner         +0.081 ns in ``func``, +0.136 ns in ``shift``
+setup slack, slow corner        +0.053 ns in ``func``, +1.461 ns in ``shift``
+hold slack, fast corner         +0.090 ns in ``func``, +0.124 ns in ``shift``
 =============================== =============================================
 
+A chip that balances its own clock tree against the block needs the
+block's insertion delays. The table gives the late arrivals with the 5%
+derate, from each clock port to every register and memory clock pin of the
+die, in ``func``. The core clock reaches 10,035 flops and 22 memory clock
+pins.
+
+============= ===================== ===================== =====================
+Clock         Slow (ns)             Typical (ns)          Fast (ns)
+============= ===================== ===================== =====================
+``clk_core``  2.41 to 2.78          1.52 to 1.80          1.04 to 1.26
+``clk_radio`` 2.78 to 3.09          1.75 to 1.95          1.18 to 1.32
+``clk_reg``   0.39 to 0.39          0.25 to 0.25          0.17 to 0.18
+============= ===================== ===================== =====================
+
+The branch's own insertion from its ``clk_core`` pin, as its timing views
+give it at the sharpest input edge, is 1.01 ns to 1.16 ns at the slow
+corner, 0.63 ns to 0.75 ns at the typical and 0.44 ns to 0.51 ns at the
+fast.
+
 Timed flat over two steady block periods by ``check-idle-power`` in the same
-run, the standard cells of the whole die draw 65.9 mW at full load and
-8.0 mW in the idle state of section 7 at the typical corner, which is
-12.1%.
+run, the standard cells of the whole die draw IDLE_FULL.
+
+10.3 Changes since release 1.0
+------------------------------
+
+Release 1.0 is commit 3d2f07b. Release 1.1 changes the layouts and their
+views, not the RTL, the ports or the outlines. The coarse clock gates of
+both levels stand beside their ``clk_core`` pin, with the tree built in
+parts from there (section 3.1). The core clock's insertion at the slow
+corner changed from 2.77 ns to 3.14 ns to 2.41 ns to 2.78 ns, so a chip
+that balanced its tree against release 1.0 must take the table above. The
+repair on the routed design aims at the sign-off margins on each corner's
+own parasitics, and the worst setup slack of the die is +0.053 ns against
++0.143 ns. The reference pins and offsets of the hand-off SDCs are chosen
+again from the new trees (section 4.3).
 
 11. Open items
 ==============
@@ -701,32 +733,25 @@ block is handed over with them.
      - Figure
      - Reason
    * - Global routing overflow of the top
-     - 9 tracks on 9 gcell edges (top_23_eco)
-     - The edges lie where the memory stacks' pin channels meet the logic
-       beside the stacks, and free tracks remain on them. The attempts of
-       runs top_11_mouths to top_20_columns cleared the channel mouths, but
-       the rest moves by a few tracks with any change of placement.
-       Detailed routing ends with no violation, and DRC is clean.
-   * - Coarse clock gates of the top below the root
-     - 1.45 ns (solver) to 2.32 ns (output queue) after the port at the slow
-       corner, against 2.85 ns to 3.14 ns at the top's registers
-       (top_23_eco)
-     - The tree builder placed the gates there, not at the root. The trunk
-       ahead of them draws most of the idle power, which still meets its
-       target at 12.1% against 15%, and skew across the die is 0.36 ns.
+     - 22 tracks (top_32_routes), against 9 in release 1.0 and the release's
+       target of at most 9
+     - The edges lie where the clock trunks from the root and the logic's
+       buses cross the lower memory stack, and at its east end, and free
+       tracks remain on them. The figure moved from 5 to 25 tracks between
+       runs that changed only a few clock cells, and no change aimed at it
+       was tried in release 1.1. Detailed routing ends with no violation,
+       and DRC is clean.
+   * - Idle power above the release's aim
+     - 11.5% of full load (release_1_1), against the aim of 8.0% and the
+       specification's limit of 15%
+     - Most of the idle power is the tree of the registers and memories that
+       no gate stops, 455 of them spread over the top's strip. Three
+       attempts are recorded, top_25_behind to top_27_leaves, at best 10.6%.
    * - Surviving mutants
-     - 11, 6 at the branch and 5 at the top (release_1_0)
+     - 11, 6 at the branch and 5 at the top (release_1_1)
      - None changes an output that the interface lets a run observe. The
        reason for each is given in FDE equalizer: top-level testbench,
        section 5.
-   * - Clock-path slew
-     - worst 0.238 ns against the limit of 0.25 ns at the slow corner,
-       12 ps of margin, over the 13,331 clock-network pins of the die
-       (``check-clock-slew``, release_1_0)
-     - Every SDC sets the specification's limit, and the whole die meets it
-       at every corner and mode. The worst pin is the input of the top's
-       trunk buffer ``clkbuf_28_4__f_clk_core``, so a change of the top's
-       clock tree can use up the margin.
    * - TopMetal2 at the ends of the supply straps
      - 7.68 um between each strap end and the west and east edges
      - The abstract closes TopMetal2 over the whole outline, that margin

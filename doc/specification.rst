@@ -963,95 +963,103 @@ maximum insertion delays of their timing view. The latest part sets the aim.
 Every other part gets a chain of ``sg13g2_buf_2`` cells, about 0.1 ns each,
 at the root: behind the gate for a gated subtree, so that the delay stops
 with the gate, and ahead of the part's first cell for the ungated registers
-and the branches. The chains are kept out of later repairs. The table gives
-each part's latency as built, before its chain, and the length of the chain,
-as estimated after placement in runs branch_17_middle and top_28_middle.
+and the branches. The chains are kept out of later repairs. Each round of
+chains is legalized and timed again, for at most four rounds. The table
+gives each part's middle arrival, the late arrival with the 5% derate on
+placement estimates, before its chain and after the last round, with the
+length of the chain, as the clock tree stage of release_1_1 logged them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 18 16 20
+   :widths: 40 12 18 12 18
 
    * - Part
      - Sinks
-     - Latency built (ns)
+     - Before (ns)
      - Chain cells
-     - Latency aimed (ns)
+     - After (ns)
    * - branch, ungated registers and memories
      - 59
-     - 0.62
+     - 0.758
      - 4
-     - 1.20
+     - 1.205
    * - branch, control
      - 154
-     - 0.59
+     - 0.842
      - 5
-     - 1.23
+     - 1.225
    * - branch, FFT
      - 468
-     - 0.88
+     - 1.196
      - 1
-     - 1.24
+     - 1.235
    * - branch, MAC
      - 449
-     - 0.64
+     - 0.897
      - 4
-     - 1.23
+     - 1.231
    * - branch, overlap-save early words
      - 112
-     - 0.72
+     - 0.978
      - 3
-     - 1.20
+     - 1.200
+   * - top, branch pins with the branch's insertion
+     - 4
+     - 2.497
+     - 1
+     - 2.571
    * - top, ungated registers and memories
      - 455
-     - 2.11
-     - 4
-     - 2.76
-   * - top, branch pins and their insertion
-     - 4
-     - 1.20 and 1.2
-     - 2
-     - 2.82
+     - 2.084
+     - 5
+     - 2.615
    * - top, solver and smoother
      - 2,673
-     - 1.99
-     - 5
-     - 2.78
+     - 2.112
+     - 6
+     - 2.600
    * - top, sequencer's MAC-pass registers
      - 168
-     - 1.82
-     - 6
-     - 2.74
-   * - top, covariance accumulator
-     - 827
-     - 1.44
-     - 11
-     - 2.81
+     - 2.259
+     - 4
+     - 2.575
    * - top, residual and estimate inputs
      - 256
-     - 1.49
-     - 10
-     - 2.79
+     - 2.074
+     - 6
+     - 2.593
+   * - top, covariance accumulator
+     - 827
+     - 2.031
+     - 7
+     - 2.644
    * - top, combiner
      - 182
-     - 1.28
-     - 12
-     - 2.77
+     - 1.904
+     - 8
+     - 2.657
    * - top, output queue
      - 228
-     - 1.09
-     - 14
-     - 2.80
+     - 1.768
+     - 9
+     - 2.631
    * - top, pilot queue and its six fine gates
      - 302
-     - 0.82
-     - 15
-     - 2.74
+     - 1.354
+     - 13
+     - 2.577
 
-The branch's own insertion is therefore about 1.2 ns, and the top's tree to
-its pins about 1.2 ns, so the top's other parts aim at about 2.8 ns. Routed
-and extracted, every core register and memory clock pin of the die arrives
-from 2.57 ns to 3.04 ns after the port at the slow corner with the 5%
-derate, a skew of 0.47 ns (run top_28_middle, ``check-clock-tree``).
+The FFT sets the branch's first aim at 1.196 ns, and the branches' pins set
+the top's at 2.497 ns: about 1.3 ns of the top's tree to the pins, and the
+branch's insertion of its view on top. The aims then rise by up to 0.16 ns
+over the rounds, since each round's chains and legalization move the parts
+a little, and the last round leaves the parts' middles within 0.09 ns of
+each other. The seven gates of the top share one buffer beside the pin, so
+that the port drives three loads within the kit's fanout limit of 8.
+Routed and extracted, every core register and memory clock pin of the die
+arrives from 2.41 ns to 2.78 ns after the port at the slow corner with the
+5% derate, a skew of 0.37 ns, and from 1.04 ns to 1.26 ns at the fast
+corner, a skew of 0.22 ns (release_1_1, ``check-clock-tree``).
 
 Every port budget counts from the clock's mean arrival at the level's
 registers (integration notes, section 4), so the insertion delay does not
@@ -1061,8 +1069,10 @@ A gate's clock now arrives about 2.7 ns before that of its enable register,
 which is a sink of the ungated part. The enable is launched 2.8 ns after the
 gate's rising edge and must be stable before the next one, 7.23 ns later at
 the gate. With the register's clock-to-output, the gate's setup time, the
-uncertainty and the derate, the gating check's setup has about 3.6 ns of
-slack. Its hold
+uncertainty and the derate, the gating check's setup slack is about 3.6 ns.
+The timer reports 3.21 ns to 3.50 ns on the top's seven gates and 4.97 ns
+to 5.22 ns on the branch's four, at the slow corner with extracted
+parasitics (release_1_1). Its hold
 check refers to the same rising edge and is met by the 2.8 ns. The latch
 in the gate holds the enable while the clock is high, so an enable that
 changes in cycle n opens or closes the edge of cycle n + 1, as in the RTL.
@@ -1070,10 +1080,10 @@ In scan shift the test enable holds every gate open, and the tree is the
 same as in the functional mode.
 
 The table gives the idle power of the standard cells by source at the
-typical corner, in mW. Release 1.0's figures are from its run release_1_0,
-and the expected ones from the trial layouts of top_28_middle, with the same
-windows and method. The 8.0% of full load that release 1.1 aims at would
-leave 5.3 mW.
+typical corner, in mW, with the same windows and method in both releases.
+Release 1.0's figures are from its run release_1_0, and release 1.1's from
+release_1_1. The 8.0% of full load that release 1.1 aims at would leave
+5.3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -1081,49 +1091,56 @@ leave 5.3 mW.
 
    * - Source
      - Release 1.0
-     - Expected
+     - Release 1.1
      - Change
-   * - core tree ahead of the gates, top
+   * - core tree ahead of the gates, top, chains included
      - 2.817
-     - 2.581
-     - -0.236
-   * - core tree ahead of the gates, four branches
+     - 2.987
+     - +0.170
+   * - core tree ahead of the gates, four branches, chains included
      - 1.834
-     - 1.145
-     - -0.689
+     - 1.231
+     - -0.603
    * - radio clock trees, top and branches
      - 0.362
-     - 0.363
-     - 0.001
+     - 0.357
+     - -0.005
    * - register clock tree
      - 0.062
-     - 0.090
-     - 0.028
-   * - core trees behind the gates and the gates
+     - 0.082
+     - +0.020
+   * - core trees behind the gates, and the gates
      - 0.065
-     - 0.064
-     - -0.001
+     - 0.065
+     - 0.000
    * - flops whose clock no gate stops
      - 2.216
-     - 2.212
-     - -0.004
+     - 2.213
+     - -0.003
    * - logic
      - 0.632
-     - 0.619
-     - -0.013
+     - 0.628
+     - -0.004
    * - total
      - 7.989
-     - 7.184
-     - -0.805
+     - 7.580
+     - -0.409
 
 Most of the tree ahead of the gates is the tree of the registers that no gate
 stops: 455 at the top, of which 258 belong to the sequencer and 135 to the
 register port, spread over the whole strip, and the six memories in its
-middle. Moving the gates does not shorten that tree. The idle share is
-therefore expected at about 10.9%, above the release's aim of 8.0% and
-within the specification's limit of 15%. The longer gated subtrees cost
-full-load power, which the leaner leaves below make up (65.99 mW in
-top_28_middle against 65.87 mW in release 1.0).
+middle. Moving the gates does not shorten that tree, and its wires and
+leaves come to about 2 mW whatever the balance. The branches' saving comes
+mostly from the leaner leaves below (0.41 mW a branch with leaves at a
+third of the limit, 0.29 mW at half, runs branch_15_parts and
+branch_16_leaves). At the top the chains ahead of the ungated part, the
+gates' shared buffer and the trunk drivers sized up for the slew limit
+take back what the gates gave. The idle share is 11.5%, above the
+release's aim of 8.0% and within the specification's limit of 15%. Three
+attempts at the aim are recorded (runs top_25_behind, top_26_parts and
+top_27_leaves, at best 10.6%). The longer gated subtrees cost full-load
+power, which the leaner leaves make up: 66.03 mW against 65.87 mW in
+release 1.0.
 
 Every clock path of both levels is limited to a transition of 0.25 ns at
 the slow corner, in each mode's SDC (``set_max_transition -clock_path``).
@@ -1153,11 +1170,16 @@ third of it, and the worst clock slew of the die, 0.238 ns, stood at a
 trunk buffer's input, not at a leaf. At half the limit the leaf buffers are
 smaller, and the ungated trees of the branches drew 0.29 mW each in idle
 against 0.41 mW (runs branch_16_leaves and branch_15_parts). The tree is
-built to leave at least 25 ps below the limit at the slow corner.
-``check-clock-slew`` reads every clock pin of the top and of the four
-branch instances, gates and balancing chains included, at the three
-corners in both modes. The worst is 0.209 ns at the slow corner
-(top_28_middle).
+built to leave at least 25 ps below the limit at the slow corner. The
+builder's estimate leaves out part of a long trunk wire, and two trunk
+inputs came out routed at 0.257 ns and 0.315 ns from estimates of 0.224 ns
+and 0.177 ns (runs top_29_fanout and top_31_guard). After the tree, and
+again on the global routes where a wire's path is known, the driver of
+every tree input that reads over 0.18 ns at the slow corner is therefore
+sized up until the input reads under. ``check-clock-slew`` reads every clock
+pin of the top and of the four branch instances, gates and balancing chains
+included, at the three corners in both modes. The worst is 0.174 ns at the
+slow corner (release_1_1).
 
 11.2 Power
 ----------

@@ -100,6 +100,12 @@ branch_16_leaves      fde_branch final     +0.403    0.000     +0.108    0      
 top_27_leaves         fde_top    final     +0.065    0.000     +0.115    4         0        3944.64 x 1685.88, 54.7%  \-
 branch_17_middle      fde_branch final     +0.130    0.000     +0.090    0         0        1224.48 x 816.48, 53.7%   \-
 top_28_middle         fde_top    final     +0.004    0.000     +0.113    5         0        3944.64 x 1685.88, 54.2%  \-
+top_29_fanout         fde_top    final     +0.091    0.000     +0.106    8         0        3944.64 x 1685.88, \-     \-
+branch_18_trunks      fde_branch final     +0.405    0.000     +0.088    0         0        1224.48 x 816.48, 53.8%   \-
+top_30_trunks         fde_top    final     +0.032    0.000     +0.110    25        0        3944.64 x 1685.88, 54.9%  \-
+top_31_guard          fde_top    final     +0.034    0.000     +0.094    23        0        3944.64 x 1685.88, 54.4%  \-
+branch_19_routes      fde_branch final     +0.131    0.000     +0.091    0         0        1224.48 x 816.48, 53.7%   \-
+top_32_routes         fde_top    final     +0.053    0.000     +0.131    22        0        3944.64 x 1685.88, 54.2%  \-
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -171,7 +177,11 @@ top_28_middle build the core clock tree around those gates. top_25_behind,
 top_26_parts and top_27_leaves are the three attempts at an idle share of
 8.0%, and top_28_middle closes the third.
 Their branch runs end global routing without overflow. branch_17_middle and
-top_28_middle are the layouts that release 1.1 takes.
+top_28_middle went to a first clean-checkout run of release 1.1, which
+failed the top's sign-off on the clock port's fanout. top_29_fanout to
+top_32_routes take the port and the trunks to the sign-off limits,
+top_29_fanout and top_31_guard with the branch of branch_17_middle, and
+branch_19_routes and top_32_routes are the layouts of release 1.1.
 
 3. Records
 ==========
@@ -217,8 +227,8 @@ name:
   found counting clock latency into the reset bound.
 * top_22_corners and branch_12_corners: each corner's RC in
   the flow's estimates.
-* top_23_eco: the repair stage on the routed design, and the current
-  databases.
+* top_23_eco: the repair stage on the routed design, and the
+  databases of release 1.0.
 * signoff_01_clean: ``make signoff`` from a clean checkout of commit
   62ac681, with the sign-off figures of both levels, the project's checks of
   the die and the hand-off check that failed in it.
@@ -229,14 +239,23 @@ name:
   ahead of them that the tree builder made (with branch_13_gates).
 * top_25_behind, top_26_parts and top_27_leaves: the three attempts
   at an idle share of 8.0%, each with its branch run.
-* top_28_middle: the parts of the core tree centred on one aim, the
-  layouts of release 1.1, and why the idle share stays above 8.0%.
+* top_28_middle: the parts of the core tree centred on one aim, and
+  why the idle share stays above 8.0%.
+* top_29_fanout: the first clean-checkout run of release 1.1, which
+  failed on the clock port's fanout, and the gates' shared buffer.
+* top_30_trunks and top_31_guard: trunk drivers sized up on
+  placement estimates, and the slew and overflow that followed.
+* top_32_routes: trunk drivers sized again on the global routes, the
+  layouts of release 1.1, and the overflow that stays open.
+* release_1_1: release 1.1, ``make signoff`` from a clean checkout of
+  its commit and ``signoff run --release`` at both levels, against
+  release 1.0.
 
 4. Pictures
 ===========
 
-The pictures show branch_12_corners and top_23_eco, the databases of
-release 1.0.
+The pictures show branch_19_routes and top_32_routes, the databases of
+release 1.1, made by ``make pictures``.
 ``fde_branch_dpl.png`` shows the placed branch with its memories, Metal5
 memory straps and TopMetal1 straps. ``fde_top_dpl.png`` shows the placed top
 with the four branch abstracts, the strip memories, the channel pins and the

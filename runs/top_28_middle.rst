@@ -17,8 +17,9 @@ plus the minimum clock tree path of their view to the arrival plus the
 maximum path. The ranges of all parts are thus centred on one aim. The branch
 with the same change is branch_17_middle. Both levels were built with the
 layout tool at 4 threads, as the release builds them. This run closes the
-third attempt toward the idle aim of 8.0%, and its layouts are the ones that
-release 1.1 takes.
+third attempt toward the idle aim of 8.0%. Its layouts went to the first
+clean-checkout run of release 1.1, whose sign-off of the top failed on the
+clock port's fanout (top_29_fanout).
 
 A probe with ``repair_clock_tree -no_timing`` after the balance gave
 identical figures and was not kept.

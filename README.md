@@ -14,52 +14,64 @@ design has two levels: the partition `fde_branch`, hardened once and placed
 four times, and the top `fde_top` with the covariance accumulator, smoother,
 solver, combiner, queues, register port and six of the 18 SRAMs.
 
-Release 1.0 is commit 3d2f07b. One `make signoff` on a fresh clone of it,
-with an empty build folder, built both levels to GDS and their hand-off
-views, gave SIGNOFF PASS at both levels and passed every check of the
-project, and `signoff run --release` then gave SIGNOFF PASS at both levels
-on the same build (run release_1_0, `runs/release_1_0.rst`).
+Release 1.1 is commit 996c8a9. It keeps release 1.0's RTL, ports and
+outlines, and puts the coarse clock gates of both levels at the root of the
+core clock tree, beside each level's `clk_core` pin, with the tree built in
+parts from there and balanced by delay behind the gates (specification,
+sections 8 and 11.1). One `make signoff` on a fresh clone of it, with an
+empty build folder, built both levels to GDS and their hand-off views, gave
+SIGNOFF PASS at both levels and passed every check of the project, and
+`signoff run --release` then gave SIGNOFF PASS at both levels on the same
+build (run release_1_1, `runs/release_1_1.rst`). Two targets of release 1.1
+are missed and stay open: the idle share of 8.0% (11.5% after three recorded
+attempts) and the top's global-route overflow of at most 9 tracks (22).
+Release 1.0 is commit 3d2f07b, which still rebuilds release 1.0 (run
+release_1_0, `runs/release_1_0.rst`).
 
 ![fde_top after routing](runs/fde_top_small.png)
 
 ## Targets and results
 
-The table compares the requirements' targets with the measured results of
-release 1.0. Every figure comes from the run release_1_0 at commit 3d2f07b:
-the layouts branch_12_corners and top_23_eco, the whole sign-off run of
-each level with `--record`, the project's checks of the routed die, and the
-release runs. Only the output latency comes from `make unit` at the same
-commit. The last column names the check that gave each figure. CI
-(`make ci`) passed on a clean clone of commit 69b1399 in 12.6 minutes.
+The table compares the targets with the measured results of both releases.
+Every figure of release 1.1 comes from the run release_1_1 at commit
+996c8a9, with the layouts branch_19_routes and top_32_routes, and every
+figure of release 1.0 from the run release_1_0 at commit 3d2f07b, with
+branch_12_corners and top_23_eco: the whole sign-off run of each level with
+`--record`, the project's checks of the routed die, and the release runs.
+Only the output latency comes from `make unit`. The last column names the
+check that gave each figure. CI (`make ci`) passed on a clean clone of
+commit 0aec2d8 in 13.0 minutes.
 
-| Target | Specification | Measured in release_1_0 | Check |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | whole runs: `fde_branch` 29 checks passed, `fde_top` 30. Release runs: `fde_branch` 30, `fde_top` 31. DRC and LVS included | sign-off, whole and `--release` |
-| Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns | branch +0.492 ns, top +0.231 ns; flat across the levels +0.143 ns | sign-off; `check-flat-timing` |
-| Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.077 ns, top +0.136 ns; flat +0.081 ns | sign-off; `check-flat-timing` |
-| Scan shift mode, 25 MHz | setup and hold met | top +1.293 ns and +0.136 ns; flat +1.272 ns and +0.136 ns | sign-off; `check-flat-timing` |
-| Clock-path transition | at most 0.25 ns (specification, section 11.1) | 0.238 ns worst of 13,331 clock-network pins of the die, slow corner | `check-clock-slew` |
-| Throughput | one block per 4,608 core cycles | 4,608 (`FIGURE block_cycles`) | sign-off bench, run `workload` |
-| Product to output port | at most 4 cycles with ready held | 3 cycles, 33,202 bins checked by assertion | `make unit` at commit 3d2f07b, bench `outq` |
-| Bit-exact output | every bin equal to the reference model | all 11 runs pass on RTL, and on the synthesized and routed netlists | sign-off bench and gatesim |
-| sky130 and IHP netlists | cycle-identical output streams | 3,584 transfers identical on the workload, routed IHP netlists against sky130 synthesis | `check-streams` |
-| Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, branch 28 of 30 and 16 of 20 | sign-off |
-| Coverage | 90% lines and branches | top 99.8% of lines and 98.5% of branches, branch 99.5% and 96.6%, nothing excluded | sign-off |
-| Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis | `make synth` |
-| Top size | 46,000 cells, as corrected in the specification, section 9 | 46,400 (44,469 logic), one solver lane | `make synth`, sign-off `size` |
-| Branch die | at most 1,000,000 um2 | 1,224.48 x 816.48 um, 999,763 um2 (1.4997:1), 52.0% at the start, 53.9% routed | sign-off `goals`; `check-utilization` |
-| Top die | at most 6,651,000 um2 | 3,944.64 x 1,685.88 um, 6,650,190 um2, 52.0% at the start, 54.4% routed | sign-off `goals`; `check-utilization` |
-| Channels between branches | at most 40 um | 37.8 um | floorplan |
-| Static IR drop | 1.5% per level | branch 0.02%, top 0.06% | sign-off |
-| Power at full load, typical corner | reported | branch 8.48 mW, top 80.42 mW, memories included | sign-off |
-| Core flops behind clock gates | at least 90% | 93.3% of the die's 10,035 core flops | `check-gated-share` |
-| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns | skew 0.362 ns, insertion 3.136 ns over every core flop and memory clock pin | `check-clock-tree` |
-| Idle power | standard cells at most 15% of full load | 7.99 mW against 65.87 mW at the typical corner, 12.1% | `check-idle-power` |
-| Scan | full scan, every chain shifts | 38 chains, 10,309 flops, each on exactly one chain | `check-scan-shift` |
-| Four-state start | no unknown control output after reset | none in 19,038 core cycles through one block | `check-four-state` |
-| Hand-off SDCs | read without the sign-off installation, port slacks within 5 ps of sign-off's | read with the installation hidden; every budgeted port of both levels within 3.33 ps at every corner and mode | `check-handoff-sdc` |
-| DRC, LVS and antennas | clean | both levels clean at sign-off; the strict antenna rules find no violation in the top's GDS | sign-off; `check-antenna-strict` |
-| Global route of the top | no overflow | 9 tracks over the adjusted capacity on 9 gcell edges, all with free tracks; detailed routing clean | global route of top_23_eco |
+| Target | Specification | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) | Check |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at both levels | whole runs: `fde_branch` 29 checks passed, `fde_top` 30; release runs 30 and 31 | whole runs: `fde_branch` 29 passed, `fde_top` 30; release runs `fde_branch` 30, `fde_top` 31. DRC and LVS included | sign-off, whole and `--release` |
+| Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns | branch +0.492 ns, top +0.231 ns; flat +0.143 ns | branch +0.244 ns, top +0.196 ns; flat +0.053 ns | sign-off; `check-flat-timing` |
+| Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.077 ns, top +0.136 ns; flat +0.081 ns | branch +0.082 ns, top +0.136 ns; flat +0.090 ns | sign-off; `check-flat-timing` |
+| Scan shift mode, 25 MHz | setup and hold met | top +1.293 ns and +0.136 ns; flat +1.272 ns and +0.136 ns | top +1.428 ns and +0.136 ns; flat +1.461 ns and +0.124 ns | `check-flat-timing` |
+| Clock-path transition | at most 0.25 ns (specification, section 11.1); 25 ps under it is the aim of release 1.1 | 0.238 ns worst of 13,331 clock-network pins | 0.174 ns worst of 13,184 clock-network pins, 76 ps under the limit | `check-clock-slew` |
+| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns | skew 0.362 ns, insertion 3.136 ns | skew 0.366 ns, insertion 2.776 ns | `check-clock-tree` |
+| Coarse gates | at the root (release 1.1) | 1.45 ns to 2.24 ns down the trunk | beside the `clk_core` pin of each level, within 100 um | floorplan check |
+| Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1 | 7.99 mW against 65.87 mW, 12.1% | 7.58 mW against 66.03 mW, 11.5%; aim missed after three attempts, best 10.6% (top_27_leaves) | `check-idle-power` |
+| Full-load power of the standard cells | at most 3% over release 1.0 (release 1.1) | 65.87 mW | 66.03 mW, +0.2% | `check-idle-power` |
+| Core flops behind clock gates | at least 90% | 93.3% of 10,035 | 93.3% of 10,035 | `check-gated-share` |
+| Throughput | one block per 4,608 core cycles | 4,608 | 4,608 (`FIGURE block_cycles`) | sign-off bench, run `workload` |
+| Product to output port | at most 4 cycles with ready held | 3 cycles, 33,202 bins | unchanged RTL | `make unit` at commit 3d2f07b, bench `outq` |
+| Bit-exact output | every bin equal to the reference model | all 11 runs pass on RTL and netlists | all 11 runs pass on RTL and netlists | sign-off bench and gatesim |
+| sky130 and IHP netlists | cycle-identical output streams | 3,584 transfers identical | 3,584 transfers identical | `check-streams` |
+| Mutants | 26 of 30, 14 of 20 | top 27/30, 18/20; branch 28/30, 16/20 | top 27/30, 18/20; branch 28/30, 16/20 | sign-off |
+| Coverage | 90% lines and branches | top 99.8% and 98.5%, branch 99.5% and 96.6% | top 99.8% and 98.5%, branch 99.5% and 96.6% | sign-off |
+| Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis | 15,173, unchanged | `make synth` |
+| Top size | 46,000 cells (specification, section 9) | 46,400 (44,469 logic) | 46,400, unchanged | `make synth`, sign-off `size` |
+| Branch die | at most 1,000,000 um2 | 1,224.48 x 816.48 um, 52.0% at the start, 53.9% routed | same outline, 52.0% at the start, 53.7% routed | sign-off `goals`; `check-utilization` |
+| Top die | at most 6,651,000 um2 | 3,944.64 x 1,685.88 um, 52.0% at the start, 54.4% routed | same outline, 52.0% at the start, 54.2% routed | sign-off `goals`; `check-utilization` |
+| Channels between branches | at most 40 um | 37.8 um | 37.8 um | floorplan |
+| Static IR drop | 1.5% per level | branch 0.02%, top 0.06% | branch 0.04%, top 0.06% | sign-off |
+| Power at full load, typical corner | reported | branch 8.48 mW, top 80.42 mW, memories included | branch 8.30 mW, top 80.48 mW | sign-off |
+| Scan | full scan, every chain shifts | 38 chains, 10,309 flops | 38 chains, 10,309 flops, each on exactly one chain | `check-scan-shift` |
+| Four-state start | no unknown control output after reset | none in 19,038 core cycles | none in 19,038 core cycles | `check-four-state` |
+| Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.33 ps | within 2.72 ps | `check-handoff-sdc` |
+| DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean; strict antenna rules find none | sign-off; `check-antenna-strict` |
+| Global route of the top | no overflow; at most release 1.0's 9 tracks (release 1.1) | 9 tracks on 9 gcell edges; detailed routing clean | 22 tracks; detailed routing clean; target missed | global route of top_32_routes |
 
 ## State
 
@@ -70,35 +82,40 @@ reason from a report, a review finding or a failing test, recorded in
 These parts are closed:
 
 - the specification, interface and integration notes, and the review table,
-  whose findings R1 to R25 are closed but R18
+  whose findings R1 to R32 are closed but R18 and the accepted R30
 - the bit-exact reference model, the RTL of both levels with wrappers for
   both kits, the self-checking testbench and the unit benches, with a
   directed test for every case of the interface where requests meet
 - synthesis of both levels for IHP and sky130, the comparison of their
   output streams on the routed netlists and the replacement map
-- both levels from floorplan to GDS, with the repair on the routed design
-  and their hand-off views (`make handoff`), whose SDCs stand alone
+- both levels from floorplan to GDS, with the coarse clock gates at the
+  root of the core tree, the repair on the routed design at each corner's
+  own parasitics, and their hand-off views (`make handoff`), whose SDCs
+  stand alone
 - the whole sign-off runs and the release runs of both levels, each
-  SIGNOFF PASS, and the project's checks of the routed die, each seen to
-  fail on a faulty input, all from one clean checkout of commit 3d2f07b
+  SIGNOFF PASS, and the project's checks of the routed die, all from one
+  clean checkout of commit 996c8a9. The checks' faulty inputs were last run
+  on release 1.0's build (`runs/release_1_0.rst`); on release 1.1's build
+  only the floorplan check's ran, on the trial layouts of top_28_middle
 
-These items remain open in release 1.0, and are written down where they
+These items remain open in release 1.1, and are written down where they
 stand:
 
-- Global routing of the top leaves 9 tracks over the adjusted capacity on 9
-  gcell edges, at the junctions of the memory stacks' pin channels with the
-  logic beside them. Ten attempts are recorded (`runs/top_11_mouths.rst` to
-  `runs/top_20_columns.rst`); the least was 5 tracks, and the figure moves
-  by a few tracks with any change of placement. Detailed routing ends with
-  no violation.
-- The top's coarse clock gates sit down the trunk, where the tree builder
-  placed them, not at the root (specification, section 11.1). The trunk
-  ahead of them draws most of the idle power, which still meets its target.
+- Idle standard-cell power is 11.5% of full load, against the release's aim
+  of 8.0% and within the specification's 15%. Three attempts are recorded
+  (`runs/top_25_behind.rst` to `runs/top_27_leaves.rst`, at best 10.6%).
+  Most of the idle power is the tree of the 455 registers and six memories
+  of the top that no gate stops, spread over the strip; the aim needs fewer
+  ungated registers, an RTL change, or a fence that gathers them.
+- Global routing of the top leaves 22 tracks over the adjusted capacity,
+  where the clock trunks and the buses cross the lower memory stack, against
+  the release's target of at most 9 (release 1.0's figure). No change aimed
+  at it was tried in this release; it moved from 5 to 25 tracks between
+  runs that changed only a few clock cells (`runs/top_32_routes.rst`).
+  Detailed routing ends with no violation.
 - Eleven mutants survive, six at the branch and five at the top. None
   changes what the ports show, which is all that the bench may observe;
   each has its reason in `tests/README.rst`, section 5.
-- The worst clock-network slew, 0.238 ns, lies 12 ps under the 0.25 ns
-  limit, at an input of the top's trunk.
 - The faulty input of `check-idle-power` with `scan_en` held high no longer
   reaches a valid window on these netlists (`checks/power/README.rst`).
 - The abstract of the top closes TopMetal2 over the whole outline, over the
@@ -122,8 +139,8 @@ sign-off command on the branch and then the top, recording their figures in
 `check-four-state`, `check-idle-power`, `check-streams`,
 `check-handoff-sdc` and `check-antenna-strict`. The faulty inputs of these
 checks run with `make test-checks-timing`, `test-checks-sim`,
-`test-checks-power`, `test-check-streams`, `test-handoff-sdc` and
-`test-check-antenna`. `make handoff` follows the sign-off runs, whose
+`test-checks-power`, `test-check-streams`, `test-handoff-sdc`,
+`test-check-antenna` and `test-floorplan-check`. `make handoff` follows the sign-off runs, whose
 extraction of each corner it carries. A release then runs
 `signoff run signoff/fde_branch.toml --release` and the same for `fde_top`
 on that build, the branch first.
