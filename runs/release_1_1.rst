@@ -128,11 +128,17 @@ integration notes, section 11:
 - The top's global route leaves 22 tracks over the adjusted capacity,
   against the target of at most 9. Detailed routing ends with no violation.
 
-The faulty inputs of the project's checks (``test-checks-timing``,
-``test-checks-sim``, ``test-checks-power``, ``test-check-streams``,
-``test-handoff-sdc``, ``test-check-antenna``) were not run on this build;
-they last ran on release 1.0's. ``test-floorplan-check``, with its new
-faulty input of a moved clock gate, ran on the trial layouts of
-top_28_middle and failed every faulty input as expected. ``make macro-map``
+On the same build the faulty inputs of the checks ran afterwards.
+``test-checks-sim``, ``test-check-streams``, ``test-handoff-sdc``,
+``test-checks-power`` and ``test-check-antenna`` saw every faulty input
+fail as expected. ``test-checks-power`` passes again: with ``scan_en`` held
+high its window is valid on these netlists, and the check reads 86.9% of
+full load. ``test-checks-timing`` first stopped at its bypassed-gate input,
+since the balancing chain behind the gate is held against edits (ODB-0370).
+The faulty input now releases the chain's cells before it rewires them, and
+the test then passed in 42 s, every input failing its check.
+``test-floorplan-check``, with its new faulty input of a moved clock gate,
+ran on the trial layouts of top_28_middle and failed every input as
+expected. ``make macro-map``
 was not run. Eleven mutants survive, as in release 1.0, each with its
 reason in FDE equalizer: top-level testbench, section 5.

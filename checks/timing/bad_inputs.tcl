@@ -220,8 +220,10 @@ if {$fault eq "bypassed_gate"} {
   if {$clock_net eq "" || $clock_net eq "NULL"} {
     error "bad inputs: no clock net on [$chosen getName]"
   }
+  # The balancing chain behind a gate is held against edits
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
+      [$iterm getInst] setDoNotTouch 0
       $iterm disconnect
       $iterm connect $clock_net
     }

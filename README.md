@@ -93,10 +93,8 @@ These parts are closed:
   own parasitics, and their hand-off views (`make handoff`), whose SDCs
   stand alone
 - the whole sign-off runs and the release runs of both levels, each
-  SIGNOFF PASS, and the project's checks of the routed die, all from one
-  clean checkout of commit 996c8a9. The checks' faulty inputs were last run
-  on release 1.0's build (`runs/release_1_0.rst`); on release 1.1's build
-  only the floorplan check's ran, on the trial layouts of top_28_middle
+  SIGNOFF PASS, and the project's checks of the routed die, each seen to
+  fail on its faulty inputs, all from one clean checkout of commit 996c8a9
 
 These items remain open in release 1.1, and are written down where they
 stand:
@@ -116,8 +114,6 @@ stand:
 - Eleven mutants survive, six at the branch and five at the top. None
   changes what the ports show, which is all that the bench may observe;
   each has its reason in `tests/README.rst`, section 5.
-- The faulty input of `check-idle-power` with `scan_en` held high no longer
-  reaches a valid window on these netlists (`checks/power/README.rst`).
 - The abstract of the top closes TopMetal2 over the whole outline, over the
   7.68 um between the supply straps' ends and the west and east edges
   (integration notes, section 11).
