@@ -40,7 +40,8 @@ branch_12_corners and top_23_eco: the whole sign-off run of each level with
 `--record`, the project's checks of the routed die, and the release runs.
 Only the output latency comes from `make unit`. The last column names the
 check that gave each figure. CI (`make ci`) passed on a clean clone of
-commit 0aec2d8 in 13.0 minutes.
+commit a416eea in 13.1 minutes; the later commits change a faulty input
+of a check and the documents.
 
 | Target | Specification | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) | Check |
 |---|---|---|---|---|
