@@ -7,6 +7,8 @@
 # TopMetal2 straps that are the top's supply pins. The TopMetal2
 # pairs stand 5.2 um apart, and their offset puts one pair in the middle
 # of the channels between the branches, whose rails have no other feed.
+# TopMetal2 is the kit's top layer, so the chip can join these straps only
+# at the block's edges: they run out to the outline.
 set branch_height [microns [[[ord::get_db] findMaster fde_branch] getHeight]]
 set core_bottom   [microns [[[ord::get_db_block] getCoreArea] yMin]]
 set pair_offset   [expr {fmod($branch_height + 37.8 / 2.0 - 2.6 - $core_bottom, 75.6)}]
@@ -14,7 +16,8 @@ set pair_offset   [expr {fmod($branch_height + 37.8 / 2.0 - 2.6 - $core_bottom, 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid core -layer TopMetal1 -width 2.2  -pitch 37.8 -offset 13.6
-add_pdn_stripe  -grid core -layer TopMetal2 -width 2.2  -pitch 75.6 -spacing 3.0 -offset $pair_offset
+add_pdn_stripe  -grid core -layer TopMetal2 -width 2.2  -pitch 75.6 -spacing 3.0 -offset $pair_offset \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
