@@ -703,7 +703,9 @@ corner, 0.63 ns to 0.75 ns at the typical and 0.44 ns to 0.51 ns at the
 fast.
 
 Timed flat over two steady block periods by ``check-idle-power`` in the same
-run, the standard cells of the whole die draw IDLE_FULL.
+run, the standard cells of the whole die draw 66.0 mW at full load and
+7.6 mW in the idle state of section 7 at the typical corner, which is
+11.5%.
 
 10.3 Changes since release 1.0
 ------------------------------
