@@ -30,7 +30,10 @@ the final stage, with propagated clocks and parasitics extracted from the
 routes. WNS and TNS are setup at the slow corner, and the hold column gives
 the fast corner, which binds hold. Overflow there is the global route's
 overflow in tracks before detailed routing, and DRC is the count of router
-violations left after the filler cells.
+violations left after the filler cells. From top_32_routes on, it is the
+overflow of the global route stage's first route. The stage's last route,
+after the repairs on the global routes, can differ, and it left 10 tracks in
+top_32_routes.
 
 The runs up to branch_11_vias and top_22_corners clip their WNS and
 hold columns at zero, so they show 0.000 wherever timing was met. From
@@ -106,6 +109,16 @@ top_30_trunks         fde_top    final     +0.032    0.000     +0.110    25     
 top_31_guard          fde_top    final     +0.034    0.000     +0.094    23        0        3944.64 x 1685.88, 54.4%  \-
 branch_19_routes      fde_branch final     +0.131    0.000     +0.091    0         0        1224.48 x 816.48, 53.7%   \-
 top_32_routes         fde_top    final     +0.053    0.000     +0.131    22        0        3944.64 x 1685.88, 54.2%  \-
+top_33_draws s2       fde_top    grt       -0.517    -16.931   0.000     24        not run  3944.64 x 1685.88, 54.5%  \-
+top_33_draws s3       fde_top    grt       -0.267    -1.752    0.000     14        not run  3944.64 x 1685.88, 54.3%  \-
+top_33_draws s4       fde_top    grt       -0.440    -8.873    0.000     3         not run  3944.64 x 1685.88, 54.6%  \-
+top_34_straps         fde_top    grt       -0.184    -2.178    0.000     25        not run  3944.64 x 1685.88, 54.2%  \-
+top_34_straps r1      fde_top    grt       -0.348    -9.332    0.000     49        not run  3944.64 x 1685.88, 54.3%  \-
+top_34_straps r2      fde_top    grt       -0.498    -22.785   0.000     21        not run  3944.64 x 1685.88, 54.1%  \-
+top_34_straps r3      fde_top    grt       -0.610    -18.120   0.000     19        not run  3944.64 x 1685.88, 54.3%  \-
+top_35_entry s1       fde_top    grt       -0.620    -57.894   -0.017    34        not run  3944.64 x 1685.88, 54.4%  \-
+top_35_entry s2       fde_top    grt       -0.262    -3.053    0.000     37        not run  3944.64 x 1685.88, 54.5%  \-
+top_35_entry s3       fde_top    grt       -0.440    -9.155    0.000     15        not run  3944.64 x 1685.88, 53.8%  \-
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -183,6 +196,17 @@ top_32_routes take the port and the trunks to the sign-off limits,
 top_29_fanout and top_31_guard with the branch of branch_17_middle, and
 branch_19_routes and top_32_routes are the layouts of release 1.1.
 
+top_33_draws to top_35_entry are built from global placement to the
+global route stage at 4 threads with the branch of branch_19_routes, each
+on several seeds of the global placer (s1 to s4; the flow uses seed 1).
+Their WNS, TNS and hold come from that stage's estimates on the global
+routes, clipped at zero where met, and their overflow is that of the
+stage's first global route. top_33_draws repeats the flow of top_32_routes,
+whose seed 1 it shares. top_34_straps is the memories' own TopMetal1
+straps on seed 1, and r1 to r3 add a TopMetal1 reserve of 0% on seeds 1
+to 3. top_35_entry places the top's coarse gates above the lower memory
+stack. All three were dropped.
+
 3. Records
 ==========
 
@@ -250,6 +274,11 @@ name:
 * release_1_1: release 1.1, ``make signoff`` from a clean checkout of
   its commit and ``signoff run --release`` at both levels, against
   release 1.0.
+* top_33_draws: the spread of the top's global-route overflow over
+  placement seeds on the flow of release 1.1, and the TopMetal1 columns
+  over the memories.
+* top_34_straps and top_35_entry: two changes aimed at that overflow,
+  judged over the same seeds and dropped.
 
 4. Pictures
 ===========
