@@ -119,6 +119,11 @@ top_34_straps r3      fde_top    grt       -0.610    -18.120   0.000     19     
 top_35_entry s1       fde_top    grt       -0.620    -57.894   -0.017    34        not run  3944.64 x 1685.88, 54.4%  \-
 top_35_entry s2       fde_top    grt       -0.262    -3.053    0.000     37        not run  3944.64 x 1685.88, 54.5%  \-
 top_35_entry s3       fde_top    grt       -0.440    -9.155    0.000     15        not run  3944.64 x 1685.88, 53.8%  \-
+top_33_draws s5       fde_top    grt       -0.296    -3.816    0.000     37        not run  3944.64 x 1685.88, 55.1%  \-
+top_36_funnels s1     fde_top    final     +0.028    0.000     +0.104    4         0        3944.64 x 1685.88, 54.3%  \-
+top_36_funnels s2     fde_top    grt       -0.468    -10.932   0.000     14        not run  3944.64 x 1685.88, 54.1%  \-
+top_36_funnels s3     fde_top    grt       -0.241    -4.685    0.000     15        not run  3944.64 x 1685.88, 54.1%  \-
+top_36_funnels s4     fde_top    grt       -0.456    -4.343    0.000     24        not run  3944.64 x 1685.88, 54.6%  \-
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -205,7 +210,9 @@ stage's first global route. top_33_draws repeats the flow of top_32_routes,
 whose seed 1 it shares. top_34_straps is the memories' own TopMetal1
 straps on seed 1, and r1 to r3 add a TopMetal1 reserve of 0% on seeds 1
 to 3. top_35_entry places the top's coarse gates above the lower memory
-stack. All three were dropped.
+stack, and top_36_funnels keeps the memories' pin channels free 40 um past
+the memories' ends, with seed 1 taken on to the final stage. All were
+dropped.
 
 3. Records
 ==========
@@ -277,8 +284,8 @@ name:
 * top_33_draws: the spread of the top's global-route overflow over
   placement seeds on the flow of release 1.1, and the TopMetal1 columns
   over the memories.
-* top_34_straps and top_35_entry: two changes aimed at that overflow,
-  judged over the same seeds and dropped.
+* top_34_straps, top_35_entry and top_36_funnels: three changes aimed
+  at that overflow, judged over the same seeds and dropped.
 
 4. Pictures
 ===========

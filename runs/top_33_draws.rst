@@ -16,30 +16,31 @@ only a few clock cells. Before any change aimed at it could be judged, the
 spread of the figure on an unchanged flow had to be known.
 
 The flow of top_32_routes therefore ran again from global placement to the
-global route stage with the global placer's seeds 2, 3 and 4, at 4 threads,
-with the branch of branch_19_routes. The flow itself uses seed 1, which
-gave top_32_routes.
+global route stage with the global placer's seeds 2 to 5, at 4 threads,
+with the branch of branch_19_routes. Seed 5 was added after top_35_entry.
+The flow itself uses seed 1, which gave top_32_routes.
 
 2. Result
 =========
 
-The overflow of the first global route ranged from 3 to 24 tracks over the
-four seeds. The stage's last route, after the repairs on the global routes,
-left 1 to 12. Every edge over the adjusted capacity still had free tracks.
+The overflow of the first global route ranged from 3 to 37 tracks over the
+five seeds. The stage's last route, after the repairs on the global routes,
+left 1 to 18. Every edge over the adjusted capacity still had free tracks.
 The table gives, for each seed, the tracks over the adjusted capacity and
 the gcell edges that hold them at the first route and at the end of the
 stage, the tracks by layer of the first route, the router's tightest
 window with its fill, and the setup slack that the stage reports on the
 global routes.
 
-==== =========== ============ ========================================= ===================== =========
-Seed First route End of stage Tracks by layer, first route              Tightest area (um)    Setup
-==== =========== ============ ========================================= ===================== =========
-1    22 on 22    10 on 10     Metal2 1, Metal4 2, TopMetal1 19          (2404.8, 360.0), 98%  -0.240 ns
-2    24 on 22    12 on 12     Metal2 18, Metal3 2, Metal4 3, Metal5 1   (1497.6, 1224.0), 99% -0.517 ns
-3    14 on 12    10 on 10     Metal2 7, Metal3 1, Metal4 4, TopMetal1 2 (2390.4, 475.2), 100% -0.267 ns
-4    3 on 3      1 on 1       Metal2 2, Metal4 1                        (2404.8, 374.4), 104% -0.440 ns
-==== =========== ============ ========================================= ===================== =========
+==== =========== ============ =========================================== ===================== =========
+Seed First route End of stage Tracks by layer, first route                Tightest area (um)    Setup
+==== =========== ============ =========================================== ===================== =========
+1    22 on 22    10 on 10     Metal2 1, Metal4 2, TopMetal1 19            (2404.8, 360.0), 98%  -0.240 ns
+2    24 on 22    12 on 12     Metal2 18, Metal3 2, Metal4 3, Metal5 1     (1497.6, 1224.0), 99% -0.517 ns
+3    14 on 12    10 on 10     Metal2 7, Metal3 1, Metal4 4, TopMetal1 2   (2390.4, 475.2), 100% -0.267 ns
+4    3 on 3      1 on 1       Metal2 2, Metal4 1                          (2404.8, 374.4), 104% -0.440 ns
+5    37 on 34    18 on 18     Metal2 22, Metal3 1, Metal4 4, TopMetal1 10 (1483.2, 489.6), 99%  -0.296 ns
+==== =========== ============ =========================================== ===================== =========
 
 Release 1.0 (top_23_eco) left 9 tracks on 9 edges at both routes. Most
 edges lie at the upper corners of the lower memory stack (x 1450 um to
@@ -65,8 +66,9 @@ less, where the reserve alone would take 10%.
 3. Decision
 ===========
 
-On one flow the figure spans the whole range that the earlier runs showed,
-and release 1.0's 9 tracks lies inside it. A change aimed at the overflow is
-therefore judged on seeds 1 to 3 together. The TopMetal1 columns over the
+On one flow the figure spans more than the whole range that the earlier
+runs showed, and release 1.0's 9 tracks lies inside it. A change aimed at
+the overflow is therefore judged on seeds 1 to 3 together, or more. The TopMetal1 columns over the
 memories are tried first (top_34_straps), then the trunks that leave the
-coarse gates under the lower stack (top_35_entry).
+coarse gates under the lower stack (top_35_entry), then the ends of the
+memories' pin channels (top_36_funnels).
