@@ -68,7 +68,8 @@ less, where the reserve alone would take 10%.
 
 On one flow the figure spans more than the whole range that the earlier
 runs showed, and release 1.0's 9 tracks lies inside it. A change aimed at
-the overflow is therefore judged on seeds 1 to 3 together, or more. The TopMetal1 columns over the
-memories are tried first (top_34_straps), then the trunks that leave the
-coarse gates under the lower stack (top_35_entry), then the ends of the
-memories' pin channels (top_36_funnels).
+the overflow is therefore judged on seeds 1 to 3 together, or more. The
+TopMetal1 columns over the memories are tried first (top_34_straps), then
+the trunks that leave the coarse gates under the lower stack
+(top_35_entry), then the ends of the memories' pin channels
+(top_36_funnels).
