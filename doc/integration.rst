@@ -19,8 +19,10 @@ hand-off views of each level and the runs that made them.
 
 Unless a figure names another run, the layout figures below are those of the
 routed layouts branch_19_routes and top_32_routes, as built from a clean
-checkout of commit 996c8a9 in the run release_1_1. Section 10.3 gives what
-changed since release 1.0.
+checkout of commit 996c8a9 in the run release_1_1. Release 1.1.1 (commit
+502cfd1, run release_1_1_1) differs from them only in the top's TopMetal2
+supply straps (top_37_outline), and gave the same figures. Section 10.3
+gives what changed since release 1.0.
 
 2. Floorplan, pins and keep-outs
 ================================
@@ -101,8 +103,9 @@ block. The table gives what the chip must leave around it.
    * - Item
      - Rule
    * - Block outline
-     - No chip cell or wire on any layer, Metal1 to TopMetal2, except the
-       TopMetal2 straps that join the supply pins (section 6.1).
+     - No chip cell or wire on any layer, Metal1 to TopMetal2. The chip's
+       TopMetal2 straps meet the supply pins at the west and east edges
+       (section 6.1).
    * - Pin groups
      - The tracks in front of each group stay open on the pins' layers, so
        that every wire leaves the pin straight on its own track: Metal3 and
@@ -395,8 +398,8 @@ supply pins of both levels.
      - TopMetal2
      - 22
      - 2.2 um
-     - centres at y = 81.98 um + 75.6 um k, k = 0 to 21, from x 7.68 um to
-       3,936.96 um
+     - centres at y = 81.98 um + 75.6 um k, k = 0 to 21, from x 0 to
+       3,944.64 um, the whole width of the outline
    * - ``fde_top``
      - VSS
      - TopMetal2
@@ -421,8 +424,8 @@ supply pins of both levels.
 TopMetal2 is the kit's top layer, and nothing of the block crosses over it,
 so the chip joins each of the 44 straps of ``fde_top`` at the west or east
 edge of the block, or both, on TopMetal2 at the strap's own height. Each
-strap ends 7.68 um inside the outline, so the joining strap enters the
-outline by that much. Nothing else of the block lies on TopMetal2 there.
+strap runs to both edges of the outline, so the chip's strap abuts it there
+without entering the outline.
 
 6.2 Grid of each level
 ----------------------
@@ -604,10 +607,11 @@ To test the memories, the chip would need one of the following:
 with a manifest (``manifest.json``) that gives each view's SHA-256 and size,
 the commit that built them and whether the checkout held uncommitted
 changes, and a list of SHA-256 sums for ``sha256sum -c``. The views of both
-levels come from the routed layouts branch_19_routes and top_32_routes. For
-release 1.1 the run release_1_1 built them from a clean checkout of commit
-996c8a9, and the record of that run lists the manifests' checksums, as
-release_1_0's does for release 1.0. The table gives each view with the
+levels come from the routed layouts branch_19_routes and top_37_outline. For
+release 1.1.1 the run release_1_1_1 built them from a clean checkout of
+commit 502cfd1, and the record of that run lists the manifests' checksums,
+as release_1_1's and release_1_0's do for the earlier releases. The table
+gives each view with the
 corner and mode that it belongs to.
 
 .. list-table::
@@ -721,6 +725,15 @@ own parasitics, and the worst setup slack of the die is +0.053 ns against
 +0.143 ns. The reference pins and offsets of the hand-off SDCs are chosen
 again from the new trees (section 4.3).
 
+Release 1.1.1 is commit 502cfd1. The top's TopMetal2 supply straps, which
+ended 7.68 um inside the outline in releases 1.0 and 1.1, run to its west
+and east edges, so that the chip's straps meet them without entering the
+block's obstruction (section 6.1). Placement, routing and netlists are
+those of release 1.1. Among the views, the top's GDS and abstract changed,
+and its extraction and timing views changed slightly, since the straps'
+new ends lie over 70 port nets at the west and east edges (at most
+0.017 fF each). Every sign-off figure stayed as in release 1.1.
+
 11. Open items
 ==============
 
@@ -735,14 +748,16 @@ block is handed over with them.
      - Figure
      - Reason
    * - Global routing overflow of the top
-     - 22 tracks (top_32_routes), against 9 in release 1.0 and the release's
-       target of at most 9
-     - The edges lie where the clock trunks from the root and the logic's
-       buses cross the lower memory stack, and at its east end, and free
-       tracks remain on them. The figure moved from 5 to 25 tracks between
-       runs that changed only a few clock cells, and no change aimed at it
-       was tried in release 1.1. Detailed routing ends with no violation,
-       and DRC is clean.
+     - 22 tracks (top_32_routes and top_37_outline), against 9 in release 1.0
+       and the release's target of at most 9
+     - Most edges lie at the upper corners of the lower memory stack and
+       on TopMetal1 over the memories, and free tracks remain on all of
+       them. On the same flow the figure ranges from 3 to 37 tracks over
+       five seeds of the global placer (top_33_draws). Changes aimed at it,
+       TopMetal1 room over the memories, the coarse gates above the lower
+       stack and free rows at the memories' pin channel ends, did not lower
+       it over those seeds (top_34_straps to top_36_funnels).
+       Detailed routing ends with no violation, and DRC is clean.
    * - Idle power above the release's aim
      - 11.5% of full load (release_1_1), against the aim of 8.0% and the
        specification's limit of 15%
@@ -754,9 +769,3 @@ block is handed over with them.
      - None changes an output that the interface lets a run observe. The
        reason for each is given in FDE equalizer: top-level testbench,
        section 5.
-   * - TopMetal2 at the ends of the supply straps
-     - 7.68 um between each strap end and the west and east edges
-     - The abstract closes TopMetal2 over the whole outline, that margin
-       included, so a chip flow that keeps strictly out of the obstruction
-       cannot join the straps. The GDS holds nothing else on TopMetal2
-       there.

@@ -1193,7 +1193,8 @@ of 1.5% in branch_02_blockage, and the 37.8 um pitch gave about 0.34% in
 branch_05_repair. Sign-off's static drop of the branch at the workload's
 activity is 0.02% in signoff_01_clean. The top repeats the TopMetal1 straps
 in the strip and adds TopMetal2 pairs at a 75.6 um pitch, which cross the
-branches' TopMetal1 pins. The 3% static drop is shared as
+branches' TopMetal1 pins and run the whole width of the outline, so that the
+chip joins them at the west and east edges. The 3% static drop is shared as
 1.5% for the branch and 1.5% for the top.
 
 11.3 Scan

@@ -124,6 +124,7 @@ top_36_funnels s1     fde_top    final     +0.028    0.000     +0.104    4      
 top_36_funnels s2     fde_top    grt       -0.468    -10.932   0.000     14        not run  3944.64 x 1685.88, 54.1%  \-
 top_36_funnels s3     fde_top    grt       -0.241    -4.685    0.000     15        not run  3944.64 x 1685.88, 54.1%  \-
 top_36_funnels s4     fde_top    grt       -0.456    -4.343    0.000     24        not run  3944.64 x 1685.88, 54.6%  \-
+top_37_outline        fde_top    final     +0.053    0.000     +0.131    22        0        3944.64 x 1685.88, 54.2%  \-
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -212,7 +213,9 @@ straps on seed 1, and r1 to r3 add a TopMetal1 reserve of 0% on seeds 1
 to 3. top_35_entry places the top's coarse gates above the lower memory
 stack, and top_36_funnels keeps the memories' pin channels free 40 um past
 the memories' ends, with seed 1 taken on to the final stage. All were
-dropped.
+dropped. top_37_outline is top_32_routes with the top's TopMetal2 supply
+straps run out to the outline, which left its placement and routing as they
+were. branch_19_routes and top_37_outline are the layouts of release 1.1.1.
 
 3. Records
 ==========
@@ -286,12 +289,17 @@ name:
   over the memories.
 * top_34_straps, top_35_entry and top_36_funnels: three changes aimed
   at that overflow, judged over the same seeds and dropped.
+* release_1_1_1: release 1.1.1, the top's supply straps at the outline
+  (top_37_outline), ``make signoff`` from a clean checkout of its commit
+  and ``signoff run --release`` at both levels, against release 1.1.
 
 4. Pictures
 ===========
 
 The pictures show branch_19_routes and top_32_routes, the databases of
-release 1.1, made by ``make pictures``.
+release 1.1, made by ``make pictures``. top_37_outline of release 1.1.1 has
+the same placement and routing, and the pictures leave out the TopMetal2
+straps that it changes.
 ``fde_branch_dpl.png`` shows the placed branch with its memories, Metal5
 memory straps and TopMetal1 straps. ``fde_top_dpl.png`` shows the placed top
 with the four branch abstracts, the strip memories, the channel pins and the

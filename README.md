@@ -14,36 +14,43 @@ design has two levels: the partition `fde_branch`, hardened once and placed
 four times, and the top `fde_top` with the covariance accumulator, smoother,
 solver, combiner, queues, register port and six of the 18 SRAMs.
 
-Release 1.1 is commit 996c8a9. It keeps release 1.0's RTL, ports and
+Release 1.1.1 is commit 502cfd1. It is release 1.1 with the top's TopMetal2
+supply straps run out to the west and east edges of the outline, where the
+chip joins them. In release 1.1 they ended 7.68 um inside the outline, under
+the abstract's TopMetal2 obstruction. Placement, routing and netlists are
+those of release 1.1. Release 1.1 keeps release 1.0's RTL, ports and
 outlines, and puts the coarse clock gates of both levels at the root of the
 core clock tree, beside each level's `clk_core` pin, with the tree built in
 parts from there and balanced by delay behind the gates (specification,
-sections 8 and 11.1). One `make signoff` on a fresh clone of it, with an
-empty build folder, built both levels to GDS and their hand-off views, gave
-SIGNOFF PASS at both levels and passed every check of the project, and
-`signoff run --release` then gave SIGNOFF PASS at both levels on the same
-build (run release_1_1, `runs/release_1_1.rst`). Two targets of release 1.1
-are missed and stay open: the idle share of 8.0% (11.5% after three recorded
-attempts) and the top's global-route overflow of at most 9 tracks (22).
-Release 1.0 is commit 3d2f07b, which still rebuilds release 1.0 (run
+sections 8 and 11.1). One `make signoff` on a fresh clone of commit
+502cfd1, with an empty build folder, built both levels to GDS and their
+hand-off views, gave SIGNOFF PASS at both levels and passed every check of
+the project, and `signoff run --release` then gave SIGNOFF PASS at both
+levels on the same build (run release_1_1_1, `runs/release_1_1_1.rst`). Two
+targets of release 1.1 are missed and stay open: the idle share of 8.0%
+(11.5% after three recorded attempts) and the top's global-route overflow
+of at most 9 tracks (22, with four changes aimed at it recorded). Release
+1.1 is commit 996c8a9 (run release_1_1, `runs/release_1_1.rst`), and
+release 1.0 is commit 3d2f07b, which still rebuilds release 1.0 (run
 release_1_0, `runs/release_1_0.rst`).
 
 ![fde_top after routing](runs/fde_top_small.png)
 
 ## Targets and results
 
-The table compares the targets with the measured results of both releases.
-Every figure of release 1.1 comes from the run release_1_1 at commit
-996c8a9, with the layouts branch_19_routes and top_32_routes, and every
-figure of release 1.0 from the run release_1_0 at commit 3d2f07b, with
+The table compares the targets with the measured results of releases 1.0
+and 1.1.1. Every figure of release 1.1.1 comes from the run release_1_1_1 at
+commit 502cfd1, with the layouts branch_19_routes and top_37_outline, and
+every figure of release 1.0 from the run release_1_0 at commit 3d2f07b, with
 branch_12_corners and top_23_eco: the whole sign-off run of each level with
 `--record`, the project's checks of the routed die, and the release runs.
 Only the output latency comes from `make unit`. The last column names the
-check that gave each figure. CI (`make ci`) passed on a clean clone of
-commit a416eea in 13.1 minutes; the later commits change a faulty input
-of a check and the documents.
+check that gave each figure. Release 1.1 (run release_1_1) gave the same
+figures, but for its supply straps. CI (`make ci`) passed on a clean clone
+of commit a416eea in 13.1 minutes; the later commits change a faulty input
+of a check, the top's power grid and the documents.
 
-| Target | Specification | Release 1.0 (release_1_0) | Release 1.1 (release_1_1) | Check |
+| Target | Specification | Release 1.0 (release_1_0) | Release 1.1.1 (release_1_1_1) | Check |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS at both levels | whole runs: `fde_branch` 29 checks passed, `fde_top` 30; release runs 30 and 31 | whole runs: `fde_branch` 29 passed, `fde_top` 30; release runs `fde_branch` 30, `fde_top` 31. DRC and LVS included | sign-off, whole and `--release` |
 | Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns | branch +0.492 ns, top +0.231 ns; flat +0.143 ns | branch +0.244 ns, top +0.196 ns; flat +0.053 ns | sign-off; `check-flat-timing` |
@@ -72,7 +79,8 @@ of a check and the documents.
 | Four-state start | no unknown control output after reset | none in 19,038 core cycles | none in 19,038 core cycles | `check-four-state` |
 | Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.33 ps | within 2.72 ps | `check-handoff-sdc` |
 | DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean; strict antenna rules find none | sign-off; `check-antenna-strict` |
-| Global route of the top | no overflow; at most release 1.0's 9 tracks (release 1.1) | 9 tracks on 9 gcell edges; detailed routing clean | 22 tracks; detailed routing clean; target missed | global route of top_32_routes |
+| Global route of the top | no overflow; at most release 1.0's 9 tracks (release 1.1) | 9 tracks on 9 gcell edges; detailed routing clean | 22 tracks on 22 edges at the first route, 10 after the stage's repairs; detailed routing clean; target missed. The same flow gives 3 to 37 tracks over five placement seeds (`runs/top_33_draws.rst`) | global route of top_37_outline |
+| Supply pins of the top | joined by the chip at the block's edges (integration notes, section 6.1) | TopMetal2 straps end 7.68 um inside the outline | TopMetal2 straps from edge to edge of the outline | abstract of `make handoff` |
 
 ## State
 
@@ -95,29 +103,34 @@ These parts are closed:
   stand alone
 - the whole sign-off runs and the release runs of both levels, each
   SIGNOFF PASS, and the project's checks of the routed die, each seen to
-  fail on its faulty inputs, all from one clean checkout of commit 996c8a9
+  fail on its faulty inputs, all from one clean checkout of commit 502cfd1
+- the top's supply straps, which reach both edges of the outline
 
-These items remain open in release 1.1, and are written down where they
+These items remain open in release 1.1.1, and are written down where they
 stand:
 
 - Idle standard-cell power is 11.5% of full load, against the release's aim
   of 8.0% and within the specification's 15%. Three attempts are recorded
-  (`runs/top_25_behind.rst` to `runs/top_27_leaves.rst`, at best 10.6%).
-  Most of the idle power is the tree of the 455 registers and six memories
-  of the top that no gate stops, spread over the strip; the aim needs fewer
-  ungated registers, an RTL change, or a fence that gathers them.
-- Global routing of the top leaves 22 tracks over the adjusted capacity,
-  where the clock trunks and the buses cross the lower memory stack, against
-  the release's target of at most 9 (release 1.0's figure). No change aimed
-  at it was tried in this release; it moved from 5 to 25 tracks between
-  runs that changed only a few clock cells (`runs/top_32_routes.rst`).
-  Detailed routing ends with no violation.
+  (`runs/top_25_behind.rst` to `runs/top_27_leaves.rst`). The best,
+  top_27_leaves at 10.6%, still had the seven gates on the clock port, past
+  the port's fanout limit that sign-off found in top_29_fanout, and its
+  skew stood 11 ps under the limit. Most of the idle power is the tree of
+  the 455 registers and six memories of the top that no gate stops, spread
+  over the strip, so the aim needs fewer ungated registers, an RTL change,
+  or a fence that gathers them.
+- Global routing of the top leaves 22 tracks over the adjusted capacity at
+  its first route, and 10 after the stage's repairs, against the release's
+  target of at most 9 (release 1.0's figure). Every such edge has free
+  tracks, and detailed routing ends with no violation. On the release flow
+  the figure ranges from 3 to 37 tracks over five seeds of the global
+  placer (`runs/top_33_draws.rst`). Most edges lie at the corners of the
+  lower memory stack and on TopMetal1 over the memories, where a 10%
+  reserve rounds a two-track edge down to one. Four changes aimed at it
+  were judged over the same seeds, and none lowered it over those seeds
+  taken together (`runs/top_34_straps.rst` to `runs/top_36_funnels.rst`).
 - Eleven mutants survive, six at the branch and five at the top. None
-  changes what the ports show, which is all that the bench may observe;
-  each has its reason in `tests/README.rst`, section 5.
-- The abstract of the top closes TopMetal2 over the whole outline, over the
-  7.68 um between the supply straps' ends and the west and east edges
-  (integration notes, section 11).
+  changes what the ports show, which is all that the bench may observe.
+  Each has its reason in `tests/README.rst`, section 5.
 
 ## Building and testing
 
