@@ -95,7 +95,7 @@ $(foreach level,$(LAYOUT_LEVELS),\
 # ---------------------------------------------------------------------------
 
 .PHONY: layout-fde_branch layout-fde_top ci-layout check-floorplan-fde_branch check-floorplan-fde_top \
-  views-fde_branch pictures test-floorplan-check FORCE
+  views-fde_branch pictures test-floorplan-check test-floorplan-check-top FORCE
 
 layout-fde_branch: $(LAYOUT_BUILD)/fde_branch/layout/dpl.odb check-floorplan-fde_branch
 layout-fde_top: $(LAYOUT_BUILD)/fde_top/layout/dpl.odb check-floorplan-fde_top
@@ -214,6 +214,19 @@ test-floorplan-check: $(LAYOUT_BUILD)/fde_branch/layout/stitched.odb
 	$(call layout_fault_check,moved_clock_gate,^FAIL  .* coarse clock gates and their enable registers within)
 	$(call layout_fault_stage,unmatched_constraint,patterns match nothing)
 	$(call layout_fault_stage,unconstrained_output,unconstrained endpoints)
+
+# The top's supply straps cut back from the outline's edges, on the placed
+# top, which CI does not build
+top_test_dir := $(LAYOUT_BUILD)/fde_top/layout_tests
+
+test-floorplan-check-top: $(LAYOUT_BUILD)/fde_top/layout/dpl.odb
+	@mkdir -p $(top_test_dir)
+	python3 tests/floorplan/bad_inputs.py short_straps $(LAYOUT_BUILD)/fde_top/layout/dpl.def $(top_test_dir)/short_straps.def
+	@if $(call layout_env,fde_top) CHECK_DEF=$(top_test_dir)/short_straps.def CHECK_STAGE=dpl \
+	  $(call layout_run,$(top_test_dir)/short_straps.log,scripts/check_floorplan.tcl) > /dev/null 2>&1; then \
+	  echo "test-floorplan-check-top: short_straps passed the floorplan check"; exit 1; fi
+	grep -q '^FAIL  .* supply straps of fde_top reach the west and east edges' $(top_test_dir)/short_straps.log
+	@echo "test-floorplan-check-top: short_straps fails the floorplan check"
 
 .DELETE_ON_ERROR:
 

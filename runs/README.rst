@@ -289,6 +289,8 @@ name:
   over the memories.
 * top_34_straps, top_35_entry and top_36_funnels: three changes aimed
   at that overflow, judged over the same seeds and dropped.
+* check_04_straps: the floorplan check that holds the top's supply
+  straps to the outline's edges, and its faulty input.
 * release_1_1_1: release 1.1.1, the top's supply straps at the outline
   (top_37_outline), ``make signoff`` from a clean checkout of its commit
   and ``signoff run --release`` at both levels, against release 1.1.

@@ -334,6 +334,41 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {[llength $high] == 0}] "signal pins up to $signal_top_layer, supply pins on $supply_layer [lrange $high 0 2]"
+
+# The top's supply straps are its supply pins on the kit's top layer, so the
+# chip can join them only at the block's edges: each must reach both
+if {$level eq "fde_top"} {
+  set reach {}
+  foreach name {VDD VSS} {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_layer} {
+          continue
+        }
+        set strap "$name [expr {([$box yMin] + [$box yMax]) / 2}]"
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        if {[dict exists $reach $strap]} {
+          lassign [dict get $reach $strap] west east
+          set x0 [expr {min($x0, $west)}]
+          set x1 [expr {max($x1, $east)}]
+        }
+        dict set reach $strap [list $x0 $x1]
+      }
+    }
+  }
+  set die_box [$block getDieArea]
+  set short {}
+  dict for {strap ends} $reach {
+    lassign $ends x0 x1
+    if {$x0 > [$die_box xMin] || $x1 < [$die_box xMax]} {
+      lassign $strap name y
+      lappend short [format "%s at %.2f from %.2f to %.2f" $name [microns $y] [microns $x0] [microns $x1]]
+    }
+  }
+  verdict [expr {[dict size $reach] > 0 && [llength $short] == 0}] \
+    "[dict size $reach] supply straps of fde_top reach the west and east edges [lrange $short 0 1]"
+}
 set above {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {

@@ -65,6 +65,51 @@ def moved_clock_gate(lines):
     sys.exit("bad_inputs: the FFT's clock gate was not found placed on one line")
 
 
+def short_straps(lines):
+    """The top's supply pins cut back 7.68 um from the west and east edges."""
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+-?\d+\s*\)\s+\(\s*(-?\d+)\s+-?\d+\s*\)", "".join(lines), re.M)
+    if not die:
+        sys.exit("bad_inputs: no die area found")
+    west, east = int(die.group(1)) + 7680, int(die.group(2)) - 7680
+    box = re.compile(r"^(\s*\+\s+LAYER\s+TopMetal2\s+)\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)(.*)$", re.S)
+    fixed = re.compile(r"^\s*\+\s+FIXED\s+\(\s*(-?\d+)\s+-?\d+\s*\)\s+N\b")
+    inside = supply = False
+    port = []
+    cut = 0
+    for index, line in enumerate(lines):
+        if line.startswith("PINS"):
+            inside = True
+        elif line.startswith("END PINS"):
+            break
+        elif inside and re.match(r"^\s*-\s+(VDD|VSS)\s", line):
+            supply = True
+        elif inside and re.match(r"^\s*-\s+", line):
+            supply = False
+        if not (inside and supply):
+            continue
+        if box.match(line):
+            port.append(index)
+        match = fixed.match(line)
+        if match:
+            anchor = int(match.group(1))
+            for port_index in port:
+                parts = box.match(lines[port_index])
+                x0, y0, x1, y1 = (int(parts.group(number)) for number in range(2, 6))
+                left, right = west - anchor, east - anchor
+                if x1 <= left:
+                    x0, x1 = left, left + 2000
+                elif x0 >= right:
+                    x0, x1 = right - 2000, right
+                else:
+                    x0, x1 = max(x0, left), min(x1, right)
+                lines[port_index] = f"{parts.group(1)}( {x0} {y0} ) ( {x1} {y1} ){parts.group(6)}"
+                cut += 1
+            port = []
+    if cut == 0:
+        sys.exit("bad_inputs: no TopMetal2 supply pin found")
+    return lines
+
+
 def unmatched_constraint(lines):
     """A false path to a pin that the design does not have."""
     lines.append("set_false_path -to [get_pins u_missing_unit/missing_register/D]\n")
@@ -81,6 +126,7 @@ FAULTS = {
     "open_supply": open_supply,
     "tied_test_enable": tied_test_enable,
     "moved_clock_gate": moved_clock_gate,
+    "short_straps": short_straps,
     "unmatched_constraint": unmatched_constraint,
     "unconstrained_output": unconstrained_output,
 }

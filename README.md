@@ -150,7 +150,8 @@ sign-off command on the branch and then the top, recording their figures in
 `check-handoff-sdc` and `check-antenna-strict`. The faulty inputs of these
 checks run with `make test-checks-timing`, `test-checks-sim`,
 `test-checks-power`, `test-check-streams`, `test-handoff-sdc`,
-`test-check-antenna` and `test-floorplan-check`. `make handoff` follows the sign-off runs, whose
+`test-check-antenna`, `test-floorplan-check` and, on the placed top,
+`test-floorplan-check-top`. `make handoff` follows the sign-off runs, whose
 extraction of each corner it carries. A release then runs
 `signoff run signoff/fde_branch.toml --release` and the same for `fde_top`
 on that build, the branch first.
