@@ -202,18 +202,18 @@ top_32_routes take the port and the trunks to the sign-off limits,
 top_29_fanout and top_31_guard with the branch of branch_17_middle, and
 branch_19_routes and top_32_routes are the layouts of release 1.1.
 
-top_33_draws to top_35_entry are built from global placement to the
+top_33_draws to top_36_funnels are built from global placement to the
 global route stage at 4 threads with the branch of branch_19_routes, each
-on several seeds of the global placer (s1 to s4; the flow uses seed 1).
-Their WNS, TNS and hold come from that stage's estimates on the global
+on several seeds of the global placer (s1 to s5, where the flow uses seed
+1). Their WNS, TNS and hold come from that stage's estimates on the global
 routes, clipped at zero where met, and their overflow is that of the
 stage's first global route. top_33_draws repeats the flow of top_32_routes,
 whose seed 1 it shares. top_34_straps is the memories' own TopMetal1
 straps on seed 1, and r1 to r3 add a TopMetal1 reserve of 0% on seeds 1
 to 3. top_35_entry places the top's coarse gates above the lower memory
 stack, and top_36_funnels keeps the memories' pin channels free 40 um past
-the memories' ends, with seed 1 taken on to the final stage. All were
-dropped. top_37_outline is top_32_routes with the top's TopMetal2 supply
+the memories' ends, with seed 1 taken on to the final stage, whose
+figures the table gives. All were dropped. top_37_outline is top_32_routes with the top's TopMetal2 supply
 straps run out to the outline, which left its placement and routing as they
 were. branch_19_routes and top_37_outline are the layouts of release 1.1.1.
 
