@@ -47,8 +47,7 @@ branch_12_corners and top_23_eco: the whole sign-off run of each level with
 Only the output latency comes from `make unit`. The last column names the
 check that gave each figure. Release 1.1 (run release_1_1) gave the same
 figures, but for its supply straps. CI (`make ci`) passed on a clean clone
-of commit a416eea in 13.1 minutes; the later commits change a faulty input
-of a check, the top's power grid and the documents.
+of commit bc911c4 in 13.3 minutes; the later commits change the documents.
 
 | Target | Specification | Release 1.0 (release_1_0) | Release 1.1.1 (release_1_1_1) | Check |
 |---|---|---|---|---|
