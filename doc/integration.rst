@@ -756,7 +756,9 @@ block is handed over with them.
        five seeds of the global placer (top_33_draws). Changes aimed at it,
        TopMetal1 room over the memories, the coarse gates above the lower
        stack and free rows at the memories' pin channel ends, did not lower
-       it over those seeds (top_34_straps to top_36_funnels).
+       it over those seeds (top_34_straps to top_36_funnels). Without the
+       TopMetal1 reserve it met the target, but detailed routing failed on
+       TopMetal1 (top_38_reserve).
        Detailed routing ends with no violation, and DRC is clean.
    * - Idle power above the release's aim
      - 11.5% of full load (release_1_1), against the aim of 8.0% and the

@@ -125,6 +125,11 @@ top_36_funnels s2     fde_top    grt       -0.468    -10.932   0.000     14     
 top_36_funnels s3     fde_top    grt       -0.241    -4.685    0.000     15        not run  3944.64 x 1685.88, 54.1%  \-
 top_36_funnels s4     fde_top    grt       -0.456    -4.343    0.000     24        not run  3944.64 x 1685.88, 54.6%  \-
 top_37_outline        fde_top    final     +0.053    0.000     +0.131    22        0        3944.64 x 1685.88, 54.2%  \-
+top_38_reserve s1     fde_top    route     -0.448    -8.624    0.000     1         275      3944.64 x 1685.88, 54.1%  \-
+top_38_reserve s2     fde_top    grt       -0.556    -22.600   0.000     6         not run  3944.64 x 1685.88, 54.8%  \-
+top_38_reserve s3     fde_top    grt       -0.432    -9.668    0.000     4         not run  3944.64 x 1685.88, 54.2%  \-
+top_38_reserve s4     fde_top    grt       -0.261    -1.659    0.000     2         not run  3944.64 x 1685.88, 54.5%  \-
+top_38_reserve s5     fde_top    grt       -0.275    -1.933    0.000     4         not run  3944.64 x 1685.88, 55.1%  \-
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -216,6 +221,10 @@ the memories' ends, with seed 1 taken on to the final stage, whose
 figures the table gives. All were dropped. top_37_outline is top_32_routes with the top's TopMetal2 supply
 straps run out to the outline, which left its placement and routing as they
 were. branch_19_routes and top_37_outline are the layouts of release 1.1.1.
+top_38_reserve removes the top's TopMetal1 reserve with the wires held to
+their tracks, on the placement seeds of top_33_draws. Its seed 1 stopped in
+detailed routing with 275 violations, and its figures are those of the
+global route stage.
 
 3. Records
 ==========
@@ -289,6 +298,8 @@ name:
   over the memories.
 * top_34_straps, top_35_entry and top_36_funnels: three changes aimed
   at that overflow, judged over the same seeds and dropped.
+* top_38_reserve: the top without a TopMetal1 reserve, which met the
+  overflow target and failed detailed routing on TopMetal1.
 * check_04_straps: the floorplan check that holds the top's supply
   straps to the outline's edges, and its faulty input.
 * release_1_1_1: release 1.1.1, the top's supply straps at the outline

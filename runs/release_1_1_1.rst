@@ -122,4 +122,4 @@ top-level testbench, section 5.
 Two targets of release 1.1 stay missed, as in release_1_1: the idle share
 of 11.5% against the aim of 8.0%, and the top's global route, which leaves
 22 tracks over the adjusted capacity at its first route against the target
-of at most 9 (top_33_draws to top_36_funnels).
+of at most 9 (top_33_draws to top_36_funnels, top_38_reserve).

@@ -59,9 +59,9 @@ where TopMetal1 is the only upright layer open to the top's wires. A
 separate global route of the same database, with the slow corner alone,
 put 17 such edges in one column over ``u_cov1`` (x 1936.8 um, y 1231 um to
 1354 um), each with a capacity of one track and two nets. A gcell edge holds
-two or three TopMetal1 tracks, and the 10% reserve of the top rounds each
-down by a whole track: TopMetal1 keeps 33,934 of its 51,595 tracks, 34%
-less, where the reserve alone would take 10%.
+two or three TopMetal1 tracks, and the top's 10% reserve takes a whole track
+from most of them, so TopMetal1 keeps 33,934 of its 51,595 tracks, 34% less.
+Detailed routing needs that room (top_38_reserve).
 
 3. Decision
 ===========
@@ -72,4 +72,4 @@ the overflow is therefore judged on seeds 1 to 3 together, or more. The
 TopMetal1 columns over the memories are tried first (top_34_straps), then
 the trunks that leave the coarse gates under the lower stack
 (top_35_entry), then the ends of the memories' pin channels
-(top_36_funnels).
+(top_36_funnels), then TopMetal1 without its reserve (top_38_reserve).

@@ -29,7 +29,7 @@ the project, and `signoff run --release` then gave SIGNOFF PASS at both
 levels on the same build (run release_1_1_1, `runs/release_1_1_1.rst`). Two
 targets of release 1.1 are missed and stay open: the idle share of 8.0%
 (11.5% after three recorded attempts) and the top's global-route overflow
-of at most 9 tracks (22, with four changes aimed at it recorded). Release
+of at most 9 tracks (22, with five changes aimed at it recorded). Release
 1.1 is commit 996c8a9 (run release_1_1, `runs/release_1_1.rst`), and
 release 1.0 is commit 3d2f07b, which still rebuilds release 1.0 (run
 release_1_0, `runs/release_1_0.rst`).
@@ -123,10 +123,13 @@ stand:
   tracks, and detailed routing ends with no violation. On the release flow
   the figure ranges from 3 to 37 tracks over five seeds of the global
   placer (`runs/top_33_draws.rst`). Most edges lie at the corners of the
-  lower memory stack and on TopMetal1 over the memories, where a 10%
-  reserve rounds a two-track edge down to one. Four changes aimed at it
-  were judged over the same seeds, and none lowered it over those seeds
+  lower memory stack and on TopMetal1 over the memories, where the 10%
+  reserve takes a whole track of two or three. Five changes aimed at it
+  were judged over the same seeds. Four did not lower it over those seeds
   taken together (`runs/top_34_straps.rst` to `runs/top_36_funnels.rst`).
+  Without the TopMetal1 reserve the global route met the target on every
+  seed, but detailed routing then failed on TopMetal1, so the reserve is
+  room that the detailed router needs (`runs/top_38_reserve.rst`).
 - Eleven mutants survive, six at the branch and five at the top. None
   changes what the ports show, which is all that the bench may observe.
   Each has its reason in `tests/README.rst`, section 5.
