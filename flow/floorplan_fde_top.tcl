@@ -288,3 +288,34 @@ foreach inst [$block getInsts] {
 if {[llength [$queue_group getInsts]] == 0} {
   error "floorplan: no cells of the output queue u_outq"
 }
+
+# ---------------------------------------------------------------------------
+# Corners of the stacks
+# ---------------------------------------------------------------------------
+
+# The wires of the outer memories' pin channels, and those of the south
+# edge's pins, go round the ends of each stack's inner memory, and the
+# branches' pins face those ends, so that their wires cross there too. With cells packed up to those ends, global
+# routing overflowed at the corners on most placement draws. Beside both
+# ends of each inner memory, over its height and 20 um past its pin edge,
+# a zone 80 um wide holds cells to 40% of its area.
+set corner_width   80.0
+set corner_reach   20.0
+set corner_density 40.0
+foreach memory [list [lindex $upper end] [lindex $lower end]] {
+  set inst  [$block findInst $memory]
+  set box   [$inst getBBox]
+  set reach [database_units $corner_reach]
+  if {[$inst getOrient] eq "R0"} {
+    set bottom [expr {[$box yMin] - $reach}]
+    set top    [$box yMax]
+  } else {
+    set bottom [$box yMin]
+    set top    [expr {[$box yMax] + $reach}]
+  }
+  set width [database_units $corner_width]
+  foreach {left right} [list [expr {[$box xMin] - $width}] [$box xMin] [$box xMax] [expr {[$box xMax] + $width}]] {
+    set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+    $blockage setMaxDensity $corner_density
+  }
+}

@@ -10,14 +10,16 @@ source $::env(FLOW_DIR)/constraints.tcl
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/layers.tcl
 
-# The top's route capacity, and diodes on the nets that cross a branch's
-# edge, whose wires inside the branch the top's antenna check cannot see
+# The top's route capacity and weighting, and diodes on the nets that cross
+# a branch's edge, whose wires inside the branch the top's antenna check
+# cannot see
+set route_options {}
 if {$level eq "fde_top"} {
   source $::env(FLOW_DIR)/global_route_fde_top.tcl
 }
 
 # Global routes; an overflow that remains stops the stage
-global_route -congestion_report_file $layout_dir/grt_congestion.rpt -verbose
+global_route -congestion_report_file $layout_dir/grt_congestion.rpt -verbose {*}$route_options
 
 # Setup and hold on the routed wires, hold to the same margin as at the
 # clock tree

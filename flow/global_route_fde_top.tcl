@@ -12,6 +12,13 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-$signal_top_layer 0.1
 
+# Routes by congestion alone, in the first route and in the incremental
+# ones that follow. With each net weighted by its slack, the late nets kept
+# their shortest paths over the memories and round the stacks' corners,
+# and the route ended with those edges over their capacity. The repairs on
+# the global routes then mend timing on the routes as they are.
+set route_options {-critical_nets_percentage 0}
+
 # ---------------------------------------------------------------------------
 # Diodes
 # ---------------------------------------------------------------------------
