@@ -130,6 +130,26 @@ top_38_reserve s2     fde_top    grt       -0.556    -22.600   0.000     6      
 top_38_reserve s3     fde_top    grt       -0.432    -9.668    0.000     4         not run  3944.64 x 1685.88, 54.2%  \-
 top_38_reserve s4     fde_top    grt       -0.261    -1.659    0.000     2         not run  3944.64 x 1685.88, 54.5%  \-
 top_38_reserve s5     fde_top    grt       -0.275    -1.933    0.000     4         not run  3944.64 x 1685.88, 55.1%  \-
+top_39_corners s1     fde_top    final     +0.041    0.000     +0.098    3         0        3944.64 x 1685.88, 54.7%  \-
+top_39_corners s2     fde_top    final     +0.093    0.000     +0.130    2         0        3944.64 x 1685.88, 55.1%  \-
+top_39_corners s3     fde_top    final     +0.051    0.000     +0.129    4         0        3944.64 x 1685.88, 54.6%  \-
+top_39_corners s4     fde_top    final     -0.194    -1.360    +0.101    8         0        3944.64 x 1685.88, 55.6%  \-
+top_39_corners s5     fde_top    final     +0.045    0.000     +0.132    2         0        3944.64 x 1685.88, 55.9%  \-
+top_39_corners s6     fde_top    grt       -0.608    -58.325   0.000     2         not run  3944.64 x 1685.88, 55.1%  \-
+top_39_corners s7     fde_top    grt       -0.866    -83.743   0.000     2         not run  3944.64 x 1685.88, 54.5%  \-
+top_39_corners s8     fde_top    grt       -1.161    -70.050   0.000     1         not run  3944.64 x 1685.88, 55.0%  \-
+top_39_corners a1     fde_top    final     +0.078    0.000     +0.112    1         0        3944.64 x 1685.88, 54.9%  \-
+top_39_corners a2     fde_top    final     +0.045    0.000     +0.118    18        0        3944.64 x 1685.88, 55.2%  \-
+top_39_corners a3     fde_top    final     +0.097    0.000     +0.103    8         0        3944.64 x 1685.88, 55.7%  \-
+top_39_corners a4     fde_top    final     +0.037    0.000     +0.116    2         0        3944.64 x 1685.88, 55.0%  \-
+top_39_corners a5     fde_top    grt       -0.743    -36.383   0.000     15        not run  3944.64 x 1685.88, 55.5%  \-
+top_39_corners z1     fde_top    grt       -0.277    -5.724    0.000     4         not run  3944.64 x 1685.88, 54.5%  \-
+top_39_corners z2     fde_top    grt       -0.747    -28.440   0.000     13        not run  3944.64 x 1685.88, 54.4%  \-
+top_39_corners z3     fde_top    grt       -0.317    -12.218   0.000     10        not run  3944.64 x 1685.88, 54.7%  \-
+top_39_corners z4     fde_top    final     +0.047    0.000     +0.100    10        0        3944.64 x 1685.88, 54.4%  \-
+top_39_corners p1     fde_top    grt       -0.471    -27.074   -0.063    1         not run  3944.64 x 1685.88, 54.5%  \-
+top_39_corners p2     fde_top    grt       -0.500    -10.706   0.000     34        not run  3944.64 x 1685.88, 54.2%  \-
+top_39_corners p3     fde_top    grt       -0.460    -16.195   0.000     38        not run  3944.64 x 1685.88, 54.3%  \-
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -226,6 +246,17 @@ their tracks, on the placement seeds of top_33_draws. Its seed 1 stopped in
 detailed routing with 275 violations, and its figures are those of the
 global route stage.
 
+top_39_corners keeps cells to 40% beside both ends of each stack's inner
+memory and routes the top's global routes by congestion alone, built from
+the floorplan with the branch of branch_19_routes at 4 threads on seeds s1
+to s8, with s1 to s5 taken to the final stage. a1 to a5 route by
+congestion alone on the placements of top_33_draws, z1 to z4 keep the
+corner zones with the routes weighted by slack, and p1 to p3 halve the
+top's TopMetal1 supply straps. Rows of the final stage give the flow's
+final reports, and those of the global route stage its estimates, as
+above. branch_19_routes and top_39_corners s1 are the layouts of release
+1.2.
+
 3. Records
 ==========
 
@@ -302,6 +333,9 @@ name:
   overflow target and failed detailed routing on TopMetal1.
 * check_04_straps: the floorplan check that holds the top's supply
   straps to the outline's edges, and its faulty input.
+* top_39_corners: cells held back at the ends of the stacks' inner
+  memories and global routes by congestion alone, which met the overflow
+  target on eight placement seeds, and the layouts of release 1.2.
 * release_1_1_1: release 1.1.1, the top's supply straps at the outline
   (top_37_outline), ``make signoff`` from a clean checkout of its commit
   and ``signoff run --release`` at both levels, against release 1.1.
