@@ -893,6 +893,17 @@ memories take the outer places. The output queue is held in a region at the
 mouth of the east channel, and soft blockages keep the strip's cells out of
 both channels.
 
+The wires of the outer memories' pin channels and of the south edge's pins
+go round the ends of each stack's inner memory, which the branches' pins
+face. Beside both ends of each inner memory, over its height and 20 um past
+its pin edge, a zone 80 um wide is a partial placement blockage of 40%,
+which global placement fills to at most that share and legalization then
+leaves free of cells, and the top's global routes go by congestion alone, with the repairs on the global
+routes mending timing. With both, the first global route left 1 to 8
+tracks over the adjusted capacity on eight placement seeds, against 3 to 37
+before, and 3 on the seed that the flow uses (run top_39_corners). Every
+such edge keeps free tracks, and the target is release 1.0's 9 tracks.
+
 10.3 Die area
 -------------
 

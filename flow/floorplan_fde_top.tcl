@@ -295,10 +295,13 @@ if {[llength [$queue_group getInsts]] == 0} {
 
 # The wires of the outer memories' pin channels, and those of the south
 # edge's pins, go round the ends of each stack's inner memory, and the
-# branches' pins face those ends, so that their wires cross there too. With cells packed up to those ends, global
-# routing overflowed at the corners on most placement draws. Beside both
-# ends of each inner memory, over its height and 20 um past its pin edge,
-# a zone 80 um wide holds cells to 40% of its area.
+# branches' pins face those ends, so that their wires cross there too. With
+# cells packed up to those ends, global routing overflowed at the corners
+# on most placement draws. Beside both ends of each inner memory, over its
+# height and 20 um past its pin edge, a zone 80 um wide is a partial
+# blockage of 40%: global placement fills it to at most that share, and
+# legalization then moves those cells to its edges, so that the zone ends
+# free of cells.
 set corner_width   80.0
 set corner_reach   20.0
 set corner_density 40.0

@@ -246,8 +246,8 @@ their tracks, on the placement seeds of top_33_draws. Its seed 1 stopped in
 detailed routing with 275 violations, and its figures are those of the
 global route stage.
 
-top_39_corners keeps cells to 40% beside both ends of each stack's inner
-memory and routes the top's global routes by congestion alone, built from
+top_39_corners keeps zones free of cells beside both ends of each stack's
+inner memory and routes the top's global routes by congestion alone, built from
 the floorplan with the branch of branch_19_routes at 4 threads on seeds s1
 to s8, with s1 to s5 taken to the final stage. a1 to a5 route by
 congestion alone on the placements of top_33_draws, z1 to z4 keep the

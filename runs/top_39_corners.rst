@@ -43,14 +43,18 @@ top_33_draws or from the floorplan.
 
 * Straps: the top's TopMetal1 supply straps at a pitch of 75.6 um in place
   of 37.8 um, on seeds 1 to 3. The top's static drop was 0.06% against a
-  limit of 1.5%, so half the straps would carry the current.
+  limit of 1.5%. The drop with half the straps was not measured, since the
+  overflow did not fall.
 * Congestion alone: the top's global routes with no weighting by slack
   (``-critical_nets_percentage 0``), in the first route and in the
   incremental routes after the repairs, on seeds 1 to 5. The repairs on the
   global routes then mend timing on the routes as they are.
 * Corner zones: beside both ends of each stack's inner memory, over its
-  height and 20 um past its pin edge, a zone 80 um wide holds cells to 40%
-  of its area during placement, on seeds 1 to 4.
+  height and 20 um past its pin edge, a zone 80 um wide is a partial
+  placement blockage of 40%, on seeds 1 to 4. Global placement filled each
+  zone to at most that share (113 to 173 cells on seed 1), and
+  legalization then moved those cells to the zones' edges, so that the
+  zones ended free of cells.
 
 The release flow takes the last two together, on seeds 1 to 8.
 
