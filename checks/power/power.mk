@@ -57,13 +57,14 @@ power_plusargs = +test=$(power_test.$(1)) +power_state=$(power_state.$(1)) \
 # Bench run with the activity dump of its window
 # ---------------------------------------------------------------------------
 
-# $(1) run. The settings stamp changes only with the content of the bench
-# and the run's settings. The routed files are order-only, so the check
-# never asks the layout stages to run.
+# $(1) run. The settings stamp changes with the content of the bench, the
+# run's settings and the routed netlists and parasitics, so that a new
+# layout runs the bench and the analysis again. The routed files are
+# order-only, so the check never asks the layout stages to run.
 define power_sim_rules
 $(POWER_DIR)/$(1)/settings.sha: FORCE
 	@$$(call content_stamp,$$@,$(POWER_BENCH) $(wildcard tests/cases/$(power_test.$(1)).*.hex) \
-	  tools/checks_power_tools.mk,$$(call power_sim,$$(call power_plusargs,$(1)),-))
+	  tools/checks_power_tools.mk $(POWER_NETLISTS) $(POWER_SPEFS),$$(call power_sim,$$(call power_plusargs,$(1)),-))
 
 $(POWER_DIR)/$(1)/window.txt: $(POWER_DIR)/$(1)/settings.sha | $(POWER_NETLISTS)
 	@rm -f $(POWER_DIR)/$(1)/activity.vcd $(POWER_DIR)/$(1)/activity.vcd.gz $$@
