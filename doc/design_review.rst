@@ -190,9 +190,15 @@ section 1.
      - minor
      - Funnels free of cells at both channel mouths and a routability aim of
        80% in the top's global placement cleared the channel mouths. Seven
-       further attempts at the memory stacks' corners are recorded.
-     - runs top_11_mouths to top_20_columns; top_23_eco ends with 9 tracks
-       on 9 edges, all with free tracks, and no router violation
+       further attempts at the memory stacks' corners are recorded. Release
+       1.2 keeps zones free of cells beside both ends of each stack's inner
+       memory and routes the top's global routes by congestion alone, which
+       leaves 1 to 8 tracks on eight placement seeds. Some overflow
+       remains, so the finding stays open.
+     - runs top_11_mouths to top_20_columns and top_33_draws to
+       top_39_corners; top_23_eco ends with 9 tracks on 9 edges, and the
+       top of release_1_2 with 3 tracks on 3 edges, all with free tracks,
+       and no router violation
      - open
    * - R19
      - The flat timing of the die read one extraction at both corners, so

@@ -17,12 +17,10 @@ memories. Both levels use the IHP SG13G2 standard cells and the kit's
 registers are specified in FDE equalizer: interface. Section 10 lists the
 hand-off views of each level and the runs that made them.
 
-Unless a figure names another run, the layout figures below are those of the
-routed layouts branch_19_routes and top_32_routes, as built from a clean
-checkout of commit 996c8a9 in the run release_1_1. Release 1.1.1 (commit
-502cfd1, run release_1_1_1) differs from them only in the top's TopMetal2
-supply straps (top_37_outline), and gave the same figures. Section 10.3
-gives what changed since release 1.0.
+Unless a figure names another run, the layout figures below are those of
+release 1.2, the routed layouts branch_19_routes and top_39_corners s1, as
+built from a clean checkout of commit db3860b in the run release_1_2.
+Section 10.3 gives what changed since release 1.0.
 
 2. Floorplan, pins and keep-outs
 ================================
@@ -269,7 +267,7 @@ clock insertion does not come out of them. The timing views carry that
 insertion in their arcs (section 10.2 gives its size), so a chip timing run
 with them accounts for it. Sign-off holds the registers on port paths within
 300 ps of that mean, or 500 ps where memories share the tree, and in
-release_1_1 it found them within 0.194 ns at the top and 0.046 ns at
+release_1_2 it found them within 0.213 ns at the top and 0.046 ns at
 the branch.
 
 4.2 Driver and load
@@ -314,22 +312,22 @@ names a register of the routed netlist, so an SDC holds only with the
 netlist and views of the same hand-off, whose manifest gives their SHA-256.
 The SDC should be read once, since OpenSTA fails after an input delay that
 has a reference pin is replaced or removed. The table gives the reference
-pins and offsets of the hand-off of branch_19_routes and top_32_routes in
-release_1_1, the same in ``func`` and ``shift``.
+pins and offsets of the hand-off of branch_19_routes and top_39_corners s1
+in release_1_2, the same in ``func`` and ``shift``.
 
-=========== ============= =========== ============================================= ===========
-Level       Clock         Registers   Reference pin                                 Offset (ps)
-=========== ============= =========== ============================================= ===========
-fde_branch  ``clk_core``  1,238       ``u_binmac.res_word_q[25]$_DFFE_PP0P_/CLK``   +1.8
-fde_branch  ``clk_radio`` 51          ``u_osb.radio_count_gray[5]$_DFFE_PP0P_/CLK`` +0.4
-fde_top     ``clk_core``  5,083       ``u_regs.sat_count_q[6]$_DFFE_PP0P_/CLK``     -46.0
-fde_top     ``clk_radio`` 7           ``cap_delay_q[3]$_DFF_PP0_/CLK``              0.0
-fde_top     ``clk_reg``   63          ``u_regs.addr_hold_q[1]$_DFFE_PP_/CLK``       -0.7
-=========== ============= =========== ============================================= ===========
+=========== ============= =========== ========================================================= ===========
+Level       Clock         Registers   Reference pin                                             Offset (ps)
+=========== ============= =========== ========================================================= ===========
+fde_branch  ``clk_core``  1,238       ``u_binmac.res_word_q[25]$_DFFE_PP0P_/CLK``               +1.8
+fde_branch  ``clk_radio`` 51          ``u_osb.radio_count_gray[5]$_DFFE_PP0P_/CLK``             +0.4
+fde_top     ``clk_core``  5,083       ``u_solver.g_lane[0].u_lane.s2_ir_q[64]$_DFFE_PP0P_/CLK`` +58.6
+fde_top     ``clk_radio`` 7           ``cap_en_q$_DFF_PP0_/CLK``                                +2.1
+fde_top     ``clk_reg``   63          ``u_regs.rdata_q[0]$_DFFE_PP0P_/CLK``                     0.0
+=========== ============= =========== ========================================================= ===========
 
 With these, every budgeted port of both levels gives sign-off's slack
-within 2.72 ps at every corner and mode (``check-handoff-sdc`` in
-release_1_1).
+within 3.18 ps at every corner and mode (``check-handoff-sdc`` in
+release_1_2).
 
 Each level's folder holds one SPEF for each RC corner: ``_slow`` (maximum
 RC), ``_typ`` (nominal) and ``_fast`` (minimum). Each is read with the
@@ -349,7 +347,7 @@ where c = 0 to 4 are the branch's ``clk_core`` chains and c = 5 its
 ``clk_radio`` chain. Chains 24 to 35 are the top's ``clk_core`` chains, chain
 36 its ``clk_radio`` chain and chain 37 its ``clk_reg`` chain. The table
 gives the chains as traced and shifted on the routed netlists by
-``check-scan-shift`` in release_1_1.
+``check-scan-shift`` in release_1_2.
 
 =============== =============== ========== ==============
 Chains          Clock           Count      Flops each
@@ -466,8 +464,8 @@ joins them. The table gives the straps of both levels.
      - level straps crossing the top's TopMetal1 straps and the branches'
        TopMetal1 pins. They are the block's supply pins.
 
-At the typical corner sign-off of top_32_routes in release_1_1 reads
-80.5 mW on the sustained workload, memories included, with each branch at
+At the typical corner sign-off of top_39_corners s1 in release_1_2 reads
+80.3 mW on the sustained workload, memories included, with each branch at
 the 8.3 mW of its own run. That is about 67 mA at 1.2 V.
 
 6.3 Static drop
@@ -482,10 +480,10 @@ at the workload's activity.
 =============== ========== ===================== =================================
 Level           Share      Measured              Run
 =============== ========== ===================== =================================
-``fde_top``     1.5%       0.06% (0.68 mV)       sign-off of top_32_routes,
-                                                 release_1_1
+``fde_top``     1.5%       0.06% (0.71 mV)       sign-off of top_39_corners s1,
+                                                 release_1_2
 ``fde_branch``  1.5%       0.04% (0.43 mV)       sign-off of branch_19_routes,
-                                                 release_1_1
+                                                 release_1_2
 =============== ========== ===================== =================================
 
 The top's figure includes the drop from its pins to the branches' pins, and
@@ -607,12 +605,11 @@ To test the memories, the chip would need one of the following:
 with a manifest (``manifest.json``) that gives each view's SHA-256 and size,
 the commit that built them and whether the checkout held uncommitted
 changes, and a list of SHA-256 sums for ``sha256sum -c``. The views of both
-levels come from the routed layouts branch_19_routes and top_37_outline. For
-release 1.1.1 the run release_1_1_1 built them from a clean checkout of
-commit 502cfd1, and the record of that run lists the manifests' checksums,
-as release_1_1's and release_1_0's do for the earlier releases. The table
-gives each view with the
-corner and mode that it belongs to.
+levels come from the routed layouts branch_19_routes and top_39_corners s1.
+For release 1.2 the run release_1_2 built them from a clean checkout of
+commit db3860b, and the record of that run lists the manifests' checksums,
+as the records of the earlier releases do for theirs. The table gives each
+view with the corner and mode that it belongs to.
 
 .. list-table::
    :header-rows: 1
@@ -676,15 +673,15 @@ netlist, the parasitics and the shift SDC. The kit has no memory view at
 
 The table gives figures of the routed top, with each branch's routed netlist
 and parasitics in place, timed flat by ``check-flat-timing`` and
-``check-clock-tree`` on the layouts of branch_19_routes and top_32_routes,
-as built from a clean checkout of the release 1.1 commit in the run
-release_1_1. Each corner is timed with its own extraction.
+``check-clock-tree`` on the layouts of branch_19_routes and
+top_39_corners s1, as built from a clean checkout of the release 1.2 commit
+in the run release_1_2. Each corner is timed with its own extraction.
 
 =============================== =============================================
 Figure                          Value
 =============================== =============================================
-setup slack, slow corner        +0.053 ns in ``func``, +1.461 ns in ``shift``
-hold slack, fast corner         +0.090 ns in ``func``, +0.124 ns in ``shift``
+setup slack, slow corner        +0.033 ns in ``func``, +1.644 ns in ``shift``
+hold slack, fast corner         +0.091 ns in ``func``, +0.098 ns in ``shift``
 =============================== =============================================
 
 A chip that balances its own clock tree against the block needs the
@@ -696,10 +693,15 @@ pins.
 ============= ===================== ===================== =====================
 Clock         Slow (ns)             Typical (ns)          Fast (ns)
 ============= ===================== ===================== =====================
-``clk_core``  2.41 to 2.78          1.52 to 1.80          1.04 to 1.26
-``clk_radio`` 2.78 to 3.09          1.75 to 1.95          1.18 to 1.32
-``clk_reg``   0.39 to 0.39          0.25 to 0.25          0.17 to 0.18
+``clk_core``  2.66 to 3.17          1.69 to 1.96          1.15 to 1.34
+``clk_radio`` 2.46 to 2.78          1.57 to 1.76          1.09 to 1.22
+``clk_reg``   0.36 to 0.36          0.23 to 0.23          0.15 to 0.16
 ============= ===================== ===================== =====================
+
+The latest core clock pin is that of the memory ``u_wgt1`` at the south
+edge, at the far end of the tree of the registers and memories that no gate
+stops, so the core clock's skew across the die is 0.51 ns at the slow
+corner, against 0.37 ns in release 1.1 and the limit of 0.6 ns.
 
 The branch's own insertion from its ``clk_core`` pin, as its timing views
 give it at the sharpest input edge, is 1.01 ns to 1.16 ns at the slow
@@ -707,9 +709,9 @@ corner, 0.63 ns to 0.75 ns at the typical and 0.44 ns to 0.51 ns at the
 fast.
 
 Timed flat over two steady block periods by ``check-idle-power`` in the same
-run, the standard cells of the whole die draw 66.0 mW at full load and
-7.6 mW in the idle state of section 7 at the typical corner, which is
-11.5%.
+run, the standard cells of the whole die draw 65.8 mW at full load and
+7.2 mW in the idle state of section 7 at the typical corner, which is
+11.0%.
 
 10.3 Changes since release 1.0
 ------------------------------
@@ -734,6 +736,18 @@ and its extraction and timing views changed slightly, since the straps'
 new ends lie over 70 port nets at the west and east edges (at most
 0.017 fF each). Every sign-off figure stayed as in release 1.1.
 
+Release 1.2 is commit db3860b. It changes the top's layout, not the RTL,
+the ports, the pins, the outlines or the branch. Beside both ends of the
+inner memory of each of the top's memory stacks, a zone of the strip is
+left free of cells, and the top's global routes go by congestion alone,
+with the repairs on the global routes mending timing (run top_39_corners).
+The top's global route now leaves 3 tracks over the adjusted capacity, where
+it left 22. The top is placed and routed anew, so its netlist, parasitics,
+GDS and timing views changed, and the core clock's insertion at the slow
+corner changed from 2.41 ns to 2.78 ns to 2.66 ns to 3.17 ns: a chip that
+balanced its tree against release 1.1 must take the table of section 10.2.
+The branch and its views are those of release 1.1.
+
 11. Open items
 ==============
 
@@ -748,26 +762,21 @@ block is handed over with them.
      - Figure
      - Reason
    * - Global routing overflow of the top
-     - 22 tracks (top_32_routes and top_37_outline), against 9 in release 1.0
-       and the release's target of at most 9
-     - Most edges lie at the upper corners of the lower memory stack and
-       on TopMetal1 over the memories, and free tracks remain on all of
-       them. On the same flow the figure ranges from 3 to 37 tracks over
-       five seeds of the global placer (top_33_draws). Changes aimed at it,
-       TopMetal1 room over the memories, the coarse gates above the lower
-       stack and free rows at the memories' pin channel ends, did not lower
-       it over those seeds (top_34_straps to top_36_funnels). Without the
-       TopMetal1 reserve it met the target, but detailed routing failed on
-       TopMetal1 (top_38_reserve).
+     - 3 tracks on 3 gcell edges (release_1_2), within the release's target
+       of at most 9 (release 1.0's figure), and not none
+     - The edges lie at the west ends of the stacks' inner memories, one
+       track each, and free tracks remain on all of them. Over eight seeds
+       of the global placer the flow leaves 1 to 8 tracks (top_39_corners).
        Detailed routing ends with no violation, and DRC is clean.
    * - Idle power above the release's aim
-     - 11.5% of full load (release_1_1), against the aim of 8.0% and the
+     - 11.0% of full load (release_1_2), against the aim of 8.0% and the
        specification's limit of 15%
      - Most of the idle power is the tree of the registers and memories that
        no gate stops, 455 of them spread over the top's strip. Three
-       attempts are recorded, top_25_behind to top_27_leaves, at best 10.6%.
+       attempts are recorded, top_25_behind to top_27_leaves, at best 10.6%
+       on a layout whose clock port broke the fanout limit (top_29_fanout).
    * - Surviving mutants
-     - 11, 6 at the branch and 5 at the top (release_1_1)
+     - 11, 6 at the branch and 5 at the top (release_1_2)
      - None changes an output that the interface lets a run observe. The
        reason for each is given in FDE equalizer: top-level testbench,
        section 5.

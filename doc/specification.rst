@@ -978,7 +978,7 @@ and the branches. The chains are kept out of later repairs. Each round of
 chains is legalized and timed again, for at most four rounds. The table
 gives each part's middle arrival, the late arrival with the 5% derate on
 placement estimates, before its chain and after the last round, with the
-length of the chain, as the clock tree stage of release_1_1 logged them.
+length of the chain, as the clock tree stage of release_1_2 logged them.
 
 .. list-table::
    :header-rows: 1
@@ -1016,61 +1016,67 @@ length of the chain, as the clock tree stage of release_1_1 logged them.
      - 1.200
    * - top, branch pins with the branch's insertion
      - 4
-     - 2.497
-     - 1
-     - 2.571
+     - 2.712
+     - 2
+     - 2.884
    * - top, ungated registers and memories
      - 455
-     - 2.084
-     - 5
-     - 2.615
+     - 1.950
+     - 9
+     - 2.891
    * - top, solver and smoother
      - 2,673
-     - 2.112
-     - 6
-     - 2.600
+     - 2.484
+     - 4
+     - 2.822
    * - top, sequencer's MAC-pass registers
      - 168
-     - 2.259
+     - 2.477
      - 4
-     - 2.575
+     - 2.840
    * - top, residual and estimate inputs
      - 256
-     - 2.074
-     - 6
-     - 2.593
+     - 1.939
+     - 10
+     - 2.868
    * - top, covariance accumulator
      - 827
-     - 2.031
-     - 7
-     - 2.644
+     - 1.829
+     - 11
+     - 2.856
    * - top, combiner
      - 182
-     - 1.904
-     - 8
-     - 2.657
+     - 1.770
+     - 11
+     - 2.824
    * - top, output queue
      - 228
-     - 1.768
-     - 9
-     - 2.631
+     - 1.780
+     - 11
+     - 2.880
    * - top, pilot queue and its six fine gates
      - 302
-     - 1.354
-     - 13
-     - 2.577
+     - 1.382
+     - 15
+     - 2.819
 
 The FFT sets the branch's first aim at 1.196 ns, and the branches' pins set
-the top's at 2.497 ns: about 1.3 ns of the top's tree to the pins, and the
+the top's at 2.712 ns: about 1.5 ns of the top's tree to the pins, and the
 branch's insertion of its view on top. The aims then rise by up to 0.16 ns
 over the rounds, since each round's chains and legalization move the parts
-a little, and the last round leaves the parts' middles within 0.09 ns of
+a little, and the last round leaves the parts' middles within 0.08 ns of
 each other. The seven gates of the top share one buffer beside the pin, so
 that the port drives three loads within the kit's fanout limit of 8.
 Routed and extracted, every core register and memory clock pin of the die
-arrives from 2.41 ns to 2.78 ns after the port at the slow corner with the
-5% derate, a skew of 0.37 ns, and from 1.04 ns to 1.26 ns at the fast
-corner, a skew of 0.22 ns (release_1_1, ``check-clock-tree``).
+arrives from 2.66 ns to 3.17 ns after the port at the slow corner with the
+5% derate, a skew of 0.51 ns, and from 1.15 ns to 1.34 ns at the fast
+corner, a skew of 0.19 ns (release_1_2, ``check-clock-tree``). The latest
+pin is the clock pin of the memory ``u_wgt1`` at the south edge, at the far
+end of the ungated part, whose tree spans the whole strip. In release 1.1
+the range was 2.41 ns to 2.78 ns, a skew of 0.37 ns. The tree of release
+1.2 was built on the placement with the free zones beside the stacks'
+corners and routed by congestion alone (section 10.2), and came out
+longer.
 
 Every port budget counts from the clock's mean arrival at the level's
 registers (integration notes, section 4), so the insertion delay does not
@@ -1091,10 +1097,10 @@ In scan shift the test enable holds every gate open, and the tree is the
 same as in the functional mode.
 
 The table gives the idle power of the standard cells by source at the
-typical corner, in mW, with the same windows and method in both releases.
-Release 1.0's figures are from its run release_1_0, and release 1.1's from
-release_1_1. The 8.0% of full load that release 1.1 aims at would leave
-5.3 mW.
+typical corner, in mW, with the same windows and method in every release.
+Release 1.0's figures are from its run release_1_0, release 1.1's from
+release_1_1 and release 1.2's from release_1_2. The 8.0% of full load that
+release 1.1 aims at would leave 5.3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -1103,39 +1109,39 @@ release_1_1. The 8.0% of full load that release 1.1 aims at would leave
    * - Source
      - Release 1.0
      - Release 1.1
-     - Change
+     - Release 1.2
    * - core tree ahead of the gates, top, chains included
      - 2.817
      - 2.987
-     - +0.170
+     - 2.678
    * - core tree ahead of the gates, four branches, chains included
      - 1.834
      - 1.231
-     - -0.603
+     - 1.231
    * - radio clock trees, top and branches
      - 0.362
      - 0.357
-     - -0.005
+     - 0.369
    * - register clock tree
      - 0.062
      - 0.082
-     - +0.020
+     - 0.067
    * - core trees behind the gates, and the gates
      - 0.065
      - 0.065
-     - 0.000
+     - 0.065
    * - flops whose clock no gate stops
      - 2.216
      - 2.213
-     - -0.003
+     - 2.213
    * - logic
      - 0.632
      - 0.628
-     - -0.004
+     - 0.601
    * - total
      - 7.989
      - 7.580
-     - -0.409
+     - 7.240
 
 Most of the tree ahead of the gates is the tree of the registers that no gate
 stops: 455 at the top, of which 258 belong to the sequencer and 135 to the
@@ -1146,11 +1152,13 @@ mostly from the leaner leaves below (0.41 mW a branch with leaves at a
 third of the limit, 0.29 mW at half, runs branch_15_parts and
 branch_16_leaves). At the top the chains ahead of the ungated part, the
 gates' shared buffer and the trunk drivers sized up for the slew limit
-take back what the gates gave. The idle share is 11.5%, above the
-release's aim of 8.0% and within the specification's limit of 15%. Three
-attempts at the aim are recorded (runs top_25_behind, top_26_parts and
-top_27_leaves, at best 10.6%). The longer gated subtrees cost full-load
-power, which the leaner leaves make up: 66.03 mW against 65.87 mW in
+take back what the gates gave. In release 1.2 the top's tree ahead of the
+gates draws 0.31 mW less than in release 1.1 on its new placement. The idle
+share is 11.0%, above the release's aim of 8.0% and within the
+specification's limit of 15%. Three attempts at the aim are recorded (runs
+top_25_behind, top_26_parts and top_27_leaves, at best 10.6%). The longer
+gated subtrees cost full-load power, which the leaner leaves make up:
+65.80 mW in release 1.2 and 66.03 mW in release 1.1, against 65.87 mW in
 release 1.0.
 
 Every clock path of both levels is limited to a transition of 0.25 ns at
@@ -1189,8 +1197,8 @@ again on the global routes where a wire's path is known, the driver of
 every tree input that reads over 0.18 ns at the slow corner is therefore
 sized up until the input reads under. ``check-clock-slew`` reads every clock
 pin of the top and of the four branch instances, gates and balancing chains
-included, at the three corners in both modes. The worst is 0.174 ns at the
-slow corner (release_1_1).
+included, at the three corners in both modes. The worst is 0.180 ns at the
+slow corner (release_1_2).
 
 11.2 Power
 ----------

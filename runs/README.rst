@@ -336,6 +336,9 @@ name:
 * top_39_corners: cells held back at the ends of the stacks' inner
   memories and global routes by congestion alone, which met the overflow
   target on eight placement seeds, and the layouts of release 1.2.
+* release_1_2: release 1.2, the layouts of top_39_corners s1 and
+  branch_19_routes, ``make signoff`` from a clean checkout of its commit
+  and ``signoff run --release`` at both levels, against release 1.1.1.
 * release_1_1_1: release 1.1.1, the top's supply straps at the outline
   (top_37_outline), ``make signoff`` from a clean checkout of its commit
   and ``signoff run --release`` at both levels, against release 1.1.

@@ -2,9 +2,9 @@
 .. top_39_corners.rst  Stack corners and global routes by congestion
 .. ===========================================================================
 
-=========================================================
+==========================================================
 Run top_39_corners: stack corners and routes by congestion
-=========================================================
+==========================================================
 
 1. Cause
 ========
