@@ -46,7 +46,7 @@ with `--record`, the project's checks of the routed die, and the release
 runs. Only the output latency comes from `make unit`. The last column names
 the check that gave each figure. Release 1.1.1's figures are in
 `runs/release_1_1_1.rst`. CI (`make ci`) passed on a clean clone of commit
-CI_COMMIT in CI_TIME minutes; the later commits change the documents.
+b8ebcac in 11.5 minutes; the later commits change the documents.
 
 | Target | Specification | Release 1.0 (release_1_0) | Release 1.2 (release_1_2) | Check |
 |---|---|---|---|---|
