@@ -39,8 +39,9 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Outline at RTL freeze: 1.5:1 at 52% starting utilization,
-# 1,224.48 x 816.48 um.
+# Outline with memory test and spare cells: 1.5:1 at 52% starting
+# utilization sets it, and this ceiling allows for the added logic
+# (999,763 um2 without them).
 [[goal]]
 figure = "die_area_um2"
-max = 1000000
+max = 1040000

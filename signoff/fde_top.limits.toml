@@ -84,8 +84,9 @@ load_ff = 10
 figure = "bench_block_cycles"
 max = 4608
 
-# Outline at RTL freeze: four branches, channels within 40 um and the
-# strip at 52% starting utilization, 3,944.64 x 1,685.88 um.
+# Outline with memory test and spare cells: four branches, channels
+# within 40 um and the strip at 52% starting utilization set it, and
+# this ceiling allows for the added logic (6,650,190 um2 without them).
 [[goal]]
 figure = "die_area_um2"
-max = 6651000
+max = 7000000
