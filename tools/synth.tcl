@@ -21,6 +21,7 @@ if {$kit eq "ihp"} {
   set sram_dir  $pdk/ihp-sg13g2/libs.ref/sg13g2_sram
   set macros    {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
   set clock_gate_cell sg13g2_slgcp_1
+  set tie_cells       sg13g2_tie*
 
   read_liberty $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   foreach macro $macros {
@@ -41,6 +42,7 @@ if {$kit eq "ihp"} {
   set sram_dir  $pdk/sky130A/libs.ref/sky130_sram_macros
   set macro     sky130_sram_1kbyte_1rw1r_32x256_8
   set clock_gate_cell sky130_fd_sc_hd__sdlclkp_1
+  set tie_cells       sky130_fd_sc_hd__conb*
 
   # The memory has a typical view only
   read_liberty $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -84,6 +86,15 @@ set_design_rules -same_polarity
 # Fine gates from register enables, on the gate with test enable. The
 # test enable is tied low here and joined to scan_en with the scan chains.
 set_clock_gating -cells $clock_gate_cell
+
+# Tie cells that the RTL instantiates (the revision bits) stay whole, the
+# unused output open, and the logic reads their nets instead of a folded
+# constant, so that a metal change can flip a bit
+set rtl_ties [get_cells -hierarchical -filter "ref_name =~ $tie_cells" *]
+if {[llength $rtl_ties] > 0} {
+  set_dont_touch $rtl_ties
+}
+puts "synth.tcl: [llength $rtl_ties] tie cells of the RTL kept"
 
 # ===========================================================================
 # Constraints and synthesis
