@@ -37,6 +37,9 @@ if {$kit eq "ihp"} {
   set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll*
                 sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp
                 sg13g2_fill* sg13g2_decap*}
+
+  # The memory test's select latch, open while the clock is low
+  unset_dont_use sg13g2_dllrq_1
 } elseif {$kit eq "sky130"} {
   set cell_dir  $pdk/sky130A/libs.ref/sky130_fd_sc_hd
   set sram_dir  $pdk/sky130A/libs.ref/sky130_sram_macros
@@ -53,6 +56,7 @@ if {$kit eq "ihp"} {
   set_dont_use {*sdf* *sedf* *dlygate* *dlymetal* *clkdly* *lpflow* *probe*
                 sky130_fd_sc_hd__dlclkp* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt*
                 *ebuf* *einv* *decap* *tap* *diode*}
+  unset_dont_use sky130_fd_sc_hd__dlrtn_1
 } else {
   error "synth.tcl: unknown kit $kit"
 }
