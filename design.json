@@ -6,7 +6,10 @@
     "rtl/ihp/clock_gate.v",
     "rtl/ihp/sync_2ff.v",
     "rtl/ihp/reset_sync.v",
+    "rtl/ihp/rev_tie.v",
     "rtl/fde_twiddle_rom.v",
+    "rtl/fde_mbist_port.v",
+    "rtl/fde_mbist.v",
     "rtl/fde_osb.v",
     "rtl/fde_bctl.v",
     "rtl/fde_fft.v",
@@ -80,7 +83,8 @@
       "+test=long_stalls",
       "+test=skew",
       "+test=startup",
-      "+test=arming"
+      "+test=arming",
+      "+test=mbist"
     ],
     "timescale": "1ns/1ps"
   },

@@ -7,6 +7,8 @@
     "rtl/ihp/sync_2ff.v",
     "rtl/ihp/reset_sync.v",
     "rtl/fde_twiddle_rom.v",
+    "rtl/fde_mbist_port.v",
+    "rtl/fde_mbist.v",
     "rtl/fde_osb.v",
     "rtl/fde_bctl.v",
     "rtl/fde_fft.v",
@@ -41,6 +43,7 @@
   "bench": {
     "top": "fde_top_tb",
     "files": [
+      "rtl/ihp/rev_tie.v",
       "rtl/fde_regs.v",
       "rtl/fde_seq.v",
       "rtl/fde_pilq.v",
@@ -71,7 +74,8 @@
       "+test=long_stalls",
       "+test=skew",
       "+test=startup",
-      "+test=arming"
+      "+test=arming",
+      "+test=mbist"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2,6 +2,8 @@
 // core.f  Core RTL of both levels, leaves first
 // ===========================================================================
 rtl/fde_twiddle_rom.v
+rtl/fde_mbist_port.v
+rtl/fde_mbist.v
 rtl/fde_osb.v
 rtl/fde_bctl.v
 rtl/fde_fft.v

@@ -56,6 +56,10 @@ module fde_bctl (
   input  [3:0]  fft_blk_exp,
   input         fft_sat_pulse,
 
+  // memory test: held from its start until its zeroing pass
+  input         test_hold,
+  input         test_zero,
+
   // outputs to the top
   output [31:0] est_word,
   output        init_done,
@@ -89,7 +93,7 @@ module fde_bctl (
   wire zero_end;
 
   wire running_next = blk_start | (running & ~block_end);
-  wire zeroing_next = zeroing & ~zero_end;
+  wire zeroing_next = (zeroing & ~zero_end) | test_zero;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,10 +215,11 @@ module fde_bctl (
   assign w_exp   = w_exp_q;
 
   // ===========================================================================
-  // Zeroing pass after core reset
+  // Zeroing pass after core reset and after a memory test
   // ===========================================================================
 
-  // Runs on every clock: no block can start before init_done.
+  // Runs on every clock: no block can start before init_done. A pass ends
+  // with the index back at 0, where the next one starts.
   reg  [7:0] zero_index;
   reg        init_done_q;
 
@@ -222,15 +227,20 @@ module fde_bctl (
 
   always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      zero_index  <= 8'd0;
+      zero_index <= 8'd0;
+    end else if (zeroing) begin
+      zero_index <= zero_index + 8'd1;
+    end
+  end
+
+  // On the ungated clock, since the gate is closed when a test starts
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       init_done_q <= 1'b0;
-    end else begin
-      if (zeroing) begin
-        zero_index <= zero_index + 8'd1;
-      end
-      if (zero_end) begin
-        init_done_q <= 1'b1;
-      end
+    end else if (test_hold) begin
+      init_done_q <= 1'b0;
+    end else if (zero_end) begin
+      init_done_q <= 1'b1;
     end
   end
 

@@ -43,7 +43,13 @@ module fde_branch (
   output        radio_idle,
   output        init_done,
   output [3:0]  blk_exp,
-  output        sat_pulse
+  output        sat_pulse,
+
+  // memory test
+  input         mbist_start,
+  input         mbist_check,
+  output        mbist_busy,
+  output [2:0]  mbist_fail
 );
 
   // Chains are stitched after placement
@@ -92,6 +98,77 @@ module fde_branch (
   );
 
   // ===========================================================================
+  // Memory test controller
+  // ===========================================================================
+
+  // The check needs no register of its own here, since the top holds it
+  // from an accepted start to the next
+  reg  start_in_q;
+
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      start_in_q <= 1'b0;
+    end else begin
+      start_in_q <= mbist_start;
+    end
+  end
+
+  wire       bist_clk;
+  wire       bist_en;
+  wire       bist_clear;
+  wire       bist_write;
+  wire       bist_read;
+  wire [7:0] bist_addr;
+  wire [2:0] bist_background;
+  wire       bist_value;
+  wire       bist_compare;
+  wire [2:0] bist_compare_background;
+  wire       bist_compare_value;
+  wire [2:0] port_fail;
+  wire       test_hold;
+  wire       test_window;
+  wire       test_zero;
+
+  // The top accepts the start and keeps the results, so the branch takes
+  // every request and passes its compare units' fail bits
+  fde_mbist #(
+    .MEMORIES  (3),
+    .TOP_LEVEL (0)
+  ) u_mbist (
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .start              (start_in_q),
+    .check              (mbist_check),
+    .allow              (1'b1),
+    .refused            (),
+    .hold               (test_hold),
+    .level_start        (),
+    .level_check        (),
+    .levels_busy        (1'b0),
+    .bist_clk           (bist_clk),
+    .bist_en            (bist_en),
+    .clear              (bist_clear),
+    .write              (bist_write),
+    .read               (bist_read),
+    .addr               (bist_addr),
+    .background         (bist_background),
+    .value              (bist_value),
+    .compare            (bist_compare),
+    .compare_background (bist_compare_background),
+    .compare_value      (bist_compare_value),
+    .port_fail          (port_fail),
+    .busy               (test_window),
+    .zero_start         (test_zero),
+    .running            (),
+    .done               (),
+    .check_last         (),
+    .fail               (mbist_fail)
+  );
+
+  assign mbist_busy = test_window;
+
+  // ===========================================================================
   // Overlap-save buffer
   // ===========================================================================
 
@@ -118,6 +195,7 @@ module fde_branch (
     .rst_track_n      (track_rst_n),
     .adv              (adv),
     .scan_en          (scan_en),
+    .test_window      (test_window),
     .buf_wr_en        (buf_wr_en),
     .buf_wr_addr      (buf_wr_addr),
     .buf_wr_data      (buf_wr_data),
@@ -131,16 +209,40 @@ module fde_branch (
     .radio_idle       (radio_idle)
   );
 
+  wire [31:0] osb_test_data;
+
   mem_2p256x32 u_osb_mem (
-    .wr_clk  (clk_radio),
-    .wr_en   (buf_wr_en),
-    .wr_addr (buf_wr_addr),
-    .wr_data (buf_wr_data),
-    .rd_clk  (clk_core),
-    .rd_en   (buf_rd_en),
-    .rd_addr (buf_rd_addr),
-    .rd_data (buf_rd_data),
-    .scan_en (scan_en)
+    .wr_clk     (clk_radio),
+    .wr_en      (buf_wr_en),
+    .wr_addr    (buf_wr_addr),
+    .wr_data    (buf_wr_data),
+    .rd_clk     (clk_core),
+    .rd_en      (buf_rd_en),
+    .rd_addr    (buf_rd_addr),
+    .rd_data    (buf_rd_data),
+    .scan_en    (scan_en),
+    .bist_clk   (bist_clk),
+    .bist_en    (bist_en),
+    .bist_write (bist_write),
+    .bist_read  (bist_read),
+    .bist_addr  (bist_addr),
+    .bist_data  (osb_test_data)
+  );
+
+  fde_mbist_port #(
+    .WIDTH (32)
+  ) u_osb_test (
+    .clk                (bist_clk),
+    .rst_n              (core_rst_n),
+    .clear              (bist_clear),
+    .background         (bist_background),
+    .value              (bist_value),
+    .compare            (bist_compare),
+    .compare_background (bist_compare_background),
+    .compare_value      (bist_compare_value),
+    .mem_data           (osb_test_data),
+    .mem_rd_data        (buf_rd_data),
+    .fail               (port_fail[0])
   );
 
   // ===========================================================================
@@ -217,23 +319,52 @@ module fde_branch (
     .est_word        (est_word),
     .init_done       (init_done),
     .blk_exp         (blk_exp),
-    .sat_pulse       (sat_pulse)
+    .sat_pulse       (sat_pulse),
+    .test_hold       (test_hold),
+    .test_zero       (test_zero)
   );
+
+  wire [63:0] bin_test_data;
 
   mem_1p256x64 u_bin_mem (
-    .clk     (clk_core),
-    .en      (bin_en),
-    .wr      (bin_wr),
-    .addr    (bin_addr),
-    .wr_data (bin_wr_data),
-    .wr_mask (bin_wr_mask),
-    .rd_data (bin_rd_data),
-    .scan_en (scan_en)
+    .clk        (clk_core),
+    .en         (bin_en),
+    .wr         (bin_wr),
+    .addr       (bin_addr),
+    .wr_data    (bin_wr_data),
+    .wr_mask    (bin_wr_mask),
+    .rd_data    (bin_rd_data),
+    .scan_en    (scan_en),
+    .bist_clk   (bist_clk),
+    .bist_en    (bist_en),
+    .bist_write (bist_write),
+    .bist_read  (bist_read),
+    .bist_addr  (bist_addr),
+    .bist_data  (bin_test_data)
+  );
+
+  fde_mbist_port #(
+    .WIDTH (64)
+  ) u_bin_test (
+    .clk                (bist_clk),
+    .rst_n              (core_rst_n),
+    .clear              (bist_clear),
+    .background         (bist_background),
+    .value              (bist_value),
+    .compare            (bist_compare),
+    .compare_background (bist_compare_background),
+    .compare_value      (bist_compare_value),
+    .mem_data           (bin_test_data),
+    .mem_rd_data        (bin_rd_data),
+    .fail               (port_fail[2])
   );
 
   // ===========================================================================
-  // FFT
+  // FFT and its work memory's test
   // ===========================================================================
+
+  wire [31:0] work_test_data;
+  wire [31:0] work_data;
 
   fde_fft u_fft (
     .clk         (clk_core),
@@ -252,7 +383,30 @@ module fde_branch (
     .bin_wr_addr (fft_wr_addr),
     .bin_wr_data (fft_wr_data),
     .blk_exp     (fft_blk_exp),
-    .sat_pulse   (fft_sat_pulse)
+    .sat_pulse   (fft_sat_pulse),
+    .bist_clk    (bist_clk),
+    .bist_en     (bist_en),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_addr   (bist_addr),
+    .bist_data   (work_test_data),
+    .work_data   (work_data)
+  );
+
+  fde_mbist_port #(
+    .WIDTH (32)
+  ) u_work_test (
+    .clk                (bist_clk),
+    .rst_n              (core_rst_n),
+    .clear              (bist_clear),
+    .background         (bist_background),
+    .value              (bist_value),
+    .compare            (bist_compare),
+    .compare_background (bist_compare_background),
+    .compare_value      (bist_compare_value),
+    .mem_data           (work_test_data),
+    .mem_rd_data        (work_data),
+    .fail               (port_fail[1])
   );
 
   // ===========================================================================

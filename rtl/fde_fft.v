@@ -21,7 +21,16 @@ module fde_fft (
   output [7:0]   bin_wr_addr,
   output [31:0]  bin_wr_data,
   output [3:0]   blk_exp,
-  output         sat_pulse
+  output         sat_pulse,
+
+  // memory test of the work memory
+  input          bist_clk,
+  input          bist_en,
+  input          bist_write,
+  input          bist_read,
+  input  [7:0]   bist_addr,
+  input  [31:0]  bist_data,
+  output [31:0]  work_data
 );
 
   // ===========================================================================
@@ -253,16 +262,24 @@ module fde_fft (
   wire [31:0] work_rd_data;
 
   mem_2p256x32 u_work (
-    .wr_clk  (gclk),
-    .wr_en   (wr_en_q & adv),
-    .wr_addr (wr_addr_q),
-    .wr_data (wr_data_q),
-    .rd_clk  (gclk),
-    .rd_en   (rd_en_q & adv),
-    .rd_addr (rd_addr_q),
-    .rd_data (work_rd_data),
-    .scan_en (scan_en)
+    .wr_clk     (gclk),
+    .wr_en      (wr_en_q & adv),
+    .wr_addr    (wr_addr_q),
+    .wr_data    (wr_data_q),
+    .rd_clk     (gclk),
+    .rd_en      (rd_en_q & adv),
+    .rd_addr    (rd_addr_q),
+    .rd_data    (work_rd_data),
+    .scan_en    (scan_en),
+    .bist_clk   (bist_clk),
+    .bist_en    (bist_en),
+    .bist_write (bist_write),
+    .bist_read  (bist_read),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data)
   );
+
+  assign work_data = work_rd_data;
 
   // ===========================================================================
   // Read data capture (step 2) and operand select (step 3)

@@ -17,6 +17,7 @@ module fde_osb (
   input          rst_track_n,
   input          adv,
   input          scan_en,
+  input          test_window,
 
   // buffer write port A
   output         buf_wr_en,
@@ -75,8 +76,22 @@ module fde_osb (
     end
   end
 
+  // The memory test owns the buffer while its window is open, so writes
+  // stop. The pointer and the block count go on as usual, which keeps the
+  // block tracking, and the samples of these cycles are lost.
+  wire test_window_radio;
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_window_sync (
+    .clk   (clk_radio),
+    .rst_n (rst_radio_n),
+    .d     (test_window),
+    .q     (test_window_radio)
+  );
+
   // sample word, I and Q sign-extended
-  assign buf_wr_en   = capture_valid;
+  assign buf_wr_en   = capture_valid & ~test_window_radio;
   assign buf_wr_addr = write_pointer;
   assign buf_wr_data = {{4{capture_data[23]}}, capture_data[23:12],
                         {4{capture_data[11]}}, capture_data[11:0]};
@@ -129,7 +144,8 @@ module fde_osb (
 
   // On each new block the first four words of the half that the next block
   // overwrites are copied, and only then does blk_count advance. FFT stage 1
-  // reads take port B first.
+  // reads take port B first. The copy waits while the memory test window
+  // is open.
   reg  [7:0]   synced_count;
   reg  [7:0]   blk_count_q;
   reg          copy_active;
@@ -140,7 +156,7 @@ module fde_osb (
   reg  [127:0] early_words_q;
 
   wire copy_begin = (synced_count != blk_count_q) & ~copy_active & ~capture_word;
-  wire copy_read  = copy_active & ~fft_rd_en;
+  wire copy_read  = copy_active & ~fft_rd_en & ~test_window;
 
   always @(posedge clk_core or negedge rst_track_n) begin
     if (!rst_track_n) begin

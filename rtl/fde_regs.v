@@ -29,7 +29,14 @@ module fde_regs (
   input  [15:0] block_count,
   input  [15:0] skip_count,
   input  [15:0] block_exp,
-  input  [3:0]  sat_pulse
+  input  [3:0]  sat_pulse,
+  output        mbist_start,
+  output        mbist_check,
+  input         mbist_refused,
+  input         mbist_running,
+  input         mbist_done,
+  input         mbist_check_last,
+  input  [17:0] mbist_fail
 );
 
   // ===========================================================================
@@ -47,8 +54,12 @@ module fde_regs (
   localparam [7:0]  ADDR_SKIP_COUNT  = 8'h08;
   localparam [7:0]  ADDR_BLOCK_EXP   = 8'h09;
   localparam [7:0]  ADDR_SAT_COUNT   = 8'h0A;
+  localparam [7:0]  ADDR_MBIST_CTRL  = 8'h0B;
+  localparam [7:0]  ADDR_MBIST_FAIL  = 8'h0C;
 
-  localparam [31:0] ID_VALUE         = 32'h0FDE0100;
+  // Part 0x0FDE, major release 1, base-layer release 3. The metal
+  // revision in bits 3:0 comes from tie cells.
+  localparam [27:0] ID_RELEASE       = 28'h0FDE013;
   localparam [15:0] CONFIG_RESET     = 16'hC434;
   localparam [15:0] DLOAD_RESET      = 16'd64;
   localparam [15:0] PFLOOR_RESET     = 16'd16;
@@ -252,6 +263,65 @@ module fde_regs (
   endgenerate
 
   // ===========================================================================
+  // Memory test requests and refused flag
+  // ===========================================================================
+
+  reg mbist_start_q;
+  reg mbist_check_q;
+  reg refused_clear_q;
+  reg refused_q;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      mbist_start_q   <= 1'b0;
+      mbist_check_q   <= 1'b0;
+      refused_clear_q <= 1'b0;
+    end else begin
+      mbist_start_q   <= write_access && (addr_hold_q == ADDR_MBIST_CTRL) && wdata_hold_q[0];
+      mbist_check_q   <= write_access && (addr_hold_q == ADDR_MBIST_CTRL) && wdata_hold_q[0] && wdata_hold_q[1];
+      refused_clear_q <= write_access && (addr_hold_q == ADDR_STATUS) && wdata_hold_q[3];
+    end
+  end
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      refused_q <= 1'b0;
+    end else begin
+      refused_q <= mbist_refused || (refused_q && !refused_clear_q);
+    end
+  end
+
+  // ===========================================================================
+  // Metal revision
+  // ===========================================================================
+
+  wire [3:0] metal_revision;
+
+  rev_tie #(
+    .VALUE (1'b0)
+  ) u_revision0 (
+    .value (metal_revision[0])
+  );
+
+  rev_tie #(
+    .VALUE (1'b0)
+  ) u_revision1 (
+    .value (metal_revision[1])
+  );
+
+  rev_tie #(
+    .VALUE (1'b0)
+  ) u_revision2 (
+    .value (metal_revision[2])
+  );
+
+  rev_tie #(
+    .VALUE (1'b0)
+  ) u_revision3 (
+    .value (metal_revision[3])
+  );
+
+  // ===========================================================================
   // Read data
   // ===========================================================================
 
@@ -259,17 +329,19 @@ module fde_regs (
 
   always @(*) begin
     case (addr_hold_q)
-      ADDR_ID:          read_value = ID_VALUE;
+      ADDR_ID:          read_value = {ID_RELEASE, metal_revision};
       ADDR_CTRL:        read_value = {31'd0, enable_q};
       ADDR_ARM:         read_value = {15'd0, armed, arm_start_q};
       ADDR_CONFIG:      read_value = {16'd0, w_exp_q, 1'b0, nu_q, 1'b0, mu_q, out_exp_q};
       ADDR_DLOAD:       read_value = {16'd0, dload_q};
       ADDR_PFLOOR:      read_value = {16'd0, pfloor_q};
-      ADDR_STATUS:      read_value = {21'd0, init_done, running, armed, 5'd0, status_flags};
+      ADDR_STATUS:      read_value = {21'd0, init_done, running, armed, 4'd0, refused_q, status_flags};
       ADDR_BLOCK_COUNT: read_value = {16'd0, block_count};
       ADDR_SKIP_COUNT:  read_value = {16'd0, skip_count};
       ADDR_BLOCK_EXP:   read_value = {16'd0, block_exp};
       ADDR_SAT_COUNT:   read_value = sat_count_q;
+      ADDR_MBIST_CTRL:  read_value = {29'd0, mbist_check_last, mbist_done, mbist_running};
+      ADDR_MBIST_FAIL:  read_value = {14'd0, mbist_fail};
       default:          read_value = 32'd0;
     endcase
   end
@@ -294,5 +366,7 @@ module fde_regs (
   assign pfloor       = pfloor_q;
   assign status_clear = status_clear_q;
   assign skip_clear   = skip_clear_q;
+  assign mbist_start  = mbist_start_q;
+  assign mbist_check  = mbist_check_q;
 
 endmodule

@@ -71,6 +71,10 @@ module fde_seq (
   output         zero_en,
   output [7:0]   zero_addr,
 
+  // memory test: held from its start until its zeroing pass
+  input          test_hold,
+  input          test_zero,
+
   // schedule activity of the top units
   input          solver_wr_en,
   input          cov_en
@@ -134,9 +138,10 @@ module fde_seq (
   end
 
   // ===========================================================================
-  // Zeroing pass after core reset
+  // Zeroing pass after core reset and after a memory test
   // ===========================================================================
 
+  // A pass ends with the address back at 0, where the next one starts
   reg        zero_busy_q;
   reg  [7:0] zero_addr_q;
   reg        init_done_q;
@@ -150,6 +155,8 @@ module fde_seq (
       if (zero_addr_q == 8'hFF) begin
         zero_busy_q <= 1'b0;
       end
+    end else if (test_zero) begin
+      zero_busy_q <= 1'b1;
     end
   end
 
@@ -157,7 +164,7 @@ module fde_seq (
     if (!rst_n) begin
       init_done_q <= 1'b0;
     end else begin
-      init_done_q <= !zero_busy_q && (&branch_init_q);
+      init_done_q <= !zero_busy_q && (&branch_init_q) && !test_hold;
     end
   end
 
@@ -402,9 +409,11 @@ module fde_seq (
     end
   end
 
-  // Older half taken as zero
+  // Older half taken as zero, also after a memory test
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      core_first_q <= 1'b1;
+    end else if (test_hold) begin
       core_first_q <= 1'b1;
     end else if (do_start) begin
       core_first_q <= 1'b0;

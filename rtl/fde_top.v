@@ -129,35 +129,49 @@ module fde_top #(
   wire [15:0] skip_count;
   reg  [15:0] block_exp_q;
   reg  [3:0]  sat_pulse_q;
+  wire        mbist_start;
+  wire        mbist_check;
+  wire        mbist_refused;
+  wire        mbist_running;
+  wire        mbist_done;
+  wire        mbist_check_last;
+  wire [17:0] mbist_fail;
 
   fde_regs u_regs (
-    .clk_reg      (clk_reg),
-    .rst_reg_n    (reg_rst_n),
-    .clk_core     (clk_core),
-    .rst_core_n   (core_rst_n),
-    .scan_en      (scan_en),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .ctrl_enable  (ctrl_enable),
-    .arm_pulse    (arm_pulse),
-    .arm_start    (arm_start),
-    .config_word  (config_word),
-    .dload        (dload),
-    .pfloor       (pfloor),
-    .status_clear (status_clear),
-    .skip_clear   (skip_clear),
-    .status_flags (status_flags),
-    .armed        (armed),
-    .running      (running),
-    .init_done    (init_done),
-    .block_count  (block_count),
-    .skip_count   (skip_count),
-    .block_exp    (block_exp_q),
-    .sat_pulse    (sat_pulse_q)
+    .clk_reg          (clk_reg),
+    .rst_reg_n        (reg_rst_n),
+    .clk_core         (clk_core),
+    .rst_core_n       (core_rst_n),
+    .scan_en          (scan_en),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .ctrl_enable      (ctrl_enable),
+    .arm_pulse        (arm_pulse),
+    .arm_start        (arm_start),
+    .config_word      (config_word),
+    .dload            (dload),
+    .pfloor           (pfloor),
+    .status_clear     (status_clear),
+    .skip_clear       (skip_clear),
+    .status_flags     (status_flags),
+    .armed            (armed),
+    .running          (running),
+    .init_done        (init_done),
+    .block_count      (block_count),
+    .skip_count       (skip_count),
+    .block_exp        (block_exp_q),
+    .sat_pulse        (sat_pulse_q),
+    .mbist_start      (mbist_start),
+    .mbist_check      (mbist_check),
+    .mbist_refused    (mbist_refused),
+    .mbist_running    (mbist_running),
+    .mbist_done       (mbist_done),
+    .mbist_check_last (mbist_check_last),
+    .mbist_fail       (mbist_fail)
   );
 
   // ===========================================================================
@@ -186,6 +200,10 @@ module fde_top #(
   wire [15:0]  blk_exp;
   wire [3:0]   sat_pulse;
   wire [23:0]  branch_scan_out;
+  wire         branch_mbist_start;
+  wire         branch_mbist_check;
+  wire [3:0]   branch_mbist_busy;
+  wire [11:0]  branch_mbist_fail;
 
   fde_branch u_branch0 (
     .clk_core     (clk_core),
@@ -218,7 +236,11 @@ module fde_top #(
     .radio_idle   (radio_idle[0]),
     .init_done    (branch_init_done[0]),
     .blk_exp      (blk_exp[3:0]),
-    .sat_pulse    (sat_pulse[0])
+    .sat_pulse    (sat_pulse[0]),
+    .mbist_start  (branch_mbist_start),
+    .mbist_check  (branch_mbist_check),
+    .mbist_busy   (branch_mbist_busy[0]),
+    .mbist_fail   (branch_mbist_fail[2:0])
   );
 
   fde_branch u_branch1 (
@@ -252,7 +274,11 @@ module fde_top #(
     .radio_idle   (radio_idle[1]),
     .init_done    (branch_init_done[1]),
     .blk_exp      (blk_exp[7:4]),
-    .sat_pulse    (sat_pulse[1])
+    .sat_pulse    (sat_pulse[1]),
+    .mbist_start  (branch_mbist_start),
+    .mbist_check  (branch_mbist_check),
+    .mbist_busy   (branch_mbist_busy[1]),
+    .mbist_fail   (branch_mbist_fail[5:3])
   );
 
   fde_branch u_branch2 (
@@ -286,7 +312,11 @@ module fde_top #(
     .radio_idle   (radio_idle[2]),
     .init_done    (branch_init_done[2]),
     .blk_exp      (blk_exp[11:8]),
-    .sat_pulse    (sat_pulse[2])
+    .sat_pulse    (sat_pulse[2]),
+    .mbist_start  (branch_mbist_start),
+    .mbist_check  (branch_mbist_check),
+    .mbist_busy   (branch_mbist_busy[2]),
+    .mbist_fail   (branch_mbist_fail[8:6])
   );
 
   fde_branch u_branch3 (
@@ -320,7 +350,11 @@ module fde_top #(
     .radio_idle   (radio_idle[3]),
     .init_done    (branch_init_done[3]),
     .blk_exp      (blk_exp[15:12]),
-    .sat_pulse    (sat_pulse[3])
+    .sat_pulse    (sat_pulse[3]),
+    .mbist_start  (branch_mbist_start),
+    .mbist_check  (branch_mbist_check),
+    .mbist_busy   (branch_mbist_busy[3]),
+    .mbist_fail   (branch_mbist_fail[11:9])
   );
 
   // The top's own chains 24 to 37 are stitched after placement
@@ -360,6 +394,8 @@ module fde_top #(
 
   wire         zero_en;
   wire [7:0]   zero_addr;
+  wire         test_hold;
+  wire         test_zero;
 
   wire         cov_rd_en;
   wire [7:0]   cov_rd_bin;
@@ -425,7 +461,9 @@ module fde_top #(
     .zero_en           (zero_en),
     .zero_addr         (zero_addr),
     .solver_wr_en      (w_wr_en),
-    .cov_en            (cov_en)
+    .cov_en            (cov_en),
+    .test_hold         (test_hold),
+    .test_zero         (test_zero)
   );
 
   // ===========================================================================
@@ -522,6 +560,76 @@ module fde_top #(
   end
 
   // ===========================================================================
+  // Memory self-test controller
+  // ===========================================================================
+
+  reg  [3:0]  branch_busy_q;
+  reg  [11:0] branch_fail_q;
+
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      branch_busy_q <= 4'd0;
+      branch_fail_q <= 12'd0;
+    end else begin
+      branch_busy_q <= branch_mbist_busy;
+      branch_fail_q <= branch_mbist_fail;
+    end
+  end
+
+  // A start is taken only while the equalizer is disabled, idle and not
+  // armed, and its memories are zeroed
+  wire        test_allow;
+  wire        bist_clk;
+  wire        bist_en;
+  wire        bist_clear;
+  wire        bist_write;
+  wire        bist_read;
+  wire [7:0]  bist_addr;
+  wire [2:0]  bist_background;
+  wire        bist_value;
+  wire        bist_compare;
+  wire [2:0]  bist_compare_background;
+  wire        bist_compare_value;
+  wire [5:0]  port_fail;
+
+  assign test_allow = !ctrl_enable && !running && init_done && !armed;
+
+  fde_mbist #(
+    .MEMORIES  (18),
+    .TOP_LEVEL (1)
+  ) u_mbist (
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .start              (mbist_start),
+    .check              (mbist_check),
+    .allow              (test_allow),
+    .refused            (mbist_refused),
+    .hold               (test_hold),
+    .level_start        (branch_mbist_start),
+    .level_check        (branch_mbist_check),
+    .levels_busy        (|branch_busy_q),
+    .bist_clk           (bist_clk),
+    .bist_en            (bist_en),
+    .clear              (bist_clear),
+    .write              (bist_write),
+    .read               (bist_read),
+    .addr               (bist_addr),
+    .background         (bist_background),
+    .value              (bist_value),
+    .compare            (bist_compare),
+    .compare_background (bist_compare_background),
+    .compare_value      (bist_compare_value),
+    .port_fail          ({port_fail, branch_fail_q}),
+    .busy               (),
+    .zero_start         (test_zero),
+    .running            (mbist_running),
+    .done               (mbist_done),
+    .check_last         (mbist_check_last),
+    .fail               (mbist_fail)
+  );
+
+  // ===========================================================================
   // Covariance accumulator and solver
   // ===========================================================================
 
@@ -585,48 +693,144 @@ module fde_top #(
 
   assign cov_zero_mask = zero_en ? 64'd0 : {64{1'b1}};
 
+  wire [255:0] cov_test_data;
+
   mem_1p256x64 u_cov0 (
-    .clk     (clk_core),
-    .en      (cov_mem_en),
-    .wr      (cov_mem_wr),
-    .addr    (cov_mem_addr),
-    .wr_data (cov_wr_data[63:0] & cov_zero_mask),
-    .wr_mask (cov_mem_mask),
-    .rd_data (cov_rd_data[63:0]),
-    .scan_en (scan_en)
+    .clk        (clk_core),
+    .en         (cov_mem_en),
+    .wr         (cov_mem_wr),
+    .addr       (cov_mem_addr),
+    .wr_data    (cov_wr_data[63:0] & cov_zero_mask),
+    .wr_mask    (cov_mem_mask),
+    .rd_data    (cov_rd_data[63:0]),
+    .scan_en    (scan_en),
+    .bist_clk   (bist_clk),
+    .bist_en    (bist_en),
+    .bist_write (bist_write),
+    .bist_read  (bist_read),
+    .bist_addr  (bist_addr),
+    .bist_data  (cov_test_data[63:0])
+  );
+
+  // The compares reduce four bits before their register here, since the
+  // top's read data reach them late over the strip's wires
+  fde_mbist_port #(
+    .WIDTH (64),
+    .GROUP (4)
+  ) u_cov0_test (
+    .clk                (bist_clk),
+    .rst_n              (core_rst_n),
+    .clear              (bist_clear),
+    .background         (bist_background),
+    .value              (bist_value),
+    .compare            (bist_compare),
+    .compare_background (bist_compare_background),
+    .compare_value      (bist_compare_value),
+    .mem_data           (cov_test_data[63:0]),
+    .mem_rd_data        (cov_rd_data[63:0]),
+    .fail               (port_fail[0])
   );
 
   mem_1p256x64 u_cov1 (
-    .clk     (clk_core),
-    .en      (cov_mem_en),
-    .wr      (cov_mem_wr),
-    .addr    (cov_mem_addr),
-    .wr_data (cov_wr_data[127:64] & cov_zero_mask),
-    .wr_mask (cov_mem_mask),
-    .rd_data (cov_rd_data[127:64]),
-    .scan_en (scan_en)
+    .clk        (clk_core),
+    .en         (cov_mem_en),
+    .wr         (cov_mem_wr),
+    .addr       (cov_mem_addr),
+    .wr_data    (cov_wr_data[127:64] & cov_zero_mask),
+    .wr_mask    (cov_mem_mask),
+    .rd_data    (cov_rd_data[127:64]),
+    .scan_en    (scan_en),
+    .bist_clk   (bist_clk),
+    .bist_en    (bist_en),
+    .bist_write (bist_write),
+    .bist_read  (bist_read),
+    .bist_addr  (bist_addr),
+    .bist_data  (cov_test_data[127:64])
+  );
+
+  fde_mbist_port #(
+    .WIDTH (64),
+    .GROUP (4)
+  ) u_cov1_test (
+    .clk                (bist_clk),
+    .rst_n              (core_rst_n),
+    .clear              (bist_clear),
+    .background         (bist_background),
+    .value              (bist_value),
+    .compare            (bist_compare),
+    .compare_background (bist_compare_background),
+    .compare_value      (bist_compare_value),
+    .mem_data           (cov_test_data[127:64]),
+    .mem_rd_data        (cov_rd_data[127:64]),
+    .fail               (port_fail[1])
   );
 
   mem_1p256x64 u_cov2 (
-    .clk     (clk_core),
-    .en      (cov_mem_en),
-    .wr      (cov_mem_wr),
-    .addr    (cov_mem_addr),
-    .wr_data (cov_wr_data[191:128] & cov_zero_mask),
-    .wr_mask (cov_mem_mask),
-    .rd_data (cov_rd_data[191:128]),
-    .scan_en (scan_en)
+    .clk        (clk_core),
+    .en         (cov_mem_en),
+    .wr         (cov_mem_wr),
+    .addr       (cov_mem_addr),
+    .wr_data    (cov_wr_data[191:128] & cov_zero_mask),
+    .wr_mask    (cov_mem_mask),
+    .rd_data    (cov_rd_data[191:128]),
+    .scan_en    (scan_en),
+    .bist_clk   (bist_clk),
+    .bist_en    (bist_en),
+    .bist_write (bist_write),
+    .bist_read  (bist_read),
+    .bist_addr  (bist_addr),
+    .bist_data  (cov_test_data[191:128])
+  );
+
+  fde_mbist_port #(
+    .WIDTH (64),
+    .GROUP (4)
+  ) u_cov2_test (
+    .clk                (bist_clk),
+    .rst_n              (core_rst_n),
+    .clear              (bist_clear),
+    .background         (bist_background),
+    .value              (bist_value),
+    .compare            (bist_compare),
+    .compare_background (bist_compare_background),
+    .compare_value      (bist_compare_value),
+    .mem_data           (cov_test_data[191:128]),
+    .mem_rd_data        (cov_rd_data[191:128]),
+    .fail               (port_fail[2])
   );
 
   mem_1p256x64 u_cov3 (
-    .clk     (clk_core),
-    .en      (cov_mem_en),
-    .wr      (cov_mem_wr),
-    .addr    (cov_mem_addr),
-    .wr_data (cov_wr_data[255:192] & cov_zero_mask),
-    .wr_mask (cov_mem_mask),
-    .rd_data (cov_rd_data[255:192]),
-    .scan_en (scan_en)
+    .clk        (clk_core),
+    .en         (cov_mem_en),
+    .wr         (cov_mem_wr),
+    .addr       (cov_mem_addr),
+    .wr_data    (cov_wr_data[255:192] & cov_zero_mask),
+    .wr_mask    (cov_mem_mask),
+    .rd_data    (cov_rd_data[255:192]),
+    .scan_en    (scan_en),
+    .bist_clk   (bist_clk),
+    .bist_en    (bist_en),
+    .bist_write (bist_write),
+    .bist_read  (bist_read),
+    .bist_addr  (bist_addr),
+    .bist_data  (cov_test_data[255:192])
+  );
+
+  fde_mbist_port #(
+    .WIDTH (64),
+    .GROUP (4)
+  ) u_cov3_test (
+    .clk                (bist_clk),
+    .rst_n              (core_rst_n),
+    .clear              (bist_clear),
+    .background         (bist_background),
+    .value              (bist_value),
+    .compare            (bist_compare),
+    .compare_background (bist_compare_background),
+    .compare_value      (bist_compare_value),
+    .mem_data           (cov_test_data[255:192]),
+    .mem_rd_data        (cov_rd_data[255:192]),
+    .fail               (port_fail[3])
   );
 
   // ===========================================================================
@@ -649,26 +853,74 @@ module fde_top #(
 
   assign wgt_zero_mask = zero_en ? 64'd0 : {64{1'b1}};
 
+  wire [127:0] wgt_test_data;
+
   mem_1p256x64 u_wgt0 (
-    .clk     (clk_core),
-    .en      (wgt_mem_en),
-    .wr      (wgt_mem_wr),
-    .addr    (wgt_mem_addr),
-    .wr_data (w_wr_data[63:0] & wgt_zero_mask),
-    .wr_mask (wgt_mem_mask),
-    .rd_data (wgt_rd_data[63:0]),
-    .scan_en (scan_en)
+    .clk        (clk_core),
+    .en         (wgt_mem_en),
+    .wr         (wgt_mem_wr),
+    .addr       (wgt_mem_addr),
+    .wr_data    (w_wr_data[63:0] & wgt_zero_mask),
+    .wr_mask    (wgt_mem_mask),
+    .rd_data    (wgt_rd_data[63:0]),
+    .scan_en    (scan_en),
+    .bist_clk   (bist_clk),
+    .bist_en    (bist_en),
+    .bist_write (bist_write),
+    .bist_read  (bist_read),
+    .bist_addr  (bist_addr),
+    .bist_data  (wgt_test_data[63:0])
+  );
+
+  fde_mbist_port #(
+    .WIDTH (64),
+    .GROUP (4)
+  ) u_wgt0_test (
+    .clk                (bist_clk),
+    .rst_n              (core_rst_n),
+    .clear              (bist_clear),
+    .background         (bist_background),
+    .value              (bist_value),
+    .compare            (bist_compare),
+    .compare_background (bist_compare_background),
+    .compare_value      (bist_compare_value),
+    .mem_data           (wgt_test_data[63:0]),
+    .mem_rd_data        (wgt_rd_data[63:0]),
+    .fail               (port_fail[4])
   );
 
   mem_1p256x64 u_wgt1 (
-    .clk     (clk_core),
-    .en      (wgt_mem_en),
-    .wr      (wgt_mem_wr),
-    .addr    (wgt_mem_addr),
-    .wr_data (w_wr_data[127:64] & wgt_zero_mask),
-    .wr_mask (wgt_mem_mask),
-    .rd_data (wgt_rd_data[127:64]),
-    .scan_en (scan_en)
+    .clk        (clk_core),
+    .en         (wgt_mem_en),
+    .wr         (wgt_mem_wr),
+    .addr       (wgt_mem_addr),
+    .wr_data    (w_wr_data[127:64] & wgt_zero_mask),
+    .wr_mask    (wgt_mem_mask),
+    .rd_data    (wgt_rd_data[127:64]),
+    .scan_en    (scan_en),
+    .bist_clk   (bist_clk),
+    .bist_en    (bist_en),
+    .bist_write (bist_write),
+    .bist_read  (bist_read),
+    .bist_addr  (bist_addr),
+    .bist_data  (wgt_test_data[127:64])
+  );
+
+  fde_mbist_port #(
+    .WIDTH (64),
+    .GROUP (4)
+  ) u_wgt1_test (
+    .clk                (bist_clk),
+    .rst_n              (core_rst_n),
+    .clear              (bist_clear),
+    .background         (bist_background),
+    .value              (bist_value),
+    .compare            (bist_compare),
+    .compare_background (bist_compare_background),
+    .compare_value      (bist_compare_value),
+    .mem_data           (wgt_test_data[127:64]),
+    .mem_rd_data        (wgt_rd_data[127:64]),
+    .fail               (port_fail[5])
   );
 
   // Fixed phases keep the ports apart

@@ -11,7 +11,13 @@ module mem_2p256x32 (
   input         rd_en,
   input  [7:0]  rd_addr,
   output [31:0] rd_data,
-  input         scan_en
+  input         scan_en,
+  input         bist_clk,
+  input         bist_en,
+  input         bist_write,
+  input         bist_read,
+  input  [7:0]  bist_addr,
+  input  [31:0] bist_data
 );
 
   // Accesses, held off while scan shifts
@@ -21,20 +27,40 @@ module mem_2p256x32 (
   assign write_access = wr_en & ~scan_en;
   assign read_access  = rd_en & ~scan_en;
 
+  // Test path in front of the macro, writes on port 0 and reads on port 1
+  // as in function. The clock select changes only while the core clock is
+  // low. A port on another clock may then be high and take a rising edge,
+  // so no functional access may be presented within a cycle of a change.
+  wire        write_clk;
+  wire        read_clk;
+  wire        port_write;
+  wire        port_read;
+  wire [7:0]  port_wr_addr;
+  wire [7:0]  port_rd_addr;
+  wire [31:0] port_wr_data;
+
+  assign write_clk    = bist_en ? bist_clk : wr_clk;
+  assign read_clk     = bist_en ? bist_clk : rd_clk;
+  assign port_write   = bist_en ? bist_write & ~scan_en : write_access;
+  assign port_read    = bist_en ? bist_read & ~scan_en : read_access;
+  assign port_wr_addr = bist_en ? bist_addr : wr_addr;
+  assign port_rd_addr = bist_en ? bist_addr : rd_addr;
+  assign port_wr_data = bist_en ? bist_data : wr_data;
+
   // Port 0 writes, port 1 reads
   wire [31:0] macro_data;
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (wr_clk),
-    .csb0   (~write_access),
+    .clk0   (write_clk),
+    .csb0   (~port_write),
     .web0   (1'b0),
     .wmask0 (4'b1111),
-    .addr0  (wr_addr),
-    .din0   (wr_data),
+    .addr0  (port_wr_addr),
+    .din0   (port_wr_data),
     .dout0  (),
-    .clk1   (rd_clk),
-    .csb1   (~read_access),
-    .addr1  (rd_addr),
+    .clk1   (read_clk),
+    .csb1   (~port_read),
+    .addr1  (port_rd_addr),
     .dout1  (macro_data)
   );
 
@@ -45,8 +71,8 @@ module mem_2p256x32 (
   reg        read_pending;
   reg [31:0] read_hold;
 
-  always @(posedge rd_clk) begin
-    read_pending <= read_access;
+  always @(posedge read_clk) begin
+    read_pending <= port_read;
     if (read_pending) begin
       read_hold <= macro_data;
     end

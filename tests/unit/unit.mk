@@ -27,7 +27,8 @@ include tools/unit_tools.mk
 # writes its vectors, its plusargs and kit models. The solver bench prints
 # no verdict of its own, so the model check of its event log follows, and
 # that check's closing line is the pass line.
-UNIT_RUNS := branch branch_resets covacc fft regs seq solver outq_seed1 outq_seed2 outq_seed3 outq_seed4
+UNIT_RUNS := branch branch_resets covacc fft regs seq solver outq_seed1 outq_seed2 outq_seed3 outq_seed4 \
+  mbist mbist_kit
 
 unit.branch.bench    := branch
 unit.branch.top      := tb_branch
@@ -64,7 +65,7 @@ unit.regs.top      := tb_fde_regs
 unit.regs.seed     := 1
 unit.regs.vectors  :=
 unit.regs.plusargs :=
-unit.regs.models   :=
+unit.regs.models   := $(UNIT_CELLS)
 
 unit.seq.bench    := seq
 unit.seq.top      := tb_fde_seq
@@ -84,6 +85,24 @@ unit.solver.check    := python3 tests/unit/solver/check_events.py --lanes 1 --ve
   --log $(UNIT_DIR)/solver/events.log --blocks 8
 unit.solver.pass     := ^[1-9][0-9]* passed, 0 failed$$
 unit.solver.pass_log := check.log
+
+# The memory test on fault models that stand in for the kit's memories,
+# then on the kit's own models, which plant no fault
+UNIT_MBIST_MODELS := tests/unit/mbist/faulty_2p256x32.sv tests/unit/mbist/faulty_1p256x64.sv
+
+unit.mbist.bench    := mbist
+unit.mbist.top      := tb_fde_mbist
+unit.mbist.seed     := 1
+unit.mbist.vectors  :=
+unit.mbist.plusargs :=
+unit.mbist.models   := $(UNIT_MBIST_MODELS) $(UNIT_CELLS)
+
+unit.mbist_kit.bench    := mbist
+unit.mbist_kit.top      := tb_fde_mbist
+unit.mbist_kit.seed     := 1
+unit.mbist_kit.vectors  :=
+unit.mbist_kit.plusargs := +kit
+unit.mbist_kit.models   := $(UNIT_CELLS) $(UNIT_SRAMS)
 
 # The product path, 64 blocks of 256 bins for each seed
 UNIT_OUTQ_BLOCKS := 64
@@ -246,3 +265,49 @@ test-unit-cases-fault:
 	  done < $(UNIT_CASE_FAULT_DIR)/$(bench).list; )
 	@echo "PASS test-unit-cases-fault: every faulty copy failed the case that it breaks" \
 	  | tee -a $(UNIT_CASE_FAULT_DIR)/report.txt
+
+# ---------------------------------------------------------------------------
+# Memory test on faulty copies of the controller and compare
+# ---------------------------------------------------------------------------
+
+# gen_fault.py writes copies of fde_mbist and fde_mbist_port, each naming
+# the cases that it breaks. The target passes only when the bench fails on
+# every copy with an error of each case named.
+UNIT_MBIST_FAULT_DIR := $(UNIT_DIR)/mbist_fault
+
+# Run in the recipe's loop, where files holds the bench's sources with the
+# copy in place of its original
+UNIT_MBIST_FAULT_RUN = timeout $(UNIT_TIMEOUT) \
+  $(call unit_sim,tb_fde_mbist,1,$$files $(UNIT_MBIST_MODELS) $(UNIT_CELLS),)
+
+.PHONY: test-unit-mbist-fault
+
+test-unit-mbist-fault:
+	@rm -rf $(UNIT_MBIST_FAULT_DIR)
+	@mkdir -p $(UNIT_MBIST_FAULT_DIR)
+	@python3 tests/unit/mbist/gen_fault.py --list > $(UNIT_MBIST_FAULT_DIR)/faults.list || exit 1; \
+	while read fault source cases; do \
+	  dir=$(UNIT_MBIST_FAULT_DIR)/$$fault; \
+	  copy=$$dir/$$(basename $$source); \
+	  python3 tests/unit/mbist/gen_fault.py $$fault $$copy || exit 1; \
+	  files="$$(sed -e '/^\/\//d' -e '/^[[:space:]]*$$/d' tests/unit/mbist/files.f | grep -vx $$source) $$copy"; \
+	  $(UNIT_MBIST_FAULT_RUN) > $$dir/sim.log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "FAIL test-unit-mbist-fault: the mbist bench passed the $$fault copy" \
+	      | tee -a $(UNIT_MBIST_FAULT_DIR)/report.txt; \
+	    exit 1; \
+	  fi; \
+	  for case in $$cases; do \
+	    line=$$(grep -m 1 -E "ERROR.*CASE $$case[: ]" $$dir/sim.log); \
+	    if [ -z "$$line" ]; then \
+	      echo "FAIL test-unit-mbist-fault: the $$fault copy failed without an error of case $$case, see $$dir/sim.log" \
+	        | tee -a $(UNIT_MBIST_FAULT_DIR)/report.txt; \
+	      exit 1; \
+	    fi; \
+	    echo "mbist $$fault copy, exit $$status: $$(echo "$$line" | sed -e 's/^.*CASE /CASE /')" \
+	      | tee -a $(UNIT_MBIST_FAULT_DIR)/report.txt; \
+	  done; \
+	done < $(UNIT_MBIST_FAULT_DIR)/faults.list
+	@echo "PASS test-unit-mbist-fault: every faulty copy failed the cases that it breaks" \
+	  | tee -a $(UNIT_MBIST_FAULT_DIR)/report.txt

@@ -10,3 +10,5 @@ rtl/ihp/sync_2ff.v
 rtl/ihp/clock_gate.v
 rtl/ihp/mem_1p256x64.v
 rtl/ihp/mem_2p256x32.v
+rtl/fde_mbist.v
+rtl/fde_mbist_port.v

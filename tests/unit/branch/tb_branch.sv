@@ -138,7 +138,11 @@ module tb_branch;
     .radio_idle   (radio_idle),
     .init_done    (init_done),
     .blk_exp      (blk_exp),
-    .sat_pulse    (sat_pulse)
+    .sat_pulse    (sat_pulse),
+    .mbist_start  (1'b0),
+    .mbist_check  (1'b0),
+    .mbist_busy   (),
+    .mbist_fail   ()
   );
 
   // ===========================================================================

@@ -58,7 +58,14 @@ module tb_fde_fft;
     .bin_wr_addr (bin_wr_addr),
     .bin_wr_data (bin_wr_data),
     .blk_exp     (blk_exp),
-    .sat_pulse   (sat_pulse)
+    .sat_pulse   (sat_pulse),
+    .bist_clk    (1'b0),
+    .bist_en     (1'b0),
+    .bist_write  (1'b0),
+    .bist_read   (1'b0),
+    .bist_addr   (8'd0),
+    .bist_data   (32'd0),
+    .work_data   ()
   );
 
   // ===========================================================================

@@ -99,6 +99,11 @@ FAULTS = {
         'core_reset_after_access',
         'Register port, acknowledge kept through a core reset, written by gen_fault.py',
         [("  assign ack_rst_n = rst_reg_n & rst_core_n;\n", "  assign ack_rst_n = rst_reg_n;\n")]),
+    'refused_clear_wins': (
+        'refused_flag',
+        'Register bank, a clear of STATUS[3] beats a refused start, written by gen_fault.py',
+        [("      refused_q <= mbist_refused || (refused_q && !refused_clear_q);\n",
+          "      refused_q <= (mbist_refused || refused_q) && !refused_clear_q;\n")]),
     'write_data_reset': (
         'register_reset_in_write',
         'Register port, held write data cleared by a register reset, written by gen_fault.py',

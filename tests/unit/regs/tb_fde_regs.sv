@@ -75,6 +75,13 @@ module tb_fde_regs;
   reg  [15:0] skip_count;
   reg  [15:0] block_exp;
   reg  [3:0]  sat_pulse;
+  wire        mbist_start;
+  wire        mbist_check;
+  reg         mbist_refused;
+  reg         mbist_running;
+  reg         mbist_done;
+  reg         mbist_check_last;
+  reg  [17:0] mbist_fail;
 
   fde_regs dut (
     .clk_reg      (clk_reg),
@@ -102,8 +109,15 @@ module tb_fde_regs;
     .init_done    (init_done),
     .block_count  (block_count),
     .skip_count   (skip_count),
-    .block_exp    (block_exp),
-    .sat_pulse    (sat_pulse)
+    .block_exp        (block_exp),
+    .sat_pulse        (sat_pulse),
+    .mbist_start      (mbist_start),
+    .mbist_check      (mbist_check),
+    .mbist_refused    (mbist_refused),
+    .mbist_running    (mbist_running),
+    .mbist_done       (mbist_done),
+    .mbist_check_last (mbist_check_last),
+    .mbist_fail       (mbist_fail)
   );
 
   // ===========================================================================
@@ -116,6 +130,7 @@ module tb_fde_regs;
   reg [15:0] model_dload;
   reg [15:0] model_pfloor;
   reg [31:0] model_sat;
+  reg        model_refused;
 
   integer errors;
   integer transfer;
@@ -128,6 +143,7 @@ module tb_fde_regs;
       model_config = 16'hC434;
       model_dload  = 16'd64;
       model_pfloor = 16'd16;
+      model_refused = 1'b0;
     end
   endtask
 
@@ -135,17 +151,19 @@ module tb_fde_regs;
     input [7:0] addr;
     begin
       case (addr)
-        8'h00:   expected_read = 32'h0FDE0100;
+        8'h00:   expected_read = 32'h0FDE0130;
         8'h01:   expected_read = {31'd0, model_ctrl};
         8'h02:   expected_read = {15'd0, armed, model_arm};
         8'h03:   expected_read = {16'd0, model_config};
         8'h04:   expected_read = {16'd0, model_dload};
         8'h05:   expected_read = {16'd0, model_pfloor};
-        8'h06:   expected_read = {21'd0, init_done, running, armed, 5'd0, status_flags};
+        8'h06:   expected_read = {21'd0, init_done, running, armed, 4'd0, model_refused, status_flags};
         8'h07:   expected_read = {16'd0, block_count};
         8'h08:   expected_read = {16'd0, skip_count};
         8'h09:   expected_read = {16'd0, block_exp};
         8'h0A:   expected_read = model_sat;
+        8'h0B:   expected_read = {29'd0, mbist_check_last, mbist_done, mbist_running};
+        8'h0C:   expected_read = {14'd0, mbist_fail};
         default: expected_read = 32'd0;
       endcase
     end
@@ -186,6 +204,9 @@ module tb_fde_regs;
   integer arm_pulses;
   integer status_pulses;
   integer skip_pulses;
+  integer mbist_pulses;
+  reg     mbist_check_seen;
+  reg     mbist_start_last;
   reg     arm_pulse_last;
   reg     skip_clear_last;
   reg [2:0] status_clear_last;
@@ -233,11 +254,18 @@ module tb_fde_regs;
       if (skip_clear) begin
         skip_pulses = skip_pulses + 1;
       end
+      if (mbist_start) begin
+        mbist_pulses     = mbist_pulses + 1;
+        mbist_check_seen = mbist_check;
+      end
+      check(!mbist_check || mbist_start, "memory test check request without a start");
+      check(!(mbist_start && mbist_start_last), "memory test start longer than one cycle");
       check(!(arm_pulse && arm_pulse_last), "arm pulse longer than one cycle");
       check(!(skip_clear && skip_clear_last), "skip clear longer than one cycle");
       check((status_clear & status_clear_last) == 3'd0, "status clear longer than one cycle");
     end
     arm_pulse_last    <= arm_pulse;
+    mbist_start_last  <= mbist_start;
     skip_clear_last   <= skip_clear;
     status_clear_last <= status_clear;
   end
@@ -257,7 +285,8 @@ module tb_fde_regs;
       check((^{reg_ack, reg_rdata}) !== 1'bx, "unknown register port output");
     end
     if (raw_rst_core_n && rst_core_n && transfer > 0) begin
-      check((^{ctrl_enable, arm_pulse, arm_start, config_word, dload, pfloor, status_clear, skip_clear}) !== 1'bx,
+      check((^{ctrl_enable, arm_pulse, arm_start, config_word, dload, pfloor, status_clear, skip_clear,
+               mbist_start, mbist_check}) !== 1'bx,
             "unknown control output");
     end
   end
@@ -441,7 +470,7 @@ module tb_fde_regs;
     if (rst_core_n && core_cycle == access_cycle + 1) begin
       outputs_after_access = {ctrl_enable, arm_start, config_word, dload, pfloor};
     end
-    if (rst_core_n && (arm_pulse || status_clear != 3'd0 || skip_clear)) begin
+    if (rst_core_n && (arm_pulse || status_clear != 3'd0 || skip_clear || mbist_start)) begin
       pulse_cycle = core_cycle;
     end
   end
@@ -516,21 +545,23 @@ module tb_fde_regs;
       for (step_index = 0; step_index < 256; step_index = step_index + 1) begin
         case_addr = step_index;
         if (case_addr == 8'h00 || case_addr == 8'h06 || case_addr == 8'h07 || case_addr == 8'h09 ||
-            case_addr > 8'h0A) begin
+            case_addr > 8'h0B) begin
           old_value     = expected_read(case_addr);
           arm_pulses    = 0;
           status_pulses = 0;
           skip_pulses   = 0;
-          do_transfer(1'b1, case_addr, (case_addr == 8'h06) ? 32'hFFFFFFF8 : 32'hFFFFFFFF, 1'b0);
+          mbist_pulses  = 0;
+          do_transfer(1'b1, case_addr, (case_addr == 8'h06) ? 32'hFFFFFFF0 : 32'hFFFFFFFF, 1'b0);
           case_check(read_data == old_value, "write_to_unused_or_read_only", "write did not return the old value");
-          case_check(arm_pulses == 0 && status_pulses == 0 && skip_pulses == 0, "write_to_unused_or_read_only",
-                     "write to a read-only or unused address gave a write pulse");
+          case_check(arm_pulses == 0 && status_pulses == 0 && skip_pulses == 0 && mbist_pulses == 0,
+                     "write_to_unused_or_read_only", "write to a read-only or unused address gave a write pulse");
+          case_check(!dut.refused_q, "write_to_unused_or_read_only", "refused flag set by a write");
           do_transfer(1'b0, case_addr, 32'd0, 1'b0);
           case_check(read_data == old_value, "write_to_unused_or_read_only",
                      "read-only or unused address changed by a write");
         end
       end
-      for (step_index = 1; step_index < 11; step_index = step_index + 1) begin
+      for (step_index = 1; step_index < 13; step_index = step_index + 1) begin
         do_transfer(1'b0, step_index[7:0], 32'd0, 1'b0);
         case_check(read_data == expected_read(step_index[7:0]), "write_to_unused_or_read_only",
                    "register changed by a write to another address");
@@ -584,6 +615,61 @@ module tb_fde_regs;
         if (case_addr == 8'h02 || case_addr == 8'h06 || case_addr == 8'h08) begin
           case_check(pulse_cycle == access_cycle + 1, "bank_outputs_after_access",
                      "write pulse not in the cycle after the access");
+        end
+      end
+
+      // A memory test start reaches the controller in the cycle after the
+      // access, with its compare check, and a write without bit 0 starts
+      // nothing
+      for (step_index = 0; step_index < 4; step_index = step_index + 1) begin
+        pulse_cycle      = -10;
+        mbist_pulses     = 0;
+        mbist_check_seen = 1'bx;
+        do_transfer(1'b1, 8'h0B, {30'd0, step_index[1:0]}, 1'b0);
+        case_check(mbist_pulses == (step_index[0] ? 1 : 0), "bank_outputs_after_access",
+                   "memory test start pulses differ from bit 0 of the write");
+        if (step_index[0]) begin
+          case_check(pulse_cycle == access_cycle + 1, "bank_outputs_after_access",
+                     "memory test start not in the cycle after the access");
+          case_check(mbist_check_seen === step_index[1], "bank_outputs_after_access",
+                     "memory test compare check differs from bit 1 of the write");
+        end
+      end
+
+      // The refused flag sets on a refused start, reads in STATUS[3], and a
+      // write of 1 to bit 3 clears it in the cycle after the access, where a
+      // new refusal wins
+      @(negedge clk_core);
+      mbist_refused = 1'b1;
+      @(negedge clk_core);
+      mbist_refused = 1'b0;
+      model_refused = 1'b1;
+      do_transfer(1'b0, 8'h06, 32'd0, 1'b0);
+      case_check(read_data == expected_read(8'h06), "refused_flag", "refused start not shown in STATUS[3]");
+      do_transfer(1'b1, 8'h06, 32'h00000007, 1'b0);
+      do_transfer(1'b0, 8'h06, 32'd0, 1'b0);
+      case_check(read_data == expected_read(8'h06), "refused_flag", "refused flag cleared by a write of 0 to bit 3");
+      for (offset = 0; offset <= 2; offset = offset + 1) begin
+        fork
+          do_transfer(1'b1, 8'h06, 32'h00000008, 1'b0);
+          begin
+            @(negedge clk_core);
+            while (!(rst_core_n && dut.access)) begin
+              @(negedge clk_core);
+            end
+            repeat (offset) @(negedge clk_core);
+            mbist_refused = 1'b1;
+            @(negedge clk_core);
+            mbist_refused = 1'b0;
+          end
+        join
+        model_refused = (offset >= 1);
+        do_transfer(1'b0, 8'h06, 32'd0, 1'b0);
+        case_check(read_data == expected_read(8'h06), "refused_flag",
+                   "refusal next to a clearing write gave the wrong flag");
+        if (model_refused) begin
+          do_transfer(1'b1, 8'h06, 32'h00000008, 1'b0);
+          model_refused = 1'b0;
         end
       end
 
@@ -801,6 +887,13 @@ module tb_fde_regs;
     arm_pulses      = 0;
     status_pulses   = 0;
     skip_pulses     = 0;
+    mbist_pulses    = 0;
+    mbist_start_last = 1'b0;
+    mbist_refused   = 1'b0;
+    mbist_running   = 1'b0;
+    mbist_done      = 1'b0;
+    mbist_check_last = 1'b0;
+    mbist_fail      = 18'd0;
     arm_pulse_last  = 1'b0;
     skip_clear_last = 1'b0;
     status_clear_last = 3'd0;
@@ -842,7 +935,7 @@ module tb_fde_regs;
     end
 
     // Reset values
-    for (index = 0; index < 12; index = index + 1) begin
+    for (index = 0; index < 13; index = index + 1) begin
       transfer = transfer + 1;
       do_transfer(1'b0, index[7:0], 32'd0, 1'b1);
       check(read_data == expected_read(index[7:0]), "reset value differs");
@@ -861,6 +954,10 @@ module tb_fde_regs;
       block_count  = $urandom;
       skip_count   = $urandom;
       block_exp    = $urandom;
+      mbist_running    = $urandom;
+      mbist_done       = $urandom;
+      mbist_check_last = $urandom;
+      mbist_fail       = $urandom;
       repeat ($urandom % 6) begin
         @(negedge clk_core);
         sat_pulse = (($urandom % 4) == 0) ? 4'hF : $urandom;
@@ -889,6 +986,7 @@ module tb_fde_regs;
       arm_pulses    = 0;
       status_pulses = 0;
       skip_pulses   = 0;
+      mbist_pulses  = 0;
 
       // An interrupted transfer is half the time read back in the first
       // register clock cycle after the reset ends
@@ -919,6 +1017,8 @@ module tb_fde_regs;
           check(status_pulses == ((op_addr == 8'h06 && op_data[2:0] != 3'd0) ? 1 : 0), "status clear count");
           check(op_addr != 8'h06 || op_data[2:0] == 3'd0 || status_clear_seen == op_data[2:0], "status clear value");
           check(skip_pulses == ((op_addr == 8'h08) ? 1 : 0), "skip clear count");
+          check(mbist_pulses == ((op_addr == 8'h0B && op_data[0]) ? 1 : 0), "memory test start count");
+          check(op_addr != 8'h0B || !op_data[0] || mbist_check_seen == op_data[1], "memory test check value");
         end else begin
           reads_checked = reads_checked + 1;
           check(read_data == before_value, "read data differs");

@@ -226,7 +226,9 @@ module tb_fde_seq;
     .zero_en           (zero_en),
     .zero_addr         (zero_addr),
     .solver_wr_en      (1'b0),
-    .cov_en            (1'b0)
+    .cov_en            (1'b0),
+    .test_hold         (1'b0),
+    .test_zero         (1'b0)
   );
 
   fde_pilq u_pilq (
