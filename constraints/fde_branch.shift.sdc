@@ -53,9 +53,9 @@ set radio_outside [at_mean_arrival clk_radio]
 # functional mode: 60% on the core buses, half on the samples, 30% on the
 # scan data.
 set core_inputs  [get_ports {cfg_out_exp* cfg_mu* cfg_w_exp* adv_in blk_start blk_zero_old blk_half
-                             est_req est_bin* pil_word* wgt_word*}]
+                             est_req est_bin* pil_word* wgt_word* mbist_start mbist_check}]
 set core_outputs [get_ports {res_word* prod_word* prod_valid est_word* blk_count* radio_idle
-                             init_done blk_exp* sat_pulse}]
+                             init_done blk_exp* sat_pulse mbist_busy mbist_fail*}]
 set radio_inputs [get_ports {smp_valid smp_data* cap_en}]
 
 set_input_delay  {*}$core_outside  -max [expr {0.6 * $shift_period}] $core_inputs

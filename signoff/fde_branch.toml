@@ -33,6 +33,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["u_mbist.select_latch"]
+reason = "the memory test's select reaches the macros through a latch open while clk_core is low, so it changes only with the BIST clock stopped"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 
@@ -56,6 +65,11 @@ reason = "test controls, constant in each mode"
 scheme = "synchroniser"
 from   = ["u_osb.radio_count_gray"]
 reason = "Gray-coded block count from clk_radio, one bit changes per block"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.active_q"]
+reason = "memory test window from clk_core, which stops the radio side's writes into the overlap-save buffer; the select changes 32 core cycles after it"
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -121,6 +135,11 @@ output_pct = [0, 60]
 
 [[timing.port]]
 name       = "sat_pulse"
+output_pct = [0, 60]
+
+[[timing.port]]
+name       = "mbist_*"
+input_pct  = [0, 60]
 output_pct = [0, 60]
 
 [[timing.port]]

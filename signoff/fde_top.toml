@@ -56,6 +56,11 @@ names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
           "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "every register field lies in bits 15:0; the interface ignores the write data above bit 15"
 
+[[allow]]
+what   = "latch"
+names  = ["u_mbist.select_latch"]
+reason = "the memory test's select reaches the macros through a latch open while clk_core is low, so it changes only with the BIST clock stopped"
+
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
