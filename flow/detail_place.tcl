@@ -7,6 +7,11 @@ read_db $layout_dir/stitched.odb
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/layers.tcl
 
+# Revision ties beside the register block, then spare cells after
+# stitching, so that the chains leave them out
+source $::env(FLOW_DIR)/revision_ties.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl
+
 # Slew, load and fanout, scan_en and the chains included
 estimate_parasitics -placement
 repair_design

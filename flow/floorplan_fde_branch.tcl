@@ -14,6 +14,7 @@ proc master_area {name} {
 set block [ord::get_db_block]
 
 # Cells and macros as synthesized
+set cell_count 0
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,6 +22,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
+    incr cell_count
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -32,8 +34,9 @@ foreach {flop scan_flop} $scan_masters {
   set scan_area [expr {$scan_area + $count * ([master_area $scan_flop] - [master_area $flop])}]
 }
 
-# Two delay cells on every memory input that a register drives, for the
-# memories' hold requirement of about 1 ns at the slow corner
+# One delay cell on every memory input that a register drives, for the
+# memories' hold requirement of about 1 ns at the slow corner. Release
+# 1.2's routed branch held 243 delay cells for its 243 memory inputs.
 set memory_inputs 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -55,19 +58,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set hold_area [expr {2 * $memory_inputs * [master_area sg13g2_dlygate4sd3_1]}]
+set hold_area [expr {$memory_inputs * [master_area sg13g2_dlygate4sd3_1]}]
+
+# Spare clusters that the placement stage adds
+source $::env(FLOW_DIR)/spares.tcl
+set spare_area [spare_area $cell_count]
 
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
 
 # The branch is 1.5 times as wide as tall at 52% starting utilization,
-# counting cells, scan, hold cells and macros over the core
+# counting cells, scan, hold cells, spares and macros over the core
 set utilization 0.52
 set aspect      1.5
 set margin_x    7.68
 set margin_y    7.56
-set placed_area [expr {$cell_area + $scan_area + $hold_area + $macro_area}]
+set placed_area [expr {$cell_area + $scan_area + $hold_area + $spare_area + $macro_area}]
 set core_target [expr {$placed_area / $utilization}]
 
 # Die of the given aspect whose core, inside the margins, holds that area
@@ -86,8 +93,8 @@ initialize_floorplan -site CoreSite \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $::env(FLOW_DIR)/tracks.tcl
 
-puts [format "floorplan: cells %.0f um2, scan %.0f um2, hold %.0f um2 (%d memory inputs), macros %.0f um2" \
-  $cell_area $scan_area $hold_area $memory_inputs $macro_area]
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, hold %.0f um2 (%d memory inputs), spares %.0f um2, macros %.0f um2" \
+  $cell_area $scan_area $hold_area $memory_inputs $spare_area $macro_area]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
   $die_width $die_height $core_width $core_height [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 
@@ -197,7 +204,8 @@ set north_groups {
   {scan_out[5] scan_in[5] clk_radio rst_radio_n cap_en smp_valid smp_data*}
   {est_req est_bin* est_word*}
   {rst_core_n scan_mode scan_en scan_in* scan_out* cfg_out_exp* cfg_mu* cfg_w_exp* adv_in blk_start
-   blk_zero_old blk_half blk_count* blk_exp* radio_idle init_done sat_pulse}
+   blk_zero_old blk_half blk_count* blk_exp* radio_idle init_done sat_pulse
+   mbist_start mbist_check mbist_busy mbist_fail*}
   {res_word* pil_word* wgt_word*}
 }
 set south_groups {

@@ -19,6 +19,7 @@ set memory_channel 40.0
 # ---------------------------------------------------------------------------
 
 # Cells, scan flops and memories of the top's own logic
+set cell_count 0
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,6 +30,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [master_area [$master getName]]}]
   } else {
+    incr cell_count
     set cell_area [expr {$cell_area + [master_area [$master getName]]}]
   }
 }
@@ -38,7 +40,8 @@ foreach {flop scan_flop} $scan_masters {
   set scan_area [expr {$scan_area + $count * ([master_area $scan_flop] - [master_area $flop])}]
 }
 
-# Two delay cells on every memory input that logic drives
+# Two delay cells on every memory input that logic drives. Release 1.2's
+# routed top held 1,046 delay cells for its 450 memory inputs.
 set memory_inputs 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $memory_masters} {
@@ -62,6 +65,10 @@ foreach inst [$block getInsts] {
 }
 set hold_area [expr {2 * $memory_inputs * [master_area sg13g2_dlygate4sd3_1]}]
 
+# Spare clusters that the placement stage adds
+source $::env(FLOW_DIR)/spares.tcl
+set spare_area [spare_area $cell_count]
+
 # ---------------------------------------------------------------------------
 # Die
 # ---------------------------------------------------------------------------
@@ -78,9 +85,9 @@ set margin_x      7.68
 set margin_y      7.56
 set core_height   [expr {2.0 * $branch_height + $channel}]
 
-# The strip takes the top's logic and memories at 52% utilization
+# The strip takes the top's logic, spares and memories at 52% utilization
 set utilization 0.52
-set placed_area [expr {$cell_area + $scan_area + $hold_area + $macro_area}]
+set placed_area [expr {$cell_area + $scan_area + $hold_area + $spare_area + $macro_area}]
 set strip_width [expr {ceil($placed_area / $utilization / $core_height / $site_width) * $site_width}]
 set core_width  [expr {2.0 * $branch_width + $strip_width}]
 set die_width   [expr {$core_width + 2.0 * $margin_x}]
@@ -95,8 +102,8 @@ initialize_floorplan -site CoreSite \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] $core_top]
 source $::env(FLOW_DIR)/tracks.tcl
 
-puts [format "floorplan: cells %.0f um2, scan %.0f um2, hold %.0f um2 (%d memory inputs), memories %.0f um2" \
-  $cell_area $scan_area $hold_area $memory_inputs $macro_area]
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, hold %.0f um2 (%d memory inputs), spares %.0f um2, memories %.0f um2" \
+  $cell_area $scan_area $hold_area $memory_inputs $spare_area $macro_area]
 puts [format "floorplan: die %.2f x %.2f um, strip %.2f um wide at %.1f%%" \
   $die_width $die_height $strip_width [expr {100.0 * $placed_area / ($strip_width * $core_height)}]]
 

@@ -26,12 +26,13 @@ BRANCH_LIBS         := $(foreach corner,$(BRANCH_CORNERS),$(BRANCH_ROUTED_VIEWS)
 
 # Scripts of each stage, the one run first; LEVEL becomes the level's name
 layout_common            := flow/kit.tcl flow/constraints.tcl
-layout_scripts.floorplan := flow/floorplan.tcl flow/floorplan_LEVEL.tcl flow/tracks.tcl flow/clock_gates.tcl
+layout_scripts.floorplan := flow/floorplan.tcl flow/floorplan_LEVEL.tcl flow/tracks.tcl flow/clock_gates.tcl flow/spares.tcl
 layout_scripts.pdn       := flow/pdn.tcl flow/pdn_LEVEL.tcl flow/supply_check.tcl
 layout_scripts.scan_swap := flow/scan_swap.tcl flow/scan_chains.tcl flow/supply_check.tcl
 layout_scripts.gpl       := flow/global_place.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.stitched  := flow/scan_stitch.tcl flow/scan_chains.tcl flow/supply_check.tcl
-layout_scripts.dpl       := flow/detail_place.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
+layout_scripts.dpl       := flow/detail_place.tcl flow/revision_ties.tcl flow/spare_cells.tcl flow/spares.tcl flow/layers.tcl flow/supply_check.tcl \
+  flow/stage_metrics.tcl
 layout_scripts.cts       := flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_drivers.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.grt       := flow/global_route.tcl flow/clock_drivers.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.route     := flow/detail_route.tcl flow/layers.tcl flow/supply_check.tcl
