@@ -32,6 +32,7 @@ include tests/gatelevel/gatelevel.mk
 -include checks/sim/sim.mk
 -include checks/power/power.mk
 -include checks/antenna/antenna.mk
+-include checks/spares/spares.mk
 
 # Synthesis of both levels, IHP and the sky130 reference
 synth: $(SYNTH_IHP)
@@ -47,7 +48,8 @@ equivalence: $(EQUIVALENCE_DONE)
 # Targets of the specification that the sign-off command does not measure,
 # each judged by a script of the project on the routed levels
 OWN_CHECKS := check-flat-timing check-clock-tree check-clock-slew check-utilization check-gated-share \
-  check-scan-shift check-four-state check-idle-power check-streams check-handoff-sdc check-antenna-strict
+  check-scan-shift check-four-state check-idle-power check-streams check-handoff-sdc check-antenna-strict \
+  check-spares
 
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record

@@ -15,6 +15,7 @@ BRANCH_INSTANCES = ['u_branch0', 'u_branch1', 'u_branch2', 'u_branch3']
 BRANCH_CHAINS = 6
 TOP_CHAINS = 38
 CHAIN_LIMIT = 600
+SELECT_LATCH = 'u_mbist.select_latch'
 
 
 class TraceError(Exception):
@@ -284,12 +285,18 @@ class Die:
         return self.cells[cell]['kind']
 
     def flops(self, module):
-        """Every register of a module, with its kind."""
+        """Every register of a module, with its kind. Spare flops stay off
+        the chains with their clock tied low, which check-spares checks. The
+        memory test's select latch of each level is open while the clock is
+        low and holds no state of its own, so it is no scan element."""
         found = {}
         for instance, (cell, pins) in self.modules[module].instances.items():
             kind = self.kind_of(module, instance)
-            if kind in ('scan_flop', 'flop', 'latch'):
-                found[instance] = kind
+            if kind not in ('scan_flop', 'flop', 'latch') or instance.startswith('spare_'):
+                continue
+            if kind == 'latch' and instance.startswith(SELECT_LATCH):
+                continue
+            found[instance] = kind
         return found
 
     # Path of a net back to its source, through buffers and across the boundary

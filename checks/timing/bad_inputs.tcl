@@ -42,58 +42,68 @@ if {$fault eq "no_slew_limit"} {
 }
 
 # ---------------------------------------------------------------------------
-# Delay cells on one flop's clock
+# Delay cells before a clock pin
 # ---------------------------------------------------------------------------
 
-# The first scan flop of the FFT gets four delay cells between its clock
-# net and its clock pin. In the parasitics the first cell takes the flop's
-# place on the clock net, and each new wire gets a short net of its own,
-# so that every loaded driver stays annotated.
-if {$fault eq "delayed_flop"} {
+# The first cell of a master whose name starts with a prefix gets delay
+# cells between its clock net and the clock pin, in a copy of the branch
+# netlist and of its parasitics. In the parasitics the first delay cell
+# takes the pin's place on the clock net, and each new wire gets a short
+# net of its own, so that every loaded driver stays annotated.
+proc delay_clock_pin {master prefix pin stages} {
   set text [read_text $::env(BRANCH_NETLIST)]
-  set flop_start [string first "sg13g2_sdfrbpq_1 \\u_fft." $text]
-  if {$flop_start < 0} {
-    error "bad inputs: no FFT flop in $::env(BRANCH_NETLIST)"
+  set cell_start [string first "$master \\$prefix" $text]
+  if {$cell_start < 0} {
+    error "bad inputs: no $master named $prefix* in $::env(BRANCH_NETLIST)"
   }
-  set flop_end [string first ");" $text $flop_start]
-  set flop [string range $text $flop_start $flop_end]
-  if {![regexp {^sg13g2_sdfrbpq_1 \\(\S+)} $flop -> flop_name] || ![regexp {\.CLK\(([^)]+)\)} $flop -> clock_net]} {
-    error "bad inputs: no name or clock pin on the FFT flop"
+  set cell_end [string first ");" $text $cell_start]
+  set cell [string range $text $cell_start $cell_end]
+  if {![regexp "^$master \\\\(\\S+)" $cell -> cell_name] || ![regexp "\\.$pin\\((\[^)\]+)\\)" $cell -> clock_net]} {
+    error "bad inputs: no name or $pin pin on the $master cell"
   }
   set clock_net [string trim $clock_net]
-  set stages 4
-  regsub {\.CLK\([^)]+\)} $flop ".CLK(delayed_clock_$stages)" flop
-  set text [string replace $text $flop_start $flop_end $flop]
+  regsub "\\.$pin\\(\[^)\]+\\)" $cell ".$pin\(delayed_clock_$stages)" cell
+  set text [string replace $text $cell_start $cell_end $cell]
 
   # Names in the parasitics escape every character but letters, digits
   # and underscores
   set parasitics [read_text $::env(BRANCH_SPEF)]
-  set escaped [regsub -all {[^A-Za-z0-9_]} $flop_name {\\&}]
+  set escaped [regsub -all {[^A-Za-z0-9_]} $cell_name {\\&}]
   set at [string first " $escaped\n" $parasitics]
   if {$at < 0 || ![regexp {^\*(\d+)$} [string range $parasitics [expr {[string last \n $parasitics $at] + 1}] [expr {$at - 1}]] -> index]} {
-    error "bad inputs: $flop_name not in the parasitics' name map"
+    error "bad inputs: $cell_name not in the parasitics' name map"
   }
-  set flop_pin "*$index:CLK"
-  set parasitics [string map [list "$flop_pin I *D sg13g2_sdfrbpq_1" "delayed_clock_cell_1:A I *D sg13g2_dlygate4sd3_1" \
-                                   $flop_pin delayed_clock_cell_1:A] $parasitics]
+  set cell_pin "*$index:$pin"
+  set parasitics [string map [list "$cell_pin I *D $master" "delayed_clock_cell_1:A I *D sg13g2_dlygate4sd3_1" \
+                                   $cell_pin delayed_clock_cell_1:A] $parasitics]
 
   set cells ""
   set nets ""
   set previous $clock_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set driver "delayed_clock_cell_$stage:X"
-    set load [expr {$stage < $stages ? "delayed_clock_cell_[expr {$stage + 1}]:A" : $flop_pin}]
+    set load [expr {$stage < $stages ? "delayed_clock_cell_[expr {$stage + 1}]:A" : $cell_pin}]
     append cells " wire delayed_clock_$stage ;\n"
     append cells " sg13g2_dlygate4sd3_1 delayed_clock_cell_$stage (.A($previous ), .X(delayed_clock_$stage ));\n"
     append nets "\n*D_NET delayed_clock_$stage 0.002\n*CONN\n*I $driver O\n*I $load I\n"
     append nets "*CAP\n1 $load 0.002\n*RES\n1 $driver $load 10.0\n*END\n"
     set previous "delayed_clock_$stage"
   }
-  set module_end [string first "endmodule" $text $flop_start]
+  set module_end [string first "endmodule" $text $cell_start]
   set text "[string range $text 0 [expr {$module_end - 1}]]$cells[string range $text $module_end end]"
-  write_text $output.v $text
-  write_text $output.spef "[string trimright $parasitics]\n$nets"
-  puts "bad inputs: $flop_name clocked through $stages delay cells from $clock_net"
+  write_text $::output.v $text
+  write_text $::output.spef "[string trimright $parasitics]\n$nets"
+  puts "bad inputs: $cell_name/$pin clocked through $stages delay cells from $clock_net"
+}
+
+# The first scan flop of the FFT, late against the rest of the tree
+if {$fault eq "delayed_flop"} {
+  delay_clock_pin sg13g2_sdfrbpq_1 u_fft. CLK 4
+}
+
+# The bin memory's BIST clock, which launches its test reads
+if {$fault eq "delayed_test_clock"} {
+  delay_clock_pin RM_IHPSG13_1P_256x64_c2_bm_bist u_bin_mem. A_BIST_CLK 4
 }
 
 # ---------------------------------------------------------------------------
@@ -249,6 +259,6 @@ if {$fault eq "smaller_core"} {
   write_db $output
 }
 
-if {$fault ni {tight_period no_slew_limit delayed_flop weak_clock_driver bypassed_gate smaller_core}} {
+if {$fault ni {tight_period no_slew_limit delayed_flop delayed_test_clock weak_clock_driver bypassed_gate smaller_core}} {
   error "bad inputs: no fault $fault"
 }

@@ -58,6 +58,12 @@ foreach clock [all_clocks] {
 # Clock-network inputs
 # ---------------------------------------------------------------------------
 
+# Cells whose Liberty holds a latch, as the timer reads them
+set latch_cells [dict create]
+foreach cell [all_registers -level_sensitive -cells] {
+  dict set latch_cells [get_name [get_lib_cells -of_objects $cell]] 1
+}
+
 # Kind of a pin's cell, from Liberty
 proc cell_kind {lib_cell} {
   if {[get_property $lib_cell is_memory] || [get_property $lib_cell is_macro]} {
@@ -65,6 +71,9 @@ proc cell_kind {lib_cell} {
   }
   if {[get_property $lib_cell is_clock_gate]} {
     return gate
+  }
+  if {[dict exists $::latch_cells [get_name $lib_cell]]} {
+    return latch
   }
   if {[get_property $lib_cell is_buffer]} {
     return buffer
@@ -119,6 +128,9 @@ foreach pin [get_pins -hierarchical *] {
     }
   }
   lappend pins [list [expr {max($rise, $fall)}] $limit $margin $name $level [dict get $kinds $cell_name]]
+  if {[dict get $kinds $cell_name] eq "latch"} {
+    puts $result [list latch $name $level]
+  }
 }
 if {[llength $pins] == 0} {
   error "clock slew: no pin carries a clock"

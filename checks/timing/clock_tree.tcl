@@ -28,20 +28,34 @@ proc pin_cell_is {pin property} {
 # Sinks of each clock
 # ---------------------------------------------------------------------------
 
-# Every register and memory clock pin that the clock reaches on a rising
-# edge. A clock gate passes the clock on and is no sink. A two-port memory
-# is a register of both its clocks, so each of its clock pins counts only
-# for the clock that reaches it.
+# Every flop and memory clock pin that the clock reaches on a rising edge.
+# A clock gate passes the clock on and is no sink. A two-port memory is a
+# register of both its clocks, so each of its clock pins counts only for
+# the clock that reaches it. Latches are listed apart and are no sinks.
 proc pin_clocks {pin} {
   return [lmap clock [get_property $pin clocks] { get_name $clock }]
 }
 
 foreach clock {clk_core clk_radio clk_reg} {
-  if {[llength [all_registers -fall_clock $clock -clock_pins]] > 0} {
-    error "clock tree: $clock has registers on its falling edge, which this check does not judge"
+  if {[llength [all_registers -fall_clock $clock -edge_triggered -clock_pins]] > 0} {
+    error "clock tree: $clock has flops on its falling edge, which this check does not judge"
   }
+
+  # Latches, by the clock edge that opens them
+  set latches [dict create]
+  foreach {edge phase} {rise high fall low} {
+    foreach pin [all_registers -${edge}_clock $clock -level_sensitive -clock_pins] {
+      set name [get_full_name $pin]
+      dict set latches $name [list $phase [pin_level $name]]
+    }
+  }
+  dict for {name entry} $latches {
+    lassign $entry phase level
+    puts $result [list latch $clock $level $phase $name]
+  }
+
   set sinks {}
-  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     if {![pin_cell_is $pin is_clock_gate] && $clock in [pin_clocks $pin]} {
       lappend sinks $pin
     }
@@ -66,11 +80,12 @@ foreach clock {clk_core clk_radio clk_reg} {
     puts $sinks_file [format "%s,%s,%s,%s,%.4f,%.4f" $clock $level $kind $name $early $late]
   }
 
-  # Sink counts of each level
+  # Sink counts of each level, and its latches
   foreach level [concat top $branch_instances] {
     set flops    [expr {[dict exists $counts "$level flop"] ? [dict get $counts "$level flop"] : 0}]
     set memories [expr {[dict exists $counts "$level memory"] ? [dict get $counts "$level memory"] : 0}]
-    puts $result [list level $clock $level $flops $memories]
+    set own_latches [llength [lsearch -all -index 1 [dict values $latches] $level]]
+    puts $result [list level $clock $level $flops $memories $own_latches]
   }
 
   # Insertion is the latest late arrival, and skew its spread over the

@@ -21,9 +21,15 @@ set result [open $::env(CHECK_RESULT) w]
 # Cell kinds from Liberty
 # ---------------------------------------------------------------------------
 
-# Kind of a master: gate, repeater, flop, memory, partition or other. A
-# block without Liberty is a hardened partition, whose flops its own
-# database counts.
+# Masters whose Liberty holds a latch, as the timer reads them
+set latch_masters [dict create]
+foreach cell [all_registers -level_sensitive -cells] {
+  dict set latch_masters [get_name [get_lib_cells -of_objects $cell]] 1
+}
+
+# Kind of a master: gate, repeater, flop, latch, memory, partition or
+# other. A block without Liberty is a hardened partition, whose flops its
+# own database counts. Latches are no core flops and are listed apart.
 proc master_kind {master} {
   if {[info exists ::kinds($master)]} {
     return $::kinds($master)
@@ -37,6 +43,8 @@ proc master_kind {master} {
     set kind repeater
   } elseif {[get_property $lib_cell is_memory] || [get_property $lib_cell is_macro]} {
     set kind memory
+  } elseif {[dict exists $::latch_masters [$master getName]]} {
+    set kind latch
   } elseif {[get_property $lib_cell is_sequential]} {
     set kind flop
   } else {
@@ -70,6 +78,7 @@ set flops 0
 set gated 0
 set behind [dict create]
 set partitions {}
+set latches {}
 set memories 0
 set strange {}
 while {[llength $pending] > 0} {
@@ -107,6 +116,14 @@ while {[llength $pending] > 0} {
           dict set behind $gate [list [lindex [dict get $behind $gate] 0] \
             [expr {[lindex [dict get $behind $gate] 1] + 1}]]
         }
+        continue
+      }
+      latch {
+        if {![clock_input $iterm]} {
+          lappend strange "[$inst getName]/[[$iterm getMTerm] getName]"
+          continue
+        }
+        lappend latches [list [$inst getName] [[$inst getMaster] getName] [expr {$gate eq "" ? "-" : $gate}]]
         continue
       }
       memory {
@@ -150,6 +167,9 @@ dict for {name entry} $behind {
 foreach partition $partitions {
   puts $result [list partition {*}$partition]
 }
+foreach latch $latches {
+  puts $result [list latch {*}$latch]
+}
 close $result
-puts [format "gated share: %s, %d of %d flops on %s behind %d gates" \
-  [$block getName] $gated $flops $clock [dict size $behind]]
+puts [format "gated share: %s, %d of %d flops on %s behind %d gates, %d latches apart" \
+  [$block getName] $gated $flops $clock [dict size $behind] [llength $latches]]

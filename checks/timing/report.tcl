@@ -63,6 +63,7 @@ proc percent {part whole} {
 proc flat_timing {report results} {
   set rows {}
   set paths {}
+  set compares {}
   set failures {}
   set worst [dict create setup {} hold {}]
   foreach file $results {
@@ -90,6 +91,22 @@ proc flat_timing {report results} {
       }
       if {[dict get $worst $check] eq "" || $slack < [lindex [dict get $worst $check] 0]} {
         dict set worst $check [list $slack "$corner $mode"]
+      }
+    }
+
+    # Worst memory test compare of each check, corrected to the BIST clock
+    lassign [numbers [result_line $lines memory_macros] 1] macros
+    foreach check {setup hold} {
+      set line [result_line $lines memory_$check]
+      if {[llength $line] != 7} {
+        error "unreadable memory test line '$line' in $file"
+      }
+      lassign [numbers $line 1 2 4 5] slack timed test_arrival functional_arrival
+      lappend compares [list $corner $mode $check $slack $timed $test_arrival $functional_arrival \
+        [lindex $line 3] [lindex $line 6] $macros]
+      if {$slack < 0.0} {
+        lappend failures [format "memory test compare %s %.3f ns at %s (%s %s)" $check $slack [lindex $line 3] \
+          $corner $mode]
       }
     }
   }
@@ -121,8 +138,24 @@ proc flat_timing {report results} {
     }
     puts $out ""
   }
+
+  puts $out "Memory test compare: worst slack from a macro's read data into its compare registers, timed"
+  puts $out "from the functional read clock and corrected by the BIST clock's arrival less the read clock's"
+  puts $out "(late for setup, early for hold). Arrivals in ns at the BIST clock pin and the read clock pin."
+  puts $out [format "  %-5s %-5s %-5s %8s %8s %8s %8s %6s  %s" Corner Mode Check Slack Timed BIST Read Macros Macro]
+  foreach compare $compares {
+    lassign $compare corner mode check slack timed test_arrival functional_arrival macro end macros
+    puts $out [format "  %-5s %-5s %-5s %8.3f %8.3f %8.3f %8.3f %6d  %s -> %s" $corner $mode $check $slack $timed \
+      $test_arrival $functional_arrival $macros $macro $end]
+  }
+  puts $out ""
+
   set summary [format "worst setup %.3f ns (%s), worst hold %.3f ns (%s)" \
     {*}[dict get $worst setup] {*}[dict get $worst hold]]
+  foreach check {setup hold} {
+    set own [lsort -real -index 3 [lsearch -all -inline -index 2 $compares $check]]
+    append summary [format ", memory test compare %s %.3f ns" $check [lindex $own 0 3]]
+  }
   if {[llength $failures] > 0} {
     set verdict "FAIL flat-timing: negative slack, [join $failures {; }]"
   } else {
@@ -142,9 +175,9 @@ proc flat_timing {report results} {
 proc clock_tree {report insertion_limit skew_limit results} {
   set failures {}
   set out [open $report w]
-  puts $out "Clock arrival at every register and memory clock pin of the die"
+  puts $out "Clock arrival at every flop and memory clock pin of the die"
   puts $out "Arrivals in ns from each clock's port, late with the SDC's 5% derate; nominal without it."
-  puts $out "Clock gates pass the clock on and are no sinks."
+  puts $out "Clock gates pass the clock on and are no sinks, and neither are latches, which are listed."
   puts $out ""
 
   set judged 0
@@ -154,16 +187,33 @@ proc clock_tree {report insertion_limit skew_limit results} {
     puts $out "== $corner corner, $mode mode"
 
     # Sink counts, once a session
-    puts $out [format "  %-10s %-10s %8s %9s %22s" Clock Level Flops Memories "Late arrival range"]
+    puts $out [format "  %-10s %-10s %8s %9s %22s %8s" Clock Level Flops Memories "Late arrival range" Latches]
     foreach line [lsearch -all -inline -index 0 $lines level] {
-      lassign $line - clock level flops memories
+      if {[llength $line] != 6} {
+        error "unreadable level line '$line' in $result"
+      }
+      lassign $line - clock level flops memories latches
       set spread [lsearch -all -inline -index 2 [lsearch -all -inline -index 1 \
         [lsearch -all -inline -index 0 $lines level_spread] $clock] $level]
       set range ""
       if {[llength $spread] == 1} {
         set range [format "%.3f to %.3f" {*}[numbers [lindex $spread 0] 3 4]]
       }
-      puts $out [format "  %-10s %-10s %8d %9d %22s" $clock $level $flops $memories $range]
+      puts $out [format "  %-10s %-10s %8d %9d %22s %8d" $clock $level $flops $memories $range $latches]
+    }
+
+    # Latches by clock, with the phase in which each is transparent
+    set latch_lines [lsearch -all -inline -index 0 $lines latch]
+    foreach line $latch_lines {
+      if {[llength $line] != 5 || [lindex $line 3] ni {high low}} {
+        error "unreadable latch line '$line' in $result"
+      }
+    }
+    set session_latches [llength $latch_lines]
+    puts $out "  $session_latches latches, no sinks"
+    foreach line $latch_lines {
+      lassign $line - clock level phase pin
+      puts $out [format "    %-9s %-10s open while %-4s  %s" $clock $level $phase $pin]
     }
     foreach clock {clk_core clk_radio clk_reg} {
       lassign [numbers [result_line [lsearch -all -inline -index 1 $lines $clock] earliest] 2] earliest
@@ -178,8 +228,8 @@ proc clock_tree {report insertion_limit skew_limit results} {
       puts $out "            earliest $earliest_pin"
       if {$clock eq "clk_core" && $corner eq "slow" && $mode eq "func"} {
         set judged 1
-        set core_figures [format "clk_core insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) at the slow corner" \
-          $latest $insertion_limit $skew $skew_limit]
+        set core_figures [format "clk_core insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) at the slow corner,\
+          %d latches left out" $latest $insertion_limit $skew $skew_limit $session_latches]
         if {$latest > $insertion_limit} {
           lappend failures [format "clk_core insertion %.3f ns over %.1f at %s" $latest $insertion_limit $latest_pin]
         }
@@ -212,7 +262,7 @@ proc clock_tree {report insertion_limit skew_limit results} {
 
 # Arguments: the result of each session
 proc clock_slew {report results} {
-  set kinds {buffer inverter gate logic register memory}
+  set kinds {buffer inverter gate logic register latch memory}
   set rows {}
   set failures {}
   set worst {}
@@ -288,7 +338,20 @@ proc clock_slew {report results} {
       lappend failures [format "%d pins over the %s ns limit at %s %s, worst %.3f ns at %s" \
         $over $pin_limit $corner $mode $slew $pin]
     }
-    lappend rows [list $corner $mode $total $over $limit $counts $level_worst $over_pins $limits]
+
+    # Latch clock pins, counted apart from the flops
+    set latch_pins [lmap line [lsearch -all -inline -index 0 $lines latch] { lrange $line 1 end }]
+    set latch_count 0
+    foreach level {top branch} {
+      if {[dict exists $counts "latch $level"]} {
+        incr latch_count [dict get $counts "latch $level"]
+      }
+    }
+    if {[llength $latch_pins] != $latch_count} {
+      error "[llength $latch_pins] latch pins listed for $latch_count counted in $file"
+    }
+
+    lappend rows [list $corner $mode $total $over $limit $counts $level_worst $over_pins $limits $latch_pins]
   }
   if {[llength $rows] == 0} {
     error "no session results"
@@ -312,12 +375,22 @@ proc clock_slew {report results} {
   }
   puts $out ""
   puts $out "Pins of each kind, top and branches. Logic is any other cell on a clock, such as a mux."
-  puts $out [format "%-6s %-6s %-7s %8s %9s %6s %6s %9s %7s" Corner Mode Level {*}[lmap kind $kinds { string totitle $kind }]]
+  puts $out "Register counts the flops, and latches are counted apart."
+  puts $out [format "%-6s %-6s %-7s %8s %9s %6s %6s %9s %6s %7s" Corner Mode Level {*}[lmap kind $kinds { string totitle $kind }]]
   foreach row $rows {
     lassign $row corner mode - - - counts
     foreach level {top branch} {
-      puts $out [format "%-6s %-6s %-7s %8d %9d %6d %6d %9d %7d" $corner $mode $level \
+      puts $out [format "%-6s %-6s %-7s %8d %9d %6d %6d %9d %6d %7d" $corner $mode $level \
         {*}[lmap kind $kinds { expr {[dict exists $counts "$kind $level"] ? [dict get $counts "$kind $level"] : 0} }]]
+    }
+  }
+  puts $out ""
+  puts $out "Latch clock pins of each session"
+  foreach row $rows {
+    lassign $row corner mode - - - - - - - latch_pins
+    puts $out "  $corner $mode: [llength $latch_pins] latch pins"
+    foreach entry [lsort -index 0 $latch_pins] {
+      puts $out [format "    %-6s %s" [lindex $entry 1] [lindex $entry 0]]
     }
   }
   puts $out ""
@@ -382,9 +455,10 @@ proc utilization_figures {file} {
   lassign [numbers [result_line $lines memories] 1] memories
   lassign [numbers [result_line $lines scan] 1] scan
   lassign [numbers [result_line $lines hold] 1 2] memory_inputs hold
+  lassign [numbers [result_line $lines spares] 1] spares
   return [dict create level $level stage $stage die_width $die_width die_height $die_height \
     core_area $core_area partitions $partitions beside $beside strip_area $strip_area \
-    cells $cells memories $memories scan $scan hold $hold memory_inputs $memory_inputs]
+    cells $cells memories $memories scan $scan hold $hold memory_inputs $memory_inputs spares $spares]
 }
 
 # Arguments: target, tolerance in points, aspect and its relative
@@ -394,12 +468,12 @@ proc utilization {report target tolerance aspect aspect_tolerance branch_start b
   set out [open $report w]
   puts $out "Utilization of both levels at the floorplan and on the final database"
   puts $out "Areas in um2. Start counts the netlist's cells, the scan flops' extra area, two delay cells"
-  puts $out "on each memory input and the memories, over the core of the branch and over the strip of the"
-  puts $out "top between the branches. Final counts cells and memories, fillers left out, over the core"
-  puts $out "of the branch and over the core beside the four branches at the top."
+  puts $out "on each memory input, the spare clusters and the memories, over the core of the branch and"
+  puts $out "over the strip of the top between the branches. Final counts cells and memories, fillers"
+  puts $out "left out, over the core of the branch and over the core beside the four branches at the top."
   puts $out ""
-  puts $out [format "%-10s %-9s %10s %10s %10s %10s %10s %11s %11s %8s %8s" \
-    Level Stage Cells Scan Hold Memories Room "Beside" Strip "Netlist" "Util"]
+  puts $out [format "%-10s %-9s %10s %10s %10s %10s %10s %10s %11s %11s %8s %8s" \
+    Level Stage Cells Scan Hold Spares Memories Room "Beside" Strip "Netlist" "Util"]
 
   set summary {}
   set outlines {}
@@ -411,7 +485,7 @@ proc utilization {report target tolerance aspect aspect_tolerance branch_start b
     if {[string match *start $role]} {
       set room [expr {$is_top ? $strip_area : $core_area}]
       set netlist [percent [expr {$cells + $memories}] $room]
-      set util [percent [expr {$cells + $scan + $hold + $memories}] $room]
+      set util [percent [expr {$cells + $scan + $hold + $spares + $memories}] $room]
       if {abs($util - $target) > $tolerance} {
         lappend failures [format "%s starting utilization %.1f%% is not %.0f%% within %.1f" \
           $level $util $target $tolerance]
@@ -424,14 +498,16 @@ proc utilization {report target tolerance aspect aspect_tolerance branch_start b
       lappend summary [format "%s ends at %.1f%%" $level $util]
     }
     if {[string match *final $role]} {
-      set scan -
-      set hold -
+      set scan   -
+      set hold   -
+      set spares -
     } else {
-      set scan [format %.0f $scan]
-      set hold [format %.0f $hold]
+      set scan   [format %.0f $scan]
+      set hold   [format %.0f $hold]
+      set spares [format %.0f $spares]
     }
-    puts $out [format "%-10s %-9s %10.0f %10s %10s %10.0f %10.0f %11.0f %11.0f %7.1f%% %7.1f%%" \
-      $level $stage $cells $scan $hold $memories $room $beside $strip_area $netlist $util]
+    puts $out [format "%-10s %-9s %10.0f %10s %10s %10s %10.0f %10.0f %11.0f %11.0f %7.1f%% %7.1f%%" \
+      $level $stage $cells $scan $hold $spares $memories $room $beside $strip_area $netlist $util]
     if {[string match branch* $role]} {
       set ratio [expr {$die_width / $die_height}]
       set outline [format "%s %s outline %.2f x %.2f um, %.4f:1" $level $stage $die_width $die_height $ratio]
@@ -476,9 +552,15 @@ proc gated_share {report limit branch_file top_file} {
     set lines [read_result $file]
     lassign [numbers [result_line $lines level] 3 4 5] flops gated memories
     set name [lindex [result_line $lines level] 1]
+    set latches [lsearch -all -inline -index 0 $lines latch]
+    foreach line $latches {
+      if {[llength $line] != 4} {
+        error "unreadable latch line '$line' in $file"
+      }
+    }
     dict set levels $name [dict create flops $flops gated $gated memories $memories \
       gates [lsearch -all -inline -index 0 $lines gate] \
-      partitions [lsearch -all -inline -index 0 $lines partition]]
+      partitions [lsearch -all -inline -index 0 $lines partition] latches $latches]
   }
   if {![dict exists $levels fde_branch] || ![dict exists $levels fde_top]} {
     error "results of fde_branch and fde_top expected, found [dict keys $levels]"
@@ -522,12 +604,23 @@ proc gated_share {report limit branch_file top_file} {
     puts $out "  [lindex $instance 1] [lindex $instance 2]"
   }
   puts $out ""
+
+  # Latches on the clock are no core flops
+  set die_latches [expr {[llength [dict get $top latches]] + [llength $instances] * [llength [dict get $branch latches]]}]
+  puts $out "Latches on the clock, not counted as core flops: $die_latches in the die"
+  foreach name {fde_top fde_branch} {
+    foreach latch [dict get $levels $name latches] {
+      lassign $latch - instance master gate
+      puts $out [format "  %-10s %-40s %-16s behind %s" $name $instance $master [expr {$gate eq "-" ? "no gate" : $gate}]]
+    }
+  }
+  puts $out ""
   if {$share < $limit} {
-    set verdict [format "FAIL gated-share: %.1f%% of %d core flops behind a clock gate, under %.0f%%" \
-      $share $die_flops $limit]
+    set verdict [format "FAIL gated-share: %.1f%% of %d core flops behind a clock gate, under %.0f%%, %d latches left out" \
+      $share $die_flops $limit $die_latches]
   } else {
-    set verdict [format "PASS gated-share: %.1f%% of %d core flops behind a clock gate, at least %.0f%%" \
-      $share $die_flops $limit]
+    set verdict [format "PASS gated-share: %.1f%% of %d core flops behind a clock gate, at least %.0f%%, %d latches left out" \
+      $share $die_flops $limit $die_latches]
   }
   puts $out $verdict
   close $out

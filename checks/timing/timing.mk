@@ -203,16 +203,19 @@ timing_expect_failure = if $(4) > /dev/null; then \
     { echo "test-checks-timing: $(1) failed without '$(3)':"; tail -1 $(2); exit 1; }; \
   echo "test-checks-timing: $(1) fails: $$(tail -1 $(2))"
 
-# Each check runs on a faulty copy: a 5 ns core clock for flat timing,
-# delay cells on one branch flop's clock for the clock tree, the branch's
-# heaviest clock net on the weakest cell and an SDC without the clock-path
-# limit for the clock slew, a branch floorplan whose core lost 20 rows for
-# utilization, and the branch's largest clock gate bypassed for the share
+# Each check runs on a faulty copy: a 5 ns core clock and delay cells on
+# the bin memory's BIST clock for flat timing, delay cells on one branch
+# flop's clock for the clock tree, the branch's heaviest clock net on the
+# weakest cell and an SDC without the clock-path limit for the clock slew,
+# a branch floorplan whose core lost 20 rows for utilization, and the
+# branch's largest clock gate bypassed for the share
 test-checks-timing: $(TIMING_SPEFS) | $(TIMING_FLOORPLANS) $(TIMING_FINALS)
 	@mkdir -p $(TIMING_BAD)
 	@$(call timing_bad_input,tight_period,$(TIMING_BAD)/fde_top.tight.sdc,SDC=$(TIMING_SDC.func))
 	@$(call timing_bad_input,no_slew_limit,$(TIMING_BAD)/fde_top.unlimited.sdc,SDC=$(TIMING_SDC.func))
 	@$(call timing_bad_input,delayed_flop,$(TIMING_BAD)/fde_branch_delayed,\
+	  BRANCH_NETLIST=$(TIMING_BRANCH_NETLIST) BRANCH_SPEF=$(call timing_spef,fde_branch,slow))
+	@$(call timing_bad_input,delayed_test_clock,$(TIMING_BAD)/fde_branch_test_clock,\
 	  BRANCH_NETLIST=$(TIMING_BRANCH_NETLIST) BRANCH_SPEF=$(call timing_spef,fde_branch,slow))
 	@$(call timing_bad_input,weak_clock_driver,$(TIMING_BAD)/fde_branch_weak_clock,\
 	  BRANCH_NETLIST=$(TIMING_BRANCH_NETLIST) BRANCH_SPEF=$(call timing_spef,fde_branch,slow))
@@ -226,6 +229,13 @@ test-checks-timing: $(TIMING_SPEFS) | $(TIMING_FLOORPLANS) $(TIMING_FINALS)
 	@$(call timing_expect_failure,flat-timing,$(TIMING_BAD)/period/flat_timing.rpt,^FAIL flat-timing: negative slack,\
 	  $(TCLSH) checks/timing/report.tcl flat-timing $(TIMING_BAD)/period/flat_timing.rpt \
 	  $(call timing_flat_results,$(TIMING_BAD)/period,slow.func))
+
+	@mkdir -p $(TIMING_BAD)/compare
+	@$(call timing_flat_session,$(TIMING_BAD)/compare,slow,func,$(TIMING_SDC.func),\
+	  $(TIMING_BAD)/fde_branch_test_clock.v,$(TIMING_BAD)/fde_branch_test_clock.spef,checks/timing/flat_timing.tcl,flat)
+	@$(call timing_expect_failure,flat-timing,$(TIMING_BAD)/compare/flat_timing.rpt,^FAIL flat-timing: .*memory test compare setup -[0-9.]* ns at u_branch[0-3]/u_bin_mem,\
+	  $(TCLSH) checks/timing/report.tcl flat-timing $(TIMING_BAD)/compare/flat_timing.rpt \
+	  $(call timing_flat_results,$(TIMING_BAD)/compare,slow.func))
 
 	@mkdir -p $(TIMING_BAD)/skew
 	@$(call timing_flat_session,$(TIMING_BAD)/skew,slow,func,$(TIMING_SDC.func),\

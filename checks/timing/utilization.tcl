@@ -37,6 +37,7 @@ if {$die_width <= 0 || $die_height <= 0 || $core_width <= 0 || $core_height <= 0
 
 # Filler cells are free room; the kit's memories are macros, and any other
 # block is a hardened partition, whose outline is taken off the core
+set cell_count     0
 set cell_area      0.0
 set filler_area    0.0
 set macro_area     0.0
@@ -52,6 +53,7 @@ foreach inst [$block getInsts] {
   } elseif {[$master isBlock]} {
     lappend partitions $inst
   } else {
+    incr cell_count
     set cell_area [expr {$cell_area + $area}]
     if {[dict exists $scan_masters [$master getName]]} {
       set scan_master [[ord::get_db] findMaster [dict get $scan_masters [$master getName]]]
@@ -60,8 +62,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The floorplan allows two delay cells on every memory input that logic
-# drives, for the memories' hold requirement
+# The floorplan allows delay cells on every memory input that logic
+# drives, for the memories' hold requirement, one a input in the branch
+# and two at the top
 set memory_inputs 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $memory_masters} {
@@ -83,7 +86,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set hold_area [expr {2 * $memory_inputs * [master_area [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]]}]
+set hold_cells [dict get {fde_branch 1 fde_top 2} [$block getName]]
+set hold_area [expr {$hold_cells * $memory_inputs * [master_area [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]]}]
+
+# The floorplan also allows for the spare clusters that placement adds to
+# the netlist's cells; the final database holds them among its cells
+source $::env(FLOW_DIR)/spares.tcl
+set spare_area 0.0
+if {$stage eq "floorplan"} {
+  set spare_area [spare_area $cell_count]
+}
 
 # ---------------------------------------------------------------------------
 # Room of the level
@@ -119,6 +131,7 @@ puts $result [list fillers     $filler_area]
 puts $result [list memories    $macro_area]
 puts $result [list scan        $scan_area]
 puts $result [list hold        $memory_inputs $hold_area]
+puts $result [list spares      $spare_area]
 close $result
 puts [format "utilization: %s %s, cells %.0f um2, memories %.0f um2, core %.0f um2 beside %d partitions" \
   [$block getName] $stage $cell_area $macro_area $free_area [llength $partitions]]
