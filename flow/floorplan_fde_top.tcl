@@ -68,6 +68,7 @@ set hold_area [expr {2 * $memory_inputs * [master_area sg13g2_dlygate4sd3_1]}]
 # Spare clusters that the placement stage adds
 source $::env(FLOW_DIR)/spares.tcl
 set spare_area [spare_area $cell_count]
+odb::dbIntProperty_create $block spare_basis $cell_count
 
 # ---------------------------------------------------------------------------
 # Die

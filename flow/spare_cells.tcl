@@ -23,13 +23,21 @@ foreach inst [$block getInsts] {
   }
   lappend logic_cells $inst
 }
-set cluster_count [spare_cluster_count [llength $logic_cells]]
+
+# As many clusters as the floorplan's outline allowed for, from the cells of
+# the synthesized netlist
+set basis [odb::dbIntProperty_find $block spare_basis]
+if {$basis eq "NULL"} {
+  error "spares: the floorplan left no cell count for the spares"
+}
+set basis_cells   [$basis getValue]
+set cluster_count [spare_cluster_count $basis_cells]
 lassign [spare_tie_counts] high_ties low_ties
 set spare_count [expr {$cluster_count * [dict size $spare_kinds]}]
-puts [format "spares: %d cells, %d clusters of %d spare cells, %d tie-high and %d tie-low cells" \
-  [llength $logic_cells] $cluster_count [dict size $spare_kinds] $high_ties $low_ties]
-puts [format "spares: %d spare cells, %.2f%% of the cells, %.0f um2 with their ties" \
-  $spare_count [expr {100.0 * $spare_count / [llength $logic_cells]}] [spare_area [llength $logic_cells]]]
+puts [format "spares: %d synthesized and %d placed cells, %d clusters of %d spare cells, %d tie-high and %d tie-low cells" \
+  $basis_cells [llength $logic_cells] $cluster_count [dict size $spare_kinds] $high_ties $low_ties]
+puts [format "spares: %d spare cells, %.2f%% of the synthesized cells, %.0f um2 with their ties" \
+  $spare_count [expr {100.0 * $spare_count / $basis_cells}] [expr {$cluster_count * [spare_cluster_area]}]]
 
 # ---------------------------------------------------------------------------
 # Cluster shape
@@ -149,7 +157,7 @@ puts [format "spares: grid of %d x %d regions of %.0f um, %d offer a place, the 
 # flops stay off the clock trees, and the chains are stitched already.
 set plan [open $layout_dir/spares.plan w]
 puts $plan [list level $level]
-puts $plan [list cells [llength $logic_cells]]
+puts $plan [list cells $basis_cells]
 puts $plan [list clusters $cluster_count]
 puts $plan [list kinds {*}$members]
 puts $plan [list high_pins {*}$spare_high_pins]
