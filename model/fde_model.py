@@ -33,6 +33,24 @@ LFSR_TAPS    = 0xB400
 ZERO_PASS    = 256
 ZEROED_CYCLE = 2 + ZERO_PASS + 2
 
+# Memory self-test: March C- over seven backgrounds, one operation a cycle.
+# Counted from the core cycle of the start write, MBIST_CTRL reads done from
+# cycle MBIST_CYCLES and STATUS[10] reads 1 again from MBIST_ZEROED_CYCLES.
+MBIST_BACKGROUNDS   = 7
+MBIST_MARCH_OPS     = 10
+MBIST_OPERATIONS    = MBIST_BACKGROUNDS * MBIST_MARCH_OPS * 256
+MBIST_CHECK_FIRST   = 9 * 256
+MBIST_CHECK_LAST    = 10 * 256 - 1
+MBIST_CYCLES        = 17996
+MBIST_ZEROED_CYCLES = 18253
+
+# MBIST_FAIL bits, bit 3a + m for memory m of branch a, then the top's
+MBIST_MEMORIES = ['branch{} {}'.format(a, kind) for a in range(4)
+                  for kind in ('overlap-save buffer', 'FFT work memory', 'bin memory')]
+MBIST_MEMORIES += ['covariance memory {}'.format(m) for m in range(4)]
+MBIST_MEMORIES += ['weight memory 0', 'weight memory 1']
+MBIST_ALL_FAIL = (1 << len(MBIST_MEMORIES)) - 1
+
 # register reset values
 DEFAULTS = dict(out_exp=4, mu=3, nu=4, w_exp=12, dload=64, pfloor=16)
 
@@ -366,6 +384,13 @@ class FdeModel:
 
     def configure(self, **config):
         self.config.update(config)
+
+    def memory_test(self):
+        """State after a memory test and its zeroing pass: the memories that
+        the pass writes are zero, every register and count is kept."""
+        self.estimate = [[(0, 0)] * 256 for _ in range(4)]
+        self.covariance = [[0] * 16 for _ in range(256)]
+        self.weights = [[(0, 0)] * 4 for _ in range(256)]
 
     def block(self, newer, older, pilot):
         """newer, older: per antenna 128 (re, im) samples, older None for zeros;

@@ -34,8 +34,10 @@ BLOCK_COUNT = 0x07
 SKIP_COUNT  = 0x08
 BLOCK_EXP   = 0x09
 SAT_COUNT   = 0x0A
+MBIST_CTRL  = 0x0B
+MBIST_FAIL  = 0x0C
 
-ID_VALUE     = 0x0FDE0100
+ID_VALUE     = 0x0FDE0130
 CONFIG_RESET = 0x0000C434
 DLOAD_RESET  = 64
 PFLOOR_RESET = 16
@@ -43,19 +45,27 @@ PFLOOR_RESET = 16
 STATUS_SKEW    = 1 << 0
 STATUS_LATE    = 1 << 1
 STATUS_RADIO   = 1 << 2
+STATUS_REFUSED = 1 << 3
 STATUS_ARMED   = 1 << 8
 STATUS_RUNNING = 1 << 9
 STATUS_ZEROED  = 1 << 10
 
 ARM_ARMED = 1 << 16
 
+MBIST_START   = 1 << 0
+MBIST_CHECK   = 1 << 1
+MBIST_RUNNING = 1 << 0
+MBIST_DONE    = 1 << 1
+MBIST_CHECKED = 1 << 2
+
 # registers whose value before a write the runs always know
-KNOWN_RESET = {ID: ID_VALUE, CTRL: 0, CONFIG: CONFIG_RESET, DLOAD: DLOAD_RESET, PFLOOR: PFLOOR_RESET}
+KNOWN_RESET = {ID: ID_VALUE, CTRL: 0, CONFIG: CONFIG_RESET, DLOAD: DLOAD_RESET, PFLOOR: PFLOOR_RESET,
+               MBIST_CTRL: 0, MBIST_FAIL: 0}
 
 # bits that the register map defines; the others are not checked
 FIELDS = {ID: 0xFFFFFFFF, CTRL: 0x1, ARM: 0x1FFFF, CONFIG: 0xF77F, DLOAD: 0xFFFF, PFLOOR: 0xFFFF,
-          STATUS: 0x707, BLOCK_COUNT: 0xFFFF, SKIP_COUNT: 0xFFFF, BLOCK_EXP: 0xFFFF,
-          SAT_COUNT: 0xFFFFFFFF}
+          STATUS: 0x70F, BLOCK_COUNT: 0xFFFF, SKIP_COUNT: 0xFFFF, BLOCK_EXP: 0xFFFF,
+          SAT_COUNT: 0xFFFFFFFF, MBIST_CTRL: 0x7, MBIST_FAIL: fde_model.MBIST_ALL_FAIL}
 
 # ---------------------------------------------------------------------------
 # Bench commands, kept equal to the opcodes in fde_top_tb.sv
@@ -68,7 +78,7 @@ OPS = dict(
     READY_MODE=0x0E, MONITOR=0x0F, OPT_RESOLVE=0x10, MISS=0x11,
     PIL_LOW=0x12, NO_OUT=0x13, SPACING=0x14, FIGURE=0x15, R3GAP=0x16,
     GAPS=0x17, REG_SWEEP=0x18, RANDOM=0x19, CHIP_BELOW=0x1A, PHASE=0x1B,
-    REG_RD_EDGE=0x1C,
+    REG_RD_EDGE=0x1C, REG_MARK=0x1D, REG_RD_AT=0x1E,
 )
 
 PIL_OFF, PIL_ON, PIL_STOP_AT = 0, 1, 2
@@ -197,6 +207,7 @@ class Run:
         self.extra_cycles = 0
         self.alt_end = None
         self.block_start = {}
+        self.mark_chip = None
 
     # commands
     def cmd(self, op, a=0, b=0, c=0, d=0, note=''):
@@ -258,6 +269,23 @@ class Run:
         """Read taken lead core cycles before the next block changes the register."""
         self.cmd('REG_RD_EDGE', a=(lead << 16) | addr, b=old, c=new, d=mask,
                  note='0x{:02X} 0x{:X} to 0x{:X}'.format(addr, old, new))
+
+    def marked_write(self, addr, value):
+        """Write whose core cycle is the reference of later timed reads."""
+        mask = FIELDS[addr]
+        self.cmd('REG_MARK', a=addr, b=value, c=self.known[addr] & mask, d=mask,
+                 note='0x{:02X} 0x{:X}'.format(addr, value))
+        self.mark_chip = self.chip_now
+
+    def reg_rd_at(self, addr, expect, offset, width=0, mask=None):
+        """Read in the first core cycle from mark + offset to mark + offset + width
+        that a clk_reg edge reaches, else in cycle mark + offset."""
+        if mask is None:
+            mask = FIELDS[addr]
+        assert offset > 0 and 0 <= width < 1 << 16
+        self.cmd('REG_RD_AT', a=(width << 8) | addr, b=expect & mask, c=mask, d=offset,
+                 note='0x{:02X} 0x{:X} at {}'.format(addr, expect & mask, offset))
+        self.chip_now = max(self.chip_now, self.mark_chip + (offset + width) / CORE_PER_CHIP)
 
     def check_block_regs(self, alt=0):
         self.reg_rd(BLOCK_EXP, pack_nibbles(self.model.block_exp), 0xFFFF, alt)
@@ -322,6 +350,10 @@ class Run:
 
     def skip(self, n):
         self.skipped.append(self.epoch.index * 1000 + n)
+
+    def memory_test(self):
+        self.model.memory_test()
+        self.fresh_core = True
 
     def core_reset(self):
         self.model.core_reset()
@@ -417,7 +449,7 @@ def run_workload(r):
         r.wait_out(first + 129)
         r.check_block_regs()
         if n == 3:
-            r.reg_rd(STATUS, STATUS_ARMED | STATUS_RUNNING | STATUS_ZEROED, 0x707)
+            r.reg_rd(STATUS, STATUS_ARMED | STATUS_RUNNING | STATUS_ZEROED, 0x70F)
             r.reg_rd(ARM, ARM_ARMED | 0, 0x1FFFF)
             r.reg_rd(BLOCK_COUNT, n + 1, 0xFFFF)
         if n == 10:
@@ -446,7 +478,7 @@ def run_idle(r):
     r.cmd('PIL_LOW', a=1)
     r.cmd('NO_OUT', a=1)
     r.wait_chip(448)
-    r.reg_rd(STATUS, STATUS_ZEROED, 0x707)
+    r.reg_rd(STATUS, STATUS_ZEROED, 0x70F)
     r.reg_rd(ARM, 0, ARM_ARMED)
     r.reg_rd(CTRL, 0)
     r.wait_chip(576)
@@ -485,7 +517,7 @@ def run_core_reset(r):
     r.reg_rd(CONFIG, CONFIG_RESET)
     r.wait_chip(330)
     r.reg_rd(BLOCK_COUNT, 2, 0xFFFF)
-    r.reg_rd(STATUS, STATUS_ZEROED, 0x707)
+    r.reg_rd(STATUS, STATUS_ZEROED, 0x70F)
     r.reg_wr(CTRL, 1)
     r.arm(2, 4)
     r.process(2)
@@ -548,10 +580,10 @@ def radio_rearm(r, flag_chip, start, blocks):
     """After a radio reset: flag set, pilot disarmed, flag cleared, new arm."""
     r.wait_chip(flag_chip)
     r.cmd('PIL_LOW', a=1)
-    r.reg_rd(STATUS, STATUS_RADIO | STATUS_ZEROED, 0x707)
+    r.reg_rd(STATUS, STATUS_RADIO | STATUS_ZEROED, 0x70F)
     r.reg_rd(ARM, 0, ARM_ARMED)
     r.reg_wr(STATUS, STATUS_RADIO)
-    r.reg_rd(STATUS, STATUS_ZEROED, 0x707)
+    r.reg_rd(STATUS, STATUS_ZEROED, 0x70F)
     r.reg_rd(BLOCK_COUNT, start, 0xFFFF)
     r.arm(start, blocks)
 
@@ -830,8 +862,8 @@ def run_startup(r):
     r.reg_rd(SKIP_COUNT, 0)
     r.reg_rd(BLOCK_EXP, 0)
     r.reg_rd(SAT_COUNT, 0)
-    r.reg_wr(0x0B, 0xFFFFFFFF)
-    r.reg_rd(0x0B, 0)
+    r.reg_wr(0x0D, 0xFFFFFFFF)
+    r.reg_rd(0x0D, 0)
     r.reg_wr(0xFF, 0xFFFFFFFF)
     r.reg_rd(0xFF, 0)
     r.reg_wr(ID, 0)
@@ -855,7 +887,7 @@ def run_startup(r):
     r.cmd('PIL_MODE', a=PIL_STOP_AT, b=r.pilot_index(2) + 100)
     r.process(2)
     r.wait_chip(600)
-    r.reg_rd(STATUS, STATUS_ARMED | STATUS_RUNNING | STATUS_ZEROED, 0x707)
+    r.reg_rd(STATUS, STATUS_ARMED | STATUS_RUNNING | STATUS_ZEROED, 0x70F)
     r.wait_chip(662)
     r.cmd('PIL_MODE', a=PIL_ON)
     r.skip(3)
@@ -873,7 +905,7 @@ def run_startup(r):
     r.wait_chip(904)
     r.cmd('PIL_LOW', a=1)
     r.cmd('NO_OUT', a=1)
-    r.reg_rd(STATUS, STATUS_ZEROED, 0x707)
+    r.reg_rd(STATUS, STATUS_ZEROED, 0x70F)
     r.wait_chip(928)
     r.cmd('NO_OUT', a=0)
     r.reg_wr(CTRL, 1)
@@ -911,7 +943,7 @@ def run_arming(r):
     r.reg_wr(ARM, 0x7FFF)
     r.wait_chip(140)
     r.reg_rd(ARM, ARM_ARMED | 0x7FFF, 0x1FFFF)
-    r.reg_rd(STATUS, STATUS_ARMED | STATUS_ZEROED, 0x707)
+    r.reg_rd(STATUS, STATUS_ARMED | STATUS_ZEROED, 0x70F)
     r.wait_chip(300)
     r.reg_rd(BLOCK_COUNT, 2, 0xFFFF)
     r.reg_wr(CTRL, 0)
@@ -958,10 +990,10 @@ def run_arming(r):
     r.cmd('NO_OUT', a=1)
     r.reg_wr(CTRL, 1)
     r.reg_wr(ARM, 6)
-    r.reg_rd(STATUS, STATUS_LATE | STATUS_ZEROED, 0x707)
+    r.reg_rd(STATUS, STATUS_LATE | STATUS_ZEROED, 0x70F)
     r.reg_rd(ARM, 0, ARM_ARMED)
     r.reg_wr(STATUS, STATUS_LATE)
-    r.reg_rd(STATUS, STATUS_ZEROED, 0x707)
+    r.reg_rd(STATUS, STATUS_ZEROED, 0x70F)
     r.reg_rd(BLOCK_COUNT, 7, 0xFFFF)
 
     r.phase('arm S = 8')
@@ -991,6 +1023,204 @@ def run_arming(r):
     r.wait_out(len(r.expected))
 
 
+def arm_after(r, chip, blocks):
+    """Arms the first block whose samples all follow chip: S = n + 2."""
+    count = chip // CHIPS_PER_BLOCK
+    if chip > CHIPS_PER_BLOCK * (count + 1) - 16:
+        count += 1
+        chip = CHIPS_PER_BLOCK * count + 4
+    chip = max(chip, CHIPS_PER_BLOCK * count + 4)
+    r.wait_chip(chip)
+    r.reg_rd(BLOCK_COUNT, count, 0xFFFF)
+    r.cmd('NO_OUT', a=0)
+    r.arm(count + 2, blocks)
+    return count + 2
+
+
+def run_mbist(r):
+    # A test takes about 500 chips. The start write is marked, and the reads
+    # at the rise of done and of zeroing done fall in exact core cycles after
+    # it, the cycle before each rise in the first full test and the cycle of
+    # the rise in the second.
+    done = fde_model.MBIST_CYCLES
+    zeroed = fde_model.MBIST_ZEROED_CYCLES
+    test_chips = math.ceil(zeroed / CORE_PER_CHIP)
+
+    # With the compare check every memory fails in M5 of background 0. Its
+    # reads come after the first 2,304 operations, which start after cycle
+    # A + 1, and end at least 15,360 operations before done, so every fail
+    # bit reads 0 in cycles 2,150 to 2,250 and 1 from done - 15,000.
+    all_fail = fde_model.MBIST_ALL_FAIL
+    clear_from = 2150
+    set_from = done - 15000
+    assert clear_from + 100 < 2 + fde_model.MBIST_CHECK_FIRST
+    assert set_from > done - (fde_model.MBIST_OPERATIONS - 1 - fde_model.MBIST_CHECK_LAST)
+
+    r.new_epoch(22)
+    r.phase('reset values, writes that start no test')
+    r.wait_chip(8)
+    r.reg_rd(ID, ID_VALUE)
+    r.reg_rd(MBIST_CTRL, 0)
+    r.reg_rd(MBIST_FAIL, 0)
+    r.reg_rd(STATUS, STATUS_ZEROED)
+    r.reg_wr(MBIST_CTRL, 0xFFFE)
+    r.reg_wr(MBIST_FAIL, all_fail)
+    r.reg_rd(MBIST_CTRL, 0)
+    r.reg_rd(MBIST_FAIL, 0)
+    r.reg_rd(STATUS, STATUS_ZEROED)
+
+    # CONFIG, DLOAD and PFLOOR change from block 1 and must outlast the tests
+    r.phase('blocks 0 to 2, start refused while block 2 runs')
+    r.startup(0, 3, arm_chip=40)
+    r.process(0)
+    r.wait_chip(128 + 30)
+    r.reg_wr(CONFIG, config_word(out_exp=2, mu=2, nu=3, w_exp=10))
+    r.reg_wr(DLOAD, 200)
+    r.reg_wr(PFLOOR, 40)
+    r.process(1)
+    first = r.process(2)
+    r.wait_chip(384 + 30)
+    r.reg_wr(CTRL, 0)
+    r.reg_wr(MBIST_CTRL, MBIST_START)
+    r.reg_rd(STATUS, STATUS_REFUSED | STATUS_ARMED | STATUS_RUNNING | STATUS_ZEROED)
+    r.reg_rd(MBIST_CTRL, 0)
+    r.reg_rd(MBIST_FAIL, 0)
+    r.reg_wr(STATUS, STATUS_REFUSED)
+    r.reg_rd(STATUS, STATUS_ARMED | STATUS_RUNNING | STATUS_ZEROED)
+    r.wait_out(first + 129)
+    r.check_block_regs()
+    r.wait_out(len(r.expected))
+
+    # Block 3 completes at chip 512 with the enable clear and is passed over
+    r.wait_chip(520)
+    r.cmd('PIL_LOW', a=1)
+    r.cmd('NO_OUT', a=1)
+    r.reg_rd(STATUS, STATUS_ZEROED)
+
+    r.phase('test with the compare check, register reset, starts refused')
+    r.wait_chip(524)
+    r.marked_write(MBIST_CTRL, MBIST_START | MBIST_CHECK)
+    start = r.mark_chip
+    r.known[MBIST_CTRL] = MBIST_RUNNING | MBIST_CHECKED
+    r.reg_rd(MBIST_CTRL, MBIST_RUNNING | MBIST_CHECKED)
+    r.reg_rd(STATUS, 0)
+    r.reg_rd(MBIST_FAIL, 0)
+    r.reg_wr(MBIST_CTRL, MBIST_START)
+    r.reg_rd(STATUS, STATUS_REFUSED)
+    r.reg_rd(MBIST_CTRL, MBIST_RUNNING | MBIST_CHECKED)
+    r.reg_wr(STATUS, STATUS_REFUSED)
+    r.reg_rd(STATUS, 0)
+    r.reg_rd_at(MBIST_FAIL, 0, clear_from, 100)
+    r.reg_rd_at(MBIST_FAIL, all_fail, set_from, 100)
+    r.cmd('RST_REG', b=4)
+    r.reg_rd(MBIST_CTRL, MBIST_RUNNING | MBIST_CHECKED)
+    r.reg_rd(MBIST_FAIL, all_fail)
+    r.reg_rd_at(MBIST_CTRL, MBIST_RUNNING | MBIST_CHECKED, done - 1)
+
+    # The next access falls early in the zeroing pass
+    r.known[MBIST_CTRL] = MBIST_DONE | MBIST_CHECKED
+    r.known[MBIST_FAIL] = all_fail
+    r.reg_wr(MBIST_CTRL, MBIST_START)
+    r.reg_rd_at(STATUS, STATUS_REFUSED, zeroed - 1)
+    r.memory_test()
+    r.reg_rd(STATUS, STATUS_REFUSED | STATUS_ZEROED)
+    r.reg_rd(MBIST_CTRL, MBIST_DONE | MBIST_CHECKED)
+    r.reg_rd(MBIST_FAIL, all_fail)
+    r.reg_wr(MBIST_FAIL, 0)
+    r.reg_rd(MBIST_FAIL, all_fail)
+
+    # STATUS[3] clears on a write of 1 to its own bit only
+    r.reg_wr(STATUS, 0)
+    r.reg_rd(STATUS, STATUS_REFUSED | STATUS_ZEROED)
+    r.reg_wr(STATUS, STATUS_SKEW | STATUS_LATE | STATUS_RADIO)
+    r.reg_rd(STATUS, STATUS_REFUSED | STATUS_ZEROED)
+    r.reg_wr(STATUS, STATUS_REFUSED)
+    r.reg_rd(STATUS, STATUS_ZEROED)
+
+    r.phase('start refused while the enable is set')
+    r.reg_wr(CTRL, 1)
+    r.reg_wr(MBIST_CTRL, MBIST_START)
+    r.reg_rd(STATUS, STATUS_REFUSED | STATUS_ZEROED)
+    r.reg_rd(MBIST_CTRL, MBIST_DONE | MBIST_CHECKED)
+    r.reg_rd(MBIST_FAIL, all_fail)
+    r.reg_wr(STATUS, STATUS_REFUSED)
+    r.reg_wr(CTRL, 0)
+    r.reg_rd(STATUS, STATUS_ZEROED)
+
+    r.phase('test of fault-free memories, enable set while it runs')
+    r.wait_chip(start + test_chips + 24)
+    r.marked_write(MBIST_CTRL, MBIST_START)
+    start = r.mark_chip
+    r.known[MBIST_CTRL] = MBIST_RUNNING
+    r.reg_rd(MBIST_CTRL, MBIST_RUNNING)
+    r.reg_rd(MBIST_FAIL, 0)
+    r.reg_rd(STATUS, 0)
+    r.reg_wr(MBIST_CTRL, MBIST_START | MBIST_CHECK)
+    r.reg_rd(STATUS, STATUS_REFUSED)
+    r.reg_rd(MBIST_CTRL, MBIST_RUNNING)
+    r.reg_wr(STATUS, STATUS_REFUSED)
+    r.reg_wr(CTRL, 1)
+    r.reg_rd(CTRL, 1)
+    r.reg_rd(STATUS, 0)
+    r.reg_rd_at(MBIST_FAIL, 0, set_from, 100)
+    r.reg_rd_at(MBIST_CTRL, MBIST_DONE, done)
+    r.reg_rd_at(STATUS, STATUS_ZEROED, zeroed)
+    r.known[MBIST_CTRL] = MBIST_DONE
+    r.memory_test()
+    r.reg_rd(STATUS, STATUS_ZEROED)
+    r.reg_rd(MBIST_CTRL, MBIST_DONE)
+    r.reg_rd(MBIST_FAIL, 0)
+    r.reg_rd(CTRL, 1)
+    r.reg_rd(CONFIG, r.regs['config'])
+    r.reg_rd(DLOAD, r.regs['dload'])
+    r.reg_rd(PFLOOR, r.regs['pfloor'])
+    r.check_block_regs()
+
+    # The first block after the test takes zeros for its older half and
+    # starts from zeroed memories, with the counts and the covariance
+    # dither kept
+    r.phase('blocks after the test and its zeroing pass')
+    block = arm_after(r, start + test_chips + 16, 3)
+    r.process(block)
+    first = r.process(block + 1)
+    r.wait_out(first + 129)
+    r.check_block_regs()
+    first = r.process(block + 2)
+    r.wait_chip(CHIPS_PER_BLOCK * (block + 3) + 30)
+    r.reg_wr(CTRL, 0)
+    r.wait_out(first + 129)
+    r.check_block_regs()
+    r.wait_out(len(r.expected))
+
+    r.phase('core reset during a test with the compare check')
+    r.wait_chip(CHIPS_PER_BLOCK * (block + 3) + 132)
+    r.cmd('PIL_LOW', a=1)
+    r.cmd('NO_OUT', a=1)
+    r.reg_rd(STATUS, STATUS_ZEROED)
+    r.marked_write(MBIST_CTRL, MBIST_START | MBIST_CHECK)
+    r.reg_rd(MBIST_CTRL, MBIST_RUNNING | MBIST_CHECKED)
+    r.reg_rd(MBIST_FAIL, 0)
+    r.reg_rd_at(MBIST_FAIL, all_fail, set_from, 100)
+    r.cmd('RST_CORE', b=8, c=(1 << 16) | (1 << 17))
+    r.core_reset()
+    reset_chip = math.ceil(r.chip_now) + 1
+    r.reg_rd(MBIST_CTRL, 0)
+    r.reg_rd(MBIST_FAIL, 0)
+    r.reg_rd(STATUS, STATUS_ZEROED)
+    r.reg_rd(CTRL, 0)
+    r.reg_rd(CONFIG, CONFIG_RESET)
+
+    # The block tracking climbs back to the radio count within 43 chips
+    r.phase('block after the core reset')
+    r.wait_chip(reset_chip + 48)
+    r.reg_wr(CTRL, 1)
+    block = arm_after(r, reset_chip + 52, 1)
+    first = r.process(block)
+    r.wait_out(first + 129)
+    r.check_block_regs()
+    r.wait_out(len(r.expected))
+
+
 RUNS = [
     ('workload', 'sustained workload, R1 level step and interferer', run_workload),
     ('idle', 'enable cleared while samples arrive, then re-armed', run_idle),
@@ -1003,6 +1233,7 @@ RUNS = [
     ('skew', 'antenna 3 trailing by 0 to 4 chips', run_skew),
     ('startup', 'start-up, pilot stop, idle entry and exit', run_startup),
     ('arming', 'start block, late arm, configuration changes', run_arming),
+    ('mbist', 'memory test, refused starts, resets during a test', run_mbist),
 ]
 
 

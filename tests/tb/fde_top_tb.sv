@@ -38,6 +38,8 @@ module fde_top_tb;
   localparam logic [7:0] OP_CHIP_BELOW    = 8'h1A;
   localparam logic [7:0] OP_PHASE         = 8'h1B;
   localparam logic [7:0] OP_REG_RD_EDGE   = 8'h1C;
+  localparam logic [7:0] OP_REG_MARK      = 8'h1D;
+  localparam logic [7:0] OP_REG_RD_AT     = 8'h1E;
 
   localparam int PIL_OFF     = 0;
   localparam int PIL_ON      = 1;
@@ -235,6 +237,9 @@ module fde_top_tb;
   real    bin0_time       = -1.0;
   int     bin0_count      = 0;
 
+  longint mark_cycle      = -1;
+  real    reg_stretch     = 0.0;
+
   // ---------------------------------------------------------------------------
   // Random numbers, xorshift32 seeded from +seed
   // ---------------------------------------------------------------------------
@@ -308,9 +313,16 @@ module fde_top_tb;
     forever #(RADIO_PERIOD / 2.0) clk_radio = ~clk_radio;
   end
 
+  // Lengthened low phase ahead of a timed read
   initial begin
     #2.9;
-    forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
+    forever begin
+      #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
+      if (!clk_reg && reg_stretch > 0.0) begin
+        #(reg_stretch);
+        reg_stretch = 0.0;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -618,9 +630,39 @@ module fde_top_tb;
     reg_access(1'b0, addr, 32'd0, rdata, aborted);
     if (aborted)
       error_msg($sformatf("read of register 0x%02h aborted", addr));
-    else if ((rdata & mask) != (expect_value & mask))
-      error_msg($sformatf("register 0x%02h read 0x%08h, expected 0x%08h under mask 0x%08h", addr,
-                          rdata & mask, expect_value & mask, mask));
+    else
+      check_read(addr, rdata, expect_value, mask, "");
+  endtask
+
+  function automatic string memory_name(input int index);
+    if (index < 12)
+      case (index % 3)
+        0: return $sformatf("branch %0d overlap-save buffer", index / 3);
+        1: return $sformatf("branch %0d FFT work memory", index / 3);
+        default: return $sformatf("branch %0d bin memory", index / 3);
+      endcase
+    if (index < 16)
+      return $sformatf("covariance memory %0d", index - 12);
+    return $sformatf("weight memory %0d", index - 16);
+  endfunction
+
+  // MBIST_FAIL is judged bit by bit, one error for each memory
+  task automatic check_read(input logic [7:0] addr, input logic [31:0] rdata, input logic [31:0] expect_value,
+                            input logic [31:0] mask, input string where);
+    logic [31:0] wrong;
+    wrong = (rdata ^ expect_value) & mask;
+    if (wrong == 32'd0)
+      return;
+    if (addr == 8'h0C) begin
+      for (int index = 0; index < 32; index++)
+        if (wrong[index])
+          error_msg($sformatf("MBIST_FAIL[%0d] (%s) read %0d%s, expected %0d", index,
+                              index < 18 ? memory_name(index) : "no memory", rdata[index], where,
+                              expect_value[index]));
+    end else begin
+      error_msg($sformatf("register 0x%02h read 0x%08h%s, expected 0x%08h under mask 0x%08h", addr,
+                          rdata & mask, where, expect_value & mask, mask));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -753,13 +795,14 @@ module fde_top_tb;
   // rst_core_n high, and the core performs a read in the second core cycle
   // after the clk_reg edge that takes it. The power-on release is therefore
   // placed so that a clk_reg edge falls inside cycle zeroed_access - 1, clear
-  // of both core edges, and the request is taken at that edge.
-  function automatic real plan_core_release(input int access);
+  // of both core edges, and the request is taken at that edge. The reset
+  // ends first to first + 3 core edges after the last one.
+  function automatic real plan_core_release(input int access, input int first);
     real release_edge;
     real low;
     real high;
     real take;
-    for (int extra = 4; extra < 8; extra++) begin
+    for (int extra = first; extra < first + 4; extra++) begin
       release_edge = core_edge_time + real'(extra) * core_edge_step;
       low = release_edge + real'(access - 2) * core_edge_step + ZEROED_MARGIN;
       high = release_edge + real'(access - 1) * core_edge_step - ZEROED_MARGIN;
@@ -770,7 +813,7 @@ module fde_top_tb;
       end
     end
     zeroed_take = -1.0;
-    return core_edge_time + 4.0 * core_edge_step + core_edge_step / 4.0;
+    return core_edge_time + real'(first) * core_edge_step + core_edge_step / 4.0;
   endfunction
 
   task automatic zeroed_read();
@@ -815,6 +858,146 @@ module fde_top_tb;
     else if (rdata[10] != done)
       error_msg($sformatf("STATUS[10] read %0d in core cycle %0d after the release, expected %0d (1 from cycle %0d)",
                           rdata[10], access, done, zeroed_cycle));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Accesses in planned core cycles
+  // ---------------------------------------------------------------------------
+
+  // A clk_reg edge clear of both core edges by ZEROED_MARGIN takes a request
+  // that the core performs two core cycles after the cycle holding the edge.
+  // Both clocks run free, so their edges are extrapolated from the last ones
+  // seen. A marked access gives the reference cycle of later timed reads.
+  // Two clk_reg edges lie a multiple of 20 ns apart, so about three cycle
+  // distances in ten cannot be reached. For such a read the bench lengthens
+  // the next low phase of clk_reg by less than 20 ns, which moves the take
+  // edge to the middle of its core cycle. A slower register clock cycle is
+  // always within the port's timing.
+  function automatic real core_edge_at(input longint cycle);
+    return core_edge_time + real'(cycle - core_cycle) * core_edge_step;
+  endfunction
+
+  function automatic real take_for(input longint access);
+    real low;
+    real high;
+    real take;
+    low = core_edge_at(access - 2) + ZEROED_MARGIN;
+    high = core_edge_at(access - 1) - ZEROED_MARGIN;
+    take = reg_edge_time + REG_PERIOD * $ceil((low - reg_edge_time) / REG_PERIOD);
+    return (take <= high) ? take : -1.0;
+  endfunction
+
+  function automatic real stretch_for(input longint access, output real take);
+    real middle;
+    real natural;
+    middle = core_edge_at(access - 2) + core_edge_step / 2.0;
+    natural = reg_edge_time + REG_PERIOD * $floor((middle - reg_edge_time) / REG_PERIOD);
+    take = real'($rtoi((middle - reg_edge_time) * 1000.0 + 0.5)) / 1000.0 + reg_edge_time;
+    return take - natural;
+  endfunction
+
+  task automatic timed_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata, input real take,
+                              output longint access, output logic [31:0] rdata);
+    int waited;
+    #(take - 1.25 * REG_PERIOD - $realtime);
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    @(posedge clk_reg);
+    access = core_cycle + 2;
+    if ($realtime - take > 0.01 || take - $realtime > 0.01)
+      error_msg($sformatf("register 0x%02h: request planned for %.3f ns taken at %.3f ns", addr, take, $realtime));
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > REG_ACK_MAX) begin
+        error_msg($sformatf("register 0x%02h: no acknowledge in %0d register cycles", addr, REG_ACK_MAX));
+        finish_run();
+      end
+    end while (!reg_ack);
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    while (reg_ack)
+      @(negedge clk_reg);
+  endtask
+
+  // The marked write takes the first clk_reg edge clear of the core edges,
+  // three or more register cycles ahead
+  task automatic marked_write(input logic [7:0] addr, input logic [31:0] wdata, input logic [31:0] old_value,
+                              input logic [31:0] mask);
+    real    take;
+    real    position;
+    longint access;
+    logic [31:0] rdata;
+    take = -1.0;
+    for (int edge_index = 3; edge_index < 6 && take < 0.0; edge_index++) begin
+      take = reg_edge_time + real'(edge_index) * REG_PERIOD;
+      position = (take - core_edge_time) / core_edge_step;
+      access = core_cycle + longint'($floor(position)) + 2;
+      if (take_for(access) - take > 0.01 || take - take_for(access) > 0.01)
+        take = -1.0;
+    end
+    if (take < 0.0) begin
+      error_msg($sformatf("register 0x%02h: no clk_reg edge found for the marked write", addr));
+      return;
+    end
+    timed_access(1'b1, addr, wdata, take, access, rdata);
+    mark_cycle = access;
+    $display("[%0d] %s: write 0x%08h to register 0x%02h performed in core cycle %0d, the mark", core_cycle,
+             test_name, wdata, addr, access);
+    if ((rdata & mask) != (old_value & mask))
+      error_msg($sformatf("write of register 0x%02h returned 0x%08h, expected its value before the write 0x%08h",
+                          addr, rdata & mask, old_value & mask));
+  endtask
+
+  // The read falls in the first core cycle from mark + offset to
+  // mark + offset + width that a clk_reg edge reaches, else in cycle
+  // mark + offset after a lengthened low phase
+  task automatic timed_read(input logic [7:0] addr, input int offset, input int width,
+                            input logic [31:0] expect_value, input logic [31:0] mask);
+    real    take;
+    real    stretch;
+    longint planned;
+    longint access;
+    logic [31:0] rdata;
+    if (mark_cycle < 0) begin
+      error_msg($sformatf("register 0x%02h: timed read without a marked write", addr));
+      return;
+    end
+    take = -1.0;
+    planned = mark_cycle + longint'(offset);
+    for (int step = 0; step <= width && take < 0.0; step++) begin
+      planned = mark_cycle + longint'(offset + step);
+      take = take_for(planned);
+    end
+    if (take < 0.0) begin
+      planned = mark_cycle + longint'(offset);
+      stretch = stretch_for(planned, take);
+      if (take - 2.0 * REG_PERIOD < $realtime) begin
+        error_msg($sformatf("register 0x%02h: read %0d cycles after the mark planned too late", addr, offset));
+        return;
+      end
+      reg_stretch = stretch;
+      @(posedge clk_reg);
+      $display("[%0d] %s: clk_reg low phase lengthened by %.3f ns for a read %0d cycles after the mark",
+               core_cycle, test_name, stretch, offset);
+    end
+    if (take - 1.25 * REG_PERIOD < $realtime) begin
+      error_msg($sformatf("register 0x%02h: read %0d cycles after the mark planned too late", addr,
+                          planned - mark_cycle));
+      return;
+    end
+    timed_access(1'b0, addr, 32'd0, take, access, rdata);
+    $display("[%0d] %s: register 0x%02h read 0x%08h in core cycle %0d after the mark", core_cycle, test_name,
+             addr, rdata, access - mark_cycle);
+    if (access != planned)
+      error_msg($sformatf("register 0x%02h: read planned for cycle %0d after the mark was performed in cycle %0d",
+                          addr, planned - mark_cycle, access - mark_cycle));
+    else
+      check_read(addr, rdata, expect_value, mask, $sformatf(" %0d cycles after the mark", access - mark_cycle));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -893,7 +1076,7 @@ module fde_top_tb;
     reset_edge();
     #(6.0 * RADIO_PERIOD);
     scan_en = 1'b0;
-    core_release_at = plan_core_release(zeroed_access);
+    core_release_at = plan_core_release(zeroed_access, 4);
     radio_release_at = $realtime + RADIO_PERIOD;
     reg_release_at = $realtime + REG_PERIOD;
     wait (rst_core_n && rst_radio_n && rst_reg_n);
@@ -971,11 +1154,18 @@ module fde_top_tb;
           rst_core_n = 1'b0;
           reset_edge();
           pil_low_check = 1'b1;
-          core_release_at = $realtime + arg_b * core_period;
+          if (arg_c[16]) begin
+            zeroed_access = arg_c[17] ? zeroed_cycle - 1 : zeroed_cycle;
+            core_release_at = plan_core_release(zeroed_access, int'(arg_b));
+          end else begin
+            core_release_at = $realtime + arg_b * core_period;
+          end
           wait (rst_core_n);
+          if (arg_c[16])
+            zeroed_read();
           if (arg_c[0]) begin
             wait (inflight_done);
-            if (inflight_aborted || inflight_data != 32'h0FDE0100)
+            if (inflight_aborted || inflight_data != 32'h0FDE0130)
               error_msg($sformatf("read of ID in flight across a core reset returned 0x%08h", inflight_data));
           end
         end
@@ -1097,6 +1287,14 @@ module fde_top_tb;
 
         OP_PHASE: begin
           $display("[%0d] %s: phase %0d", core_cycle, test_name, arg_a);
+        end
+
+        OP_REG_MARK: begin
+          marked_write(arg_a[7:0], arg_b, arg_c, arg_d);
+        end
+
+        OP_REG_RD_AT: begin
+          timed_read(arg_a[7:0], int'(arg_d), int'(arg_a[23:8]), arg_b, arg_c);
         end
 
         OP_END: begin
