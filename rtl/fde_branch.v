@@ -122,8 +122,6 @@ module fde_branch (
   wire [2:0] bist_background;
   wire       bist_value;
   wire       bist_compare;
-  wire [2:0] bist_compare_background;
-  wire       bist_compare_value;
   wire [2:0] port_fail;
   wire       test_hold;
   wire       test_window;
@@ -155,8 +153,6 @@ module fde_branch (
     .background         (bist_background),
     .value              (bist_value),
     .compare            (bist_compare),
-    .compare_background (bist_compare_background),
-    .compare_value      (bist_compare_value),
     .port_fail          (port_fail),
     .busy               (test_window),
     .zero_start         (test_zero),
@@ -238,8 +234,6 @@ module fde_branch (
     .background         (bist_background),
     .value              (bist_value),
     .compare            (bist_compare),
-    .compare_background (bist_compare_background),
-    .compare_value      (bist_compare_value),
     .mem_data           (osb_test_data),
     .mem_rd_data        (buf_rd_data),
     .fail               (port_fail[0])
@@ -352,8 +346,6 @@ module fde_branch (
     .background         (bist_background),
     .value              (bist_value),
     .compare            (bist_compare),
-    .compare_background (bist_compare_background),
-    .compare_value      (bist_compare_value),
     .mem_data           (bin_test_data),
     .mem_rd_data        (bin_rd_data),
     .fail               (port_fail[2])
@@ -402,8 +394,6 @@ module fde_branch (
     .background         (bist_background),
     .value              (bist_value),
     .compare            (bist_compare),
-    .compare_background (bist_compare_background),
-    .compare_value      (bist_compare_value),
     .mem_data           (work_test_data),
     .mem_rd_data        (work_data),
     .fail               (port_fail[1])

@@ -22,7 +22,7 @@ module fde_mbist #(
   output                level_check,
   input                 levels_busy,
 
-  // operation to the memories
+  // operation to the memories, background and value a cycle ahead
   output                bist_clk,
   output                bist_en,
   output                clear,
@@ -34,8 +34,6 @@ module fde_mbist #(
 
   // compare, in the cycle of the read data
   output                compare,
-  output [2:0]          compare_background,
-  output                compare_value,
   input  [MEMORIES-1:0] port_fail,
 
   // status
@@ -256,36 +254,30 @@ module fde_mbist #(
 
   reg        write_q;
   reg  [7:0] addr_q;
-  reg  [2:0] op_background_q;
-  reg        value_q;
 
   // The read data leave the macro one edge after the read, so the compare
   // follows the operation by one cycle
   reg        compare_q;
-  reg  [2:0] compare_background_q;
-  reg        compare_value_q;
 
   always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      write_q              <= 1'b0;
-      read_q               <= 1'b0;
-      addr_q               <= 8'd0;
-      op_background_q      <= 3'd0;
-      value_q              <= 1'b0;
-      compare_q            <= 1'b0;
-      compare_background_q <= 3'd0;
-      compare_value_q      <= 1'b0;
+      write_q   <= 1'b0;
+      read_q    <= 1'b0;
+      addr_q    <= 8'd0;
+      compare_q <= 1'b0;
     end else begin
-      write_q              <= op_write;
-      read_q               <= op_read;
-      addr_q               <= descending ? ~count_q : count_q;
-      op_background_q      <= background_q;
-      value_q              <= second_q ? !read_ones : (read_ones ^ op_invert);
-      compare_q            <= read_q;
-      compare_background_q <= op_background_q;
-      compare_value_q      <= value_q;
+      write_q   <= op_write;
+      read_q    <= op_read;
+      addr_q    <= descending ? ~count_q : count_q;
+      compare_q <= read_q;
     end
   end
+
+  // Each compare unit registers the background and value of the operation
+  // itself, so that every memory expands its own words beside it. From
+  // shared registers, synthesis merged the expansion into two 64-bit buses
+  // that crossed the top's memory stacks.
+  wire op_value = second_q ? !read_ones : (read_ones ^ op_invert);
 
   // The launch clears the compare units at the first edge of the test clock
   assign bist_clk           = gclk;
@@ -294,11 +286,9 @@ module fde_mbist #(
   assign write              = write_q;
   assign read               = read_q;
   assign addr               = addr_q;
-  assign background         = op_background_q;
-  assign value              = value_q;
+  assign background         = background_q;
+  assign value              = op_value;
   assign compare            = compare_q;
-  assign compare_background = compare_background_q;
-  assign compare_value      = compare_value_q;
 
   // ===========================================================================
   // Results (ungated clock)

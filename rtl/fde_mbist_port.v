@@ -9,13 +9,11 @@ module fde_mbist_port #(
   input              clk,
   input              rst_n,
 
-  // from the controller
+  // from the controller, background and value a cycle ahead
   input              clear,
   input  [2:0]       background,
   input              value,
   input              compare,
-  input  [2:0]       compare_background,
-  input              compare_value,
 
   // test port of the memory wrapper
   output [WIDTH-1:0] mem_data,
@@ -59,9 +57,29 @@ module fde_mbist_port #(
   // Write word
   // ===========================================================================
 
-  // The controller's registers drive the macro's test port, and only the
-  // word is expanded here
-  assign mem_data = pattern(background, value);
+  // The controller's registers drive the macro's address and enables. The
+  // background and value are registered here, one copy a memory, so that
+  // each memory's words are expanded beside it.
+  reg  [2:0] background_q;
+  reg        value_q;
+  reg  [2:0] compare_background_q;
+  reg        compare_value_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      background_q         <= 3'd0;
+      value_q              <= 1'b0;
+      compare_background_q <= 3'd0;
+      compare_value_q      <= 1'b0;
+    end else begin
+      background_q         <= background;
+      value_q              <= value;
+      compare_background_q <= background_q;
+      compare_value_q      <= value_q;
+    end
+  end
+
+  assign mem_data = pattern(background_q, value_q);
 
   // ===========================================================================
   // Compare, in the cycle of the read data
@@ -69,8 +87,8 @@ module fde_mbist_port #(
 
   // The read data is the memory's late output, so it meets one XOR a bit
   // and an OR of GROUP bits before a register. The expected word comes
-  // from the controller's registers and is ready early in the cycle.
-  wire [WIDTH-1:0] expected   = pattern(compare_background, compare_value);
+  // from registers and is ready early in the cycle.
+  wire [WIDTH-1:0] expected   = pattern(compare_background_q, compare_value_q);
   wire [WIDTH-1:0] difference = mem_rd_data ^ expected;
 
   reg  [GROUPS-1:0] mismatch_q;

@@ -588,8 +588,6 @@ module fde_top #(
   wire [2:0]  bist_background;
   wire        bist_value;
   wire        bist_compare;
-  wire [2:0]  bist_compare_background;
-  wire        bist_compare_value;
   wire [5:0]  port_fail;
 
   assign test_allow = !ctrl_enable && !running && init_done && !armed;
@@ -618,8 +616,6 @@ module fde_top #(
     .background         (bist_background),
     .value              (bist_value),
     .compare            (bist_compare),
-    .compare_background (bist_compare_background),
-    .compare_value      (bist_compare_value),
     .port_fail          ({port_fail, branch_fail_q}),
     .busy               (),
     .zero_start         (test_zero),
@@ -724,8 +720,6 @@ module fde_top #(
     .background         (bist_background),
     .value              (bist_value),
     .compare            (bist_compare),
-    .compare_background (bist_compare_background),
-    .compare_value      (bist_compare_value),
     .mem_data           (cov_test_data[63:0]),
     .mem_rd_data        (cov_rd_data[63:0]),
     .fail               (port_fail[0])
@@ -758,8 +752,6 @@ module fde_top #(
     .background         (bist_background),
     .value              (bist_value),
     .compare            (bist_compare),
-    .compare_background (bist_compare_background),
-    .compare_value      (bist_compare_value),
     .mem_data           (cov_test_data[127:64]),
     .mem_rd_data        (cov_rd_data[127:64]),
     .fail               (port_fail[1])
@@ -792,8 +784,6 @@ module fde_top #(
     .background         (bist_background),
     .value              (bist_value),
     .compare            (bist_compare),
-    .compare_background (bist_compare_background),
-    .compare_value      (bist_compare_value),
     .mem_data           (cov_test_data[191:128]),
     .mem_rd_data        (cov_rd_data[191:128]),
     .fail               (port_fail[2])
@@ -826,8 +816,6 @@ module fde_top #(
     .background         (bist_background),
     .value              (bist_value),
     .compare            (bist_compare),
-    .compare_background (bist_compare_background),
-    .compare_value      (bist_compare_value),
     .mem_data           (cov_test_data[255:192]),
     .mem_rd_data        (cov_rd_data[255:192]),
     .fail               (port_fail[3])
@@ -882,8 +870,6 @@ module fde_top #(
     .background         (bist_background),
     .value              (bist_value),
     .compare            (bist_compare),
-    .compare_background (bist_compare_background),
-    .compare_value      (bist_compare_value),
     .mem_data           (wgt_test_data[63:0]),
     .mem_rd_data        (wgt_rd_data[63:0]),
     .fail               (port_fail[4])
@@ -916,8 +902,6 @@ module fde_top #(
     .background         (bist_background),
     .value              (bist_value),
     .compare            (bist_compare),
-    .compare_background (bist_compare_background),
-    .compare_value      (bist_compare_value),
     .mem_data           (wgt_test_data[127:64]),
     .mem_rd_data        (wgt_rd_data[127:64]),
     .fail               (port_fail[5])

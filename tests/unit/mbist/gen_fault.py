@@ -42,12 +42,12 @@ FAULTS = {
         CONTROLLER,
         'clean',
         'Memory test controller, compare a cycle ahead of the read data, written by gen_fault.py',
-        [("      compare_q            <= read_q;\n", "      compare_q            <= op_read;\n")]),
+        [("      compare_q <= read_q;\n", "      compare_q <= op_read;\n")]),
     'compare_background_early': (
-        CONTROLLER,
+        PORT,
         'clean',
-        'Memory test controller, compare background taken from the sequence, written by gen_fault.py',
-        [("      compare_background_q <= op_background_q;\n", "      compare_background_q <= background_q;\n")]),
+        'Memory test compare, compare background taken a cycle early, written by gen_fault.py',
+        [("      compare_background_q <= background_q;\n", "      compare_background_q <= background;\n")]),
     'collect_early': (
         CONTROLLER,
         'clean_after_check',

@@ -74,8 +74,6 @@ module tb_fde_mbist;
   wire [2:0]               top_background;
   wire                     top_value;
   wire                     top_compare;
-  wire [2:0]               top_compare_background;
-  wire                     top_compare_value;
   wire [TOP_MEMORIES-1:0]  top_port_fail;
   wire                     top_busy;
   wire                     top_zero;
@@ -124,8 +122,6 @@ module tb_fde_mbist;
     .background         (top_background),
     .value              (top_value),
     .compare            (top_compare),
-    .compare_background (top_compare_background),
-    .compare_value      (top_compare_value),
     .port_fail          ({top_port_fail, branch_fail_q}),
     .busy               (top_busy),
     .zero_start         (top_zero),
@@ -186,8 +182,6 @@ module tb_fde_mbist;
       .background         (top_background),
       .value              (top_value),
       .compare            (top_compare),
-      .compare_background (top_compare_background),
-      .compare_value      (top_compare_value),
       .mem_data           (top_mem_data[memory]),
       .mem_rd_data        (top_rd_data[memory]),
       .fail               (top_port_fail[memory])
@@ -219,8 +213,6 @@ module tb_fde_mbist;
   wire [2:0]                 branch_background;
   wire                       branch_value;
   wire                       branch_compare;
-  wire [2:0]                 branch_compare_background;
-  wire                       branch_compare_value;
   wire [BRANCH_MEMORIES-1:0] branch_port_fail;
   wire                       branch_refused;
   wire                       branch_hold;
@@ -253,8 +245,6 @@ module tb_fde_mbist;
     .background         (branch_background),
     .value              (branch_value),
     .compare            (branch_compare),
-    .compare_background (branch_compare_background),
-    .compare_value      (branch_compare_value),
     .port_fail          (branch_port_fail),
     .busy               (branch_busy),
     .zero_start         (branch_zero),
@@ -371,8 +361,6 @@ module tb_fde_mbist;
     .background         (branch_background),
     .value              (branch_value),
     .compare            (branch_compare),
-    .compare_background (branch_compare_background),
-    .compare_value      (branch_compare_value),
     .mem_data           (osb_data),
     .mem_rd_data        (osb_rd_data),
     .fail               (branch_port_fail[OSB])
@@ -406,8 +394,6 @@ module tb_fde_mbist;
     .background         (branch_background),
     .value              (branch_value),
     .compare            (branch_compare),
-    .compare_background (branch_compare_background),
-    .compare_value      (branch_compare_value),
     .mem_data           (work_data),
     .mem_rd_data        (work_rd_data),
     .fail               (branch_port_fail[WORK])
@@ -440,8 +426,6 @@ module tb_fde_mbist;
     .background         (branch_background),
     .value              (branch_value),
     .compare            (branch_compare),
-    .compare_background (branch_compare_background),
-    .compare_value      (branch_compare_value),
     .mem_data           (branch_mem_data[BIN]),
     .mem_rd_data        (bin_rd_data),
     .fail               (branch_port_fail[BIN])
