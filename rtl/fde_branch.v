@@ -164,6 +164,28 @@ module fde_branch (
 
   assign mbist_busy = test_window;
 
+  // Background and value, registered once for the branch's three compare
+  // units, which stand within reach of the controller, for the write and a
+  // cycle later for the compare
+  reg  [2:0] pattern_background_q;
+  reg        pattern_value_q;
+  reg  [2:0] compare_background_q;
+  reg        compare_value_q;
+
+  always @(posedge bist_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pattern_background_q <= 3'd0;
+      pattern_value_q      <= 1'b0;
+      compare_background_q <= 3'd0;
+      compare_value_q      <= 1'b0;
+    end else begin
+      pattern_background_q <= bist_background;
+      pattern_value_q      <= bist_value;
+      compare_background_q <= pattern_background_q;
+      compare_value_q      <= pattern_value_q;
+    end
+  end
+
   // ===========================================================================
   // Overlap-save buffer
   // ===========================================================================
@@ -226,13 +248,16 @@ module fde_branch (
   );
 
   fde_mbist_port #(
-    .WIDTH (32)
+    .WIDTH (32),
+    .LOCAL (0)
   ) u_osb_test (
     .clk                (bist_clk),
     .rst_n              (core_rst_n),
     .clear              (bist_clear),
-    .background         (bist_background),
-    .value              (bist_value),
+    .background         (pattern_background_q),
+    .value              (pattern_value_q),
+    .compare_background (compare_background_q),
+    .compare_value      (compare_value_q),
     .compare            (bist_compare),
     .mem_data           (osb_test_data),
     .mem_rd_data        (buf_rd_data),
@@ -338,13 +363,16 @@ module fde_branch (
   );
 
   fde_mbist_port #(
-    .WIDTH (64)
+    .WIDTH (64),
+    .LOCAL (0)
   ) u_bin_test (
     .clk                (bist_clk),
     .rst_n              (core_rst_n),
     .clear              (bist_clear),
-    .background         (bist_background),
-    .value              (bist_value),
+    .background         (pattern_background_q),
+    .value              (pattern_value_q),
+    .compare_background (compare_background_q),
+    .compare_value      (compare_value_q),
     .compare            (bist_compare),
     .mem_data           (bin_test_data),
     .mem_rd_data        (bin_rd_data),
@@ -386,13 +414,16 @@ module fde_branch (
   );
 
   fde_mbist_port #(
-    .WIDTH (32)
+    .WIDTH (32),
+    .LOCAL (0)
   ) u_work_test (
     .clk                (bist_clk),
     .rst_n              (core_rst_n),
     .clear              (bist_clear),
-    .background         (bist_background),
-    .value              (bist_value),
+    .background         (pattern_background_q),
+    .value              (pattern_value_q),
+    .compare_background (compare_background_q),
+    .compare_value      (compare_value_q),
     .compare            (bist_compare),
     .mem_data           (work_test_data),
     .mem_rd_data        (work_data),

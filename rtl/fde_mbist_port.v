@@ -4,15 +4,19 @@
 
 module fde_mbist_port #(
   parameter WIDTH = 64,
-  parameter GROUP = 8
+  parameter GROUP = 8,
+  parameter LOCAL = 1
 ) (
   input              clk,
   input              rst_n,
 
-  // from the controller, background and value a cycle ahead
+  // from the controller: background and value a cycle ahead with LOCAL,
+  // else registered for the write and for the compare
   input              clear,
   input  [2:0]       background,
   input              value,
+  input  [2:0]       compare_background,
+  input              compare_value,
   input              compare,
 
   // test port of the memory wrapper
@@ -57,29 +61,49 @@ module fde_mbist_port #(
   // Write word
   // ===========================================================================
 
-  // The controller's registers drive the macro's address and enables. The
-  // background and value are registered here, one copy a memory, so that
-  // each memory's words are expanded beside it.
-  reg  [2:0] background_q;
-  reg        value_q;
-  reg  [2:0] compare_background_q;
-  reg        compare_value_q;
+  // The controller's registers drive the macro's address and enables. With
+  // LOCAL the background and value are registered here, one copy a memory,
+  // so that each memory's words are expanded beside it. Shared registers
+  // would let synthesis merge the expansions of memories far apart.
+  wire [2:0] write_background;
+  wire       write_value;
+  wire [2:0] expect_background;
+  wire       expect_value;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      background_q         <= 3'd0;
-      value_q              <= 1'b0;
-      compare_background_q <= 3'd0;
-      compare_value_q      <= 1'b0;
-    end else begin
-      background_q         <= background;
-      value_q              <= value;
-      compare_background_q <= background_q;
-      compare_value_q      <= value_q;
+  generate
+    if (LOCAL) begin : g_local
+      reg  [2:0] background_q;
+      reg        value_q;
+      reg  [2:0] compare_background_q;
+      reg        compare_value_q;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          background_q         <= 3'd0;
+          value_q              <= 1'b0;
+          compare_background_q <= 3'd0;
+          compare_value_q      <= 1'b0;
+        end else begin
+          background_q         <= background;
+          value_q              <= value;
+          compare_background_q <= background_q;
+          compare_value_q      <= value_q;
+        end
+      end
+
+      assign write_background  = background_q;
+      assign write_value       = value_q;
+      assign expect_background = compare_background_q;
+      assign expect_value      = compare_value_q;
+    end else begin : g_shared
+      assign write_background  = background;
+      assign write_value       = value;
+      assign expect_background = compare_background;
+      assign expect_value      = compare_value;
     end
-  end
+  endgenerate
 
-  assign mem_data = pattern(background_q, value_q);
+  assign mem_data = pattern(write_background, write_value);
 
   // ===========================================================================
   // Compare, in the cycle of the read data
@@ -88,7 +112,7 @@ module fde_mbist_port #(
   // The read data is the memory's late output, so it meets one XOR a bit
   // and an OR of GROUP bits before a register. The expected word comes
   // from registers and is ready early in the cycle.
-  wire [WIDTH-1:0] expected   = pattern(compare_background_q, compare_value_q);
+  wire [WIDTH-1:0] expected   = pattern(expect_background, expect_value);
   wire [WIDTH-1:0] difference = mem_rd_data ^ expected;
 
   reg  [GROUPS-1:0] mismatch_q;

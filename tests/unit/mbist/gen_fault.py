@@ -47,7 +47,7 @@ FAULTS = {
         PORT,
         'clean',
         'Memory test compare, compare background taken a cycle early, written by gen_fault.py',
-        [("      compare_background_q <= background_q;\n", "      compare_background_q <= background;\n")]),
+        [("          compare_background_q <= background_q;\n", "          compare_background_q <= background;\n")]),
     'collect_early': (
         CONTROLLER,
         'clean_after_check',
