@@ -3,7 +3,7 @@
 # ===========================================================================
 
 # The coarse gates are the clock gates that the core clock port drives
-# without a gate between. Each is placed beside the port's pin with the
+# without a gate between, but for the memory test's gate (kit.tcl). Each is placed beside the port's pin with the
 # register of its enable next to it, and both are held there, so that the
 # tree ahead of the gates stays short and each gate's subtree carries its
 # unit's trunk.
@@ -38,7 +38,7 @@ proc input_iterms {inst} {
 foreach iterm [$clock_net getITerms] {
   set gate   [$iterm getInst]
   set master [[$gate getMaster] getName]
-  if {![dict exists $clock_gate_enable_pins $master]} {
+  if {![dict exists $clock_gate_enable_pins $master] || [memory_test_gate $gate]} {
     continue
   }
   set enable_net [[$gate findITerm [dict get $clock_gate_enable_pins $master]] getNet]

@@ -42,7 +42,8 @@ set tree_options {
 }
 
 # clk_core is built in parts, each from the port: the ungated registers
-# and memories, the branches' pins, and each coarse gate's subtree. The
+# and memories with the memory test's gate, the branches' pins, and each
+# coarse gate's subtree. The
 # builder would balance the parts against each other with delay near the
 # registers and ahead of the gates, where it runs in the idle state.
 # The parts are balanced at the root instead, by clock_balance.tcl.
@@ -52,7 +53,7 @@ set coarse_gates   {}
 set block_pins     {}
 foreach iterm [$clock_port_net getITerms] {
   set inst [$iterm getInst]
-  if {[dict exists $clock_gate_enable_pins [[$inst getMaster] getName]]} {
+  if {[dict exists $clock_gate_enable_pins [[$inst getMaster] getName]] && ![memory_test_gate $inst]} {
     lappend coarse_gates $inst
   } elseif {[[$inst getMaster] isBlock] && ![string match RM_* [[$inst getMaster] getName]]} {
     lappend block_pins $iterm

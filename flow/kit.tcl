@@ -72,6 +72,23 @@ set clock_gate_enable_pins {
   sg13g2_slgcp_1   GATE
 }
 
+# The memory test's clock gate drives the memories' BIST clock pins, and the
+# compare registers that take the memories' read data. Those must arrive
+# with the memories' own clock pins, so this gate is no coarse gate at the
+# root: it stays in the tree of the ungated registers and memories.
+proc memory_test_gate {gate} {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match *BIST_CLK [[$iterm getMTerm] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Site and placement grid
 set site_width  0.48
 set row_height  3.78

@@ -80,7 +80,8 @@ foreach inst [$block getInsts] {
 }
 
 if {$level eq "fde_branch"} {
-  # Two delay cells on every memory input that a register drives
+  # One delay cell on every memory input that a register drives, and the
+  # spares that the floorplan allowed for, placed from the dpl stage on
   set memory_inputs 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -96,8 +97,14 @@ if {$level eq "fde_branch"} {
       }
     }
   }
-  set hold_area [expr {2 * $memory_inputs * [master_area [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]]}]
-  set planned [expr {100.0 * ($cell_area + $scan_area + $hold_area + $macro_area) / $core_area}]
+  set hold_area [expr {$memory_inputs * [master_area [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]]}]
+  source $::env(FLOW_DIR)/spares.tcl
+  set spare_area 0.0
+  set basis [odb::dbIntProperty_find $block spare_basis]
+  if {$basis ne "NULL" && $stage ne "dpl"} {
+    set spare_area [spare_area [$basis getValue]]
+  }
+  set planned [expr {100.0 * ($cell_area + $scan_area + $hold_area + $spare_area + $macro_area) / $core_area}]
   set placed  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
   # 52% at the floorplan; repairs may add up to 10 points later
@@ -643,7 +650,7 @@ set coarse_gates 0
 set far_gates    {}
 foreach iterm [[$clock_port getNet] getITerms] {
   set gate [$iterm getInst]
-  if {[[$gate getMaster] getName] ni $gate_masters} {
+  if {[[$gate getMaster] getName] ni $gate_masters || [memory_test_gate $gate]} {
     continue
   }
   incr coarse_gates
