@@ -1216,6 +1216,78 @@ def run_mbist(r):
     r.reg_wr(CTRL, 1)
     block = arm_after(r, reset_chip + 52, 1)
     first = r.process(block)
+    r.wait_chip(CHIPS_PER_BLOCK * (block + 1) + 30)
+    r.reg_wr(CTRL, 0)
+    r.wait_out(first + 129)
+    r.check_block_regs()
+    r.wait_out(len(r.expected))
+
+    # Armed with the enable clear, no block running and the zeroing pass
+    # done. The queue takes words of a spare pilot region, and setting and
+    # clearing the enable disarms the pilot and flushes them.
+    r.phase('start refused while the pilot is armed')
+    r.wait_chip(CHIPS_PER_BLOCK * (block + 2) + 8)
+    r.cmd('PIL_LOW', a=1)
+    r.cmd('NO_OUT', a=1)
+    r.reg_rd(STATUS, STATUS_ZEROED)
+    spare = len(r.pilot)
+    r.pilot.extend(r.epoch.pilot(0) * 2)
+    r.cmd('PIL_SEEK', b=spare)
+    r.cmd('PIL_LOW', a=0)
+    ahead = block + 100
+    r.reg_wr(ARM, ahead)
+    r.reg_rd(STATUS, STATUS_ARMED | STATUS_ZEROED)
+    r.reg_wr(MBIST_CTRL, MBIST_START | MBIST_CHECK)
+    r.reg_rd(STATUS, STATUS_REFUSED | STATUS_ARMED | STATUS_ZEROED)
+    r.reg_rd(MBIST_CTRL, 0)
+    r.reg_rd(MBIST_FAIL, 0)
+    r.reg_rd(ARM, ARM_ARMED | ahead)
+    r.reg_wr(STATUS, STATUS_REFUSED)
+    r.reg_rd(STATUS, STATUS_ARMED | STATUS_ZEROED)
+    r.reg_wr(CTRL, 1)
+    r.reg_wr(CTRL, 0)
+    r.wait_core(40)
+    r.cmd('PIL_LOW', a=1)
+    r.reg_rd(ARM, ahead)
+    r.reg_rd(STATUS, STATUS_ZEROED)
+
+    # The radio reset follows a read 9,000 cycles into the test. The radio
+    # side runs past the samples of epoch 0 before it, and those chips are
+    # lost to the test. The early-word copies wait while the test runs, so
+    # n stays at its value at the start until the reset restarts it. The
+    # test keeps its own cycles and a clean result, and the radio flag stays
+    # clear because the pilot was disarmed.
+    r.phase('radio reset during a test of fault-free memories')
+    r.wait_chip(CHIPS_PER_BLOCK * (block + 2) + 40)
+    r.marked_write(MBIST_CTRL, MBIST_START)
+    count = r.mark_chip // CHIPS_PER_BLOCK
+    assert CHIPS_PER_BLOCK * count + 16 < r.mark_chip < CHIPS_PER_BLOCK * (count + 1) - 16
+    r.known[MBIST_CTRL] = MBIST_RUNNING
+    r.reg_rd(MBIST_CTRL, MBIST_RUNNING)
+    r.reg_rd(MBIST_FAIL, 0)
+    r.reg_rd(STATUS, 0)
+    r.reg_rd_at(MBIST_CTRL, MBIST_RUNNING, 9000)
+    r.reg_rd(BLOCK_COUNT, count, 0xFFFF)
+    reset_chip = math.ceil(r.chip_now) + 1
+    epoch = r.new_epoch(6)
+
+    # Mark in chips of the new epoch
+    r.mark_chip -= reset_chip
+    r.cmd('RST_RADIO', a=0, b=4, c=epoch.base)
+    r.reg_rd(BLOCK_COUNT, 0, 0xFFFF)
+    r.reg_rd(MBIST_CTRL, MBIST_RUNNING)
+    r.reg_rd(STATUS, 0)
+    r.reg_rd_at(MBIST_CTRL, MBIST_RUNNING, done - 1)
+    r.known[MBIST_CTRL] = MBIST_DONE
+    r.reg_rd(MBIST_CTRL, MBIST_DONE)
+    r.reg_rd(MBIST_FAIL, 0)
+    r.reg_rd_at(STATUS, STATUS_ZEROED, zeroed)
+    r.memory_test()
+
+    r.phase('block after the test and the radio reset')
+    r.reg_wr(CTRL, 1)
+    block = arm_after(r, r.mark_chip + test_chips + 16, 1)
+    first = r.process(block)
     r.wait_out(first + 129)
     r.check_block_regs()
     r.wait_out(len(r.expected))
