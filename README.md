@@ -82,8 +82,10 @@ b8ebcac in 11.5 minutes; the later commits change the documents.
 
 ## State
 
-The RTL of both levels is frozen at commit 308eeb2. A later change needs a
-reason from a report, a review finding or a failing test, recorded in
+The RTL of both levels is frozen at commit 046a693 for release 1.3, which
+adds the memory test and the revision field (`runs/rtl_01_memory_test.rst`).
+Releases 1.0 to 1.2 were built from the RTL of commit 308eeb2. A later change
+needs a reason from a report, a review finding or a failing test, recorded in
 `runs/`.
 
 These parts are closed:
