@@ -135,7 +135,10 @@ while {[llength $pending] > 0} {
         continue
       }
       default {
-        lappend strange "[$inst getName]/[[$iterm getMTerm] getName]"
+        # Antenna diodes of the routes load a clock net and pass nothing on
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+          lappend strange "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
         continue
       }
     }
