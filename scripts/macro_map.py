@@ -8,6 +8,7 @@ import hashlib
 import os
 import re
 import sys
+import textwrap
 from collections import defaultdict
 
 # ---------------------------------------------------------------------------
@@ -131,6 +132,26 @@ def read_lef_sizes(path):
     return sizes
 
 
+# Input pins of each macro with their width, bus bits counted under one name
+def read_lef_inputs(path):
+    inputs = {}
+    macro = None
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] == 'MACRO':
+                macro = fields[1]
+                inputs[macro] = defaultdict(int)
+            elif macro and len(fields) >= 2 and fields[0] == 'PIN':
+                pin = re.sub(r'\[\d+\]$', '', fields[1])
+            elif macro and pin and len(fields) >= 2 and fields[0] == 'DIRECTION':
+                if fields[1] == 'INPUT':
+                    inputs[macro][pin] += 1
+                pin = None
+    return {macro: dict(pins) for macro, pins in inputs.items()}
+
+
 # ---------------------------------------------------------------------------
 # Netlist
 # ---------------------------------------------------------------------------
@@ -161,7 +182,18 @@ def read_netlist(path, top):
         instances.append((cell, plain(name), pins))
     if not instances:
         raise MapError('%s: no instances in %s' % (path, top))
+
+    # Connections are traced from instance pins only
+    if re.search(r'^\s*assign\b', module.group(1), re.MULTILINE):
+        raise MapError('%s: %s holds assign statements, which the map does not trace' % (path, top))
     return instances
+
+
+def connection_bits(text):
+    text = text.strip()
+    if text.startswith('{') and text.endswith('}'):
+        text = text[1:-1]
+    return [plain(bit) for bit in text.split(',') if bit.strip()]
 
 
 def register_bit(instance):
@@ -184,12 +216,16 @@ class Netlist:
         self.cells = cells
         self.instances = read_netlist(path, level)
         self.loads = defaultdict(list)
+        self.drivers = {}
         unknown = set()
         for cell, name, pins in self.instances:
             if cell in cells:
                 for pin in cells[cell]['inputs']:
                     if pin in pins:
                         self.loads[pins[pin]].append((cell, name, pin, pins))
+                for pin in cells[cell]['outputs'] + [cells[cell]['gate_out']]:
+                    if pin in pins:
+                        self.drivers[pins[pin]] = (cell, name, pins)
             elif cell not in macros and cell not in LEVELS:
                 unknown.add(cell)
         if unknown:
@@ -211,12 +247,94 @@ class Netlist:
                     found.append((cell, name, pin))
         return found
 
+    def combinational(self, cell):
+        return self.cells[cell]['kind'] in ('logic', 'buffer')
+
+    # Registers and clock gates behind nets, through logic
+    def sources(self, nets):
+        registers = set()
+        seen = set(nets)
+        todo = list(nets)
+        while todo:
+            net = todo.pop()
+            if net not in self.drivers:
+                continue
+            cell, name, pins = self.drivers[net]
+            if not self.combinational(cell):
+                registers.add(register_bit(name))
+                continue
+            for pin in self.cells[cell]['inputs']:
+                if pins.get(pin) is not None and pins[pin] not in seen:
+                    seen.add(pins[pin])
+                    todo.append(pins[pin])
+        return registers
+
+    # Output nets of the registers and clock gates of the given names
+    def outputs_of(self, registers):
+        nets = []
+        found = set()
+        for cell, name, pins in self.instances:
+            if cell in self.cells and register_bit(name) in registers:
+                found.add(register_bit(name))
+                for pin in self.cells[cell]['outputs'] + [self.cells[cell]['gate_out']]:
+                    if pin in pins:
+                        nets.append(pins[pin])
+        return nets, registers - found
+
+    # Logic, buffers and inverters that nets reach, up to the next register
+    def reach(self, nets):
+        found = set()
+        seen = set(nets)
+        todo = list(nets)
+        while todo:
+            for cell, name, pin, pins in self.loads.get(todo.pop(), []):
+                if name in found or not self.combinational(cell):
+                    continue
+                found.add(name)
+                for out in self.cells[cell]['outputs']:
+                    if pins.get(out) is not None and pins[out] not in seen:
+                        seen.add(pins[out])
+                        todo.append(pins[out])
+        return found
+
+    # Cells of a reached set that lie behind nets: those on a path from the
+    # start of the set to the nets
+    def between(self, reached, nets):
+        found = {}
+        seen = set(nets)
+        todo = list(nets)
+        while todo:
+            driver = self.drivers.get(todo.pop())
+            if driver is None or driver[1] not in reached or driver[1] in found:
+                continue
+            cell, name, pins = driver
+            found[name] = cell
+            for pin in self.cells[cell]['inputs']:
+                if pins.get(pin) is not None and pins[pin] not in seen:
+                    seen.add(pins[pin])
+                    todo.append(pins[pin])
+        return found
+
+    # Tie cell that drives a net, through buffers and inverters
+    def tie_of(self, net):
+        seen = set()
+        while net in self.drivers and net not in seen:
+            seen.add(net)
+            cell, name, pins = self.drivers[net]
+            if self.cells[cell]['kind'] == 'buffer':
+                net = pins.get(self.cells[cell]['inputs'][0])
+            elif not self.cells[cell]['inputs'] and self.combinational(cell):
+                return cell, name
+            else:
+                return None
+        return None
+
 
 # ---------------------------------------------------------------------------
 # Inventory of one netlist
 # ---------------------------------------------------------------------------
 
-def inventory(path, level, cells, macros):
+def inventory(path, level, cells, macros, macro_inputs):
     netlist = Netlist(path, level, cells, macros)
     wrappers = defaultdict(list)
     gates = {}
@@ -293,7 +411,7 @@ def inventory(path, level, cells, macros):
             'gates': gate_list,
             'synchronizers': dict(synchronizers), 'reset_syncs': dict(reset_syncs),
             'sync_cells': sync_list, 'reset_cells': reset_list, 'wrapper_flops': wrapper_flops,
-            'cell_area': cell_area, 'path': path}
+            'cell_area': cell_area, 'path': path, 'netlist': netlist, 'macro_inputs': macro_inputs}
 
 
 # ---------------------------------------------------------------------------
@@ -412,6 +530,8 @@ def pair_level(level, sky, ihp):
                          'sky': sorted(sky['wrappers'][wrapper]),
                          'ihp': sorted(ihp['wrappers'][wrapper]),
                          'note': wrapper_note(wrapper, sky, ihp)})
+        if kind == 'memory':
+            rows += test_rows(sorted(memories), sky, ihp)
 
     # Inferred gates are paired by the register bits that they clock. The
     # read hold gates of one sky130 wrapper share a row.
@@ -477,6 +597,167 @@ def gate_names(names):
 
 
 # ---------------------------------------------------------------------------
+# Memory test path
+# ---------------------------------------------------------------------------
+
+BIST_PIN = re.compile(r'^[AB]_BIST_')
+BIST_DATA = re.compile(r'^[AB]_BIST_DIN$')
+BIST_ENABLE = re.compile(r'^[AB]_BIST_EN$')
+BIST_CLOCK = re.compile(r'^[AB]_BIST_CLK$')
+
+
+# Input pins of a wrapper's macros, each as (instance, pin, nets)
+def macro_pins(side, wrapper, selected=None):
+    netlist = side['netlist']
+    found = []
+    for cell, name, pins in netlist.instances:
+        if cell not in side['macro_inputs'] or wrapper_of(name) != wrapper:
+            continue
+        for pin, width in sorted(side['macro_inputs'][cell].items()):
+            if selected is not None and not selected.match(pin):
+                continue
+            if pin not in pins:
+                raise MapError('%s: input %s of macro %s is not connected' % (netlist.path, pin, name))
+            nets = connection_bits(pins[pin])
+            if len(nets) != width:
+                raise MapError('%s: input %s of macro %s has %d nets for %d bits'
+                               % (netlist.path, pin, name, len(nets), width))
+            found.append((name, pin, nets))
+    if not found:
+        raise MapError('%s: wrapper instance %s has no macro inputs%s'
+                       % (netlist.path, wrapper, '' if selected is None else ' of the BIST port'))
+    return found
+
+
+# The test sources are the registers and clock gates behind the BIST
+# control pins of the IHP macros, past logic, without the reset
+# synchronizers. The select is the part behind BIST_EN. Every BIST enable
+# and clock must have a source of its own.
+def test_sources(wrapper, ihp):
+    netlist = ihp['netlist']
+    pins = macro_pins(ihp, wrapper, BIST_PIN)
+    unsourced = []
+    for name, pin, nets in pins:
+        if BIST_ENABLE.match(pin) or BIST_CLOCK.match(pin):
+            if not all(any(not RESET_SYNC.match(source) for source in netlist.sources([net]))
+                       for net in nets):
+                unsourced.append('%s %s' % (name, pin))
+    if unsourced:
+        raise MapError('%s: wrapper instance %s has BIST enables or clocks that reach no register: %s'
+                       % (netlist.path, wrapper, ', '.join(unsourced)))
+    control = [net for name, pin, nets in pins if not BIST_DATA.match(pin) for net in nets]
+    enable = [net for name, pin, nets in pins if BIST_ENABLE.match(pin) for net in nets]
+    registers = {name for name in netlist.sources(control) if not RESET_SYNC.match(name)}
+    select = {name for name in netlist.sources(enable) if not RESET_SYNC.match(name)}
+    return registers, select
+
+
+def logic_cells(netlist, names):
+    return {name: cell for name, cell in names.items() if netlist.cells[cell]['kind'] == 'logic'}
+
+
+def wrapper_test_path(wrapper, sky, ihp):
+    registers, select = test_sources(wrapper, ihp)
+
+    # IHP: logic in front of the BIST pins, and their tie cells. A control
+    # pin that is not tied must come from a test source.
+    netlist = ihp['netlist']
+    start = netlist.outputs_of(registers)[0]
+    nets = []
+    ihp_cells = {}
+    unsourced = []
+    for name, pin, bits in macro_pins(ihp, wrapper, BIST_PIN):
+        missed = 0
+        for net in bits:
+            tie = netlist.tie_of(net)
+            if tie is not None:
+                ihp_cells[tie[1]] = tie[0]
+            elif net not in netlist.drivers or (not BIST_DATA.match(pin) and
+                                                not netlist.sources([net]) & registers):
+                missed += 1
+        if missed:
+            unsourced.append('%s %s (%d of %d bits)' % (name, pin, missed, len(bits)))
+        nets += bits
+    if unsourced:
+        raise MapError('%s: wrapper instance %s has BIST inputs without a driver or test source: %s'
+                       % (netlist.path, wrapper, ', '.join(unsourced)))
+    tied = len(ihp_cells)
+    ihp_cells.update(logic_cells(netlist, netlist.between(netlist.reach(start), nets)))
+
+    # sky130: every macro input that is not tied must come through the select
+    netlist = sky['netlist']
+    start, missing = netlist.outputs_of(registers)
+    if missing:
+        raise MapError('%s: test sources of wrapper instance %s are not in the sky130 netlist: %s'
+                       % (netlist.path, wrapper, ', '.join(sorted(missing))))
+    selected = netlist.reach(netlist.outputs_of(select)[0])
+    nets = []
+    unreached = []
+    for name, pin, bits in macro_pins(sky, wrapper):
+        open_bits = [net for net in bits if netlist.tie_of(net) is None]
+        missed = [net for net in open_bits if netlist.drivers.get(net, (None, None))[1] not in selected]
+        if missed:
+            unreached.append('%s %s (%d of %d bits)' % (name, pin, len(missed), len(bits)))
+        nets += open_bits
+    if unreached:
+        raise MapError('%s: wrapper instance %s has macro inputs that the test select %s does not reach: %s'
+                       % (netlist.path, wrapper, ', '.join(sorted(select)), ', '.join(unreached)))
+    sky_cells = logic_cells(netlist, netlist.between(netlist.reach(start), nets))
+
+    if not sky_cells or not ihp_cells:
+        raise MapError('wrapper instance %s: no test path found in %s'
+                       % (wrapper, sky['path'] if not sky_cells else ihp['path']))
+    return {'sky': sky_cells, 'ihp': ihp_cells, 'bits': len(nets), 'tied': tied, 'sources': registers}
+
+
+# One row a wrapper with the cells of its own path, and one row with the
+# cells that the paths of several wrappers share
+def test_rows(wrappers, sky, ihp):
+    paths = {wrapper: wrapper_test_path(wrapper, sky, ihp) for wrapper in wrappers}
+    owners = {'sky': defaultdict(set), 'ihp': defaultdict(set)}
+    for wrapper, path in paths.items():
+        for side in owners:
+            for name in path[side]:
+                owners[side][name].add(wrapper)
+
+    rows = []
+    for wrapper in wrappers:
+        row = {'kind': 'memory test', 'instance': '``%s``' % wrapper,
+               'note': '%d macro input bits multiplexed in sky130, %d BIST pin bits tied in IHP'
+                       % (paths[wrapper]['bits'], paths[wrapper]['tied'])}
+        for side, inventory in (('sky', sky), ('ihp', ihp)):
+            row[side] = sorted((cell, name, inventory['netlist'].cells[cell]['area'])
+                               for name, cell in paths[wrapper][side].items()
+                               if len(owners[side][name]) == 1)
+        rows.append(row)
+
+    sharing = set()
+    row = {'kind': 'memory test', 'note': 'cells on the paths of two or more of these wrappers'}
+    for side, inventory in (('sky', sky), ('ihp', ihp)):
+        cells = {}
+        for wrapper, path in paths.items():
+            for name, cell in path[side].items():
+                if len(owners[side][name]) > 1:
+                    cells[name] = cell
+                    sharing |= owners[side][name]
+        row[side] = sorted((cell, name, inventory['netlist'].cells[cell]['area'])
+                           for name, cell in cells.items())
+    if sharing:
+        row['instance'] = ', '.join('``%s``' % wrapper for wrapper in sorted(sharing))
+        rows.append(row)
+
+    # Every cell once for the totals
+    for side, inventory in (('sky', sky), ('ihp', ihp)):
+        cells = {}
+        for path in paths.values():
+            cells.update(path[side])
+        inventory['test_cells'] = sorted((cell, name, inventory['netlist'].cells[cell]['area'])
+                                         for name, cell in cells.items())
+    ihp['test_sources'] = set().union(*(path['sources'] for path in paths.values()))
+    return rows
+
+
+# ---------------------------------------------------------------------------
 # Document
 # ---------------------------------------------------------------------------
 
@@ -488,6 +769,15 @@ def cells_text(entries):
         counts[cell] += 1
     return ', '.join(('%d x ``%s``' % (count, cell)) if count > 1 else '``%s``' % cell
                      for cell, count in sorted(counts.items()))
+
+
+def source_text(names):
+    registers = defaultdict(int)
+    for name in names:
+        registers[register_name(name)] += 1
+    texts = [('``%s`` (%d bits)' % (name, registers[name])) if registers[name] > 1 else '``%s``' % name
+             for name in sorted(registers)]
+    return texts[0] if len(texts) == 1 else '%s and %s' % (', '.join(texts[:-1]), texts[-1])
 
 
 def area_sum(entries):
@@ -504,7 +794,8 @@ def table(header, body, widths):
 
 
 TOTALS = [('Memory macros', 'macros'), ('Clock gates', 'gates'), ('Synchronizer flops', 'sync_cells'),
-          ('Reset synchronizer cells', 'reset_cells'), ('Memory wrapper registers', 'wrapper_flops')]
+          ('Reset synchronizer cells', 'reset_cells'), ('Memory wrapper registers', 'wrapper_flops'),
+          ('Memory test path cells', 'test_cells')]
 TOTALS_HEADER = ['Item', 'sky130 count', 'sky130 area (um2)', 'IHP count', 'IHP area (um2)']
 TOTALS_WIDTHS = [28, 12, 16, 12, 16]
 MAP_HEADER = ['No', 'Kind', 'Instance', 'sky130', 'Area (um2)', 'IHP', 'Area (um2)', 'Remark']
@@ -543,11 +834,11 @@ def write_document(path, paired, inventories, netlists):
     lines = [RULE, '.. macro_map.rst  Kit replacement map, generated by scripts/macro_map.py', RULE, '',
              '=' * len(title), title, '=' * len(title), '',
              'The equalizer was first built with the sky130 kit. This map lists every',
-             'memory macro, clock gate, synchronizer and reset synchronizer of the',
-             'sky130 reference netlists with its replacement in the IHP netlists after',
-             'routing, with instance counts and areas on each side. It is generated by',
-             '``%s``, which runs ``scripts/macro_map.py``, and is not edited' % COMMAND,
-             'by hand.', '',
+             'memory macro, memory test path, clock gate, synchronizer and reset',
+             'synchronizer of the sky130 reference netlists with its replacement in the',
+             'IHP netlists after routing, with instance counts and areas on each side.',
+             'It is generated by ``%s``, which runs ``scripts/macro_map.py``,' % COMMAND,
+             'and is not edited by hand.', '',
              'The map was made from the netlists in the table below, given with the',
              'first twelve digits of their SHA-256.', '']
     body = []
@@ -563,6 +854,22 @@ def write_document(path, paired, inventories, netlists):
               'tree, repair buffers, hold delay cells and tie cells of the layout.',
               'Cells without an output (fill, decap and antenna diodes) are left out of',
               'the standard cell area.', '']
+    paragraph = ('Each memory has a self-test path. The IHP wrappers drive the BIST pins of their macros, '
+                 'while the sky130 wrappers place multiplexers in front of their macros, switched by the test '
+                 'select. The netlists are flat, so the cells of this path are found by their connections. '
+                 'The test sources are the registers and clock gates that the BIST enable, clock, address and '
+                 'access pins of the IHP macros reach through logic, other than the reset synchronizers. The '
+                 'BIST data pins are left out, because the test words come from the compare units on both '
+                 'kits. The same registers are found by name in the sky130 netlists. A cell is on the test '
+                 'path of a wrapper when it lies in the fan-out of a test source and in the fan-in of an input '
+                 'pin of the wrapper\'s macros, with no register between. A cell in which synthesis merged a '
+                 'test multiplexer with functional logic counts whole. Only the BIST pins count on IHP, and '
+                 'the tie cells that drive them are added. Buffers, inverters and delay cells are passed '
+                 'through and not counted, because on IHP most of them are placed by the layout. The map is '
+                 'not written unless every sky130 macro input that is not tied is reached from the test '
+                 'select (the source behind the BIST enable of the IHP macro), and every BIST enable and '
+                 'clock of the IHP macros comes from a register.')
+    lines += textwrap.wrap(paragraph, 75, break_long_words=False, break_on_hyphens=False) + ['']
 
     titles = {'fde_branch': 'Branch partition', 'fde_top': 'Top level'}
     figures = {}
@@ -578,13 +885,15 @@ def write_document(path, paired, inventories, netlists):
         else:
             lines += ['The top level holds the shared memories and units. The branch instances',
                       'are given in the section above.', '']
-        lines += ['The table below pairs every item of ``%s`` in the sky130 reference' % level,
-                  'with its replacement in IHP. Wrappers, synchronizers and reset',
-                  'synchronizers are named by their instance path. Gates that synthesis',
-                  'inferred from register enables are paired by the register bits that they',
-                  'clock, traced through the clock tree on the IHP side. A reset',
-                  'synchronizer row holds its two flops and the scan bypass logic that its',
-                  'output reaches.', '']
+        paragraph = ('The table below pairs every item of ``%s`` in the sky130 reference with its '
+                     'replacement in IHP. Wrappers, synchronizers and reset synchronizers are named by '
+                     'their instance path. Gates that synthesis inferred from register enables are paired '
+                     'by the register bits that they clock, traced through the clock tree on the IHP side. '
+                     'A reset synchronizer row holds its two flops and the scan bypass logic that its output '
+                     'reaches. A memory test row holds the test path of one memory wrapper, from the test '
+                     'sources %s. Cells on the paths of several wrappers are given once, in the last memory '
+                     'test row.' % (level, source_text(inventories[level]['ihp']['test_sources'])))
+        lines += textwrap.wrap(paragraph, 75, break_long_words=False, break_on_hyphens=False) + ['']
         body = []
         for number, row in enumerate(paired[level], 1):
             body.append([str(number), row['kind'], row['instance'], cells_text(row['sky']),
@@ -596,7 +905,8 @@ def write_document(path, paired, inventories, netlists):
         lines += ['The totals of ``%s`` follow. Memory wrapper registers are the flops' % level,
                   'inside the memory wrappers. The IHP macros register their read data, so',
                   'only the sky130 wrappers hold a read register, with the clock gates that',
-                  'synthesis infers for it.', '']
+                  'synthesis infers for it. Memory test path cells are those of the memory',
+                  'test rows, each counted once.', '']
         lines += table(TOTALS_HEADER, totals_rows(figures[level]), TOTALS_WIDTHS)
 
     section += 1
@@ -639,18 +949,20 @@ def main():
             for path in views['liberty']:
                 cells.update(read_liberty(os.path.join(args.pdk_root, path)))
             macros = {}
+            macro_inputs = {}
             for path in views['lef']:
                 macros.update(read_lef_sizes(os.path.join(args.pdk_root, path)))
-            if not cells or not macros:
-                raise MapError('%s: no cells or no macros read from the kit' % kit)
+                macro_inputs.update(read_lef_inputs(os.path.join(args.pdk_root, path)))
+            if not cells or not macros or set(macros) - set(macro_inputs):
+                raise MapError('%s: no cells, no macros or macros without pins read from the kit' % kit)
             for level in LEVELS:
-                inventories[level][kit] = inventory(netlists[kit][level], level, cells, macros)
+                inventories[level][kit] = inventory(netlists[kit][level], level, cells, macros, macro_inputs)
 
         paired = {level: pair_level(level, inventories[level]['sky130'], inventories[level]['ihp'])
                   for level in LEVELS}
         for level in LEVELS:
             kinds = {row['kind'] for row in paired[level] if row['sky']}
-            for kind in ('memory', 'clock gate', 'synchronizer', 'reset synchronizer'):
+            for kind in ('memory', 'memory test', 'clock gate', 'synchronizer', 'reset synchronizer'):
                 if kind not in kinds:
                     raise MapError('%s: no %s found' % (level, kind))
         figures = write_document(args.output, paired, inventories, netlists)
