@@ -64,6 +64,20 @@ foreach clock {clk_core clk_radio clk_reg} {
     error "clock tree: $clock reaches no register"
   }
 
+  # The memories' BIST clock pins start no arc of their timing views, so the
+  # timer lists no register behind them. They are memory clock pins all the
+  # same, and count with the others.
+  set test_pins 0
+  foreach pattern {*/A_BIST_CLK */B_BIST_CLK} {
+    foreach pin [get_pins -hierarchical -quiet $pattern] {
+      if {$clock in [pin_clocks $pin]} {
+        lappend sinks $pin
+        incr test_pins
+      }
+    }
+  }
+  puts $result [list test_pins $clock $test_pins]
+
   set counts [dict create]
   set arrivals {}
   foreach pin $sinks {

@@ -226,6 +226,17 @@ proc clock_tree {report insertion_limit skew_limit results} {
         $clock $latest $skew $nominal_last [expr {$nominal_last - $nominal_first}]]
       puts $out "            latest   $latest_pin"
       puts $out "            earliest $earliest_pin"
+      if {$clock eq "clk_core"} {
+        set test_line [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $lines test_pins] $clock]
+        if {[llength $test_line] != 1 || [llength [lindex $test_line 0]] != 3} {
+          error "no count of the memories' BIST clock pins in $result"
+        }
+        set test_pins [lindex $test_line 0 2]
+        puts $out "            $test_pins memory BIST clock pins among the sinks"
+        if {$test_pins == 0} {
+          lappend failures "no memory BIST clock pin on clk_core ($corner $mode)"
+        }
+      }
       if {$clock eq "clk_core" && $corner eq "slow" && $mode eq "func"} {
         set judged 1
         set core_figures [format "clk_core insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) at the slow corner,\
