@@ -150,6 +150,30 @@ top_39_corners z4     fde_top    final     +0.047    0.000     +0.100    10     
 top_39_corners p1     fde_top    grt       -0.471    -27.074   -0.063    1         not run  3944.64 x 1685.88, 54.5%  \-
 top_39_corners p2     fde_top    grt       -0.500    -10.706   0.000     34        not run  3944.64 x 1685.88, 54.2%  \-
 top_39_corners p3     fde_top    grt       -0.460    -16.195   0.000     38        not run  3944.64 x 1685.88, 54.3%  \-
+top_40_pairs s1       fde_top    final     +0.122    0.000     +0.133    3         0        3944.64 x 1685.88         \-
+top_40_pairs s2       fde_top    final     +0.110    0.000     +0.123    2         0        3944.64 x 1685.88         \-
+top_40_pairs s3       fde_top    final     +0.038    0.000     +0.064    1         0        3944.64 x 1685.88         \-
+top_40_pairs s4       fde_top    final     +0.027    0.000     +0.124    2         0        3944.64 x 1685.88         \-
+top_40_pairs s5       fde_top    final     +0.062    0.000     +0.094    1         0        3944.64 x 1685.88         \-
+top_40_pairs s6       fde_top    final     +0.012    0.000     +0.126    4         0        3944.64 x 1685.88         \-
+top_40_pairs s7       fde_top    final     +0.068    0.000     +0.097    2         0        3944.64 x 1685.88         \-
+top_40_pairs s8       fde_top    final     +0.033    0.000     +0.128    5         0        3944.64 x 1685.88         \-
+top_40_pairs s9       fde_top    final     +0.068    0.000     +0.127    6         0        3944.64 x 1685.88         \-
+top_40_pairs s10      fde_top    final     +0.055    0.000     +0.119    3         0        3944.64 x 1685.88         \-
+top_40_pairs n1       fde_top    final     -0.142    -2.245    0.000     213       0        4039.68 x 1716.12, 54.3%  \-
+top_40_pairs n2       fde_top    final     -0.283    -12.664   +0.105    182       0        4039.68 x 1716.12, 54.5%  \-
+branch_20_memory_test fde_branch final     +0.305    0.000     +0.120    1         0        1244.64 x 831.60, 54.2%   \-
+top_41_memory_test m1 fde_top    grt       -0.759    -87.871   -0.041    825       1        4020.48 x 1716.12, 54.9%  \-
+top_41_memory_test b1 fde_top    dpl       not kept  not kept  not kept  \-        not run  4048.32 x 1716.12         \-
+top_41_memory_test b2 fde_top    grt       not kept  not kept  not kept  1872      not run  4048.32 x 1716.12         \-
+top_41_memory_test b3 fde_top    grt       not kept  not kept  not kept  2532      not run  4048.32 x 1716.12         \-
+top_41_memory_test r1 fde_top    final     -0.122    -0.808    +0.109    52        0        4048.32 x 1716.12         \-
+top_41_memory_test b4 fde_top    grt       -1.081    -88.728   0.000     67        not run  4039.68 x 1716.12         \-
+top_41_memory_test s1 fde_top    final     +0.034    0.000     +0.122    18        0        4039.68 x 1716.12, 54.3%  \-
+top_41_memory_test s2 fde_top    final     +0.029    0.000     +0.106    41        0        4039.68 x 1716.12, 55.0%  \-
+top_41_memory_test s3 fde_top    final     +0.044    0.000     +0.114    105       0        4039.68 x 1716.12, 54.5%  \-
+top_41_memory_test s4 fde_top    final     +0.048    0.000     +0.126    28        0        4039.68 x 1716.12, 54.1%  \-
+top_41_memory_test s5 fde_top    final     +0.044    0.000     +0.109    32        0        4039.68 x 1716.12, 54.9%  \-
 ===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -257,6 +281,19 @@ final reports, and those of the global route stage its estimates, as
 above. branch_19_routes and top_39_corners s1 are the layouts of release
 1.2.
 
+top_40_pairs s1 to s10 stack the covariance memories in the accumulator's
+pairs and place the queues' gates after global placement, on the netlist of
+release 1.2 and its branch, and n1 and n2 do the same on the netlist of the
+memory test. branch_20_memory_test and top_41_memory_test carry the memory
+test, the spare cells and the revision ties. The overflow of top_40_pairs
+and top_41_memory_test is the end of the global route stage. m1 has the
+merged test word expansion, b1 to b4 the test logic held in the outer
+memories' pin channels, r1 the separate expansions, and s1 to s5 the test's
+clock gate in the tree of the ungated registers on five placement seeds.
+Rows marked not kept stopped at the given stage, and their figures were not
+kept. branch_20_memory_test and top_41_memory_test s1 are the layouts of
+release 1.3.
+
 3. Records
 ==========
 
@@ -336,6 +373,21 @@ name:
 * top_39_corners: cells held back at the ends of the stacks' inner
   memories and global routes by congestion alone, which met the overflow
   target on eight placement seeds, and the layouts of release 1.2.
+* rtl_01_memory_test: the RTL leaves its freeze for the memory test and the
+  revision field, and the changes that the first layouts asked for.
+* bench_01_memory_test: the testbench's run ``mbist`` and the changes of
+  the other runs for the new registers and ID.
+* top_40_pairs: the output queue's and the read paths' margin, the
+  covariance memories stacked in pairs, and why release 1.3 does not take
+  it.
+* branch_20_memory_test: the branch with the memory test and spares, and
+  the outline under its ceiling.
+* top_41_memory_test: the merged test expansions, the test logic in the
+  pin channels, the test's clock gate in the ungated tree, and the missed
+  overflow and flat setup aims.
+* release_1_3: release 1.3, the layouts of top_41_memory_test s1 and
+  branch_20_memory_test, ``make signoff`` from a clean checkout of its
+  commit and ``signoff run --release`` at both levels, against release 1.2.
 * release_1_2: release 1.2, the layouts of top_39_corners s1 and
   branch_19_routes, ``make signoff`` from a clean checkout of its commit
   and ``signoff run --release`` at both levels, against release 1.1.1.
