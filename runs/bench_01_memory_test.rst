@@ -220,14 +220,24 @@ branch 99   twiddle register of ``u_fft`` loaded in held cycles      FFT        
 branch 111  bit 2 of the next background index inverted              memory test      D3 left out, D0 twice
 =========== ======================================================== ================ ===============================
 
+After these runs the branch's three compare units came to share one
+register of the background and value (commit 046a693), since the branch's
+outline had no room for a copy each. The whole sign-off runs of release 1.3
+(run release_1_3) then caught 26 of 30 and 16 of 20 mutants at the branch,
+which meets its bars with none to spare, and 27 of 30 and 17 of 20 at the
+top. Branch 4 and 111 are not drawn there, and the top gains survivor 20,
+the shared register's bit 0. FDE equalizer: top-level testbench, section 5,
+gives the survivors of that draw.
+
 5. What failed or went unchecked
 ================================
 
-The branch's whole draw stays one mutant below its bar. Of its five
-survivors there, branch 4, 6, 8 and 23 have no effect at the ports, and
-branch 1 none within the minimum reset length. Branch 4 is new with commit
-1e61fdd. The mutant runs were not repeated with ``--release``, which only
-leaves out extra benches, and neither configuration has one.
+The branch's whole draw on commit 1e61fdd stayed one mutant below its bar,
+and on the release's RTL it meets the bar with none to spare. Of the
+survivors, those of the memory test have no effect at the ports, and
+branch 1 none within the minimum reset length. The mutant runs were not
+repeated with ``--release``, which only leaves out extra benches, and
+neither configuration has one.
 
 The radio reset falls at one point of the test, in its fourth background
 (D3).
