@@ -23,6 +23,7 @@ SHOWN = 12
 WINDOW = re.compile(r'^POWER WINDOW (\S+) first (\d+) cycles (\d+) start_ps (\d+) end_ps (\d+) '
                     r'blocks (\d+) errors (\d+) scan_en (\d+) (OK|FAULT)\s*$')
 COUNT = re.compile(r'^\s*(\S+)\s+(\d+)\s*$')
+OPEN_BY_DESIGN = re.compile(r'^(spare_\d+_\w+|u_regs\.u_revision\d+\.u_(high|low))$')
 
 
 class InputError(Exception):
@@ -225,12 +226,16 @@ def judge(idle, full, limit, min_share):
             faults.append('%s: %d of %d pins annotated from the activity file (%.1f%%), below %.0f%%'
                           % (role, annotated, total, 100.0 * share, 100.0 * min_share))
 
-    # Drivers without parasitics, allowed only on unused memory outputs
+    # Drivers without parasitics, allowed only on outputs that are open by
+    # design: unused memory outputs, the spare cells' outputs and the unused
+    # cell of each revision tie pair
     lines.append('')
-    lines.append('   Drivers without extracted parasitics, allowed on memory outputs without load')
+    lines.append('   Drivers without extracted parasitics, allowed on memory outputs without load,')
+    lines.append('   spare cells and unused revision tie cells')
     for role, result in (('idle', idle), ('full', full)):
         memories = set(cell[0] for cell in result['cells'] if cell[1].startswith('RM_'))
-        others = [pin for pin in result['parasitics'] if pin.rsplit('/', 1)[0] not in memories]
+        others = [pin for pin in result['parasitics'] if pin.rsplit('/', 1)[0] not in memories
+                  and not OPEN_BY_DESIGN.match(pin.rsplit('/', 1)[0].rsplit('/', 1)[-1])]
         lines.append('   %-5s %9d' % (role, len(result['parasitics'])))
         if others:
             faults.append('%s: %d drivers without parasitics outside the memories, first %s'
