@@ -11,7 +11,9 @@ FDE equalizer: design review findings
 
 The architecture was reviewed against the requirements before design work
 began, with concrete cases worked through it, and a second reading added the
-cases R13 to R17. The table gives each finding
+cases R13 to R17. The change of release 1.3, the memory test, the spare cells
+and the revision field, was reviewed in the same way, against the requirements
+and the changed sections of the plan, which added R33 to R46. The table gives each finding
 with its failing case, its severity, the fix or the reason for none, the test
 or run that covers it, and its state. Run names are the testbench's
 ``+test=`` values.
@@ -370,4 +372,134 @@ form of section 1.
      - Section 11.1 gives the slack that the timer reports on the release's
        layout.
      - run release_1_1
+     - closed
+   * - R33
+     - The macros' BIST select also switches each port's internal clock, and
+       the macro must see no access in the cycle before and after it changes.
+       The select changed right after a rising edge of ``clk_core``, with
+       functional clocks running, and the overlap-save buffer's radio-side
+       writes and early-word copies were not held off.
+     - serious
+     - A test window holds every functional access of the level's memories
+       off, radio-side writes through a synchronizer, for 16 core cycles
+       around each change of the select, and the select passes a latch that
+       is transparent while ``clk_core`` is low (specification 12.3).
+     - unit testbench ``mbist`` (a monitor at each macro, seen to fail on a
+       copy without the window), run ``mbist``
+     - closed
+   * - R34
+     - A test read is launched by the BIST clock pin, but the macros' views
+       time read data only from the functional clock pin, so the compare
+       paths' slack is off by the difference of the two pins' arrivals. The
+       estimate of the compare path left about -0.3 ns at the slow corner.
+     - serious
+     - The compare takes one exclusive-OR a bit and an OR of eight, four at
+       the top, before a register. The test's clock gate stands in the tree
+       of the memories' own clock pins, so both pins arrive together.
+       ``check-flat-timing`` moves each compare path's slack by the two
+       pins' arrival difference and fails on a negative result.
+     - ``check-flat-timing`` with its faulty input (a delayed BIST clock).
+       In release_1_3 it finds the compares of ``u_cov0`` 0.224 ns short.
+     - open
+   * - R35
+     - The compare loads every read-data bit, which are the binding setup
+       paths, with one more gate input, about 15 to 20 ps a path.
+     - moderate
+     - None beyond one gate input a bit at the macro. The flat timing of the
+       release gives the read paths' slack with the load.
+     - ``check-flat-timing``, run release_1_3, whose read paths of
+       ``u_cov3`` miss by 0.285 ns, mostly by the memory's late clock
+     - open
+   * - R36
+     - The added logic, the spares and the hold cells that the BIST inputs
+       need grow the branch's outline at 52% starting utilization toward
+       its ceiling of 1,040,000 um2.
+     - serious
+     - The floorplan derives the outline from the synthesized netlist, with
+       scan, hold cells, spares and macros counted. The branch's allowance
+       for hold cells fell to one a memory input, as release 1.2 needed, and
+       the test logic shrank, so the branch came to 1,035,043 um2
+       (specification 10.1).
+     - ``check-utilization``, sign-off's die area, run release_1_3
+     - closed
+   * - R37
+     - The compare check inverts every bit of the reads that it checks, so a
+       single compare input stuck at a match still lets the memory's fail
+       bit set, and later faults on that bit are missed.
+     - moderate
+     - None. A check of each bit lane needs a decoder at every compare unit,
+       and the branch's outline has no room for it. The compare check proves
+       each memory's fail path, and the limit is written in the integration
+       notes, section 9.3.
+     - unit testbench ``mbist`` (compare check case)
+     - accepted
+   * - R38
+     - A pilot armed before a test keeps its queued words through the test,
+       so every later block takes its pilot words from the wrong bins.
+     - moderate
+     - A start is accepted only while the pilot is not armed.
+     - run ``mbist`` (start while armed)
+     - closed
+   * - R39
+     - A start held in the register port through a register reset is
+       performed again after the release, and one held through a core reset
+       is performed in the zeroing pass. Neither outcome was written.
+     - minor
+     - FDE equalizer: interface, section 8.3 gives both. The repeated start
+       is refused and sets ``STATUS[3]``.
+     - written, not tested: no run holds a start through a reset
+     - accepted
+   * - R40
+     - The new registers met the old map. Unused addresses began at 0x0B,
+       so a write there now starts a test, the sticky bits were 2:0, and the
+       metal revision was not defined for a changed part.
+     - minor
+     - Unused addresses are 0x0D to 0xFF, sticky bits 3:0, and ``ID[3:0]``
+       reads the metal revision of the part.
+     - unit testbench ``regs``, run ``startup``
+     - closed
+   * - R41
+     - The unused tie cell of each revision bit drives nothing, so synthesis
+       and the placer's tie repair can delete or clone the pair.
+     - moderate
+     - Synthesis keeps the tie cells of the RTL, and the layout fixes the
+       eight cells before any repair.
+     - ``check-spares`` on the routed layouts
+     - closed
+   * - R42
+     - ``BLOCK_COUNT`` after a test was given two ways, kept or reloaded.
+     - minor
+     - While a test and its zeroing pass run, n is loaded from branch 0's
+       ``blk_count`` as in the zeroing pass after a core reset.
+     - run ``mbist``
+     - closed
+   * - R43
+     - The end of a test was not ordered against the last compare, so a
+       fault at the last address could be lost or done could rise early.
+     - minor
+     - The gate stays open and running stays high until every fail bit has
+       reached the register bank.
+     - unit testbench ``mbist`` (faults at address 255 in the last element)
+     - closed
+   * - R44
+     - The spare flip-flops are no part of a chain or the clock tree, so the
+       scan, gated-share and clock checks would count them.
+     - minor
+     - The checks leave out the spare cells, which ``check-spares`` lists.
+     - ``check-scan-shift``, ``check-gated-share``, ``check-clock-tree``
+     - closed
+   * - R45
+     - The memory test reaches the macros through their BIST ports, so the
+       functional pins in front of the BIST multiplexers are tested by
+       neither the march nor scan.
+     - minor
+     - None in the design. The integration notes, section 9.3, list the gap.
+     - not tested, written
+     - accepted
+   * - R46
+     - The integration notes still said that the block has no memory test,
+       gave no procedure, and the specification kept the old RTL freeze.
+     - minor
+     - Integration notes sections 7 to 9 and specification section 1.
+     - reading of the documents
      - closed

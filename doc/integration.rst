@@ -18,9 +18,10 @@ registers are specified in FDE equalizer: interface. Section 10 lists the
 hand-off views of each level and the runs that made them.
 
 Unless a figure names another run, the layout figures below are those of
-release 1.2, the routed layouts branch_19_routes and top_39_corners s1, as
-built from a clean checkout of commit db3860b in the run release_1_2.
-Section 10.3 gives what changed since release 1.0.
+release 1.3, as built from a clean checkout of commit 1c09588 in the run
+release_1_3. Release 1.3 is signed off at the branch and not at the top,
+whose setup at the slow corner misses (section 11). Section 10.3 gives what
+changed since release 1.0.
 
 2. Floorplan, pins and keep-outs
 ================================
@@ -28,9 +29,10 @@ Section 10.3 gives what changed since release 1.0.
 2.1 Outline
 -----------
 
-``fde_top`` is 3,944.64 um wide and 1,685.88 um tall (6.650 mm2), and is
+``fde_top`` is 4,039.68 um wide and 1,716.12 um tall (6.933 mm2), and is
 placed in orientation R0, so that its pins face the edges that FDE equalizer
-on IHP SG13G2: specification, section 3.1, gives them. ``fde_branch`` is 1,224.48 um by 816.48 um. The top
+on IHP SG13G2: specification, section 3.1, gives them. ``fde_branch`` is
+1,244.64 um by 831.60 um. The top
 places it four times, two on each side of the strip: ``u_branch0``
 north-west, ``u_branch1`` south-west, ``u_branch2`` north-east and
 ``u_branch3`` south-east. The east copies are mirrored about the vertical
@@ -62,29 +64,29 @@ block's lower-left corner.
    * - west
      - pairs on Metal3 and Metal5, a pair every 0.42 um
      - 102
-     - y 832.44 to 853.44 um, in the channel between the west branches
+     - y 847.56 to 868.56 um, in the channel between the west branches
      - North to south: ``clk_radio``, ``rst_radio_n``, then for antenna 0
        to 3 ``smp<a>_valid`` and ``smp<a>_data[23:0]``. The first port of
        each pair is on Metal3.
    * - east
      - pairs on Metal3 and Metal5, a pair every 0.42 um
      - 80
-     - y 834.54 to 850.92 um, in the channel between the east branches
+     - y 849.66 to 866.04 um, in the channel between the east branches
      - North to south: ``pil_valid``, ``pil_data[31:0]``, ``pil_ready``,
        ``out_ready``, ``out_valid``, ``out_bin[7:0]``, ``out_data[35:0]``.
        The first port of each pair is on Metal3.
    * - south
      - Metal2, every 1.92 um
      - 157
-     - x 1,814.88 to 2,125.92 um, below the strip
-     - ``clk_core`` at x 1,972.32 um. Eastward from 7.68 um beyond it:
+     - x 1,862.40 to 2,173.44 um, below the strip
+     - ``clk_core`` at x 2,019.84 um. Eastward from 7.68 um beyond it:
        ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
        ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``. Westward
        from 7.68 um beyond it: ``rst_core_n``, ``scan_en``, ``scan_mode``,
        ``scan_in[37:0]``, ``scan_out[37:0]``.
 
 Buses run from the top bit down in the direction of the order. Inside the
-top, the 244 signal pins of each branch lie on its inner edge on Metal3,
+top, the 250 signal pins of each branch lie on its inner edge on Metal3,
 0.84 um apart, with ``clk_core`` at the middle of the edge.
 
 2.3 Keep-outs
@@ -114,7 +116,7 @@ block. The table gives what the chip must leave around it.
        tracks.
    * - Supply joins
      - West and east of the block, TopMetal2 at the heights of the block's
-       44 supply straps stays free for the chip's straps that join them.
+       46 supply straps stays free for the chip's straps that join them.
 
 3. Clocks, resets and modes
 ===========================
@@ -394,16 +396,16 @@ supply pins of both levels.
    * - ``fde_top``
      - VDD
      - TopMetal2
-     - 22
+     - 23
      - 2.2 um
-     - centres at y = 81.98 um + 75.6 um k, k = 0 to 21, from x 0 to
-       3,944.64 um, the whole width of the outline
+     - centres at y = 21.50 um + 75.6 um k, k = 0 to 22, from x 0 to
+       4,039.68 um, the whole width of the outline
    * - ``fde_top``
      - VSS
      - TopMetal2
-     - 22
+     - 23
      - 2.2 um
-     - 5.2 um below each VDD strap, at y = 76.78 um + 75.6 um k, same
+     - 5.2 um below each VDD strap, at y = 16.30 um + 75.6 um k, same
        length
    * - ``fde_branch``
      - VDD
@@ -411,16 +413,16 @@ supply pins of both levels.
      - 32
      - 2.2 um
      - upright, centres at x = 40.18 um + 37.8 um k, from y 7.34 um to
-       809.14 um
+       824.26 um
    * - ``fde_branch``
      - VSS
      - TopMetal1
-     - 32
+     - 33
      - 2.2 um
      - upright, centres at x = 21.28 um + 37.8 um k, same length
 
 TopMetal2 is the kit's top layer, and nothing of the block crosses over it,
-so the chip joins each of the 44 straps of ``fde_top`` at the west or east
+so the chip joins each of the 46 straps of ``fde_top`` at the west or east
 edge of the block, or both, on TopMetal2 at the strap's own height. Each
 strap runs to both edges of the outline, so the chip's strap abuts it there
 without entering the outline.
@@ -498,7 +500,9 @@ follows:
 
 1. Hold the three resets for at least their minimum lengths with the clocks
    running, then release them. The sample streams may run throughout.
-2. Wait until STATUS[10] (zeroing done) reads 1.
+2. Wait until STATUS[10] (zeroing done) reads 1. Read ID, whose bits 3:0 give
+   the metal revision of the part, and run the memory test of section 9
+   where the test program asks for it.
 3. Write CONFIG, DLOAD and PFLOOR where their reset values do not fit.
 4. Read BLOCK_COUNT as n and write ARM with S = n + 2, modulo 65,536. Block n
    is the one being captured, so block S completes two to three block periods
@@ -560,15 +564,18 @@ The block relies on the chip for the items below.
 * Port timing within the budgets of section 4, with drivers and loads no
   worse than those of section 4.2.
 * A supply grid joined to every TopMetal2 strap of the block (section 6.1).
-* A test for the memories, if one is wanted (section 9).
+* Time for the memory test of section 9, about 265 us with the clocks
+  running, wherever the chip's test program runs it.
 
-9. Memory test
-==============
+9. Memory test and metal-only changes
+=====================================
 
-The block contains 18 SRAM macros and no memory test. The BIST ports of
-every macro are tied inactive inside the block, the block has no memory BIST
-controller, and no memory test port reaches the block's pins. The table
-gives the memories.
+9.1 Memories and test procedure
+-------------------------------
+
+The block tests its 18 SRAM macros with a March C- test of its own, run at
+speed through the macros' BIST ports from the register port. The table gives
+the memories.
 
 =============== ======= =================================== ========================================
 Level           Count   Macro                               Contents
@@ -578,22 +585,128 @@ Level           Count   Macro                               Contents
 ``fde_top``     6       ``RM_IHPSG13_1P_256x64_c2_bm_bist``  covariance terms (4), weights (2)
 =============== ======= =================================== ========================================
 
-Every ``A_BIST_*`` and ``B_BIST_*`` input is tied to 0, and ``A_DLY`` and
-``B_DLY`` are tied to 1. Scan does not test the memories either. In
-``shift`` ``scan_en`` blocks every access, and in a capture cycle their read
-data are not controlled, so ATPG must treat every memory output as unknown.
+Each level has one test controller, and a compare unit stands beside each
+memory. The top's controller starts the branches' controllers, and all 18
+memories are tested together. The algorithm, its data backgrounds and the
+fail-bit order are given in FDE equalizer on IHP SG13G2: specification,
+section 12, and the registers in FDE equalizer: interface, sections 5 and 8.
+No test pin reaches the block's edge.
 
-To test the memories, the chip would need one of the following:
+Software tests the memories as follows, with the clocks running and no reset
+asserted:
 
-* A BIST controller with a march test that drives each macro's BIST port.
-  This needs a change to the RTL and to the layouts of both levels, which
-  brings the BIST ports to the block's pins or places the controller inside
-  the block.
-* A functional test through the data path. The zeroing pass after a core
-  reset writes every word of the bin, covariance and weight memories, and
-  every block writes and reads the overlap-save buffer and the FFT work
-  memory, so a run compared with the reference model reaches every memory,
-  without diagnosis of a failing bit.
+1. Clear CTRL[0] (enable) and wait until STATUS[8] (armed) and STATUS[9]
+   (block running) read 0 and STATUS[10] (zeroing done) reads 1.
+2. Write MBIST_CTRL with bit 0 and bit 1 set (compare check). Wait until
+   MBIST_CTRL reads done, then check that MBIST_FAIL reads ``0x3FFFF``.
+3. Write MBIST_CTRL with bit 0 set alone. Wait until it reads done, then read
+   MBIST_FAIL. A set bit names a failing memory.
+4. Check that STATUS[3] (start refused) reads 0. Wait until STATUS[10] reads
+   1, then start the equalizer with steps 3 to 7 of section 7. BLOCK_COUNT is
+   read in step 4 after STATUS[10] has risen, so that block S is captured
+   after the test.
+
+Step 2 proves the compare and fail path of every memory, and may be left out
+where test time matters. The memories hold no equalizer state after a test.
+The zeroing pass that follows it clears the bin, covariance and weight
+memories, and the first block started takes zeros for its older half, as
+after a core reset.
+
+9.2 Run time
+------------
+
+A test takes 17,996 core cycles from the start write to done, 130.2 us at
+138.24 MHz, and the zeroing pass after it ends 18,253 cycles (132.0 us) after
+the write. A test with the compare check takes as long, so the procedure
+above with step 2 takes about 265 us plus the register accesses. The
+specification, section 12.4, gives the schedule cycle by cycle.
+
+9.3 What the test finds
+-----------------------
+
+March C- over the seven backgrounds finds, in every word and bit, the faults
+of the table below, for the ports that the function uses.
+
+============================== ================================================
+Fault                          Found by
+============================== ================================================
+Stuck-at 0 or 1                every background, M1 to M5
+Transition up or down          M1 to M4
+Address decoder                the up and down orders of M1 to M4
+Coupling between two words     M1 to M4, idempotent, inversion and state
+Coupling between two bits      the seven backgrounds, one of which sets the
+of a word                      two bits to different values
+============================== ================================================
+
+The unit testbench ``mbist`` plants each of these in models of both memory
+shapes and sees each reported on the right memory's fail bit alone.
+
+The test does not find the following.
+
+* Retention faults, since the test has no pause between its writes and its
+  reads.
+* Read faults that leave the read word right but change the cell, since
+  every read of M1 to M4 is followed by a write to the same word and M5
+  reads each word once. The unit testbench keeps two such faults as listed
+  misses.
+* Faults of the single-port memories' bit write mask, which the test holds at
+  all ones. The bin memory's functional writes of 32-bit halves rely on it.
+* Faults that show only when both ports of a two-port memory access one word
+  in the same cycle, and faults of port A's read path and port B's write
+  path, which the function never uses.
+* Linked faults and neighbourhood pattern-sensitive faults beyond those that
+  March C- covers.
+* Delay faults of the functional address, data and enable paths in front of
+  the BIST multiplexers inside the macros. These are covered by scan of the
+  logic up to the macro pins and by the functional run, not by the test.
+
+Scan still does not reach through the memories. In ``shift`` ``scan_en``
+blocks every functional and test access, and in a capture cycle the memories'
+read data are not controlled, so ATPG must treat every memory output as
+unknown.
+
+9.4 Spare cells
+---------------
+
+Each level carries spare cells for a later change in metal alone, in
+clusters of ten with their tie cells, spread over the standard-cell area
+near the logic and outside every memory channel, pocket, corner zone and
+channel between the levels. The specification, section 13.1, gives a
+cluster's cells. The table gives the spares of the routed layouts of
+release 1.3, as ``check-spares`` lists them.
+
+=============== ========== ============ ============ ===================
+Level           Clusters   Spare cells  Tie cells    Per die
+=============== ========== ============ ============ ===================
+``fde_branch``  32         320          128          four times
+``fde_top``     97         970          388          once
+=============== ========== ============ ============ ===================
+
+The die thus holds 2,250 spare cells, 2% of the cells of each level as
+synthesized. Each cluster's inputs are tied to its own tie-high cell (the
+flip-flops' resets) and three tie-low cells, and every output is open. The
+flip-flops' clock pins are tied low, so they stand off the clock tree and
+the scan chains. The spares are fixed and marked ``dont_touch`` in the
+layout, and ``build/LEVEL/layout/spares.plan`` gives the place of each
+cluster.
+
+A metal-only change that uses a spare clears its fixed and ``dont_touch``
+flags, cuts the spare's inputs from the tie net and joins them and its
+output to the nets of the change in the metal and via layers, and routes
+them again. ``check-spares`` then reports that spare as no longer tied and
+open, so the change must record which spares it took. Where the change needs a flip-flop, the spare's clock pin moves
+from the tie cell to a leaf of the clock tree beside it, and its skew is
+checked again.
+
+9.5 Revision field
+------------------
+
+``ID[3:0]`` reads the metal revision, 0 in release 1.3. Each bit is driven by
+one of a tie-high and tie-low pair. The eight cells stand side by side beside
+the register block of the top. A metal-only change that sets bit i moves the
+net of ``ID[i]`` from the tie-low cell of pair i to its tie-high cell, in
+metal and vias alone, and so reads the new revision through the register
+port.
 
 10. Hand-off views and measured figures
 =======================================
@@ -673,45 +786,46 @@ netlist, the parasitics and the shift SDC. The kit has no memory view at
 
 The table gives figures of the routed top, with each branch's routed netlist
 and parasitics in place, timed flat by ``check-flat-timing`` and
-``check-clock-tree`` on the layouts of branch_19_routes and
-top_39_corners s1, as built from a clean checkout of the release 1.2 commit
-in the run release_1_2. Each corner is timed with its own extraction.
+``check-clock-tree`` on the layouts that a clean checkout of the release 1.3
+commit built in the run release_1_3. Each corner is timed with its own
+extraction. Setup at the slow corner misses (section 11).
 
 =============================== =============================================
 Figure                          Value
 =============================== =============================================
-setup slack, slow corner        +0.033 ns in ``func``, +1.644 ns in ``shift``
-hold slack, fast corner         +0.091 ns in ``func``, +0.098 ns in ``shift``
+setup slack, slow corner        -0.285 ns in ``func``, +1.704 ns in ``shift``
+hold slack, fast corner         +0.103 ns in ``func``, +0.126 ns in ``shift``
 =============================== =============================================
 
 A chip that balances its own clock tree against the block needs the
 block's insertion delays. The table gives the late arrivals with the 5%
 derate, from each clock port to every register and memory clock pin of the
-die, in ``func``. The core clock reaches 10,035 flops and 22 memory clock
-pins.
+die, in ``func``. The core clock reaches 10,560 flops and 22 memory clock
+pins, beside the memories' 26 BIST clock pins.
 
 ============= ===================== ===================== =====================
 Clock         Slow (ns)             Typical (ns)          Fast (ns)
 ============= ===================== ===================== =====================
-``clk_core``  2.66 to 3.17          1.69 to 1.96          1.15 to 1.34
-``clk_radio`` 2.46 to 2.78          1.57 to 1.76          1.09 to 1.22
-``clk_reg``   0.36 to 0.36          0.23 to 0.23          0.15 to 0.16
+``clk_core``  2.92 to 3.54          1.84 to 2.17          1.23 to 1.42
+``clk_radio`` 2.86 to 3.19          1.80 to 2.01          1.21 to 1.36
+``clk_reg``   0.40 to 0.41          0.26 to 0.27          0.18 to 0.19
 ============= ===================== ===================== =====================
 
-The latest core clock pin is that of the memory ``u_wgt1`` at the south
-edge, at the far end of the tree of the registers and memories that no gate
-stops, so the core clock's skew across the die is 0.51 ns at the slow
-corner, against 0.37 ns in release 1.1 and the limit of 0.6 ns.
+The latest core clock pin is that of a memory test compare register of
+``u_wgt0``, behind the memory test's gate at the late end of the tree of
+the registers and memories that no gate stops, so the core clock's skew
+across the die is 0.62 ns at the slow corner, over the limit of 0.6 ns
+(section 11), against 0.51 ns in release 1.2.
 
 The branch's own insertion from its ``clk_core`` pin, as its timing views
-give it at the sharpest input edge, is 1.01 ns to 1.16 ns at the slow
-corner, 0.63 ns to 0.75 ns at the typical and 0.44 ns to 0.51 ns at the
+give it at the sharpest input edge, is 1.20 ns to 1.44 ns at the slow
+corner, 0.74 ns to 0.89 ns at the typical and 0.49 ns to 0.60 ns at the
 fast.
 
 Timed flat over two steady block periods by ``check-idle-power`` in the same
-run, the standard cells of the whole die draw 65.8 mW at full load and
-7.2 mW in the idle state of section 7 at the typical corner, which is
-11.0%.
+run, the standard cells of the whole die draw 67.3 mW at full load and
+8.6 mW in the idle state of section 7 at the typical corner, which is
+12.8%.
 
 10.3 Changes since release 1.0
 ------------------------------
@@ -748,11 +862,26 @@ corner changed from 2.41 ns to 2.78 ns to 2.66 ns to 3.17 ns: a chip that
 balanced its tree against release 1.1 must take the table of section 10.2.
 The branch and its views are those of release 1.1.
 
+Release 1.3 is commit 1c09588. It changes the RTL, the branch's ports, both
+outlines and both layouts. Each level gains a memory test controller and a
+compare unit at each memory (section 9), the branch gains the ports
+``mbist_start``, ``mbist_check``, ``mbist_busy`` and ``mbist_fail[2:0]`` on
+its inner edge, the register map gains ``MBIST_CTRL``, ``MBIST_FAIL`` and
+``STATUS[3]``, and ``ID`` reads ``0x0FDE0130`` with its metal revision in
+bits 3:0 (FDE equalizer: interface, section 5). Each level carries spare
+cells, and both outlines count them: the branch grows to 1,244.64 um by
+831.60 um and the top to 4,039.68 um by 1,716.12 um (section 2.1). The memory test's clock gate
+stands in the tree of the ungated registers and memories, and the tree's
+new sinks are the memories' BIST clock pins. Both levels are placed and
+routed anew, so every view changed, the core clock's insertion at the slow
+corner changed from 2.66 ns to 3.17 ns to 2.92 ns to 3.54 ns (section 10.2), and the
+hand-off SDCs take new reference pins (section 4.3).
+
 11. Open items
 ==============
 
-The items below remain open. Each stands with its figure and reason, and the
-block is handed over with them.
+The items below remain open in release 1.3. Each stands with its figure and
+reason, and the block is handed over with them.
 
 .. list-table::
    :header-rows: 1
@@ -761,22 +890,42 @@ block is handed over with them.
    * - Item
      - Figure
      - Reason
+   * - Setup of the top at the slow corner
+     - -0.244 ns at 29 endpoints in sign-off, -0.285 ns in the flat timing
+       (release_1_3). The top is not signed off.
+     - The read data of ``u_cov3`` reach the covariance accumulator and the
+       smoother 0.72 ns after the accumulator's clock, since the memory's
+       clock pin lies at the late end of the tree of the ungated registers
+       and memories. The same flow closed on five placement seeds with the
+       branch of branch_20_memory_test, and missed on three with the branch
+       of the release, whose timing views move the tree's aim
+       (top_41_memory_test). Clocking the memories early is the next step.
    * - Global routing overflow of the top
-     - 3 tracks on 3 gcell edges (release_1_2), within the release's target
-       of at most 9 (release 1.0's figure), and not none
-     - The edges lie at the west ends of the stacks' inner memories, one
-       track each, and free tracks remain on all of them. Over eight seeds
-       of the global placer the flow leaves 1 to 8 tracks (top_39_corners).
-       Detailed routing ends with no violation, and DRC is clean.
-   * - Idle power above the release's aim
-     - 11.0% of full load (release_1_2), against the aim of 8.0% and the
-       specification's limit of 15%
+     - 53 tracks on 53 gcell edges at the end of the stage (release_1_3),
+       against the target of at most 9
+     - Every such edge has free tracks, and detailed routing ends with no
+       violation. The edges lie over the inner memories of both stacks,
+       where the middle memories' test logic and hold cells reach across
+       them. Four ways of holding the test logic in the pin channels were
+       tried and dropped (top_41_memory_test).
+   * - Flat setup aim of +0.10 ns
+     - missed, with the setup miss above
+     - The covariance memories' read paths set the worst slack on every
+       placement seed (top_40_pairs, top_41_memory_test).
+   * - Idle power above the aim of release 1.1
+     - 8.63 mW idle, 12.8% of 67.34 mW at full load (release_1_3), against
+       the aim of 8.0% and 19.2% over release 1.2 against the aim of 2%
      - Most of the idle power is the tree of the registers and memories that
-       no gate stops, 455 of them spread over the top's strip. Three
-       attempts are recorded, top_25_behind to top_27_leaves, at best 10.6%
-       on a layout whose clock port broke the fanout limit (top_29_fanout).
+       no gate stops, spread over the top's strip. Three attempts are
+       recorded, top_25_behind to top_27_leaves.
    * - Surviving mutants
-     - 11, 6 at the branch and 5 at the top (release_1_2)
+     - 14, 8 at the branch and 6 at the top (release_1_3)
      - None changes an output that the interface lets a run observe. The
        reason for each is given in FDE equalizer: top-level testbench,
        section 5.
+   * - Memory test coverage
+     - the compare check inverts every bit of a word at once
+     - The compare check proves each memory's fail path but not each bit's
+       compare, and the test finds no retention fault, no read fault that
+       keeps the read word right, and no fault of the write mask (section
+       9.3).

@@ -112,7 +112,8 @@ of ``reg_wdata`` above bit 15 are ignored.
 
 The table gives every register. RW fields read back what was written, and
 bits without a field read 0. A sticky flag is cleared by writing 1 to its
-bit.
+bit. A register marked W, RO takes a written command and reads its status,
+not the value written.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +127,9 @@ bit.
    * - 0x00
      - ID
      - RO
-     - 0x0FDE0100
-     - identification
+     - 0x0FDE0130
+     - [31:16] part 0x0FDE, [15:8] major release, [7:4] base-layer release,
+       [3:0] metal revision of the part (specification, section 13.2)
    * - 0x01
      - CTRL
      - RW
@@ -159,9 +161,10 @@ bit.
      - RO, W1C
      - 0
      - Sticky flags [0] skew, [1] arm late, [2] radio reset disarmed the
-       pilot. Live bits [8] armed, [9] block running, [10] zeroing done,
-       which reads 1 from core cycle 260 after a core reset (specification,
-       section 7.4).
+       pilot, [3] memory test start refused. Live bits [8] armed, [9] block
+       running, [10] zeroing done, which reads 1 from core cycle 260 after a
+       core reset (specification, section 7.4) and falls while a memory test
+       and its zeroing pass run (section 8).
    * - 0x07
      - BLOCK_COUNT
      - RO
@@ -184,6 +187,19 @@ bit.
      - 0
      - [8a+7:8a] saturated bins of branch a, saturating at 255, any write
        clears
+   * - 0x0B
+     - MBIST_CTRL
+     - W, RO
+     - 0
+     - A write with [0] set starts the memory test, with [1] as its compare
+       check (section 8). A read gives [0] running, [1] done and [2] the
+       compare check of the last accepted start.
+   * - 0x0C
+     - MBIST_FAIL
+     - RO
+     - 0
+     - [17:0] one fail bit for each memory (specification, section 12.1),
+       cleared by an accepted start and by a core reset
 
 6. Arming, stopping and requests that meet
 ==========================================
@@ -229,8 +245,9 @@ of the RTL that breaks its outcome.
      - Outcome
      - Test
    * - Write to a read-only register (``ID``, ``BLOCK_COUNT``,
-       ``BLOCK_EXP``), to an unused address (0x0B to 0xFF), or to ``STATUS``
-       with bits 2:0 zero
+       ``BLOCK_EXP``, ``MBIST_FAIL``), to an unused address (0x0D to 0xFF),
+       to ``STATUS`` with bits 3:0 zero, or to ``MBIST_CTRL`` with bit 0
+       zero
      - Ignored. The access is acknowledged as usual, and ``reg_rdata``
        returns the register's value, 0 for an unused address. No register,
        flag or count changes, and the live bits of ``STATUS`` cannot be
@@ -499,3 +516,69 @@ memories are zeroed, the register bank takes its reset values, ``BLOCK_COUNT``
 starts at 0, and ``cap_en`` rises as in section 1. A core and a radio reset
 together act as both alone, and the block index follows the radio side's new
 count from 0.
+
+8. Memory test
+==============
+
+Software starts the memory test of all 18 memories by writing ``MBIST_CTRL``
+with bit 0 set, and bit 1 set for a compare check. The test runs on
+``clk_core``, tests every memory of both levels together and ends with the
+zeroing pass of section 7.1. The specification, section 12, gives the
+algorithm and the fail-bit order.
+
+8.1 Timing of a test
+--------------------
+
+The start reaches the test controller as a request in cycle A + 1 alone, where
+A is the core cycle of the write access (section 6.1). The table gives what
+the registers read for an accepted start, counted from A.
+
+=============================== ===================== ==============
+Cycle of the read access        ``MBIST_CTRL``        ``STATUS[10]``
+=============================== ===================== ==============
+A + 2 to A + 17,995             running 1, done 0     0
+A + 17,996 to A + 18,252        running 0, done 1     0
+A + 18,253 on                   running 0, done 1     1
+=============================== ===================== ==============
+
+``MBIST_FAIL`` reads 0 from A + 2 and shows each fail bit within a few cycles
+of the failing read, so its value is final once done reads 1.
+
+``MBIST_FAIL`` holds its bits from the end of a test until the next accepted
+start or core reset. Done stays set until the next accepted start or core
+reset. A clean test reads ``MBIST_FAIL`` as 0. A test with the compare check
+reads it as ``0x3FFFF``, unless a memory fails in a way that hides the
+inverted compare of its last element.
+
+8.2 Requests that meet
+----------------------
+
+A start is accepted only when ``CTRL[0]`` (enable) is 0, ``STATUS[8]``
+(armed) is 0, ``STATUS[9]`` (block running) is 0, ``STATUS[10]`` (zeroing
+done) is 1 and no test runs, all as they stand in cycle A + 1. A pilot armed
+before a test would keep its queued words through it. Any other start is refused. A refused start sets
+``STATUS[3]`` and changes nothing else, so a running test goes on with its
+own compare check, and ``MBIST_FAIL`` and done keep their values. A write to
+``MBIST_CTRL`` with bit 0 clear does nothing.
+
+While a test or its zeroing pass runs, every other register access is
+performed as usual. A write of ``CTRL``, ``ARM``, ``CONFIG``, ``DLOAD`` or
+``PFLOOR`` takes effect as in section 6.1, but no block starts and the pilot
+queue takes no word until ``STATUS[10]`` reads 1 again. Chips captured while
+the test runs are lost, so software arms the pilot after the test with a start
+block S of at least ``BLOCK_COUNT`` + 2, read after ``STATUS[10]`` has risen.
+The first block started after a test takes zeros for its older half.
+
+8.3 Resets during a test
+------------------------
+
+A core reset ends the test at once. ``MBIST_CTRL`` and ``MBIST_FAIL`` read 0,
+the memories' BIST ports are released at the assertion, and the zeroing pass
+of section 7.1 follows the release. A register reset leaves the test running.
+Its outcome reads as after a test with no reset, once the register port is
+back (section 7.3). A start that ``reg_req`` holds through a register reset
+is performed again after the release, as any held write, and that second
+start is refused and sets ``STATUS[3]``. A start held through a core reset
+is performed after the release, during the zeroing pass, and is refused in
+the same way. A radio reset leaves the test running, and
+acts on the radio side as in section 7.2.

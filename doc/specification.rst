@@ -25,9 +25,12 @@ antenna a in ``u_branch<a>``. The top ``fde_top`` holds the four instances,
 the shared units and the six shared memories. The branch has no parameter and
 no antenna number inside it.
 
-The RTL of both levels is frozen at commit 308eeb2. Any later change to it
-must answer a sign-off report, a review finding or a failing test, and is
-recorded with that reason among the layout runs.
+The RTL of both levels is frozen at commit 046a693. Releases 1.0 to 1.2 were
+built from the RTL of commit 308eeb2, and release 1.3 adds the memory test of
+section 12 and the revision field of section 13, since the memories could
+not be tested (FDE equalizer: integration notes, section 9). Any later change
+to the RTL must answer a sign-off report, a review finding or a failing test,
+and is recorded with that reason among the runs.
 
 2. Clocks, resets and modes
 ===========================
@@ -211,25 +214,37 @@ The wrapper ports are given below.
    module mem_2p256x32 (
      input         wr_clk,  input wr_en, input [7:0] wr_addr, input [31:0] wr_data,
      input         rd_clk,  input rd_en, input [7:0] rd_addr, output [31:0] rd_data,
-     input         scan_en
+     input         scan_en,
+     input         bist_clk, input bist_en, input bist_write, input bist_read,
+     input  [7:0]  bist_addr, input [31:0] bist_data
    );
    module mem_1p256x64 (
      input         clk, input en, input wr, input [7:0] addr,
      input  [63:0] wr_data, input [63:0] wr_mask, output [63:0] rd_data,
-     input         scan_en
+     input         scan_en,
+     input         bist_clk, input bist_en, input bist_write, input bist_read,
+     input  [7:0]  bist_addr, input [63:0] bist_data
    );
 
-The IHP macros' ``A_DLY`` and ``B_DLY`` pins are tied to 1 and their BIST
-inputs to 0. ``scan_en`` blocks every memory access while scan shifts. Clock
+The ``bist_*`` ports carry the memory test of section 12. With ``bist_en``
+high the wrapper takes its accesses from them on ``bist_clk``, and the read
+data leave on ``rd_data`` as in function. The two-port wrapper writes on port
+A and reads on port B in the test too. On IHP they drive the macros' BIST
+ports, whose ``*_BIST_BM`` inputs are tied to all ones. The sky130 wrapper
+selects the same accesses and clock in front of its macros. The IHP macros'
+``A_DLY`` and ``B_DLY`` pins are tied to 1. ``scan_en`` blocks every memory
+access, functional or test, while scan shifts. Clock
 gates sit behind ``clock_gate`` (IHP ``sg13g2_slgcp_1``, sky130
-``sky130_fd_sc_hd__sdlclkp_1``), synchronizers behind ``sync_2ff`` and reset
-synchronizers behind ``reset_sync``.
+``sky130_fd_sc_hd__sdlclkp_1``), synchronizers behind ``sync_2ff``, reset
+synchronizers behind ``reset_sync`` and the tie cells of each revision bit
+behind ``rev_tie`` (section 13.2).
 
 .. code-block:: verilog
 
    module clock_gate (input clk, input en, input test_en, output gclk);
    module sync_2ff   #(parameter WIDTH = 1) (input clk, input rst_n, input [WIDTH-1:0] d, output [WIDTH-1:0] q);
    module reset_sync (input clk, input rst_n, input scan_mode, output rst_sync_n);
+   module rev_tie    #(parameter VALUE = 1'b0) (output value);
 
 5. Data flow and block schedule
 ===============================
@@ -703,9 +718,9 @@ takes effect at the next block.
 ----------------------------
 
 ``BLOCK_COUNT`` reads n. The index advances by one for every block the
-sequencer starts, skips or passes over, and wraps at 65,536. While the zeroing
-pass runs, and while the radio is in reset, n is loaded in every cycle from
-branch 0's ``blk_count`` with the upper byte zero. After a radio reset n
+sequencer starts, skips or passes over, and wraps at 65,536. While a memory test or
+a zeroing pass runs, and while the radio is in reset, n is loaded in every
+cycle from branch 0's ``blk_count`` with the upper byte zero. After a radio reset n
 therefore restarts at 0. A core reset alone also restarts the branches' block
 tracking. Each ``blk_count`` then climbs back to the radio side's count, one
 block every six core cycles as the early-word copies repeat, and n follows
@@ -811,9 +826,9 @@ utilization, which makes the top strip about 1.5 mm wide instead of the
 -----------
 
 The branch outline follows from its synthesized area. The floorplan stage
-derives it from the netlist that it reads, with scan flops and hold cells
-added before the outline is fixed. The table gives the figures of the
-netlist that branch_12_corners was built from.
+derives it from the netlist that it reads, with scan flops, hold cells and
+the spare cells of section 13.1 added before the outline is fixed. The table
+gives the figures of the netlist of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -823,25 +838,30 @@ netlist that branch_12_corners was built from.
      - Area (um2)
      - Basis
    * - standard cells as synthesized
-     - 191,437
+     - 201,645
      - synthesized netlist
    * - scan flops in place of flops
-     - 18,710
+     - 19,770
      - area difference of each swapped flop
    * - hold cells into the memories
-     - 7,936
-     - two delay cells on each of 243 memory inputs
+     - 6,973
+     - one delay cell on each of 427 memory inputs, as release 1.2's routed
+       branch held 243 for its 243
+   * - spare cells
+     - 6,793
+     - 32 clusters for 2% of 15,808 synthesized cells
    * - memories (three)
      - 285,714
      - LEF size
    * - total
-     - 503,797
+     - 520,895
      -
 
-At 52% the core needs 968,840 um2. At 1.5:1 this is 212 rows of 3.78 um and
-2,519 sites of 0.48 um, a core of 1,209.12 um by 801.36 um (968,940 um2,
-52.0%). With the ring margins of 7.68 um and 7.56 um the die is 1,224.48 um by
-816.48 um, 1.4997:1. The overlap-save buffer sits in the
+At 52% the core needs 1,001,721 um2. At 1.5:1 this is 216 rows of 3.78 um
+and 2,561 sites of 0.48 um, a core of 1,229.28 um by 816.48 um (1,003,683
+um2, 51.9%). With the ring margins of 7.68 um and 7.56 um the die is
+1,244.64 um by 831.60 um, 1.4967:1, and 1,035,043 um2 against the ceiling of
+1,040,000 um2. The overlap-save buffer sits in the
 north-west corner (R0) and the FFT work memory in the south-west corner (MX),
 so that their pin edges face the FFT logic between them. The bin
 memory sits on the inner (east) edge, MX, its pins facing the MAC logic
@@ -856,7 +876,7 @@ The four branches stand at the corners of the die, ``u_branch0`` and
 the east mirrored about the vertical axis (MY), so that every inner edge
 faces the strip. The channels between the north and south branches are
 37.8 um. The strip between them holds the top's own logic and its six
-memories. The table gives the area that the strip of top_23_eco places.
+memories. The table gives the area that the strip of release 1.3 places.
 
 .. list-table::
    :header-rows: 1
@@ -866,27 +886,30 @@ memories. The table gives the area that the strip of top_23_eco places.
      - Area (um2)
      - Basis
    * - standard cells as synthesized
-     - 637,310
+     - 669,809
      - synthesized netlist, one solver lane
    * - scan flops in place of flops
-     - 74,797
+     - 78,295
      - area difference of each swapped flop
    * - hold cells into the memories
-     - 14,697
-     - two delay cells on each of 450 memory inputs
+     - 29,589
+     - two delay cells on each of 906 memory inputs, as release 1.2's routed
+       top held 1,046 for its 450
+   * - spare cells
+     - 20,592
+     - 97 clusters for 2% of 48,609 synthesized cells
    * - memories (six)
      - 559,083
      - LEF size
    * - total
-     - 1,285,887
+     - 1,357,368
      -
 
-At 52% the strip needs 2,472,860 um2. The core height is set by the two
-branches and the channel, 2 x 816.48 um + 37.8 um = 1,670.76 um, so the strip
-is 1,480.32 um wide on the site grid. The core is two branches and the strip
-wide, 3,929.28 um, and with the margins the die is 3,944.64 um by 1,685.88 um
-(6.65 mm2), against the first estimate of 3,800 um by 1,960 um, since the top
-is nearly three times its planned size. The three upper memories are R0 and the three lower ones MX,
+At 52% the strip needs 2,610,323 um2. The core height is set by the two
+branches and the channel, 2 x 831.60 um + 37.8 um = 1,701.00 um, so the strip
+is 1,535.04 um wide on the site grid. The core is two branches and the strip
+wide, 4,024.32 um, and with the margins the die is 4,039.68 um by 1,716.12 um
+(6.933 mm2, against the ceiling of 7.0 mm2). The three upper memories are R0 and the three lower ones MX,
 stacked at the middle of the strip with 40 um channels, so that every pin
 edge faces the accumulator, smoother and solver between them. The weight
 memories take the outer places. The output queue is held in a region at the
@@ -908,7 +931,7 @@ such edge keeps free tracks, and the target is release 1.0's 9 tracks.
 -------------
 
 The routed layouts keep the outlines of their floorplans. The table gives
-the die of each level as routed in branch_12_corners and top_23_eco.
+the die of each level as routed in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -918,11 +941,11 @@ the die of each level as routed in branch_12_corners and top_23_eco.
      - Die (um)
      - Area (mm2)
    * - ``fde_branch``
-     - 1,224.48 x 816.48
-     - 0.9998
+     - 1,244.64 x 831.60
+     - 1.0350
    * - ``fde_top``, branches included
-     - 3,944.64 x 1,685.88
-     - 6.6502
+     - 4,039.68 x 1,716.12
+     - 6.9326
 
 10.4 Pins
 ---------
@@ -949,6 +972,8 @@ channel.
 
 The coarse gates of section 8 stand at the root. The floorplan finds them as
 the clock gates that the ``clk_core`` port drives without a gate between,
+leaving out the memory test's gate, which drives the memories' BIST clock
+pins and belongs to the part of the ungated registers and memories,
 traces each gate's enable back to its register, and places gate and register
 side by side in the rows nearest the pin, two pairs a row, held there for the
 rest of the flow. The top's seven pairs take four rows of the 30 um of rows
@@ -1076,7 +1101,10 @@ end of the ungated part, whose tree spans the whole strip. In release 1.1
 the range was 2.41 ns to 2.78 ns, a skew of 0.37 ns. The tree of release
 1.2 was built on the placement with the free zones beside the stacks'
 corners and routed by congestion alone (section 10.2), and came out
-longer.
+longer. In release 1.3 the range is 2.92 ns to 3.54 ns, a skew of 0.62 ns
+over the target of 0.6 ns (release_1_3): the memory test's gate and its
+compare registers join the part of the ungated registers and memories, and
+its latest pin is a compare register of ``u_wgt0``.
 
 Every port budget counts from the clock's mean arrival at the level's
 registers (integration notes, section 4), so the insertion delay does not
@@ -1159,7 +1187,13 @@ specification's limit of 15%. Three attempts at the aim are recorded (runs
 top_25_behind, top_26_parts and top_27_leaves, at best 10.6%). The longer
 gated subtrees cost full-load power, which the leaner leaves make up:
 65.80 mW in release 1.2 and 66.03 mW in release 1.1, against 65.87 mW in
-release 1.0.
+release 1.0. In release 1.3 the die draws 8.63 mW idle and 67.34 mW at full
+load, 12.8% (release_1_3). The check's table of clock tree power gives
+2.12 mW in the idle state for the four branches' ungated core trees, which
+drew 1.23 mW, and 2.30 mW for the top's with 0.45 mW for its feed of the
+branches, since the memory test's gate and compare registers joined those
+trees. Idle power is thus 19.2% over release 1.2, against the release's
+target of at most 2%.
 
 Every clock path of both levels is limited to a transition of 0.25 ns at
 the slow corner, in each mode's SDC (``set_max_transition -clock_path``).
@@ -1223,6 +1257,227 @@ Flops are swapped for scan flops after the floorplan, and the chains are
 stitched by location after global placement, one clock domain a chain and at
 most 600 flops a chain. Every clock gate's test enable is joined to
 ``scan_en``. No chain ends on a synchronizer's first stage.
+
+12. Memory self-test
+====================
+
+12.1 Structure
+--------------
+
+Each level has one memory test controller, ``fde_mbist``, and one compare
+unit, ``fde_mbist_port``, beside each of its memories. The branch's controller
+tests its three memories, and the top's controller tests the top's six and
+starts the four branches' controllers. The controllers drive each macro's BIST
+port through the memory wrappers, so the functional address, data and enable
+paths of the memories are unchanged. The table gives the memories in the order
+of their fail bits in ``MBIST_FAIL`` (FDE equalizer: interface, section 5).
+
+============ ================================ ============ ========================
+Fail bit     Memory                           Shape        Ports under test
+============ ================================ ============ ========================
+3a           ``u_branch<a>.u_osb_mem``        2P 256x32    write A, read B
+3a + 1       ``u_branch<a>.u_fft.u_work``     2P 256x32    write A, read B
+3a + 2       ``u_branch<a>.u_bin_mem``        1P 256x64    read and write A
+12 to 15     ``u_cov0`` to ``u_cov3``         1P 256x64    read and write A
+16, 17       ``u_wgt0``, ``u_wgt1``           1P 256x64    read and write A
+============ ================================ ============ ========================
+
+Each port is tested as the function uses it. On the two-port memories the test
+writes through port A and reads through port B. The write mask of the
+single-port memories is held at all ones.
+
+The controller drives the operation and the address of every memory of its
+level from its own registers, and the compare strobe in the cycle in which
+the read data arrive. The background index and the value are registered
+once for the branch's three memories, which lie within reach of its
+controller, and once for each of the top's six, so that synthesis cannot
+merge the top's expansions into buses across the memory stacks. The compare
+unit beside each macro expands them into the 64-bit or 32-bit write word and
+the expected word. Each read bit meets one exclusive-OR with the expected word, and groups
+of eight bits, four at the top, are reduced into registers. The groups set a
+sticky fail bit one cycle later. The read data thus carry one compare input a
+bit, placed at the macro, and no read word crosses the die.
+
+12.2 Algorithm
+--------------
+
+The test is March C- over seven data backgrounds. For background D the
+elements are given below, where 0 stands for D and 1 for its complement, and
+up and down give the address order.
+
+========= ============ ==================
+Element   Order        Operations
+========= ============ ==================
+M0        up           write 0
+M1        up           read 0, write 1
+M2        up           read 1, write 0
+M3        down         read 0, write 1
+M4        down         read 1, write 0
+M5        up           read 0
+========= ============ ==================
+
+The backgrounds follow in the order of the table below. The 32-bit memories
+take the low 32 bits. Any two bits of a word differ in at least one
+background, so the test finds coupling between the bits of a word as well as
+between words.
+
+=========== ========================
+Background  Value (64-bit)
+=========== ========================
+D0          ``0x0000000000000000``
+D1          ``0x5555555555555555``
+D2          ``0x3333333333333333``
+D3          ``0x0F0F0F0F0F0F0F0F``
+D4          ``0x00FF00FF00FF00FF``
+D5          ``0x0000FFFF0000FFFF``
+D6          ``0x00000000FFFFFFFF``
+=========== ========================
+
+Each element takes 256 addresses, and one operation is issued every cycle on
+all memories of a level together, so a background takes 2,560 cycles and the
+test 17,920 operations. The test finds stuck-at, transition, address-decoder
+and coupling faults between any two cells, in the cells, the decoders, the
+sense path and the output register of each port that it uses.
+
+With the compare-check bit of the start set, the compare units expect the
+complement on every read of M5 in background D0. Every memory must then
+report a fail. Software uses it to prove each memory's compare and fail path
+before it trusts a clean result.
+
+12.3 Clock and timing
+---------------------
+
+The test runs at speed on ``clk_core`` in the functional mode. Each controller
+has one clock gate behind ``clock_gate``, driven by the ``clk_core`` port. Its
+output clocks the macros' BIST clock pins and the registers of the controller
+and its compare units, and it opens only while a test runs. Outside a test the
+BIST clocks and the new registers are still. Unlike the coarse gates of
+section 8, this gate stands in the tree of the ungated registers and memories
+(section 11.1), so that the compare registers capture the read data with
+the clock of the memories that launch them.
+
+The macros' BIST select (``A_BIST_EN``, ``B_BIST_EN``) also switches each
+port's internal clock between the functional clock and the BIST clock, and
+the macro must see no access in the cycle before and after it changes. The
+controller therefore opens a test window at the accepted start. While the
+window is open, every functional access of the level's memories is held off.
+The overlap-save buffer's early-word copy waits, and its radio-side writes are
+blocked through a two-stage synchronizer into ``clk_radio``. The select rises
+32 core cycles after the window opens, and the window closes 32 core cycles
+after the select falls. 32 core cycles are more than four radio cycles, up
+to three for the synchronized stop of the radio-side writes and one without
+access around the change. The select
+reaches the macros through a latch that is transparent while ``clk_core`` is
+low, so it changes only in the low phase, with the BIST clock stopped. The
+clock gate opens one cycle after the select rises and closes one cycle before
+it falls.
+
+The BIST ports are timed as core paths in the functional mode, and no new
+timing mode is added. The macros' timing views give read data only from the
+functional clock pin, so the compare of a test read is timed from the
+functional clock of the same macro. Its real launch is the BIST clock pin, and
+the flat timing check corrects each compare path's slack by the difference
+between the two pins' arrivals (section 11.1).
+
+12.4 Start, schedule and the return to function
+-----------------------------------------------
+
+The test is started through ``MBIST_CTRL`` (FDE equalizer: interface, section
+8). A start is accepted only while the equalizer is disabled, the pilot is not
+armed, no block runs, the zeroing pass is done and no test runs. Any other start is refused and
+changes nothing but the refused flag, so a running test goes on.
+
+The table gives the schedule of an accepted start in core cycles, counted
+from the cycle A of the write access (FDE equalizer: interface, section 6.1).
+A half cycle marks the falling edge inside a cycle.
+
+=========================================== ================== ==================
+Event                                       Top                Branches
+=========================================== ================== ==================
+Start seen, accepted or refused             A + 1              A + 3
+Test window opens, init_done falls          A + 2              A + 4
+BIST select rises at the macros             A + 34.5           A + 36.5
+BIST clock gate opens                       A + 35             A + 37
+First and last of 17,920 operations         A + 37, A + 17,956 A + 39, A + 17,958
+Zeroing pass writes                         A + 17,993 to      A + 17,995 to
+                                            A + 18,248         A + 18,250
+=========================================== ================== ==================
+
+The test therefore takes 17,996 core cycles (130.2 us) from the write to
+done, and 18,253 cycles (132.0 us) until the zeroing pass is done and blocks
+can start again. A start with the compare check keeps the same schedule.
+
+The overlap-save buffer's write port belongs to the test while it runs, so
+chips captured during the test are lost. The test ends with both levels'
+zeroing pass of section 7.4, which starts when the test window has closed, which writes zero to every word of the bin,
+covariance and weight memories, and the first block started after it takes
+zeros for its older half, as after a core reset. The overlap-save buffer and
+the FFT work memory are written before they are read in every block. The
+registers, the refresh count and the covariance LFSR keep their values. The
+branches' block tracking waits with the early-word copies while the window
+is open and catches up with the radio side after it, and n is loaded from
+branch 0's ``blk_count`` as in section 7.6. While the test and its zeroing pass run, the sequencer starts,
+skips and passes over no block, and the pilot queue takes no word.
+
+12.5 Resets and scan
+--------------------
+
+A core reset ends a test at once. It clears the controllers, the compare
+units and the test's registers, releases the BIST ports and closes the BIST
+clocks, and the usual zeroing pass follows. A register reset and a radio
+reset leave a running test alone, since the controllers and the test's
+registers run on ``clk_core``.
+
+The controllers' and compare units' registers are scan flops on the core
+chains, and their clock gate has its test enable on ``scan_en``. In shift the
+wrappers block every BIST access, as they block functional accesses. In a
+capture cycle the controllers may issue accesses from their scanned state, so
+ATPG treats the memories' outputs as unknown, as before.
+
+13. Spare cells and revision field
+==================================
+
+13.1 Spare cells
+----------------
+
+Each level carries spare cells for later changes in metal alone. They stand
+in clusters of about ten, spread over the standard-cell area near the logic,
+and none stands in a memory channel, the branch's pocket, a corner zone or a
+channel between levels. A cluster holds the cells of the table below.
+
+============= ======================= ========
+Kind          Cell                    Count
+============= ======================= ========
+NAND          ``sg13g2_nand2_1``      1
+NAND          ``sg13g2_nand3_1``      1
+NOR           ``sg13g2_nor2_1``       1
+Inverter      ``sg13g2_inv_1``        1
+AND-OR        ``sg13g2_a21oi_1``      1
+Multiplexer   ``sg13g2_mux2_1``       1
+XOR           ``sg13g2_xor2_1``       1
+Buffer        ``sg13g2_buf_1``        1
+Flip-flop     ``sg13g2_dfrbp_1``      2
+Tie-high      ``sg13g2_tiehi``        1
+Tie-low       ``sg13g2_tielo``        3
+============= ======================= ========
+
+The spares make up about 2% of each level's cells and are counted in the
+outline at 52% starting utilization. Their inputs are tied to the cluster's
+tie cells, each of which drives at most eight inputs, and their outputs are
+open. The spare flip-flops have their clock
+pin tied low and their reset inactive, so they stay off the clock tree and
+the scan chains. The layout keeps every spare through every stage.
+
+13.2 Revision field
+-------------------
+
+``ID[3:0]`` is the metal revision. Each of its bits is driven by one of a
+pair of tie cells, a tie-high and a tie-low, behind the wrapper ``rev_tie``.
+The eight cells stand side by side beside the register block, so a metal-only
+change sets a bit by moving its net to the other cell of its pair, without
+touching the base layers. Release 1.3 reads ``ID`` as ``0x0FDE0130``: part
+``0x0FDE`` in bits 31:16, major release 1 in 15:8, base-layer release 3 in
+7:4 and metal revision 0 in 3:0.
 
 Appendix A. Solver and MAC order per bin
 ========================================

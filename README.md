@@ -14,71 +14,75 @@ design has two levels: the partition `fde_branch`, hardened once and placed
 four times, and the top `fde_top` with the covariance accumulator, smoother,
 solver, combiner, queues, register port and six of the 18 SRAMs.
 
-Release 1.2 is commit db3860b. It is release 1.1.1 with a new layout of the
-top: beside both ends of the inner memory of each of the top's memory
-stacks a zone is left free of cells, and the top's global routes go by
-congestion alone, with the repairs on the global routes mending timing
-(`runs/top_39_corners.rst`). The top's global route now leaves 3 tracks over
-the adjusted capacity where release 1.1.1 left 22, within the target of 9.
-RTL, ports, pins, outlines and the branch are those of release 1.1.1, which
-puts the coarse clock gates of both levels at the root of the core clock
-tree, beside each level's `clk_core` pin (specification, sections 8 and
-11.1). One `make signoff` on a fresh clone of commit db3860b, with an empty
-build folder, built both levels to GDS and their hand-off views, gave
-SIGNOFF PASS at both levels and passed every check of the project, and
-`signoff run --release` then gave SIGNOFF PASS at both levels on the same
-build (run release_1_2, `runs/release_1_2.rst`). One aim of release 1.1
-stays missed: the idle share of 8.0% (11.0%, after three recorded
-attempts). Release 1.1.1 is commit 502cfd1 (run release_1_1_1), release 1.1
-is commit 996c8a9 (run release_1_1), and release 1.0 is commit 3d2f07b,
-which still rebuilds release 1.0 (run release_1_0, `runs/release_1_0.rst`).
+Release 1.3 is commit 1c09588. It adds a March C- memory self-test of all
+18 memories, started and read through the register port, with one controller
+in each level and a compare unit at each memory, spare cells in both levels,
+and a metal revision in `ID[3:0]` on tie cells that metal alone can reset
+(specification, sections 12 and 13). The RTL left its freeze for this change
+(`runs/rtl_01_memory_test.rst`), and both outlines grew within the new
+ceilings. One `make signoff` on a fresh clone of commit 1c09588, with an
+empty build folder, gave SIGNOFF PASS for the branch in its whole run and in
+`signoff run --release`, and SIGNOFF FAIL for the top on one item: setup at
+the slow corner misses by 0.244 ns on the read data of the memory `u_cov3`
+into the covariance accumulator, because the memory's clock pin arrives
+0.72 ns after the accumulator's registers (run release_1_3,
+`runs/release_1_3.rst`). **Release 1.3 is therefore
+not signed off at the top level.** The miss stands in `signoff/pending`,
+and the README's table and its open items give the rest. Release 1.2 is
+commit db3860b, which still rebuilds it (run release_1_2,
+`runs/release_1_2.rst`); release 1.1.1 is commit 502cfd1, release 1.1 commit
+996c8a9 and release 1.0 commit 3d2f07b.
 
 ![fde_top after routing](runs/fde_top_small.png)
 
 ## Targets and results
 
-The table compares the targets with the measured results of releases 1.0
-and 1.2. Every figure of release 1.2 comes from the run release_1_2 at
-commit db3860b, with the layouts branch_19_routes and top_39_corners s1,
-and every figure of release 1.0 from the run release_1_0 at commit 3d2f07b,
-with branch_12_corners and top_23_eco: the whole sign-off run of each level
-with `--record`, the project's checks of the routed die, and the release
-runs. Only the output latency comes from `make unit`. The last column names
-the check that gave each figure. Release 1.1.1's figures are in
-`runs/release_1_1_1.rst`. CI (`make ci`) passed on a clean clone of commit
-b8ebcac in 11.5 minutes; the later commits change the documents.
+The table compares the targets with the measured results of releases 1.2
+and 1.3. Every figure of release 1.3 comes from the run release_1_3 at
+commit 1c09588, with the layouts that its clean checkout built: the whole
+sign-off run of each level with `--record`, the project's checks of the
+routed die, and the release runs. The idle-power figures come from the
+check of commit be82793 on that build, which allows the spare cells' open
+outputs. Every figure of release 1.2 comes from the run release_1_2 at
+commit db3860b. Only the output latency comes from `make unit`. The last
+column names the check that gave each figure. Release 1.0's figures are in
+`runs/release_1_0.rst`. CI (`make ci`) passed on a clean clone of commit
+1c09588 in 22.3 minutes, with the release build running beside it; the
+later commits change documents, records and the project's checks.
 
-| Target | Specification | Release 1.0 (release_1_0) | Release 1.2 (release_1_2) | Check |
+| Target | Specification | Release 1.2 (release_1_2) | Release 1.3 (release_1_3) | Check |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | whole runs: `fde_branch` 29 checks passed, `fde_top` 30; release runs 30 and 31 | whole runs: `fde_branch` 29 passed, `fde_top` 30; release runs `fde_branch` 30, `fde_top` 31. DRC and LVS included | sign-off, whole and `--release` |
-| Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns | branch +0.492 ns, top +0.231 ns; flat +0.143 ns | branch +0.244 ns, top +0.083 ns; flat +0.033 ns | sign-off; `check-flat-timing` |
-| Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.077 ns, top +0.136 ns; flat +0.081 ns | branch +0.082 ns, top +0.101 ns; flat +0.091 ns | sign-off; `check-flat-timing` |
-| Scan shift mode, 25 MHz | setup and hold met | top +1.293 ns and +0.136 ns; flat +1.272 ns and +0.136 ns | top +1.745 ns and +0.101 ns; flat +1.644 ns and +0.098 ns | `check-flat-timing` |
-| Clock-path transition | at most 0.25 ns (specification, section 11.1); 25 ps under it is the aim of release 1.1 | 0.238 ns worst of 13,331 clock-network pins | 0.180 ns worst of 13,184 clock-network pins, 70 ps under the limit | `check-clock-slew` |
-| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns | skew 0.362 ns, insertion 3.136 ns | skew 0.507 ns, insertion 3.169 ns | `check-clock-tree` |
-| Coarse gates | at the root (release 1.1) | 1.45 ns to 2.24 ns down the trunk | beside the `clk_core` pin of each level, within 100 um | floorplan check |
-| Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1 | 7.99 mW against 65.87 mW, 12.1% | 7.24 mW against 65.80 mW, 11.0%; aim missed after three attempts, best 10.6% (top_27_leaves) | `check-idle-power` |
-| Full-load power of the standard cells | at most 3% over release 1.0 (release 1.1) | 65.87 mW | 65.80 mW, -0.1% | `check-idle-power` |
-| Core flops behind clock gates | at least 90% | 93.3% of 10,035 | 93.3% of 10,035 | `check-gated-share` |
+| Sign-off | SIGNOFF PASS at both levels | whole runs: `fde_branch` 29 passed, `fde_top` 30; release runs 30 and 31. DRC and LVS included | `fde_branch`: SIGNOFF PASS, whole run 29 passed, release run 30. `fde_top`: SIGNOFF FAIL on slack alone, 29 passed; **not signed off** | sign-off, whole and `--release` |
+| Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns; +0.10 ns flat is the aim of release 1.3 | branch +0.244 ns, top +0.083 ns; flat +0.033 ns | branch +0.299 ns, top **-0.244 ns** at 29 endpoints; flat **-0.285 ns** at 57, the memory test compares -0.224 ns with their launch moved to the BIST clock pin | sign-off; `check-flat-timing` |
+| Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.082 ns, top +0.101 ns; flat +0.091 ns | branch +0.101 ns, top +0.119 ns; flat +0.103 ns | sign-off; `check-flat-timing` |
+| Scan shift mode, 25 MHz | setup and hold met | top +1.745 ns and +0.101 ns; flat +1.644 ns and +0.098 ns | top +1.795 ns and +0.119 ns; flat +1.704 ns and +0.126 ns | sign-off; `check-flat-timing` |
+| Clock-path transition | at most 0.25 ns (specification, section 11.1), with 25 ps of margin as the aim | 0.180 ns worst of 13,184 clock-network pins | 0.215 ns worst of 14,298 clock-network pins, 35 ps under the limit | `check-clock-slew` |
+| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns; skew aim 0.5 ns with the BIST clock pins counted (release 1.3) | skew 0.507 ns, insertion 3.169 ns | skew **0.617 ns**, insertion 3.538 ns: over the limit, latest at the memory test compare registers of `u_wgt0` | `check-clock-tree` |
+| Coarse gates | at the root (release 1.1) | beside the `clk_core` pin of each level, within 100 um | the same; the memory test's gate stands in the tree of the ungated registers and memories | floorplan check |
+| Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1; at most 2% over release 1.2 (release 1.3) | 7.24 mW against 65.80 mW, 11.0% | 8.63 mW against 67.34 mW, 12.8%: within 15%, but **19.2% over release 1.2** | `check-idle-power` |
+| Full-load power of the standard cells | at most 2% over release 1.2 (release 1.3) | 65.80 mW | 67.34 mW, **2.3% over** | `check-idle-power` |
+| Core flops behind clock gates | at least 90% | 93.3% of 10,035 | 92.5% of 10,560 | `check-gated-share` |
+| Memory test (release 1.3) | all 18 memories pass on RTL, synthesized and routed netlists; every planted fault found | none | run `mbist` passes on the RTL and in gate-level simulation of both netlists at both levels; 22 of 22 planted faults found on their own fail bit; 17,996 core cycles (130.2 us) to done, 18,253 (132.0 us) to zeroing done | sign-off bench and gatesim; unit bench `mbist` |
+| Spare cells and revision ties (release 1.3) | every spare and revision tie in the routed layouts | none | branch 448 of 448 cells in 32 clusters, top 1,358 of 1,358 in 97 clusters with the 8 revision ties, all tied and open | `check-spares` |
 | Throughput | one block per 4,608 core cycles | 4,608 | 4,608 (`FIGURE block_cycles`) | sign-off bench, run `workload` |
-| Product to output port | at most 4 cycles with ready held | 3 cycles, 33,202 bins | unchanged RTL | `make unit` at commit 3d2f07b, bench `outq` |
-| Bit-exact output | every bin equal to the reference model | all 11 runs pass on RTL and netlists | all 11 runs pass on RTL and netlists | sign-off bench and gatesim |
+| Product to output port | at most 4 cycles with ready held | unchanged RTL since release 1.0: 3 cycles | unchanged output path: 3 cycles | `make unit`, bench `outq` |
+| Bit-exact output | every bin equal to the reference model | all 11 runs pass on RTL and netlists | all 12 runs pass on RTL and netlists | sign-off bench and gatesim |
 | sky130 and IHP netlists | cycle-identical output streams | 3,584 transfers identical | 3,584 transfers identical | `check-streams` |
-| Mutants | 26 of 30, 14 of 20 | top 27/30, 18/20; branch 28/30, 16/20 | top 27/30, 18/20; branch 28/30, 16/20 | sign-off |
-| Coverage | 90% lines and branches | top 99.8% and 98.5%, branch 99.5% and 96.6% | top 99.8% and 98.5%, branch 99.5% and 96.6% | sign-off |
-| Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis | 15,173, unchanged | `make synth` |
-| Top size | 46,000 cells (specification, section 9) | 46,400 (44,469 logic) | 46,400, unchanged | `make synth`, sign-off `size` |
-| Branch die | at most 1,000,000 um2 | 1,224.48 x 816.48 um, 52.0% at the start, 53.9% routed | same outline, 52.0% at the start, 53.7% routed | sign-off `goals`; `check-utilization` |
-| Top die | at most 6,651,000 um2 | 3,944.64 x 1,685.88 um, 52.0% at the start, 54.4% routed | same outline, 52.0% at the start, 54.7% routed | sign-off `goals`; `check-utilization` |
+| Mutants | 26 of 30, 14 of 20, in whole runs and with `--release` | top 27/30, 18/20; branch 28/30, 16/20 | top 27/30, 17/20; branch 26/30, 16/20 | sign-off |
+| Coverage | 90% lines and branches | top 99.8% and 98.5%, branch 99.5% and 96.6% | top 99.8% and 98.6%, branch 99.6% and 97.1% | sign-off |
+| Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis | 15,808 (15,234 logic) | `make synth` |
+| Top size | 46,000 cells (specification, section 9) | 46,400 (44,469 logic) | 48,609 (46,760 logic) | `make synth`, sign-off `size` |
+| Branch die | at most 1,040,000 um2 (release 1.3) | 1,224.48 x 816.48 um, 52.0% at the start, 53.7% routed | 1,244.64 x 831.60 um (1,035,043 um2), 1.4967:1, 51.9% at the start, 54.1% routed | sign-off `goals`; `check-utilization` |
+| Top die | at most 7,000,000 um2 (release 1.3) | 3,944.64 x 1,685.88 um, 52.0% at the start, 54.7% routed | 4,039.68 x 1,716.12 um (6,932,576 um2), 52.0% at the start, 54.6% routed | sign-off `goals`; `check-utilization` |
 | Channels between branches | at most 40 um | 37.8 um | 37.8 um | floorplan |
-| Static IR drop | 1.5% per level | branch 0.02%, top 0.06% | branch 0.04%, top 0.06% | sign-off |
-| Power at full load, typical corner | reported | branch 8.48 mW, top 80.42 mW, memories included | branch 8.30 mW, top 80.26 mW | sign-off |
-| Scan | full scan, every chain shifts | 38 chains, 10,309 flops | 38 chains, 10,309 flops, each on exactly one chain | `check-scan-shift` |
+| Static IR drop | 1.5% per level | branch 0.04%, top 0.06% | branch 0.04%, top 0.06% | sign-off |
+| Power at full load, typical corner | reported | branch 8.30 mW, top 80.26 mW | branch 8.79 mW, top 82.17 mW | sign-off |
+| Scan | full scan, every chain shifts | 38 chains, 10,309 flops | 38 chains, 10,842 flops, each on exactly one chain | `check-scan-shift` |
 | Four-state start | no unknown control output after reset | none in 19,038 core cycles | none in 19,038 core cycles | `check-four-state` |
-| Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.33 ps | within 3.18 ps | `check-handoff-sdc` |
-| DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean; strict antenna rules find none | sign-off; `check-antenna-strict` |
-| Global route of the top | no overflow; at most release 1.0's 9 tracks (release 1.1) | 9 tracks on 9 gcell edges; detailed routing clean | 3 tracks on 3 gcell edges at the first route and at the end of the stage; detailed routing clean. The same flow gives 1 to 8 tracks over eight placement seeds (`runs/top_39_corners.rst`) | global route of top_39_corners s1 |
-| Supply pins of the top | joined by the chip at the block's edges (integration notes, section 6.1) | TopMetal2 straps end 7.68 um inside the outline | TopMetal2 straps from edge to edge of the outline | abstract of `make handoff` |
+| Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.18 ps | HANDOFF_FIGURE | `check-handoff-sdc` |
+| DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean at both levels; strict antenna rules ANTENNA_FIGURE | sign-off; `check-antenna-strict` |
+| Global route of the top | at most 9 tracks (release 1.3) | 3 tracks at the first route and at the end of the stage | **53 tracks** on 53 gcell edges at the end of the stage, all with free tracks; detailed routing clean | global route of release_1_3 |
+| Supply pins of the top | joined by the chip at the block's edges (integration notes, section 6.1) | TopMetal2 straps from edge to edge of the outline | the same, 46 straps | abstract of `make handoff` |
 
 ## State
 
@@ -91,56 +95,60 @@ needs a reason from a report, a review finding or a failing test, recorded in
 These parts are closed:
 
 - the specification, interface and integration notes, and the review table,
-  whose findings R1 to R32 are closed but R18 and the accepted R30
+  whose findings R1 to R46 are closed but R18, R34 and R35, which are open,
+  and R30, R37, R39 and R45, which are accepted with their reasons
 - the bit-exact reference model, the RTL of both levels with wrappers for
-  both kits, the self-checking testbench and the unit benches, with a
-  directed test for every case of the interface where requests meet
+  both kits, the self-checking testbench with its twelve runs and the unit
+  benches, with a directed test for every case of the interface where
+  requests meet
+- the memory test of all 18 memories, which passes in the testbench on the
+  RTL and in gate-level simulation of the synthesized and routed netlists,
+  and whose unit bench finds every planted fault; the spare cells and the
+  revision ties, which `check-spares` finds in both routed layouts
 - synthesis of both levels for IHP and sky130, the comparison of their
   output streams on the routed netlists and the replacement map
-- both levels from floorplan to GDS, with the coarse clock gates at the
-  root of the core tree, the repair on the routed design at each corner's
-  own parasitics, and their hand-off views (`make handoff`), whose SDCs
-  stand alone
-- the whole sign-off runs and the release runs of both levels, each
-  SIGNOFF PASS, and the project's checks of the routed die, each seen to
-  fail on its faulty inputs, all from one clean checkout of commit db3860b
-- the top's supply straps, which reach both edges of the outline
-- the top's global-route overflow target of release 1.1, at most 9 tracks:
-  3 tracks in release 1.2, and 1 to 8 over eight placement seeds
+- both levels from floorplan to GDS, and the branch's whole and release
+  sign-off runs, each SIGNOFF PASS, from one clean checkout of commit
+  1c09588; the project's checks, each seen to fail on its faulty inputs
 
-These items remain open in release 1.2, and are written down where they
-stand:
+These items remain open in release 1.3, and are written down where they
+stand (`signoff/pending`, integration notes section 11):
 
-- Idle standard-cell power is 11.0% of full load, against the aim of 8.0%
-  of release 1.1 and within the specification's 15%. Three attempts are
-  recorded (`runs/top_25_behind.rst` to `runs/top_27_leaves.rst`). The
-  best, top_27_leaves at 10.6%, still had the seven gates on the clock
-  port, past the port's fanout limit that sign-off found in top_29_fanout,
-  and its skew stood 11 ps under the limit. Most of the idle power is the
-  tree of the 455 registers and six memories of the top that no gate stops,
-  spread over the strip, so the aim needs fewer ungated registers, an RTL
-  change, or a fence that gathers them.
-- The top's global route still leaves some overflow, 3 tracks on 3 edges,
-  each with free tracks; detailed routing ends with no violation. Review
-  finding R18 asks for none and stays open.
-- Timing closure of the top depends more on the placement draw than in
-  release 1.1.1. Of five placement seeds taken to the final stage with the
-  release flow, seed 4 missed setup by 0.194 ns in the flow's reports, on
-  the outer memories' read paths and the `out_ready` port
-  (`runs/top_39_corners.rst`). The release uses seed 1, which sign-off
-  passes, but a change that draws the placement anew may need timing work.
-- The core clock's skew across the die is 0.507 ns, 93 ps under the limit
-  of 0.6 ns, against 0.366 ns in release 1.1.1; its latest pin is the
-  clock pin of the south weight memory, at the far end of the tree of the
-  ungated registers and memories.
-- Eleven mutants survive, six at the branch and five at the top. None
-  changes what the ports show, which is all that the bench may observe.
-  Each has its reason in `tests/README.rst`, section 5.
+- The top is not signed off. Setup at the slow corner misses by 0.244 ns
+  in sign-off and by 0.285 ns in the flat timing, on the read data of
+  `u_cov3` into the covariance accumulator and the smoother, and the memory
+  test compares of `u_cov0` miss by 0.224 ns with their launch moved to the
+  BIST clock pin. The memory's clock pin arrives 0.72 ns after the
+  accumulator's registers, at the late end of the tree of the ungated
+  registers and memories, which the memory test's clock gate joined. The
+  same flow closed on five placement seeds with an earlier build of the
+  branch and missed on three with the release's (`runs/top_41_memory_test.rst`,
+  `runs/release_1_3.rst`). Clocking the memories early is the next step.
+- The core clock's skew is 0.617 ns, over the limit of 0.6 ns, from a
+  register of the pilot queue to the memory test compare registers of
+  `u_wgt0`, which hang late in the same tree.
+- The top's global route leaves 53 tracks over the adjusted capacity,
+  against the target of 9, over the inner memories of both stacks, where
+  the middle memories' test logic reaches across them. Four arrangements
+  of that logic were tried and dropped (`runs/top_41_memory_test.rst`).
+- Idle standard-cell power is 8.63 mW, 19.2% over release 1.2 and 12.8%
+  of full load, against the aim of 2% over release 1.2 and the 8.0% aim of
+  release 1.1, within the specification's 15%. Full load is 2.3% over
+  release 1.2. Most of the rise is the trees of the ungated registers, whose
+  part now carries the memory test's gate and its compare registers.
+- The flat setup aim of +0.10 ns is missed with the setup miss above.
+- Fourteen mutants survive, eight at the branch and six at the top, and the
+  branch meets its whole draw's bar with none to spare. None changes what
+  the ports show. Each has its reason in `tests/README.rst`, section 5.
+- The memory test's compare check proves each memory's fail path, not each
+  bit's compare, and the test finds no retention fault, no read fault that
+  keeps the read word right and no fault of the bit write mask
+  (integration notes, section 9.3).
 
 ## Building and testing
 
 The test command is `make ci` (called by `.ci/run`). It runs the model test,
-the unit benches and their faulty copies, the sign-off command's lock,
+the unit benches and their faulty copies, the memory test's unit bench among them, the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels, synthesis, the
 branch through global placement with its floorplan check and that check's
 faulty inputs, the equivalence of the placed branch netlist with its RTL,
@@ -152,8 +160,8 @@ sign-off command on the branch and then the top, recording their figures in
 `check-flat-timing`, `check-clock-tree`, `check-clock-slew`,
 `check-utilization`, `check-gated-share`, `check-scan-shift`,
 `check-four-state`, `check-idle-power`, `check-streams`,
-`check-handoff-sdc` and `check-antenna-strict`. The faulty inputs of these
-checks run with `make test-checks-timing`, `test-checks-sim`,
+`check-handoff-sdc`, `check-antenna-strict` and `check-spares`. The faulty inputs of these
+checks run with `make test-checks-timing`, `test-check-spares`, `test-checks-sim`,
 `test-checks-power`, `test-check-streams`, `test-handoff-sdc`,
 `test-check-antenna`, `test-floorplan-check` and, on the placed top,
 `test-floorplan-check-top`. `make handoff` follows the sign-off runs, whose
