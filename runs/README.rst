@@ -398,10 +398,8 @@ name:
 4. Pictures
 ===========
 
-The pictures show branch_19_routes and top_32_routes, the databases of
-release 1.1, made by ``make pictures``. top_37_outline of release 1.1.1 has
-the same placement and routing, and the pictures leave out the TopMetal2
-straps that it changes.
+The pictures show the layouts of release 1.3 as its clean checkout built
+them (run release_1_3), made by ``make pictures``.
 ``fde_branch_dpl.png`` shows the placed branch with its memories, Metal5
 memory straps and TopMetal1 straps. ``fde_top_dpl.png`` shows the placed top
 with the four branch abstracts, the strip memories, the channel pins and the
