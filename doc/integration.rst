@@ -314,18 +314,18 @@ names a register of the routed netlist, so an SDC holds only with the
 netlist and views of the same hand-off, whose manifest gives their SHA-256.
 The SDC should be read once, since OpenSTA fails after an input delay that
 has a reference pin is replaced or removed. The table gives the reference
-pins and offsets of the hand-off of branch_19_routes and top_39_corners s1
-in release_1_2, the same in ``func`` and ``shift``.
+pins and offsets of the hand-off of release 1.3 (run release_1_3), the same
+in ``func`` and ``shift``.
 
-=========== ============= =========== ========================================================= ===========
-Level       Clock         Registers   Reference pin                                             Offset (ps)
-=========== ============= =========== ========================================================= ===========
-fde_branch  ``clk_core``  1,238       ``u_binmac.res_word_q[25]$_DFFE_PP0P_/CLK``               +1.8
-fde_branch  ``clk_radio`` 51          ``u_osb.radio_count_gray[5]$_DFFE_PP0P_/CLK``             +0.4
-fde_top     ``clk_core``  5,083       ``u_solver.g_lane[0].u_lane.s2_ir_q[64]$_DFFE_PP0P_/CLK`` +58.6
-fde_top     ``clk_radio`` 7           ``cap_en_q$_DFF_PP0_/CLK``                                +2.1
-fde_top     ``clk_reg``   63          ``u_regs.rdata_q[0]$_DFFE_PP0P_/CLK``                     0.0
-=========== ============= =========== ========================================================= ===========
+=========== ============= =========== ============================================================= ===========
+Level       Clock         Registers   Reference pin                                                 Offset (ps)
+=========== ============= =========== ============================================================= ===========
+fde_branch  ``clk_core``  1,309       ``u_fft.bin_data_q[23]$_DFFE_PP0P_/CLK``                      -8.5
+fde_branch  ``clk_radio`` 53          ``u_osb.capture_data[7]$_DFFE_PP0P_/CLK``                     -12.4
+fde_top     ``clk_core``  5,324       ``u_solver.g_lane[0].u_lane.y_im_q[0][16]$_DFFE_PP0P_/CLK``   +7.9
+fde_top     ``clk_radio`` 7           ``cap_delay_q[3]$_DFF_PP0_/CLK``                              -0.1
+fde_top     ``clk_reg``   63          ``u_regs.rdata_q[23]$_DFFE_PP0P_/CLK``                        +0.1
+=========== ============= =========== ============================================================= ===========
 
 With these, every budgeted port of both levels gives sign-off's slack
 within 3.18 ps at every corner and mode (``check-handoff-sdc`` in

@@ -155,6 +155,39 @@ clock's latest pin is a compare register of ``u_wgt0``, behind that gate,
 3.538 ns after the port.
 
 
+5. Hand-off
+===========
+
+``make handoff`` wrote the views of both levels from commit 1c09588, as the
+hand-off check asked for them. Its manifests note uncommitted changes, the
+pictures and ``runs/signoff.csv``, which ``make pictures`` and the
+``--record`` runs had rewritten in the clone. The top's views rest on a
+layout that is not signed off. The table gives the SHA-256 of each view, to
+its first 16 digits.
+
+=================================== ================== ===================================== ==================
+Branch view                         SHA-256            Top view                              SHA-256
+=================================== ================== ===================================== ==================
+``fde_branch.gds``                  1a88d7b51a4f69c3   ``fde_top.gds``                       4e0cd680c12ac302
+``fde_branch.lef``                  323bab386621952f   ``fde_top.lef``                       c823157ac77ad662
+``fde_branch.v``                    8611c2fb0696e9eb   ``fde_top.v``                         56db131ff54eb16f
+``fde_branch_slow.lib``             ef3ebee4db57135c   ``fde_top_slow.lib``                  741e55f15a5e5013
+``fde_branch_typ.lib``              ecd8181c444543a4   ``fde_top_typ.lib``                   367aa49f6488da9c
+``fde_branch_fast.lib``             54c2604f2e37bd2a   ``fde_top_fast.lib``                  696f05eb8fc35be4
+``fde_branch_slow.spef``            311f004236411258   ``fde_top_slow.spef``                 469c11b65a8b2fc5
+``fde_branch_typ.spef``             3d9edd601130bece   ``fde_top_typ.spef``                  3d462729078d3b18
+``fde_branch_fast.spef``            4a96ab2331a6ebb6   ``fde_top_fast.spef``                 775f25af1d9675b6
+``fde_branch.func.sdc``             6c5c4cf836986b72   ``fde_top.func.sdc``                  0ebe32859355482c
+``fde_branch.shift.sdc``            e7e67b0fee772f62   ``fde_top.shift.sdc``                 a7898a7fbc5914d4
+=================================== ================== ===================================== ==================
+
+The hand-off SDCs take new reference pins, chosen from the new trees:
+``u_fft.bin_data_q[23]$_DFFE_PP0P_/CLK`` with -8.5 ps and
+``u_osb.capture_data[7]$_DFFE_PP0P_/CLK`` with -12.4 ps in the branch, and
+``u_solver.g_lane[0].u_lane.y_im_q[0][16]$_DFFE_PP0P_/CLK`` with +7.9 ps,
+``cap_delay_q[3]$_DFF_PP0_/CLK`` with -0.1 ps and
+``u_regs.rdata_q[23]$_DFFE_PP0P_/CLK`` with +0.1 ps at the top.
+
 6. Faulty inputs
 ================
 

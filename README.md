@@ -17,7 +17,7 @@ solver, combiner, queues, register port and six of the 18 SRAMs.
 Release 1.3 is commit 1c09588. It adds a March C- memory self-test of all
 18 memories, started and read through the register port, with one controller
 in each level and a compare unit at each memory, spare cells in both levels,
-and a metal revision in `ID[3:0]` on tie cells that metal alone can reset
+and a metal revision in `ID[3:0]` on tie cells that metal alone can change
 (specification, sections 12 and 13). The RTL left its freeze for this change
 (`runs/rtl_01_memory_test.rst`), and both outlines grew within the new
 ceilings. One `make signoff` on a fresh clone of commit 1c09588, with an
