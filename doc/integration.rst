@@ -328,8 +328,8 @@ fde_top     ``clk_reg``   63          ``u_regs.rdata_q[23]$_DFFE_PP0P_/CLK``    
 =========== ============= =========== ============================================================= ===========
 
 With these, every budgeted port of both levels gives sign-off's slack
-within 3.18 ps at every corner and mode (``check-handoff-sdc`` in
-release_1_2).
+within 3.46 ps at every corner and mode (``check-handoff-sdc`` in
+release_1_3).
 
 Each level's folder holds one SPEF for each RC corner: ``_slow`` (maximum
 RC), ``_typ`` (nominal) and ``_fast`` (minimum). Each is read with the

@@ -123,7 +123,7 @@ simulation results.
    FAIL check-idle-power: idle: 2704 drivers without parasitics outside the memories, first spare_0_ao21/Y
    PASS check-idle-power: idle standard-cell power 8.628 mW is 12.8% of full load 67.343 mW at typ_1p20V_25C, limit 15%
    streams: 3584 transfers identical in cycle, bin and data, core cycles 6826 to 68768
-   HANDOFF_LINE
+   PASS check-handoff-sdc: 12 sessions, worst difference 3.46 ps against the 5 ps limit
    ANTENNA_LINE
 
 The table compares the figures with release 1.2 (release_1_2).

@@ -79,7 +79,7 @@ later commits change documents, records and the project's checks.
 | Power at full load, typical corner | reported | branch 8.30 mW, top 80.26 mW | branch 8.79 mW, top 82.17 mW | sign-off |
 | Scan | full scan, every chain shifts | 38 chains, 10,309 flops | 38 chains, 10,842 flops, each on exactly one chain | `check-scan-shift` |
 | Four-state start | no unknown control output after reset | none in 19,038 core cycles | none in 19,038 core cycles | `check-four-state` |
-| Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.18 ps | HANDOFF_FIGURE | `check-handoff-sdc` |
+| Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.18 ps | within 3.46 ps | `check-handoff-sdc` |
 | DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean at both levels; strict antenna rules ANTENNA_FIGURE | sign-off; `check-antenna-strict` |
 | Global route of the top | at most 9 tracks (release 1.3) | 3 tracks at the first route and at the end of the stage | **53 tracks** on 53 gcell edges at the end of the stage, all with free tracks; detailed routing clean | global route of release_1_3 |
 | Supply pins of the top | joined by the chip at the block's edges (integration notes, section 6.1) | TopMetal2 straps from edge to edge of the outline | the same, 46 straps | abstract of `make handoff` |
