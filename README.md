@@ -47,8 +47,8 @@ outputs. Every figure of release 1.2 comes from the run release_1_2 at
 commit db3860b. Only the output latency comes from `make unit`. The last
 column names the check that gave each figure. Release 1.0's figures are in
 `runs/release_1_0.rst`. CI (`make ci`) passed on a clean clone of commit
-1c09588 in 22.3 minutes, with the release build running beside it; the
-later commits change documents, records and the project's checks.
+1c09588 in 22.3 minutes with the release build running beside it, and on
+one of commit 66e22d9 in 18.2 minutes; the later commits change documents.
 
 | Target | Specification | Release 1.2 (release_1_2) | Release 1.3 (release_1_3) | Check |
 |---|---|---|---|---|
