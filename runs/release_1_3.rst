@@ -124,7 +124,6 @@ simulation results.
    PASS check-idle-power: idle standard-cell power 8.628 mW is 12.8% of full load 67.343 mW at typ_1p20V_25C, limit 15%
    streams: 3584 transfers identical in cycle, bin and data, core cycles 6826 to 68768
    PASS check-handoff-sdc: 12 sessions, worst difference 3.46 ps against the 5 ps limit
-   ANTENNA_LINE
 
 The table compares the figures with release 1.2 (release_1_2).
 
@@ -235,3 +234,10 @@ placement seeds.
 The idle-power figures come from the check of commit be82793, run on this
 build's simulation results, and not from ``make signoff`` of 1c09588,
 whose check stopped on the spare cells' open outputs.
+
+``check-antenna-strict``, the stricter antenna deck on the top's GDS, was
+still running after 38 minutes when this record was written, and its
+verdict is not part of it. Sign-off's own antenna check and DRC passed at
+both levels. The clock-tree check of this record counts the register and
+memory clock pins that the timer lists. The check of commit 3092950 also
+counts the memories' 26 BIST clock pins, and was not run on this build.

@@ -80,7 +80,7 @@ one of commit 66e22d9 in 18.2 minutes; the later commits change documents.
 | Scan | full scan, every chain shifts | 38 chains, 10,309 flops | 38 chains, 10,842 flops, each on exactly one chain | `check-scan-shift` |
 | Four-state start | no unknown control output after reset | none in 19,038 core cycles | none in 19,038 core cycles | `check-four-state` |
 | Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.18 ps | within 3.46 ps | `check-handoff-sdc` |
-| DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean at both levels; strict antenna rules ANTENNA_FIGURE | sign-off; `check-antenna-strict` |
+| DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean at both levels; the strict antenna rules had not finished when the release was recorded | sign-off; `check-antenna-strict` |
 | Global route of the top | at most 9 tracks (release 1.3) | 3 tracks at the first route and at the end of the stage | **53 tracks** on 53 gcell edges at the end of the stage, all with free tracks; detailed routing clean | global route of release_1_3 |
 | Supply pins of the top | joined by the chip at the block's edges (integration notes, section 6.1) | TopMetal2 straps from edge to edge of the outline | the same, 46 straps | abstract of `make handoff` |
 
