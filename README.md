@@ -57,7 +57,7 @@ one of commit 66e22d9 in 18.2 minutes; the later commits change documents.
 | Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.082 ns, top +0.101 ns; flat +0.091 ns | branch +0.101 ns, top +0.119 ns; flat +0.103 ns | sign-off; `check-flat-timing` |
 | Scan shift mode, 25 MHz | setup and hold met | top +1.745 ns and +0.101 ns; flat +1.644 ns and +0.098 ns | top +1.795 ns and +0.119 ns; flat +1.704 ns and +0.126 ns | sign-off; `check-flat-timing` |
 | Clock-path transition | at most 0.25 ns (specification, section 11.1), with 25 ps of margin as the aim | 0.180 ns worst of 13,184 clock-network pins | 0.215 ns worst of 14,298 clock-network pins, 35 ps under the limit | `check-clock-slew` |
-| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns; skew aim 0.5 ns with the BIST clock pins counted (release 1.3) | skew 0.507 ns, insertion 3.169 ns | skew **0.617 ns**, insertion 3.538 ns: over the limit, latest at the memory test compare registers of `u_wgt0` | `check-clock-tree` |
+| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns; skew aim 0.5 ns with the BIST clock pins counted (release 1.3) | skew 0.507 ns, insertion 3.169 ns | skew **0.617 ns**, insertion 3.538 ns: over the limit, latest at the memory test compare registers of `u_wgt0`; the BIST clock pins were not counted on this build (`runs/release_1_3.rst`) | `check-clock-tree` |
 | Coarse gates | at the root (release 1.1) | beside the `clk_core` pin of each level, within 100 um | the same; the memory test's gate stands in the tree of the ungated registers and memories | floorplan check |
 | Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1; at most 2% over release 1.2 (release 1.3) | 7.24 mW against 65.80 mW, 11.0% | 8.63 mW against 67.34 mW, 12.8%: within 15%, but **19.2% over release 1.2** | `check-idle-power` |
 | Full-load power of the standard cells | at most 2% over release 1.2 (release 1.3) | 65.80 mW | 67.34 mW, **2.3% over** | `check-idle-power` |
