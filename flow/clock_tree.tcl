@@ -41,35 +41,60 @@ set tree_options {
   -apply_ndr                 none
 }
 
-# clk_core is built in parts, each from the port: the ungated registers
-# and memories with the memory test's gate, the branches' pins, and each
-# coarse gate's subtree. The
-# builder would balance the parts against each other with delay near the
-# registers and ahead of the gates, where it runs in the idle state.
-# The parts are balanced at the root instead, by clock_balance.tcl.
+# clk_core is built in parts, each from the port: the ungated registers,
+# the memories' clock pins, the memory test's gate, each coarse gate's
+# subtree and, at the top, the branches' pins. The builder would
+# balance the parts against each other with delay near the registers and
+# ahead of the gates, where it runs in the idle state. The parts are
+# balanced at the root instead, by clock_balance.tcl.
+#
+# A memory's read data take 5.5 ns of the 7.23 ns period at the slow
+# corner, and its address and data inputs have about 5 ns to spare. The
+# memories' clock pins and the memory test's gate are a part of their own,
+# aimed memory_lead ahead of the others. In the tree of the ungated
+# registers they came last, 0.72 ns after the top's accumulator registers
+# that take their read data, and the builder balanced the gate's subtree
+# against the registers with 0.85 ns more insertion delay at both levels,
+# in a tree that runs in the idle state (release_1_3). The branch's read
+# paths hold 0.29 ns at the slow corner, and its lead is smaller: the top
+# balances the branch by the middle of its view's insertion delays, so a
+# lead there puts the branch's registers as late against the top's.
+set memory_lead    [dict get {fde_branch 0.1 fde_top 0.25} $level]
 set block          [ord::get_db_block]
 set clock_port_net [[$block findBTerm clk_core] getNet]
 set coarse_gates   {}
+set memory_gates   {}
 set block_pins     {}
+set memory_pins    {}
 foreach iterm [$clock_port_net getITerms] {
-  set inst [$iterm getInst]
-  if {[dict exists $clock_gate_enable_pins [[$inst getMaster] getName]] && ![memory_test_gate $inst]} {
-    lappend coarse_gates $inst
-  } elseif {[[$inst getMaster] isBlock] && ![string match RM_* [[$inst getMaster] getName]]} {
+  set inst   [$iterm getInst]
+  set master [$inst getMaster]
+  if {[dict exists $clock_gate_enable_pins [$master getName]]} {
+    if {![memory_test_gate $inst]} {
+      lappend coarse_gates $inst
+    } else {
+      lappend memory_gates $inst
+    }
+  } elseif {[$master isBlock] && ![string match RM_* [$master getName]]} {
     lappend block_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend memory_pins $iterm
   }
 }
 if {[llength $coarse_gates] == 0} {
   error "clock tree: no clock gate on the clk_core port's net"
 }
-foreach gate $coarse_gates {
+if {[llength $memory_pins] == 0 || [llength $memory_gates] == 0} {
+  error "clock tree: no memory clock pin or memory test gate on the clk_core port's net"
+}
+foreach gate [concat $coarse_gates $memory_gates] {
   [$gate findITerm CLK] disconnect
 }
-foreach pin $block_pins {
+foreach pin [concat $block_pins $memory_pins] {
   $pin disconnect
 }
 
-# Ungated registers and memories, and the other clocks
+# Ungated registers, and the other clocks
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options
 set register_roots {}
@@ -96,10 +121,32 @@ if {[llength $block_pins] > 0} {
   lappend part_nets clk_core_blocks
 }
 
-# Coarse gates on the port's net, with the nets behind them and behind the
-# gates that synthesis put inside their subtrees
+# Memories' clock pins behind a buffer of their own beside the port, and
+# the memory test's gate moved beside the port, so that a chain behind it
+# stops with the gate as for the coarse gates
+set memory_root ""
+if {[llength $memory_pins] > 0} {
+  set memories_net [odb::dbNet_create $block clk_core_memories]
+  foreach pin $memory_pins {
+    $pin connect $memories_net
+  }
+  set memory_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_core_memories_root]
+  lassign [[lindex $coarse_gates 0] getLocation] x y
+  $memory_root setLocation $x $y
+  $memory_root setPlacementStatus PLACED
+  [$memory_root findITerm A] connect $clock_port_net
+  [$memory_root findITerm X] connect $memories_net
+  lappend part_nets clk_core_memories
+  foreach gate $memory_gates {
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+}
+
+# Coarse gates and the memory test's gate on the port's net, with the nets
+# behind them and behind the gates that synthesis put inside their subtrees
 set pending {}
-foreach gate $coarse_gates {
+foreach gate [concat $coarse_gates $memory_gates] {
   [$gate findITerm CLK] connect $clock_port_net
   lappend pending [[$gate findITerm GCLK] getNet]
 }
@@ -113,7 +160,7 @@ foreach iterm [$clock_port_net getITerms] {
 }
 if {$port_loads > 8} {
   set gate_pins {}
-  foreach gate $coarse_gates {
+  foreach gate [concat $coarse_gates $memory_gates] {
     lappend gate_pins [get_full_name [get_pins [$gate getName]/CLK]]
   }
   lassign [[lindex $coarse_gates 0] getLocation] x y
@@ -132,9 +179,53 @@ while {[llength $pending] > 0} {
     }
   }
 }
+
+# Behind the memory test's gate, the memories' BIST clock pins are taken
+# off while the compare registers' tree is built, and then get a tree of
+# their own from a buffer beside the gate. The builder would hang that
+# buffer on a leaf of the compare registers' tree.
+set bist_roots {}
+foreach gate $memory_gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set bist_net [odb::dbNet_create $block clk_core_bist[llength $bist_roots]]
+  foreach iterm [$gate_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match *_BIST_CLK [[$iterm getMTerm] getName]]} {
+      $iterm disconnect
+      $iterm connect $bist_net
+    }
+  }
+  set bist_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [$bist_net getName]_root]
+  lassign [$gate getLocation] x y
+  $bist_root setLocation $x $y
+  $bist_root setPlacementStatus PLACED
+  [$bist_root findITerm X] connect $bist_net
+  lappend bist_roots $bist_root
+}
 detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options -clk_nets $part_nets
+if {[llength $bist_roots] > 0} {
+  set bist_nets {}
+  foreach gate $memory_gates root $bist_roots {
+    [$root findITerm A] connect [[$gate findITerm GCLK] getNet]
+    lappend bist_nets [[[$root findITerm X] getNet] getName]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  clock_tree_synthesis {*}$tree_options -clk_nets $bist_nets
+}
+
+# The trees of the memories' clock pins and BIST clock pins reach memories
+# up to 1.6 mm apart with few cells. With the builder's inverters of size
+# 1 and 2, one detour in detailed routing put a trunk edge at 0.35 ns and
+# the top's memories 0.4 ns later than placed: their cells get size 8 at
+# least.
+foreach cell [get_cells -quiet {clkbuf_*clk_core_memories clkbuf_*clk_core_bist*}] {
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  if {[regexp {^(sg13g2_(?:inv|buf)_)(\d+)$} $master -> family size] && $size < 8} {
+    replace_cell $cell ${family}8
+  }
+}
 source $::env(FLOW_DIR)/clock_balance.tcl
 
 # Drivers of long trunk wires, on placement estimates

@@ -73,9 +73,9 @@ set clock_gate_enable_pins {
 }
 
 # The memory test's clock gate drives the memories' BIST clock pins, and the
-# compare registers that take the memories' read data. Those must arrive
-# with the memories' own clock pins, so this gate is no coarse gate at the
-# root: it stays in the tree of the ungated registers and memories.
+# compare registers that take the memories' read data. It is no coarse gate:
+# the floorplan leaves it to placement, and the clock tree stage gives it
+# and the memories' clock pins parts of their own (clock_tree.tcl).
 proc memory_test_gate {gate} {
   set output [$gate findITerm GCLK]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
