@@ -55,126 +55,146 @@ release builds are.
 The table lists each run in order. Utilization counts cells and memories over
 the core, and at the top the core beside the four branches.
 
-===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
-Run                   Level      Reached   WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC      Die (um), utilization     Drop
-===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
-branch_01_pocket      fde_branch dpl       -0.753    -0.753    -0.489    0.099     not run  1222.56 x 816.48, 52.4%   \-
-branch_02_blockage    fde_branch dpl       0.000     0.000     -0.528    0.100     not run  1222.56 x 816.48, 52.2%   2.55%
-branch_03_grid        fde_branch dpl       0.000     0.000     -0.528    0.100     not run  1222.56 x 816.48, 52.2%   0.98%
-top_01_chains         fde_top    gpl       -1.660    -3.489    -0.342    0.100     not run  3992.16 x 1685.88, 51.9%  \-
-top_02_chains         fde_top    gpl       -0.381    -0.550    -0.335    0.100     not run  3992.16 x 1685.88, 51.9%  \-
-branch_04_gates       fde_branch dpl       0.000     0.000     -0.560    0.100     not run  1225.92 x 816.48, 52.4%   0.32%
-top_03_chains         fde_top    dpl       0.000     0.000     -0.518    0.099     not run  4000.32 x 1685.88, 52.4%  0.32%
-top_04_queue          fde_top    dpl       -0.175    \-        -0.535    0.099     not run  4000.32 x 1685.88, 52.5%  \-
-top_05_repair         fde_top    dpl       0.000     0.000     -0.485    0.099     not run  4000.32 x 1685.88, 52.4%  0.41%
-branch_05_repair      fde_branch dpl       0.000     0.000     -0.508    0.100     not run  1225.92 x 816.48, 52.2%   0.34%
-top_06_netlist        fde_top    dpl       0.000     0.000     -0.424    0.100     not run  3947.52 x 1685.88, 52.4%  0.31%
-branch_06_route       fde_branch final     0.000     0.000     0.000     0         0        1225.92 x 816.48, 53.3%   \-
-branch_07_ports       fde_branch final     0.000     0.000     0.000     0         0        1225.92 x 816.48, 53.6%   \-
-branch_08_hold        fde_branch final     0.000     0.000     0.000     0         0        1225.92 x 816.48, 53.7%   0.03%
-branch_09_gates       fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.4%   0.02%
-branch_10_repair      fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.4%   0.02%
-top_07_route          fde_top    final     0.000     0.000     0.000     6         0        3944.64 x 1685.88, 53.3%  \-
-top_08_ports          fde_top    final     0.000     0.000     0.000     6         0        3944.64 x 1685.88, 53.3%  0.07%
-top_09_slew           fde_top    grt       0.000     0.000     0.000     170       not run  3944.64 x 1685.88, 53.3%  \-
-top_10_leaves         fde_top    grt       0.000     0.000     0.000     19        not run  3944.64 x 1685.88, \-     \-
-top_11_mouths         fde_top    grt       0.000     0.000     0.000     9         not run  3944.64 x 1685.88, 53.3%  \-
-top_12_flares         fde_top    grt       0.000     0.000     0.000     10        not run  3944.64 x 1685.88, 53.2%  \-
-top_13_padding        fde_top    grt       0.000     0.000     0.000     13        not run  3944.64 x 1685.88, 53.2%  \-
-top_14_target         fde_top    final     0.000     0.000     0.000     5         0        3944.64 x 1685.88, 53.4%  \-
-top_15_grid           fde_top    grt       0.000     0.000     0.000     17        not run  3944.64 x 1685.88, \-     \-
-top_16_sides          fde_top    grt       0.000     0.000     0.000     10        not run  3944.64 x 1685.88, \-     \-
-top_17_target         fde_top    grt       0.000     0.000     0.000     10        not run  3944.64 x 1685.88, \-     \-
-top_18_reroute        fde_top    grt       0.000     0.000     0.000     19        not run  3944.64 x 1685.88, \-     \-
-branch_11_vias        fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.5%   \-
-top_19_vias           fde_top    final     0.000     0.000     0.000     13        0        3944.64 x 1685.88, 53.8%  \-
-top_20_columns        fde_top    grt       \-        \-        \-        70397     not run  3944.64 x 1685.88, \-     \-
-top_21_resets         fde_top    final     -0.139    \-        0.000     18        0        3944.64 x 1685.88, \-     \-
-branch_12_corners     fde_branch final     +0.475    0.000     +0.081    0         0        1224.48 x 816.48, 53.9%   \-
-top_22_corners        fde_top    final     -0.168    \-        0.000     9         0        3944.64 x 1685.88, \-     \-
-top_23_eco            fde_top    final     +0.143    0.000     +0.136    9         0        3944.64 x 1685.88, 54.4%  \-
-branch_13_gates       fde_branch cts       \-        \-        \-        \-        not run  1224.48 x 816.48, \-      \-
-top_24_gates          fde_top    cts       \-        \-        \-        \-        not run  3944.64 x 1685.88, \-     \-
-branch_14_behind      fde_branch final     +0.329    0.000     +0.115    0         0        1224.48 x 816.48, 54.0%   \-
-top_25_behind         fde_top    final     +0.040    0.000     +0.090    3         0        3944.64 x 1685.88, 54.7%  \-
-branch_15_parts       fde_branch final     +0.335    0.000     +0.083    0         0        1224.48 x 816.48, 54.0%   \-
-top_26_parts          fde_top    final     -0.023    -0.032    +0.109    4         0        3944.64 x 1685.88, 54.9%  \-
-branch_16_leaves      fde_branch final     +0.403    0.000     +0.108    0         0        1224.48 x 816.48, 53.7%   \-
-top_27_leaves         fde_top    final     +0.065    0.000     +0.115    4         0        3944.64 x 1685.88, 54.7%  \-
-branch_17_middle      fde_branch final     +0.130    0.000     +0.090    0         0        1224.48 x 816.48, 53.7%   \-
-top_28_middle         fde_top    final     +0.004    0.000     +0.113    5         0        3944.64 x 1685.88, 54.2%  \-
-top_29_fanout         fde_top    final     +0.091    0.000     +0.106    8         0        3944.64 x 1685.88, \-     \-
-branch_18_trunks      fde_branch final     +0.405    0.000     +0.088    0         0        1224.48 x 816.48, 53.8%   \-
-top_30_trunks         fde_top    final     +0.032    0.000     +0.110    25        0        3944.64 x 1685.88, 54.9%  \-
-top_31_guard          fde_top    final     +0.034    0.000     +0.094    23        0        3944.64 x 1685.88, 54.4%  \-
-branch_19_routes      fde_branch final     +0.131    0.000     +0.091    0         0        1224.48 x 816.48, 53.7%   \-
-top_32_routes         fde_top    final     +0.053    0.000     +0.131    22        0        3944.64 x 1685.88, 54.2%  \-
-top_33_draws s2       fde_top    grt       -0.517    -16.931   0.000     24        not run  3944.64 x 1685.88, 54.5%  \-
-top_33_draws s3       fde_top    grt       -0.267    -1.752    0.000     14        not run  3944.64 x 1685.88, 54.3%  \-
-top_33_draws s4       fde_top    grt       -0.440    -8.873    0.000     3         not run  3944.64 x 1685.88, 54.6%  \-
-top_34_straps         fde_top    grt       -0.184    -2.178    0.000     25        not run  3944.64 x 1685.88, 54.2%  \-
-top_34_straps r1      fde_top    grt       -0.348    -9.332    0.000     49        not run  3944.64 x 1685.88, 54.3%  \-
-top_34_straps r2      fde_top    grt       -0.498    -22.785   0.000     21        not run  3944.64 x 1685.88, 54.1%  \-
-top_34_straps r3      fde_top    grt       -0.610    -18.120   0.000     19        not run  3944.64 x 1685.88, 54.3%  \-
-top_35_entry s1       fde_top    grt       -0.620    -57.894   -0.017    34        not run  3944.64 x 1685.88, 54.4%  \-
-top_35_entry s2       fde_top    grt       -0.262    -3.053    0.000     37        not run  3944.64 x 1685.88, 54.5%  \-
-top_35_entry s3       fde_top    grt       -0.440    -9.155    0.000     15        not run  3944.64 x 1685.88, 53.8%  \-
-top_33_draws s5       fde_top    grt       -0.296    -3.816    0.000     37        not run  3944.64 x 1685.88, 55.1%  \-
-top_36_funnels s1     fde_top    final     +0.028    0.000     +0.104    4         0        3944.64 x 1685.88, 54.3%  \-
-top_36_funnels s2     fde_top    grt       -0.468    -10.932   0.000     14        not run  3944.64 x 1685.88, 54.1%  \-
-top_36_funnels s3     fde_top    grt       -0.241    -4.685    0.000     15        not run  3944.64 x 1685.88, 54.1%  \-
-top_36_funnels s4     fde_top    grt       -0.456    -4.343    0.000     24        not run  3944.64 x 1685.88, 54.6%  \-
-top_37_outline        fde_top    final     +0.053    0.000     +0.131    22        0        3944.64 x 1685.88, 54.2%  \-
-top_38_reserve s1     fde_top    route     -0.448    -8.624    0.000     1         275      3944.64 x 1685.88, 54.1%  \-
-top_38_reserve s2     fde_top    grt       -0.556    -22.600   0.000     6         not run  3944.64 x 1685.88, 54.8%  \-
-top_38_reserve s3     fde_top    grt       -0.432    -9.668    0.000     4         not run  3944.64 x 1685.88, 54.2%  \-
-top_38_reserve s4     fde_top    grt       -0.261    -1.659    0.000     2         not run  3944.64 x 1685.88, 54.5%  \-
-top_38_reserve s5     fde_top    grt       -0.275    -1.933    0.000     4         not run  3944.64 x 1685.88, 55.1%  \-
-top_39_corners s1     fde_top    final     +0.041    0.000     +0.098    3         0        3944.64 x 1685.88, 54.7%  \-
-top_39_corners s2     fde_top    final     +0.093    0.000     +0.130    2         0        3944.64 x 1685.88, 55.1%  \-
-top_39_corners s3     fde_top    final     +0.051    0.000     +0.129    4         0        3944.64 x 1685.88, 54.6%  \-
-top_39_corners s4     fde_top    final     -0.194    -1.360    +0.101    8         0        3944.64 x 1685.88, 55.6%  \-
-top_39_corners s5     fde_top    final     +0.045    0.000     +0.132    2         0        3944.64 x 1685.88, 55.9%  \-
-top_39_corners s6     fde_top    grt       -0.608    -58.325   0.000     2         not run  3944.64 x 1685.88, 55.1%  \-
-top_39_corners s7     fde_top    grt       -0.866    -83.743   0.000     2         not run  3944.64 x 1685.88, 54.5%  \-
-top_39_corners s8     fde_top    grt       -1.161    -70.050   0.000     1         not run  3944.64 x 1685.88, 55.0%  \-
-top_39_corners a1     fde_top    final     +0.078    0.000     +0.112    1         0        3944.64 x 1685.88, 54.9%  \-
-top_39_corners a2     fde_top    final     +0.045    0.000     +0.118    18        0        3944.64 x 1685.88, 55.2%  \-
-top_39_corners a3     fde_top    final     +0.097    0.000     +0.103    8         0        3944.64 x 1685.88, 55.7%  \-
-top_39_corners a4     fde_top    final     +0.037    0.000     +0.116    2         0        3944.64 x 1685.88, 55.0%  \-
-top_39_corners a5     fde_top    grt       -0.743    -36.383   0.000     15        not run  3944.64 x 1685.88, 55.5%  \-
-top_39_corners z1     fde_top    grt       -0.277    -5.724    0.000     4         not run  3944.64 x 1685.88, 54.5%  \-
-top_39_corners z2     fde_top    grt       -0.747    -28.440   0.000     13        not run  3944.64 x 1685.88, 54.4%  \-
-top_39_corners z3     fde_top    grt       -0.317    -12.218   0.000     10        not run  3944.64 x 1685.88, 54.7%  \-
-top_39_corners z4     fde_top    final     +0.047    0.000     +0.100    10        0        3944.64 x 1685.88, 54.4%  \-
-top_39_corners p1     fde_top    grt       -0.471    -27.074   -0.063    1         not run  3944.64 x 1685.88, 54.5%  \-
-top_39_corners p2     fde_top    grt       -0.500    -10.706   0.000     34        not run  3944.64 x 1685.88, 54.2%  \-
-top_39_corners p3     fde_top    grt       -0.460    -16.195   0.000     38        not run  3944.64 x 1685.88, 54.3%  \-
-top_40_pairs s1       fde_top    final     +0.122    0.000     +0.133    3         0        3944.64 x 1685.88         \-
-top_40_pairs s2       fde_top    final     +0.110    0.000     +0.123    2         0        3944.64 x 1685.88         \-
-top_40_pairs s3       fde_top    final     +0.038    0.000     +0.064    1         0        3944.64 x 1685.88         \-
-top_40_pairs s4       fde_top    final     +0.027    0.000     +0.124    2         0        3944.64 x 1685.88         \-
-top_40_pairs s5       fde_top    final     +0.062    0.000     +0.094    1         0        3944.64 x 1685.88         \-
-top_40_pairs s6       fde_top    final     +0.012    0.000     +0.126    4         0        3944.64 x 1685.88         \-
-top_40_pairs s7       fde_top    final     +0.068    0.000     +0.097    2         0        3944.64 x 1685.88         \-
-top_40_pairs s8       fde_top    final     +0.033    0.000     +0.128    5         0        3944.64 x 1685.88         \-
-top_40_pairs s9       fde_top    final     +0.068    0.000     +0.127    6         0        3944.64 x 1685.88         \-
-top_40_pairs s10      fde_top    final     +0.055    0.000     +0.119    3         0        3944.64 x 1685.88         \-
-top_40_pairs n1       fde_top    final     -0.142    -2.245    0.000     213       0        4039.68 x 1716.12, 54.3%  \-
-top_40_pairs n2       fde_top    final     -0.283    -12.664   +0.105    182       0        4039.68 x 1716.12, 54.5%  \-
-branch_20_memory_test fde_branch final     +0.305    0.000     +0.120    1         0        1244.64 x 831.60, 54.2%   \-
-top_41_memory_test m1 fde_top    grt       -0.759    -87.871   -0.041    825       1        4020.48 x 1716.12, 54.9%  \-
-top_41_memory_test b1 fde_top    dpl       not kept  not kept  not kept  \-        not run  4048.32 x 1716.12         \-
-top_41_memory_test b2 fde_top    grt       not kept  not kept  not kept  1872      not run  4048.32 x 1716.12         \-
-top_41_memory_test b3 fde_top    grt       not kept  not kept  not kept  2532      not run  4048.32 x 1716.12         \-
-top_41_memory_test r1 fde_top    final     -0.122    -0.808    +0.109    52        0        4048.32 x 1716.12         \-
-top_41_memory_test b4 fde_top    grt       -1.081    -88.728   0.000     67        not run  4039.68 x 1716.12         \-
-top_41_memory_test s1 fde_top    final     +0.034    0.000     +0.122    18        0        4039.68 x 1716.12, 54.3%  \-
-top_41_memory_test s2 fde_top    final     +0.029    0.000     +0.106    41        0        4039.68 x 1716.12, 55.0%  \-
-top_41_memory_test s3 fde_top    final     +0.044    0.000     +0.114    105       0        4039.68 x 1716.12, 54.5%  \-
-top_41_memory_test s4 fde_top    final     +0.048    0.000     +0.126    28        0        4039.68 x 1716.12, 54.1%  \-
-top_41_memory_test s5 fde_top    final     +0.044    0.000     +0.109    32        0        4039.68 x 1716.12, 54.9%  \-
-===================== ========== ========= ========= ========= ========= ========= ======== ========================= ======
+======================= ========== ========= ========= ========= ========= ========= ======== ========================= ======
+Run                     Level      Reached   WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC      Die (um), utilization     Drop
+======================= ========== ========= ========= ========= ========= ========= ======== ========================= ======
+branch_01_pocket        fde_branch dpl       -0.753    -0.753    -0.489    0.099     not run  1222.56 x 816.48, 52.4%   \-
+branch_02_blockage      fde_branch dpl       0.000     0.000     -0.528    0.100     not run  1222.56 x 816.48, 52.2%   2.55%
+branch_03_grid          fde_branch dpl       0.000     0.000     -0.528    0.100     not run  1222.56 x 816.48, 52.2%   0.98%
+top_01_chains           fde_top    gpl       -1.660    -3.489    -0.342    0.100     not run  3992.16 x 1685.88, 51.9%  \-
+top_02_chains           fde_top    gpl       -0.381    -0.550    -0.335    0.100     not run  3992.16 x 1685.88, 51.9%  \-
+branch_04_gates         fde_branch dpl       0.000     0.000     -0.560    0.100     not run  1225.92 x 816.48, 52.4%   0.32%
+top_03_chains           fde_top    dpl       0.000     0.000     -0.518    0.099     not run  4000.32 x 1685.88, 52.4%  0.32%
+top_04_queue            fde_top    dpl       -0.175    \-        -0.535    0.099     not run  4000.32 x 1685.88, 52.5%  \-
+top_05_repair           fde_top    dpl       0.000     0.000     -0.485    0.099     not run  4000.32 x 1685.88, 52.4%  0.41%
+branch_05_repair        fde_branch dpl       0.000     0.000     -0.508    0.100     not run  1225.92 x 816.48, 52.2%   0.34%
+top_06_netlist          fde_top    dpl       0.000     0.000     -0.424    0.100     not run  3947.52 x 1685.88, 52.4%  0.31%
+branch_06_route         fde_branch final     0.000     0.000     0.000     0         0        1225.92 x 816.48, 53.3%   \-
+branch_07_ports         fde_branch final     0.000     0.000     0.000     0         0        1225.92 x 816.48, 53.6%   \-
+branch_08_hold          fde_branch final     0.000     0.000     0.000     0         0        1225.92 x 816.48, 53.7%   0.03%
+branch_09_gates         fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.4%   0.02%
+branch_10_repair        fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.4%   0.02%
+top_07_route            fde_top    final     0.000     0.000     0.000     6         0        3944.64 x 1685.88, 53.3%  \-
+top_08_ports            fde_top    final     0.000     0.000     0.000     6         0        3944.64 x 1685.88, 53.3%  0.07%
+top_09_slew             fde_top    grt       0.000     0.000     0.000     170       not run  3944.64 x 1685.88, 53.3%  \-
+top_10_leaves           fde_top    grt       0.000     0.000     0.000     19        not run  3944.64 x 1685.88, \-     \-
+top_11_mouths           fde_top    grt       0.000     0.000     0.000     9         not run  3944.64 x 1685.88, 53.3%  \-
+top_12_flares           fde_top    grt       0.000     0.000     0.000     10        not run  3944.64 x 1685.88, 53.2%  \-
+top_13_padding          fde_top    grt       0.000     0.000     0.000     13        not run  3944.64 x 1685.88, 53.2%  \-
+top_14_target           fde_top    final     0.000     0.000     0.000     5         0        3944.64 x 1685.88, 53.4%  \-
+top_15_grid             fde_top    grt       0.000     0.000     0.000     17        not run  3944.64 x 1685.88, \-     \-
+top_16_sides            fde_top    grt       0.000     0.000     0.000     10        not run  3944.64 x 1685.88, \-     \-
+top_17_target           fde_top    grt       0.000     0.000     0.000     10        not run  3944.64 x 1685.88, \-     \-
+top_18_reroute          fde_top    grt       0.000     0.000     0.000     19        not run  3944.64 x 1685.88, \-     \-
+branch_11_vias          fde_branch final     0.000     0.000     0.000     0         0        1224.48 x 816.48, 53.5%   \-
+top_19_vias             fde_top    final     0.000     0.000     0.000     13        0        3944.64 x 1685.88, 53.8%  \-
+top_20_columns          fde_top    grt       \-        \-        \-        70397     not run  3944.64 x 1685.88, \-     \-
+top_21_resets           fde_top    final     -0.139    \-        0.000     18        0        3944.64 x 1685.88, \-     \-
+branch_12_corners       fde_branch final     +0.475    0.000     +0.081    0         0        1224.48 x 816.48, 53.9%   \-
+top_22_corners          fde_top    final     -0.168    \-        0.000     9         0        3944.64 x 1685.88, \-     \-
+top_23_eco              fde_top    final     +0.143    0.000     +0.136    9         0        3944.64 x 1685.88, 54.4%  \-
+branch_13_gates         fde_branch cts       \-        \-        \-        \-        not run  1224.48 x 816.48, \-      \-
+top_24_gates            fde_top    cts       \-        \-        \-        \-        not run  3944.64 x 1685.88, \-     \-
+branch_14_behind        fde_branch final     +0.329    0.000     +0.115    0         0        1224.48 x 816.48, 54.0%   \-
+top_25_behind           fde_top    final     +0.040    0.000     +0.090    3         0        3944.64 x 1685.88, 54.7%  \-
+branch_15_parts         fde_branch final     +0.335    0.000     +0.083    0         0        1224.48 x 816.48, 54.0%   \-
+top_26_parts            fde_top    final     -0.023    -0.032    +0.109    4         0        3944.64 x 1685.88, 54.9%  \-
+branch_16_leaves        fde_branch final     +0.403    0.000     +0.108    0         0        1224.48 x 816.48, 53.7%   \-
+top_27_leaves           fde_top    final     +0.065    0.000     +0.115    4         0        3944.64 x 1685.88, 54.7%  \-
+branch_17_middle        fde_branch final     +0.130    0.000     +0.090    0         0        1224.48 x 816.48, 53.7%   \-
+top_28_middle           fde_top    final     +0.004    0.000     +0.113    5         0        3944.64 x 1685.88, 54.2%  \-
+top_29_fanout           fde_top    final     +0.091    0.000     +0.106    8         0        3944.64 x 1685.88, \-     \-
+branch_18_trunks        fde_branch final     +0.405    0.000     +0.088    0         0        1224.48 x 816.48, 53.8%   \-
+top_30_trunks           fde_top    final     +0.032    0.000     +0.110    25        0        3944.64 x 1685.88, 54.9%  \-
+top_31_guard            fde_top    final     +0.034    0.000     +0.094    23        0        3944.64 x 1685.88, 54.4%  \-
+branch_19_routes        fde_branch final     +0.131    0.000     +0.091    0         0        1224.48 x 816.48, 53.7%   \-
+top_32_routes           fde_top    final     +0.053    0.000     +0.131    22        0        3944.64 x 1685.88, 54.2%  \-
+top_33_draws s2         fde_top    grt       -0.517    -16.931   0.000     24        not run  3944.64 x 1685.88, 54.5%  \-
+top_33_draws s3         fde_top    grt       -0.267    -1.752    0.000     14        not run  3944.64 x 1685.88, 54.3%  \-
+top_33_draws s4         fde_top    grt       -0.440    -8.873    0.000     3         not run  3944.64 x 1685.88, 54.6%  \-
+top_34_straps           fde_top    grt       -0.184    -2.178    0.000     25        not run  3944.64 x 1685.88, 54.2%  \-
+top_34_straps r1        fde_top    grt       -0.348    -9.332    0.000     49        not run  3944.64 x 1685.88, 54.3%  \-
+top_34_straps r2        fde_top    grt       -0.498    -22.785   0.000     21        not run  3944.64 x 1685.88, 54.1%  \-
+top_34_straps r3        fde_top    grt       -0.610    -18.120   0.000     19        not run  3944.64 x 1685.88, 54.3%  \-
+top_35_entry s1         fde_top    grt       -0.620    -57.894   -0.017    34        not run  3944.64 x 1685.88, 54.4%  \-
+top_35_entry s2         fde_top    grt       -0.262    -3.053    0.000     37        not run  3944.64 x 1685.88, 54.5%  \-
+top_35_entry s3         fde_top    grt       -0.440    -9.155    0.000     15        not run  3944.64 x 1685.88, 53.8%  \-
+top_33_draws s5         fde_top    grt       -0.296    -3.816    0.000     37        not run  3944.64 x 1685.88, 55.1%  \-
+top_36_funnels s1       fde_top    final     +0.028    0.000     +0.104    4         0        3944.64 x 1685.88, 54.3%  \-
+top_36_funnels s2       fde_top    grt       -0.468    -10.932   0.000     14        not run  3944.64 x 1685.88, 54.1%  \-
+top_36_funnels s3       fde_top    grt       -0.241    -4.685    0.000     15        not run  3944.64 x 1685.88, 54.1%  \-
+top_36_funnels s4       fde_top    grt       -0.456    -4.343    0.000     24        not run  3944.64 x 1685.88, 54.6%  \-
+top_37_outline          fde_top    final     +0.053    0.000     +0.131    22        0        3944.64 x 1685.88, 54.2%  \-
+top_38_reserve s1       fde_top    route     -0.448    -8.624    0.000     1         275      3944.64 x 1685.88, 54.1%  \-
+top_38_reserve s2       fde_top    grt       -0.556    -22.600   0.000     6         not run  3944.64 x 1685.88, 54.8%  \-
+top_38_reserve s3       fde_top    grt       -0.432    -9.668    0.000     4         not run  3944.64 x 1685.88, 54.2%  \-
+top_38_reserve s4       fde_top    grt       -0.261    -1.659    0.000     2         not run  3944.64 x 1685.88, 54.5%  \-
+top_38_reserve s5       fde_top    grt       -0.275    -1.933    0.000     4         not run  3944.64 x 1685.88, 55.1%  \-
+top_39_corners s1       fde_top    final     +0.041    0.000     +0.098    3         0        3944.64 x 1685.88, 54.7%  \-
+top_39_corners s2       fde_top    final     +0.093    0.000     +0.130    2         0        3944.64 x 1685.88, 55.1%  \-
+top_39_corners s3       fde_top    final     +0.051    0.000     +0.129    4         0        3944.64 x 1685.88, 54.6%  \-
+top_39_corners s4       fde_top    final     -0.194    -1.360    +0.101    8         0        3944.64 x 1685.88, 55.6%  \-
+top_39_corners s5       fde_top    final     +0.045    0.000     +0.132    2         0        3944.64 x 1685.88, 55.9%  \-
+top_39_corners s6       fde_top    grt       -0.608    -58.325   0.000     2         not run  3944.64 x 1685.88, 55.1%  \-
+top_39_corners s7       fde_top    grt       -0.866    -83.743   0.000     2         not run  3944.64 x 1685.88, 54.5%  \-
+top_39_corners s8       fde_top    grt       -1.161    -70.050   0.000     1         not run  3944.64 x 1685.88, 55.0%  \-
+top_39_corners a1       fde_top    final     +0.078    0.000     +0.112    1         0        3944.64 x 1685.88, 54.9%  \-
+top_39_corners a2       fde_top    final     +0.045    0.000     +0.118    18        0        3944.64 x 1685.88, 55.2%  \-
+top_39_corners a3       fde_top    final     +0.097    0.000     +0.103    8         0        3944.64 x 1685.88, 55.7%  \-
+top_39_corners a4       fde_top    final     +0.037    0.000     +0.116    2         0        3944.64 x 1685.88, 55.0%  \-
+top_39_corners a5       fde_top    grt       -0.743    -36.383   0.000     15        not run  3944.64 x 1685.88, 55.5%  \-
+top_39_corners z1       fde_top    grt       -0.277    -5.724    0.000     4         not run  3944.64 x 1685.88, 54.5%  \-
+top_39_corners z2       fde_top    grt       -0.747    -28.440   0.000     13        not run  3944.64 x 1685.88, 54.4%  \-
+top_39_corners z3       fde_top    grt       -0.317    -12.218   0.000     10        not run  3944.64 x 1685.88, 54.7%  \-
+top_39_corners z4       fde_top    final     +0.047    0.000     +0.100    10        0        3944.64 x 1685.88, 54.4%  \-
+top_39_corners p1       fde_top    grt       -0.471    -27.074   -0.063    1         not run  3944.64 x 1685.88, 54.5%  \-
+top_39_corners p2       fde_top    grt       -0.500    -10.706   0.000     34        not run  3944.64 x 1685.88, 54.2%  \-
+top_39_corners p3       fde_top    grt       -0.460    -16.195   0.000     38        not run  3944.64 x 1685.88, 54.3%  \-
+top_40_pairs s1         fde_top    final     +0.122    0.000     +0.133    3         0        3944.64 x 1685.88         \-
+top_40_pairs s2         fde_top    final     +0.110    0.000     +0.123    2         0        3944.64 x 1685.88         \-
+top_40_pairs s3         fde_top    final     +0.038    0.000     +0.064    1         0        3944.64 x 1685.88         \-
+top_40_pairs s4         fde_top    final     +0.027    0.000     +0.124    2         0        3944.64 x 1685.88         \-
+top_40_pairs s5         fde_top    final     +0.062    0.000     +0.094    1         0        3944.64 x 1685.88         \-
+top_40_pairs s6         fde_top    final     +0.012    0.000     +0.126    4         0        3944.64 x 1685.88         \-
+top_40_pairs s7         fde_top    final     +0.068    0.000     +0.097    2         0        3944.64 x 1685.88         \-
+top_40_pairs s8         fde_top    final     +0.033    0.000     +0.128    5         0        3944.64 x 1685.88         \-
+top_40_pairs s9         fde_top    final     +0.068    0.000     +0.127    6         0        3944.64 x 1685.88         \-
+top_40_pairs s10        fde_top    final     +0.055    0.000     +0.119    3         0        3944.64 x 1685.88         \-
+top_40_pairs n1         fde_top    final     -0.142    -2.245    0.000     213       0        4039.68 x 1716.12, 54.3%  \-
+top_40_pairs n2         fde_top    final     -0.283    -12.664   +0.105    182       0        4039.68 x 1716.12, 54.5%  \-
+branch_20_memory_test   fde_branch final     +0.305    0.000     +0.120    1         0        1244.64 x 831.60, 54.2%   \-
+top_41_memory_test m1   fde_top    grt       -0.759    -87.871   -0.041    825       1        4020.48 x 1716.12, 54.9%  \-
+top_41_memory_test b1   fde_top    dpl       not kept  not kept  not kept  \-        not run  4048.32 x 1716.12         \-
+top_41_memory_test b2   fde_top    grt       not kept  not kept  not kept  1872      not run  4048.32 x 1716.12         \-
+top_41_memory_test b3   fde_top    grt       not kept  not kept  not kept  2532      not run  4048.32 x 1716.12         \-
+top_41_memory_test r1   fde_top    final     -0.122    -0.808    +0.109    52        0        4048.32 x 1716.12         \-
+top_41_memory_test b4   fde_top    grt       -1.081    -88.728   0.000     67        not run  4039.68 x 1716.12         \-
+top_41_memory_test s1   fde_top    final     +0.034    0.000     +0.122    18        0        4039.68 x 1716.12, 54.3%  \-
+top_41_memory_test s2   fde_top    final     +0.029    0.000     +0.106    41        0        4039.68 x 1716.12, 55.0%  \-
+top_41_memory_test s3   fde_top    final     +0.044    0.000     +0.114    105       0        4039.68 x 1716.12, 54.5%  \-
+top_41_memory_test s4   fde_top    final     +0.048    0.000     +0.126    28        0        4039.68 x 1716.12, 54.1%  \-
+top_41_memory_test s5   fde_top    final     +0.044    0.000     +0.109    32        0        4039.68 x 1716.12, 54.9%  \-
+top_42_memory_clock a1  fde_top    final     +0.053    0.000     +0.128    31        0        4039.68 x 1716.12, 55.0%  \-
+top_42_memory_clock a2  fde_top    cts       not kept  not kept  not kept  \-        not run  4039.68 x 1716.12         \-
+top_42_memory_clock a3  fde_top    cts       not kept  not kept  not kept  \-        not run  4039.68 x 1716.12         \-
+top_42_memory_clock a4  fde_top    final     -0.107    not kept  +0.057    40        0        4039.68 x 1716.12         \-
+top_42_memory_clock b1  fde_top    final     +0.068    0.000     +0.129    41        0        4039.68 x 1716.12, 54.8%  \-
+top_42_memory_clock b2  fde_top    final     +0.032    0.000     +0.120    49        0        4039.68 x 1716.12         \-
+top_42_memory_clock b3  fde_top    final     +0.153    0.000     +0.111    41        0        4039.68 x 1716.12         \-
+top_42_memory_clock b5  fde_top    final     +0.045    0.000     +0.130    24        0        4039.68 x 1716.12         \-
+top_42_memory_clock c1  fde_top    final     +0.028    0.000     +0.133    59        0        4039.68 x 1716.12, 53.9%  \-
+top_42_memory_clock d1  fde_top    final     +0.043    0.000     +0.054    70        0        4039.68 x 1716.12, 54.6%  \-
+top_42_memory_clock d2  fde_top    final     not kept  not kept  not kept  128       0        4039.68 x 1716.12         \-
+top_42_memory_clock d3  fde_top    final     not kept  not kept  not kept  20        0        4039.68 x 1716.12         \-
+top_42_memory_clock d4  fde_top    final     not kept  not kept  not kept  137       0        4039.68 x 1716.12         \-
+top_42_memory_clock d5  fde_top    final     not kept  not kept  not kept  83        0        4039.68 x 1716.12         \-
+branch_21_memory_clock  fde_branch final     +0.280    0.000     +0.113    3         0        1244.64 x 831.60, 54.0%   \-
+top_42_memory_clock e1  fde_top    final     +0.008    0.000     +0.104    40        0        4039.68 x 1716.12, 54.1%  \-
+top_42_memory_clock e2  fde_top    final     +0.051    0.000     +0.139    15        0        4039.68 x 1716.12, 54.3%  \-
+top_42_memory_clock e3  fde_top    final     +0.062    0.000     +0.127    82        0        4039.68 x 1716.12, 54.5%  \-
+top_42_memory_clock e4  fde_top    route     not met   not met   not met   64        1        4039.68 x 1716.12         \-
+top_42_memory_clock e5  fde_top    final     +0.082    0.000     +0.123    110       0        4039.68 x 1716.12, 54.6%  \-
+======================= ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
 top_06_netlist +0.559 ns. The drop column gives the worse of VDD and VSS.
@@ -294,6 +314,15 @@ Rows marked not kept stopped at the given stage, and their figures were not
 kept. branch_20_memory_test and top_41_memory_test s1 are the layouts of
 release 1.3.
 
+top_42_memory_clock gives the memories' clock pins and the memory test's
+gate parts of their own in the core tree (``runs/top_42_memory_clock.rst``).
+a1 to a4 change the top alone on the branch of release 1.3, b1 to d5 both
+levels on the branch of each step, and e1 to e5 are the adopted flow on five
+placement seeds with the branch of branch_21_memory_clock. The overflow is
+the end of the global route stage. The final figures of d2 to d5 were not
+kept; the record gives their flat timing. branch_21_memory_clock and
+top_42_memory_clock e1 are the layouts of release 1.3.1.
+
 3. Records
 ==========
 
@@ -385,6 +414,13 @@ name:
 * top_41_memory_test: the merged test expansions, the test logic in the
   pin channels, the test's clock gate in the ungated tree, and the missed
   overflow and flat setup aims.
+* top_42_memory_clock: the memories' clock pins and the memory test's gate
+  as early parts of their own at both levels, the steps to the adopted
+  flow, and its five placement seeds.
+* release_1_3_1: release 1.3.1, the layouts of top_42_memory_clock e1 and
+  branch_21_memory_clock, ``make signoff`` from a clean checkout of its
+  commit and ``signoff run --release`` at both levels, against releases
+  1.2 and 1.3.
 * release_1_3: release 1.3, the layouts of top_41_memory_test s1 and
   branch_20_memory_test, ``make signoff`` from a clean checkout of its
   commit and ``signoff run --release`` at both levels, against release 1.2.
@@ -398,8 +434,8 @@ name:
 4. Pictures
 ===========
 
-The pictures show the layouts of release 1.3 as its clean checkout built
-them (run release_1_3), made by ``make pictures``.
+The pictures show the layouts of release 1.3.1 as its clean checkout built
+them (run release_1_3_1), made by ``make pictures``.
 ``fde_branch_dpl.png`` shows the placed branch with its memories, Metal5
 memory straps and TopMetal1 straps. ``fde_top_dpl.png`` shows the placed top
 with the four branch abstracts, the strip memories, the channel pins and the
