@@ -394,22 +394,29 @@ form of section 1.
        estimate of the compare path left about -0.3 ns at the slow corner.
      - serious
      - The compare takes one exclusive-OR a bit and an OR of eight, four at
-       the top, before a register. The test's clock gate stands in the tree
-       of the memories' own clock pins, so both pins arrive together.
-       ``check-flat-timing`` moves each compare path's slack by the two
-       pins' arrival difference and fails on a negative result.
+       the top, before a register. The BIST clock pins have a tree of their
+       own behind the test's gate, aimed ahead of the compare registers by
+       the memories' lead, as the memories' own clock pins are aimed ahead
+       of the rest (specification 11.1). ``check-flat-timing`` moves each
+       compare path's slack by the two pins' arrival difference and fails on
+       a negative result.
      - ``check-flat-timing`` with its faulty input (a delayed BIST clock).
-       In release_1_3 it finds the compares of ``u_cov0`` 0.224 ns short.
-     - open
+       In release_1_3 it found the compares of ``u_cov0`` 0.224 ns short; in
+       release_1_3_1 the compares pass with +0.136 ns, and placement seed 5
+       of top_42_memory_clock leaves them 0.036 ns short.
+     - closed
    * - R35
      - The compare loads every read-data bit, which are the binding setup
        paths, with one more gate input, about 15 to 20 ps a path.
      - moderate
      - None beyond one gate input a bit at the macro. The flat timing of the
        release gives the read paths' slack with the load.
-     - ``check-flat-timing``, run release_1_3, whose read paths of
-       ``u_cov3`` miss by 0.285 ns, mostly by the memory's late clock
-     - open
+     - ``check-flat-timing``: in release_1_3 the read paths of ``u_cov3``
+       missed by 0.285 ns, mostly by the memory's late clock; in
+       release_1_3_1, with the memories clocked 0.25 ns early, the die's
+       worst setup path is the read data of ``u_cov3`` into its compare
+       registers at +0.008 ns
+     - closed
    * - R36
      - The added logic, the spares and the hold cells that the BIST inputs
        need grow the branch's outline at 52% starting utilization toward

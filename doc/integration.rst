@@ -18,9 +18,10 @@ registers are specified in FDE equalizer: interface. Section 10 lists the
 hand-off views of each level and the runs that made them.
 
 Unless a figure names another run, the layout figures below are those of
-release 1.3, as built from a clean checkout of commit 1c09588 in the run
-release_1_3. Release 1.3 is signed off at the branch and not at the top,
-whose setup at the slow corner misses (section 11). Section 10.3 gives what
+release 1.3.1, as built from a clean checkout of commit c370527 in the run
+release_1_3_1. Release 1.3.1 is signed off at both levels; its open items
+stand in section 11. Release 1.3, commit 1c09588, has the same RTL, ports
+and outlines, and was not signed off at the top. Section 10.3 gives what
 changed since release 1.0.
 
 2. Floorplan, pins and keep-outs
@@ -314,22 +315,29 @@ names a register of the routed netlist, so an SDC holds only with the
 netlist and views of the same hand-off, whose manifest gives their SHA-256.
 The SDC should be read once, since OpenSTA fails after an input delay that
 has a reference pin is replaced or removed. The table gives the reference
-pins and offsets of the hand-off of release 1.3 (run release_1_3), the same
-in ``func`` and ``shift``.
+pins and offsets of the hand-off of release 1.3.1 (run release_1_3_1), the
+same in ``func`` and ``shift``.
 
 =========== ============= =========== ============================================================= ===========
 Level       Clock         Registers   Reference pin                                                 Offset (ps)
 =========== ============= =========== ============================================================= ===========
-fde_branch  ``clk_core``  1,309       ``u_fft.bin_data_q[23]$_DFFE_PP0P_/CLK``                      -8.5
-fde_branch  ``clk_radio`` 53          ``u_osb.capture_data[7]$_DFFE_PP0P_/CLK``                     -12.4
-fde_top     ``clk_core``  5,324       ``u_solver.g_lane[0].u_lane.y_im_q[0][16]$_DFFE_PP0P_/CLK``   +7.9
-fde_top     ``clk_radio`` 7           ``cap_delay_q[3]$_DFF_PP0_/CLK``                              -0.1
-fde_top     ``clk_reg``   63          ``u_regs.rdata_q[23]$_DFFE_PP0P_/CLK``                        +0.1
+fde_branch  ``clk_core``  1,309       ``u_fft.rotation_re_q[5]$_DFFE_PP0P_/CLK``                    +2.6
+fde_branch  ``clk_radio`` 53          ``u_osb.radio_count[1]$_DFFE_PP0P_/CLK``                      +5.5
+fde_top     ``clk_core``  5,324       ``u_solver.g_lane[0].u_lane.l_im_q[5][18]$_DFFE_PP0P_/CLK``   +32.9
+fde_top     ``clk_radio`` 7           ``u_radio_reset.release_out$_DFF_PN0_/CLK``                   -32.9
+fde_top     ``clk_reg``   63          ``u_regs.rdata_q[22]$_DFFE_PP0P_/CLK``                        -2.8
 =========== ============= =========== ============================================================= ===========
 
-With these, every budgeted port of both levels gives sign-off's slack
-within 3.46 ps at every corner and mode (``check-handoff-sdc`` in
-release_1_3).
+With these, every budgeted port of the branch gives sign-off's slack
+within 3.20 ps at every corner and mode, and every port of the top's
+``clk_core`` within 2.03 ps and of its ``clk_reg`` within 1.74 ps, but the
+top's ``clk_radio`` ports miss the limit of 5 ps: up to 11.97 ps at the
+typical corner and 11.04 ps at the fast one (``check-handoff-sdc`` in release_1_3_1, section
+11). Sign-off's choice among the top's seven ``clk_radio`` registers is
+``cap_delay_q[0]`` at the slow corner and ``cap_delay_q[1]`` at the others,
+whose arrivals lie 55 ps apart at the slow corner, so no register with one
+offset stays within 5 ps of the choice at every corner; the best leaves
+9.9 ps.
 
 Each level's folder holds one SPEF for each RC corner: ``_slow`` (maximum
 RC), ``_typ`` (nominal) and ``_fast`` (minimum). Each is read with the
@@ -673,7 +681,8 @@ clusters of ten with their tie cells, spread over the standard-cell area
 near the logic and outside every memory channel, pocket, corner zone and
 channel between the levels. The specification, section 13.1, gives a
 cluster's cells. The table gives the spares of the routed layouts of
-release 1.3, as ``check-spares`` lists them.
+release 1.3.1, as ``check-spares`` lists them; they are those of release
+1.3.
 
 =============== ========== ============ ============ ===================
 Level           Clusters   Spare cells  Tie cells    Per die
@@ -786,46 +795,51 @@ netlist, the parasitics and the shift SDC. The kit has no memory view at
 
 The table gives figures of the routed top, with each branch's routed netlist
 and parasitics in place, timed flat by ``check-flat-timing`` and
-``check-clock-tree`` on the layouts that a clean checkout of the release 1.3
-commit built in the run release_1_3. Each corner is timed with its own
-extraction. Setup at the slow corner misses (section 11).
+``check-clock-tree`` on the layouts that a clean checkout of the release
+1.3.1 commit built in the run release_1_3_1. Each corner is timed with its
+own extraction.
 
 =============================== =============================================
 Figure                          Value
 =============================== =============================================
-setup slack, slow corner        -0.285 ns in ``func``, +1.704 ns in ``shift``
-hold slack, fast corner         +0.103 ns in ``func``, +0.126 ns in ``shift``
+setup slack, slow corner        +0.008 ns in ``func``, +1.365 ns in ``shift``
+hold slack, fast corner         +0.104 ns in ``func``, +0.139 ns in ``shift``
 =============================== =============================================
+
+The worst setup path at the slow corner is the read data of ``u_cov3``
+into its memory test compare registers; the read paths into the covariance
+accumulator and the smoother follow. With their launch moved to the BIST
+clock pin, the compares keep +0.136 ns.
 
 A chip that balances its own clock tree against the block needs the
 block's insertion delays. The table gives the late arrivals with the 5%
 derate, from each clock port to every register and memory clock pin of the
 die, in ``func``. The core clock reaches 10,560 flops and 22 memory clock
-pins, beside the memories' 26 BIST clock pins.
+pins, and the memories' 26 BIST clock pins, which the table counts.
 
 ============= ===================== ===================== =====================
 Clock         Slow (ns)             Typical (ns)          Fast (ns)
 ============= ===================== ===================== =====================
-``clk_core``  2.92 to 3.54          1.84 to 2.17          1.23 to 1.42
-``clk_radio`` 2.86 to 3.19          1.80 to 2.01          1.21 to 1.36
-``clk_reg``   0.40 to 0.41          0.26 to 0.27          0.18 to 0.19
+``clk_core``  2.62 to 3.10          1.65 to 1.96          1.11 to 1.35
+``clk_radio`` 2.91 to 3.30          1.80 to 2.04          1.20 to 1.35
+``clk_reg``   0.46 to 0.48          0.29 to 0.30          0.20 to 0.21
 ============= ===================== ===================== =====================
 
-The latest core clock pin is that of a memory test compare register of
-``u_wgt0``, behind the memory test's gate at the late end of the tree of
-the registers and memories that no gate stops, so the core clock's skew
-across the die is 0.62 ns at the slow corner, over the limit of 0.6 ns
-(section 11), against 0.51 ns in release 1.2.
+The memories' clock pins arrive about 0.25 ns before the top's registers
+and 0.1 ns before the branch's, by design (specification, section 11.1),
+and the earliest core clock pin is the BIST clock pin of ``u_cov3``. The
+core clock's skew across the die is 0.47 ns at the slow corner, against
+0.62 ns in release 1.3 and 0.51 ns in release 1.2.
 
 The branch's own insertion from its ``clk_core`` pin, as its timing views
-give it at the sharpest input edge, is 1.20 ns to 1.44 ns at the slow
-corner, 0.74 ns to 0.89 ns at the typical and 0.49 ns to 0.60 ns at the
+give it at the sharpest input edge, is 0.86 ns to 1.04 ns at the slow
+corner, 0.55 ns to 0.67 ns at the typical and 0.38 ns to 0.47 ns at the
 fast.
 
 Timed flat over two steady block periods by ``check-idle-power`` in the same
-run, the standard cells of the whole die draw 67.3 mW at full load and
-8.6 mW in the idle state of section 7 at the typical corner, which is
-12.8%.
+run, the standard cells of the whole die draw 66.9 mW at full load and
+8.2 mW in the idle state of section 7 at the typical corner, which is
+12.2%.
 
 10.3 Changes since release 1.0
 ------------------------------
@@ -877,11 +891,27 @@ routed anew, so every view changed, the core clock's insertion at the slow
 corner changed from 2.66 ns to 3.17 ns to 2.92 ns to 3.54 ns (section 10.2), and the
 hand-off SDCs take new reference pins (section 4.3).
 
+Release 1.3.1 is commit c370527. It changes the core clock tree of both
+layouts, not the RTL, the ports, the pins or the outlines. The memories'
+clock pins, the memory test's gate with its compare registers, and the
+memories' BIST clock pins have parts of the tree of their own, and the
+memories are clocked 0.25 ns ahead of the top's registers and 0.1 ns ahead
+of the branch's (specification, section 11.1). The branch is built anew from
+its clock tree on and the top from its global placement on, whose timing
+reads the branch's new views, so every view changed, the core
+clock's insertion at the slow corner changed from 2.92 ns to 3.54 ns to
+2.62 ns to 3.10 ns (section 10.2), and the hand-off SDCs take new
+reference pins (section 4.3). The top's setup at the slow corner, which
+missed by 0.244 ns in release 1.3, passes, and the core skew falls from
+0.62 ns to 0.47 ns.
+
 11. Open items
 ==============
 
-The items below remain open in release 1.3. Each stands with its figure and
-reason, and the block is handed over with them.
+The items below remain open in release 1.3.1. Each stands with its figure
+and reason, and the block is handed over with them. Release 1.3 missed the
+top's setup at the slow corner and the core skew as well; release 1.3.1
+meets both (section 10.3).
 
 .. list-table::
    :header-rows: 1
@@ -890,36 +920,48 @@ reason, and the block is handed over with them.
    * - Item
      - Figure
      - Reason
-   * - Setup of the top at the slow corner
-     - -0.244 ns at 29 endpoints in sign-off, -0.285 ns in the flat timing
-       (release_1_3). The top is not signed off.
-     - The read data of ``u_cov3`` reach the covariance accumulator and the
-       smoother 0.72 ns after the accumulator's clock, since the memory's
-       clock pin lies at the late end of the tree of the ungated registers
-       and memories. The same flow closed on five placement seeds with the
-       branch of branch_20_memory_test, and missed on three with the branch
-       of the release, whose timing views move the tree's aim
-       (top_41_memory_test). Clocking the memories early is the next step.
    * - Global routing overflow of the top
-     - 53 tracks on 53 gcell edges at the end of the stage (release_1_3),
+     - 40 tracks on 34 gcell edges at the end of the stage (release_1_3_1),
        against the target of at most 9
      - Every such edge has free tracks, and detailed routing ends with no
-       violation. The edges lie over the inner memories of both stacks,
-       where the middle memories' test logic and hold cells reach across
-       them. Four ways of holding the test logic in the pin channels were
-       tried and dropped (top_41_memory_test).
+       violation. The edges lie in the outer memories' pin channels of both
+       stacks, where the middle memories' test logic and hold cells reach
+       across the inner memories. Four ways of holding the test logic in
+       the pin channels were tried and dropped (top_41_memory_test); the
+       five placement seeds of top_42_memory_clock leave 15 to 110 tracks.
    * - Flat setup aim of +0.10 ns
-     - missed, with the setup miss above
-     - The covariance memories' read paths set the worst slack on every
-       placement seed (top_40_pairs, top_41_memory_test).
-   * - Idle power above the aim of release 1.1
-     - 8.63 mW idle, 12.8% of 67.34 mW at full load (release_1_3), against
-       the aim of 8.0% and 19.2% over release 1.2 against the aim of 2%
-     - Most of the idle power is the tree of the registers and memories that
-       no gate stops, spread over the top's strip. Three attempts are
-       recorded, top_25_behind to top_27_leaves.
+     - +0.008 ns in the flat timing, +0.015 ns in sign-off (release_1_3_1)
+     - The memories' read data into their compare registers and into the
+       covariance accumulator set the worst slack on every placement seed.
+       A larger lead of the memories' clock would widen the core skew,
+       which stands at 0.47 ns against the limit of 0.6 ns
+       (top_42_memory_clock).
+   * - Layout on five placement seeds
+     - the flow closes at its final stage on seeds 1, 2, 3 and 5
+     - On seed 4 detailed routing leaves one violation beside the south
+       edge under ``u_wgt1``, and on seed 5 the compares of ``u_cov3`` miss
+       by 0.036 ns once their launch is moved to the BIST clock pin
+       (top_42_memory_clock).
+   * - Idle power above the aims of releases 1.1 and 1.3
+     - 8.19 mW idle, 12.2% of 66.89 mW at full load (release_1_3_1),
+       against the aim of 8.0% and 13.2% over release 1.2 against the aim
+       of 2%
+     - Against release 1.2 the flops that no gate stops, most of them the
+       memory test controllers' registers, draw 0.35 mW more, and the
+       memories' own clock trees 0.69 mW, while the trees of the ungated
+       registers draw 0.25 mW less. Three earlier attempts at the idle tree
+       are recorded, top_25_behind to top_27_leaves.
+   * - Hand-off SDC of the top's ``clk_radio``
+     - port slacks up to 12.0 ps from sign-off's, against 5 ps
+       (release_1_3_1)
+     - Sign-off's choice among the top's seven ``clk_radio`` registers moves
+       from ``cap_delay_q[0]`` at the slow corner to ``cap_delay_q[1]`` at
+       the others, 55 ps apart, and no register with one offset follows it
+       within 5 ps (section 4.3). A chip that times the top's sample and
+       radio scan ports with the hand-off SDC reads their slack up to
+       12 ps off sign-off's. The branch and the top's other clocks pass.
    * - Surviving mutants
-     - 14, 8 at the branch and 6 at the top (release_1_3)
+     - 14, 8 at the branch and 6 at the top (release_1_3_1)
      - None changes an output that the interface lets a run observe. The
        reason for each is given in FDE equalizer: top-level testbench,
        section 5.

@@ -973,7 +973,7 @@ channel.
 The coarse gates of section 8 stand at the root. The floorplan finds them as
 the clock gates that the ``clk_core`` port drives without a gate between,
 leaving out the memory test's gate, which drives the memories' BIST clock
-pins and belongs to the part of the ungated registers and memories,
+pins and has parts of its own below,
 traces each gate's enable back to its register, and places gate and register
 side by side in the rows nearest the pin, two pairs a row, held there for the
 rest of the flow. The top's seven pairs take four rows of the 30 um of rows
@@ -986,24 +986,43 @@ runs in the idle state. On the first layout with the gates at the root it
 reached the top's gates 1.29 ns to 2.09 ns after the port (run top_24_gates).
 The parts are:
 
-- the ungated registers and memories, one tree from the port,
+- the ungated registers, one tree from the port,
+- the memories' clock pins, behind a buffer of their own beside the pin,
 - at the top, the four branch pins, behind a buffer of their own beside the
   pin,
 - each coarse gate's subtree, which carries its unit's trunk from the root.
   The gates that synthesis put inside a unit's subtree belong to that
-  subtree.
+  subtree,
+- the memory test's gate, moved beside the pin, with its compare registers,
+- the memories' BIST clock pins behind that gate, behind a buffer of their
+  own beside it. Their tree is built after the compare registers' one,
+  since the builder hangs such a buffer on a leaf of the tree around it.
+
+The trees of the memories' clock pins and of their BIST clock pins take
+cells of size 8 at least: they reach memories up to 1.6 mm apart with few
+cells, and with the builder's inverters of size 1 and 2 one detour in
+detailed routing put the top's memories 0.4 ns later than placed
+(``runs/top_42_memory_clock.rst``).
 
 Each part's latency is the middle of the range of its arrivals at the slow
 corner, and for the branches the arrival at their pins plus the minimum and
-maximum insertion delays of their timing view. The latest part sets the aim.
-Every other part gets a chain of ``sg13g2_buf_2`` cells, about 0.1 ns each,
-at the root: behind the gate for a gated subtree, so that the delay stops
-with the gate, and ahead of the part's first cell for the ungated registers
-and the branches. The chains are kept out of later repairs. Each round of
-chains is legalized and timed again, for at most four rounds. The table
-gives each part's middle arrival, the late arrival with the 5% derate on
-placement estimates, before its chain and after the last round, with the
-length of the chain, as the clock tree stage of release_1_2 logged them.
+maximum insertion delays of their timing view. The latest part sets the aim
+in the first round. A memory's read data take 5.5 ns of the 7.23 ns period
+at the slow corner, and its address and data inputs have about 5 ns to
+spare, so the memories' clock pins aim 0.25 ns ahead of the aim at the top
+and 0.1 ns in the branch, and the BIST clock pins the same lead ahead of
+their compare registers as those come out. The branch's lead is smaller
+because its read paths hold 0.28 ns, and the top balances the branch by the
+middle of its view's range, which a wider range puts below the branch's
+registers. Every other part gets a chain of ``sg13g2_buf_2`` cells, about
+0.1 ns each, at the root: behind the gate for a gated subtree, so that the
+delay stops with the gate, and ahead of the part's first cell for the
+ungated registers, the memories, the BIST clock pins and the branches. The
+chains are kept out of later repairs. Each round of chains is legalized and
+timed again, for at most six rounds. The table gives each part's middle
+arrival, the late arrival with the 5% derate on placement estimates, before
+its chain and after the last round, with the length of the chain, as the
+clock tree stage of release_1_3_1 logged them.
 
 .. list-table::
    :header-rows: 1
@@ -1014,97 +1033,122 @@ length of the chain, as the clock tree stage of release_1_2 logged them.
      - Before (ns)
      - Chain cells
      - After (ns)
-   * - branch, ungated registers and memories
-     - 59
-     - 0.758
-     - 4
-     - 1.205
-   * - branch, control
-     - 154
-     - 0.842
+   * - branch, ungated registers
+     - 72
+     - 0.653
      - 5
-     - 1.225
+     - 1.203
+   * - branch, memories' clock pins (lead 0.1 ns)
+     - 2
+     - 0.687
+     - 4
+     - 1.062
+   * - branch, memory test's compare registers
+     - 58
+     - 0.963
+     - 2
+     - 1.101
+   * - branch, BIST clock pins (lead 0.1 ns)
+     - 5
+     - 1.040
+     - 0
+     - 1.040
+   * - branch, control
+     - 153
+     - 0.893
+     - 3
+     - 1.125
    * - branch, FFT
      - 468
-     - 1.196
-     - 1
-     - 1.235
+     - 1.152
+     - 0
+     - 1.107
    * - branch, MAC
      - 449
-     - 0.897
-     - 4
-     - 1.231
+     - 1.066
+     - 2
+     - 1.195
    * - branch, overlap-save early words
      - 112
-     - 0.978
-     - 3
-     - 1.200
+     - 1.000
+     - 2
+     - 1.131
    * - top, branch pins with the branch's insertion
      - 4
-     - 2.712
-     - 2
-     - 2.884
-   * - top, ungated registers and memories
-     - 455
-     - 1.950
+     - 2.279
+     - 6
+     - 2.894
+   * - top, ungated registers
+     - 507
+     - 1.796
+     - 11
+     - 2.894
+   * - top, memories' clock pins (lead 0.25 ns)
+     - 6
+     - 1.226
+     - 14
+     - 2.646
+   * - top, memory test's compare registers and six fine gates
+     - 184
+     - 2.863
+     - 0
+     - 2.794
+   * - top, BIST clock pins (lead 0.25 ns)
+     - 6
+     - 1.604
      - 9
-     - 2.891
+     - 2.501
    * - top, solver and smoother
      - 2,673
-     - 2.484
-     - 4
-     - 2.822
-   * - top, sequencer's MAC-pass registers
-     - 168
-     - 2.477
+     - 2.507
      - 4
      - 2.840
+   * - top, sequencer's MAC-pass registers
+     - 168
+     - 2.408
+     - 5
+     - 2.871
    * - top, residual and estimate inputs
      - 256
-     - 1.939
+     - 1.938
      - 10
-     - 2.868
+     - 2.890
    * - top, covariance accumulator
      - 827
-     - 1.829
+     - 1.861
      - 11
-     - 2.856
+     - 2.899
    * - top, combiner
      - 182
-     - 1.770
-     - 11
-     - 2.824
+     - 1.530
+     - 14
+     - 2.898
    * - top, output queue
      - 228
-     - 1.780
-     - 11
-     - 2.880
+     - 1.916
+     - 10
+     - 2.904
    * - top, pilot queue and its six fine gates
-     - 302
-     - 1.382
+     - 274
+     - 1.411
      - 15
-     - 2.819
+     - 2.860
 
-The FFT sets the branch's first aim at 1.196 ns, and the branches' pins set
-the top's at 2.712 ns: about 1.5 ns of the top's tree to the pins, and the
-branch's insertion of its view on top. The aims then rise by up to 0.16 ns
-over the rounds, since each round's chains and legalization move the parts
-a little, and the last round leaves the parts' middles within 0.08 ns of
-each other. The seven gates of the top share one buffer beside the pin, so
-that the port drives three loads within the kit's fanout limit of 8.
-Routed and extracted, every core register and memory clock pin of the die
-arrives from 2.66 ns to 3.17 ns after the port at the slow corner with the
-5% derate, a skew of 0.51 ns, and from 1.15 ns to 1.34 ns at the fast
-corner, a skew of 0.19 ns (release_1_2, ``check-clock-tree``). The latest
-pin is the clock pin of the memory ``u_wgt1`` at the south edge, at the far
-end of the ungated part, whose tree spans the whole strip. In release 1.1
-the range was 2.41 ns to 2.78 ns, a skew of 0.37 ns. The tree of release
-1.2 was built on the placement with the free zones beside the stacks'
-corners and routed by congestion alone (section 10.2), and came out
-longer. In release 1.3 the range is 2.92 ns to 3.54 ns, a skew of 0.62 ns
-over the target of 0.6 ns (release_1_3): the memory test's gate and its
-compare registers join the part of the ungated registers and memories, and
-its latest pin is a compare register of ``u_wgt0``.
+The FFT sets the branch's aim at 1.152 ns, and the memory test's compare
+registers set the top's at 2.863 ns. The last round leaves the parts'
+middles within 0.11 ns of each other, the leads aside. The top's eight gates
+share one buffer beside the pin, so that the port drives four loads within
+the kit's fanout limit of 8. Routed and extracted, every core register and
+memory clock pin of the die, the BIST clock pins counted, arrives from
+2.62 ns to 3.10 ns after the port at the slow corner with the 5% derate, a
+skew of 0.47 ns, and from 1.11 ns to 1.35 ns at the fast corner, a skew of
+0.24 ns (release_1_3_1, ``check-clock-tree``). The earliest pin is the BIST
+clock pin of ``u_cov3``, and the latest a register of the pilot queue.
+In release 1.2 the range was 2.66 ns to 3.17 ns, a skew of 0.51 ns. In
+release 1.3 it was 2.92 ns to 3.54 ns, a skew of 0.62 ns over the target:
+the memory test's gate stood in the tree of the ungated registers and
+memories, which the builder made 0.85 ns deeper to balance the gate's
+subtree, and the memories came last in it (release_1_3).
 
 Every port budget counts from the clock's mean arrival at the level's
 registers (integration notes, section 4), so the insertion delay does not
@@ -1192,8 +1236,15 @@ load, 12.8% (release_1_3). The check's table of clock tree power gives
 2.12 mW in the idle state for the four branches' ungated core trees, which
 drew 1.23 mW, and 2.30 mW for the top's with 0.45 mW for its feed of the
 branches, since the memory test's gate and compare registers joined those
-trees. Idle power is thus 19.2% over release 1.2, against the release's
-target of at most 2%.
+trees. Idle power was thus 19.2% over release 1.2, against the release's
+target of at most 2%. In release 1.3.1, with the memories and the memory
+test's gate in parts of their own, the die draws 8.19 mW idle and
+66.89 mW at full load, 12.2% (release_1_3_1): 13.2% and 1.7% over release
+1.2. The trees of the ungated registers draw 1.86 mW at the top and
+1.26 mW over the branches, the memories' own trees 0.36 mW and 0.32 mW,
+and the flops that no gate stops, most of them the memory test
+controllers' registers, which the RTL does not gate, 0.35 mW more than in
+release 1.2. The idle target stays missed.
 
 Every clock path of both levels is limited to a transition of 0.25 ns at
 the slow corner, in each mode's SDC (``set_max_transition -clock_path``).

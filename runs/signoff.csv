@@ -1,29 +1,29 @@
 name,figure,value
 fde_branch,bench_block_cycles,4608
-fde_branch,cell_area_um2,256874
+fde_branch,cell_area_um2,256235
 fde_branch,core_area_um2,1.00368e+06
 fde_branch,die_area_um2,1.03504e+06
 fde_branch,excepted_endpoints,2796
 fde_branch,exceptions,12
-fde_branch,hold_slack_ns,0.1009
+fde_branch,hold_slack_ns,0.111763
 fde_branch,max_delays_ns,30.8169
 fde_branch,period_ns,7.2338
-fde_branch,power_mw,8.79082
-fde_branch,setup_slack_ns,0.299019
+fde_branch,power_mw,8.65258
+fde_branch,setup_slack_ns,0.290458
 fde_branch,synth_cells,15808
 fde_branch,timed_endpoints,8859
-fde_branch,wire_length_um,883193
+fde_branch,wire_length_um,880081
 fde_top,bench_block_cycles,4608
-fde_top,cell_area_um2,919177
+fde_top,cell_area_um2,904562
 fde_top,core_area_um2,6.84537e+06
 fde_top,die_area_um2,6.93258e+06
 fde_top,excepted_endpoints,11518
 fde_top,exceptions,20
-fde_top,hold_slack_ns,0.118918
+fde_top,hold_slack_ns,0.103197
 fde_top,max_delays_ns,34.4338
 fde_top,period_ns,7.2338
-fde_top,power_mw,82.1693
-fde_top,setup_slack_ns,-0.244136
+fde_top,power_mw,81.7318
+fde_top,setup_slack_ns,0.014701
 fde_top,synth_cells,48609
 fde_top,timed_endpoints,34487
-fde_top,wire_length_um,4.97005e+06
+fde_top,wire_length_um,5.01121e+06

@@ -14,53 +14,56 @@ design has two levels: the partition `fde_branch`, hardened once and placed
 four times, and the top `fde_top` with the covariance accumulator, smoother,
 solver, combiner, queues, register port and six of the 18 SRAMs.
 
-Release 1.3 is commit 1c09588. It adds a March C- memory self-test of all
-18 memories, started and read through the register port, with one controller
-in each level and a compare unit at each memory, spare cells in both levels,
-and a metal revision in `ID[3:0]` on tie cells that metal alone can change
-(specification, sections 12 and 13). The RTL left its freeze for this change
-(`runs/rtl_01_memory_test.rst`), and both outlines grew within the new
-ceilings. One `make signoff` on a fresh clone of commit 1c09588, with an
-empty build folder, gave SIGNOFF PASS for the branch in its whole run and in
-`signoff run --release`, and SIGNOFF FAIL for the top on one item: setup at
-the slow corner misses by 0.244 ns on the read data of the memory `u_cov3`
-into the covariance accumulator, because the memory's clock pin arrives
-0.72 ns after the accumulator's registers (run release_1_3,
-`runs/release_1_3.rst`). **Release 1.3 is therefore
-not signed off at the top level.** The miss stands in `signoff/pending`,
-and the README's table and its open items give the rest. Release 1.2 is
-commit db3860b, which still rebuilds it (run release_1_2,
-`runs/release_1_2.rst`); release 1.1.1 is commit 502cfd1, release 1.1 commit
-996c8a9 and release 1.0 commit 3d2f07b.
+Release 1.3.1 is commit c370527. Against release 1.3 it changes only the
+core clock tree of both layouts: the memories' clock pins, the memory test's
+gate with its compare registers and the memories' BIST clock pins are parts
+of the tree of their own, and the memories are clocked 0.25 ns early at the
+top and 0.1 ns in the branch (`runs/top_42_memory_clock.rst`, specification
+section 11.1). Release 1.3, commit 1c09588, added a March C- memory
+self-test of all 18 memories, started and read through the register port,
+with one controller in each level and a compare unit at each memory, spare
+cells in both levels, and a metal revision in `ID[3:0]` on tie cells that
+metal alone can change (specification, sections 12 and 13). Its RTL left
+its freeze for that change (`runs/rtl_01_memory_test.rst`), and both
+outlines grew within the new ceilings; release 1.3.1 keeps that RTL and
+those outlines. One `make signoff` on a fresh clone of commit c370527, with
+an empty build folder, gave SIGNOFF PASS at both levels in their whole runs
+and in `signoff run --release`, and every project check passed but
+`check-handoff-sdc`, whose stand-alone SDC of the top is up to 12 ps off
+sign-off on the radio clock's ports (run release_1_3_1,
+`runs/release_1_3_1.rst`). Release 1.3 is not signed off at
+the top, where setup missed by 0.244 ns (run release_1_3,
+`runs/release_1_3.rst`). Release 1.2 is commit db3860b, which still
+rebuilds it (run release_1_2, `runs/release_1_2.rst`); release 1.1.1 is
+commit 502cfd1, release 1.1 commit 996c8a9 and release 1.0 commit 3d2f07b.
 
 ![fde_top after routing](runs/fde_top_small.png)
 
 ## Targets and results
 
 The table compares the targets with the measured results of releases 1.2
-and 1.3. Every figure of release 1.3 comes from the run release_1_3 at
-commit 1c09588, with the layouts that its clean checkout built: the whole
+and 1.3.1. Every figure of release 1.3.1 comes from the run release_1_3_1 at
+commit c370527, with the layouts that its clean checkout built: the whole
 sign-off run of each level with `--record`, the project's checks of the
-routed die, and the release runs. The idle-power figures come from the
-check of commit be82793 on that build, which allows the spare cells' open
-outputs. Every figure of release 1.2 comes from the run release_1_2 at
-commit db3860b. Only the output latency comes from `make unit`. The last
-column names the check that gave each figure. Release 1.0's figures are in
+routed die, and the release runs. Every figure of release 1.2 comes from
+the run release_1_2 at commit db3860b. Only the output latency comes from
+`make unit`. The last column names the check that gave each figure. Release
+1.3's figures are in `runs/release_1_3.rst` and release 1.0's in
 `runs/release_1_0.rst`. CI (`make ci`) passed on a clean clone of commit
-1c09588 in 22.3 minutes with the release build running beside it, and on
-one of commit 66e22d9 in 18.2 minutes; the later commits change documents.
+c370527 in 18.4 minutes; the later commits change documents, pictures and
+recorded figures.
 
-| Target | Specification | Release 1.2 (release_1_2) | Release 1.3 (release_1_3) | Check |
+| Target | Specification | Release 1.2 (release_1_2) | Release 1.3.1 (release_1_3_1) | Check |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | whole runs: `fde_branch` 29 passed, `fde_top` 30; release runs 30 and 31. DRC and LVS included | `fde_branch`: SIGNOFF PASS, whole run 29 passed, release run 30. `fde_top`: SIGNOFF FAIL on slack alone, 29 passed; **not signed off** | sign-off, whole and `--release` |
-| Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns; +0.10 ns flat is the aim of release 1.3 | branch +0.244 ns, top +0.083 ns; flat +0.033 ns | branch +0.299 ns, top **-0.244 ns** at 29 endpoints; flat **-0.285 ns** at 57, the memory test compares -0.224 ns with their launch moved to the BIST clock pin | sign-off; `check-flat-timing` |
-| Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.082 ns, top +0.101 ns; flat +0.091 ns | branch +0.101 ns, top +0.119 ns; flat +0.103 ns | sign-off; `check-flat-timing` |
-| Scan shift mode, 25 MHz | setup and hold met | top +1.745 ns and +0.101 ns; flat +1.644 ns and +0.098 ns | top +1.795 ns and +0.119 ns; flat +1.704 ns and +0.126 ns | sign-off; `check-flat-timing` |
-| Clock-path transition | at most 0.25 ns (specification, section 11.1), with 25 ps of margin as the aim | 0.180 ns worst of 13,184 clock-network pins | 0.215 ns worst of 14,298 clock-network pins, 35 ps under the limit | `check-clock-slew` |
-| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns; skew aim 0.5 ns with the BIST clock pins counted (release 1.3) | skew 0.507 ns, insertion 3.169 ns | skew **0.617 ns**, insertion 3.538 ns: over the limit, latest at the memory test compare registers of `u_wgt0`; the BIST clock pins were not counted on this build (`runs/release_1_3.rst`) | `check-clock-tree` |
-| Coarse gates | at the root (release 1.1) | beside the `clk_core` pin of each level, within 100 um | the same; the memory test's gate stands in the tree of the ungated registers and memories | floorplan check |
-| Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1; at most 2% over release 1.2 (release 1.3) | 7.24 mW against 65.80 mW, 11.0% | 8.63 mW against 67.34 mW, 12.8%: within 15%, but **19.2% over release 1.2** | `check-idle-power` |
-| Full-load power of the standard cells | at most 2% over release 1.2 (release 1.3) | 65.80 mW | 67.34 mW, **2.3% over** | `check-idle-power` |
+| Sign-off | SIGNOFF PASS at both levels | whole runs: `fde_branch` 29 passed, `fde_top` 30; release runs 30 and 31. DRC and LVS included | whole runs: `fde_branch` 29 passed, `fde_top` 30; release runs 30 and 31. DRC and LVS included | sign-off, whole and `--release` |
+| Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns; +0.10 ns flat is the aim of release 1.3 | branch +0.244 ns, top +0.083 ns; flat +0.033 ns | branch +0.290 ns, top +0.015 ns; flat +0.008 ns, the memory test compares +0.136 ns with their launch moved to the BIST clock pin: the flat aim is **missed** | sign-off; `check-flat-timing` |
+| Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.082 ns, top +0.101 ns; flat +0.091 ns | branch +0.112 ns, top +0.103 ns; flat +0.104 ns | sign-off; `check-flat-timing` |
+| Scan shift mode, 25 MHz | setup and hold met | top +1.745 ns and +0.101 ns; flat +1.644 ns and +0.098 ns | top +1.431 ns and +0.139 ns; flat +1.365 ns and +0.139 ns | sign-off; `check-flat-timing` |
+| Clock-path transition | at most 0.25 ns (specification, section 11.1), with 25 ps of margin as the aim | 0.180 ns worst of 13,184 clock-network pins | 0.165 ns worst of 13,977 clock-network pins | `check-clock-slew` |
+| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns; skew aim 0.5 ns with the BIST clock pins counted (release 1.3) | skew 0.507 ns, insertion 3.169 ns | skew 0.473 ns, insertion 3.097 ns, the BIST clock pins counted | `check-clock-tree` |
+| Coarse gates | at the root (release 1.1) | beside the `clk_core` pin of each level, within 100 um | the same; the memory test's gate is moved beside the pin in the clock tree stage | floorplan check; specification 11.1 |
+| Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1; at most 2% over release 1.2 (release 1.3) | 7.24 mW against 65.80 mW, 11.0% | 8.19 mW against 66.89 mW, 12.2%: within 15%, but **13.2% over release 1.2** | `check-idle-power` |
+| Full-load power of the standard cells | at most 2% over release 1.2 (release 1.3) | 65.80 mW | 66.89 mW, 1.7% over | `check-idle-power` |
 | Core flops behind clock gates | at least 90% | 93.3% of 10,035 | 92.5% of 10,560 | `check-gated-share` |
 | Memory test (release 1.3) | all 18 memories pass on RTL, synthesized and routed netlists; every planted fault found | none | run `mbist` passes on the RTL and in gate-level simulation of both netlists at both levels; 22 of 22 planted faults found on their own fail bit; 17,996 core cycles (130.2 us) to done, 18,253 (132.0 us) to zeroing done | sign-off bench and gatesim; unit bench `mbist` |
 | Spare cells and revision ties (release 1.3) | every spare and revision tie in the routed layouts | none | branch 448 of 448 cells in 32 clusters, top 1,358 of 1,358 in 97 clusters with the 8 revision ties, all tied and open | `check-spares` |
@@ -72,16 +75,17 @@ one of commit 66e22d9 in 18.2 minutes; the later commits change documents.
 | Coverage | 90% lines and branches | top 99.8% and 98.5%, branch 99.5% and 96.6% | top 99.8% and 98.6%, branch 99.6% and 97.1% | sign-off |
 | Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis | 15,808 (15,234 logic) | `make synth` |
 | Top size | 46,000 cells (specification, section 9) | 46,400 (44,469 logic) | 48,609 (46,760 logic) | `make synth`, sign-off `size` |
-| Branch die | at most 1,040,000 um2 (release 1.3) | 1,224.48 x 816.48 um, 52.0% at the start, 53.7% routed | 1,244.64 x 831.60 um (1,035,043 um2), 1.4967:1, 51.9% at the start, 54.1% routed | sign-off `goals`; `check-utilization` |
-| Top die | at most 7,000,000 um2 (release 1.3) | 3,944.64 x 1,685.88 um, 52.0% at the start, 54.7% routed | 4,039.68 x 1,716.12 um (6,932,576 um2), 52.0% at the start, 54.6% routed | sign-off `goals`; `check-utilization` |
+| Branch die | at most 1,040,000 um2 (release 1.3) | 1,224.48 x 816.48 um, 52.0% at the start, 53.7% routed | 1,244.64 x 831.60 um (1,035,043 um2), 1.4967:1, 51.9% at the start, 54.0% routed | sign-off `goals`; `check-utilization` |
+| Top die | at most 7,000,000 um2 (release 1.3) | 3,944.64 x 1,685.88 um, 52.0% at the start, 54.7% routed | 4,039.68 x 1,716.12 um (6,932,576 um2), 52.0% at the start, 54.1% routed | sign-off `goals`; `check-utilization` |
 | Channels between branches | at most 40 um | 37.8 um | 37.8 um | floorplan |
-| Static IR drop | 1.5% per level | branch 0.04%, top 0.06% | branch 0.04%, top 0.06% | sign-off |
-| Power at full load, typical corner | reported | branch 8.30 mW, top 80.26 mW | branch 8.79 mW, top 82.17 mW | sign-off |
+| Static IR drop | 1.5% per level | branch 0.04%, top 0.06% | branch 0.03%, top 0.06% | sign-off |
+| Power at full load, typical corner | reported | branch 8.30 mW, top 80.26 mW | branch 8.65 mW, top 81.73 mW | sign-off |
 | Scan | full scan, every chain shifts | 38 chains, 10,309 flops | 38 chains, 10,842 flops, each on exactly one chain | `check-scan-shift` |
 | Four-state start | no unknown control output after reset | none in 19,038 core cycles | none in 19,038 core cycles | `check-four-state` |
-| Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.18 ps | within 3.46 ps | `check-handoff-sdc` |
-| DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean at both levels; the strict antenna rules had not finished when the release was recorded | sign-off; `check-antenna-strict` |
-| Global route of the top | at most 9 tracks (release 1.3) | 3 tracks at the first route and at the end of the stage | **53 tracks** on 53 gcell edges at the end of the stage, all with free tracks; detailed routing clean | global route of release_1_3 |
+| Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.18 ps | branch within 3.20 ps, top `clk_core` within 2.03 ps and `clk_reg` within 1.74 ps; the top's `clk_radio` ports **up to 11.97 ps** off | `check-handoff-sdc` |
+| DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean at both levels; the strict antenna rules find none on the top's GDS | sign-off; `check-antenna-strict` |
+| Global route of the top | at most 9 tracks (release 1.3) | 3 tracks at the first route and at the end of the stage | **40 tracks** on 34 gcell edges at the end of the stage, all with free tracks; detailed routing clean | global route of release_1_3_1 |
+| Layout on five placement seeds (release 1.3) | the flow closes at its final stage on each | closed on four of five (seed 4 missed by 0.194 ns) | closes on seeds 1, 2, 3 and 5; seed 4 stops in detailed routing with one violation (`runs/top_42_memory_clock.rst`) | final stage of top_42_memory_clock e1 to e5 |
 | Supply pins of the top | joined by the chip at the block's edges (integration notes, section 6.1) | TopMetal2 straps from edge to edge of the outline | the same, 46 straps | abstract of `make handoff` |
 
 ## State
@@ -92,11 +96,14 @@ Releases 1.0 to 1.2 were built from the RTL of commit 308eeb2. A later change
 needs a reason from a report, a review finding or a failing test, recorded in
 `runs/`.
 
+The layouts of release 1.3.1 come from commit c370527, which changes the
+clock tree stage alone (`runs/top_42_memory_clock.rst`).
+
 These parts are closed:
 
 - the specification, interface and integration notes, and the review table,
-  whose findings R1 to R46 are closed but R18, R34 and R35, which are open,
-  and R30, R37, R39 and R45, which are accepted with their reasons
+  whose findings R1 to R46 are closed but R18, which is open, and R30,
+  R37, R39 and R45, which are accepted with their reasons
 - the bit-exact reference model, the RTL of both levels with wrappers for
   both kits, the self-checking testbench with its twelve runs and the unit
   benches, with a directed test for every case of the interface where
@@ -107,36 +114,45 @@ These parts are closed:
   revision ties, which `check-spares` finds in both routed layouts
 - synthesis of both levels for IHP and sky130, the comparison of their
   output streams on the routed netlists and the replacement map
-- both levels from floorplan to GDS, and the branch's whole and release
-  sign-off runs, each SIGNOFF PASS, from one clean checkout of commit
-  1c09588; the project's checks, each seen to fail on its faulty inputs
+- both levels from floorplan to GDS, and their whole and release sign-off
+  runs, each SIGNOFF PASS, from one clean checkout of commit c370527; the
+  project's checks, each passing on that build but `check-handoff-sdc`
+  (below), and each seen to fail on its faulty inputs
 
-These items remain open in release 1.3, and are written down where they
-stand (`signoff/pending`, integration notes section 11):
+These items remain open in release 1.3.1, and are written down where they
+stand (integration notes section 11, `runs/top_42_memory_clock.rst`):
 
-- The top is not signed off. Setup at the slow corner misses by 0.244 ns
-  in sign-off and by 0.285 ns in the flat timing, on the read data of
-  `u_cov3` into the covariance accumulator and the smoother, and the memory
-  test compares of `u_cov0` miss by 0.224 ns with their launch moved to the
-  BIST clock pin. The memory's clock pin arrives 0.72 ns after the
-  accumulator's registers, at the late end of the tree of the ungated
-  registers and memories, which the memory test's clock gate joined. The
-  same flow closed on five placement seeds with an earlier build of the
-  branch and missed on three with the release's (`runs/top_41_memory_test.rst`,
-  `runs/release_1_3.rst`). Clocking the memories early is the next step.
-- The core clock's skew is 0.617 ns, over the limit of 0.6 ns, from a
-  register of the pilot queue to the memory test compare registers of
-  `u_wgt0`, which hang late in the same tree.
-- The top's global route leaves 53 tracks over the adjusted capacity,
-  against the target of 9, over the inner memories of both stacks, where
-  the middle memories' test logic reaches across them. Four arrangements
-  of that logic were tried and dropped (`runs/top_41_memory_test.rst`).
-- Idle standard-cell power is 8.63 mW, 19.2% over release 1.2 and 12.8%
-  of full load, against the aim of 2% over release 1.2 and the 8.0% aim of
-  release 1.1, within the specification's 15%. Full load is 2.3% over
-  release 1.2. Most of the rise is the trees of the ungated registers, whose
-  part now carries the memory test's gate and its compare registers.
-- The flat setup aim of +0.10 ns is missed with the setup miss above.
+- The top's global route leaves 40 tracks over the adjusted capacity on
+  34 gcell edges, against the target of 9, in the outer memories' pin
+  channels of both stacks, where the middle memories' test logic reaches
+  across the inner ones. Every such edge has free tracks, and detailed
+  routing is clean. Four arrangements of that logic were tried and dropped
+  (`runs/top_41_memory_test.rst`); the clock change of release 1.3.1 does
+  not act on it, and the five seeds of the adopted flow leave 15 to 110
+  tracks.
+- Idle standard-cell power is 8.19 mW, 13.2% over release 1.2 and 12.2% of
+  full load, against the aim of 2% over release 1.2 and the 8.0% aim of
+  release 1.1, within the specification's 15%. Against release 1.2, the
+  flops that no gate stops draw 0.35 mW more, most of them the memory test
+  controllers' registers, which the RTL does not gate, and the memories'
+  own clock trees, now apart from the registers' trees, draw 0.69 mW,
+  while the smaller trees of the ungated registers draw 0.25 mW less.
+  Release 1.3 drew 8.63 mW.
+- The flat setup aim of +0.10 ns is missed: the die's worst path is the
+  read data of `u_cov3` into its compare registers at +0.008 ns, and
+  sign-off gives the top +0.015 ns. The memories' lead that would add
+  margin widens the core skew, which stands at 0.473 ns against the aim
+  of 0.5 ns and the limit of 0.6 ns.
+- The hand-off SDC of the top misses its 5 ps on the `clk_radio` ports:
+  up to 12.0 ps at the typical corner. Sign-off's choice among the top's
+  seven `clk_radio` registers moves between two of them, 55 ps apart at
+  the slow corner, and no register with one offset follows it within 5 ps
+  (integration notes, section 4.3). `check-handoff-sdc` fails on this
+  build; the branch and the top's other clocks pass.
+- The flow closes at its final stage on four of five placement seeds:
+  seed 4 stops in detailed routing with one violation beside the south
+  edge, and on seed 5 the memory test compares of `u_cov3` miss by
+  0.036 ns once their launch is moved to the BIST clock pin.
 - Fourteen mutants survive, eight at the branch and six at the top, and the
   branch meets its whole draw's bar with none to spare. None changes what
   the ports show. Each has its reason in `tests/README.rst`, section 5.
