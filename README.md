@@ -50,8 +50,8 @@ the run release_1_2 at commit db3860b. Only the output latency comes from
 `make unit`. The last column names the check that gave each figure. Release
 1.3's figures are in `runs/release_1_3.rst` and release 1.0's in
 `runs/release_1_0.rst`. CI (`make ci`) passed on a clean clone of commit
-c370527 in 18.4 minutes; the later commits change documents, pictures and
-recorded figures.
+c370527 in 18.4 minutes and on one of commit 02bb837, with the records of
+the release, in 16.3 minutes; the later commits change documents.
 
 | Target | Specification | Release 1.2 (release_1_2) | Release 1.3.1 (release_1_3_1) | Check |
 |---|---|---|---|---|
