@@ -184,14 +184,43 @@ while {[llength $pending] > 0} {
 # off while the compare registers' tree is built, and then get a tree of
 # their own from a buffer beside the gate. The builder would hang that
 # buffer on a leaf of the compare registers' tree.
+#
+# Where every memory with BIST clock pins has a clock pin on the memories'
+# part, as at the top, that tree is a twin of the memories' tree, cell for
+# cell, and each BIST clock pin goes on the twin of the net that clocks its
+# memory. The read data of the memory test leave with the BIST clock and
+# meet compare registers timed from the read clock. Built apart by the
+# tree builder, the two trees took their long trunks on ways of their own,
+# and on trees that matched at placement the BIST clock pins came from
+# 0.13 ns early to 0.13 ns late against the read clock once routed
+# (top_43_radio_bist). In the branch the FFT's work memory is clocked
+# behind its unit's gate, and the builder makes the tree.
+set memory_insts {}
+foreach pin $memory_pins {
+  lappend memory_insts [[$pin getInst] getName]
+}
+set twin_tree 1
+foreach gate $memory_gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match *_BIST_CLK [[$iterm getMTerm] getName]] &&
+        [[$iterm getInst] getName] ni $memory_insts} {
+      set twin_tree 0
+    }
+  }
+}
 set bist_roots {}
+set bist_pins  {}
 foreach gate $memory_gates {
   set gate_net [[$gate findITerm GCLK] getNet]
   set bist_net [odb::dbNet_create $block clk_core_bist[llength $bist_roots]]
+  set pins {}
   foreach iterm [$gate_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock] && [string match *_BIST_CLK [[$iterm getMTerm] getName]]} {
       $iterm disconnect
-      $iterm connect $bist_net
+      if {!$twin_tree} {
+        $iterm connect $bist_net
+      }
+      lappend pins $iterm
     }
   }
   set bist_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [$bist_net getName]_root]
@@ -200,11 +229,94 @@ foreach gate $memory_gates {
   $bist_root setPlacementStatus PLACED
   [$bist_root findITerm X] connect $bist_net
   lappend bist_roots $bist_root
+  lappend bist_pins  $pins
 }
 detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options -clk_nets $part_nets
-if {[llength $bist_roots] > 0} {
+
+# The trees of the memories' clock pins and BIST clock pins reach memories
+# up to 1.6 mm apart with few cells. With the builder's inverters of size
+# 1 and 2, one detour in detailed routing put a trunk edge at 0.35 ns and
+# the top's memories 0.4 ns later than placed: their cells get size 8 at
+# least.
+proc size_memory_trees {patterns} {
+  foreach cell [get_cells -quiet $patterns] {
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[regexp {^(sg13g2_(?:inv|buf)_)(\d+)$} $master -> family size] && $size < 8} {
+      replace_cell $cell ${family}8
+    }
+  }
+}
+
+# Twin of the tree below a net, each cell beside its original
+proc tree_twin {net twin_net suffix} {
+  global block twin_nets
+  dict set twin_nets [$net getName] $twin_net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set output ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set output $term
+      }
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] [twin_name [$inst getName] $suffix]]
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    set output_net  [$output getNet]
+    set twin_output [odb::dbNet_create $block [twin_name [$output_net getName] $suffix]]
+    $twin_output setSigType CLOCK
+    [$twin findITerm [[$iterm getMTerm] getName]] connect $twin_net
+    [$twin findITerm [[$output getMTerm] getName]] connect $twin_output
+    tree_twin $output_net $twin_output $suffix
+  }
+}
+proc twin_name {name suffix} {
+  set twin [string map [list clk_core_memories $suffix] $name]
+  if {$twin eq $name} {
+    set twin ${suffix}_$name
+  }
+  return $twin
+}
+
+# The net of the memories' tree at the memory's clock pin of the BIST
+# clock pin's port, else at its other port's
+proc memory_clock_net {memory bist_term} {
+  global twin_nets
+  set port  [string range $bist_term 0 [expr {[string first _BIST_CLK $bist_term] - 1}]]
+  set terms [list ${port}_CLK]
+  foreach mterm [[$memory getMaster] getMTerms] {
+    if {[string match *_CLK [$mterm getName]] && ![string match *_BIST_CLK [$mterm getName]]} {
+      lappend terms [$mterm getName]
+    }
+  }
+  foreach term $terms {
+    set iterm [$memory findITerm $term]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $twin_nets [[$iterm getNet] getName]]} {
+      return [$iterm getNet]
+    }
+  }
+  error "clock tree: no clock pin of [$memory getName] on the memories' tree for its $bist_term"
+}
+
+if {$twin_tree} {
+  size_memory_trees clkbuf_*clk_core_memories
+  foreach gate $memory_gates root $bist_roots pins $bist_pins {
+    [$root findITerm A] connect [[$gate findITerm GCLK] getNet]
+    set twin_nets {}
+    tree_twin $memories_net [[$root findITerm X] getNet] [[[$root findITerm X] getNet] getName]
+    foreach pin $pins {
+      set memory_net [memory_clock_net [$pin getInst] [[$pin getMTerm] getName]]
+      $pin connect [dict get $twin_nets [$memory_net getName]]
+    }
+  }
+  detailed_placement
+} else {
   set bist_nets {}
   foreach gate $memory_gates root $bist_roots {
     [$root findITerm A] connect [[$gate findITerm GCLK] getNet]
@@ -213,18 +325,7 @@ if {[llength $bist_roots] > 0} {
   detailed_placement
   estimate_parasitics -placement
   clock_tree_synthesis {*}$tree_options -clk_nets $bist_nets
-}
-
-# The trees of the memories' clock pins and BIST clock pins reach memories
-# up to 1.6 mm apart with few cells. With the builder's inverters of size
-# 1 and 2, one detour in detailed routing put a trunk edge at 0.35 ns and
-# the top's memories 0.4 ns later than placed: their cells get size 8 at
-# least.
-foreach cell [get_cells -quiet {clkbuf_*clk_core_memories clkbuf_*clk_core_bist*}] {
-  set master [get_property [get_lib_cells -of_objects $cell] name]
-  if {[regexp {^(sg13g2_(?:inv|buf)_)(\d+)$} $master -> family size] && $size < 8} {
-    replace_cell $cell ${family}8
-  }
+  size_memory_trees {clkbuf_*clk_core_memories clkbuf_*clk_core_bist*}
 }
 source $::env(FLOW_DIR)/clock_balance.tcl
 

@@ -12,6 +12,46 @@ source $::env(FLOW_DIR)/layers.tcl
 source $::env(FLOW_DIR)/revision_ties.tcl
 source $::env(FLOW_DIR)/spare_cells.tcl
 
+# The top's clk_radio registers stand together
+# Sign-off counts a port's budget from the register nearest the mean
+# arrival of its clock at each corner, and the hand-off SDC must name one
+# pin for all corners. Placed apart, the top's seven clk_radio registers
+# came on three subtrees up to 97 ps apart at the slow corner, and the register
+# nearest the mean changed from corner to corner (release_1_3_1). Beside
+# each other, legalization keeps them within one leaf cluster of the tree
+# builder. Their paths have the radio clock's 32.5 ns period.
+if {$level eq "fde_top"} {
+  set radio_registers {}
+  foreach cell [all_registers -clock clk_radio -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend radio_registers $inst
+    }
+  }
+  if {[llength $radio_registers] == 0 || [llength $radio_registers] > 8} {
+    error "detail place: [llength $radio_registers] clk_radio registers at the top, expected 1 to 8"
+  }
+  set anchor ""
+  set least  ""
+  foreach inst $radio_registers {
+    lassign [$inst getLocation] x y
+    set sum 0
+    foreach other $radio_registers {
+      lassign [$other getLocation] other_x other_y
+      incr sum [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    }
+    if {$least eq "" || $sum < $least} {
+      set least  $sum
+      set anchor $inst
+    }
+  }
+  lassign [$anchor getLocation] anchor_x anchor_y
+  foreach inst $radio_registers {
+    $inst setLocation $anchor_x $anchor_y
+    puts "detail place: [$inst getName] to [microns $anchor_x] [microns $anchor_y]"
+  }
+}
+
 # Slew, load and fanout, scan_en and the chains included
 estimate_parasitics -placement
 repair_design

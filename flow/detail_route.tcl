@@ -34,3 +34,9 @@ puts "route: $violations router violations after filler cells"
 if {$violations > 0} {
   error "route: $violations router violations, listed in $layout_dir/route_check.rpt"
 }
+
+# Extracted parasitics of the routed database, on which the eco stage times
+# the memory test's compares before its repair. The database is saved
+# ahead of extraction, which drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $layout_dir/route.spef
