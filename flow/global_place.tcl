@@ -11,7 +11,14 @@ source $::env(FLOW_DIR)/layers.tcl
 # all of it, since timing repair, hold buffers and the port buffers add
 # wires after placement, and the top's global routes were left short
 set route_target [dict get {fde_branch 1.0 fde_top 0.8} $level]
-global_placement -timing_driven -routability_driven -density 0.6 -random_seed 1 \
+
+# Placement draw
+# The top takes draw 7 of the seven that its flow was run on. Of the draws
+# that close, draw 1 drew 67.63 mW at full load, 2.8% over release 1.2
+# against the target of 2%, and draw 7 66.69 mW, with the least cell area
+# of the seven (top_43_radio_bist). The branch keeps draw 1.
+set placement_seed [dict get {fde_branch 1 fde_top 7} $level]
+global_placement -timing_driven -routability_driven -density 0.6 -random_seed $placement_seed \
   -routability_target_rc_metric $route_target
 
 source $::env(FLOW_DIR)/supply_check.tcl
