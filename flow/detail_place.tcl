@@ -18,8 +18,9 @@ source $::env(FLOW_DIR)/spare_cells.tcl
 # pin for all corners. Placed apart, the top's seven clk_radio registers
 # came on three subtrees up to 97 ps apart at the slow corner, and the register
 # nearest the mean changed from corner to corner (release_1_3_1). Beside
-# each other, legalization keeps them within one leaf cluster of the tree
-# builder. Their paths have the radio clock's 32.5 ns period.
+# each other they came within 0.3 ps on one leaf on placement draw 1, and
+# within 7.3 ps on six leaves on draw 7 (top_43_radio_bist). Their paths
+# have the radio clock's 32.5 ns period.
 if {$level eq "fde_top"} {
   set radio_registers {}
   foreach cell [all_registers -clock clk_radio -cells] {

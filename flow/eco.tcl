@@ -37,8 +37,8 @@ set eco_hold_margin  0.02
 # compare registers behind the memory test's gate take them, but the
 # memories' timing views launch read data from the read clock alone. The
 # BIST clock pins' tree is a twin of the memories' one, yet once routed
-# the BIST clock pins came up to 0.04 ns after the read clock pins on four
-# placement seeds and 0.13 ns on a fifth (top_43_radio_bist). Each compare
+# the BIST clock pins came from 0.17 ns before to 0.13 ns after the read
+# clock pins over seven placement draws (top_43_radio_bist). Each compare
 # register gets as setup uncertainty the SDC's for clk_core plus the
 # latest BIST clock pin's lateness against the read clock pin of its port,
 # timed on the routed extraction at the slow corner. The repair then mends
