@@ -397,13 +397,19 @@ form of section 1.
        the top, before a register. The BIST clock pins have a tree of their
        own behind the test's gate, aimed ahead of the compare registers by
        the memories' lead, as the memories' own clock pins are aimed ahead
-       of the rest (specification 11.1). ``check-flat-timing`` moves each
+       of the rest (specification 11.1). At the top that tree is a twin of
+       the memories' tree, and the repair on the routed design gives the
+       compare registers the BIST clock pins' lateness as setup
+       uncertainty (specification 12.3). ``check-flat-timing`` moves each
        compare path's slack by the two pins' arrival difference and fails on
        a negative result.
      - ``check-flat-timing`` with its faulty input (a delayed BIST clock).
        In release_1_3 it found the compares of ``u_cov0`` 0.224 ns short; in
        release_1_3_1 the compares pass with +0.136 ns, and placement seed 5
-       of top_42_memory_clock leaves them 0.036 ns short.
+       of top_42_memory_clock leaves them 0.036 ns short. In release_1_3_2
+       the BIST and read clocks meet within 1 ps at ``u_cov3`` and the
+       compares pass with +0.138 ns; draw 2 of top_43_radio_bist, whose
+       BIST clock net goes round in routing, leaves them 0.133 ns short.
      - closed
    * - R35
      - The compare loads every read-data bit, which are the binding setup
@@ -415,7 +421,8 @@ form of section 1.
        missed by 0.285 ns, mostly by the memory's late clock; in
        release_1_3_1, with the memories clocked 0.25 ns early, the die's
        worst setup path is the read data of ``u_cov3`` into its compare
-       registers at +0.008 ns
+       registers at +0.008 ns, and in release_1_3_2, whose repair aims at
+       0.10 ns, the same path at +0.138 ns
      - closed
    * - R36
      - The added logic, the spares and the hold cells that the BIST inputs

@@ -18,10 +18,11 @@ registers are specified in FDE equalizer: interface. Section 10 lists the
 hand-off views of each level and the runs that made them.
 
 Unless a figure names another run, the layout figures below are those of
-release 1.3.1, as built from a clean checkout of commit c370527 in the run
-release_1_3_1. Release 1.3.1 is signed off at both levels; its open items
-stand in section 11. Release 1.3, commit 1c09588, has the same RTL, ports
-and outlines, and was not signed off at the top. Section 10.3 gives what
+release 1.3.2, as built from a clean checkout of commit e462ee9 in the run
+release_1_3_2. Release 1.3.2 is signed off at both levels, and its open
+items stand in section 11. Releases 1.3.1 (commit c370527) and 1.3 (commit
+1c09588) have the same RTL, ports and outlines. Release 1.3 was not signed
+off at the top. Section 10.3 gives what
 changed since release 1.0.
 
 2. Floorplan, pins and keep-outs
@@ -315,29 +316,28 @@ names a register of the routed netlist, so an SDC holds only with the
 netlist and views of the same hand-off, whose manifest gives their SHA-256.
 The SDC should be read once, since OpenSTA fails after an input delay that
 has a reference pin is replaced or removed. The table gives the reference
-pins and offsets of the hand-off of release 1.3.1 (run release_1_3_1), the
-same in ``func`` and ``shift``.
+pins and offsets of the hand-off of release 1.3.2 (run release_1_3_2), the
+same in ``func`` and ``shift``. The branch's are those of release 1.3.1,
+whose layout it keeps.
 
 =========== ============= =========== ============================================================= ===========
 Level       Clock         Registers   Reference pin                                                 Offset (ps)
 =========== ============= =========== ============================================================= ===========
 fde_branch  ``clk_core``  1,309       ``u_fft.rotation_re_q[5]$_DFFE_PP0P_/CLK``                    +2.6
 fde_branch  ``clk_radio`` 53          ``u_osb.radio_count[1]$_DFFE_PP0P_/CLK``                      +5.5
-fde_top     ``clk_core``  5,324       ``u_solver.g_lane[0].u_lane.l_im_q[5][18]$_DFFE_PP0P_/CLK``   +32.9
-fde_top     ``clk_radio`` 7           ``u_radio_reset.release_out$_DFF_PN0_/CLK``                   -32.9
-fde_top     ``clk_reg``   63          ``u_regs.rdata_q[22]$_DFFE_PP0P_/CLK``                        -2.8
+fde_top     ``clk_core``  5,325       ``u_solver.g_lane[0].u_lane.y_re_q[1][4]$_DFFE_PP0P_/CLK``    +14.8
+fde_top     ``clk_radio`` 7           ``u_radio_reset.release_meta$_DFF_PN0_/CLK``                  -0.1
+fde_top     ``clk_reg``   63          ``u_regs.rdata_q[22]$_DFFE_PP0P_/CLK``                        -0.4
 =========== ============= =========== ============================================================= ===========
 
 With these, every budgeted port of the branch gives sign-off's slack
-within 3.20 ps at every corner and mode, and every port of the top's
-``clk_core`` within 2.03 ps and of its ``clk_reg`` within 1.74 ps, but the
-top's ``clk_radio`` ports miss the limit of 5 ps: up to 11.97 ps at the
-typical corner and 11.04 ps at the fast one (``check-handoff-sdc`` in release_1_3_1, section
-11). Sign-off's choice among the top's seven ``clk_radio`` registers is
-``cap_delay_q[0]`` at the slow corner and ``cap_delay_q[1]`` at the others,
-whose arrivals lie 55 ps apart at the slow corner, so no register with one
-offset stays within 5 ps of the choice at every corner; the best leaves
-9.9 ps.
+within 3.20 ps at every corner and mode, and every port of the top within
+1.59 ps (``check-handoff-sdc`` in release_1_3_2). The top's seven
+``clk_radio`` registers stand together and arrive within 7.3 ps of each
+other at the slow corner and 5 ps at the others. In release 1.3.1 they lay on
+three subtrees up to 97 ps apart, sign-off's choice among them changed
+from corner to corner, and the top's ``clk_radio`` ports missed the limit
+by up to 11.97 ps.
 
 Each level's folder holds one SPEF for each RC corner: ``_slow`` (maximum
 RC), ``_typ`` (nominal) and ``_fast`` (minimum). Each is read with the
@@ -681,8 +681,8 @@ clusters of ten with their tie cells, spread over the standard-cell area
 near the logic and outside every memory channel, pocket, corner zone and
 channel between the levels. The specification, section 13.1, gives a
 cluster's cells. The table gives the spares of the routed layouts of
-release 1.3.1, as ``check-spares`` lists them; they are those of release
-1.3.
+release 1.3.2, as ``check-spares`` lists them; they are those of releases
+1.3 and 1.3.1.
 
 =============== ========== ============ ============ ===================
 Level           Clusters   Spare cells  Tie cells    Per die
@@ -726,11 +726,12 @@ port.
 ``make handoff`` gathers the views of each level in ``build/handoff/<level>/``
 with a manifest (``manifest.json``) that gives each view's SHA-256 and size,
 the commit that built them and whether the checkout held uncommitted
-changes, and a list of SHA-256 sums for ``sha256sum -c``. The views of both
-levels come from the routed layouts branch_19_routes and top_39_corners s1.
-For release 1.2 the run release_1_2 built them from a clean checkout of
-commit db3860b, and the record of that run lists the manifests' checksums,
-as the records of the earlier releases do for theirs. The table gives each
+changes, and a list of SHA-256 sums for ``sha256sum -c``. The views of
+release 1.3.2 come from the routed layouts branch_21_memory_clock and
+top_43_radio_bist e7. The run release_1_3_2 built them from a clean
+checkout of commit e462ee9, and the record of that run lists the
+manifests' checksums, as the records of the earlier releases do for
+theirs. The table gives each
 view with the corner and mode that it belongs to.
 
 .. list-table::
@@ -796,20 +797,21 @@ netlist, the parasitics and the shift SDC. The kit has no memory view at
 The table gives figures of the routed top, with each branch's routed netlist
 and parasitics in place, timed flat by ``check-flat-timing`` and
 ``check-clock-tree`` on the layouts that a clean checkout of the release
-1.3.1 commit built in the run release_1_3_1. Each corner is timed with its
+1.3.2 commit built in the run release_1_3_2. Each corner is timed with its
 own extraction.
 
 =============================== =============================================
 Figure                          Value
 =============================== =============================================
-setup slack, slow corner        +0.008 ns in ``func``, +1.365 ns in ``shift``
-hold slack, fast corner         +0.104 ns in ``func``, +0.139 ns in ``shift``
+setup slack, slow corner        +0.138 ns in ``func``, +1.575 ns in ``shift``
+hold slack, fast corner         +0.108 ns in ``func``, +0.108 ns in ``shift``
 =============================== =============================================
 
 The worst setup path at the slow corner is the read data of ``u_cov3``
-into its memory test compare registers; the read paths into the covariance
-accumulator and the smoother follow. With their launch moved to the BIST
-clock pin, the compares keep +0.136 ns.
+into its memory test compare registers, with the solver's lanes next.
+With their launch moved to the BIST clock pin, the compares keep
++0.138 ns, since the BIST clock and the read clock of ``u_cov3`` arrive
+within 1 ps of each other.
 
 A chip that balances its own clock tree against the block needs the
 block's insertion delays. The table gives the late arrivals with the 5%
@@ -820,16 +822,16 @@ pins, and the memories' 26 BIST clock pins, which the table counts.
 ============= ===================== ===================== =====================
 Clock         Slow (ns)             Typical (ns)          Fast (ns)
 ============= ===================== ===================== =====================
-``clk_core``  2.62 to 3.10          1.65 to 1.96          1.11 to 1.35
-``clk_radio`` 2.91 to 3.30          1.80 to 2.04          1.20 to 1.35
-``clk_reg``   0.46 to 0.48          0.29 to 0.30          0.20 to 0.21
+``clk_core``  2.43 to 2.90          1.54 to 1.83          1.06 to 1.26
+``clk_radio`` 3.16 to 3.52          1.92 to 2.16          1.25 to 1.40
+``clk_reg``   0.47 to 0.48          0.30 to 0.31          0.21 to 0.21
 ============= ===================== ===================== =====================
 
 The memories' clock pins arrive about 0.25 ns before the top's registers
 and 0.1 ns before the branch's, by design (specification, section 11.1),
-and the earliest core clock pin is the BIST clock pin of ``u_cov3``. The
-core clock's skew across the die is 0.47 ns at the slow corner, against
-0.62 ns in release 1.3 and 0.51 ns in release 1.2.
+and the earliest core clock pin is the clock pin of ``u_cov0``. The core
+clock's skew across the die is 0.47 ns at the slow corner, against 0.47 ns
+in release 1.3.1, 0.62 ns in release 1.3 and 0.51 ns in release 1.2.
 
 The branch's own insertion from its ``clk_core`` pin, as its timing views
 give it at the sharpest input edge, is 0.86 ns to 1.04 ns at the slow
@@ -837,9 +839,9 @@ corner, 0.55 ns to 0.67 ns at the typical and 0.38 ns to 0.47 ns at the
 fast.
 
 Timed flat over two steady block periods by ``check-idle-power`` in the same
-run, the standard cells of the whole die draw 66.9 mW at full load and
-8.2 mW in the idle state of section 7 at the typical corner, which is
-12.2%.
+run, the standard cells of the whole die draw 66.7 mW at full load and
+8.1 mW in the idle state of section 7 at the typical corner, which is
+12.1%.
 
 10.3 Changes since release 1.0
 ------------------------------
@@ -905,13 +907,27 @@ reference pins (section 4.3). The top's setup at the slow corner, which
 missed by 0.244 ns in release 1.3, passes, and the core skew falls from
 0.62 ns to 0.47 ns.
 
+Release 1.3.2 is commit e462ee9. It changes the top's layout, not the RTL,
+the ports, the pins, the outlines or the branch, whose layout and views are
+those of release 1.3.1. The top's seven ``clk_radio`` registers stand
+together, within 7.3 ps of each other, so that one hand-off reference pin
+serves every corner (section 4.3). The memories' BIST clock pins hang on a
+twin of the memories' clock tree, and the repair on the routed design times
+the memory test's compares against the BIST clock and aims at 0.10 ns of
+setup (specification, sections 11.1 and 12.3). The top is placed on another
+draw of the placer (``runs/top_43_radio_bist.rst``) and routed anew, so its
+netlist, parasitics, GDS and timing views changed, the core clock's
+insertion at the slow corner changed from 2.62 ns to 3.10 ns to the range
+of section 10.2 (2.43 ns to 2.90 ns), and the top's hand-off SDCs take new
+reference pins (section 4.3).
+
 11. Open items
 ==============
 
-The items below remain open in release 1.3.1. Each stands with its figure
-and reason, and the block is handed over with them. Release 1.3 missed the
-top's setup at the slow corner and the core skew as well; release 1.3.1
-meets both (section 10.3).
+The items below remain open in release 1.3.2. Each stands with its figure
+and reason, and the block is handed over with them. Release 1.3.1 missed
+the hand-off SDC of the top's ``clk_radio`` and the flat setup aim as well;
+release 1.3.2 meets both (section 10.3).
 
 .. list-table::
    :header-rows: 1
@@ -921,47 +937,42 @@ meets both (section 10.3).
      - Figure
      - Reason
    * - Global routing overflow of the top
-     - 40 tracks on 34 gcell edges at the end of the stage (release_1_3_1),
-       against the target of at most 9
+     - 232 tracks on 231 gcell edges at the end of the stage and 30 at its first
+       route
+       (release_1_3_2), against the target of at most 9
      - Every such edge has free tracks, and detailed routing ends with no
-       violation. The edges lie in the outer memories' pin channels of both
-       stacks, where the middle memories' test logic and hold cells reach
-       across the inner memories. Four ways of holding the test logic in
-       the pin channels were tried and dropped (top_41_memory_test); the
-       five placement seeds of top_42_memory_clock leave 15 to 110 tracks.
-   * - Flat setup aim of +0.10 ns
-     - +0.008 ns in the flat timing, +0.015 ns in sign-off (release_1_3_1)
-     - The memories' read data into their compare registers and into the
-       covariance accumulator set the worst slack on every placement seed.
-       A larger lead of the memories' clock would widen the core skew,
-       which stands at 0.47 ns against the limit of 0.6 ns
-       (top_42_memory_clock).
-   * - Layout on five placement seeds
-     - the flow closes at its final stage on seeds 1, 2, 3 and 5
-     - On seed 4 detailed routing leaves one violation beside the south
-       edge under ``u_wgt1``, and on seed 5 the compares of ``u_cov3`` miss
-       by 0.036 ns once their launch is moved to the BIST clock pin
-       (top_42_memory_clock).
+       violation. The edges lie where the memories' pin channels meet the
+       TopMetal1 columns over the inner memories, the only upright layer
+       over a memory, beside the memories' address, clock and control
+       pins. Four ways of holding the test logic in the pin channels were
+       tried and dropped (top_41_memory_test); the seven placement draws of
+       top_43_radio_bist leave 37 to 371 tracks at the end of the stage.
+   * - Layout on five placement draws
+     - the flow closes at its final stage on draws 1, 3, 4, 5 and 7 of
+       seven, and on four of the first five
+     - On draw 2 the BIST clock net of the upper stack goes round in
+       routing, the repair's mending of its edge moves three BIST clock
+       pins 0.26 ns later, and the compares miss by 0.133 ns. On draw 6 the
+       read data of ``u_cov3`` miss by 0.017 ns, and the core skew is
+       0.632 ns (top_43_radio_bist).
+   * - Margin of the clock-path transition
+     - 0.236 ns at the slow corner against the limit of 0.25 ns and the aim
+       of 25 ps of margin (release_1_3_2)
+     - The worst clock pin is the input of the first tree cell behind the
+       memory test's gate. The kit's clock gate, of size 1 alone, drives
+       that cell and the chain ahead of the BIST clock pins' tree, 50 um
+       away. In release 1.3.1 the worst was 0.165 ns.
    * - Idle power above the aims of releases 1.1 and 1.3
-     - 8.19 mW idle, 12.2% of 66.89 mW at full load (release_1_3_1),
-       against the aim of 8.0% and 13.2% over release 1.2 against the aim
+     - 8.06 mW idle, 12.1% of 66.69 mW at full load (release_1_3_2),
+       against the aim of 8.0% and 11.3% over release 1.2 against the aim
        of 2%
      - Against release 1.2 the flops that no gate stops, most of them the
        memory test controllers' registers, draw 0.35 mW more, and the
-       memories' own clock trees 0.69 mW, while the trees of the ungated
-       registers draw 0.25 mW less. Three earlier attempts at the idle tree
-       are recorded, top_25_behind to top_27_leaves.
-   * - Hand-off SDC of the top's ``clk_radio``
-     - port slacks up to 12.0 ps from sign-off's, against 5 ps
-       (release_1_3_1)
-     - Sign-off's choice among the top's seven ``clk_radio`` registers moves
-       from ``cap_delay_q[0]`` at the slow corner to ``cap_delay_q[1]`` at
-       the others, 55 ps apart, and no register with one offset follows it
-       within 5 ps (section 4.3). A chip that times the top's sample and
-       radio scan ports with the hand-off SDC reads their slack up to
-       12 ps off sign-off's. The branch and the top's other clocks pass.
+       memories' own clock trees draw 0.68 mW. Gating the controllers'
+       registers needs a change of the RTL. Three earlier attempts at the
+       idle tree are recorded, top_25_behind to top_27_leaves.
    * - Surviving mutants
-     - 14, 8 at the branch and 6 at the top (release_1_3_1)
+     - 14, 8 at the branch and 6 at the top (release_1_3_2)
      - None changes an output that the interface lets a run observe. The
        reason for each is given in FDE equalizer: top-level testbench,
        section 5.

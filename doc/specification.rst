@@ -970,6 +970,20 @@ others, with at most 5.1 ns of insertion. The register port's clock stays in
 the strip, and the radio clock reaches the branches through the west
 channel.
 
+The top's seven ``clk_radio`` registers, the capture enable's delay line
+and the radio reset's synchronizer, stand together. Before legalization
+they go to the spot of the one nearest the others. Their clock pins then
+arrive within a few picoseconds of each other, within 0.3 ps on one leaf
+on placement draw 1 and within 7.3 ps on six leaves on draw 7, the layout
+of release 1.3.2. A port's budget counts from the register nearest its
+clock's mean arrival, which sign-off chooses at each corner, and the
+hand-off SDC names one register for all corners (integration notes,
+section 4.3). Placed in two groups 1.2 mm apart, the seven came on three
+subtrees up to 97 ps apart, sign-off's choice changed register from
+corner to corner, and the hand-off SDC of release 1.3.1 missed its 5 ps
+(``runs/top_43_radio_bist.rst``). Their paths have the radio clock's
+32.5 ns.
+
 The coarse gates of section 8 stand at the root. The floorplan finds them as
 the clock gates that the ``clk_core`` port drives without a gate between,
 leaving out the memory test's gate, which drives the memories' BIST clock
@@ -997,9 +1011,23 @@ The parts are:
 - the memories' BIST clock pins behind that gate, behind a buffer of their
   own beside it. Their tree is built after the compare registers' one,
   since the builder hangs such a buffer on a leaf of the tree around it.
+  At the top, where each of the six memories has its clock pin on the
+  memories' part, that tree is a twin of the memories' tree, cell for cell,
+  each cell beside its original, and each BIST clock pin hangs on the twin
+  of the net that clocks its memory. A test read leaves with the BIST
+  clock and its compare register is timed from the read clock, so the two
+  clocks must arrive together at each memory. Built apart by the builder,
+  the two trees took their long trunks on ways of their own and came up to
+  0.13 ns apart either way once routed. As twins, the six BIST clock pins of
+  a placement draw keep within 0.09 ns of each other against their read
+  clock pins, and the whole twin moves with the gate and its chain, from
+  0.17 ns early to 0.11 ns late over six draws (``runs/top_43_radio_bist.rst``).
+  The repair on the routed design times the compares with that lateness
+  (section 12.3). In the branch the FFT's work memory is clocked behind
+  its unit's gate, so the builder makes the BIST clock pins' tree.
 
 The trees of the memories' clock pins and of their BIST clock pins take
-cells of size 8 at least: they reach memories up to 1.6 mm apart with few
+cells of size 8 at least (the top's BIST twin copies the sizes): they reach memories up to 1.6 mm apart with few
 cells, and with the builder's inverters of size 1 and 2 one detour in
 detailed routing put the top's memories 0.4 ns later than placed
 (``runs/top_42_memory_clock.rst``).
@@ -1022,7 +1050,8 @@ chains are kept out of later repairs. Each round of chains is legalized and
 timed again, for at most six rounds. The table gives each part's middle
 arrival, the late arrival with the 5% derate on placement estimates, before
 its chain and after the last round, with the length of the chain, as the
-clock tree stage of release_1_3_1 logged them.
+clock tree stage logged them, the branch's in release_1_3_1 and the top's in
+release_1_3_2.
 
 .. list-table::
    :header-rows: 1
@@ -1075,76 +1104,78 @@ clock tree stage of release_1_3_1 logged them.
      - 1.131
    * - top, branch pins with the branch's insertion
      - 4
-     - 2.279
-     - 6
-     - 2.894
+     - 2.267
+     - 4
+     - 2.676
    * - top, ungated registers
      - 507
-     - 1.796
-     - 11
-     - 2.894
+     - 2.051
+     - 6
+     - 2.643
    * - top, memories' clock pins (lead 0.25 ns)
      - 6
-     - 1.226
-     - 14
-     - 2.646
+     - 1.171
+     - 12
+     - 2.383
    * - top, memory test's compare registers and six fine gates
      - 184
-     - 2.863
+     - 2.669
      - 0
-     - 2.794
+     - 2.624
    * - top, BIST clock pins (lead 0.25 ns)
      - 6
-     - 1.604
-     - 9
-     - 2.501
+     - 1.698
+     - 7
+     - 2.390
    * - top, solver and smoother
      - 2,673
-     - 2.507
-     - 4
-     - 2.840
+     - 2.410
+     - 3
+     - 2.669
    * - top, sequencer's MAC-pass registers
      - 168
-     - 2.408
-     - 5
-     - 2.871
+     - 2.612
+     - 1
+     - 2.686
    * - top, residual and estimate inputs
      - 256
-     - 1.938
-     - 10
-     - 2.890
+     - 2.044
+     - 7
+     - 2.677
    * - top, covariance accumulator
      - 827
-     - 1.861
-     - 11
-     - 2.899
+     - 1.741
+     - 10
+     - 2.698
    * - top, combiner
      - 182
-     - 1.530
-     - 14
-     - 2.898
+     - 1.732
+     - 10
+     - 2.716
    * - top, output queue
      - 228
-     - 1.916
-     - 10
-     - 2.904
+     - 1.501
+     - 12
+     - 2.703
    * - top, pilot queue and its six fine gates
      - 274
-     - 1.411
-     - 15
-     - 2.860
+     - 1.545
+     - 12
+     - 2.709
 
 The FFT sets the branch's aim at 1.152 ns, and the memory test's compare
-registers set the top's at 2.863 ns. The last round leaves the parts'
+registers set the top's at 2.669 ns. The last round leaves the parts'
 middles within 0.11 ns of each other, the leads aside. The top's eight gates
 share one buffer beside the pin, so that the port drives four loads within
 the kit's fanout limit of 8. Routed and extracted, every core register and
 memory clock pin of the die, the BIST clock pins counted, arrives from
-2.62 ns to 3.10 ns after the port at the slow corner with the 5% derate, a
-skew of 0.47 ns, and from 1.11 ns to 1.35 ns at the fast corner, a skew of
-0.24 ns (release_1_3_1, ``check-clock-tree``). The earliest pin is the BIST
-clock pin of ``u_cov3``, and the latest a register of the pilot queue.
-In release 1.2 the range was 2.66 ns to 3.17 ns, a skew of 0.51 ns. In
+2.43 ns to 2.90 ns after the port at the slow corner with the 5% derate, a
+skew of 0.47 ns, and from 1.06 ns to 1.26 ns at the fast corner, a skew of
+0.21 ns (release_1_3_2, ``check-clock-tree``). The earliest pin is the
+clock pin of ``u_cov0``, and the latest a register of the pilot queue. In
+release 1.3.1 the range was 2.62 ns to 3.10 ns, a skew of 0.47 ns, with
+the BIST clock pin of ``u_cov3`` the earliest, 0.13 ns before its read
+clock pin. In release 1.2 the range was 2.66 ns to 3.17 ns, a skew of 0.51 ns. In
 release 1.3 it was 2.92 ns to 3.54 ns, a skew of 0.62 ns over the target:
 the memory test's gate stood in the tree of the ungated registers and
 memories, which the builder made 0.85 ns deeper to balance the gate's
@@ -1244,7 +1275,13 @@ test's gate in parts of their own, the die draws 8.19 mW idle and
 1.26 mW over the branches, the memories' own trees 0.36 mW and 0.32 mW,
 and the flops that no gate stops, most of them the memory test
 controllers' registers, which the RTL does not gate, 0.35 mW more than in
-release 1.2. The idle target stays missed.
+release 1.2. In release 1.3.2 the die draws 8.06 mW idle and 66.69 mW at
+full load, 12.1% (release_1_3_2): 11.3% and 1.4% over release 1.2. The
+top's tree of the ungated registers draws 1.74 mW and its radio tree
+0.12 mW, against 0.18 mW with the radio registers apart. The full-load
+power moves with the placement draw: a first build of the same flow on
+draw 1 drew 67.63 mW, 2.8% over release 1.2 (``runs/top_43_radio_bist.rst``).
+The idle target stays missed.
 
 Every clock path of both levels is limited to a transition of 0.25 ns at
 the slow corner, in each mode's SDC (``set_max_transition -clock_path``).
@@ -1282,8 +1319,12 @@ again on the global routes where a wire's path is known, the driver of
 every tree input that reads over 0.18 ns at the slow corner is therefore
 sized up until the input reads under. ``check-clock-slew`` reads every clock
 pin of the top and of the four branch instances, gates and balancing chains
-included, at the three corners in both modes. The worst is 0.180 ns at the
-slow corner (release_1_2).
+included, at the three corners in both modes. The worst was 0.180 ns at
+the slow corner in release 1.2 and 0.165 ns in release 1.3.1. In release
+1.3.2 it is 0.236 ns, at the input of the first tree cell behind the memory
+test's gate, which the kit's one clock gate of size 1 drives together with
+the chain ahead of the BIST clock pins' tree, 50 um away. That is 14 ps
+under the limit, short of the aim of 25 ps (release_1_3_2).
 
 11.2 Power
 ----------
@@ -1403,9 +1444,11 @@ has one clock gate behind ``clock_gate``, driven by the ``clk_core`` port. Its
 output clocks the macros' BIST clock pins and the registers of the controller
 and its compare units, and it opens only while a test runs. Outside a test the
 BIST clocks and the new registers are still. Unlike the coarse gates of
-section 8, this gate stands in the tree of the ungated registers and memories
-(section 11.1), so that the compare registers capture the read data with
-the clock of the memories that launch them.
+section 8, this gate is not made at the floorplan. The clock tree stage
+moves it beside the pin, where its compare registers and the BIST clock
+pins take parts of the tree of their own, balanced so that the compare
+registers capture the read data with the clock of the memories that launch
+them (section 11.1).
 
 The macros' BIST select (``A_BIST_EN``, ``B_BIST_EN``) also switches each
 port's internal clock between the functional clock and the BIST clock, and
@@ -1428,7 +1471,13 @@ timing mode is added. The macros' timing views give read data only from the
 functional clock pin, so the compare of a test read is timed from the
 functional clock of the same macro. Its real launch is the BIST clock pin, and
 the flat timing check corrects each compare path's slack by the difference
-between the two pins' arrivals (section 11.1).
+between the two pins' arrivals (section 11.1). The repair on the routed
+design does the same before it starts: on the extraction of the routed
+database, every register behind the memory test's gate gets as setup
+uncertainty the SDC's for ``clk_core`` plus the largest lateness of a BIST
+clock pin against the read clock pin of its port, so that the repair mends
+the compares against the clock that launches them. The repair aims at
+0.10 ns of setup, the aim of the flat timing.
 
 12.4 Start, schedule and the return to function
 -----------------------------------------------

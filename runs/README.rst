@@ -194,6 +194,20 @@ top_42_memory_clock e2  fde_top    final     +0.051    0.000     +0.139    15   
 top_42_memory_clock e3  fde_top    final     +0.062    0.000     +0.127    82        0        4039.68 x 1716.12, 54.5%  \-
 top_42_memory_clock e4  fde_top    route     not met   not met   not met   64        1        4039.68 x 1716.12         \-
 top_42_memory_clock e5  fde_top    final     +0.082    0.000     +0.123    110       0        4039.68 x 1716.12, 54.6%  \-
+top_43_radio_bist a1    fde_top    final     +0.040    0.000     +0.126    80        0        4039.68 x 1716.12, 53.9%  \-
+top_43_radio_bist a2    fde_top    final     +0.058    0.000     +0.012    53        0        4039.68 x 1716.12, 54.9%  \-
+top_43_radio_bist a3    fde_top    final     +0.047    0.000     +0.120    49        0        4039.68 x 1716.12, 54.1%  \-
+top_43_radio_bist m3    fde_top    final     +0.104    0.000     +0.120    49        0        4039.68 x 1716.12, 54.1%  \-
+top_43_radio_bist b1    fde_top    final     +0.034    0.000     +0.123    44        0        4039.68 x 1716.12, 54.9%  \-
+top_43_radio_bist c1    fde_top    final     +0.071    0.000     +0.123    44        0        4039.68 x 1716.12, 54.9%  \-
+top_43_radio_bist d1    fde_top    final     +0.142    0.000     +0.123    44        0        4039.68 x 1716.12, 54.9%  \-
+top_43_radio_bist d2    fde_top    final     +0.134    0.000     +0.135    139       0        4039.68 x 1716.12, 54.7%  \-
+top_43_radio_bist d3    fde_top    final     +0.118    0.000     +0.119    371       0        4039.68 x 1716.12, 55.2%  \-
+top_43_radio_bist d4    fde_top    final     +0.109    0.000     +0.135    159       0        4039.68 x 1716.12, 54.2%  \-
+top_43_radio_bist d5    fde_top    final     +0.105    0.000     +0.138    37        0        4039.68 x 1716.12, 54.6%  \-
+top_43_radio_bist d6    fde_top    final     -0.017    -0.017    +0.027    52        0        4039.68 x 1716.12, 54.1%  \-
+top_43_radio_bist e7    fde_top    final     +0.138    0.000     +0.132    232       1        4039.68 x 1716.12, 53.9%  \-
+top_43_radio_bist f2    fde_top    final     +0.181    0.000     +0.137    139       0        4039.68 x 1716.12, 55.0%  \-
 ======================= ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -323,6 +337,20 @@ the end of the global route stage. The final figures of d2 to d5 were not
 kept; the record gives their flat timing. branch_21_memory_clock and
 top_42_memory_clock e1 are the layouts of release 1.3.1.
 
+top_43_radio_bist keeps the branch of release 1.3.1 and changes the top
+(``runs/top_43_radio_bist.rst``). a1 to a3 put the top's ``clk_radio``
+registers together on placement seeds 1 to 3, and m3 is a3 with the eco
+stage aiming at 0.10 ns. b1 gives the BIST clock pins a twin of the
+memories' tree, c1 times the compares against the BIST clock in the eco
+stage, and d1 to d6 add the eco stage's aim of 0.10 ns on seeds 1 to 6.
+e7 is seed 7 with the route stage's last violation left to the eco stage,
+whose routing cleared it, and f2 is seed 2 with a second repair that was
+not kept. The overflow is the end of the global route stage. The flat
+timing of each is in the record. top_43_radio_bist e7 and
+branch_21_memory_clock are the layouts of release 1.3.2; d1 is the
+layout of a release build of commit 73b88eb, which the record gives, and
+which drew 2.8% more power at full load than release 1.2.
+
 3. Records
 ==========
 
@@ -417,6 +445,14 @@ name:
 * top_42_memory_clock: the memories' clock pins and the memory test's gate
   as early parts of their own at both levels, the steps to the adopted
   flow, and its five placement seeds.
+* top_43_radio_bist: the top's radio registers together for the hand-off
+  SDC, the BIST clock pins on a twin of the memories' tree, the eco stage's
+  compares and aim, the route stage's last violations, and seven placement
+  seeds.
+* release_1_3_2: release 1.3.2, the layouts of top_43_radio_bist e7 and
+  branch_21_memory_clock, ``make signoff`` from a clean checkout of its
+  commit and ``signoff run --release`` at both levels, against releases
+  1.2 and 1.3.1.
 * release_1_3_1: release 1.3.1, the layouts of top_42_memory_clock e1 and
   branch_21_memory_clock, ``make signoff`` from a clean checkout of its
   commit and ``signoff run --release`` at both levels, against releases

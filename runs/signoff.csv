@@ -14,16 +14,16 @@ fde_branch,synth_cells,15808
 fde_branch,timed_endpoints,8859
 fde_branch,wire_length_um,880081
 fde_top,bench_block_cycles,4608
-fde_top,cell_area_um2,904562
+fde_top,cell_area_um2,898436
 fde_top,core_area_um2,6.84537e+06
 fde_top,die_area_um2,6.93258e+06
 fde_top,excepted_endpoints,11518
 fde_top,exceptions,20
-fde_top,hold_slack_ns,0.103197
+fde_top,hold_slack_ns,0.132391
 fde_top,max_delays_ns,34.4338
 fde_top,period_ns,7.2338
-fde_top,power_mw,81.7318
-fde_top,setup_slack_ns,0.014701
+fde_top,power_mw,81.5287
+fde_top,setup_slack_ns,0.164552
 fde_top,synth_cells,48609
 fde_top,timed_endpoints,34487
-fde_top,wire_length_um,5.01121e+06
+fde_top,wire_length_um,4.94372e+06

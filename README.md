@@ -14,27 +14,42 @@ design has two levels: the partition `fde_branch`, hardened once and placed
 four times, and the top `fde_top` with the covariance accumulator, smoother,
 solver, combiner, queues, register port and six of the 18 SRAMs.
 
-Release 1.3.1 is commit c370527. Against release 1.3 it changes only the
-core clock tree of both layouts: the memories' clock pins, the memory test's
-gate with its compare registers and the memories' BIST clock pins are parts
-of the tree of their own, and the memories are clocked 0.25 ns early at the
-top and 0.1 ns in the branch (`runs/top_42_memory_clock.rst`, specification
-section 11.1). Release 1.3, commit 1c09588, added a March C- memory
-self-test of all 18 memories, started and read through the register port,
-with one controller in each level and a compare unit at each memory, spare
-cells in both levels, and a metal revision in `ID[3:0]` on tie cells that
-metal alone can change (specification, sections 12 and 13). Its RTL left
-its freeze for that change (`runs/rtl_01_memory_test.rst`), and both
-outlines grew within the new ceilings; release 1.3.1 keeps that RTL and
-those outlines. One `make signoff` on a fresh clone of commit c370527, with
+Release 1.3.2 is commit e462ee9. Against release 1.3.1 it changes the
+top's layout alone (`runs/top_43_radio_bist.rst`, specification sections
+11.1 and 12.3):
+
+- The top's seven `clk_radio` registers stand together, so that their
+  clock pins arrive within 7.3 ps of each other and the hand-off SDC's
+  reference pin serves every corner.
+- The memories' BIST clock pins hang on a twin of the memories' clock tree.
+- The repair on the routed design times the memory test's compares against
+  the BIST clock and aims at 0.10 ns of setup.
+- The top takes draw 7 of its placer.
+
+The RTL, the netlists, the outlines and the branch's layout are those of
+release 1.3.1. One `make signoff` on a fresh clone of commit e462ee9, with
 an empty build folder, gave SIGNOFF PASS at both levels in their whole runs
-and in `signoff run --release`, and every project check passed but
-`check-handoff-sdc`, whose stand-alone SDC of the top is up to 12 ps off
-sign-off on the radio clock's ports (run release_1_3_1,
-`runs/release_1_3_1.rst`). Release 1.3 is not signed off at
-the top, where setup missed by 0.244 ns (run release_1_3,
+and in `signoff run --release`, and every project check passed (run
+release_1_3_2, `runs/release_1_3_2.rst`). A first build of the same flow on
+placement draw 1 passed as well but drew 2.8% more full-load power than
+release 1.2, over the target of 2%, so the release takes draw 7.
+
+Release 1.3.1, commit c370527, gave the memories, the memory test's gate
+and the BIST clock pins parts of the core clock tree of their own, with the
+memories clocked 0.25 ns early at the top and 0.1 ns in the branch
+(`runs/top_42_memory_clock.rst`). It is signed off at both levels, but its
+hand-off SDC of the top missed its 5 ps on the radio clock's ports (run
+release_1_3_1, `runs/release_1_3_1.rst`). Release 1.3, commit 1c09588,
+added a March C- memory self-test of all 18 memories, started and read
+through the register port, with one controller in each level and a compare
+unit at each memory, spare cells in both levels, and a metal revision in
+`ID[3:0]` on tie cells that metal alone can change (specification, sections
+12 and 13). Its RTL left its freeze for that change
+(`runs/rtl_01_memory_test.rst`), and both outlines grew within the new
+ceilings; later releases keep that RTL and those outlines. Release 1.3 is
+not signed off at the top, where setup missed by 0.244 ns (run release_1_3,
 `runs/release_1_3.rst`). Release 1.2 is commit db3860b, which still
-rebuilds it (run release_1_2, `runs/release_1_2.rst`); release 1.1.1 is
+rebuilds it (run release_1_2, `runs/release_1_2.rst`). Release 1.1.1 is
 commit 502cfd1, release 1.1 commit 996c8a9 and release 1.0 commit 3d2f07b.
 
 ![fde_top after routing](runs/fde_top_small.png)
@@ -42,28 +57,28 @@ commit 502cfd1, release 1.1 commit 996c8a9 and release 1.0 commit 3d2f07b.
 ## Targets and results
 
 The table compares the targets with the measured results of releases 1.2
-and 1.3.1. Every figure of release 1.3.1 comes from the run release_1_3_1 at
-commit c370527, with the layouts that its clean checkout built: the whole
+and 1.3.2. Every figure of release 1.3.2 comes from the run release_1_3_2 at
+commit e462ee9, with the layouts that its clean checkout built: the whole
 sign-off run of each level with `--record`, the project's checks of the
 routed die, and the release runs. Every figure of release 1.2 comes from
 the run release_1_2 at commit db3860b. Only the output latency comes from
 `make unit`. The last column names the check that gave each figure. Release
-1.3's figures are in `runs/release_1_3.rst` and release 1.0's in
-`runs/release_1_0.rst`. CI (`make ci`) passed on a clean clone of commit
-c370527 in 18.4 minutes and on one of commit 02bb837, with the records of
-the release, in 16.3 minutes; the later commits change documents.
+1.3.1's figures are in `runs/release_1_3_1.rst`, release 1.3's in
+`runs/release_1_3.rst` and release 1.0's in `runs/release_1_0.rst`. CI
+(`make ci`) passed on a clean clone of commit e462ee9 in 16.0 minutes with
+an empty home folder. The later commits change documents and comments.
 
-| Target | Specification | Release 1.2 (release_1_2) | Release 1.3.1 (release_1_3_1) | Check |
+| Target | Specification | Release 1.2 (release_1_2) | Release 1.3.2 (release_1_3_2) | Check |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS at both levels | whole runs: `fde_branch` 29 passed, `fde_top` 30; release runs 30 and 31. DRC and LVS included | whole runs: `fde_branch` 29 passed, `fde_top` 30; release runs 30 and 31. DRC and LVS included | sign-off, whole and `--release` |
-| Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns; +0.10 ns flat is the aim of release 1.3 | branch +0.244 ns, top +0.083 ns; flat +0.033 ns | branch +0.290 ns, top +0.015 ns; flat +0.008 ns, the memory test compares +0.136 ns with their launch moved to the BIST clock pin: the flat aim is **missed** | sign-off; `check-flat-timing` |
-| Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.082 ns, top +0.101 ns; flat +0.091 ns | branch +0.112 ns, top +0.103 ns; flat +0.104 ns | sign-off; `check-flat-timing` |
-| Scan shift mode, 25 MHz | setup and hold met | top +1.745 ns and +0.101 ns; flat +1.644 ns and +0.098 ns | top +1.431 ns and +0.139 ns; flat +1.365 ns and +0.139 ns | sign-off; `check-flat-timing` |
-| Clock-path transition | at most 0.25 ns (specification, section 11.1), with 25 ps of margin as the aim | 0.180 ns worst of 13,184 clock-network pins | 0.165 ns worst of 13,977 clock-network pins | `check-clock-slew` |
-| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns; skew aim 0.5 ns with the BIST clock pins counted (release 1.3) | skew 0.507 ns, insertion 3.169 ns | skew 0.473 ns, insertion 3.097 ns, the BIST clock pins counted | `check-clock-tree` |
+| Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns; +0.10 ns flat is the aim of release 1.3 | branch +0.244 ns, top +0.083 ns; flat +0.033 ns | branch +0.290 ns, top +0.165 ns; flat +0.138 ns, the memory test compares +0.138 ns with their launch moved to the BIST clock pin: the flat aim is met | sign-off; `check-flat-timing` |
+| Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.082 ns, top +0.101 ns; flat +0.091 ns | branch +0.112 ns, top +0.132 ns; flat +0.108 ns | sign-off; `check-flat-timing` |
+| Scan shift mode, 25 MHz | setup and hold met | top +1.745 ns and +0.101 ns; flat +1.644 ns and +0.098 ns | top +1.583 ns and +0.132 ns; flat +1.575 ns and +0.108 ns | sign-off; `check-flat-timing` |
+| Clock-path transition | at most 0.25 ns (specification, section 11.1), with 25 ps of margin as the aim | 0.180 ns worst of 13,184 clock-network pins | 0.236 ns worst of 14,037 clock-network pins, behind the memory test's gate: within the limit, but the aim of 25 ps of margin is **missed** | `check-clock-slew` |
+| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns; skew aim 0.5 ns with the BIST clock pins counted (release 1.3) | skew 0.507 ns, insertion 3.169 ns | skew 0.469 ns, insertion 2.901 ns, the BIST clock pins counted | `check-clock-tree` |
 | Coarse gates | at the root (release 1.1) | beside the `clk_core` pin of each level, within 100 um | the same; the memory test's gate is moved beside the pin in the clock tree stage | floorplan check; specification 11.1 |
-| Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1; at most 2% over release 1.2 (release 1.3) | 7.24 mW against 65.80 mW, 11.0% | 8.19 mW against 66.89 mW, 12.2%: within 15%, but **13.2% over release 1.2** | `check-idle-power` |
-| Full-load power of the standard cells | at most 2% over release 1.2 (release 1.3) | 65.80 mW | 66.89 mW, 1.7% over | `check-idle-power` |
+| Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1; at most 2% over release 1.2 (release 1.3) | 7.24 mW against 65.80 mW, 11.0% | 8.06 mW against 66.69 mW, 12.1%: within 15%, but **11.3% over release 1.2** | `check-idle-power` |
+| Full-load power of the standard cells | at most 2% over release 1.2 (release 1.3) | 65.80 mW | 66.69 mW, 1.4% over | `check-idle-power` |
 | Core flops behind clock gates | at least 90% | 93.3% of 10,035 | 92.5% of 10,560 | `check-gated-share` |
 | Memory test (release 1.3) | all 18 memories pass on RTL, synthesized and routed netlists; every planted fault found | none | run `mbist` passes on the RTL and in gate-level simulation of both netlists at both levels; 22 of 22 planted faults found on their own fail bit; 17,996 core cycles (130.2 us) to done, 18,253 (132.0 us) to zeroing done | sign-off bench and gatesim; unit bench `mbist` |
 | Spare cells and revision ties (release 1.3) | every spare and revision tie in the routed layouts | none | branch 448 of 448 cells in 32 clusters, top 1,358 of 1,358 in 97 clusters with the 8 revision ties, all tied and open | `check-spares` |
@@ -76,16 +91,16 @@ the release, in 16.3 minutes; the later commits change documents.
 | Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis | 15,808 (15,234 logic) | `make synth` |
 | Top size | 46,000 cells (specification, section 9) | 46,400 (44,469 logic) | 48,609 (46,760 logic) | `make synth`, sign-off `size` |
 | Branch die | at most 1,040,000 um2 (release 1.3) | 1,224.48 x 816.48 um, 52.0% at the start, 53.7% routed | 1,244.64 x 831.60 um (1,035,043 um2), 1.4967:1, 51.9% at the start, 54.0% routed | sign-off `goals`; `check-utilization` |
-| Top die | at most 7,000,000 um2 (release 1.3) | 3,944.64 x 1,685.88 um, 52.0% at the start, 54.7% routed | 4,039.68 x 1,716.12 um (6,932,576 um2), 52.0% at the start, 54.1% routed | sign-off `goals`; `check-utilization` |
+| Top die | at most 7,000,000 um2 (release 1.3) | 3,944.64 x 1,685.88 um, 52.0% at the start, 54.7% routed | 4,039.68 x 1,716.12 um (6,932,576 um2), 52.0% at the start, 53.9% routed | sign-off `goals`; `check-utilization` |
 | Channels between branches | at most 40 um | 37.8 um | 37.8 um | floorplan |
 | Static IR drop | 1.5% per level | branch 0.04%, top 0.06% | branch 0.03%, top 0.06% | sign-off |
-| Power at full load, typical corner | reported | branch 8.30 mW, top 80.26 mW | branch 8.65 mW, top 81.73 mW | sign-off |
+| Power at full load, typical corner | reported | branch 8.30 mW, top 80.26 mW | branch 8.65 mW, top 81.53 mW | sign-off |
 | Scan | full scan, every chain shifts | 38 chains, 10,309 flops | 38 chains, 10,842 flops, each on exactly one chain | `check-scan-shift` |
 | Four-state start | no unknown control output after reset | none in 19,038 core cycles | none in 19,038 core cycles | `check-four-state` |
-| Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.18 ps | branch within 3.20 ps, top `clk_core` within 2.03 ps and `clk_reg` within 1.74 ps; the top's `clk_radio` ports **up to 11.97 ps** off | `check-handoff-sdc` |
+| Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.18 ps | branch within 3.20 ps, top within 1.59 ps | `check-handoff-sdc` |
 | DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean at both levels; the strict antenna rules find none on the top's GDS | sign-off; `check-antenna-strict` |
-| Global route of the top | at most 9 tracks (release 1.3) | 3 tracks at the first route and at the end of the stage | **40 tracks** on 34 gcell edges at the end of the stage, all with free tracks; detailed routing clean | global route of release_1_3_1 |
-| Layout on five placement seeds (release 1.3) | the flow closes at its final stage on each | closed on four of five (seed 4 missed by 0.194 ns) | closes on seeds 1, 2, 3 and 5; seed 4 stops in detailed routing with one violation (`runs/top_42_memory_clock.rst`) | final stage of top_42_memory_clock e1 to e5 |
+| Global route of the top | at most 9 tracks (release 1.3) | 3 tracks at the first route and at the end of the stage | **30 tracks** on 30 gcell edges at the first route and **232** on 231 at the end of the stage, all with free tracks; detailed routing clean after the eco stage | global route of release_1_3_2 |
+| Layout on five placement seeds (release 1.3) | the flow closes at its final stage on each | closed on four of five (seed 4 missed by 0.194 ns) | closes on draws 1, 3, 4, 5 and 7 of seven: **missed** on draw 2 (compares 0.133 ns short) and draw 6 (setup 0.017 ns short, skew 0.632 ns) (`runs/top_43_radio_bist.rst`) | final stage of top_43_radio_bist d1 to e7 |
 | Supply pins of the top | joined by the chip at the block's edges (integration notes, section 6.1) | TopMetal2 straps from edge to edge of the outline | the same, 46 straps | abstract of `make handoff` |
 
 ## State
@@ -96,8 +111,9 @@ Releases 1.0 to 1.2 were built from the RTL of commit 308eeb2. A later change
 needs a reason from a report, a review finding or a failing test, recorded in
 `runs/`.
 
-The layouts of release 1.3.1 come from commit c370527, which changes the
-clock tree stage alone (`runs/top_42_memory_clock.rst`).
+The layouts of release 1.3.2 come from commit e462ee9. The branch's is
+that of release 1.3.1, built by commit c370527's clock tree stage, and the
+top's is draw 7 of the flow of `runs/top_43_radio_bist.rst`.
 
 These parts are closed:
 
@@ -115,44 +131,39 @@ These parts are closed:
 - synthesis of both levels for IHP and sky130, the comparison of their
   output streams on the routed netlists and the replacement map
 - both levels from floorplan to GDS, and their whole and release sign-off
-  runs, each SIGNOFF PASS, from one clean checkout of commit c370527; the
-  project's checks, each passing on that build but `check-handoff-sdc`
-  (below), and each seen to fail on its faulty inputs
+  runs, each SIGNOFF PASS, from one clean checkout of commit e462ee9; the
+  project's checks, each passing on that build and each seen to fail on
+  its faulty inputs
+- the hand-off SDCs within 5 ps of sign-off at every corner and the flat
+  setup aim of +0.10 ns, both missed in release 1.3.1, and the full-load
+  power target, which the first build of release 1.3.2's flow, on draw 1,
+  missed
 
-These items remain open in release 1.3.1, and are written down where they
-stand (integration notes section 11, `runs/top_42_memory_clock.rst`):
+These items remain open in release 1.3.2, and are written down where they
+stand (integration notes section 11, `runs/top_43_radio_bist.rst`):
 
-- The top's global route leaves 40 tracks over the adjusted capacity on
-  34 gcell edges, against the target of 9, in the outer memories' pin
-  channels of both stacks, where the middle memories' test logic reaches
-  across the inner ones. Every such edge has free tracks, and detailed
-  routing is clean. Four arrangements of that logic were tried and dropped
-  (`runs/top_41_memory_test.rst`); the clock change of release 1.3.1 does
-  not act on it, and the five seeds of the adopted flow leave 15 to 110
-  tracks.
-- Idle standard-cell power is 8.19 mW, 13.2% over release 1.2 and 12.2% of
-  full load, against the aim of 2% over release 1.2 and the 8.0% aim of
-  release 1.1, within the specification's 15%. Against release 1.2, the
-  flops that no gate stops draw 0.35 mW more, most of them the memory test
+- The top's global route leaves 232 tracks over the adjusted capacity at
+  the end of its stage, and 30 at its first route, against the target of
+  9. The edges lie where the memories' pin channels meet the TopMetal1
+  columns over the inner memories, the only upright layer over a memory.
+  Every such edge has free tracks, and detailed routing ends clean after
+  the eco stage. Over the seven placement draws of the flow the end of
+  the stage leaves 37 to 371 tracks.
+- The clock-path transition keeps 14 ps to its limit, not the 25 ps of its
+  aim: 0.236 ns at the first cell behind the memory test's gate, which
+  drives that cell and the chain ahead of the BIST clock pins' tree.
+- Idle standard-cell power is 8.06 mW, 11.3% over release 1.2, against
+  the target of 2%, and 12.1% of full load, against the 8.0% aim of release
+  1.1 and within the specification's 15%. Against release 1.2 the flops
+  that no gate stops draw 0.35 mW more, most of them the memory test
   controllers' registers, which the RTL does not gate, and the memories'
-  own clock trees, now apart from the registers' trees, draw 0.69 mW,
-  while the smaller trees of the ungated registers draw 0.25 mW less.
-  Release 1.3 drew 8.63 mW.
-- The flat setup aim of +0.10 ns is missed: the die's worst path is the
-  read data of `u_cov3` into its compare registers at +0.008 ns, and
-  sign-off gives the top +0.015 ns. The memories' lead that would add
-  margin widens the core skew, which stands at 0.473 ns against the aim
-  of 0.5 ns and the limit of 0.6 ns.
-- The hand-off SDC of the top misses its 5 ps on the `clk_radio` ports:
-  up to 12.0 ps at the typical corner. Sign-off's choice among the top's
-  seven `clk_radio` registers moves between two of them, 55 ps apart at
-  the slow corner, and no register with one offset follows it within 5 ps
-  (integration notes, section 4.3). `check-handoff-sdc` fails on this
-  build; the branch and the top's other clocks pass.
-- The flow closes at its final stage on four of five placement seeds:
-  seed 4 stops in detailed routing with one violation beside the south
-  edge, and on seed 5 the memory test compares of `u_cov3` miss by
-  0.036 ns once their launch is moved to the BIST clock pin.
+  own clock trees draw 0.68 mW.
+- The flow closes at its final stage on five of seven placement draws, and
+  on four of the first five, not on each of five. On draw 2 the BIST
+  clock net of the upper stack goes round in routing, the repair's mending
+  of its edge moves three BIST clock pins 0.26 ns later, and the compares
+  miss by 0.133 ns. On draw 6 the read data of `u_cov3` miss by 0.017 ns,
+  and the core skew is 0.632 ns.
 - Fourteen mutants survive, eight at the branch and six at the top, and the
   branch meets its whole draw's bar with none to spare. None changes what
   the ports show. Each has its reason in `tests/README.rst`, section 5.
