@@ -66,7 +66,8 @@ the run release_1_2 at commit db3860b. Only the output latency comes from
 1.3.1's figures are in `runs/release_1_3_1.rst`, release 1.3's in
 `runs/release_1_3.rst` and release 1.0's in `runs/release_1_0.rst`. CI
 (`make ci`) passed on a clean clone of commit e462ee9 in 16.0 minutes with
-an empty home folder. The later commits change documents and comments.
+an empty home folder, and on one of commit 96d1cdd, which changes two flow
+comments, in 15.3 minutes. The later commits change documents.
 
 | Target | Specification | Release 1.2 (release_1_2) | Release 1.3.2 (release_1_3_2) | Check |
 |---|---|---|---|---|
