@@ -208,13 +208,16 @@ module fde_osb (
     .gclk    (copy_clk)
   );
 
-  // Read data straight into the early word registers
+  // Read data straight into the early word registers. They belong to the
+  // block that the top may be starting, which FFT stage 1 reads in advance
+  // cycles 2 to 8, so only a core reset clears them. Block 0 after a radio
+  // reset takes zeros for its older half at the FFT instead.
   genvar word;
 
   generate
     for (word = 0; word < 4; word = word + 1) begin : g_early
-      always @(posedge copy_clk or negedge rst_track_n) begin
-        if (!rst_track_n) begin
+      always @(posedge copy_clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
           early_words_q[32 * word +: 32] <= 32'd0;
         end else if (capture_word && capture_index == word) begin
           early_words_q[32 * word +: 32] <= buf_rd_data;

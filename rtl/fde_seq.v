@@ -306,7 +306,9 @@ module fde_seq (
   wire        do_start;
   wire        do_action;
 
-  // Conditions are one cycle old, so no action follows another directly
+  // Conditions are one cycle old, so no action follows another directly,
+  // nor the cycle after an arm request, whose eligibility is still that of
+  // the state before the arm
   assign consider  = !action_hold && settled_q && first_complete_q;
   assign do_pass   = consider && !eligible_q;
   assign do_skip   = consider && eligible_q && (later_complete_q || expired_q);
@@ -317,18 +319,20 @@ module fde_seq (
     if (!rst_n) begin
       settled_q <= 1'b0;
     end else begin
-      settled_q <= !action_hold && !do_action;
+      settled_q <= !action_hold && !do_action && !arm_pulse;
     end
   end
 
   // Block index n, reloaded from the branches' count while held
+  wire [15:0] block_index_next;
+
+  assign block_index_next = action_hold ? {8'd0, count0} : (block_index_q + {15'd0, do_action});
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_index_q <= 16'd0;
-    end else if (action_hold) begin
-      block_index_q <= {8'd0, count0};
-    end else if (do_action) begin
-      block_index_q <= block_index_q + 16'd1;
+    end else begin
+      block_index_q <= block_index_next;
     end
   end
 
@@ -352,7 +356,9 @@ module fde_seq (
   wire        do_disarm;
   wire        skew_seen;
 
-  assign arm_distance = block_index_q - arm_start;
+  // An arm is tested against n after this cycle's action, so that a block
+  // passed over, skipped or started in the arm's own cycle counts as done
+  assign arm_distance = block_index_next - arm_start;
   assign arm_late     = arm_pulse && (arm_distance != 16'd0) && !arm_distance[15];
   assign block_idle   = !plan_running_q && !mac_pending_q;
   assign do_stop      = stop_pending_q && block_idle;
