@@ -46,6 +46,7 @@ step unit-benches        make unit
 step unit-outq-fault     make test-unit-outq-fault
 step unit-cases-fault    make test-unit-cases-fault
 step unit-mbist-fault    make test-unit-mbist-fault
+step unit-branch-fault   make test-unit-branch-fault
 step signoff-top-bench   signoff run signoff/fde_top.toml    --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-top-bench
 step signoff-branch-bench signoff run signoff/fde_branch.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-branch-bench
 

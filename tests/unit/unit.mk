@@ -27,7 +27,7 @@ include tools/unit_tools.mk
 # writes its vectors, its plusargs and kit models. The solver bench prints
 # no verdict of its own, so the model check of its event log follows, and
 # that check's closing line is the pass line.
-UNIT_RUNS := branch branch_resets covacc fft regs seq solver outq_seed1 outq_seed2 outq_seed3 outq_seed4 \
+UNIT_RUNS := branch branch_resets branch_radio_start covacc fft regs seq solver outq_seed1 outq_seed2 outq_seed3 outq_seed4 \
   mbist mbist_kit
 
 unit.branch.bench    := branch
@@ -45,6 +45,16 @@ unit.branch_resets.vectors  := python3 tests/unit/branch/gen_branch.py --model m
   --resets --out $(UNIT_DIR)/branch_resets
 unit.branch_resets.plusargs := +vectors=$(UNIT_DIR)/branch_resets
 unit.branch_resets.models   := $(UNIT_CELLS) $(UNIT_SRAMS)
+
+# Radio resets from the start cycle of blocks 1 and 3 on, while the early
+# words wait for FFT stage 1
+unit.branch_radio_start.bench    := branch
+unit.branch_radio_start.top      := tb_branch
+unit.branch_radio_start.seed     := 3
+unit.branch_radio_start.vectors  := python3 tests/unit/branch/gen_branch.py --model model --blocks 6 --seed 3 \
+  --radio-at-start --out $(UNIT_DIR)/branch_radio_start
+unit.branch_radio_start.plusargs := +vectors=$(UNIT_DIR)/branch_radio_start
+unit.branch_radio_start.models   := $(UNIT_CELLS) $(UNIT_SRAMS)
 
 unit.covacc.bench    := covacc
 unit.covacc.top      := tb_fde_covacc
@@ -311,3 +321,44 @@ test-unit-mbist-fault:
 	done < $(UNIT_MBIST_FAULT_DIR)/faults.list
 	@echo "PASS test-unit-mbist-fault: every faulty copy failed the cases that it breaks" \
 	  | tee -a $(UNIT_MBIST_FAULT_DIR)/report.txt
+
+# ---------------------------------------------------------------------------
+# Branch bench on faulty copies
+# ---------------------------------------------------------------------------
+
+# gen_fault.py of the branch bench writes copies of the branch units, each
+# naming the run that it must fail, which is branch_radio_start for every
+# copy so far. The target passes only when the bench fails on every copy
+# with an error of a checked block.
+UNIT_BRANCH_FAULT_DIR := $(UNIT_DIR)/branch_fault
+
+.PHONY: test-unit-branch-fault
+
+test-unit-branch-fault:
+	@rm -rf $(UNIT_BRANCH_FAULT_DIR)
+	@mkdir -p $(UNIT_BRANCH_FAULT_DIR)
+	@python3 tests/unit/branch/gen_fault.py --list > $(UNIT_BRANCH_FAULT_DIR)/faults.list || exit 1; \
+	while read fault source run; do \
+	  dir=$(UNIT_BRANCH_FAULT_DIR)/$$fault; \
+	  copy=$$dir/$$(basename $$source); \
+	  python3 tests/unit/branch/gen_fault.py $$fault $$copy || exit 1; \
+	  $(subst $(UNIT_DIR)/branch_radio_start,$$dir,$(unit.branch_radio_start.vectors)) > $$dir/vectors.log 2>&1 || exit 1; \
+	  files="$$(sed -e '/^\/\//d' -e '/^[[:space:]]*$$/d' tests/unit/branch/files.f | grep -vx $$source) $$copy"; \
+	  timeout $(UNIT_TIMEOUT) $(call unit_sim,tb_branch,$(unit.branch_radio_start.seed),$$files $(UNIT_CELLS) $(UNIT_SRAMS),+vectors=$$dir) \
+	    > $$dir/sim.log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "FAIL test-unit-branch-fault: the branch bench passed the $$fault copy" \
+	      | tee -a $(UNIT_BRANCH_FAULT_DIR)/report.txt; \
+	    exit 1; \
+	  fi; \
+	  line=$$(grep -m 1 -E '^ERROR block [0-9]+' $$dir/sim.log); \
+	  if [ -z "$$line" ]; then \
+	    echo "FAIL test-unit-branch-fault: the $$fault copy failed without an error of a block, see $$dir/sim.log" \
+	      | tee -a $(UNIT_BRANCH_FAULT_DIR)/report.txt; \
+	    exit 1; \
+	  fi; \
+	  echo "branch $$fault copy on run $$run, exit $$status: $$line" | tee -a $(UNIT_BRANCH_FAULT_DIR)/report.txt; \
+	done < $(UNIT_BRANCH_FAULT_DIR)/faults.list
+	@echo "PASS test-unit-branch-fault: every faulty copy failed the run that it names" \
+	  | tee -a $(UNIT_BRANCH_FAULT_DIR)/report.txt

@@ -17,6 +17,8 @@ parser.add_argument('--blocks', type=int, default=6)
 parser.add_argument('--seed', type=int, default=1)
 parser.add_argument('--model', default='model')
 parser.add_argument('--resets', action='store_true')
+parser.add_argument('--radio-at-start', action='store_true',
+                    help='radio resets at the start of blocks 1 and 3, 0 and 4 core cycles after the start cycle')
 parser.add_argument('--out', default='.')
 args = parser.parse_args()
 
@@ -56,7 +58,9 @@ for block in range(2 * BLOCKS + 4):
 
 # ---------------------------------------------------------------------------
 # Plan: per started block the radio block, its first sample, zero older half
-# and the reset made during it (1 core at cycle 3000, 2 radio at cycle 1000)
+# and the reset made during it (1 core at cycle 3000, 2 radio at cycle 1000,
+# 3 radio requested the given number of core cycles after the start cycle).
+# A block with a radio reset runs whole on the samples it started with.
 # ---------------------------------------------------------------------------
 
 RESUME = 128 * (BLOCKS + 1)
@@ -67,11 +71,16 @@ zero_old = True
 clear_estimate = False
 for block in range(BLOCKS):
     event = 0
+    delay = 0
     if args.resets and block == 2:
         event = 1
     if args.resets and block == 4:
         event = 2
-    plan.append(dict(radio=radio_block, first=first, zero_old=zero_old, event=event, clear=clear_estimate))
+    if args.radio_at_start and block in (1, 3):
+        event = 3
+        delay = 0 if block == 1 else 4
+    plan.append(dict(radio=radio_block, first=first, zero_old=zero_old, event=event, delay=delay,
+                     clear=clear_estimate))
     zero_old = False
     clear_estimate = False
     radio_block += 1
@@ -80,7 +89,7 @@ for block in range(BLOCKS):
         # the block after the reset is the next to complete, with zeros before it
         zero_old = True
         clear_estimate = True
-    if event == 2:
+    if event in (2, 3):
         radio_block = 0
         first = RESUME
         zero_old = True
@@ -90,7 +99,7 @@ estimate = [(0, 0)] * 256
 lines = dict(samples=[], pilot=[], weight=[], cfg=[], res=[], prod=[], est=[], blk=[], plan=[])
 lines['plan'].append('%06x' % RESUME)
 for entry in plan:
-    lines['plan'].append('%02x%01x%01x00' % (entry['radio'], entry['zero_old'], entry['event']))
+    lines['plan'].append('%02x%01x%01x%02x' % (entry['radio'], entry['zero_old'], entry['event'], entry['delay']))
 
 for re, im in samples:
     lines['samples'].append('%06x' % (((re & 0xFFF) << 12) | (im & 0xFFF)))

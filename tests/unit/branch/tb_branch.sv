@@ -238,6 +238,14 @@ module tb_branch;
     return int'(plan[index + 1][11:8]);
   endfunction
 
+  // Event 3: core cycles from the block's start cycle to the radio reset
+  // request, which the radio side takes at its next clock edge
+  function automatic int plan_delay(int index);
+    return int'(plan[index + 1][7:0]);
+  endfunction
+
+  int radio_start_timer = 0;
+
   function automatic int read_time(int index);
     return int'(est[index][55:40]);
   endfunction
@@ -267,6 +275,12 @@ module tb_branch;
     if (top_running && top_adv && top_count == 1000 && plan_event(block) == 2) begin
       radio_reset_request <= 1'b1;
     end
+    if (radio_start_timer == 1) begin
+      radio_reset_request <= 1'b1;
+    end
+    if (radio_start_timer > 0) begin
+      radio_start_timer <= radio_start_timer - 1;
+    end
 
     // block counter of the top, one per advance cycle
     if (top_running && top_adv) begin
@@ -287,7 +301,9 @@ module tb_branch;
       held        <= 0;
       est_index   <= next_block * 128;
       aborted     <= 1'b0;
-      radio_reset_request <= 1'b0;
+      if (plan_event(next_block) != 3) begin
+        radio_reset_request <= 1'b0;
+      end
     end else if (next_block < BLOCKS && init_done && !(top_running && !(top_count == BLOCK_LAST && top_adv))
                  && !blk_start && !core_reset_timer && 8'(blk_count - plan_radio(next_block)) inside {[1:127]}) begin
       if (start_wait == start_delay) begin
@@ -300,6 +316,10 @@ module tb_branch;
         cfg_w_exp    <= cfg[next_block][3:0];
         starting     <= 1'b1;
         start_wait   <= 0;
+        if (plan_event(next_block) == 3) begin
+          radio_reset_request <= (plan_delay(next_block) == 0);
+          radio_start_timer   <= plan_delay(next_block);
+        end
         start_delay  <= $urandom_range(DELAY_MAX);
       end else begin
         start_wait <= start_wait + 1;
@@ -435,8 +455,23 @@ module tb_branch;
   int radio_idle_clocks = 0;
   int init_done_rises   = 0;
   logic init_done_last  = 1'b0;
+  int core_cycle        = 0;
+  int start_cycle       = 0;
+
+  // A radio reset of event 3, in core cycles from the block's start cycle,
+  // the cycle in which blk_start is high
+  always @(negedge rst_radio_n) begin
+    if (block >= 0 && plan_event(block) == 3 && top_running) begin
+      $display("branch bench: radio reset %0d core cycles after the start cycle of block %0d",
+               core_cycle - start_cycle, block);
+    end
+  end
 
   always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    if (blk_start) begin
+      start_cycle <= core_cycle;
+    end
     init_done_last <= init_done;
     if (init_done && !init_done_last) begin
       init_done_rises++;

@@ -102,6 +102,16 @@ FAULTS = {
         'rtl/fde_seq.v', 'arm_behind_n',
         'Sequencer, an arm behind n arms, written by gen_fault.py',
         [("    end else if (arm_pulse && !arm_late) begin\n", "    end else if (arm_pulse) begin\n")]),
+    'arm_before_action': (
+        'rtl/fde_seq.v', 'arm_meets_pass_over',
+        'Sequencer, an arm tested against n before the cycle\'s action, written by gen_fault.py',
+        [("  assign arm_distance = block_index_next - arm_start;\n",
+          "  assign arm_distance = block_index_q - arm_start;\n")]),
+    'action_after_arm': (
+        'rtl/fde_seq.v', 'arm_meets_pass_over',
+        'Sequencer, an action in the cycle after an arm request, written by gen_fault.py',
+        [("      settled_q <= !action_hold && !do_action && !arm_pulse;\n",
+          "      settled_q <= !action_hold && !do_action;\n")]),
     'arm_beats_disarm': (
         'rtl/fde_seq.v', 'arm_meets_stop arm_meets_radio_disarm',
         'Sequencer, an arm beats a disarm, written by gen_fault.py',

@@ -44,8 +44,9 @@ module tb_fde_seq;
   localparam int OUT_READY_LOW_AT_BIN    = 14;
   localparam int OUTPUT_ORDER            = 15;
   localparam int ARM_AFTER_CORE_RESET    = 16;
-  localparam int BENCH                   = 17;
-  localparam int CASES                   = 18;
+  localparam int ARM_MEETS_PASS_OVER     = 17;
+  localparam int BENCH                   = 18;
+  localparam int CASES                   = 19;
 
   function automatic string case_name(int index);
     case (index)
@@ -66,6 +67,7 @@ module tb_fde_seq;
       OUT_READY_LOW_AT_BIN:    return "out_ready_low_at_bin";
       OUTPUT_ORDER:            return "output_order";
       ARM_AFTER_CORE_RESET:    return "arm_after_core_reset";
+      ARM_MEETS_PASS_OVER:     return "arm_meets_pass_over";
       default:                 return "bench";
     endcase
   endfunction
@@ -846,6 +848,76 @@ module tb_fde_seq;
   endtask
 
   // ===========================================================================
+  // ARM with S = n against block n's pass-over
+  // ===========================================================================
+
+  // The arm and the pass-over of block n may act in either order, but the
+  // outcome must fit one of them: block n starts with its own pilot words,
+  // or the arm-late flag sets and the armed state and start block stay as
+  // they were. The arm's pulse comes from three cycles before the
+  // pass-over cycle D to one cycle after it, first with the pilot not
+  // armed and then armed with S = 2.
+  task automatic case_arm_meets_pass_over();
+    int pass_at;
+    int first_start;
+    bit flag;
+
+    // The dry run finds D, the cycle whose pass-over moves n from 0 to 1
+    restart(0);
+    source_from = 250;
+    request(300, ENABLE, 1);
+    while (block_count == 16'd0) begin
+      next_cycle(1000, BENCH, "pass-over of block 0");
+    end
+    pass_at = cycle - 1;
+    check(started == 0, BENCH, "block 0 started while the pilot was not armed");
+
+    for (int armed_before = 0; armed_before < 2; armed_before++) begin
+      for (int offset = -3; offset <= 1; offset++) begin
+        restart(0);
+        source_from = 250;
+        request(300, ENABLE, 1);
+        if (armed_before != 0) begin
+          request(300, ARM, 2);
+        end
+        request(pass_at + offset, ARM, 0);
+        at(pass_at + offset + 1);
+        flag = status_flags[1];
+        first_start = (armed_before != 0 || !flag) ? 0 : -1;
+        if (first_start >= 0) begin
+          while (pops.size() == 0 || pops[0] == 0) begin
+            next_cycle(pass_at + 3 * BLOCK_PERIOD, ARM_MEETS_PASS_OVER, "first pop");
+          end
+        end else begin
+          at(pass_at + 2 * BLOCK_PERIOD);
+        end
+        if (!flag) begin
+          check(start_index.size() > 0 && start_index[0] == 0 && popped_word[0] == 0, ARM_MEETS_PASS_OVER,
+                $sformatf("arm of S = 0 in cycle D%0d stood, but the first block started is %0d with word %0d",
+                          offset, (start_index.size() > 0) ? start_index[0] : -1,
+                          (popped_word.size() > 0) ? popped_word[0] : -1));
+        end else if (armed_before == 0) begin
+          check(!armed && started == 0, ARM_MEETS_PASS_OVER,
+                $sformatf("arm of S = 0 in cycle D%0d set the arm-late flag, but the pilot is armed", offset));
+        end else begin
+          check(start_index.size() > 0 && start_index[0] == 2 && popped_word[0] == 0, ARM_MEETS_PASS_OVER,
+                $sformatf("arm of S = 0 in cycle D%0d set the arm-late flag, but S = 2 did not start first", offset));
+        end
+        // Far from D the outcome is fixed
+        if (offset == -3) begin
+          check(!flag, ARM_MEETS_PASS_OVER, "arm three cycles before the pass-over was late");
+        end
+        if (offset == 1) begin
+          check(flag, ARM_MEETS_PASS_OVER, "arm one cycle after the pass-over was not late");
+        end
+        $display("seq bench: arm of S = 0 in cycle D%0d, armed before %0d: %s", offset, armed_before,
+                 flag ? "late" : "armed");
+      end
+    end
+    $display("seq bench: pass-over of block 0 in cycle D = %0d", pass_at);
+  endtask
+
+  // ===========================================================================
   // ARM against a stop and a radio disarm
   // ===========================================================================
 
@@ -1173,6 +1245,7 @@ module tb_fde_seq;
     case_arm_while_armed();
     case_arm_behind_n();
     case_arm_after_core_reset();
+    case_arm_meets_pass_over();
     case_arm_meets_stop();
     case_arm_meets_radio_disarm();
     case_enable_cleared_and_set();
