@@ -558,10 +558,12 @@ The block relies on the chip for the items below.
 * Four sample streams on ``clk_radio``, one chip every eight cycles, aligned
   to within three chips (FDE equalizer: interface, section 1).
 * A pilot source that follows the valid/ready rule and sends the words of
-  block S and of every later block in order, bin 0 first, at an average of at
-  least 256 words every 4,608 core cycles. It is set back to bin 0 of the new
-  start block whenever the pilot is disarmed (FDE equalizer: interface,
-  section 2).
+  block S and of every later block in order, bin 0 first. It offers each word
+  as soon as ``pil_ready`` allows, one word every eight core cycles through
+  each MAC pass. A slower source holds the schedule and costs blocks once the
+  held cycles pass the margin of the specification, section 5.9. It is set
+  back to bin 0 of the new start block whenever the pilot is disarmed (FDE
+  equalizer: interface, section 2).
 * An output sink that takes bins with ``out_ready``. Short stalls are absorbed
   by the output queue and longer ones hold the schedule. A long stall costs
   whole blocks, which SKIP_COUNT counts (FDE equalizer on IHP SG13G2:

@@ -41,7 +41,9 @@ values. A word is transferred at each rising edge of ``clk_core`` at which
 ``pil_valid`` and ``pil_ready`` are both high. ``pil_ready`` is registered and
 does not depend on ``pil_valid``. Once the source raises ``pil_valid``, it
 keeps ``pil_valid`` high and ``pil_data`` unchanged until the word is
-transferred.
+transferred. While the pilot is not armed, from the cycle after a flush or
+from a core reset until the arm write, the source may drop ``pil_valid`` or
+change ``pil_data``.
 
 After the pilot is armed with start block S (section 6), the source sends the
 256 words of block S in bin order, 0 to 255, then those of block S + 1, and so

@@ -300,6 +300,10 @@ holds.
   product registers, waits until the output register, the four queue entries
   and the bins committed but not yet in the queue hold fewer than five bins.
 
+Each condition is tested when the enable is decided, so a word transferred
+at the edge that begins clock cycle t lets advance cycle 2,149 + 8k fall in
+clock cycle t + 2 at the earliest.
+
 Both kinds fall on phase 5 of the cycle count modulo 8, and advance cycle
 2,157 + 8k is also the pop of P(k + 1) for k below 255. Outside the MAC pass,
 and between blocks, the enable is high in every cycle.
@@ -624,8 +628,10 @@ enable bit is set, the pilot is armed with a start block S such that
 n - S mod 65,536 is below 32,768, no stop or radio disarm is pending, the
 zeroing pass has ended in both levels, and the radio is not in reset. A block
 that is complete but not eligible because the equalizer is disabled, not
-armed, stopping or before S is passed over at once, without pilot words. The
-sequencer takes at most one action (start, skip or pass) every two cycles.
+armed, stopping or before S is passed over at once, without pilot words. For
+a pass-over, and for the later block of a skip, one branch that shows the
+block complete is enough. The sequencer takes at most one action (start,
+skip or pass) every two cycles.
 Each started block increments the refresh count r. The first block started
 after a core reset, and block 0 after a radio reset, take zeros for their
 older half (``blk_zero_old``). Every other block, including one after a skip,
@@ -725,7 +731,8 @@ therefore restarts at 0. A core reset alone also restarts the branches' block
 tracking. Each ``blk_count`` then climbs back to the radio side's count, one
 block every six core cycles as the early-word copies repeat, and n follows
 it, passing over every block on the way. n reaches the radio side's count
-modulo 256 within 1,536 core cycles of the release.
+modulo 256 within 1,546 core cycles of the release, and a block that
+completes later is followed as in section 5.1.
 
 8. Clock gating and test
 ========================
