@@ -131,17 +131,21 @@ or run that covers it, and its state. Run names are the testbench's
        the first pilot block ambiguous.
      - serious
      - The arm write carries the start block S; no block before S starts,
-       and an arm behind the next block sets the arm-late flag
-       (specification 7.1, 7.3).
-     - run ``arming``
+       and an arm behind the next block sets the arm-late flag. The arm is
+       tested against n after the sequencer's action of its cycle, and no
+       action follows an arm request directly (specification 7.1, 7.3).
+     - run ``arming``; unit testbench ``seq``, case arm_meets_pass_over
      - closed
    * - R14
      - A radio reset alone left the pilot armed but 50 chips off.
      - serious
      - After a radio reset the running block takes its pilot words, then
        the pilot is disarmed, its queue flushed and a flag set
-       (specification 7.3).
-     - run ``radio_reset``
+       (specification 7.3). Only a core reset clears the early words, so a
+       block that starts as the radio reset comes runs whole (specification
+       5.1).
+     - run ``radio_reset``; unit testbench ``branch``, run
+       branch_radio_start
      - closed
    * - R15
      - The block after a skipped block took zeros for an older half that was

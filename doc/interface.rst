@@ -300,6 +300,16 @@ of the RTL that breaks its outcome.
        arms, and so does n - S = 32,768, which counts as ahead, so that every
        block up to S is passed over.
      - ``seq``, arm_behind_n
+   * - ``ARM`` written with S = n near the pass-over, skip or start of
+       block n
+     - The request is tested against n after the sequencer's action in
+       cycle A + 1. A request that reaches the sequencer in the cycle of
+       block n's pass-over, skip or start finds n past S, so the arm-late
+       flag is set and nothing else changes. One that reaches it earlier
+       arms, and since the sequencer takes no action in the next cycle,
+       block n is started or passed over on the new start block, so a
+       block n that starts takes its own pilot words.
+     - ``seq``, arm_meets_pass_over
    * - ``ARM`` written while a stop is pending, or close to the disarm of a
        stop
      - The stop disarms the pilot as the running block ends, after its last
@@ -368,9 +378,11 @@ of the RTL that breaks its outcome.
      - ``seq``, radio_reset_at_count
    * - Radio reset while a block runs
      - The block runs to its end and delivers its 256 bins. Its stage 1 has
-       read each buffer word before the radio side can write it again. The
-       pilot is disarmed after it, and ``STATUS[2]`` is set.
-     - ``seq``, radio_reset_in_block
+       read each buffer word before the radio side can write it again, and a
+       reset in its first cycles leaves the early words of its older half.
+       The pilot is disarmed after it, and ``STATUS[2]`` is set.
+     - ``seq``, radio_reset_in_block, and ``branch``, run
+       branch_radio_start
    * - Request raised or held while the register port is in reset
      - Not taken during the reset. A request that ``reg_req`` holds at the
        release is taken at the second rising edge of ``clk_reg`` after the

@@ -270,7 +270,8 @@ words 0 to 3 of the half that the next block will overwrite into the early
 word registers, and only then advances its ``blk_count`` output. The copy
 takes six core cycles, and ``blk_count`` changes at most 12 core cycles after
 the radio side's count. The top therefore sees a block as complete only once
-its early words are safe.
+its early words are safe. Only a core reset clears the early word registers,
+so a radio reset leaves them to the block that is starting.
 
 5.2 Advance enable
 ------------------
@@ -631,7 +632,7 @@ that is complete but not eligible because the equalizer is disabled, not
 armed, stopping or before S is passed over at once, without pilot words. For
 a pass-over, and for the later block of a skip, one branch that shows the
 block complete is enough. The sequencer takes at most one action (start,
-skip or pass) every two cycles.
+skip or pass) every two cycles, and none in the cycle after an arm request.
 Each started block increments the refresh count r. The first block started
 after a core reset, and block 0 after a radio reset, take zeros for their
 older half (``blk_zero_old``). Every other block, including one after a skip,
@@ -672,9 +673,11 @@ only grows.
 After a core reset ``pil_ready`` stays low until software arms the pilot by
 writing the start block S to ``ARM``. The pilot source must then send the 256
 words of block S, bin 0 first, followed by those of every later block that is
-started or skipped. The write takes effect when the core performs it. If S is
-behind n (n - S mod 65,536 is 1 to 32,767), it sets the arm-late flag and
-leaves the armed state and the sequencer's start block as they were.
+started or skipped. The write takes effect when the core performs it. Its
+request reaches the sequencer in the next cycle and is tested against n as it
+stands after the sequencer's action in that cycle. If S is behind that n
+(n - S mod 65,536 is 1 to 32,767), it sets the arm-late flag and leaves the
+armed state and the sequencer's start block as they were.
 Otherwise it arms the pilot with start block S, also when the pilot is armed
 already or the enable bit is clear. Software may therefore arm before it sets
 the enable. A block at or after S that completes while the enable is clear is
