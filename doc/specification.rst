@@ -941,7 +941,14 @@ such edge keeps free tracks, and the target is release 1.0's 9 tracks.
 -------------
 
 The routed layouts keep the outlines of their floorplans. The table gives
-the die of each level as routed in release 1.3.
+the die of each level as routed in release 1.3. Later releases hold these
+outlines, so that the chip's floorplan and the pins stay valid. The
+floorplan stage derives an outline from the netlist's area at 52% as in
+sections 10.1 and 10.2, and then takes the held outline in its place when
+the netlist starts within 0.5 points of 52% on it, and stops otherwise. The
+netlists of release 1.3.3 start at 52.02% in the branch, whose area alone
+would give 1,246.08 um by 831.60 um, and at 51.96% in the top's strip,
+whose area alone would give a strip of 1,534.08 um.
 
 .. list-table::
    :header-rows: 1

@@ -84,6 +84,17 @@ set constant  [expr {4.0 * $margin_x * $margin_y - $core_target}]
 set die_guess [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
 set rows      [expr {round(($die_guess - 2.0 * $margin_y) / $row_height)}]
 set sites     [expr {round(($aspect * $die_guess - 2.0 * $margin_x) / $site_width)}]
+puts [format "floorplan: %d rows and %d sites for the area, %.2f x %.2f um" $rows $sites \
+  [expr {$sites * $site_width + 2.0 * $margin_x}] [expr {$rows * $row_height + 2.0 * $margin_y}]]
+
+# The held outline takes the place of the derived one
+source $::env(FLOW_DIR)/outline.tcl
+set held_sites [expr {round(([lindex [dict get $held_outlines fde_branch] 0] - 2.0 * $margin_x) / $site_width)}]
+set held_rows  [expr {round(([lindex [dict get $held_outlines fde_branch] 1] - 2.0 * $margin_y) / $row_height)}]
+held_outline fde_branch $placed_area [expr {$held_sites * $site_width * $held_rows * $row_height}] $utilization
+set sites $held_sites
+set rows  $held_rows
+
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width   [expr {$core_width + 2.0 * $margin_x}]

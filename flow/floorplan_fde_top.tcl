@@ -90,6 +90,19 @@ set core_height   [expr {2.0 * $branch_height + $channel}]
 set utilization 0.52
 set placed_area [expr {$cell_area + $scan_area + $hold_area + $spare_area + $macro_area}]
 set strip_width [expr {ceil($placed_area / $utilization / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: strip %.2f um wide for the area" $strip_width]
+
+# The held outline takes the place of the derived one: the strip fills the
+# held width beside the branches, whose height sets the die's
+source $::env(FLOW_DIR)/outline.tcl
+set held_width  [lindex [dict get $held_outlines fde_top] 0]
+set held_height [lindex [dict get $held_outlines fde_top] 1]
+if {abs($core_height + 2.0 * $margin_y - $held_height) > 0.001} {
+  error [format "floorplan: the branches give a die %.2f um tall, not the held %.2f um" \
+    [expr {$core_height + 2.0 * $margin_y}] $held_height]
+}
+set strip_width [expr {round(($held_width - 2.0 * $margin_x - 2.0 * $branch_width) / $site_width) * $site_width}]
+held_outline fde_top $placed_area [expr {$strip_width * $core_height}] $utilization
 set core_width  [expr {2.0 * $branch_width + $strip_width}]
 set die_width   [expr {$core_width + 2.0 * $margin_x}]
 set die_height  [expr {$core_height + 2.0 * $margin_y}]

@@ -26,7 +26,8 @@ BRANCH_LIBS         := $(foreach corner,$(BRANCH_CORNERS),$(BRANCH_ROUTED_VIEWS)
 
 # Scripts of each stage, the one run first; LEVEL becomes the level's name
 layout_common            := flow/kit.tcl flow/constraints.tcl
-layout_scripts.floorplan := flow/floorplan.tcl flow/floorplan_LEVEL.tcl flow/tracks.tcl flow/clock_gates.tcl flow/spares.tcl
+layout_scripts.floorplan := flow/floorplan.tcl flow/floorplan_LEVEL.tcl flow/outline.tcl flow/tracks.tcl flow/clock_gates.tcl \
+  flow/spares.tcl
 layout_scripts.pdn       := flow/pdn.tcl flow/pdn_LEVEL.tcl flow/supply_check.tcl
 layout_scripts.scan_swap := flow/scan_swap.tcl flow/scan_chains.tcl flow/supply_check.tcl
 layout_scripts.gpl       := flow/global_place.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
