@@ -413,7 +413,9 @@ form of section 1.
        of top_42_memory_clock leaves them 0.036 ns short. In release_1_3_2
        the BIST and read clocks meet within 1 ps at ``u_cov3`` and the
        compares pass with +0.138 ns; draw 2 of top_43_radio_bist, whose
-       BIST clock net goes round in routing, leaves them 0.133 ns short.
+       BIST clock net goes round in routing, leaves them 0.133 ns short. In
+       release_1_3_3 they pass with +0.146 ns, and with +0.141 ns to
+       +0.250 ns on the seven draws of top_44_repair.
      - closed
    * - R35
      - The compare loads every read-data bit, which are the binding setup
@@ -426,7 +428,8 @@ form of section 1.
        release_1_3_1, with the memories clocked 0.25 ns early, the die's
        worst setup path is the read data of ``u_cov3`` into its compare
        registers at +0.008 ns, and in release_1_3_2, whose repair aims at
-       0.10 ns, the same path at +0.138 ns
+       0.10 ns, the same path at +0.138 ns; in release_1_3_3 the read data
+       of ``u_cov1`` into its compare registers at +0.117 ns
      - closed
    * - R36
      - The added logic, the spares and the hold cells that the BIST inputs
@@ -437,7 +440,8 @@ form of section 1.
        scan, hold cells, spares and macros counted. The branch's allowance
        for hold cells fell to one a memory input, as release 1.2 needed, and
        the test logic shrank, so the branch came to 1,035,043 um2
-       (specification 10.1).
+       (specification 10.1). Later releases hold that outline while the
+       netlist starts within 0.5 points of 52% on it (specification 10.3).
      - ``check-utilization``, sign-off's die area, run release_1_3
      - closed
    * - R37

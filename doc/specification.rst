@@ -25,10 +25,13 @@ antenna a in ``u_branch<a>``. The top ``fde_top`` holds the four instances,
 the shared units and the six shared memories. The branch has no parameter and
 no antenna number inside it.
 
-The RTL of both levels is frozen at commit 046a693. Releases 1.0 to 1.2 were
+The RTL of both levels is frozen at commit 5668ee3. Releases 1.0 to 1.2 were
 built from the RTL of commit 308eeb2, and release 1.3 adds the memory test of
 section 12 and the revision field of section 13, since the memories could
-not be tested (FDE equalizer: integration notes, section 9). Any later change
+not be tested (FDE equalizer: integration notes, section 9). Release 1.3.3
+repairs two defects that gave wrong output for legal input, a radio reset
+at a block's start (section 5.1) and an arm that meets a pass-over
+(section 7.3), and adds no feature. Any later change
 to the RTL must answer a sign-off report, a review finding or a failing test,
 and is recorded with that reason among the runs.
 
@@ -991,8 +994,8 @@ The top's seven ``clk_radio`` registers, the capture enable's delay line
 and the radio reset's synchronizer, stand together. Before legalization
 they go to the spot of the one nearest the others. Their clock pins then
 arrive within a few picoseconds of each other, within 0.3 ps on one leaf
-on placement draw 1 and within 7.3 ps on six leaves on draw 7, the layout
-of release 1.3.2. A port's budget counts from the register nearest its
+on placement draw 1 and within 7.3 ps on six leaves on draw 7 of release
+1.3.2's netlist, and within 7 ps on draw 7 of release 1.3.3's. A port's budget counts from the register nearest its
 clock's mean arrival, which sign-off chooses at each corner, and the
 hand-off SDC names one register for all corners (integration notes,
 section 4.3). Placed in two groups 1.2 mm apart, the seven came on three
@@ -1067,8 +1070,7 @@ chains are kept out of later repairs. Each round of chains is legalized and
 timed again, for at most six rounds. The table gives each part's middle
 arrival, the late arrival with the 5% derate on placement estimates, before
 its chain and after the last round, with the length of the chain, as the
-clock tree stage logged them, the branch's in release_1_3_1 and the top's in
-release_1_3_2.
+clock tree stage logged them in release_1_3_3.
 
 .. list-table::
    :header-rows: 1
@@ -1081,116 +1083,118 @@ release_1_3_2.
      - After (ns)
    * - branch, ungated registers
      - 72
-     - 0.653
+     - 0.740
      - 5
-     - 1.203
+     - 1.253
    * - branch, memories' clock pins (lead 0.1 ns)
      - 2
-     - 0.687
-     - 4
-     - 1.062
+     - 0.645
+     - 5
+     - 1.146
    * - branch, memory test's compare registers
      - 58
-     - 0.963
+     - 1.016
      - 2
-     - 1.101
+     - 1.181
    * - branch, BIST clock pins (lead 0.1 ns)
      - 5
-     - 1.040
+     - 1.021
      - 0
-     - 1.040
+     - 1.022
    * - branch, control
      - 153
-     - 0.893
-     - 3
-     - 1.125
+     - 0.866
+     - 4
+     - 1.236
    * - branch, FFT
      - 468
-     - 1.152
+     - 1.203
      - 0
-     - 1.107
+     - 1.178
    * - branch, MAC
      - 449
-     - 1.066
+     - 1.001
      - 2
-     - 1.195
+     - 1.158
    * - branch, overlap-save early words
      - 112
-     - 1.000
-     - 2
-     - 1.131
+     - 0.984
+     - 3
+     - 1.240
    * - top, branch pins with the branch's insertion
      - 4
-     - 2.267
-     - 4
-     - 2.676
+     - 2.423
+     - 0
+     - 2.376
    * - top, ungated registers
      - 507
-     - 2.051
-     - 6
-     - 2.643
+     - 1.576
+     - 8
+     - 2.412
    * - top, memories' clock pins (lead 0.25 ns)
      - 6
-     - 1.171
-     - 12
-     - 2.383
+     - 1.168
+     - 10
+     - 2.154
    * - top, memory test's compare registers and six fine gates
      - 184
-     - 2.669
-     - 0
-     - 2.624
+     - 2.035
+     - 4
+     - 2.327
    * - top, BIST clock pins (lead 0.25 ns)
      - 6
-     - 1.698
-     - 7
-     - 2.390
+     - 1.499
+     - 6
+     - 2.086
    * - top, solver and smoother
      - 2,673
-     - 2.410
-     - 3
-     - 2.669
+     - 2.412
+     - 0
+     - 2.373
    * - top, sequencer's MAC-pass registers
      - 168
-     - 2.612
-     - 1
-     - 2.686
+     - 2.083
+     - 4
+     - 2.427
    * - top, residual and estimate inputs
      - 256
-     - 2.044
-     - 7
-     - 2.677
+     - 1.979
+     - 5
+     - 2.388
    * - top, covariance accumulator
      - 827
-     - 1.741
-     - 10
-     - 2.698
+     - 1.952
+     - 6
+     - 2.462
    * - top, combiner
      - 182
-     - 1.732
-     - 10
-     - 2.716
+     - 1.744
+     - 8
+     - 2.480
    * - top, output queue
      - 228
-     - 1.501
-     - 12
-     - 2.703
+     - 1.660
+     - 8
+     - 2.433
    * - top, pilot queue and its six fine gates
      - 274
-     - 1.545
-     - 12
-     - 2.709
+     - 1.432
+     - 11
+     - 2.455
 
-The FFT sets the branch's aim at 1.152 ns, and the memory test's compare
-registers set the top's at 2.669 ns. The last round leaves the parts'
-middles within 0.11 ns of each other, the leads aside. The top's eight gates
+The FFT sets the branch's aim at 1.203 ns, and the branch pins with the
+branch's insertion set the top's at 2.423 ns. The last round leaves the
+parts' middles within 0.10 ns of each other in the branch and 0.16 ns at
+the top, the leads aside. The top's eight gates
 share one buffer beside the pin, so that the port drives four loads within
 the kit's fanout limit of 8. Routed and extracted, every core register and
 memory clock pin of the die, the BIST clock pins counted, arrives from
-2.43 ns to 2.90 ns after the port at the slow corner with the 5% derate, a
-skew of 0.47 ns, and from 1.06 ns to 1.26 ns at the fast corner, a skew of
-0.21 ns (release_1_3_2, ``check-clock-tree``). The earliest pin is the
-clock pin of ``u_cov0``, and the latest a register of the pilot queue. In
-release 1.3.1 the range was 2.62 ns to 3.10 ns, a skew of 0.47 ns, with
+2.16 ns to 2.64 ns after the port at the slow corner with the 5% derate, a
+skew of 0.48 ns, and from 0.93 ns to 1.15 ns at the fast corner, a skew of
+0.22 ns (release_1_3_3, ``check-clock-tree``). The earliest pin is the
+BIST clock pin of ``u_cov0``, and the latest a register of the pilot
+queue. In release 1.3.2 the range was 2.43 ns to 2.90 ns, a skew of
+0.47 ns. In release 1.3.1 the range was 2.62 ns to 3.10 ns, a skew of 0.47 ns, with
 the BIST clock pin of ``u_cov3`` the earliest, 0.13 ns before its read
 clock pin. In release 1.2 the range was 2.66 ns to 3.17 ns, a skew of 0.51 ns. In
 release 1.3 it was 2.92 ns to 3.54 ns, a skew of 0.62 ns over the target:
@@ -1298,7 +1302,14 @@ top's tree of the ungated registers draws 1.74 mW and its radio tree
 0.12 mW, against 0.18 mW with the radio registers apart. The full-load
 power moves with the placement draw: a first build of the same flow on
 draw 1 drew 67.63 mW, 2.8% over release 1.2 (``runs/top_43_radio_bist.rst``).
-The idle target stays missed.
+In release 1.3.3 the die draws 8.82 mW idle and 67.89 mW at full load,
+13.0% (release_1_3_3): 21.8% and 3.2% over release 1.2. Against release
+1.3.2 the whole difference lies in the clock trees. On release 1.3.3's
+netlist the builder drives the top's ungated registers with 36 cells of
+size 16, and their tree draws 2.50 mW idle. Over the seven placement
+draws the die draws 67.47 mW to 68.69 mW at full load, and a tree of
+cells up to size 8 for those registers gave 67.21 mW to 68.50 mW
+(``runs/top_44_repair.rst``). Both targets stay missed.
 
 Every clock path of both levels is limited to a transition of 0.25 ns at
 the slow corner, in each mode's SDC (``set_max_transition -clock_path``).
@@ -1338,10 +1349,13 @@ sized up until the input reads under. ``check-clock-slew`` reads every clock
 pin of the top and of the four branch instances, gates and balancing chains
 included, at the three corners in both modes. The worst was 0.180 ns at
 the slow corner in release 1.2 and 0.165 ns in release 1.3.1. In release
-1.3.2 it is 0.236 ns, at the input of the first tree cell behind the memory
-test's gate, which the kit's one clock gate of size 1 drives together with
-the chain ahead of the BIST clock pins' tree, 50 um away. That is 14 ps
-under the limit, short of the aim of 25 ps (release_1_3_2).
+1.3.2 it was 0.236 ns, at the input of the first tree cell behind the
+memory test's gate, which the kit's one clock gate of size 1 drives
+together with the chain ahead of the BIST clock pins' tree, 14 ps under
+the limit. In release 1.3.3 it is 0.193 ns, at a cell of the top's tree
+of its output queue, 57 ps under the limit, which meets the aim
+of 25 ps (release_1_3_3), and the seven placement draws of the flow give
+0.177 ns to 0.197 ns.
 
 11.2 Power
 ----------

@@ -208,6 +208,16 @@ top_43_radio_bist d5    fde_top    final     +0.105    0.000     +0.138    37   
 top_43_radio_bist d6    fde_top    final     -0.017    -0.017    +0.027    52        0        4039.68 x 1716.12, 54.1%  \-
 top_43_radio_bist e7    fde_top    final     +0.138    0.000     +0.132    232       1        4039.68 x 1716.12, 53.9%  \-
 top_43_radio_bist f2    fde_top    final     +0.181    0.000     +0.137    139       0        4039.68 x 1716.12, 55.0%  \-
+top_44_repair a         fde_branch final     +0.363    0.000     +0.103    1         0        1246.08 x 831.60, 54.2%   0.03%
+top_44_repair a7        fde_top    final     +0.121    0.000     +0.074    157       0        4041.60 x 1716.12, 54.9%  \-
+top_44_repair b         fde_branch final     +0.317    0.000     +0.114    3         0        1244.64 x 831.60, 54.3%   0.03%
+top_44_repair b1        fde_top    final     +0.131    0.000     +0.068    178       0        4039.68 x 1716.12, 54.6%  \-
+top_44_repair b2        fde_top    final     +0.112    0.000     +0.102    158       0        4039.68 x 1716.12, 54.4%  \-
+top_44_repair b3        fde_top    final     +0.108    0.000     +0.100    562       0        4039.68 x 1716.12, 54.2%  \-
+top_44_repair b4        fde_top    final     +0.116    0.000     +0.097    310       0        4039.68 x 1716.12, 54.6%  \-
+top_44_repair b5        fde_top    final     +0.119    0.000     +0.136    664       0        4039.68 x 1716.12, 54.4%  \-
+top_44_repair b6        fde_top    final     +0.118    0.000     +0.081    157       0        4039.68 x 1716.12, 55.2%  \-
+top_44_repair b7        fde_top    final     +0.117    0.000     +0.059    134       0        4039.68 x 1716.12, 54.3%  0.06%
 ======================= ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -351,6 +361,16 @@ branch_21_memory_clock are the layouts of release 1.3.2; d1 is the
 layout of a release build of commit 73b88eb, which the record gives, and
 which drew 2.8% more power at full load than release 1.2.
 
+top_44_repair lays both levels out on the repaired RTL of
+rtl_02_reset_and_arm (``runs/top_44_repair.rst``). a is the flow of
+release 1.3.2, whose outlines grew with the new netlists, with the top on
+draw 7. b holds the outlines of release 1.3, and b1 to b7 are the top on
+placement draws 1 to 7. The overflow is the end of the global route
+stage. The flat timing and the power of each draw are in the record, and
+so is the trial of a tree of smaller cells for the top's ungated
+registers, which was not kept. top_44_repair b and b7 are the layouts of
+release 1.3.3; the drop column gives their sign-off figures.
+
 3. Records
 ==========
 
@@ -449,6 +469,15 @@ name:
   SDC, the BIST clock pins on a twin of the memories' tree, the eco stage's
   compares and aim, the route stage's last violations, and seven placement
   seeds.
+* rtl_02_reset_and_arm: the RTL leaves its freeze to repair a radio reset
+  at a block's start and an arm that meets a pass-over, with the unit
+  bench cases that fail before the repair.
+* top_44_repair: both levels on the repaired RTL, the outlines of release
+  1.3 held, seven placement draws, their power, and the tree of smaller
+  cells that was tried and dropped.
+* release_1_3_3: release 1.3.3, the layouts of top_44_repair b and b7,
+  ``make signoff`` from a clean checkout of its commit and ``signoff run
+  --release`` at both levels, against releases 1.2 and 1.3.2.
 * release_1_3_2: release 1.3.2, the layouts of top_43_radio_bist e7 and
   branch_21_memory_clock, ``make signoff`` from a clean checkout of its
   commit and ``signoff run --release`` at both levels, against releases

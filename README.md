@@ -14,107 +14,107 @@ design has two levels: the partition `fde_branch`, hardened once and placed
 four times, and the top `fde_top` with the covariance accumulator, smoother,
 solver, combiner, queues, register port and six of the 18 SRAMs.
 
-Release 1.3.2 is commit e462ee9. Against release 1.3.1 it changes the
-top's layout alone (`runs/top_43_radio_bist.rst`, specification sections
-11.1 and 12.3):
+Release 1.3.3 is commit 443f47f. Against release 1.3.2 it repairs two
+defects of the RTL that gave wrong output for legal input, and lays both
+levels out again (`runs/rtl_02_reset_and_arm.rst`,
+`runs/top_44_repair.rst`):
 
-- The top's seven `clk_radio` registers stand together, so that their
-  clock pins arrive within 7.3 ps of each other and the hand-off SDC's
-  reference pin serves every corner.
-- The memories' BIST clock pins hang on a twin of the memories' clock tree.
-- The repair on the routed design times the memory test's compares against
-  the BIST clock and aims at 0.10 ns of setup.
-- The top takes draw 7 of its placer.
+- A radio reset at the start of a block no longer clears the early words
+  of the block's older half: only a core reset clears them.
+- An `ARM` write is tested against the block index after the sequencer's
+  action of its cycle, and the sequencer takes no action in the cycle
+  after an arm request, so an arm with S = n that meets block n's
+  pass-over either arms block n or sets the arm-late flag.
+- Both levels hold the outlines of release 1.3, and every pin stays where
+  release 1.3.2 put it.
 
-The RTL, the netlists, the outlines and the branch's layout are those of
-release 1.3.1. One `make signoff` on a fresh clone of commit e462ee9, with
+The ports, the register map, the outlines and the pins are those of
+release 1.3.2. One `make signoff` on a fresh clone of commit 443f47f, with
 an empty build folder, gave SIGNOFF PASS at both levels in their whole runs
 and in `signoff run --release`, and every project check passed (run
-release_1_3_2, `runs/release_1_3_2.rst`). A first build of the same flow on
-placement draw 1 passed as well but drew 2.8% more full-load power than
-release 1.2, over the target of 2%, so the release takes draw 7.
+release_1_3_3, `runs/release_1_3_3.rst`). The layouts are new, and no eco
+or metal patch of an earlier release applies to them: the project has
+none.
 
-Release 1.3.1, commit c370527, gave the memories, the memory test's gate
-and the BIST clock pins parts of the core clock tree of their own, with the
-memories clocked 0.25 ns early at the top and 0.1 ns in the branch
-(`runs/top_42_memory_clock.rst`). It is signed off at both levels, but its
-hand-off SDC of the top missed its 5 ps on the radio clock's ports (run
-release_1_3_1, `runs/release_1_3_1.rst`). Release 1.3, commit 1c09588,
-added a March C- memory self-test of all 18 memories, started and read
-through the register port, with one controller in each level and a compare
-unit at each memory, spare cells in both levels, and a metal revision in
-`ID[3:0]` on tie cells that metal alone can change (specification, sections
-12 and 13). Its RTL left its freeze for that change
-(`runs/rtl_01_memory_test.rst`), and both outlines grew within the new
-ceilings; later releases keep that RTL and those outlines. Release 1.3 is
-not signed off at the top, where setup missed by 0.244 ns (run release_1_3,
-`runs/release_1_3.rst`). Release 1.2 is commit db3860b, which still
-rebuilds it (run release_1_2, `runs/release_1_2.rst`). Release 1.1.1 is
-commit 502cfd1, release 1.1 commit 996c8a9 and release 1.0 commit 3d2f07b.
+Release 1.3.2, commit e462ee9, is the RTL of release 1.3 with the top's
+`clk_radio` registers together, the memories' BIST clock pins on a twin of
+the memories' clock tree and the eco stage's aim of 0.10 ns
+(`runs/top_43_radio_bist.rst`, run release_1_3_2). Release 1.3.1, commit
+c370527, gave the memories, the memory test's gate and the BIST clock pins
+parts of the core clock tree of their own (`runs/top_42_memory_clock.rst`),
+and missed its hand-off SDC of the top (run release_1_3_1). Release 1.3,
+commit 1c09588, added a March C- memory self-test of all 18 memories,
+started and read through the register port, spare cells in both levels,
+and a metal revision in `ID[3:0]` on tie cells that metal alone can change
+(specification, sections 12 and 13, `runs/rtl_01_memory_test.rst`). It is
+not signed off at the top, where setup missed by 0.244 ns (run
+release_1_3). Release 1.2 is commit db3860b, which still rebuilds it (run
+release_1_2, `runs/release_1_2.rst`). Release 1.1.1 is commit 502cfd1,
+release 1.1 commit 996c8a9 and release 1.0 commit 3d2f07b.
 
 ![fde_top after routing](runs/fde_top_small.png)
 
 ## Targets and results
 
 The table compares the targets with the measured results of releases 1.2
-and 1.3.2. Every figure of release 1.3.2 comes from the run release_1_3_2 at
-commit e462ee9, with the layouts that its clean checkout built: the whole
+and 1.3.3. Every figure of release 1.3.3 comes from the run release_1_3_3 at
+commit 443f47f, with the layouts that its clean checkout built: the whole
 sign-off run of each level with `--record`, the project's checks of the
 routed die, and the release runs. Every figure of release 1.2 comes from
 the run release_1_2 at commit db3860b. Only the output latency comes from
 `make unit`. The last column names the check that gave each figure. Release
-1.3.1's figures are in `runs/release_1_3_1.rst`, release 1.3's in
-`runs/release_1_3.rst` and release 1.0's in `runs/release_1_0.rst`. CI
-(`make ci`) passed on a clean clone of commit e462ee9 in 16.0 minutes with
-an empty home folder, and on one of commit 96d1cdd, which changes two flow
-comments, in 15.3 minutes. The later commits change documents.
+1.3.2's figures are in `runs/release_1_3_2.rst`, release 1.3.1's in
+`runs/release_1_3_1.rst`, release 1.3's in `runs/release_1_3.rst` and
+release 1.0's in `runs/release_1_0.rst`. CI_SENTENCE
 
-| Target | Specification | Release 1.2 (release_1_2) | Release 1.3.2 (release_1_3_2) | Check |
+| Target | Specification | Release 1.2 (release_1_2) | Release 1.3.3 (release_1_3_3) | Check |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS at both levels | whole runs: `fde_branch` 29 passed, `fde_top` 30; release runs 30 and 31. DRC and LVS included | whole runs: `fde_branch` 29 passed, `fde_top` 30; release runs 30 and 31. DRC and LVS included | sign-off, whole and `--release` |
-| Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns; +0.10 ns flat is the aim of release 1.3 | branch +0.244 ns, top +0.083 ns; flat +0.033 ns | branch +0.290 ns, top +0.165 ns; flat +0.138 ns, the memory test compares +0.138 ns with their launch moved to the BIST clock pin: the flat aim is met | sign-off; `check-flat-timing` |
-| Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.082 ns, top +0.101 ns; flat +0.091 ns | branch +0.112 ns, top +0.132 ns; flat +0.108 ns | sign-off; `check-flat-timing` |
-| Scan shift mode, 25 MHz | setup and hold met | top +1.745 ns and +0.101 ns; flat +1.644 ns and +0.098 ns | top +1.583 ns and +0.132 ns; flat +1.575 ns and +0.108 ns | sign-off; `check-flat-timing` |
-| Clock-path transition | at most 0.25 ns (specification, section 11.1), with 25 ps of margin as the aim | 0.180 ns worst of 13,184 clock-network pins | 0.236 ns worst of 14,037 clock-network pins, behind the memory test's gate: within the limit, but the aim of 25 ps of margin is **missed** | `check-clock-slew` |
-| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns; skew aim 0.5 ns with the BIST clock pins counted (release 1.3) | skew 0.507 ns, insertion 3.169 ns | skew 0.469 ns, insertion 2.901 ns, the BIST clock pins counted | `check-clock-tree` |
+| Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns; +0.10 ns flat is the aim of release 1.3 | branch +0.244 ns, top +0.083 ns; flat +0.033 ns | branch +0.338 ns, top +0.121 ns; flat +0.117 ns, the memory test compares +0.146 ns with their launch moved to the BIST clock pin: the flat aim is met | sign-off; `check-flat-timing` |
+| Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.082 ns, top +0.101 ns; flat +0.091 ns | branch +0.111 ns, top +0.061 ns; flat +0.059 ns | sign-off; `check-flat-timing` |
+| Scan shift mode, 25 MHz | setup and hold met | top +1.745 ns and +0.101 ns; flat +1.644 ns and +0.098 ns | top +1.666 ns and +0.130 ns; flat +1.692 ns and +0.108 ns | sign-off; `check-flat-timing` |
+| Clock-path transition | at most 0.25 ns (specification, section 11.1), with 25 ps of margin as the aim | 0.180 ns worst of 13,184 clock-network pins | 0.193 ns worst of 13,860 clock-network pins: the aim is met | `check-clock-slew` |
+| Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns; skew aim 0.5 ns with the BIST clock pins counted (release 1.3) | skew 0.507 ns, insertion 3.169 ns | skew 0.476 ns, insertion 2.639 ns, the BIST clock pins counted | `check-clock-tree` |
 | Coarse gates | at the root (release 1.1) | beside the `clk_core` pin of each level, within 100 um | the same; the memory test's gate is moved beside the pin in the clock tree stage | floorplan check; specification 11.1 |
-| Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1; at most 2% over release 1.2 (release 1.3) | 7.24 mW against 65.80 mW, 11.0% | 8.06 mW against 66.69 mW, 12.1%: within 15%, but **11.3% over release 1.2** | `check-idle-power` |
-| Full-load power of the standard cells | at most 2% over release 1.2 (release 1.3) | 65.80 mW | 66.69 mW, 1.4% over | `check-idle-power` |
+| Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1; at most 2% over release 1.2 (release 1.3) | 7.24 mW against 65.80 mW, 11.0% | 8.82 mW against 67.89 mW, 13.0%: within 15%, but **21.8% over release 1.2** | `check-idle-power` |
+| Full-load power of the standard cells | at most 2% over release 1.2 (release 1.3) | 65.80 mW | 67.89 mW, **3.2% over** | `check-idle-power` |
 | Core flops behind clock gates | at least 90% | 93.3% of 10,035 | 92.5% of 10,560 | `check-gated-share` |
 | Memory test (release 1.3) | all 18 memories pass on RTL, synthesized and routed netlists; every planted fault found | none | run `mbist` passes on the RTL and in gate-level simulation of both netlists at both levels; 22 of 22 planted faults found on their own fail bit; 17,996 core cycles (130.2 us) to done, 18,253 (132.0 us) to zeroing done | sign-off bench and gatesim; unit bench `mbist` |
 | Spare cells and revision ties (release 1.3) | every spare and revision tie in the routed layouts | none | branch 448 of 448 cells in 32 clusters, top 1,358 of 1,358 in 97 clusters with the 8 revision ties, all tied and open | `check-spares` |
 | Throughput | one block per 4,608 core cycles | 4,608 | 4,608 (`FIGURE block_cycles`) | sign-off bench, run `workload` |
 | Product to output port | at most 4 cycles with ready held | unchanged RTL since release 1.0: 3 cycles | unchanged output path: 3 cycles | `make unit`, bench `outq` |
-| Bit-exact output | every bin equal to the reference model | all 11 runs pass on RTL and netlists | all 12 runs pass on RTL and netlists | sign-off bench and gatesim |
+| Bit-exact output | every bin equal to the reference model | all 11 runs pass on RTL and netlists | all 12 runs pass on RTL and netlists; unit runs `branch_radio_start` and `seq` (case arm_meets_pass_over) pass on the RTL | sign-off bench and gatesim; `make unit` |
 | sky130 and IHP netlists | cycle-identical output streams | 3,584 transfers identical | 3,584 transfers identical | `check-streams` |
 | Mutants | 26 of 30, 14 of 20, in whole runs and with `--release` | top 27/30, 18/20; branch 28/30, 16/20 | top 27/30, 17/20; branch 26/30, 16/20 | sign-off |
 | Coverage | 90% lines and branches | top 99.8% and 98.5%, branch 99.5% and 96.6% | top 99.8% and 98.6%, branch 99.6% and 97.1% | sign-off |
-| Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis | 15,808 (15,234 logic) | `make synth` |
-| Top size | 46,000 cells (specification, section 9) | 46,400 (44,469 logic) | 48,609 (46,760 logic) | `make synth`, sign-off `size` |
-| Branch die | at most 1,040,000 um2 (release 1.3) | 1,224.48 x 816.48 um, 52.0% at the start, 53.7% routed | 1,244.64 x 831.60 um (1,035,043 um2), 1.4967:1, 51.9% at the start, 54.0% routed | sign-off `goals`; `check-utilization` |
-| Top die | at most 7,000,000 um2 (release 1.3) | 3,944.64 x 1,685.88 um, 52.0% at the start, 54.7% routed | 4,039.68 x 1,716.12 um (6,932,576 um2), 52.0% at the start, 53.9% routed | sign-off `goals`; `check-utilization` |
+| Branch size | 16,000 cells | 15,173 (14,678 logic) at synthesis | 15,941 (15,349 logic) | sign-off `size` |
+| Top size | 46,000 cells (specification, section 9) | 46,400 (44,469 logic) | 48,537 (46,650 logic) | sign-off `size` |
+| Branch die | at most 1,040,000 um2 (release 1.3) | 1,224.48 x 816.48 um, 52.0% at the start, 53.7% routed | 1,244.64 x 831.60 um (1,035,043 um2), the outline of release 1.3 held, 1.4967:1, 52.0% at the start, 54.3% routed | sign-off `goals`; `check-utilization` |
+| Top die | at most 7,000,000 um2 (release 1.3) | 3,944.64 x 1,685.88 um, 52.0% at the start, 54.7% routed | 4,039.68 x 1,716.12 um (6,932,576 um2), the outline of release 1.3 held, 52.0% at the start, 54.3% routed | sign-off `goals`; `check-utilization` |
 | Channels between branches | at most 40 um | 37.8 um | 37.8 um | floorplan |
 | Static IR drop | 1.5% per level | branch 0.04%, top 0.06% | branch 0.03%, top 0.06% | sign-off |
-| Power at full load, typical corner | reported | branch 8.30 mW, top 80.26 mW | branch 8.65 mW, top 81.53 mW | sign-off |
+| Power at full load, typical corner | reported | branch 8.30 mW, top 80.26 mW | branch 8.68 mW, top 82.67 mW | sign-off |
 | Scan | full scan, every chain shifts | 38 chains, 10,309 flops | 38 chains, 10,842 flops, each on exactly one chain | `check-scan-shift` |
 | Four-state start | no unknown control output after reset | none in 19,038 core cycles | none in 19,038 core cycles | `check-four-state` |
-| Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.18 ps | branch within 3.20 ps, top within 1.59 ps | `check-handoff-sdc` |
+| Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.18 ps | branch within 2.76 ps, top within 2.25 ps | `check-handoff-sdc` |
 | DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean at both levels; the strict antenna rules find none on the top's GDS | sign-off; `check-antenna-strict` |
-| Global route of the top | at most 9 tracks (release 1.3) | 3 tracks at the first route and at the end of the stage | **30 tracks** on 30 gcell edges at the first route and **232** on 231 at the end of the stage, all with free tracks; detailed routing clean after the eco stage | global route of release_1_3_2 |
-| Layout on five placement seeds (release 1.3) | the flow closes at its final stage on each | closed on four of five (seed 4 missed by 0.194 ns) | closes on draws 1, 3, 4, 5 and 7 of seven: **missed** on draw 2 (compares 0.133 ns short) and draw 6 (setup 0.017 ns short, skew 0.632 ns) (`runs/top_43_radio_bist.rst`) | final stage of top_43_radio_bist d1 to e7 |
+| Global route of the top | at most 9 tracks (release 1.3) | 3 tracks at the first route and at the end of the stage | 7 tracks on 7 gcell edges at the first route, but **134** on 134 at the end of the stage, all with free tracks; detailed routing clean after the eco stage | global route of release_1_3_3 |
+| Layout on five placement seeds (release 1.3) | the flow closes at its final stage on each | closed on four of five (seed 4 missed by 0.194 ns) | closes on draws 1, 2, 3, 5, 6 and 7 of seven: **missed** on draw 4, whose skew is 0.601 ns (`runs/top_44_repair.rst`) | final stage of top_44_repair b1 to b7 |
 | Supply pins of the top | joined by the chip at the block's edges (integration notes, section 6.1) | TopMetal2 straps from edge to edge of the outline | the same, 46 straps | abstract of `make handoff` |
 
 ## State
 
-The RTL of both levels is frozen at commit 046a693 for release 1.3, which
-adds the memory test and the revision field (`runs/rtl_01_memory_test.rst`).
-Releases 1.0 to 1.2 were built from the RTL of commit 308eeb2. A later change
-needs a reason from a report, a review finding or a failing test, recorded in
-`runs/`.
+The RTL of both levels is frozen at commit 5668ee3, which repairs a radio
+reset at a block's start and an arm that meets a pass-over
+(`runs/rtl_02_reset_and_arm.rst`). Release 1.3 froze it at commit 046a693
+for the memory test and the revision field (`runs/rtl_01_memory_test.rst`),
+and releases 1.0 to 1.2 were built from the RTL of commit 308eeb2. A later
+change needs a reason from a report, a review finding or a failing test,
+recorded in `runs/`.
 
-The layouts of release 1.3.2 come from commit e462ee9. The branch's is
-that of release 1.3.1, built by commit c370527's clock tree stage, and the
-top's is draw 7 of the flow of `runs/top_43_radio_bist.rst`.
+The layouts of release 1.3.3 come from commit 443f47f: both levels on the
+repaired netlists with the outlines of release 1.3 held, and the top on
+draw 7 of its placer (`runs/top_44_repair.rst`).
 
 These parts are closed:
 
@@ -124,47 +124,45 @@ These parts are closed:
 - the bit-exact reference model, the RTL of both levels with wrappers for
   both kits, the self-checking testbench with its twelve runs and the unit
   benches, with a directed test for every case of the interface where
-  requests meet
+  requests meet, the arm that meets a pass-over and the radio reset at a
+  block's start among them, each seen to fail on the RTL before its repair
 - the memory test of all 18 memories, which passes in the testbench on the
   RTL and in gate-level simulation of the synthesized and routed netlists,
   and whose unit bench finds every planted fault; the spare cells and the
   revision ties, which `check-spares` finds in both routed layouts
 - synthesis of both levels for IHP and sky130, the comparison of their
   output streams on the routed netlists and the replacement map
-- both levels from floorplan to GDS, and their whole and release sign-off
-  runs, each SIGNOFF PASS, from one clean checkout of commit e462ee9; the
-  project's checks, each passing on that build and each seen to fail on
-  its faulty inputs
-- the hand-off SDCs within 5 ps of sign-off at every corner and the flat
-  setup aim of +0.10 ns, both missed in release 1.3.1, and the full-load
-  power target, which the first build of release 1.3.2's flow, on draw 1,
+- both levels from floorplan to GDS on the outlines and pins of release
+  1.3.2, and their whole and release sign-off runs, each SIGNOFF PASS, from
+  one clean checkout of commit 443f47f; the project's checks, each passing
+  on that build and each seen to fail on its faulty inputs
+- the flat setup aim of +0.10 ns, the hand-off SDCs within 5 ps, and the
+  clock-path transition's aim of 25 ps of margin, which release 1.3.2
   missed
 
-These items remain open in release 1.3.2, and are written down where they
-stand (integration notes section 11, `runs/top_43_radio_bist.rst`):
+These items remain open in release 1.3.3, and are written down where they
+stand (integration notes section 11, `runs/top_44_repair.rst`):
 
-- The top's global route leaves 232 tracks over the adjusted capacity at
-  the end of its stage, and 30 at its first route, against the target of
-  9. The edges lie where the memories' pin channels meet the TopMetal1
+- The top's global route leaves 134 tracks over the adjusted capacity at
+  the end of its stage against the target of 9; its first route leaves 7.
+  The edges lie where the memories' pin channels meet the TopMetal1
   columns over the inner memories, the only upright layer over a memory.
   Every such edge has free tracks, and detailed routing ends clean after
   the eco stage. Over the seven placement draws of the flow the end of
-  the stage leaves 37 to 371 tracks.
-- The clock-path transition keeps 14 ps to its limit, not the 25 ps of its
-  aim: 0.236 ns at the first cell behind the memory test's gate, which
-  drives that cell and the chain ahead of the BIST clock pins' tree.
-- Idle standard-cell power is 8.06 mW, 11.3% over release 1.2, against
-  the target of 2%, and 12.1% of full load, against the 8.0% aim of release
-  1.1 and within the specification's 15%. Against release 1.2 the flops
-  that no gate stops draw 0.35 mW more, most of them the memory test
-  controllers' registers, which the RTL does not gate, and the memories'
-  own clock trees draw 0.68 mW.
-- The flow closes at its final stage on five of seven placement draws, and
-  on four of the first five, not on each of five. On draw 2 the BIST
-  clock net of the upper stack goes round in routing, the repair's mending
-  of its edge moves three BIST clock pins 0.26 ns later, and the compares
-  miss by 0.133 ns. On draw 6 the read data of `u_cov3` miss by 0.017 ns,
-  and the core skew is 0.632 ns.
+  the stage leaves 134 to 664 tracks.
+- Full-load standard-cell power is 67.89 mW, 3.2% over release 1.2,
+  against the target of 2%; release 1.3.2 was 1.4% over. Idle power is
+  8.82 mW, 21.8% over release 1.2 against the target of 2%, and 13.0% of
+  full load, against the 8.0% aim of release 1.1 and within the
+  specification's 15%. The difference to release 1.3.2 lies in the clock
+  trees: on this netlist the tree builder drives the top's 507 ungated
+  registers with 36 cells of size 16, and that tree alone draws 0.75 mW
+  more. A tree of cells up to size 8 was tried and dropped, since it
+  missed the full-load target as well and closed on four draws of seven.
+  No draw of the flow meets either power target.
+- The flow closes at its final stage on six of seven placement draws, and
+  on four of the first five, not on each of five. On draw 4 the core skew
+  is 0.601 ns, 1 ps over its limit.
 - Fourteen mutants survive, eight at the branch and six at the top, and the
   branch meets its whole draw's bar with none to spare. None changes what
   the ports show. Each has its reason in `tests/README.rst`, section 5.
