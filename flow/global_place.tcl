@@ -13,10 +13,11 @@ source $::env(FLOW_DIR)/layers.tcl
 set route_target [dict get {fde_branch 1.0 fde_top 0.8} $level]
 
 # Placement draw
-# The top takes draw 7 of the seven that its flow was run on. Of the draws
-# that close, draw 1 drew 67.63 mW at full load, 2.8% over release 1.2
-# against the target of 2%, and draw 7 66.69 mW, with the least cell area
-# of the seven (top_43_radio_bist). The branch keeps draw 1.
+# The top takes draw 7 of the seven that its flow was run on. On release
+# 1.3.2's netlist it drew the least power at full load of the draws that
+# closed (top_43_radio_bist). On release 1.3.3's netlist six draws of seven
+# close, draw 7 among them, and none meets the full-load target, their
+# power spanning 67.47 to 68.69 mW (top_44_repair). The branch keeps draw 1.
 set placement_seed [dict get {fde_branch 1 fde_top 7} $level]
 global_placement -timing_driven -routability_driven -density 0.6 -random_seed $placement_seed \
   -routability_target_rc_metric $route_target
