@@ -32,9 +32,9 @@ The ports, the register map, the outlines and the pins are those of
 release 1.3.2. One `make signoff` on a fresh clone of commit 443f47f, with
 an empty build folder, gave SIGNOFF PASS at both levels in their whole runs
 and in `signoff run --release`, and every project check passed (run
-release_1_3_3, `runs/release_1_3_3.rst`). The layouts are new, and no eco
-or metal patch of an earlier release applies to them: the project has
-none.
+release_1_3_3, `runs/release_1_3_3.rst`). The layouts are new runs of the
+flow. The project holds no eco script or metal patch of an earlier
+release, so none stays behind for these layouts.
 
 Release 1.3.2, commit e462ee9, is the RTL of release 1.3 with the top's
 `clk_radio` registers together, the memories' BIST clock pins on a twin of
@@ -65,7 +65,11 @@ the run release_1_2 at commit db3860b. Only the output latency comes from
 `make unit`. The last column names the check that gave each figure. Release
 1.3.2's figures are in `runs/release_1_3_2.rst`, release 1.3.1's in
 `runs/release_1_3_1.rst`, release 1.3's in `runs/release_1_3.rst` and
-release 1.0's in `runs/release_1_0.rst`. CI_SENTENCE
+release 1.0's in `runs/release_1_0.rst`. CI
+(`make ci`) passed on a clean clone of commit 1508a65, the release record,
+in 14.1 minutes with an empty home folder. Commit 2349b0e changes a flow
+comment alone, and a rebuild with it gave both final DEFs byte for byte.
+The later commits change documents.
 
 | Target | Specification | Release 1.2 (release_1_2) | Release 1.3.3 (release_1_3_3) | Check |
 |---|---|---|---|---|
