@@ -941,8 +941,8 @@ levels take new reference pins (section 4.3).
 
 The items below remain open in release 1.3.3. Each stands with its figure
 and reason, and the block is handed over with them. Release 1.3.2 missed
-the aim of 25 ps of margin on the clock-path transition; release 1.3.3
-keeps 57 ps (``check-clock-slew`` in release_1_3_3).
+the aim of 25 ps of margin on the clock-path transition, of which release
+1.3.3 keeps 57 ps (``check-clock-slew`` in release_1_3_3).
 
 .. list-table::
    :header-rows: 1

@@ -1303,7 +1303,7 @@ top's tree of the ungated registers draws 1.74 mW and its radio tree
 power moves with the placement draw: a first build of the same flow on
 draw 1 drew 67.63 mW, 2.8% over release 1.2 (``runs/top_43_radio_bist.rst``).
 In release 1.3.3 the die draws 8.82 mW idle and 67.89 mW at full load,
-13.0% (release_1_3_3): 21.8% and 3.2% over release 1.2. Against release
+13.0% (release_1_3_3), which is 21.8% and 3.2% over release 1.2. Against release
 1.3.2 the whole difference lies in the clock trees. On release 1.3.3's
 netlist the builder drives the top's ungated registers with 36 cells of
 size 16, and their tree draws 2.50 mW idle. Over the seven placement

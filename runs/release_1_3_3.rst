@@ -133,7 +133,7 @@ to its limit, so its aim of 25 ps of margin is met as well, which release
 The power targets of release 1.3 are at most 2% over release 1.2. Full
 load is 3.2% over and misses it, where release 1.3.2 was 1.4% over, and
 idle power is 21.8% over, against 11.3% in release 1.3.2. By the check's
-tables the whole difference to release 1.3.2 lies in the clock trees: at
+tables the whole difference to release 1.3.2 lies in the clock trees. At
 full load the top's trees draw 14.12 mW against 13.04 mW and each
 branch's 1.86 mW against 1.83 mW, while flops and logic draw within
 0.05 mW of release 1.3.2. The top's tree of the ungated registers draws
@@ -143,7 +143,7 @@ drove those 507 registers with 36 cells of size 16, where on release
 rebuild of commit e462ee9 on this machine gave release 1.3.2's 8.058 mW
 and 66.692 mW exactly.
 
-The hand-off check passed at both levels: the branch's ports stay within
+The hand-off check passed at both levels. The branch's ports stay within
 2.76 ps and the top's within 2.25 ps. The hand-off SDCs take new reference
 pins (FDE equalizer: integration notes, section 4.3).
 
@@ -210,8 +210,8 @@ folder, its new step ``unit-branch-fault`` included.
 
 Release 1.3.3 is signed off at both levels, whole and with ``--release``,
 and every project check passes. Its misses are the global route's
-overflow at the end of the stage (134 tracks against 9; the first route
-meets it with 7), the power targets of at most 2% over release 1.2 (full
+overflow at the end of the stage (134 tracks against 9, while the first
+route meets it with 7), the power targets of at most 2% over release 1.2 (full
 load 3.2% over, idle 21.8% over), and the closure of the flow on each of
 five placement draws (six of seven, four of the first five,
 ``runs/top_44_repair.rst``).

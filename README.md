@@ -20,7 +20,7 @@ levels out again (`runs/rtl_02_reset_and_arm.rst`,
 `runs/top_44_repair.rst`):
 
 - A radio reset at the start of a block no longer clears the early words
-  of the block's older half: only a core reset clears them.
+  of the block's older half, which only a core reset clears.
 - An `ARM` write is tested against the block index after the sequencer's
   action of its cycle, and the sequencer takes no action in the cycle
   after an arm request, so an arm with S = n that meets block n's
@@ -77,10 +77,10 @@ The later commits change documents.
 | Core clock, slow corner, maximum RC, 5% OCV | setup slack >= 0 at 7.2338 ns; +0.10 ns flat is the aim of release 1.3 | branch +0.244 ns, top +0.083 ns; flat +0.033 ns | branch +0.338 ns, top +0.121 ns; flat +0.117 ns, the memory test compares +0.146 ns with their launch moved to the BIST clock pin: the flat aim is met | sign-off; `check-flat-timing` |
 | Hold, fast corner, minimum RC | hold slack >= 0 | branch +0.082 ns, top +0.101 ns; flat +0.091 ns | branch +0.111 ns, top +0.061 ns; flat +0.059 ns | sign-off; `check-flat-timing` |
 | Scan shift mode, 25 MHz | setup and hold met | top +1.745 ns and +0.101 ns; flat +1.644 ns and +0.098 ns | top +1.666 ns and +0.130 ns; flat +1.692 ns and +0.108 ns | sign-off; `check-flat-timing` |
-| Clock-path transition | at most 0.25 ns (specification, section 11.1), with 25 ps of margin as the aim | 0.180 ns worst of 13,184 clock-network pins | 0.193 ns worst of 13,860 clock-network pins: the aim is met | `check-clock-slew` |
+| Clock-path transition | at most 0.25 ns (specification, section 11.1), with 25 ps of margin as the aim | 0.180 ns worst of 13,184 clock-network pins | 0.193 ns worst of 13,860 clock-network pins, which meets the aim | `check-clock-slew` |
 | Core clock tree across the levels | skew 0.6 ns, insertion 5.1 ns; skew aim 0.5 ns with the BIST clock pins counted (release 1.3) | skew 0.507 ns, insertion 3.169 ns | skew 0.476 ns, insertion 2.639 ns, the BIST clock pins counted | `check-clock-tree` |
 | Coarse gates | at the root (release 1.1) | beside the `clk_core` pin of each level, within 100 um | the same; the memory test's gate is moved beside the pin in the clock tree stage | floorplan check; specification 11.1 |
-| Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1; at most 2% over release 1.2 (release 1.3) | 7.24 mW against 65.80 mW, 11.0% | 8.82 mW against 67.89 mW, 13.0%: within 15%, but **21.8% over release 1.2** | `check-idle-power` |
+| Idle power | standard cells at most 15% of full load; 8.0% is the aim of release 1.1; at most 2% over release 1.2 (release 1.3) | 7.24 mW against 65.80 mW, 11.0% | 8.82 mW against 67.89 mW, 13.0%, within 15% but **21.8% over release 1.2** | `check-idle-power` |
 | Full-load power of the standard cells | at most 2% over release 1.2 (release 1.3) | 65.80 mW | 67.89 mW, **3.2% over** | `check-idle-power` |
 | Core flops behind clock gates | at least 90% | 93.3% of 10,035 | 92.5% of 10,560 | `check-gated-share` |
 | Memory test (release 1.3) | all 18 memories pass on RTL, synthesized and routed netlists; every planted fault found | none | run `mbist` passes on the RTL and in gate-level simulation of both netlists at both levels; 22 of 22 planted faults found on their own fail bit; 17,996 core cycles (130.2 us) to done, 18,253 (132.0 us) to zeroing done | sign-off bench and gatesim; unit bench `mbist` |
@@ -102,8 +102,8 @@ The later commits change documents.
 | Four-state start | no unknown control output after reset | none in 19,038 core cycles | none in 19,038 core cycles | `check-four-state` |
 | Hand-off SDCs | port slacks within 5 ps of sign-off's, without the sign-off installation | within 3.18 ps | branch within 2.76 ps, top within 2.25 ps | `check-handoff-sdc` |
 | DRC, LVS and antennas | clean | clean; strict antenna rules find none | clean at both levels; the strict antenna rules find none on the top's GDS | sign-off; `check-antenna-strict` |
-| Global route of the top | at most 9 tracks (release 1.3) | 3 tracks at the first route and at the end of the stage | 7 tracks on 7 gcell edges at the first route, but **134** on 134 at the end of the stage, all with free tracks; detailed routing clean after the eco stage | global route of release_1_3_3 |
-| Layout on five placement seeds (release 1.3) | the flow closes at its final stage on each | closed on four of five (seed 4 missed by 0.194 ns) | closes on draws 1, 2, 3, 5, 6 and 7 of seven: **missed** on draw 4, whose skew is 0.601 ns (`runs/top_44_repair.rst`) | final stage of top_44_repair b1 to b7 |
+| Global route of the top | at most 9 tracks (release 1.3) | 3 tracks at the first route and at the end of the stage | 7 tracks on 7 gcell edges at the first route, but **134** on 134 at the end of the stage, all with free tracks, and detailed routing clean after the eco stage | global route of release_1_3_3 |
+| Layout on five placement seeds (release 1.3) | the flow closes at its final stage on each | closed on four of five (seed 4 missed by 0.194 ns) | closes on draws 1, 2, 3, 5, 6 and 7 of seven, but **missed** on draw 4, whose skew is 0.601 ns (`runs/top_44_repair.rst`) | final stage of top_44_repair b1 to b7 |
 | Supply pins of the top | joined by the chip at the block's edges (integration notes, section 6.1) | TopMetal2 straps from edge to edge of the outline | the same, 46 straps | abstract of `make handoff` |
 
 ## State
@@ -116,9 +116,9 @@ and releases 1.0 to 1.2 were built from the RTL of commit 308eeb2. A later
 change needs a reason from a report, a review finding or a failing test,
 recorded in `runs/`.
 
-The layouts of release 1.3.3 come from commit 443f47f: both levels on the
-repaired netlists with the outlines of release 1.3 held, and the top on
-draw 7 of its placer (`runs/top_44_repair.rst`).
+The layouts of release 1.3.3 come from commit 443f47f. Both levels are
+built on the repaired netlists with the outlines of release 1.3 held, and
+the top on draw 7 of its placer (`runs/top_44_repair.rst`).
 
 These parts are closed:
 
@@ -148,18 +148,19 @@ These items remain open in release 1.3.3, and are written down where they
 stand (integration notes section 11, `runs/top_44_repair.rst`):
 
 - The top's global route leaves 134 tracks over the adjusted capacity at
-  the end of its stage against the target of 9; its first route leaves 7.
+  the end of its stage against the target of 9, while its first route
+  leaves 7.
   The edges lie where the memories' pin channels meet the TopMetal1
   columns over the inner memories, the only upright layer over a memory.
   Every such edge has free tracks, and detailed routing ends clean after
   the eco stage. Over the seven placement draws of the flow the end of
   the stage leaves 134 to 664 tracks.
 - Full-load standard-cell power is 67.89 mW, 3.2% over release 1.2,
-  against the target of 2%; release 1.3.2 was 1.4% over. Idle power is
+  against the target of 2%, where release 1.3.2 was 1.4% over. Idle power is
   8.82 mW, 21.8% over release 1.2 against the target of 2%, and 13.0% of
   full load, against the 8.0% aim of release 1.1 and within the
   specification's 15%. The difference to release 1.3.2 lies in the clock
-  trees: on this netlist the tree builder drives the top's 507 ungated
+  trees. On this netlist the tree builder drives the top's 507 ungated
   registers with 36 cells of size 16, and that tree alone draws 0.75 mW
   more. A tree of cells up to size 8 was tried and dropped, since it
   missed the full-load target as well and closed on four draws of seven.
