@@ -67,9 +67,10 @@ the run release_1_2 at commit db3860b. Only the output latency comes from
 `runs/release_1_3_1.rst`, release 1.3's in `runs/release_1_3.rst` and
 release 1.0's in `runs/release_1_0.rst`. CI
 (`make ci`) passed on a clean clone of commit 1508a65, the release record,
-in 14.1 minutes with an empty home folder. Commit 2349b0e changes a flow
-comment alone, and a rebuild with it gave both final DEFs byte for byte.
-The later commits change documents.
+in 14.1 minutes with an empty home folder, and on one of commit 59b37da in
+14.4 minutes. Commit 2349b0e changes a flow comment alone, and a rebuild
+with it gave both final DEFs byte for byte. The later commits change
+documents.
 
 | Target | Specification | Release 1.2 (release_1_2) | Release 1.3.3 (release_1_3_3) | Check |
 |---|---|---|---|---|
