@@ -56,51 +56,79 @@ SYNTH_SCRIPT := tools/synth.tcl
 SDC_FILES.fde_branch := constraints/fde_branch.func.sdc constraints/fde_branch.crossings.sdc
 SDC_FILES.fde_top    := constraints/fde_top.func.sdc constraints/fde_top.crossings.sdc
 
-# $(1) level, $(2) kit, $(3) output folder
+# $(1) level, $(2) kit, $(3) output folder, $(4) variable of the RTL files
 define synthesis_rules
-$(3)/inputs.sha: FORCE
-	@$$(call content_stamp,$$@,$$(RTL.$(2)) $(RTL_LISTS) $(SDC_FILES.$(1)) $(SYNTH_SCRIPT) \
+$(3)/inputs.sha: FORCE $(if $(filter RTL_BASE.ihp,$(4)),$(BASE_RTL_DONE))
+	@$$(call content_stamp,$$@,$$($(4)) $(RTL_LISTS) $(SDC_FILES.$(1)) $(SYNTH_SCRIPT) \
 	  tools/tools.mk $(KIT_VIEWS.$(2)) $(if $(filter fde_top,$(1)),$(FDE_BRANCH_VIEW)),$(1) $(2) $(GATESYN_VERSION))
 
 $(3)/$(1).v: $(3)/inputs.sha $(if $(filter fde_top,$(1)),$(FDE_BRANCH_VIEW))
-	@echo "synthesis: $(1) for $(2)"
+	@echo "synthesis: $(1) for $(2)$(if $(filter RTL_BASE.ihp,$(4)), from the base RTL)"
 	@$(GATESYN) $(SYNTH_SCRIPT) $(1) $(2) $(3) constraints/$(1).func.sdc \
-	  $(if $(and $(filter fde_top,$(1)),$(FDE_BRANCH_VIEW)),$(FDE_BRANCH_VIEW),-) $$(RTL.$(2)) \
+	  $(if $(and $(filter fde_top,$(1)),$(FDE_BRANCH_VIEW)),$(FDE_BRANCH_VIEW),-) $$($(4)) \
 	  > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
 	@cat $(3)/summary.txt
 endef
 
+# The base RTL, from which the layout is built: release 1.3.2's, which is
+# this RTL with the patch of flow/base applied to copies of the files that
+# it changes. The patch stage of the layout carries the difference into
+# the routed levels.
+BASE_RTL_PATCH   := flow/base/rtl.patch
+BASE_RTL_DIR     := $(BUILD)/base
+BASE_RTL_CHANGED := rtl/fde_osb.v rtl/fde_seq.v
+BASE_RTL_DONE    := $(BASE_RTL_DIR)/rtl.sha
+RTL_BASE.ihp     := $(foreach file,$(RTL.ihp),$(if $(filter $(file),$(BASE_RTL_CHANGED)),$(BASE_RTL_DIR)/$(file),$(file)))
+
+$(BASE_RTL_DIR)/inputs.sha: FORCE
+	@$(call content_stamp,$@,$(BASE_RTL_PATCH) $(BASE_RTL_CHANGED),base rtl)
+
+$(BASE_RTL_DONE): $(BASE_RTL_DIR)/inputs.sha
+	@echo "synthesis: base RTL from $(BASE_RTL_PATCH)"
+	@rm -rf $(BASE_RTL_DIR)/rtl
+	@mkdir -p $(BASE_RTL_DIR)/rtl
+	@cp $(BASE_RTL_CHANGED) $(BASE_RTL_DIR)/rtl/
+	@cd $(BASE_RTL_DIR) && patch -p1 --quiet --no-backup-if-mismatch < $(abspath $(BASE_RTL_PATCH))
+	@cp $(BASE_RTL_DIR)/inputs.sha $@
+
 $(foreach level,fde_branch fde_top,\
-  $(eval $(call synthesis_rules,$(level),ihp,$(BUILD)/$(level)/synth))\
-  $(eval $(call synthesis_rules,$(level),sky130,$(BUILD)/$(level)/synth/sky130)))
+  $(eval $(call synthesis_rules,$(level),ihp,$(BUILD)/$(level)/synth,RTL.ihp))\
+  $(eval $(call synthesis_rules,$(level),ihp,$(BUILD)/$(level)/synth/base,RTL_BASE.ihp))\
+  $(eval $(call synthesis_rules,$(level),sky130,$(BUILD)/$(level)/synth/sky130,RTL.sky130)))
 
 SYNTH_IHP    := $(BUILD)/fde_branch/synth/fde_branch.v $(BUILD)/fde_top/synth/fde_top.v
+SYNTH_BASE   := $(BUILD)/fde_branch/synth/base/fde_branch.v $(BUILD)/fde_top/synth/base/fde_top.v
 SYNTH_SKY130 := $(BUILD)/fde_branch/synth/sky130/fde_branch.v $(BUILD)/fde_top/synth/sky130/fde_top.v
 
 # ---------------------------------------------------------------------------
 # Equivalence check of the branch netlist against its RTL
 # ---------------------------------------------------------------------------
 
-# The synthesized netlist by default. CI gives the stitched netlist after
-# global placement, whose scan outputs are taken off as in the reference.
-EQUIV_NETLIST ?= $(BUILD)/fde_branch/synth/fde_branch.v
-EQCHECK_HINTS   := $(BUILD)/fde_branch/synth/hints
-EQCHECK_DIR     := $(BUILD)/fde_branch/equivalence
+# The synthesized netlist against this RTL by default. With EQUIV_BASE=1
+# the netlist is one of the layout before its patch stage, against the
+# base RTL: CI gives the stitched netlist after global placement, whose
+# scan outputs are taken off as in the reference.
+EQUIV_BASE      ?=
+EQUIV_SYNTH     := $(BUILD)/fde_branch/synth$(if $(EQUIV_BASE),/base)
+EQUIV_RTL       := $(if $(EQUIV_BASE),$(RTL_BASE.ihp),$(RTL.ihp))
+EQUIV_NETLIST   ?= $(EQUIV_SYNTH)/fde_branch.v
+EQCHECK_HINTS   := $(EQUIV_SYNTH)/hints
+EQCHECK_DIR     := $(BUILD)/fde_branch/equivalence$(if $(EQUIV_BASE),/base)
 EQCHECK_BUDGET  := 1800
 EQCHECK_LIBS    := $(filter %.lib,$(KIT_VIEWS.ihp))
 
-$(EQCHECK_DIR)/inputs.sha: FORCE
-	@$(call content_stamp,$@,$(RTL.ihp) $(RTL_LISTS) $(EQUIV_NETLIST) $(EQCHECK_LIBS) \
+$(EQCHECK_DIR)/inputs.sha: FORCE $(if $(EQUIV_BASE),$(BASE_RTL_DONE))
+	@$(call content_stamp,$@,$(EQUIV_RTL) $(RTL_LISTS) $(EQUIV_NETLIST) $(EQCHECK_LIBS) \
 	  tools/eqcheck_job.tcl tools/tools.mk,$(EQCHECK_VERSION) $(GATESYN_VERSION))
 
 # The checker refuses inputs behind a symbolic link and in its own folder,
 # so it runs in the real folder with its inputs in in/
-$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha $(EQUIV_NETLIST) $(BUILD)/fde_branch/synth/fde_branch.v
-	@echo "equivalence: fde_branch netlist against RTL"
+$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha $(EQUIV_NETLIST) $(EQUIV_SYNTH)/fde_branch.v
+	@echo "equivalence: fde_branch netlist against the $(if $(EQUIV_BASE),base )RTL"
 	@rm -f $@
 	@mkdir -p $(EQCHECK_DIR)/in
 	@$(GATESYN) ref --top fde_branch $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
-	  -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/findings.txt $(RTL.ihp) \
+	  -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/findings.txt $(EQUIV_RTL) \
 	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	@check_dir=$$(realpath $(EQCHECK_DIR)); \
 	  $(TCLSH) tools/eqcheck_job.tcl $$check_dir fde_branch $(EQUIV_NETLIST) $(EQCHECK_HINTS) \
