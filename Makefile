@@ -34,8 +34,9 @@ include tests/gatelevel/gatelevel.mk
 -include checks/antenna/antenna.mk
 -include checks/spares/spares.mk
 
-# Synthesis of both levels, IHP and the sky130 reference
-synth: $(SYNTH_IHP)
+# Synthesis of both levels, from this RTL and from the base RTL of the
+# layout, and the sky130 reference
+synth: $(SYNTH_IHP) $(SYNTH_BASE)
 synth-sky130: $(SYNTH_SKY130)
 
 # Branch netlist against its RTL

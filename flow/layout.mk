@@ -12,8 +12,10 @@ LAYOUT_BUILD       ?= $(BUILD)
 LAYOUT_LEVELS      := fde_branch fde_top
 PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR           ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-fde_branch_NETLIST ?= $(LAYOUT_BUILD)/fde_branch/synth/fde_branch.v
-fde_top_NETLIST    ?= $(LAYOUT_BUILD)/fde_top/synth/fde_top.v
+# The layout starts from the base netlists, synthesized from the base RTL,
+# and its patch stage carries the difference to this RTL (tools.mk)
+fde_branch_NETLIST ?= $(LAYOUT_BUILD)/fde_branch/synth/base/fde_branch.v
+fde_top_NETLIST    ?= $(LAYOUT_BUILD)/fde_top/synth/base/fde_top.v
 fde_branch_SDC     ?= constraints/fde_branch.func.sdc
 fde_top_SDC        ?= constraints/fde_top.func.sdc
 BRANCH_VIEWS        := $(LAYOUT_BUILD)/fde_branch/views
@@ -23,6 +25,12 @@ BRANCH_ROUTED_VIEWS := $(BRANCH_VIEWS)/routed
 BRANCH_CORNERS      := slow typ fast
 BRANCH_LEF          := $(BRANCH_ROUTED_VIEWS)/fde_branch.lef
 BRANCH_LIBS         := $(foreach corner,$(BRANCH_CORNERS),$(BRANCH_ROUTED_VIEWS)/fde_branch_$(corner).lib)
+
+# Views of the branch's base layout, before its patch stage, on which the
+# top's stages up to its own patch stage are built
+BRANCH_BASE_VIEWS   := $(BRANCH_VIEWS)/base
+BRANCH_BASE_LEF     := $(BRANCH_BASE_VIEWS)/fde_branch.lef
+BRANCH_BASE_LIBS    := $(foreach corner,$(BRANCH_CORNERS),$(BRANCH_BASE_VIEWS)/fde_branch_$(corner).lib)
 
 # Scripts of each stage, the one run first; LEVEL becomes the level's name
 layout_common            := flow/kit.tcl flow/constraints.tcl
@@ -38,20 +46,32 @@ layout_scripts.cts       := flow/clock_tree.tcl flow/clock_balance.tcl flow/cloc
 layout_scripts.grt       := flow/global_route.tcl flow/clock_drivers.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl
 layout_scripts.route     := flow/detail_route.tcl flow/layers.tcl flow/supply_check.tcl
 layout_scripts.eco       := flow/eco.tcl flow/layers.tcl flow/supply_check.tcl flow/corner_spef.tcl tools/eco_repair.tcl
+layout_scripts.base      := flow/final.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl flow/corner_spef.tcl
+layout_scripts.patch     := flow/patch.tcl flow/patch_LEVEL.tcl flow/layers.tcl flow/supply_check.tcl tools/patch_route.tcl
 layout_scripts.final     := flow/final.tcl flow/layers.tcl flow/supply_check.tcl flow/stage_metrics.tcl flow/corner_spef.tcl
 
 # Scripts of one level's stage alone
 layout_extra.fde_top.grt := flow/global_route_fde_top.tcl flow/global_repair_fde_top.tcl
 
 # The floorplan starts from the level's netlist; the top also places the
-# routed branch from its abstract and its timing view of each corner
+# routed branch from its abstract and its timing view of each corner, those
+# of the branch's base layout. The top's patch and final stages time it
+# with the views of the patched branch.
 layout_needs.fde_branch := $(fde_branch_NETLIST)
-layout_needs.fde_top    := $(fde_top_NETLIST) $(BRANCH_LEF) $(BRANCH_LIBS)
+layout_needs.fde_top    := $(fde_top_NETLIST) $(BRANCH_BASE_LEF) $(BRANCH_BASE_LIBS)
+layout_patched_stages   := patch final
+layout_inputs.fde_top.patch := $(BRANCH_LEF) $(BRANCH_LIBS)
+layout_inputs.fde_top.final := $(BRANCH_LEF) $(BRANCH_LIBS)
 
 layout_env = LEVEL=$(1) LAYOUT_DIR=$(LAYOUT_BUILD)/$(1)/layout FLOW_DIR=flow \
   NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) \
   PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
   BRANCH_LEF=$(BRANCH_LEF) BRANCH_VIEW_DIR=$(BRANCH_ROUTED_VIEWS)
+
+# $(call layout_stage_env,LEVEL,STAGE): a stage's session, with the base
+# branch's views before the patch stage
+layout_stage_env = $(call layout_env,$(1)) STAGE=$(2) \
+  $(if $(filter $(layout_patched_stages),$(2)),,BRANCH_LEF=$(BRANCH_BASE_LEF) BRANCH_VIEW_DIR=$(BRANCH_BASE_VIEWS))
 
 # A stage runs again only when the content of its inputs changes: its hash
 # file is rewritten only then, and the previous stage is an order-only
@@ -65,15 +85,16 @@ layout_hash = { sha256sum $(2); echo "$(3)"; } | sha256sum > $(1).new; \
 
 # $(1) level, $(2) stage, $(3) previous stage
 define layout_stage
-$(LAYOUT_BUILD)/$(1)/layout/$(2).hash: FORCE | $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).odb,$(layout_needs.$(1)))
+$(LAYOUT_BUILD)/$(1)/layout/$(2).hash: FORCE | $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).odb,$(layout_needs.$(1))) \
+    $(layout_inputs.$(1).$(2))
 	@mkdir -p $(LAYOUT_BUILD)/$(1)/layout
 	@$$(call layout_hash,$$@,$(layout_common) $(subst LEVEL,$(1),$(layout_scripts.$(2))) $(layout_needs.$(1)) \
-	  $(layout_extra.$(1).$(2)) $($(1)_NETLIST) $($(1)_SDC) $(wildcard constraints/$(1).crossings.sdc) \
-	  $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).def),$(1) $(2))
+	  $(layout_inputs.$(1).$(2)) $(layout_extra.$(1).$(2)) $($(1)_NETLIST) $($(1)_SDC) \
+	  $(wildcard constraints/$(1).crossings.sdc) $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).def),$(1) $(2))
 
 $(LAYOUT_BUILD)/$(1)/layout/$(2).odb: $(LAYOUT_BUILD)/$(1)/layout/$(2).hash | $(if $(3),$(LAYOUT_BUILD)/$(1)/layout/$(3).odb)
 	@echo "layout: $(1) $(2)"
-	$$(call layout_env,$(1)) $$(call layout_run,$(LAYOUT_BUILD)/$(1)/layout/$(2).log,$(firstword $(layout_scripts.$(2))))
+	$$(call layout_stage_env,$(1),$(2)) $$(call layout_run,$(LAYOUT_BUILD)/$(1)/layout/$(2).log,$(firstword $(layout_scripts.$(2))))
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),\
@@ -84,13 +105,16 @@ $(foreach level,$(LAYOUT_LEVELS),\
   $(eval $(call layout_stage,$(level),stitched,gpl))\
   $(eval $(call layout_stage,$(level),dpl,stitched)))
 
-# Both levels go on to routing and their final databases
+# Both levels go on to routing and their base databases, and the patch
+# stage then carries the RTL's difference from the base into them
 $(foreach level,$(LAYOUT_LEVELS),\
   $(eval $(call layout_stage,$(level),cts,dpl))\
   $(eval $(call layout_stage,$(level),grt,cts))\
   $(eval $(call layout_stage,$(level),route,grt))\
   $(eval $(call layout_stage,$(level),eco,route))\
-  $(eval $(call layout_stage,$(level),final,eco)))
+  $(eval $(call layout_stage,$(level),base,eco))\
+  $(eval $(call layout_stage,$(level),patch,base))\
+  $(eval $(call layout_stage,$(level),final,patch)))
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -149,14 +173,23 @@ $(BRANCH_FINAL).gds: $(BRANCH_FINAL).odb scripts/gds_merge.py
 	    $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
 	  --out $@ > $(BRANCH_FINAL)_gds.log 2>&1
 
-# Abstract and timing views of the routed branch, one session a corner
+# Abstract and timing views of the routed branch, one session a corner,
+# of its final layout and of its base layout
 views-fde_branch-routed: $(BRANCH_ROUTED_VIEWS)/fde_branch.lef
 $(BRANCH_LEF) $(BRANCH_LIBS) &: \
   $(BRANCH_FINAL).odb flow/views.tcl flow/corner_spef.tcl
 	@mkdir -p $(BRANCH_ROUTED_VIEWS)
 	for corner in $(BRANCH_CORNERS); do \
-	  $(call layout_env,fde_branch) VIEW_DIR=$(BRANCH_ROUTED_VIEWS) VIEW_CORNER=$$corner \
+	  $(call layout_env,fde_branch) VIEW_DIR=$(BRANCH_ROUTED_VIEWS) VIEW_CORNER=$$corner VIEW_STAGE=final \
 	    $(call layout_run,$(BRANCH_ROUTED_VIEWS)/views_$$corner.log,flow/views.tcl) || exit 1; \
+	done
+
+$(BRANCH_BASE_LEF) $(BRANCH_BASE_LIBS) &: \
+  $(LAYOUT_BUILD)/fde_branch/layout/base.odb flow/views.tcl flow/corner_spef.tcl
+	@mkdir -p $(BRANCH_BASE_VIEWS)
+	for corner in $(BRANCH_CORNERS); do \
+	  $(call layout_env,fde_branch) VIEW_DIR=$(BRANCH_BASE_VIEWS) VIEW_CORNER=$$corner VIEW_STAGE=base \
+	    $(call layout_run,$(BRANCH_BASE_VIEWS)/views_$$corner.log,flow/views.tcl) || exit 1; \
 	done
 
 # Picture of the routed branch
@@ -274,7 +307,7 @@ views-fde_top: $(TOP_LEF) $(TOP_LIBS)
 $(TOP_LEF) $(TOP_LIBS) &: $(TOP_FINAL).odb $(BRANCH_LEF) $(BRANCH_LIBS) flow/views.tcl flow/corner_spef.tcl
 	@mkdir -p $(TOP_VIEWS)
 	for corner in $(BRANCH_CORNERS); do \
-	  $(call layout_env,fde_top) VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner \
+	  $(call layout_env,fde_top) VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner VIEW_STAGE=final \
 	    $(call layout_run,$(TOP_VIEWS)/views_$$corner.log,flow/views.tcl) || exit 1; \
 	done
 

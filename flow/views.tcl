@@ -7,7 +7,8 @@
 set view_corner    $::env(VIEW_CORNER)
 set layout_corners [list $view_corner]
 source $::env(FLOW_DIR)/kit.tcl
-read_db $layout_dir/final.odb
+set view_stage     $::env(VIEW_STAGE)
+read_db $layout_dir/$view_stage.odb
 
 # No driving cells on the ports: a view written with them counts the port
 # driver into every arc
@@ -16,7 +17,7 @@ set view_constraints 1
 source $::env(FLOW_DIR)/constraints.tcl
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/corner_spef.tcl
-read_corner_spef $layout_dir/final.spef $view_corner $::env(VIEW_DIR)/${level}_$view_corner.spef
+read_corner_spef $layout_dir/$view_stage.spef $view_corner $::env(VIEW_DIR)/${level}_$view_corner.spef
 
 # Abstract, once, with the slow view
 if {$view_corner eq "slow"} {

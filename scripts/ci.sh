@@ -54,9 +54,12 @@ step signoff-branch-bench signoff run signoff/fde_branch.toml --only lock,design
 # Synthesis, branch through global placement, equivalence
 # ---------------------------------------------------------------------------
 
+# The layout starts from the base netlist: the stitched branch is checked
+# against the base RTL, and the synthesized branch against this RTL
 step synthesis           make synth
 step layout-branch-gpl   make ci-layout
-step equivalence         make equivalence EQUIV_NETLIST=build/fde_branch/layout/stitched.v
+step equivalence         make equivalence EQUIV_BASE=1 EQUIV_NETLIST=build/fde_branch/layout/stitched.v
+step equivalence-synth   make equivalence
 step floorplan-check-faults make test-floorplan-check
 
 # ---------------------------------------------------------------------------

@@ -33,6 +33,19 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Frozen base layout
+# ---------------------------------------------------------------------------
+
+# The layout is built from the base netlist, and the patch stage carries
+# the RTL's difference from the base into the routed base database by
+# rewiring its cells. It adds, removes and moves no cell, and leaves the
+# clock trees, pins and outline of the base as they are.
+[frozen]
+start  = "build/fde_branch/layout/base.def"
+keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change of the routed base layout, which keeps its clock trees and placement"
+
+# ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
 

@@ -45,6 +45,19 @@ lib    = { slow = "$branch_views/fde_branch_slow.lib", typical = "$branch_views/
 report = "build/signoff/fde_branch/report.json"
 
 # ---------------------------------------------------------------------------
+# Frozen base layout
+# ---------------------------------------------------------------------------
+
+# The layout is built from the base netlist, and the patch stage carries
+# the RTL's difference from the base into the routed base database by
+# rewiring its cells and spare cells. It adds, removes and moves no cell,
+# and leaves the clock trees, pins and outline of the base as they are.
+[frozen]
+start  = "build/fde_top/layout/base.def"
+keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change of the routed base layout, which keeps its clock trees and placement"
+
+# ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
 
