@@ -60,8 +60,20 @@ layout_extra.fde_top.grt := flow/global_route_fde_top.tcl flow/global_repair_fde
 layout_needs.fde_branch := $(fde_branch_NETLIST)
 layout_needs.fde_top    := $(fde_top_NETLIST) $(BRANCH_BASE_LEF) $(BRANCH_BASE_LIBS)
 layout_patched_stages   := patch final
-layout_inputs.fde_top.patch := $(BRANCH_LEF) $(BRANCH_LIBS)
+layout_inputs.fde_top.patch := $(BRANCH_LEF) $(BRANCH_LIBS) $(LAYOUT_BUILD)/fde_top/layout/patch_cone.tcl
 layout_inputs.fde_top.final := $(BRANCH_LEF) $(BRANCH_LIBS)
+
+# The top's patch stage gives the sequencer's arm registers the logic that
+# synthesis gives them from this RTL, read from the synthesized netlist
+PATCH_CONE_TARGETS := u_seq\.(armed_q|start_block_q\[\d+\]|flags_q\[1\])
+
+$(LAYOUT_BUILD)/fde_top/layout/patch_cone.tcl: $(LAYOUT_BUILD)/fde_top/synth/fde_top.v \
+    $(LAYOUT_BUILD)/fde_top/synth/base/fde_top.v scripts/patch_cone.py
+	@mkdir -p $(dir $@)
+	python3 scripts/patch_cone.py --netlist $(LAYOUT_BUILD)/fde_top/synth/fde_top.v \
+	  --registers $(LAYOUT_BUILD)/fde_top/synth/registers.tsv \
+	  --base-registers $(LAYOUT_BUILD)/fde_top/synth/base/registers.tsv \
+	  --targets '$(PATCH_CONE_TARGETS)' --out $@
 
 layout_env = LEVEL=$(1) LAYOUT_DIR=$(LAYOUT_BUILD)/$(1)/layout FLOW_DIR=flow \
   NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) \

@@ -6,23 +6,17 @@
 # section 5.2):
 #
 # - An arm request is tested against the block index after the cycle's
-#   action, block_index_next, in place of block_index_q. The base netlist
-#   loads block_index_q's registers with block_index_next at their data
-#   pins, so the logic of the arm test reads those nets instead. The test's
-#   cells that read block_index_q, directly or through a buffer or
-#   inverter that other logic shares, take the data pin's net, or its
-#   complement from a spare cell where the base has none.
+#   action, block_index_next, in place of block_index_q. That index comes
+#   late in the cycle, after the action's logic, and the base's test
+#   ripples through all 16 bits behind it: fed with block_index_next from
+#   spare cells, the test missed setup by 2.7 ns at the slow corner. The
+#   arm registers therefore take the logic that synthesis gives them from
+#   this RTL, 192 gates read from the synthesized netlist by
+#   scripts/patch_cone.py. Its gates are placed beside the sequencer in
+#   the room of filler cells, its edge nets come from the base's registers,
+#   and the base's gates that then drive nothing go.
 # - The settle register takes no action in the cycle after an arm request:
 #   a spare multiplexer passes its old data, or 0 while arm_pulse is high.
-
-set index_pattern   {^u_seq\.block_index_q\\?\[(\d+)\\?\]}
-set arm_pattern     {^u_seq\.(armed_q|start_block_q\\?\[\d+\\?\]|flags_q\\?\[1\\?\])}
-set settled_pattern {^u_seq\.settled_q}
-set pulse_pattern   {^u_regs\.arm_pulse_q}
-
-proc top_registers {pattern} {
-  return [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
-}
 
 # Registers, latches, clock gates and macros end the logic cones
 proc top_sequential {inst} {
@@ -30,235 +24,186 @@ proc top_sequential {inst} {
   return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [$master getName]]}]
 }
 
-# Index registers by bit, and the registers whose next state the arm test
-# sets
-set index_registers [dict create]
-foreach name [top_registers $index_pattern] {
-  regexp $index_pattern $name -> bit
-  dict set index_registers $bit [patch_inst $name]
-}
-set arm_registers [lmap name [top_registers $arm_pattern] {patch_inst $name}]
-set settled [top_registers $settled_pattern]
-set pulse   [top_registers $pulse_pattern]
-if {[dict size $index_registers] != 16 || [llength $arm_registers] != 18 || [llength $settled] != 1 ||
-    [llength $pulse] != 1} {
-  error [format "patch: %d index, %d arm, %d settle and %d arm pulse registers found, not 16, 18, 1 and 1" \
-    [dict size $index_registers] [llength $arm_registers] [llength $settled] [llength $pulse]]
+set settled_pattern {^u_seq\.settled_q}
+set pulse_pattern   {^u_regs\.arm_pulse_q}
+
+proc top_registers {pattern} {
+  return [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
 }
 
-# Output nets of the index registers, by name, and their data nets
-set index_bits [dict create]
-set next_nets  [dict create]
-dict for {bit inst} $index_registers {
-  dict set index_bits [[patch_iterm $inst Q] getNet] $bit
-  dict set next_nets $bit [[patch_iterm $inst D] getNet]
+set settled [top_registers $settled_pattern]
+set pulse   [top_registers $pulse_pattern]
+if {[llength $settled] != 1 || [llength $pulse] != 1} {
+  error "patch: [llength $settled] settle and [llength $pulse] arm pulse registers found, not 1 and 1"
 }
 
 # ---------------------------------------------------------------------------
 # The arm test's logic
 # ---------------------------------------------------------------------------
 
-# Gates that the arm registers' data pins read, back to registers, ports
-# and macros
-set cone [dict create]
-set stack {}
-foreach inst $arm_registers {
-  lappend stack [[patch_iterm $inst D] getNet]
+source $layout_dir/patch_cone.tcl
+set cone_prefix patch_
+
+# A cell of the base by its netlist name, whose brackets the database may
+# hold escaped
+proc top_base_inst {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "patch: no cell $name in the base"
 }
+
+# The new gates, first at the arm registers' centre
+set targets [lmap name $cone_targets {top_base_inst $name}]
+set sum_x 0
+set sum_y 0
+foreach inst $targets {
+  lassign [patch_centre $inst] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set centre_x [expr {$sum_x / [llength $targets]}]
+set centre_y [expr {$sum_y / [llength $targets]}]
+set new_cells [dict create]
+foreach {name master_name pins} $cone_cells {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "patch: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $cone_prefix[string trim $name _]]
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+  dict set new_cells $name [list $inst $pins]
+}
+
+# Nets that the new gates drive
+set new_nets [dict create]
+dict for {name entry} $new_cells {
+  lassign $entry inst pins
+  foreach {pin net} $pins {
+    if {[[[$inst getMaster] findMTerm $pin] getIoType] eq "OUTPUT"} {
+      dict set new_nets $net [odb::dbNet_create $block $cone_prefix[string trim $net _]]
+    }
+  }
+}
+
+# Each gate goes to the middle of the base cells that it reads or drives,
+# a few rounds over the new gates, whose places follow from each other
+set edge_cells [dict create]
+set edge_pins  [dict create]
+foreach {net kind owner pin} $cone_inputs {
+  if {$kind ne "pin"} {
+    error "patch: the arm test reads the port $owner, which the patch does not handle"
+  }
+  dict set edge_cells $net [top_base_inst $owner]
+  dict set edge_pins $net $pin
+}
+set target_nets [dict create]
+foreach {owner pin net} $cone_outputs {
+  dict lappend target_nets $net [top_base_inst $owner]
+}
+for {set round 0} {$round < 8} {incr round} {
+  dict for {name entry} $new_cells {
+    lassign $entry inst pins
+    set xs {}
+    set ys {}
+    foreach {pin net} $pins {
+      set others {}
+      if {[dict exists $edge_cells $net]} {
+        lappend others [dict get $edge_cells $net]
+      }
+      if {[dict exists $target_nets $net]} {
+        lappend others {*}[dict get $target_nets $net]
+      }
+      foreach {other_name other_entry} $new_cells {
+        if {$other_name ne $name && [lsearch -exact [lindex $other_entry 1] $net] >= 0} {
+          lappend others [lindex $other_entry 0]
+        }
+      }
+      foreach other $others {
+        lassign [patch_centre $other] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > 0} {
+      $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    }
+  }
+}
+
+# The arm registers' data pins take the new logic
+set old_data {}
+foreach {owner pin net} $cone_outputs {
+  set iterm [patch_iterm [top_base_inst $owner] $pin]
+  lappend old_data [$iterm getNet]
+  patch_move $iterm [dict get $new_nets $net]
+}
+
+# The base's gates that drive nothing now go, back from the old data nets,
+# before the new gates take their loads on the base's nets
+set swept {}
+set stack [lmap net $old_data {$net getName}]
 while {[llength $stack] > 0} {
-  set net [lindex $stack end]
+  set net [$block findNet [lindex $stack end]]
   set stack [lrange $stack 0 end-1]
+  if {$net eq "NULL" || [llength [patch_loads $net]] > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
   set driver [patch_driver $net]
   if {$driver eq ""} {
+    odb::dbNet_destroy $net
     continue
   }
   set inst [$driver getInst]
-  if {[dict exists $cone [$inst getName]] || [top_sequential $inst]} {
+  if {[top_sequential $inst] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
     continue
   }
-  dict set cone [$inst getName] $inst
+  set busy 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net &&
+        ([llength [patch_loads [$iterm getNet]]] > 0 || [llength [[$iterm getNet] getBTerms]] > 0)} {
+      set busy 1
+    }
+  }
+  if {$busy} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend stack [$iterm getNet]
+      set input [$iterm getNet]
+      dict set ::patch_nets [$input getName] 1
+      lappend stack [$input getName]
     }
   }
+  lappend swept [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
 }
+set ::patch_swept $swept
 
-# A gate of the test is its own if all that it drives is the arm
-# registers' data pins or other gates of its own
-set arm_data [dict create]
-foreach inst $arm_registers {
-  dict set arm_data [$inst getName]/D 1
-}
-set own [dict create]
-proc top_own {inst} {
-  set name [$inst getName]
-  if {[dict exists $::own $name]} {
-    return [dict get $::own $name]
-  }
-  dict set ::own $name 1
-  set result 1
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+# Edge nets from the base: the register's output net, or the nearest net
+# of its buffer tree with room for a load
+dict for {name entry} $new_cells {
+  lassign $entry inst pins
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[dict exists $new_nets $net]} {
+      patch_move $iterm [dict get $new_nets $net]
       continue
     }
-    foreach iterm [patch_loads [$output getNet]] {
-      set load [$iterm getInst]
-      if {[dict exists $::arm_data [$load getName]/[[$iterm getMTerm] getName]]} {
-        continue
-      }
-      if {![dict exists $::cone [$load getName]] || ![top_own $load]} {
-        set result 0
-      }
-    }
+    set source [patch_iterm [dict get $edge_cells $net] [dict get $edge_pins $net]]
+    patch_move $iterm [patch_net_for $inst [patch_tree_nets [$source getNet]]]
   }
-  dict set ::own $name $result
-  return $result
 }
 
-# The bit and polarity of block_index_q that a net carries through buffers
-# and inverters, or "" for any other net
-proc top_index_chain {net} {
-  set polarity 0
-  while {![dict exists $::index_bits $net]} {
-    set driver [patch_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
-      set net [[patch_iterm $inst A] getNet]
-    } elseif {[string match sg13g2_inv_* $master]} {
-      set polarity [expr {1 - $polarity}]
-      set net [[patch_iterm $inst A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return [list [dict get $::index_bits $net] $polarity]
-}
-
-# Whether a net depends on block_index_q through gates
-set depends [dict create]
-proc top_depends {net} {
-  set name [$net getName]
-  if {[dict exists $::index_bits $net]} {
-    return 1
-  }
-  if {[dict exists $::depends $name]} {
-    return [dict get $::depends $name]
-  }
-  dict set ::depends $name 0
-  set driver [patch_driver $net]
-  set result 0
-  if {$driver ne "" && ![top_sequential [$driver getInst]]} {
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [top_depends [$iterm getNet]]} {
-        set result 1
-      }
-    }
-  }
-  dict set ::depends $name $result
-  return $result
-}
-
-# The pins where the test's own gates read block_index_q: each must read
-# it through buffers and inverters alone
-set frontier {}
-dict for {name inst} $cone {
-  if {![top_own $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![top_depends [$iterm getNet]]} {
-      continue
-    }
-    set net [$iterm getNet]
-    set driver [patch_driver $net]
-    if {$driver ne "" && [dict exists $cone [[$driver getInst] getName]] && [top_own [$driver getInst]]} {
-      continue
-    }
-    set chain [top_index_chain $net]
-    if {$chain eq ""} {
-      error "patch: $name/[[$iterm getMTerm] getName] reads block_index_q through logic that others share"
-    }
-    lappend frontier [list $iterm {*}$chain]
-  }
-}
-set shared 0
-dict for {name inst} $cone {
-  if {![top_own $inst]} {
-    incr shared
-  }
-}
-puts [format "patch: the arm test has %d gates, %d of its own, and reads block_index_q at %d pins" \
-  [dict size $cone] [expr {[dict size $cone] - $shared}] [llength $frontier]]
-
-# ---------------------------------------------------------------------------
-# block_index_next and its complement
-# ---------------------------------------------------------------------------
-
-# Spare kinds that serve as an inverter, each with the inputs that the
-# signal takes; the rest of a spare's inputs stay tied
-set inverter_kinds {
-  inv   {A}
-  nor2  {A B}
-  nand2 {A B}
-  ao21  {A1 A2 B1}
-  nand3 {A B C}
-}
-
-# Complement of block_index_next of a bit: the input net of an inverter
-# that drives the data pin, or else a spare, of the kinds above, from the
-# clusters nearest the index register
-set complement_nets [dict create]
-proc top_complement {bit} {
-  if {[dict exists $::complement_nets $bit]} {
-    return [dict get $::complement_nets $bit]
-  }
-  set next [dict get $::next_nets $bit]
-  set driver [patch_driver $next]
-  if {$driver ne "" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
-    set net [[patch_iterm [$driver getInst] A] getNet]
-    puts "patch: block_index_next\[$bit\] complement from [$net getName] of the base"
-  } else {
-    set register [dict get $::index_registers $bit]
-    set best ""
-    foreach {kind pins} $::inverter_kinds {
-      foreach name [lrange [patch_free_spares $kind $register] 0 0] {
-        set distance [patch_distance [patch_inst $name] $next]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $name $pins]
-        }
-      }
-    }
-    if {$best eq ""} {
-      error "patch: no spare left for the complement of block_index_next\[$bit\]"
-    }
-    lassign $best distance name pins
-    set spare [patch_take_spare $name "complement of u_seq block_index_next\[$bit\]"]
-    set net [odb::dbNet_create [ord::get_db_block] patch_block_index_next_n_$bit]
-    foreach pin $pins {
-      patch_move [patch_iterm $spare $pin] $next
-    }
-    foreach iterm [$spare getITerms] {
-      if {[$iterm isOutputSignal]} {
-        patch_move $iterm $net
-      }
-    }
-    puts [format "patch: block_index_next\[%d\] complement from spare %s, %.1f um from the data net" \
-      $bit $name [microns $distance]]
-  }
-  dict set ::complement_nets $bit $net
-  return $net
-}
-
-foreach entry $frontier {
-  lassign $entry iterm bit polarity
-  set net [expr {$polarity ? [top_complement $bit] : [dict get $next_nets $bit]}]
-  patch_move $iterm $net
-}
+puts [format "patch: the arm test's %d gates from synthesis replace %d gates of the base" \
+  [dict size $new_cells] [llength $swept]]
 
 # ---------------------------------------------------------------------------
 # The settle register

@@ -49,13 +49,33 @@ report = "build/signoff/fde_branch/report.json"
 # ---------------------------------------------------------------------------
 
 # The layout is built from the base netlist, and the patch stage carries
-# the RTL's difference from the base into the routed base database by
-# rewiring its cells and spare cells. It adds, removes and moves no cell,
-# and leaves the clock trees, pins and outline of the base as they are.
+# the RTL's difference from the base into the routed base database. At the
+# top it takes one spare cell, and it gives the sequencer's arm registers
+# the logic that synthesis gives them from this RTL: 193 new cells in the
+# room of filler cells, with the base's 90 gates of the old arm test, which
+# then drive nothing, removed. No other cell moves or goes, and the clock
+# trees, ports, pins and outline are those of the base.
 [frozen]
 start  = "build/fde_top/layout/base.def"
-keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only change of the routed base layout, which keeps its clock trees and placement"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the base's gates of the sequencer's old arm test, which drive nothing once the new logic takes the arm registers"
+# The removed gates, as the stage lists them in build/fde_top/layout/patch.removed
+except = [
+  "_049864_", "_049866_", "_049867_", "_049868_", "_049869_", "_049870_", "_050101_",
+  "_050102_", "_050103_", "_050104_", "_050105_", "_050106_", "_050107_", "_050108_",
+  "_050109_", "_050110_", "_050111_", "_050112_", "_050113_", "_050114_", "_050115_",
+  "_050116_", "_050117_", "_050118_", "_050119_", "_050120_", "_050121_", "_050122_",
+  "_050123_", "_050124_", "_050125_", "_050126_", "_050127_", "_050128_", "_050129_",
+  "_050130_", "_055515_", "_055516_", "_055517_", "_055518_", "_055519_", "_055520_",
+  "_055521_", "_055522_", "_055523_", "_055524_", "_055525_", "_055526_", "_055527_",
+  "_055528_", "_055529_", "_062779_", "_062782_", "_062785_", "_062786_", "_062787_",
+  "_062788_", "_062789_", "_062790_", "_062791_", "_062792_", "_062793_", "_062794_",
+  "_062795_", "_062796_", "_062797_", "_062798_", "_062799_", "_062800_", "_062801_",
+  "_062802_", "_062803_", "_062804_", "_062805_", "_062806_", "_062807_", "_062808_",
+  "_062809_", "_062810_", "_062811_", "_062812_", "_062813_", "_062814_", "_062815_",
+  "_062816_", "_062846_", "rebuffer16885", "rebuffer16886", "rebuffer16887",
+  "rebuffer16888"
+]
 
 # ---------------------------------------------------------------------------
 # Structure
