@@ -1,5 +1,5 @@
 # ===========================================================================
-# power.mk  Idle against full-load standard-cell power, routed netlists
+# power.mk  Idle share and full-load target of the standard cells, routed netlists
 # ===========================================================================
 
 # Included after flow/layout.mk and tests/gatelevel/gatelevel.mk, whose
@@ -13,6 +13,11 @@
 POWER_DIR       := $(BUILD)/checks/power
 POWER_LIMIT     := 0.15
 POWER_MIN_SHARE := 0.95
+
+# Full load may draw at most 2% more than release 1.2's standard cells,
+# 65.801 mW by this check (README, targets of release 1.3)
+POWER_FULL_REFERENCE_MW := 65.801
+POWER_FULL_MARGIN       := 0.02
 
 POWER_MODELS    := $(GATELEVEL_MODELS.ihp)
 POWER_NETLISTS  := $(BRANCH_FINAL).v $(TOP_FINAL).v
@@ -118,7 +123,8 @@ $(POWER_DIR)/%/groups_typ.json: $(POWER_DIR)/%/window.txt $(POWER_SCRIPTS) | $(P
 
 # $(1) idle result, $(2) full-load result, $(3) report
 power_judge = python3 checks/power/power_check.py --idle $(1) --full $(2) --limit $(POWER_LIMIT) \
-  --min-share $(POWER_MIN_SHARE) --report $(3)
+  --min-share $(POWER_MIN_SHARE) --full-reference $(POWER_FULL_REFERENCE_MW) --full-margin $(POWER_FULL_MARGIN) \
+  --report $(3)
 
 check-idle-power: $(POWER_DIR)/idle/groups_typ.json $(POWER_DIR)/workload/groups_typ.json \
     checks/power/power_check.py
@@ -130,13 +136,16 @@ check-idle-power: $(POWER_DIR)/idle/groups_typ.json $(POWER_DIR)/workload/groups
 
 # Each bad input must make the check fail with its own message: clock
 # gates held open in idle, full load's activity given as idle, an activity
-# file whose names match nothing under the bench scope, and one without
-# the bench scope, which stops the layout tool and leaves no result
+# file whose names match nothing under the bench scope, one without the
+# bench scope, which stops the layout tool and leaves no result, and a
+# copy of the full-load result whose standard cells draw 3% more than the
+# target allows
 POWER_TEST_DIR := $(POWER_DIR)/bad
 
-# $(1) name, $(2) idle result, $(3) message that the failing check prints
+# $(1) name, $(2) idle result, $(3) message that the failing check prints,
+# $(4) full-load result, the workload run's if empty
 define power_bad_input
-	@if $(call power_judge,$(2),$(POWER_DIR)/workload,$(POWER_TEST_DIR)/$(1).txt) > /dev/null; then \
+	@if $(call power_judge,$(2),$(or $(4),$(POWER_DIR)/workload),$(POWER_TEST_DIR)/$(1).txt) > /dev/null; then \
 	  echo "test-checks-power: $(1) passed the check"; exit 1; fi
 	@grep -E '$(3)' $(POWER_TEST_DIR)/$(1).txt || \
 	  { echo "test-checks-power: $(1) failed without the expected message"; tail -3 $(POWER_TEST_DIR)/$(1).txt; exit 1; }
@@ -162,10 +171,18 @@ $(POWER_TEST_DIR)/scope/exit.txt: $(POWER_TEST_DIR)/scope/activity.vcd.gz $(POWE
 	  $(call power_layout,$(POWER_TEST_DIR)/scope/power.log,checks/power/power.tcl) > /dev/null 2>&1; \
 	  echo $$? > $@
 
+# The factor takes the workload's full load to 3% over the target
+power_over_target = $(shell python3 -c "import json; g = json.load(open('$(POWER_DIR)/workload/groups_typ.json')); \
+  print('%.6f' % (1.03 * $(POWER_FULL_REFERENCE_MW) * (1 + $(POWER_FULL_MARGIN)) / \
+  (1e3 * sum(g[k]['total'] for k in ('Clock', 'Sequential', 'Combinational')))))")
+
 test-checks-power: $(POWER_DIR)/idle/groups_typ.json $(POWER_DIR)/workload/groups_typ.json \
     $(POWER_DIR)/idle_scan_en/groups_typ.json $(POWER_TEST_DIR)/names/groups_typ.json \
-    $(POWER_TEST_DIR)/scope/exit.txt checks/power/power_check.py
+    $(POWER_TEST_DIR)/scope/exit.txt checks/power/power_check.py checks/power/bad_result.py
 	@mkdir -p $(POWER_TEST_DIR)
+	@rm -rf $(POWER_TEST_DIR)/over_target
+	@python3 checks/power/bad_result.py --factor $(power_over_target) $(POWER_DIR)/workload $(POWER_TEST_DIR)/over_target
+	$(call power_bad_input,full_over_target,$(POWER_DIR)/idle,^FAIL .*full-load standard-cell power .* above the target,$(POWER_TEST_DIR)/over_target)
 	$(call power_bad_input,scan_en_held,$(POWER_DIR)/idle_scan_en,^FAIL .*above the limit of 15)
 	$(call power_bad_input,full_as_idle,$(POWER_DIR)/workload,^FAIL .*above the limit of 15)
 	$(call power_bad_input,names_unmatched,$(POWER_TEST_DIR)/names,^FAIL .*pins annotated)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# power_check.py  Idle against full-load standard-cell power report
+# power_check.py  Idle share and full-load target of the standard cells
 # ===========================================================================
 
 import argparse
@@ -183,7 +183,7 @@ def breakdown(cells):
     return table, counts
 
 
-def judge(idle, full, limit, min_share):
+def judge(idle, full, limit, min_share, full_limit_mw):
     faults = []
     lines = []
 
@@ -322,12 +322,16 @@ def judge(idle, full, limit, min_share):
     for name, reference, total in std_cells[:SHOWN]:
         lines.append('   %8.4f  %-22s %s' % (mw(total), reference, name))
 
-    # Verdict at the typical corner
+    # Verdict at the typical corner: the idle share, and full load against
+    # its target
     idle_std, full_std, ratio = ratios['typ']
     summary = ('idle standard-cell power %.3f mW is %.1f%% of full load %.3f mW at typ_1p20V_25C'
                % (mw(idle_std), 100.0 * ratio, mw(full_std)))
     if ratio > limit:
         faults.append('%s, above the limit of %.0f%%' % (summary, 100.0 * limit))
+    if mw(full_std) > full_limit_mw:
+        faults.append('full-load standard-cell power %.3f mW at typ_1p20V_25C is above the target of %.3f mW'
+                      % (mw(full_std), full_limit_mw))
     return lines, faults, summary, limit
 
 
@@ -337,12 +341,18 @@ def main():
     parser.add_argument('--full', required=True, help='result folder of the full-load window')
     parser.add_argument('--limit', type=float, required=True, help='largest idle share of full load')
     parser.add_argument('--min-share', type=float, required=True, help='least share of annotated pins')
+    parser.add_argument('--full-reference', type=float, required=True,
+                        help='full-load standard-cell power of the reference release in mW')
+    parser.add_argument('--full-margin', type=float, required=True,
+                        help='largest rise of full-load power over the reference, as a share')
     parser.add_argument('--report', required=True, help='report to write')
     args = parser.parse_args()
 
+    full_limit_mw = args.full_reference * (1.0 + args.full_margin)
     header = ['check-idle-power  idle: %s  full load: %s' % (args.idle, args.full), '']
     try:
-        lines, faults, summary, limit = judge(load(args.idle), load(args.full), args.limit, args.min_share)
+        lines, faults, summary, limit = judge(load(args.idle), load(args.full), args.limit, args.min_share,
+                                              full_limit_mw)
     except (InputError, KeyError, TypeError, ValueError) as error:
         lines, faults, summary, limit = ['input fault: %s' % error], ['input fault: %s' % error], '', args.limit
 
@@ -351,7 +361,8 @@ def main():
     if faults:
         text.append('FAIL check-idle-power: %s' % faults[0])
     else:
-        text.append('PASS check-idle-power: %s, limit %.0f%%' % (summary, 100.0 * limit))
+        text.append('PASS check-idle-power: %s, limit %.0f%%, full-load target %.3f mW'
+                    % (summary, 100.0 * limit, full_limit_mw))
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, 'w') as handle:
         handle.write('\n'.join(text) + '\n')

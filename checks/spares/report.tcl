@@ -11,7 +11,7 @@ proc read_level {file} {
   set stream [open $file]
   set lines [split [string trim [read $stream]] \n]
   close $stream
-  set level [dict create kinds {} ties {} faults {}]
+  set level [dict create kinds {} ties {} faults {} uses {}]
   foreach line $lines {
     switch -- [lindex $line 0] {
       level    { dict set level name [lindex $line 1]; dict set level cells [lindex $line 2]
@@ -20,12 +20,14 @@ proc read_level {file} {
       pins     { dict set level tied [lindex $line 1]; dict set level open [lindex $line 2] }
       revision { dict set level revision [lrange $line 1 2] }
       tie      { dict lappend level ties [lindex $line 1] }
+      taken    { dict set level taken [lindex $line 1] }
+      use      { dict lappend level uses [lindex $line 1] }
       fault    { dict lappend level faults [lindex $line 1] }
       end      { dict set level end [lindex $line 1] }
       default  { error "unreadable line in $file: $line" }
     }
   }
-  foreach key {name cells clusters tied open revision end} {
+  foreach key {name cells clusters tied open taken revision end} {
     if {![dict exists $level $key]} {
       error "$file has no line '$key'"
     }
@@ -42,7 +44,8 @@ proc report {report_file result_files} {
   puts $out ""
   puts $out "Every spare input must be on a tie cell of its cluster (reset pins high, all others low),"
   puts $out "every spare output open, every spare inside its cluster's planned box, and every planned"
-  puts $out "spare present. The listing of each level gives every spare with its pins."
+  puts $out "spare present. A spare that the patch stage took keeps its place and dont_touch, drives"
+  puts $out "loads and has no open input. The listing of each level gives every spare with its pins."
   puts $out ""
   puts $out [format "%-11s %-8s %-16s %8s %8s" Level Kind Master Found Planned]
   set faults {}
@@ -66,7 +69,8 @@ proc report {report_file result_files} {
         lappend faults "$name has $have $kind of $want planned"
       }
     }
-    lappend summary [format "%s %d of %d in %d clusters" $name $found $planned [dict get $level clusters]]
+    lappend summary [format "%s %d of %d in %d clusters, %d taken" $name $found $planned [dict get $level clusters] \
+      [dict get $level taken]]
   }
   puts $out ""
   foreach level $levels {
@@ -75,6 +79,10 @@ proc report {report_file result_files} {
       [dict get $level name] [dict get $level cells] [dict get $level clusters] \
       [dict get $level tied] [dict get $level open] $have $want]
     foreach line [dict get $level ties] {
+      puts $out "  $line"
+    }
+    puts $out [format "%s: %d spares taken by the patch stage" [dict get $level name] [dict get $level taken]]
+    foreach line [dict get $level uses] {
       puts $out "  $line"
     }
   }
@@ -89,7 +97,7 @@ proc report {report_file result_files} {
     }
     set verdict "FAIL spares: [llength $faults] faults, first [lindex $faults 0]"
   } else {
-    set verdict "PASS spares: [join $summary {, }], all tied and open"
+    set verdict "PASS spares: [join $summary {, }], all others tied and open"
   }
   puts $out ""
   puts $out $verdict

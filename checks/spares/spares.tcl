@@ -85,6 +85,24 @@ if {[dict size $planned_clusters] != $plan_count} {
 # Spares
 # ---------------------------------------------------------------------------
 
+# Spares that the patch stage took, one a line with its use. Such a spare
+# keeps its place and dont_touch, drives a net with loads, and has every
+# input on a net; the inputs that its use leaves stay on their ties.
+set taken [dict create]
+set stream [open $::env(CHECK_TAKEN)]
+foreach line [split [string trim [read $stream]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  set fields [split $line \t]
+  if {[llength $fields] != 2 || ![regexp {^spare_\d+_\w+$} [lindex $fields 0]]} {
+    error "spares: unreadable line in $::env(CHECK_TAKEN): $line"
+  }
+  dict set taken [lindex $fields 0] [lindex $fields 1]
+}
+close $stream
+set taken_found 0
+
 set found [dict create]
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
@@ -119,9 +137,41 @@ dict for {cluster box} $planned_clusters {
         [microns [$inst_box xMin]] [microns [$inst_box yMin]] $left $bottom $right $top]
     }
 
-    # Inputs on a tie cell of the cluster, the reset high and the rest
-    # low; outputs open, tie outputs on spare inputs of the cluster alone
+    # A taken spare: dont_touch, its output driving loads, no input open
     set pins {}
+    if {[dict exists $taken $name]} {
+      incr taken_found
+      if {![$inst isDoNotTouch]} {
+        fault "taken spare $name is not dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          fault "taken spare $name/[$mterm getName] is open"
+          lappend pins "[$mterm getName]:open"
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+          set loads [other_pins $net $iterm]
+          if {[llength $loads] == 0} {
+            fault "taken spare $name/[$mterm getName] drives no load"
+          }
+          lappend pins "[$mterm getName]->[join $loads ,]"
+        } else {
+          lappend pins "[$mterm getName]<-[$net getName]"
+        }
+      }
+      puts $listing [join [list $level $kind $name $master_name $cluster \
+        [format %.2f [microns [$inst_box xMin]]] [format %.2f [microns [$inst_box yMin]]] \
+        [$inst getPlacementStatus] [$inst isDoNotTouch] "taken: [dict get $taken $name]; [join $pins " "]"] \t]
+      continue
+    }
+
+    # Inputs on a tie cell of the cluster, the reset high and the rest
+    # low; outputs open, tie outputs on spare inputs of the cluster alone.
+    # A tie whose loads were all taken drives nothing.
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} {
@@ -156,7 +206,8 @@ dict for {cluster box} $planned_clusters {
             lappend strays $load
           }
         }
-        if {[llength $loads] == 0 || [llength $strays] > 0} {
+        set cluster_taken [llength [lsearch -all -glob [dict keys $taken] spare_${cluster}_*]]
+        if {([llength $loads] == 0 && $cluster_taken == 0) || [llength $strays] > 0} {
           fault "$name/$pin drives [llength $loads] pins, [llength $strays] outside its cluster [lrange $strays 0 2]"
         }
         lappend pins "$pin->[llength $loads]"
@@ -178,6 +229,9 @@ dict for {cluster box} $planned_clusters {
 }
 foreach name [dict keys $found] {
   fault "$name is in no planned cluster"
+}
+if {$taken_found != [dict size $taken]} {
+  fault "$taken_found of the [dict size $taken] taken spares found in the clusters"
 }
 
 # ---------------------------------------------------------------------------
@@ -238,6 +292,10 @@ foreach kind [dict keys $members] {
   puts $result [list kind $kind [dict get $members $kind] $have $want]
 }
 puts $result [list pins $tied_inputs $open_outputs]
+puts $result [list taken [dict size $taken]]
+dict for {name use} $taken {
+  puts $result [list use "$name: $use"]
+}
 puts $result [list revision [llength $revision_ties] $revision_count]
 foreach line $revision_lines {
   puts $result [list tie $line]
