@@ -55,11 +55,12 @@ OWN_CHECKS := check-flat-timing check-clock-tree check-clock-slew check-utilizat
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
 
-# Both levels to GDS with the branch's views, then the sign-off command on
-# each level, the branch first since the top reads its report. Both levels
-# run, and the target fails if either failed. Each run records its figures
-# in runs/signoff.csv.
-signoff-levels: route-fde_top
+# Both levels to GDS with the branch's views, and the netlists synthesized
+# from this RTL, against which sign-off proves the patched layouts, then the
+# sign-off command on each level, the branch first since the top reads its
+# report. Both levels run, and the target fails if either failed. Each run
+# records its figures in runs/signoff.csv.
+signoff-levels: route-fde_top $(SYNTH_IHP)
 	@status=0; \
 	for level in fde_branch fde_top; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
