@@ -1,14 +1,15 @@
 # ===========================================================================
-# patch.tcl  Metal-only change of the RTL repairs on the routed base layout
+# patch.tcl  The RTL's difference from the base, patched into the layout
 # ===========================================================================
 
 # The layout is built from the base netlist, the RTL before the repairs of
 # release 1.3.3. This stage carries those repairs into the routed and
-# repaired database by rewiring its cells and the spare cells that the
-# placement stage set aside. No cell is added, removed or moved, so the
-# clock trees and every placement stay those of the base. The edits of each
-# level are in patch_LEVEL.tcl; this file holds what they share, routes the
-# changed nets and saves the stage.
+# repaired database. It rewires cells of the base and spare cells that the
+# placement stage set aside, and where a level needs new cells, it places
+# them in the room of fillers with every other cell fixed, so that the
+# clock trees and the placement of every base cell stay those of the base.
+# The edits of each level are in patch_LEVEL.tcl; this file holds what they
+# share, places and routes what changed, and saves the stage.
 
 set layout_corners {slow fast}
 source $::env(FLOW_DIR)/kit.tcl
@@ -23,8 +24,9 @@ set block [ord::get_db_block]
 # Loads that a net may drive after an edit: the kit's default fanout limit
 set patch_fanout_limit 8
 
-# Setup slack that the repair of new cells aims at. With the eco stage's
-# 0.10 ns, the base's final setup at the slow corner was 0.138 ns.
+# Setup slack that the repair of new cells aims at, above the base's worst
+# final setup of 0.138 ns at the slow corner, which the eco stage reached
+# aiming at 0.10 ns
 set patch_setup_margin 0.20
 
 # Nets whose pins changed, and the spares taken, with what each now does
@@ -307,7 +309,7 @@ if {[llength $added] > 0} {
 patch_route_close [dict keys $::patch_nets]
 
 # New cells are repaired for setup on the slow corner's extraction, aiming
-# at the margin that the eco stage aims at for the flat timing of the die
+# at the margin above
 if {[llength $added] > 0} {
   source $::env(FLOW_DIR)/corner_spef.tcl
   write_corner_rules $platform_dir/IHP_rcx_patterns.rules slow $layout_dir/patch_slow.rules
