@@ -415,7 +415,8 @@ form of section 1.
        compares pass with +0.138 ns; draw 2 of top_43_radio_bist, whose
        BIST clock net goes round in routing, leaves them 0.133 ns short. In
        release_1_3_3 they pass with +0.146 ns, and with +0.141 ns to
-       +0.250 ns on the seven draws of top_44_repair.
+       +0.250 ns on the seven draws of top_44_repair. In release_1_3_4, on
+       release 1.3.2's layout, they pass with +0.138 ns.
      - closed
    * - R35
      - The compare loads every read-data bit, which are the binding setup
@@ -429,7 +430,8 @@ form of section 1.
        worst setup path is the read data of ``u_cov3`` into its compare
        registers at +0.008 ns, and in release_1_3_2, whose repair aims at
        0.10 ns, the same path at +0.138 ns; in release_1_3_3 the read data
-       of ``u_cov1`` into its compare registers at +0.117 ns
+       of ``u_cov1`` into its compare registers at +0.117 ns; in
+       release_1_3_4, on release 1.3.2's layout, the compares at +0.138 ns
      - closed
    * - R36
      - The added logic, the spares and the hold cells that the BIST inputs

@@ -18,12 +18,14 @@ registers are specified in FDE equalizer: interface. Section 10 lists the
 hand-off views of each level and the runs that made them.
 
 Unless a figure names another run, the layout figures below are those of
-release 1.3.3, as built from a clean checkout of commit 443f47f in the run
-release_1_3_3. Release 1.3.3 is signed off at both levels, and its open
-items stand in section 11. Releases 1.3.2 (commit e462ee9), 1.3.1 (commit
-c370527) and 1.3 (commit 1c09588) have the same ports, outlines and pins,
-and release 1.3.3 repairs two defects of their RTL. Release 1.3 was not
-signed off at the top. Section 10.3 gives what changed since release 1.0.
+release 1.3.4, as built from a clean checkout of commit RELCOMMIT in the run
+release_1_3_4. Release 1.3.4 is signed off at both levels, and its open
+items stand in section 11. Releases 1.3.3 (commit 443f47f), 1.3.2 (commit
+e462ee9), 1.3.1 (commit c370527) and 1.3 (commit 1c09588) have the same
+ports, outlines and pins. Release 1.3.3 repairs two defects of the RTL,
+and release 1.3.4 carries those repairs into the layouts of release 1.3.2.
+Release 1.3 was not signed off at the top. Section 10.3 gives what changed
+since release 1.0.
 
 2. Floorplan, pins and keep-outs
 ================================
@@ -316,23 +318,25 @@ names a register of the routed netlist, so an SDC holds only with the
 netlist and views of the same hand-off, whose manifest gives their SHA-256.
 The SDC should be read once, since OpenSTA fails after an input delay that
 has a reference pin is replaced or removed. The table gives the reference
-pins and offsets of the hand-off of release 1.3.3 (run release_1_3_3), the
-same in ``func`` and ``shift``.
+pins and offsets of the hand-off of release 1.3.4 (run release_1_3_4), the
+same in ``func`` and ``shift``. The registers are those of release 1.3.2,
+whose layouts release 1.3.4 keeps, and the top's core offset moved by
+0.1 ps.
 
 =========== ============= =========== ============================================================= ===========
 Level       Clock         Registers   Reference pin                                                 Offset (ps)
 =========== ============= =========== ============================================================= ===========
-fde_branch  ``clk_core``  1,310       ``u_fft.product1_q[24]$_DFFE_PP0P_/CLK``                      -9.3
-fde_branch  ``clk_radio`` 53          ``u_osb.capture_data[18]$_DFFE_PP0P_/CLK``                    -7.5
-fde_top     ``clk_core``  5,325       ``u_solver.g_lane[0].u_lane.burst_q[0][22]$_DFFE_PP0P_/CLK``  +30.1
-fde_top     ``clk_radio`` 7           ``cap_delay_q[0]$_DFF_PP0_/CLK``                              +0.0
-fde_top     ``clk_reg``   63          ``u_regs.rdata_q[26]$_DFFE_PP0P_/CLK``                        -0.1
+fde_branch  ``clk_core``  1,310       ``u_fft.rotation_re_q[5]$_DFFE_PP0P_/CLK``                    +2.6
+fde_branch  ``clk_radio`` 53          ``u_osb.radio_count[1]$_DFFE_PP0P_/CLK``                      +5.5
+fde_top     ``clk_core``  5,325       ``u_solver.g_lane[0].u_lane.y_re_q[1][4]$_DFFE_PP0P_/CLK``    +14.9
+fde_top     ``clk_radio`` 7           ``u_radio_reset.release_meta$_DFF_PN0_/CLK``                  -0.1
+fde_top     ``clk_reg``   63          ``u_regs.rdata_q[22]$_DFFE_PP0P_/CLK``                        -0.4
 =========== ============= =========== ============================================================= ===========
 
 With these, every budgeted port of the branch gives sign-off's slack
-within 2.76 ps at every corner and mode, and every port of the top within
-2.25 ps (``check-handoff-sdc`` in release_1_3_3). The top's seven
-``clk_radio`` registers stand together and arrive within 7 ps of each
+within 3.20 ps at every corner and mode, and every port of the top within
+1.62 ps (``check-handoff-sdc`` in release_1_3_4). The top's seven
+``clk_radio`` registers stand together and arrive within 7.3 ps of each
 other at the slow corner and 5 ps at the others. In release 1.3.1 they lay on
 three subtrees up to 97 ps apart, sign-off's choice among them changed
 from corner to corner, and the top's ``clk_radio`` ports missed the limit
@@ -473,9 +477,9 @@ joins them. The table gives the straps of both levels.
      - level straps crossing the top's TopMetal1 straps and the branches'
        TopMetal1 pins. They are the block's supply pins.
 
-At the typical corner sign-off of release_1_3_3 reads 82.7 mW on the
+At the typical corner sign-off of release_1_3_4 reads 81.5 mW on the
 sustained workload, memories included, with each branch at the 8.7 mW of
-its own run. That is about 69 mA at 1.2 V.
+its own run. That is about 68 mA at 1.2 V.
 
 6.3 Static drop
 ---------------
@@ -489,10 +493,10 @@ at the workload's activity.
 =============== ========== ===================== =================================
 Level           Share      Measured              Run
 =============== ========== ===================== =================================
-``fde_top``     1.5%       0.06% (0.73 mV)       sign-off of top_44_repair b7,
-                                                 release_1_3_3
-``fde_branch``  1.5%       0.03% (0.36 mV)       sign-off of top_44_repair b,
-                                                 release_1_3_3
+``fde_top``     1.5%       0.06% (0.69 mV)       sign-off of top_45_patch e,
+                                                 release_1_3_4
+``fde_branch``  1.5%       0.03% (0.36 mV)       sign-off of top_45_patch c,
+                                                 release_1_3_4
 =============== ========== ===================== =================================
 
 The top's figure includes the drop from its pins to the branches' pins, and
@@ -682,8 +686,8 @@ clusters of ten with their tie cells, spread over the standard-cell area
 near the logic and outside every memory channel, pocket, corner zone and
 channel between the levels. The specification, section 13.1, gives a
 cluster's cells. The table gives the spares of the routed layouts of
-release 1.3.3, as ``check-spares`` lists them; they are those of releases
-1.3 to 1.3.2.
+release 1.3.4, as ``check-spares`` lists them; they are those of releases
+1.3 to 1.3.3.
 
 =============== ========== ============ ============ ===================
 Level           Clusters   Spare cells  Tie cells    Per die
@@ -703,15 +707,20 @@ cluster.
 A metal-only change that uses a spare clears its fixed and ``dont_touch``
 flags, cuts the spare's inputs from the tie net and joins them and its
 output to the nets of the change in the metal and via layers, and routes
-them again. ``check-spares`` then reports that spare as no longer tied and
-open, so the change must record which spares it took. Where the change needs a flip-flop, the spare's clock pin moves
-from the tie cell to a leaf of the clock tree beside it, and its skew is
-checked again.
+them again. The change lists each spare that it takes, with its use, in
+``build/LEVEL/layout/patch.spares``, and ``check-spares`` holds the listed
+spares to their places and every other spare to its ties. Where the
+change needs a flip-flop, the spare's clock pin moves from the tie cell to
+a leaf of the clock tree beside it, and its skew is checked again. The
+patch stage of release 1.3.4 takes one spare of the top, the multiplexer
+of cluster 25, for the sequencer's settle register (FDE equalizer on IHP
+SG13G2: specification, section 13.3).
 
 9.5 Revision field
 ------------------
 
-``ID[3:0]`` reads the metal revision, 0 in release 1.3. Each bit is driven by
+``ID[3:0]`` reads the metal revision, 0 in releases 1.3 to 1.3.4, whose
+``ID`` reads ``0x0FDE0130`` alike. Each bit is driven by
 one of a tie-high and tie-low pair. The eight cells stand side by side beside
 the register block of the top. A metal-only change that sets bit i moves the
 net of ``ID[i]`` from the tie-low cell of pair i to its tie-high cell, in
@@ -728,12 +737,12 @@ port.
 with a manifest (``manifest.json``) that gives each view's SHA-256 and size,
 the commit that built them and whether the checkout held uncommitted
 changes, and a list of SHA-256 sums for ``sha256sum -c``. The views of
-release 1.3.3 come from the routed layouts of top_44_repair, the branch of
-step b and the top of its draw 7. The run release_1_3_3 built them from a
-clean checkout of commit 443f47f, and the record of that run lists the
+release 1.3.4 come from the routed layouts of top_45_patch c and e, the
+patched layouts of release 1.3.2. The run release_1_3_4 built them from a
+clean checkout of commit c4ffa1a, and the record of that run lists the
 manifests' checksums, as the records of the earlier releases do for
-theirs. The table gives each
-view with the corner and mode that it belongs to.
+theirs. The table gives each view with the corner and mode that it belongs
+to.
 
 .. list-table::
    :header-rows: 1
@@ -798,22 +807,22 @@ netlist, the parasitics and the shift SDC. The kit has no memory view at
 The table gives figures of the routed top, with each branch's routed netlist
 and parasitics in place, timed flat by ``check-flat-timing`` and
 ``check-clock-tree`` on the layouts that a clean checkout of the release
-1.3.3 commit built in the run release_1_3_3. Each corner is timed with its
-own extraction.
+1.3.4 commit built in the run release_1_3_4, release 1.3.2's layouts with
+the patch of the RTL repairs. Each corner is timed with its own
+extraction.
 
 =============================== =============================================
 Figure                          Value
 =============================== =============================================
-setup slack, slow corner        +0.117 ns in ``func``, +1.692 ns in ``shift``
-hold slack, fast corner         +0.059 ns in ``func``, +0.108 ns in ``shift``
+setup slack, slow corner        +0.138 ns in ``func``, +1.575 ns in ``shift``
+hold slack, fast corner         +0.108 ns in ``func``, +0.108 ns in ``shift``
 =============================== =============================================
 
-The worst setup path at the slow corner is the read data of ``u_cov1``
-into its memory test compare registers, with those of ``u_cov3`` and the
-smoother's input registers next. With their launch moved to the BIST clock
-pin, the compares keep +0.146 ns. The worst hold path at the fast corner
-is a compare unit's pattern register into the BIST data pins of
-``u_wgt0``.
+The worst setup path at the slow corner is the read data of ``u_cov3``
+into its memory test compare registers, with the solver's lanes next.
+With their launch moved to the BIST clock pin, the compares keep
++0.138 ns, since the BIST clock and the read clock of ``u_cov3`` arrive
+within 1 ps of each other.
 
 A chip that balances its own clock tree against the block needs the
 block's insertion delays. The table gives the late arrivals with the 5%
@@ -824,27 +833,28 @@ pins, and the memories' 26 BIST clock pins, which the table counts.
 ============= ===================== ===================== =====================
 Clock         Slow (ns)             Typical (ns)          Fast (ns)
 ============= ===================== ===================== =====================
-``clk_core``  2.16 to 2.64          1.37 to 1.68          0.93 to 1.15
-``clk_radio`` 2.91 to 3.22          1.81 to 2.00          1.20 to 1.32
-``clk_reg``   0.51 to 0.51          0.31 to 0.32          0.21 to 0.21
+``clk_core``  2.43 to 2.90          1.54 to 1.83          1.06 to 1.26
+``clk_radio`` 3.16 to 3.52          1.92 to 2.16          1.25 to 1.40
+``clk_reg``   0.47 to 0.48          0.30 to 0.31          0.21 to 0.21
 ============= ===================== ===================== =====================
 
 The memories' clock pins arrive about 0.25 ns before the top's registers
 and 0.1 ns before the branch's, by design (specification, section 11.1),
-and the earliest core clock pin is the BIST clock pin of ``u_cov0``. The
-core clock's skew across the die is 0.48 ns at the slow corner, against
-0.47 ns in releases 1.3.1 and 1.3.2, 0.62 ns in release 1.3 and 0.51 ns in
-release 1.2.
+and the earliest core clock pin is the clock pin of ``u_cov0``. The core
+clock's skew across the die is 0.47 ns at the slow corner, as in releases
+1.3.1 and 1.3.2, against 0.48 ns in release 1.3.3, 0.62 ns in release 1.3
+and 0.51 ns in release 1.2.
 
 The branch's own insertion from its ``clk_core`` pin, as its timing views
-give it at the sharpest input edge, is 0.95 ns to 1.11 ns at the slow
-corner, 0.60 ns to 0.70 ns at the typical and 0.42 ns to 0.49 ns at the
+give it at the sharpest input edge, is 0.86 ns to 1.04 ns at the slow
+corner, 0.55 ns to 0.67 ns at the typical and 0.38 ns to 0.47 ns at the
 fast.
 
 Timed flat over two steady block periods by ``check-idle-power`` in the same
-run, the standard cells of the whole die draw 67.9 mW at full load and
-8.8 mW in the idle state of section 7 at the typical corner, which is
-13.0%.
+run, the standard cells of the whole die draw 66.7 mW at full load and
+8.1 mW in the idle state of section 7 at the typical corner, which is
+12.1%. The sequencer's patched arm registers keep +0.22 ns of setup at the
+slow corner in the final stage of the flow.
 
 10.3 Changes since release 1.0
 ------------------------------
@@ -933,16 +943,27 @@ Software needs no change. Both levels are synthesized, placed and routed
 anew on the outlines of release 1.3, which the floorplan now holds, and
 every pin is where release 1.3.2 put it (``runs/top_44_repair.rst``). Every
 view changed, the core clock's insertion at the slow corner changed to the
-range of section 10.2 (2.16 ns to 2.64 ns), and the hand-off SDCs of both
-levels take new reference pins (section 4.3).
+range of 2.16 ns to 2.64 ns, and the hand-off SDCs of both levels took
+new reference pins.
+
+Release 1.3.4 is commit RELCOMMIT. It has the RTL, ports, register map,
+outlines and pins of release 1.3.3, and software needs no change. Its
+layouts are those of release 1.3.2, rebuilt from the netlists of release
+1.3.2's RTL, with the two repairs carried into the routed databases by the
+patch stage (FDE equalizer on IHP SG13G2: specification, section 13.3,
+``runs/top_45_patch.rst``). The branch's patch is a change of metal alone,
+and the top's adds 193 cells beside the sequencer and removes 90, with
+every other cell in its place. The clock trees, and with them the core
+clock's insertion (section 10.2) and the power, are those of release
+1.3.2. Against release 1.3.3 every view changed, and the hand-off SDCs take
+the reference pins of section 4.3.
 
 11. Open items
 ==============
 
-The items below remain open in release 1.3.3. Each stands with its figure
-and reason, and the block is handed over with them. Release 1.3.2 missed
-the aim of 25 ps of margin on the clock-path transition, of which release
-1.3.3 keeps 57 ps (``check-clock-slew`` in release_1_3_3).
+The items below remain open in release 1.3.4. Each stands with its figure
+and reason, and the block is handed over with them. Release 1.3.4 meets
+the full-load power target of release 1.3, which release 1.3.3 missed.
 
 .. list-table::
    :header-rows: 1
@@ -952,37 +973,46 @@ the aim of 25 ps of margin on the clock-path transition, of which release
      - Figure
      - Reason
    * - Global routing overflow of the top
-     - 134 tracks on 134 gcell edges at the end of the stage, and 7 at its
-       first route (release_1_3_3), against the target of at most 9
+     - 232 tracks on 231 gcell edges at the end of the stage, and 30 at its
+       first route, against the target of at most 9, as in release 1.3.2,
+       whose layout release 1.3.4 keeps
      - Every such edge has free tracks, and detailed routing ends with no
        violation. The edges lie where the memories' pin channels meet the
        TopMetal1 columns over the inner memories, the only upright layer
        over a memory, beside the memories' address, clock and control
        pins. Four ways of holding the test logic in the pin channels were
-       tried and dropped (top_41_memory_test); the seven placement draws of
-       top_44_repair leave 134 to 664 tracks at the end of the stage.
+       tried and dropped (top_41_memory_test). New runs of the flow on
+       release 1.3.3's netlists left 134 to 664 tracks over seven placement
+       draws (top_44_repair).
    * - Layout on five placement draws
-     - the flow closes at its final stage on draws 1, 2, 3, 5, 6 and 7 of
-       seven, and on four of the first five
-     - On draw 4 the core skew is 0.601 ns, 1 ps over its limit, from the
-       BIST clock pin of ``u_cov0`` to a compare register of ``u_cov3``
+     - the base flow closes at its final stage on five of seven draws of
+       release 1.3.2's netlist, and on four of the first five
+     - Draws 2 and 6 miss (top_43_radio_bist). Release 1.3.4 takes draw 7,
+       release 1.3.2's.
+   * - Idle power above the target of release 1.3 and the aim of release 1.1
+     - 8.062 mW idle, 11.4% over release 1.2 and 12.1% of full load
+       (release_1_3_4), against 2% over release 1.2 and the aim of 8.0%;
+       release 1.3.2 drew 8.058 mW
+     - The trees of the registers that no gate stops draw 1.75 mW at the
+       top and 1.26 mW over the branches, and the flops that no gate stops,
+       most of them the memory test controllers' registers, draw 0.35 mW
+       more than in release 1.2; gating them needs a change of the RTL.
+       The patch stage's 103 more cells add 0.004 mW. Three attempts at the
+       idle tree are recorded, top_25_behind to top_27_leaves, and new runs
+       of the flow on release 1.3.3's netlists drew 8.8 mW and more
        (top_44_repair).
-   * - Power above the targets of release 1.3 and the aim of release 1.1
-     - 67.89 mW at full load, 3.2% over release 1.2, and 8.82 mW idle,
-       21.8% over and 13.0% of full load (release_1_3_3), against 2% over
-       release 1.2 for each and the aim of 8.0%
-     - Against release 1.3.2 the whole difference lies in the clock trees.
-       On this netlist the tree builder drives the top's 507 ungated
-       registers with 36 cells of size 16, and their tree draws 2.50 mW
-       idle against 1.74 mW. No draw of the flow meets either target, and
-       a tree of cells up to size 8 missed the full-load target too and
-       closed on four draws of seven (top_44_repair). Against release 1.2
-       the flops that no gate stops, most of them the memory test
-       controllers' registers, draw 0.35 mW more in the idle state, and
-       gating them needs a change of the RTL. Three earlier attempts at the idle tree are
-       recorded, top_25_behind to top_27_leaves.
+   * - Clock-path transition against its aim
+     - 0.236 ns at its worst, 14 ps under the limit of 0.25 ns, against the
+       aim of 25 ps of margin (``check-clock-slew`` in release_1_3_4)
+     - The input of the first tree cell behind the memory test's gate,
+       which the kit's one clock gate of size 1 drives together with the
+       chain ahead of the BIST clock pins' tree, as in release 1.3.2.
+   * - Metal revision
+     - ``ID`` reads ``0x0FDE0130`` in releases 1.3 to 1.3.4
+     - Software cannot tell these releases apart by ``ID``. The patch of
+       release 1.3.4 left the revision ties as they were (section 9.5).
    * - Surviving mutants
-     - 14, 8 at the branch and 6 at the top (release_1_3_3)
+     - 14, 8 at the branch and 6 at the top (release_1_3_4)
      - None changes an output that the interface lets a run observe. The
        reason for each is given in FDE equalizer: top-level testbench,
        section 5.

@@ -31,7 +31,8 @@ section 12 and the revision field of section 13, since the memories could
 not be tested (FDE equalizer: integration notes, section 9). Release 1.3.3
 repairs two defects that gave wrong output for legal input, a radio reset
 at a block's start (section 5.1) and an arm that meets a pass-over
-(section 7.3), and adds no feature. Any later change
+(section 7.3), and adds no feature. Release 1.3.4 carries those repairs
+into release 1.3.2's layouts (section 13.3). Any later change
 to the RTL must answer a sign-off report, a review finding or a failing test,
 and is recorded with that reason among the runs.
 
@@ -949,9 +950,9 @@ outlines, so that the chip's floorplan and the pins stay valid. The
 floorplan stage derives an outline from the netlist's area at 52% as in
 sections 10.1 and 10.2, and then takes the held outline in its place when
 the netlist starts within 0.5 points of 52% on it, and stops otherwise. The
-netlists of release 1.3.3 start at 52.02% in the branch, whose area alone
-would give 1,246.08 um by 831.60 um, and at 51.96% in the top's strip,
-whose area alone would give a strip of 1,534.08 um.
+layouts are built from the base netlists (section 13.3), which start at
+51.90% in the branch and at 51.98% in the top's strip on the held outlines.
+The netlists synthesized from this RTL would start at 52.02% and 51.96%.
 
 .. list-table::
    :header-rows: 1
@@ -994,8 +995,8 @@ The top's seven ``clk_radio`` registers, the capture enable's delay line
 and the radio reset's synchronizer, stand together. Before legalization
 they go to the spot of the one nearest the others. Their clock pins then
 arrive within a few picoseconds of each other, within 0.3 ps on one leaf
-on placement draw 1 and within 7.3 ps on six leaves on draw 7 of release
-1.3.2's netlist, and within 7 ps on draw 7 of release 1.3.3's. A port's budget counts from the register nearest its
+on placement draw 1 and within 7.3 ps on six leaves on draw 7, the draw
+of the layout. A port's budget counts from the register nearest its
 clock's mean arrival, which sign-off chooses at each corner, and the
 hand-off SDC names one register for all corners (integration notes,
 section 4.3). Placed in two groups 1.2 mm apart, the seven came on three
@@ -1070,7 +1071,8 @@ chains are kept out of later repairs. Each round of chains is legalized and
 timed again, for at most six rounds. The table gives each part's middle
 arrival, the late arrival with the 5% derate on placement estimates, before
 its chain and after the last round, with the length of the chain, as the
-clock tree stage logged them in release_1_3_3.
+clock tree stage of the base layout (section 13.3) logged them in
+release_1_3_4.
 
 .. list-table::
    :header-rows: 1
@@ -1083,118 +1085,117 @@ clock tree stage logged them in release_1_3_3.
      - After (ns)
    * - branch, ungated registers
      - 72
-     - 0.740
+     - 0.653
      - 5
-     - 1.253
+     - 1.203
    * - branch, memories' clock pins (lead 0.1 ns)
      - 2
-     - 0.645
-     - 5
-     - 1.146
+     - 0.687
+     - 4
+     - 1.062
    * - branch, memory test's compare registers
      - 58
-     - 1.016
+     - 0.963
      - 2
-     - 1.181
+     - 1.101
    * - branch, BIST clock pins (lead 0.1 ns)
      - 5
-     - 1.021
+     - 1.040
      - 0
-     - 1.022
+     - 1.040
    * - branch, control
      - 153
-     - 0.866
-     - 4
-     - 1.236
+     - 0.893
+     - 3
+     - 1.125
    * - branch, FFT
      - 468
-     - 1.203
+     - 1.152
      - 0
-     - 1.178
+     - 1.107
    * - branch, MAC
      - 449
-     - 1.001
+     - 1.066
      - 2
-     - 1.158
+     - 1.195
    * - branch, overlap-save early words
      - 112
-     - 0.984
-     - 3
-     - 1.240
+     - 1.000
+     - 2
+     - 1.131
    * - top, branch pins with the branch's insertion
      - 4
-     - 2.423
-     - 0
-     - 2.376
+     - 2.267
+     - 4
+     - 2.676
    * - top, ungated registers
      - 507
-     - 1.576
-     - 8
-     - 2.412
+     - 2.051
+     - 6
+     - 2.643
    * - top, memories' clock pins (lead 0.25 ns)
      - 6
-     - 1.168
-     - 10
-     - 2.154
+     - 1.171
+     - 12
+     - 2.383
    * - top, memory test's compare registers and six fine gates
      - 184
-     - 2.035
-     - 4
-     - 2.327
+     - 2.669
+     - 0
+     - 2.624
    * - top, BIST clock pins (lead 0.25 ns)
      - 6
-     - 1.499
-     - 6
-     - 2.086
+     - 1.698
+     - 7
+     - 2.390
    * - top, solver and smoother
      - 2,673
-     - 2.412
-     - 0
-     - 2.373
+     - 2.410
+     - 3
+     - 2.669
    * - top, sequencer's MAC-pass registers
      - 168
-     - 2.083
-     - 4
-     - 2.427
+     - 2.612
+     - 1
+     - 2.686
    * - top, residual and estimate inputs
      - 256
-     - 1.979
-     - 5
-     - 2.388
+     - 2.044
+     - 7
+     - 2.677
    * - top, covariance accumulator
      - 827
-     - 1.952
-     - 6
-     - 2.462
+     - 1.741
+     - 10
+     - 2.698
    * - top, combiner
      - 182
-     - 1.744
-     - 8
-     - 2.480
+     - 1.732
+     - 10
+     - 2.716
    * - top, output queue
      - 228
-     - 1.660
-     - 8
-     - 2.433
+     - 1.501
+     - 12
+     - 2.703
    * - top, pilot queue and its six fine gates
      - 274
-     - 1.432
-     - 11
-     - 2.455
+     - 1.545
+     - 12
+     - 2.709
 
-The FFT sets the branch's aim at 1.203 ns, and the branch pins with the
-branch's insertion set the top's at 2.423 ns. The last round leaves the
-parts' middles within 0.10 ns of each other in the branch and 0.16 ns at
-the top, the leads aside. The top's eight gates
+The FFT sets the branch's aim at 1.152 ns, and the memory test's compare
+registers set the top's at 2.669 ns. The last round leaves the parts'
+middles within 0.10 ns of each other in the branch and 0.09 ns at the top,
+the leads aside. The top's eight gates
 share one buffer beside the pin, so that the port drives four loads within
 the kit's fanout limit of 8. Routed and extracted, every core register and
 memory clock pin of the die, the BIST clock pins counted, arrives from
-2.16 ns to 2.64 ns after the port at the slow corner with the 5% derate, a
-skew of 0.48 ns, and from 0.93 ns to 1.15 ns at the fast corner, a skew of
-0.22 ns (release_1_3_3, ``check-clock-tree``). The earliest pin is the
-BIST clock pin of ``u_cov0``, and the latest a register of the pilot
-queue. In release 1.3.2 the range was 2.43 ns to 2.90 ns, a skew of
-0.47 ns. In release 1.3.1 the range was 2.62 ns to 3.10 ns, a skew of 0.47 ns, with
+2.43 ns to 2.90 ns after the port at the slow corner with the 5% derate, a
+skew of 0.47 ns, and from 1.06 ns to 1.26 ns at the fast corner, a skew of
+0.21 ns (release_1_3_4, ``check-clock-tree``). The earliest pin is the
+read clock pin of ``u_cov0``, and the latest a register of the pilot
+queue. In release 1.3.1 the range was 2.62 ns to 3.10 ns, a skew of 0.47 ns, with
 the BIST clock pin of ``u_cov3`` the earliest, 0.13 ns before its read
 clock pin. In release 1.2 the range was 2.66 ns to 3.17 ns, a skew of 0.51 ns. In
 release 1.3 it was 2.92 ns to 3.54 ns, a skew of 0.62 ns over the target:
@@ -1296,20 +1297,17 @@ test's gate in parts of their own, the die draws 8.19 mW idle and
 1.26 mW over the branches, the memories' own trees 0.36 mW and 0.32 mW,
 and the flops that no gate stops, most of them the memory test
 controllers' registers, which the RTL does not gate, 0.35 mW more than in
-release 1.2. In release 1.3.2 the die draws 8.06 mW idle and 66.69 mW at
-full load, 12.1% (release_1_3_2): 11.3% and 1.4% over release 1.2. The
-top's tree of the ungated registers draws 1.74 mW and its radio tree
-0.12 mW, against 0.18 mW with the radio registers apart. The full-load
-power moves with the placement draw: a first build of the same flow on
-draw 1 drew 67.63 mW, 2.8% over release 1.2 (``runs/top_43_radio_bist.rst``).
-In release 1.3.3 the die draws 8.82 mW idle and 67.89 mW at full load,
-13.0% (release_1_3_3), which is 21.8% and 3.2% over release 1.2. Against release
-1.3.2 the whole difference lies in the clock trees. On release 1.3.3's
-netlist the builder drives the top's ungated registers with 36 cells of
-size 16, and their tree draws 2.50 mW idle. Over the seven placement
-draws the die draws 67.47 mW to 68.69 mW at full load, and a tree of
-cells up to size 8 for those registers gave 67.21 mW to 68.50 mW
-(``runs/top_44_repair.rst``). Both targets stay missed.
+release 1.2. In release 1.3.4 the die draws 8.06 mW idle and 66.70 mW at
+full load, 12.1% (release_1_3_4): 11.4% and 1.4% over release 1.2. Its
+layout is release 1.3.2's with the patch of section 13.3, whose 103 more
+cells draw 0.004 mW more idle and 0.006 mW more at full load. The top's
+tree of the ungated registers draws 1.75 mW and its radio tree 0.12 mW,
+against 0.18 mW with the radio registers apart. The full-load power moves
+with the placement and its clock trees: new runs of the flow on the
+netlists of the present RTL drew 67.47 mW to 68.69 mW over seven draws,
+with the top's ungated registers on a tree of 2.50 mW idle
+(``runs/top_44_repair.rst``). The full-load target is met, and the idle
+target stays missed.
 
 Every clock path of both levels is limited to a transition of 0.25 ns at
 the slow corner, in each mode's SDC (``set_max_transition -clock_path``).
@@ -1349,13 +1347,12 @@ sized up until the input reads under. ``check-clock-slew`` reads every clock
 pin of the top and of the four branch instances, gates and balancing chains
 included, at the three corners in both modes. The worst was 0.180 ns at
 the slow corner in release 1.2 and 0.165 ns in release 1.3.1. In release
-1.3.2 it was 0.236 ns, at the input of the first tree cell behind the
-memory test's gate, which the kit's one clock gate of size 1 drives
-together with the chain ahead of the BIST clock pins' tree, 14 ps under
-the limit. In release 1.3.3 it is 0.193 ns, at a cell of the top's tree
-of its output queue, 57 ps under the limit, which meets the aim
-of 25 ps (release_1_3_3), and the seven placement draws of the flow give
-0.177 ns to 0.197 ns.
+1.3.4, whose clock trees are release 1.3.2's, it is 0.236 ns, at the input
+of the first tree cell behind the memory test's gate, which the kit's one
+clock gate of size 1 drives together with the chain ahead of the BIST
+clock pins' tree, 14 ps under the limit, which misses the aim of 25 ps
+(release_1_3_4). New runs of the flow on the netlists of the present RTL
+gave 0.177 ns to 0.197 ns over seven draws.
 
 11.2 Power
 ----------
@@ -1597,7 +1594,9 @@ outline at 52% starting utilization. Their inputs are tied to the cluster's
 tie cells, each of which drives at most eight inputs, and their outputs are
 open. The spare flip-flops have their clock
 pin tied low and their reset inactive, so they stay off the clock tree and
-the scan chains. The layout keeps every spare through every stage.
+the scan chains. The layout keeps every spare through every stage up to the
+patch stage, which may take spares for a change and lists each with its use
+(section 13.3).
 
 13.2 Revision field
 -------------------
@@ -1609,6 +1608,44 @@ change sets a bit by moving its net to the other cell of its pair, without
 touching the base layers. Release 1.3 reads ``ID`` as ``0x0FDE0130``: part
 ``0x0FDE`` in bits 31:16, major release 1 in 15:8, base-layer release 3 in
 7:4 and metal revision 0 in 3:0.
+
+13.3 Base layout and patch stage
+--------------------------------
+
+Both levels are laid out from their base netlists, which synthesis gives
+from the base RTL: release 1.3.2's RTL, the present RTL with the two repairs
+of release 1.3.3 taken out. The flow runs on them from the floorplan to the
+eco stage, and its base stage saves and extracts that database, which is
+release 1.3.2's layout, clock trees included. The patch stage then carries
+the RTL's difference from the base into the routed database, and the final
+stage saves and extracts the result. The table gives the patch of each
+level.
+
+============== ============================================================ ===================
+Level          Change                                                       Cells
+============== ============================================================ ===================
+``fde_branch`` the 112 early-word registers of ``fde_osb`` move from the    none added, removed
+               tracking reset to the core reset: 9 subtrees of the          or moved
+               tracking reset's buffer tree that drive early-word
+               registers alone take their input from the core reset's
+               tree, and 8 registers on shared nets move by themselves
+``fde_top``    the sequencer's 18 arm registers take the logic that         193 added, 90
+               synthesis gives them from this RTL, placed beside the        removed, none moved;
+               sequencer in the room of filler cells and repaired for       one spare taken
+               setup alone; the base's gates that then drive nothing go;
+               the settle register's data passes a spare multiplexer that
+               gives 0 while ``arm_pulse`` is high
+============== ============================================================ ===================
+
+The branch's patch is a change of metal alone. The top's adds cells in the
+room of fillers with every other cell fixed, so that the base's placement,
+clock trees, ports, pins and outline stay. Sign-off holds each patched
+layout to its base in these respects, and proves its netlist equal to the
+netlist synthesized from the present RTL. The top's timing views of the
+branch are those of its base layout up to the top's base stage, and those
+of the patched branch from its patch stage on. A later change of the RTL
+keeps this base as long as the patch stage can carry the difference, with
+the patch of the base RTL and the stage's edits changed with it.
 
 Appendix A. Solver and MAC order per bin
 ========================================

@@ -218,6 +218,9 @@ top_44_repair b4        fde_top    final     +0.116    0.000     +0.097    310  
 top_44_repair b5        fde_top    final     +0.119    0.000     +0.136    664       0        4039.68 x 1716.12, 54.4%  \-
 top_44_repair b6        fde_top    final     +0.118    0.000     +0.081    157       0        4039.68 x 1716.12, 55.2%  \-
 top_44_repair b7        fde_top    final     +0.117    0.000     +0.059    134       0        4039.68 x 1716.12, 54.3%  0.06%
+top_45_patch c          fde_branch final     +0.280    0.000     +0.113    0         0        1244.64 x 831.60, 54.0%   0.03%
+top_45_patch d          fde_top    final     -2.726    -46.773   +0.132    232       0        4039.68 x 1716.12, 53.9%  \-
+top_45_patch e          fde_top    final     +0.138    0.000     +0.132    232       0        4039.68 x 1716.12, 53.9%  0.06%
 ======================= ========== ========= ========= ========= ========= ========= ======== ========================= ======
 
 The worst setup slack of branch_05_repair is +0.661 ns and that of
@@ -371,6 +374,15 @@ so is the trial of a tree of smaller cells for the top's ungated
 registers, which was not kept. top_44_repair b and b7 are the layouts of
 release 1.3.3; the drop column gives their sign-off figures.
 
+top_45_patch builds both levels from the base netlists, those of release
+1.3.2, to the eco stage, and carries the repairs of rtl_02_reset_and_arm
+into them in a patch stage (``runs/top_45_patch.rst``). Up to the eco
+stage the layouts are release 1.3.2's, byte for byte, so the overflow is
+that of the base's global route stage. c is the patched branch, d the top
+patched from spare cells alone, which missed setup, and e the top whose
+arm registers take new logic. top_45_patch c and e are the layouts of
+release 1.3.4; the drop column gives their sign-off figures.
+
 3. Records
 ==========
 
@@ -475,6 +487,12 @@ name:
 * top_44_repair: both levels on the repaired RTL, the outlines of release
   1.3 held, seven placement draws, their power, and the tree of smaller
   cells that was tried and dropped.
+* top_45_patch: both levels built from release 1.3.2's netlists and
+  patched with the repairs after routing, the top's patch from spare cells
+  that missed setup, and the new logic of the arm registers.
+* release_1_3_4: release 1.3.4, the layouts of top_45_patch c and e,
+  ``make signoff`` from a clean checkout of its commit and ``signoff run
+  --release`` at both levels, against releases 1.2, 1.3.2 and 1.3.3.
 * release_1_3_3: release 1.3.3, the layouts of top_44_repair b and b7,
   ``make signoff`` from a clean checkout of its commit and ``signoff run
   --release`` at both levels, against releases 1.2 and 1.3.2.
@@ -499,8 +517,8 @@ name:
 4. Pictures
 ===========
 
-The pictures show the layouts of release 1.3.1 as its clean checkout built
-them (run release_1_3_1), made by ``make pictures``.
+The pictures show the layouts of release 1.3.4 as its clean checkout built
+them (run release_1_3_4), made by ``make pictures``.
 ``fde_branch_dpl.png`` shows the placed branch with its memories, Metal5
 memory straps and TopMetal1 straps. ``fde_top_dpl.png`` shows the placed top
 with the four branch abstracts, the strip memories, the channel pins and the
