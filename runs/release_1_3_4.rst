@@ -211,7 +211,9 @@ come from it.
 CI (``.ci/run``, which calls ``make ci``) passed on a clean clone of
 c4ffa1a in 18.0 minutes with an empty home folder, beside the release
 build: 15 steps, among them the equivalence of the stitched branch with
-the base RTL and of the synthesized branch with the present RTL.
+the base RTL and of the synthesized branch with the present RTL. It
+passed again on a clean clone of aa8dc9c, this record's commit, in 14.6
+minutes.
 
 8. What failed or went unchecked
 ================================

@@ -77,7 +77,8 @@ the run release_1_2 at commit db3860b. Only the output latency comes from
 `runs/release_1_3_2.rst`, release 1.3.1's in `runs/release_1_3_1.rst`,
 release 1.3's in `runs/release_1_3.rst` and release 1.0's in
 `runs/release_1_0.rst`. CI (`make ci`) passed on a clean clone
-of commit c4ffa1a in 18.0 minutes with an empty home folder. Commit bef20f7
+of commit c4ffa1a in 18.0 minutes with an empty home folder, and on one of
+aa8dc9c, the release record, in 14.6 minutes. Commit bef20f7
 changes flow comments alone, and a rebuild with it gave the patch and final
 DEFs of both levels byte for byte. The later commits change documents.
 
