@@ -18,7 +18,7 @@ registers are specified in FDE equalizer: interface. Section 10 lists the
 hand-off views of each level and the runs that made them.
 
 Unless a figure names another run, the layout figures below are those of
-release 1.3.4, as built from a clean checkout of commit RELCOMMIT in the run
+release 1.3.4, as built from a clean checkout of commit c4ffa1a in the run
 release_1_3_4. Release 1.3.4 is signed off at both levels, and its open
 items stand in section 11. Releases 1.3.3 (commit 443f47f), 1.3.2 (commit
 e462ee9), 1.3.1 (commit c370527) and 1.3 (commit 1c09588) have the same
@@ -946,7 +946,7 @@ view changed, the core clock's insertion at the slow corner changed to the
 range of 2.16 ns to 2.64 ns, and the hand-off SDCs of both levels took
 new reference pins.
 
-Release 1.3.4 is commit RELCOMMIT. It has the RTL, ports, register map,
+Release 1.3.4 is commit c4ffa1a. It has the RTL, ports, register map,
 outlines and pins of release 1.3.3, and software needs no change. Its
 layouts are those of release 1.3.2, rebuilt from the netlists of release
 1.3.2's RTL, with the two repairs carried into the routed databases by the
